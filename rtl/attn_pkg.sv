@@ -1,0 +1,25 @@
+package attn_pkg;
+
+  // tile boundary latencies, in cycles between tile port cycles
+  localparam int TILE_SCORE_LAT = 5;
+  localparam int TILE_DRAIN_LAT = 2;
+  localparam int TILE_UPDATE_LAT = 5;
+
+  // spine arithmetic
+  localparam int SCORE_TREE_LAT = 4;
+  localparam int SOFTMAX_LAT = 8;
+
+  // widths
+  localparam int PART_W = 39;
+  localparam int SUM_W = 43;
+  localparam int TAG_W = 8;
+  localparam int TILES = 16;
+
+  // softmax tag fields
+  localparam int TAG_SET = 0;
+  localparam int TAG_ROW_LSB = 1;
+  localparam int TAG_MASKED = 5;
+  localparam int TAG_FIRST = 6;
+  localparam int TAG_VSEL = 7;
+
+endpackage
