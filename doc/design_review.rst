@@ -1,0 +1,214 @@
+==========================
+Daejeon-ATTN design review
+==========================
+
+Before design work began, the plan was worked through case by case against
+the requirements: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. A finding was kept only with a case that shows it failing. The
+plan was then fixed, and *Daejeon-ATTN specification* states the result.
+Bench runs are named by their plusarg, and the testbench selects them with
+``+test=NAME``.
+
+Findings on the plan
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At R = 12, block 8 ends on key slot 26 and block 9 starts on slot 0
+       with no gap. A V entry chosen by slot parity sends both keys to entry
+       0, so V of slot 0 would have to land in the one cycle after row 11 of
+       key 26 has read V. A cycle early, head 3 at position 26 adds
+       p·v of slot 0.
+     - high
+     - The V entry follows a bit that toggles on every visited key, across
+       block boundaries, and travels in the probability message.
+     - bench ``+test=turnover``
+   * - R2
+     - A 512-position pass at R = 12 leaves positions 510 and 511 (8 rows)
+       for its last block, which waits forever for rows 8 to 11. Padding
+       would need a reseed at 512, outside the table. If the O sets swap
+       only when the next block arrives, even a full last block never
+       drains.
+     - high
+     - ``in_tuser`` carries pass_end. A Q row with it closes the block, the
+       missing positions are neither issued nor drained, and every block
+       drains once its last update has retired.
+     - bench ``+test=pass_end``
+   * - R3
+     - K and V of positions 0 to 511 with Q rows from 512 on need seed
+       index 8. The 8-bit seed address wraps to the seeds of position 0 and
+       the rows are rotated wrongly with no error. No single WINDOW_BASE
+       serves both streams.
+     - high
+     - A reseed outside the window holds the row, lowers ``in_tready`` and
+       shows WINDOW_WAIT. Steps, seeds and WINDOW_BASE can be written during
+       the hold, so the host moves the window and the pass goes on.
+     - bench ``+test=windows``
+   * - R4
+     - In sequential K traffic the row at 64 follows the row at 63, so both
+       the step rule and the reseed rule apply. In the order first written,
+       the stream steps and never reseeds.
+     - medium
+     - The rules apply in the order reuse, reseed at a multiple of 64, step,
+       error. Q heads 1 to 3 at 64 reuse the reseeded state.
+     - bench ``+test=rope_order``
+   * - R5
+     - K rows sent as 68, 70, 69, 71 leave slot 70 empty while a block waits
+       for it, so the engine never returns to idle. Q rows of positions 0
+       to 8 sent before any K row fill both Q sets and deadlock the ingress.
+     - medium
+     - K and V rows fill slots in arrival order, and a row at the wrong
+       position marks its slot bad, which flags every output row that uses
+       it. The specification states the order rule for the source, and
+       ``CTRL.abort`` returns the engine to idle.
+     - bench ``+test=malformed``
+   * - R6
+     - With one seed port, pair k is usable in cycle k+1. After a 16-cycle
+       stall, beat 15 runs in cycle 31 but pair 31 arrives in cycle 32, and
+       a registered read adds one more cycle.
+     - medium
+     - The stall is 32 reads plus the read pipeline less 16 beats, 18 cycles
+       with a registered read, derived in the specification.
+     - bench ``+test=windows``, a reseeded row whose pair 31 seed differs
+       from the stepped value, checked element by element
+   * - R7
+     - With CHUNK_BASE = 512, the block at 510, 511 and 512 masks rows 0 to 7
+       at every key, so they keep the O that this set drained two blocks
+       earlier. A block wholly before the chunk visits nothing, or 512 slots
+       if the range is computed unsigned.
+     - medium
+     - The first visited key of a block loads O = p·v and l = p in every row
+       (p = 0 where masked). The range is computed signed, and a block with
+       no visited key runs one clearing slot.
+     - bench ``+test=clearing``
+   * - R8
+     - Standard cells over placement-row area gave at most 39% in the top
+       (about 7,800 um² of cells beside 23,174 um² of SRAM in a spine of
+       about 100 um). Reaching 62% that way needs a spine lower than the
+       84 um SRAM.
+     - high
+     - Utilization counts standard cells and SRAMs over the core less the
+       tile footprints. The top reaches about 62% with a spine of about
+       95 um and channels of about 2 um, and the tile keeps 68%.
+     - CI floorplan check on the placed top and tile
+   * - R9
+     - The SRAM Liberty charges clock power on every edge whatever the
+       enable, about 3.9 mW a macro and 66 mW for all 17. An SRAM group then
+       draws about 2.2 W/mm², close to the top's share of the IR budget.
+     - medium
+     - Each SRAM clock passes through its own clock gate in the wrapper,
+       enabled by the access. The specified 3 mW and 2 mW are added to the
+       small gated Liberty figure, so the analysis errs high. The drop limit
+       is split 0.8% to the tile and 2.2% to the top.
+     - SRAM clock gates in the wrappers, power and IR in the full sign-off
+       pass
+   * - R10
+     - 709 − 21 ps, less 82 ps of clock-to-output, 25 ps of setup and 18 ps
+       of clock OCV, and derated by 5%, leaves about 536 ps of logic. The
+       plan said 570, so a stage cut to 560 ps misses by about 25 ps (60 ps
+       with RVT flops).
+     - medium
+     - Stages are planned at 530 ps of logic with LVT flops.
+     - placed timing at SS with scan flops, clock gates, OCV and
+       uncertainty
+   * - R11
+     - The top's named registers (about 12,600) and RoPE multipliers (about
+       15,000 cells) put it near 42,600 cells, above the planned 38,000. SRAM
+       inputs need about two hold buffers each at FF (50 ps of hold against
+       about 45 ps of clock-to-output), over 4,500 buffers. The ``cells``
+       setting was read as a ceiling, where sign-off allows 1.5 times it.
+     - medium
+     - The specification gives 40,000 to 43,000 top cells and how ``cells``
+       is read. The SRAM clocks arrive about 60 ps early, which meets their
+       hold without buffer chains, since the read stage has room.
+     - first-synthesis counts in runs/, placed timing at SS, hold at FF in
+       the full sign-off pass
+   * - R12
+     - The kit's SRAM simulation model ORs each write into the old word and
+       starts unknown, so a simulation reads old OR new data after a
+       rewrite.
+     - low
+     - The project has its own behavioural model of each SRAM for
+       simulation, named as the macro's model in the sign-off
+       configuration.
+     - bench ``+test=apb``, a seed rewrite and a K/V chunk reload read
+       back
+
+Further cases
+=============
+
+Six more cases were found by reading the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 33 22
+
+   * - id
+     - failing case
+     - disposition
+     - fix or reason
+     - covered by
+   * - F1
+     - If ``out_tready`` enters a flop first, the egress sees the sink's
+       refusal one cycle late. It has already presented the next beat or
+       counted a beat as sent, so no correct AXI4-Stream master can be built
+       on it.
+     - fixed
+     - ``out_tready`` drives the enables of the output and skid registers
+       directly. Only the stall into the drain chain is registered.
+     - bench ``+test=backpressure``
+   * - F2
+     - Nothing said what happens when the K and V slots must start again for
+       a new chunk, or when a K or V row arrives with its count at
+       CHUNK_LEN.
+     - fixed
+     - ``CTRL.chunk_start``, accepted only while idle, sets both counts to 0
+       and clears the bad marks. Rows past CHUNK_LEN are held.
+     - bench ``+test=apb``
+   * - F3
+     - ``in_tready`` leaves a flop at the west edge. Counting the clock
+       insertion delay into its 227 ps, the output misses its budget.
+     - does not hold as stated
+     - Port budgets count from the mean clock arrival at the registers, as
+       sign-off does, so the insertion delay cancels. What remains is the
+       port register's distance from the mean arrival and the wire from the
+       west pins. The sign-off clocks check holds port registers within 5%
+       of the period or 30 ps of the mean on ASAP7, and that skew is a real
+       constraint on the clock tree.
+     - placed timing at SS, then the clock tree with the sign-off clocks
+       check
+   * - F4
+     - The asynchronous assertion out of ``attn_reset_sync`` reaches logic
+       with synchronous reset at any moment within a cycle, so a flop can
+       see it change inside its setup window.
+     - fixed
+     - Two plain flops follow ``attn_reset_sync`` in each domain, so the
+       reset both asserts and releases on a clock edge. They are counted in
+       the minimum reset lengths.
+     - bench ``+test=resets``
+   * - F5
+     - If software writes WINDOW_BASE first during WINDOW_WAIT, the held row
+       is released and reseeded from the old seeds.
+     - fixed
+     - Seeds first, WINDOW_BASE last. Only a WINDOW_BASE write made during
+       WINDOW_WAIT releases the held row, and seed and step writes never
+       do.
+     - bench ``+test=windows``
+   * - F6
+     - ``CTRL.abort`` stops both streams in the middle of a row, so the sink
+       sees a row without ``out_tlast`` and the ingress loses its framing.
+     - fixed
+     - The egress finishes its row through ``out_tlast``. The ingress
+       discards through the interrupted row's ``in_tlast`` and every later
+       row until CTRL.enable is written again, and the engine shows idle
+       only after that.
+     - bench ``+test=malformed``

@@ -1,0 +1,988 @@
+==========================
+Daejeon-ATTN specification
+==========================
+
+Daejeon-ATTN computes causal attention for one KV head group of our prefill
+accelerator. Q, K and V rows arrive in BF16 from the projection engine. The
+engine rotates Q and K by position (RoPE), converts all three to FP8 E4M3,
+keeps K and V for a chunk of 512 positions in SRAM and streams a block of
+resident query rows against the stored keys. Each output row leaves
+unnormalized in FP32, together with its running max and sum, so that the
+vector unit can normalize it and merge chunks.
+
+The engine has two levels. The tile ``attn_tile`` holds four head-dimension
+columns of every resident query row and of its FP32 accumulator. It is
+hardened once and placed sixteen times. The top ``daejeon_attn`` holds the
+ingress, the RoPE, the K/V store in 17 SRAMs, the sequencer, the score tree,
+the softmax, the egress and the APB registers. Both levels are built on ASAP7
+for 709 ps (1.41 GHz) at SS, 0.63 V and 100 C.
+
+A key row is retired against all resident rows in ``RESIDENT_ROWS`` cycles,
+one resident row a cycle. In that cycle each tile multiplies its four Q
+columns with its four K columns and sends the partial score to the spine. The
+score tree adds the sixteen partial scores at the center of the spine, and the
+softmax rounds the sum to FP32, applies the causal mask, updates the row's
+integer running max and produces a probability and a rescale shift. Both go
+back to all tiles, and each tile updates its four accumulator columns with
+``O = O·2^-shift + p·v``. Sixteen tiles with four score MACs and four update
+MACs each give 128 FP8 MACs a cycle.
+
+The ports and registers are specified in the companion document *Daejeon-ATTN
+interface*.
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name
+   * - levels and top modules
+     - ``attn_tile`` (tile), ``daejeon_attn`` (top)
+   * - clocks (SDC name equals the port)
+     - ``clk`` (709 ps), ``pclk`` (APB, 5 ns, asynchronous to ``clk``)
+   * - resets, active low
+     - ``rst_n`` (``clk`` domain), ``presetn`` (``pclk`` domain)
+   * - modes
+     - ``func``, and ``shift`` (scan shift with every clock at 100 MHz)
+   * - sizing parameter
+     - ``RESIDENT_ROWS`` (R below), 4, 8 or 12, planned at 12
+   * - top port prefixes
+     - ``in_`` ingress, ``out_`` egress, ``apb_`` APB, ``scan_`` and ``test_mode``
+   * - tile port prefixes
+     - ``q_`` query load, ``kv_`` key and value, ``iss_`` issue, ``score_``
+       partial score, ``prob_`` probability, ``drain_`` output drain, ``scan_``
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - unit
+     - level
+     - job
+   * - ``attn_ingress``
+     - top
+     - input flops at the west pins, row framing, ``in_tready`` from a flop
+       under a credit count
+   * - ``attn_rope``
+     - top
+     - the Q and K recurrence states, the seed SRAM port, rotation and
+       conversion to E4M3
+   * - ``attn_kv_store``
+     - top
+     - four column groups of K and V SRAMs, word assembly, slot counts and bad
+       marks
+   * - ``attn_sequencer``
+     - top
+     - block and key order, issue, SRAM reads, Q load routing, drain order and
+       the set interlocks
+   * - ``attn_score_tree``
+     - top
+     - exact sum of the sixteen partial scores toward the center
+   * - ``attn_softmax``
+     - top
+     - FP32 rounding, mask, running max, shift, probability and row sums for
+       both sets
+   * - ``attn_egress``
+     - top
+     - drain chain along the spine, output and skid registers at the east pins
+   * - ``attn_csr``
+     - top
+     - APB slave on ``pclk``, the request and acknowledge crossing, the
+       registers and seed table access
+   * - ``attn_regfile``
+     - tile
+     - Q store and O store in flops, read ports ``rd_score``, ``rd_update``,
+       ``rd_drain``, write ports ``wr_update``, ``wr_load``
+   * - ``attn_score_lane``
+     - tile
+     - four E4M3 products and their exact sum
+   * - ``attn_update_lane``
+     - tile
+     - one per column, the FP32 scale, multiply and add
+   * - ``attn_tile_ctrl``
+     - tile
+     - message flops, the K entry and the two V entries
+   * - wrappers
+     - both
+     - ``attn_sram_256x128``, ``attn_sram_256x64``, ``attn_clock_gate`` (ICG
+       with test enable), ``attn_sync`` (two-flop synchronizer),
+       ``attn_reset_sync``
+
+Number formats
+==============
+
+All rounding is to nearest with ties to even (RNE). A result that rounds or
+flushes to zero is +0 (all bits zero) in every format.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - value
+     - format
+   * - input element
+     - BF16 (sign, 8 exponent bits, 7 fraction bits, bias 127). Subnormals
+       are taken at their exact value. Infinity is taken as ±448. NaN is
+       taken as +448 and sets the sticky STATUS bit ``nan``.
+   * - Q, K and V after conversion
+     - E4M3 in the OCP E4M3FN encoding (sign, 4 exponent bits, 3 mantissa
+       bits, bias 7). A code has the value M·2^(E−10) with M = man for
+       exp = 0 and 8 + man otherwise, and E = max(exp, 1). Subnormals are
+       kept. The largest value is 448 (0x7E) and the smallest nonzero is 2^-9
+       (0x01). The NaN codes 0x7F and 0xFF are never produced.
+   * - cos, sin and step values
+     - 18-bit two's complement with 16 fraction bits (Q2.16)
+   * - product q·k
+     - exact integer of magnitude below 2^36, LSB 2^-18
+   * - tile partial score
+     - exact 39-bit two's complement, LSB 2^-18
+   * - score sum
+     - exact 43-bit two's complement, LSB 2^-18
+   * - score s
+     - FP32, always normal or +0
+   * - running max m
+     - int32, the maximum of ⌈s⌉ over the row's visible keys, −2^31 while
+       the row has none
+   * - shift
+     - 8-bit unsigned, saturating at 255
+   * - probability p
+     - E4M3 in [0, 1]
+   * - O and row sum l
+     - FP32, normal or +0
+
+Operators
+=========
+
+A floating-point result is defined only once its rounding, its handling of
+subnormals and its guard bits are fixed. The reflector discussions *Package
+generics* and *to_fp and guard bits* make these choices explicit parameters
+of a floating-point package (rounding style, subnormals kept or flushed,
+error checking, guard bits), and the second notes that a multiply may want
+other guard bits than an add. We fix the same choices per operator. The rounding names below are those of *The IEEE
+fixed/float types package* (``round_nearest``, and ``fixed_saturate`` or
+``fixed_wrap`` for overflow).
+
+Every operator computes its result exactly and rounds it once. Where the table
+gives guard, round and sticky bits, they are the least that the hardware may
+keep and still round as the exact value does. The Python model computes each
+operator on exact rationals and rounds only where this table rounds, so the
+RTL and the model agree bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 14 16 14 12
+
+   * - operator
+     - exact intermediate
+     - rounding
+     - subnormals
+     - guard bits
+     - overflow
+   * - BF16 to E4M3 (V rows)
+     - the BF16 value after the infinity and NaN rule
+     - RNE once to the E4M3 grid (step 2^-9 below 2^-6)
+     - kept
+     - guard and sticky below the E4M3 LSB
+     - saturate at ±448 after rounding
+   * - rotation x' = x·c − y·s, y' = x·s + y·c
+     - exact sum of two products of a BF16 value and an 18-bit state value
+     - RNE once to E4M3
+     - BF16 inputs exact, E4M3 results kept
+     - exact sum, then guard and sticky
+     - saturate at ±448
+   * - recurrence c' = c·C − s·S, s' = s·C + c·S
+     - exact sum of two 36-bit products, 32 fraction bits
+     - RNE to a multiple of 2^-16
+     - none (fixed point)
+     - the 16 dropped bits
+     - wrap to 18 bits
+   * - product q·k
+     - integer M1·M2 shifted left by E1 + E2 − 2, signed by the XOR of the
+       signs
+     - none
+     - E4M3 subnormals kept
+     - none
+     - none
+   * - partial score and score sum
+     - integer sums of 4 and 16 terms
+     - none
+     - none
+     - none
+     - none (widths hold the sum)
+   * - score to FP32
+     - the 43-bit sum
+     - RNE once
+     - never subnormal, since the LSB is 2^-18
+     - guard and sticky below the 24th significant bit
+     - none
+   * - probability
+     - d = m − s, T[f]·2^-(12+n)
+     - d to a multiple of 2^-8, T[f] held to the integer, then RNE once to
+       E4M3
+     - E4M3 subnormals kept, 0 for n ≥ 10
+     - exact T[f]·2^-(12+n)
+     - none, p ≤ 1
+   * - accumulator O = O·2^-shift + p·v, row sum l = l·2^-shift + p
+     - A = O·2^-shift (exact, or +0 below 2^-126), B = p·v (exact in FP32)
+     - RNE32 once
+     - A and the result flush to +0 below 2^-126
+     - guard, round and sticky after alignment
+     - none in use
+
+Two rules in that table need a word. The E4M3 conversion rounds on the
+unbounded E4M3 grid and saturates afterwards, so 464 (a tie between 448 and
+480) rounds to 448, and every value from 448 up gives 448. The running max
+and the shift are integers. A visible key has c = ⌈s⌉. If the row has no
+visible key yet, m becomes c with a shift of 0. Otherwise m becomes
+max(m, c) and the shift is min(m_new − m_old, 255).
+
+Rotary embedding
+================
+
+Pairs are interleaved. Pair i (0 to 31) is elements 2i and 2i+1 of a row, so
+ingress beat b, which carries elements 4b to 4b+3, carries pairs 2b and
+2b+1. The rotation of pair i uses the state (c, s) of pair i. Cos and sin come
+from a recurrence that steps the angle once per position:
+
+* ``c' = RNE16(c·C − s·S)`` and ``s' = RNE16(s·C + c·S)``, where (C, S) are
+  the step registers of pair i (cos and sin of the pair's angle per position).
+* At a position that is a multiple of 64 the state is reloaded from the seed
+  table instead.
+
+Two states are kept, one for the Q stream and one for the K stream. V rows are
+converted without rotation. Each state holds a position (16 bits), a valid bit
+and 32 pairs of (c, s). Reset and ``CTRL.abort`` clear both valid bits.
+
+For a Q or K row at position p, the RoPE applies the first rule that matches,
+in this order:
+
+1. The state is valid and p equals its position. The state is reused.
+2. p is a multiple of 64. The state is reseeded from seed entries idx·32 + i
+   with idx = (p − WINDOW_BASE)/64, which must lie in 0 to 7. A row with
+   p < WINDOW_BASE or idx above 7 is held in WINDOW_WAIT instead.
+3. The state is valid and p equals its position plus one. All 32 pairs step.
+4. Anything else is a sequencing error. The sticky STATUS bit
+   ``rope_sequence`` is set, the row is rotated with the current state (zeros
+   if the state is invalid), the state is left as it is and the row is marked
+   bad.
+
+The order matters at multiples of 64. In sequential K traffic the row at 64
+follows the row at 63, so rule 3 would apply as well, and rule 2 wins. Q
+heads 1 to 3 at position 64 then reuse the reseeded state by rule 1. The
+window of eight seeds covers 512 positions from WINDOW_BASE.
+
+Window wait
+-----------
+
+A reseed whose entry lies outside the eight seeds holds the row. The ingress
+drops ``in_tready`` and STATUS shows ``window_wait``. Software then writes the
+new seeds (and steps, if they change) and writes WINDOW_BASE last. Only a
+WINDOW_BASE write made during WINDOW_WAIT re-evaluates the held row, which
+then proceeds, or stays held if its entry is still outside the window. This
+is how a pass proceeds whose queries lie in a later window than its keys.
+For example, with K and V of positions 0 to 511 stored and WINDOW_BASE = 0,
+the Q row at 512 needs seed index 8 and waits. Software loads the seeds of
+positions 512 to 1023, writes WINDOW_BASE = 512, and the row is reseeded from
+entry 0.
+
+Reseed stall
+------------
+
+The seed SRAM has one port and holds one pair in each entry, so a reseed
+takes 32 reads. The read is registered after the macro, so pair k, read in
+cycle k, is usable from cycle k+2. Beat b of the row needs pairs 2b and 2b+1.
+With a stall of S cycles, beat b is rotated in cycle b+S, and the condition
+b+S ≥ 2b+3 is tightest at beat 15. Pair 31 sets the stall:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - event for pair 31
+     - cycle
+   * - read address at the macro
+     - 31
+   * - macro output valid
+     - 32
+   * - read register output, pair usable
+     - 33
+   * - beat 15 rotated, earliest
+     - 33
+   * - beat 15 without a stall
+     - 15
+
+The stall is therefore 33 − 15 = 18 cycles, which is 32 reads plus the two
+cycles of read pipeline less the 16 beats of the row. An unregistered read
+would give 17. Each stream pays it once every 64 positions.
+
+Probability
+===========
+
+Scores arrive already scaled, since the projection engine folds 1/√64 and
+log2 e into Q, so the probability is p = 2^(s − m) with the row's current
+running max m. It is computed in this order, and the order is part of the
+specification:
+
+1. d = m − s is exact and at least 0. It is rounded (RNE) to a multiple of
+   2^-8.
+2. n = ⌊d⌋ and f = 256·(d − n), so f lies in 0 to 255.
+3. T[f] = RNE(2^(12 − f/256)) is read from a 256-entry table of 13-bit
+   unsigned values (12 fraction bits, T[0] = 4096).
+4. p = E4M3(T[f]·2^-(12+n)), the exact value rounded once with subnormals
+   kept. For n ≥ 10 this gives 0.
+
+The table is generated by one Python function in the model, which decides
+each entry at high precision and confirms it with an exact integer bracket
+(no entry with f > 0 is a tie). The ROM in the RTL is generated from that
+function by a script, and the generated file says so. A few entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - f
+     - 0
+     - 1
+     - 64
+     - 128
+     - 192
+     - 255
+   * - T[f]
+     - 4096
+     - 4085
+     - 3444
+     - 2896
+     - 2435
+     - 2054
+
+For example, a key with s = −1.75 in a row with m = 2 gives d = 3.75, so
+n = 3 and f = 192. T[192]·2^-15 = 0.074310, which lies between 2^-4 and 2^-3
+where the E4M3 step is 2^-7, and 9.51 steps round to 10. The probability is
+10·2^-7 = 0.078125 (code 0x1A), against the exact 2^-3.75 = 0.074325.
+
+Sequencing
+==========
+
+K and V slots
+-------------
+
+K and V rows fill slots 0 to 511 in arrival order, counted separately
+(``k_count`` and ``v_count``, 0 to 512). A row whose position differs from
+CHUNK_BASE + slot still fills its slot, which is then marked bad, and the
+sticky STATUS bit ``kv_position`` is set. A K row that the RoPE marked bad and
+a K or V row with a framing error mark their slots bad too. A slot j is
+stored when j < ``k_count``, j < ``v_count`` and its last SRAM write has
+completed. A K or V row that arrives while its count equals CHUNK_LEN is held
+until ``CTRL.chunk_start``, which is accepted only while the engine is idle
+and sets both counts to 0 and clears every bad mark. A held row keeps the
+engine from idle, so the host writes ``chunk_start`` before the source sends
+the next chunk's K and V rows.
+
+The store has four column groups. Group g holds head columns 16g to 16g+15,
+which are beats 4g to 4g+3 of a row and tiles 4g to 4g+3. Each group has a K
+and a V SRAM in each of two banks, with bank = slot[8] and address =
+slot[7:0]. Bits 8k+7:8k of an SRAM word hold column 16g+k. The store
+assembles four beats into one 128-bit word and writes it when no read of that
+SRAM is due.
+
+Blocks and sets
+---------------
+
+Q rows fill resident rows 0, 1, 2 and so on of the loading set in arrival
+order. A block closes when R rows are loaded or when a loaded row has
+pass_end set, so it has n rows (1 to R) and P = ⌈n/4⌉ positions. For each
+visited key the tiles spend 4P cycles, issuing rows 0 to 4P−1, and a row
+index of n or more is an idle cycle. The same row therefore returns every 4P
+cycles, and at least every four.
+
+The source sends a block position-major (position q0 for heads 0 to 3, then
+q0+1, and so on), so resident row r is head r mod 4 at position q0 + ⌊r/4⌋.
+The hardware does not rely on that. Each resident row keeps its own position
+and head from its ``in_tuser``.
+
+There are two Q sets and two O sets. Block b uses set b mod 2 for both. Three
+interlocks order them:
+
+* The Q rows of block b load only after block b−2 has issued its last row.
+* Block b issues only after block b−1 has issued its last row.
+* Block b issues only after the drain of block b−2 has read all its O rows.
+
+The next block's Q rows therefore load while the current block runs, and the
+finished block drains while the next one runs, so back-to-back blocks have no
+bubble once the ingress keeps ahead. Since only two Q sets exist, the source
+must send the K and V rows that block b needs before the Q rows of block
+b+2. A breach stalls the ingress until ``CTRL.abort``.
+
+Key range and masking
+---------------------
+
+Let last_pos be the position of the block's last loaded row. The sequencer
+visits key slots 0 to min(CHUNK_LEN − 1, last_pos − CHUNK_BASE), computed
+signed. Keys past that are skipped and cost no cycle. A key is visited only
+once it is stored, so the block waits on the ingress when needed. Inside the
+visited range, key slot j is masked for row r when CHUNK_BASE + j is greater
+than the row's position. A masked key gives p = 0 and a shift of 0, and
+leaves m and l as they are.
+
+If the range is empty (last_pos < CHUNK_BASE), the block runs one clearing
+slot, in which every row is masked. This way every block visits at least one
+key, and the first-key rule below clears its rows.
+
+First key of a block
+--------------------
+
+On the first visited key of a block, every row loads O = p·v and l = p and
+ignores the old values, and m is reset to −2^31 before the key is applied.
+This holds for masked rows too, which load O = 0 and l = 0. No row keeps data
+from the block that used its set two blocks earlier. A row that sees no
+visible key in the whole block leaves with O = 0, l = 0 and m = −2^31.
+
+For example, with CHUNK_BASE = 512 and a block at positions 510, 511 and 512,
+the range is slot 0 alone. Rows 0 to 7 are masked and leave as zeros, and
+rows 8 to 11 see key 512. A block at positions 300 to 302 with the same
+CHUNK_BASE runs one clearing slot, and all its rows leave as zeros.
+
+V entry select
+--------------
+
+Each tile holds one K entry and two V entries. The V entry is chosen by a bit
+that toggles on every visited key, clearing slots included, and keeps
+toggling across block boundaries. The bit travels in the probability message,
+so the tile needs no knowledge of the loop latency. The V row of key j is
+written to its entry before the first probability of key j, and after the
+last probability of the key two visits earlier. That window is at least 4P
+cycles wide whatever the latency from issue to update, so two entries
+suffice. A
+parity of the slot number would not do, because a block that ends on an even
+slot is followed by one that starts on slot 0.
+
+Drain and output
+----------------
+
+A block drains as soon as its last update has retired, without waiting for a
+successor, in resident row order 0 to n−1. A row leaves as eight beats, and
+beat x holds the columns of tiles 2x and 2x+1. The row's ``out_tuser`` carries
+the Q row's position and head, the final l and m from the softmax and an error
+bit. The error bit is set when the Q row itself was bad, or when any visited
+slot that is not masked for that row is bad in K or V.
+
+A Q row with pass_end set closes its block early. The missing positions are
+neither issued nor drained. A 512-position pass at R = 12, for example, ends
+with a block of the 8 rows of positions 510 and 511.
+
+Abort
+-----
+
+``CTRL.abort`` clears ``CTRL.enable`` and drops every loaded and running
+block. The egress finishes the row that it has started, and the ingress
+discards beats until enable is written again. Both RoPE states are
+invalidated, and the K and V slots and counts are kept. The outcome at the
+ports is given in *Daejeon-ATTN interface*, section "Concurrent requests".
+
+Registers
+=========
+
+The register map is summarized here. Fields, reset values and access rules
+are in *Daejeon-ATTN interface*, section "Register map".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - address
+     - register
+     - use
+   * - 0x000
+     - CTRL
+     - enable, abort, chunk_start
+   * - 0x004
+     - STATUS
+     - busy, idle, window_wait, flushing, sticky errors
+   * - 0x008
+     - WINDOW_BASE
+     - first position of the seed window
+   * - 0x00C
+     - CHUNK_BASE
+     - position of key slot 0
+   * - 0x010
+     - CHUNK_LEN
+     - number of slots in the chunk, 1 to 512
+   * - 0x100 to 0x1FC
+     - step words
+     - C and S of each pair
+   * - 0x800 to 0xFFC
+     - seed words
+     - cos and sin of each seed entry
+
+Pipeline
+========
+
+Every tile port is registered on both sides of the tile edge. The issue and
+probability messages reach every tile through the same number of flop
+stages, so the sixteen partial scores of one row arrive together. The latency
+constants are kept in the package ``attn_pkg``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - constant
+     - cycles
+     - from and to
+   * - ``TILE_SCORE_LAT``
+     - 5
+     - issue at the tile port to the partial score at the tile port
+   * - ``SCORE_TREE_LAT``
+     - 4
+     - partial scores at the tile ports to the sum at the tree output
+   * - ``SOFTMAX_LAT``
+     - 8
+     - sum at the softmax input to p and the shift at its output
+   * - ``TILE_UPDATE_LAT``
+     - 5
+     - probability at the tile port to a drain that reads the new O
+   * - ``TILE_DRAIN_LAT``
+     - 2
+     - drain at the tile port to the data at the tile port
+
+The sequencer's broadcast stages are in the same package. ``PROB_STAGES``
+(2) counts from the softmax output to the tile ports, so a probability reaches
+the tile ports 5 + 4 + 8 + 2 = 19 cycles after its issue. The V entry rule
+above does not depend on this figure.
+
+The accumulator loop must close in four cycles, because at R = 4 the same row
+returns every fourth cycle. The update lane reads O in stage 1, scales,
+multiplies and aligns in stage 2, adds and counts leading zeros in stage 3,
+and normalizes, rounds and writes back at the end of stage 4. A probability
+for the same row four cycles later uses that result. The softmax keeps m and
+l under the same four-cycle rule.
+
+Clocks
+======
+
+``clk`` enters on the south edge at the center channel and rises to a trunk
+along the spine. The trunk drives the sixteen tile clock pins ahead of the
+spine registers by the tile's insertion delay, so that the registers on the
+two sides of a tile edge are aligned. Each SRAM clock passes through a clock
+gate inside its wrapper and arrives about 60 ps before the spine registers
+(see the SRAM stage below).
+
+``pclk`` clocks only the APB side of ``attn_csr``. The crossing between
+``pclk`` and ``clk`` is a four-phase request and acknowledge handshake through
+``attn_sync``. The request's address and data are held in ``pclk`` flops
+until the acknowledge returns, and the read data is held in ``clk`` flops
+likewise, so these buses cross as held data. The constraints bound every
+crossing path to one ``clk`` period with a maximum delay that ignores clock
+latency, and cut hold on it. No path between the clocks is left without a
+bound.
+
+Clock gating
+------------
+
+Clock gates are instances of ``attn_clock_gate``, and ``scan_en`` drives the
+test enable of every one of them. There are three kinds:
+
+* Every SRAM has a gate inside its wrapper, enabled by the access, so that
+  an idle macro draws no clock power.
+* Every register-file row of the Q and O stores has its own gate, per set and
+  row, enabled by the row's write. The write data goes to every row with no
+  hold mux.
+* Pipeline stages wider than about 32 bits are gated by their valid bit where
+  that saves clock power.
+
+Resets
+======
+
+Both resets assert asynchronously and release synchronously through
+``attn_reset_sync``, which ``test_mode`` bypasses. Two plain flops follow the
+synchronizer, and their output is the synchronous reset of the level's logic,
+so that assertion and release both reach the logic on a clock edge. Only the
+synchronizer has an asynchronous reset, and every other flop can be a scan
+flop. The top registers its ``clk`` reset once more for each tile, and the
+tile retimes it in two flops of its own. Datapath registers carry no reset.
+
+``rst_n`` alone
+---------------
+
+The ``clk`` domain returns to its reset state. CTRL.enable is cleared, both
+RoPE states are invalidated, the K and V counts and bad marks are cleared,
+every Q set is emptied, every block is dropped and the egress is emptied. The
+registers take their reset values, except that the step words and the seed
+table keep their contents (they have no reset). While the reset lasts,
+``in_tready`` and ``out_tvalid`` are low, and APB accesses to the registers
+end with PSLVERR. The APB side stays usable.
+
+``presetn`` alone
+-----------------
+
+The APB side and its half of the crossing return to rest. An access that is
+pending is abandoned without a false write. A write whose request the ``clk``
+side has already taken completes with its own held data, and any other is not
+performed. The ``clk`` domain keeps running, and the registers keep their
+values.
+
+Minimum lengths
+---------------
+
+The minimum length of ``rst_n`` is 32 ``clk`` cycles. It must outlast the
+path of the reset through the stages below, so that the ``pclk`` side notices
+the reset and brings the handshake to rest before the ``clk`` side leaves it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - step
+     - ``clk`` cycles
+   * - ``rst_n`` low to the top's reset, through the two plain flops
+     - 2
+   * - top's reset to the ``pclk`` side, through ``attn_sync`` (the first
+       ``pclk`` edge up to one period late, then two stages)
+     - 3 pclk = 21.2
+   * - ``pclk`` side ends a pending access with PSLVERR and drops its
+       request
+     - 1 pclk = 7.1
+   * - total
+     - 30.3, rounded up to 32
+
+The tile enters its reset three cycles after the top (one top flop and two
+tile flops) and leaves it three cycles after the top, so it sees the same
+length and adds nothing to the minimum. After a reset CTRL.enable is 0, and
+no row can enter before an APB write sets it, long after the tiles have left
+their reset. The rule that the ``clk`` side acts on a request only after it
+has seen the request low since its own reset covers a shorter, faulty reset
+too, since no stale request can then be performed.
+
+The minimum length of ``presetn`` is 8 ``pclk`` cycles. The ``pclk`` side
+clears its request, and the reset must last until the ``clk`` side has
+finished any access that it had taken and the acknowledge has returned low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - step
+     - ``pclk`` cycles
+   * - ``presetn`` low to the APB side's reset, through the two plain flops
+     - 2
+   * - request low seen by the ``clk`` side, the access in progress
+       finished (a seed read-modify-write is the longest) and the acknowledge
+       dropped, about 13 ``clk`` cycles
+     - 2
+   * - acknowledge low through the ``pclk`` synchronizer
+     - 3
+   * - total
+     - 7, rounded up to 8
+
+Scan
+====
+
+Scan has four chains in each tile and eight in the top. Top chain c (0 to 7)
+runs through the top's own flops nearest tile column c, then through the four
+chains of tile 2c and then through those of tile 2c+1. A lockup latch sits
+wherever a chain passes from one clock tree to another, that is, on the way
+into each tile and from tile 2c to tile 2c+1. In ``shift`` the tester drives
+``pclk`` in phase with ``clk``, and the ``pclk`` flops form the end of chain 7
+behind one more lockup latch. No chain ends on the first stage of a
+synchronizer.
+
+In ``shift``, ``scan_en`` selects the scan inputs and opens every clock gate,
+and ``test_mode`` hands the reset pins straight to the logic. The chains are
+stitched in layout. In the RTL the ``scan_out`` ports are tied to 0 and
+``scan_in`` is not read.
+
+Timing budgets
+==============
+
+Stage budget
+------------
+
+The derivation below is for a register-to-register stage at SS with LVT
+scan flops. OCV is 5%, applied to the unshared part of the clock path and to
+the data path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - clock period
+     - 709
+   * - setup uncertainty
+     - −21
+   * - LVT scan flop clock-to-output at SS, derated
+     - −82
+   * - setup
+     - −25
+   * - OCV on the unshared clock path
+     - −18
+   * - left for logic and wire, derated
+     - 563
+   * - left for logic and wire (563 / 1.05)
+     - 536
+   * - planned logic per stage
+     - 530
+
+A 16-bit adder or an 8x8 multiplier fits in a stage. A 43-bit leading-zero
+count, shift and round does not, which is why the FP32 rounding of the score
+and the accumulator update each take several stages.
+
+SRAM stage
+----------
+
+The kit's 256x128 and 256x64 macros have only a typical timing view. Their
+read takes 218 ps after the clock, or 240 ps with the 10% derate that a
+typical-only view gets, and their inputs need 50 ps of setup and 50 ps of hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - read stage, SRAM clock to the read register
+     - ps
+   * - clock period less setup uncertainty
+     - 688
+   * - SRAM clock ahead of the spine registers
+     - +60
+   * - read, derated
+     - −240
+   * - setup of the read register
+     - −25
+   * - OCV on the unshared clock path
+     - −18
+   * - left for the bank mux and wire
+     - 465
+
+The bank mux and the wire need about 135 ps, so the read stage comes to about
+375 ps. On the input side, the early SRAM clock leaves 688 − 60 − 82 − 50 − 18
+= 478 ps, or 455 ps after derating, for the address and data. For hold at FF,
+a flop's clock-to-output of about 45 ps against the macro's 50 ps of hold and
+8 ps of hold uncertainty would need about two hold buffers per input. With the
+SRAM clock 60 ps early the margin is 45 + 60 − 50 − 8 = 47 ps, and the inputs
+need no hold buffers.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers, as the
+sign-off timing check does, so the insertion delay of the tree cancels. What
+remains is each port register's distance from the mean arrival, which the
+sign-off clocks check holds within 5% of the period or 30 ps on ASAP7, and
+the wire between the pin and the register. We budget 30 ps for the first.
+The room left in the table is before the 5% late derate.
+Wire delays below are estimates for unbuffered wires (0.5·r·c·L²) with the
+kit's RC figures, 32 Ω/um and 0.17 fF/um for signal wires and 12.5 Ω/um and
+0.15 fF/um on M7. A 100 um signal wire comes to about 28 ps. Placed timing at
+SS checks every figure in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 38 28
+
+   * - ports
+     - outside (ps)
+     - inside (ps)
+     - path inside
+     - room left (ps)
+   * - ``in_`` inputs
+     - 461
+     - 227
+     - west pin, buffer, input flop within about 10 um of the pin, setup 25
+     - 172 for the buffer and a wire of a few ps
+   * - ``in_tready``
+     - 461
+     - 227
+     - flop at the west pins (clock-to-output 82), buffer, pin
+     - 115
+   * - ``out_`` outputs
+     - 284
+     - 404
+     - flop at the east pins (82), buffer, pin
+     - 292
+   * - ``out_tready``
+     - 284
+     - 404
+     - east pin, buffer tree to the load enables of the output and skid
+       registers (about 680 flops along 94 um), setup 25
+     - 349, of which the tree takes about 150
+   * - ``apb_``
+     - 2,500
+     - 2,479
+     - south pins, about 110 um of M7 over the south tiles (about 11 ps),
+       ``pclk`` flops
+     - more than 2,000
+
+The inside figure is the period less the outside delay and the setup
+uncertainty. The ingress leaves 35% of a cycle inside, which is why every
+``in_`` input goes straight into a flop at the west edge and ``in_tready``
+comes from a flop there. The egress leaves 404 ps, so the ``out_`` outputs
+come from flops at the east edge. ``out_tready`` drives the output and skid
+register enables directly, because a sink may lower it in any cycle and a
+registered copy would lose a beat. Only the stall into the drain chain is
+registered.
+
+Tile boundary
+-------------
+
+Every tile port has a spine register on one side and a tile register on the
+other. Of the 688 ps left after uncertainty, the spine side gets 425 ps (60%)
+for its clock-to-output, its wire along the spine and up to about 100 um
+over the SRAMs on M5 to M7. The tile side keeps 263 ps for the wire between
+its south edge and its port registers, which sit along the pin edge. Both
+figures count from the mean clock arrival, and the trunk aligns the tile
+clocks with the spine registers. The tile's constraints carry these figures
+as its input and output delays.
+
+Throughput
+==========
+
+The workload run of the testbench streams a chunk with the ingress at full
+rate and the egress ready, and it reports
+
+   macs_per_cycle = 2·64·R·(key rows visited) / (cycles)
+
+over the cycles from the first to the last key issue of the blocks that are
+compute bound. Block turnovers count. The limit is 121.6, which is 95% of
+128.
+
+Each visited key takes R cycles at 128 MACs, so a block that never waits gives
+128. At R = 12 a block needs 12 Q rows, 3 K rows and 3 V rows from the
+ingress, 288 beats, and computes for 12 cycles per visited key. With CHUNK_BASE
+at 0, a block is therefore compute bound from about the 24th key on, and the
+ingress runs ahead of it. Turnovers cost no cycle when the next block's Q rows
+and keys are in place, and the reseed stalls (18 cycles per stream every 64
+positions) fall on the ingress, which is ahead. The 5% margin covers
+turnovers where the next block waits on its last K or V row.
+
+Sizes
+=====
+
+Register file
+-------------
+
+The Q store holds 2·R·32 bits and the O store 2·R·128 bits in each tile,
+768 and 3,072 bits at R = 12, so 3,840 flops. Each of the four column slices
+holds 2·R·32 O bits and 2·R·8 Q bits (960 bits at R = 12) beside its
+multiplier and update lane, so the read muxes stay within a slice.
+
+Cells and area
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - tile
+     - top
+   * - planned cells
+     - about 19,000 (the register file's 3,840 flops with its muxes, four
+       update lanes, the score lane)
+     - 38,000 planned. The registers named in this specification come
+       to about 12,600 and the RoPE multipliers to about 15,000 cells, so our
+       estimate is 40,000 to 43,000.
+   * - ``cells`` setting of the limits
+     - 38,000
+     - 76,000
+   * - routed cell area
+     - about 3,900 um²
+     - about 7,800 um² of cells and 23,174 um² of SRAM
+   * - utilization
+     - 68% ± 2
+     - 62% ± 2
+   * - Vt
+     - LVT free, SLVT at most 28% of cells
+     - same
+
+Synthesis may reach 1.5 times the ``cells`` setting before sign-off fails it.
+The SRAM area is 16 macros of 16.72 × 84 um and one of 16.72 × 42 um. At
+R = 4 a tile shrinks by about a third.
+
+Utilization is the area of standard cells (without fill and decap) and SRAMs
+over the level's core area less the footprints of the tiles in it. The tile
+reaches 3,900 / 5,800 = 67% in a 58 × 100 um outline. The top's figure is
+derived with the floorplan below.
+
+Sizing parameter
+----------------
+
+``RESIDENT_ROWS`` is set at the first synthesis to the value (4, 8 or 12)
+whose cell counts lie nearest the planned sizes above.
+The first synthesis counts are recorded in runs/.
+
+Floorplan
+=========
+
+Top
+---
+
+The top is a 1.6:1 rectangle of about 500 × 312 um. Tiles stand in two rows
+of eight, columns 0 to 7 from west to east. Tile 2x sits in the north row and
+tile 2x+1 in the south row of column x. North-row tiles are placed R0 and
+south-row tiles MX, so every tile has its pin edge facing the spine. Tile
+column x supplies egress beat x, and column pair (2g, 2g+1), which holds tiles
+4g to 4g+3, owns K and V group g.
+
+The spine runs west to east between the rows. From west to east it holds the
+ingress flops at the west pins, the RoPE with the seed SRAM and the step
+registers, SRAM group g under each column pair, the score tree and softmax at
+the center, and the egress flops at the east pins. A group's four SRAMs (K
+bank 0, K bank 1, V bank 0, V bank 1) stand upright and are mirrored in pairs,
+so that their pin edges face a shared channel. Tile-to-spine wiring crosses
+the SRAMs on M5 to M7, since the SRAMs block only M1 to M4. APB, clock, reset
+and scan pins sit on the south edge near the center and reach the spine on M7
+over the south tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - dimension
+     - um
+   * - outline
+     - 500 × 312
+   * - core, 9 um inside the outline
+     - 482 × 294
+   * - tile columns, 8 × 58, and 7 channels
+     - 464 + 7 × 2.6
+   * - tile rows, 2 × 100, and the spine
+     - 200 + 94
+   * - SRAM height in the spine
+     - 84
+   * - core less the tiles, 141,708 − 92,800
+     - 48,908 um²
+
+The top's utilization is then (7,800 + 23,174) / 48,908 = 63%, inside
+62% ± 2. The outline is fixed at RTL freeze from the routed cell areas.
+
+Tile
+----
+
+A tile is about 58 × 100 um with its interface pins on its south edge. Four
+column slices run north from the pin edge, each with its part of the register
+file beside its multiplier and update lane. The score sum and the control run
+along the pin edge.
+
+Layers
+------
+
+Tiles route on M1 to M6 and put their supply pins on M6. The top routes
+signals on M1 to M7. M7 straps join the M8 and M9 power mesh to the tiles and
+the spine, and power enters through bumps on M9 at a pitch of about 40 um,
+which are the sources of the IR analysis.
+
+Power and IR drop
+-----------------
+
+The static drop limit of 3% per rail is shared between the levels, because
+the drop inside a tile adds to the drop in the top's grid that feeds it. The
+tile gets 0.8% and the top 2.2%. The IR analysis adds the specified SRAM power
+(3 mW for every 256x128 macro, all counted as active, and 2 mW for the seed
+macro) to what the SRAM Liberty gives for the workload's activity. With the
+SRAM clocks gated, that Liberty figure is small, so the analysis errs high.
