@@ -7,7 +7,17 @@ package attn_pkg;
 
   // spine arithmetic
   localparam int SCORE_TREE_LAT = 4;
-  localparam int SOFTMAX_LAT = 8;
+  localparam int SOFTMAX_LAT = 4;
+
+  // Broadcast stages of the top control. A sequencer decision taken in cycle t
+  // is at the tile ports in cycle t + STAGES (PROB_STAGES counts from the
+  // softmax output, DRAIN_STAGES to tile column 0, two more for each column
+  // further east). KV_STAGES includes the SRAM's own read register.
+  localparam int ISS_STAGES = 5;
+  localparam int KV_STAGES = 5;
+  localparam int PROB_STAGES = 2;
+  localparam int Q_STAGES = 3;
+  localparam int DRAIN_STAGES = 2;
 
   // widths
   localparam int PART_W = 39;
