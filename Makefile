@@ -1,0 +1,138 @@
+# Daejeon-ATTN build: synthesis and layout of the tile and the top.
+#
+#   make                        every level through placement
+#   make attn_tile-place        one level up to one stage (synth, floorplan, place, cts, route, final)
+#   make attn_tile-placed-def   the placed DEF that signoff run --early reads
+#
+# Each stage keeps its database in build/LEVEL/results and is redone only when
+# the content of its inputs changes.
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Placement and repair results depend on the thread count, so it is fixed.
+NUM_CORES := 8
+
+BUILD_DIR ?= $(CURDIR)/build
+LEVELS := attn_tile daejeon_attn
+
+# The top takes the tile as a hardened block, by its abstract, beside the SRAMs.
+SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+daejeon_attn_BLACKBOXES := attn_tile
+daejeon_attn_MACRO_LIBS := $(BUILD_DIR)/attn_tile/views/attn_tile_ss.lib $(SRAM_LIBS)
+daejeon_attn_LAYOUT_VIEWS := $(foreach view,attn_tile.lef attn_tile_ss.lib attn_tile_ff.lib,$(BUILD_DIR)/attn_tile/views/$(view))
+
+# Flop with Q and no scan twin; the platform's list is kept.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+.PHONY: all
+all: $(foreach level,$(LEVELS),$(level)-place)
+
+rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+
+# A stage's key file changes only when the content of its inputs or settings does.
+define key_rule
+$(1): FORCE
+	@mkdir -p $$(dir $$@)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+define level_rules
+$(1)_BUILD := $(BUILD_DIR)/$(1)
+$(1)_RESULTS := $$($(1)_BUILD)/results
+$(1)_RTL ?= $$(call rtl_files,$(1))
+$(1)_SDC := constraints/$(1).func.sdc
+$(1)_CONFIG := flow/$(1)/config.mk
+
+$(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$$($(1)_CONFIG) PROJECT_DIR=$(CURDIR) \
+	WORK_HOME=$$($(1)_BUILD) RESULTS_DIR=$$($(1)_RESULTS) LOG_DIR=$$($(1)_BUILD)/logs \
+	REPORTS_DIR=$$($(1)_BUILD)/reports OBJECTS_DIR=$$($(1)_BUILD)/objects \
+	NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(FLOW_DONT_USE)' BUILD_DIR=$$(BUILD_DIR) $$(ORFS_TOOL_VARS)
+
+# stage inputs
+$(1)_SYNTH_INPUTS := $$($(1)_RTL) $$($(1)_SDC) $$(wildcard designs/$(1).json) tools/synth.tcl tools/tools.mk $$($(1)_MACRO_LIBS)
+$(1)_FLOORPLAN_INPUTS := $$($(1)_CONFIG) $$($(1)_SDC) $$(wildcard flow/$(1)/floorplan*.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/$(1)/macros.tcl) flow/common/scan_swap.tcl
+$(1)_PLACE_INPUTS := $$($(1)_CONFIG) flow/common/scan_stitch.tcl flow/common/place_repair.tcl
+$(1)_LATER_INPUTS := $$($(1)_CONFIG) $$(wildcard flow/$(1)/*.tcl flow/common/*.tcl)
+
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/synth,$$($(1)_SYNTH_INPUTS),$$($(1)_RTL) $$(NUM_CORES)))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/floorplan,$$($(1)_FLOORPLAN_INPUTS),$$(NUM_CORES) $$(FLOW_DONT_USE)))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/place,$$($(1)_PLACE_INPUTS),$$(NUM_CORES)))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/later,$$($(1)_LATER_INPUTS),$$(NUM_CORES)))
+
+# synthesis
+$$($(1)_RESULTS)/1_synth.v: $$($(1)_BUILD)/keys/synth $$($(1)_MACRO_LIBS)
+	@test -n '$$($(1)_RTL)' || { echo "designs/$(1).json lists no RTL"; exit 1; }
+	mkdir -p $$($(1)_BUILD)/synth $$($(1)_RESULTS)
+	DESIGN_NAME=$(1) RTL_FILES='$$($(1)_RTL)' SDC_FILE=$$($(1)_SDC) SYNTH_DIR=$$($(1)_BUILD)/synth \
+	  NUM_CORES=$$(NUM_CORES) MACRO_LIBS='$$($(1)_MACRO_LIBS)' SYNTH_BLACKBOXES='$$($(1)_BLACKBOXES)' \
+	  $$(run_synthesis) > $$($(1)_BUILD)/synth/synth.log 2>&1 || { tail -20 $$($(1)_BUILD)/synth/synth.log; exit 1; }
+	cp $$($(1)_BUILD)/synth/$(1).v $$@
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_synth.v
+	cp $$($(1)_RESULTS)/1_synth.v $$($(1)_RESULTS)/1_2_yosys.v
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth
+
+# layout stages, each from the database of the one before
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_BUILD)/keys/floorplan $$($(1)_LAYOUT_VIEWS)
+	$$($(1)_ORFS) do-floorplan
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_BUILD)/keys/place
+	$$($(1)_ORFS) do-place
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_BUILD)/keys/later
+	$$($(1)_ORFS) do-cts
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_BUILD)/keys/later
+	$$($(1)_ORFS) do-route
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$($(1)_BUILD)/keys/later
+	$$($(1)_ORFS) do-finish
+
+# abstract for the level above, from ABSTRACT_STAGE (an estimate before the tree)
+$(1)_VIEWS := $$($(1)_BUILD)/views
+$(1)_ABSTRACT_STAGE ?= 3_place
+$$($(1)_VIEWS)/view.sdc: $$($(1)_SDC)
+	mkdir -p $$(dir $$@)
+	grep -v set_driving_cell $$< > $$@
+
+$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_RESULTS)/$$($(1)_ABSTRACT_STAGE).odb $$($(1)_VIEWS)/view.sdc flow/common/abstract.tcl
+	env DESIGN_NAME=$(1) VIEW_CORNER=$$(shell echo $$* | tr a-z A-Z) DATABASE=$$< VIEW_SDC=$$($(1)_VIEWS)/view.sdc \
+	  CLOCK_TREE_BUILT=$$(if $$(filter 4_% 5_% 6_%,$$($(1)_ABSTRACT_STAGE)),1,0) VIEW_LIB=$$@ \
+	  $$(if $$(filter ss,$$*),VIEW_LEF=$$($(1)_VIEWS)/$(1).lef) \
+	  $$(run_layout_script) flow/common/abstract.tcl > $$($(1)_VIEWS)/$$*.log 2>&1 || { tail $$($(1)_VIEWS)/$$*.log; exit 1; }
+
+$$($(1)_VIEWS)/$(1).lef: $$($(1)_VIEWS)/$(1)_ss.lib
+
+# placed DEF for the early sign-off run
+$$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb flow/common/write_def.tcl
+	DATABASE=$$< DEF_FILE=$$@ $$(run_layout_script) flow/common/write_def.tcl
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-placed-def $(1)-abstract
+$(1)-synth: $$($(1)_RESULTS)/1_synth.odb
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
+$(1)-place: $$($(1)_RESULTS)/3_place.odb
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(1)-route: $$($(1)_RESULTS)/5_route.odb
+$(1)-final: $$($(1)_RESULTS)/6_final.odb
+$(1)-placed-def: $$($(1)_RESULTS)/3_place.def
+$(1)-abstract: $$(foreach corner,ss ff tt,$$($(1)_VIEWS)/$(1)_$$(corner).lib)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# floorplan and scan targets of the placed design
+.PHONY: check-floorplan
+check-floorplan: $(foreach level,$(LEVELS),$(level)-placed-def)
+	$(foreach level,$(LEVELS),python3 scripts/check_floorplan.py $(level) &&) true
+
+.PHONY: FORCE
+FORCE:

@@ -1,0 +1,49 @@
+# attn_tile: settings of the stock flow, by stage
+export PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export LEVEL_DIR = $(PROJECT_DIR)/flow/attn_tile
+export COMMON_DIR = $(PROJECT_DIR)/flow/common
+
+export DESIGN_NAME = attn_tile
+export DESIGN_NICKNAME = attn_tile
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/attn_tile.func.sdc
+export TILE_SDC_FILE = $(SDC_FILE)
+
+# libraries: LVT first, so that taps, ties, fill and clock buffers come from it
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan: 58.32 x 99.9 um of rows inside a die of one row and four sites more
+export DIE_AREA = 0 0 58.752 100.44
+export CORE_AREA = 0.216 0.27 58.536 100.17
+export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# power grid, pins on M6
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.74
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
+export TNS_END_PERCENT = 100
+export SCAN_CHAINS = 4
+
+# clock tree and routing, not tuned yet
+export HOLD_SLACK_MARGIN = 10

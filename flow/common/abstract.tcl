@@ -1,0 +1,25 @@
+# Abstract of a hardened level for the level above: its LEF, and its timing at
+# one corner (Liberty). One corner a session, because with several loaded the
+# fast view takes the slow clock-to-output.
+set corner $::env(VIEW_CORNER)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
+  }
+}
+read_db $::env(DATABASE)
+
+# The view's SDC has no set_driving_cell, which write_timing_model would count into every arc.
+read_sdc $::env(VIEW_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+if {$::env(CLOCK_TREE_BUILT)} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name $::env(DESIGN_NAME)_[string tolower $corner] $::env(VIEW_LIB)
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}

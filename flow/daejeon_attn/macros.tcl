@@ -1,0 +1,96 @@
+# Tiles and SRAMs. Two rows of eight tiles, columns 0 to 7 from west to east,
+# tile 2x north (R0) and 2x+1 south (MX), so that every tile's pin edge faces
+# the spine. The spine between the rows holds SRAM group g under column pair
+# (2g, 2g+1): K bank 0, K bank 1, V bank 0, V bank 1, with each bank pair
+# mirrored so that their pin edges face a shared channel. The seed SRAM sits
+# at the west end, its pins facing east toward the RoPE.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+
+proc master_size {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc place_locked {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus LOCKED
+}
+
+# tiles
+set tile_channel 2.16
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "attn_tile"} {
+    regexp {g_tile\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> index
+    dict set tiles $index $inst
+  }
+}
+set tile_master [[dict get $tiles 0] getMaster]
+lassign [master_size $tile_master] tile_width tile_height
+set tile_pitch [expr {$tile_width + $tile_channel}]
+set row_width [expr {8 * $tile_width + 7 * $tile_channel}]
+set tile_left [expr {$core_left + ($core_right - $core_left - $row_width) / 2}]
+set north_y [expr {$core_top - $tile_height}]
+set south_y $core_bottom
+dict for {index inst} $tiles {
+  set column [expr {$index / 2}]
+  set x [expr {$tile_left + $column * $tile_pitch}]
+  if {$index % 2 == 0} {
+    place_locked $inst $x $north_y R0
+  } else {
+    place_locked $inst $x $south_y MX
+  }
+}
+
+# the spine, between the tile rows
+set spine_bottom [expr {$south_y + $tile_height}]
+set spine_top $north_y
+set row_height 0.27
+
+# SRAM groups: u_kv_store g_group[g] g_bank[b] u_key_sram or u_value_sram
+set pin_channel 16.2
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {g_group\[(\d+)\]\.g_bank\[(\d+)\]\.u_(key|value)_sram} $name -> group bank kind]} {
+    dict set srams $group $kind $bank $inst
+  } elseif {[regexp {u_seed_table} $name] && [[$inst getMaster] getType] eq "BLOCK"} {
+    set seed $inst
+  }
+}
+lassign [master_size [[dict get $srams 0 key 0] getMaster]] sram_width sram_height
+set group_width [expr {4 * $sram_width + 2 * $pin_channel}]
+set sram_y [expr {$spine_bottom + floor(($spine_top - $spine_bottom - $sram_height) / 2 / $row_height) * $row_height}]
+for {set group 0} {$group < 4} {incr group} {
+  set pair_left [expr {$tile_left + 2 * $group * $tile_pitch}]
+  set pair_width [expr {2 * $tile_pitch - $tile_channel}]
+  # group 0 keeps to the east end of its pair, leaving the west end to the RoPE
+  set offset [expr {$group == 0 ? $pair_width - $group_width : ($pair_width - $group_width) / 2}]
+  set x [expr {round(($pair_left + $offset) / 0.054) * 0.054}]
+  foreach {kind bank orientation gap} {key 0 MY 1 key 1 R0 0 value 0 MY 1 value 1 R0 0} {
+    place_locked [dict get $srams $group $kind $bank] $x $sram_y $orientation
+    set x [expr {$x + $sram_width + $gap * $pin_channel}]
+  }
+}
+
+# seed SRAM at the west end of the spine
+lassign [master_size [$seed getMaster]] seed_width seed_height
+set seed_y [expr {$spine_bottom + floor(($spine_top - $spine_bottom - $seed_height) / 2 / $row_height) * $row_height}]
+place_locked $seed [expr {$core_left + 1.08}] $seed_y MY
+
+# No cells beside the tiles: the channels between them and the margins are too
+# narrow for a row piece with a tap, so the rows of both tile bands go.
+set dbu_bottom [expr {round($south_y * $dbu)}]
+set dbu_top [expr {round(($south_y + $tile_height) * $dbu)}]
+set dbu_north [expr {round($north_y * $dbu)}]
+foreach row [$block getRows] {
+  set y [[$row getBBox] yMin]
+  if {($y >= $dbu_bottom && $y < $dbu_top) || $y >= $dbu_north} {
+    odb::dbRow_destroy $row
+  }
+}

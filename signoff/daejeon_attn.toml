@@ -1,0 +1,32 @@
+include = "signoff/daejeon_attn.limits.toml"
+design = "designs/daejeon_attn.json"
+patience = 4
+
+[files]
+synth = "build/daejeon_attn/results/1_synth.v"
+def = "build/daejeon_attn/results/6_final.def"
+gds = "build/daejeon_attn/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/daejeon_attn.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/daejeon_attn.shift.sdc"]
+
+# Behavioural models that write whole words; the kit's model ORs each write into the old word
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "attn_tile"
+lef = "build/attn_tile/views/attn_tile.lef"
+gds = "build/attn_tile/results/6_final.gds"
+lib = { slow = "build/attn_tile/views/attn_tile_ss.lib", fast = "build/attn_tile/views/attn_tile_ff.lib", typical = "build/attn_tile/views/attn_tile_tt.lib" }
+
