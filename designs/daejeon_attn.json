@@ -4,6 +4,7 @@
     "rtl/attn_pkg.sv",
     "rtl/attn_bf16_unpack.sv",
     "rtl/attn_clock_gate.sv",
+    "rtl/attn_csa_tree.sv",
     "rtl/attn_csr.sv",
     "rtl/attn_e4m3_round.sv",
     "rtl/attn_egress.sv",

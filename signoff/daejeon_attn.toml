@@ -15,6 +15,21 @@ sdc = ["constraints/daejeon_attn.func.sdc"]
 name = "shift"
 sdc = ["constraints/daejeon_attn.shift.sdc"]
 
+# Clocks, resets and test pins: driver and load only
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # Behavioural models that write whole words; the kit's model ORs each write into the old word
 [[macro]]
 name = "fakeram_256x128"
