@@ -7,8 +7,9 @@ the requirements: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. A finding was kept only with a case that shows it failing. The
 plan was then fixed, and *Daejeon-ATTN specification* states the result.
-Bench runs are named by their plusarg, and the testbench selects them with
-``+test=NAME``.
+Runs of the top's testbench and of the tile's testbench are named by their
+plusarg (``+test=NAME``). A row whose run has not been made yet is marked
+open.
 
 Findings on the plan
 ====================
@@ -31,7 +32,9 @@ Findings on the plan
      - high
      - The V entry follows a bit that toggles on every visited key, across
        block boundaries, and travels in the probability message.
-     - bench ``+test=turnover``
+     - top ``+test=turnover`` (blocks ending on slots 32 and 33, back to
+       back), tile ``+test=vswitch`` (V written at its earliest and latest
+       legal cycle)
    * - R2
      - A 512-position pass at R = 12 leaves positions 510 and 511 (8 rows)
        for its last block, which waits forever for rows 8 to 11. Padding
@@ -42,7 +45,8 @@ Findings on the plan
      - ``in_tuser`` carries pass_end. A Q row with it closes the block, the
        missing positions are neither issued nor drained, and every block
        drains once its last update has retired.
-     - bench ``+test=pass_end``
+     - top ``+test=pass_end`` (passes of 4, 5, 6 and 2 positions, blocks
+       closed on heads 1 and 3)
    * - R3
      - K and V of positions 0 to 511 with Q rows from 512 on need seed
        index 8. The 8-bit seed address wraps to the seeds of position 0 and
@@ -52,7 +56,7 @@ Findings on the plan
      - A reseed outside the window holds the row, lowers ``in_tready`` and
        shows WINDOW_WAIT. Steps, seeds and WINDOW_BASE can be written during
        the hold, so the host moves the window and the pass goes on.
-     - bench ``+test=windows``
+     - top ``+test=windows`` (keys in seed index 7, queries from 512)
    * - R4
      - In sequential K traffic the row at 64 follows the row at 63, so both
        the step rule and the reseed rule apply. In the order first written,
@@ -60,7 +64,8 @@ Findings on the plan
      - medium
      - The rules apply in the order reuse, reseed at a multiple of 64, step,
        error. Q heads 1 to 3 at 64 reuse the reseeded state.
-     - bench ``+test=rope_order``
+     - top ``+test=rope_order`` (both streams across 62 to 66 and 126 to
+       130)
    * - R5
      - K rows sent as 68, 70, 69, 71 leave slot 70 empty while a block waits
        for it, so the engine never returns to idle. Q rows of positions 0
@@ -70,7 +75,8 @@ Findings on the plan
        position marks its slot bad, which flags every output row that uses
        it. The specification states the order rule for the source, and
        ``CTRL.abort`` returns the engine to idle.
-     - bench ``+test=malformed``
+     - top ``+test=malformed`` (swapped K rows, a reserved row, early and
+       missing ``in_tlast``, an order breach cleared by abort)
    * - R6
      - With one seed port, pair k is usable in cycle k+1. After a 16-cycle
        stall, beat 15 runs in cycle 31 but pair 31 arrives in cycle 32, and
@@ -78,8 +84,10 @@ Findings on the plan
      - medium
      - The stall is 32 reads plus the read pipeline less 16 beats, 18 cycles
        with a registered read, derived in the specification.
-     - bench ``+test=windows``, a reseeded row whose pair 31 seed differs
-       from the stepped value, checked element by element
+     - top ``+test=rope_order`` and ``+test=windows``. Every seed differs
+       from its stepped value. The output rows are checked bit for bit,
+       which catches a wrong pair 31 through the scores, not element by
+       element.
    * - R7
      - With CHUNK_BASE = 512, the block at 510, 511 and 512 masks rows 0 to 7
        at every key, so they keep the O that this set drained two blocks
@@ -89,7 +97,8 @@ Findings on the plan
      - The first visited key of a block loads O = p·v and l = p in every row
        (p = 0 where masked). The range is computed signed, and a block with
        no visited key runs one clearing slot.
-     - bench ``+test=clearing``
+     - top ``+test=clearing`` (blocks wholly before CHUNK_BASE = 64 and one
+       across it, after both O sets were filled), tile ``+test=first``
    * - R8
      - Standard cells over placement-row area gave at most 39% in the top
        (about 7,800 um² of cells beside 23,174 um² of SRAM in a spine of
@@ -99,7 +108,7 @@ Findings on the plan
      - Utilization counts standard cells and SRAMs over the core less the
        tile footprints. The top reaches about 62% with a spine of about
        95 um and channels of about 2 um, and the tile keeps 68%.
-     - CI floorplan check on the placed top and tile
+     - floorplan and scan target check in CI, on the placed top and tile
    * - R9
      - The SRAM Liberty charges clock power on every edge whatever the
        enable, about 3.9 mW a macro and 66 mW for all 17. An SRAM group then
@@ -109,8 +118,8 @@ Findings on the plan
        enabled by the access. The specified 3 mW and 2 mW are added to the
        small gated Liberty figure, so the analysis errs high. The drop limit
        is split 0.8% to the tile and 2.2% to the top.
-     - SRAM clock gates in the wrappers, power and IR in the full sign-off
-       pass
+     - The clock gates are in the SRAM wrappers. The power and IR checks of
+       the top's sign-off are open.
    * - R10
      - 709 − 21 ps, less 82 ps of clock-to-output, 25 ps of setup and 18 ps
        of clock OCV, and derated by 5%, leaves about 536 ps of logic. The
@@ -130,8 +139,9 @@ Findings on the plan
      - The specification gives 40,000 to 43,000 top cells and how ``cells``
        is read. The SRAM clocks arrive about 60 ps early, which meets their
        hold without buffer chains, since the read stage has room.
-     - first-synthesis counts in runs/, placed timing at SS, hold at FF in
-       the full sign-off pass
+     - First synthesis gave about 61,900 top cells, above the estimate but
+       within the sign-off size bar (*Daejeon-ATTN specification*, section
+       "Sizing parameter"). Hold at FF after the clock tree is open.
    * - R12
      - The kit's SRAM simulation model ORs each write into the old word and
        starts unknown, so a simulation reads old OR new data after a
@@ -140,8 +150,9 @@ Findings on the plan
      - The project has its own behavioural model of each SRAM for
        simulation, named as the macro's model in the sign-off
        configuration.
-     - bench ``+test=apb``, a seed rewrite and a K/V chunk reload read
-       back
+     - The simulation models are named in the sign-off configuration. Top
+       ``+test=apb``, a seed rewrite and a K/V chunk reload seen in the
+       results.
 
 Further cases
 =============
@@ -165,15 +176,18 @@ Six more cases were found by reading the fixed plan.
      - fixed
      - ``out_tready`` drives the enables of the output and skid registers
        directly. Only the stall into the drain chain is registered.
-     - bench ``+test=backpressure``
+     - top ``+test=backpressure``
    * - F2
      - Nothing said what happens when the K and V slots must start again for
        a new chunk, or when a K or V row arrives with its count at
        CHUNK_LEN.
      - fixed
-     - ``CTRL.chunk_start``, accepted only while idle, sets both counts to 0
-       and clears the bad marks. Rows past CHUNK_LEN are held.
-     - bench ``+test=apb``
+     - ``CTRL.chunk_start`` sets both counts to 0 and clears the bad marks.
+       Rows past CHUNK_LEN are held. ``chunk_start`` is accepted while idle,
+       or while a K or V row is held at CHUNK_LEN and no Q row or block is
+       in the engine, and the held row then fills slot 0.
+     - top ``+test=apb``, including a row held at CHUNK_LEN and released by
+       ``chunk_start``
    * - F3
      - ``in_tready`` leaves a flop at the west edge. Counting the clock
        insertion delay into its 227 ps, the output misses its budget.
@@ -184,8 +198,8 @@ Six more cases were found by reading the fixed plan.
        west pins. The sign-off clocks check holds port registers within 5%
        of the period or 30 ps of the mean on ASAP7, and that skew is a real
        constraint on the clock tree.
-     - placed timing at SS, then the clock tree with the sign-off clocks
-       check
+     - placed timing at SS. The sign-off clocks check after the clock tree
+       is open.
    * - F4
      - The asynchronous assertion out of ``attn_reset_sync`` reaches logic
        with synchronous reset at any moment within a cycle, so a flop can
@@ -194,7 +208,7 @@ Six more cases were found by reading the fixed plan.
      - Two plain flops follow ``attn_reset_sync`` in each domain, so the
        reset both asserts and releases on a clock edge. They are counted in
        the minimum reset lengths.
-     - bench ``+test=resets``
+     - top ``+test=resets``
    * - F5
      - If software writes WINDOW_BASE first during WINDOW_WAIT, the held row
        is released and reseeded from the old seeds.
@@ -202,13 +216,14 @@ Six more cases were found by reading the fixed plan.
      - Seeds first, WINDOW_BASE last. Only a WINDOW_BASE write made during
        WINDOW_WAIT releases the held row, and seed and step writes never
        do.
-     - bench ``+test=windows``
+     - top ``+test=windows`` (WINDOW_BASE written before the seeds)
    * - F6
      - ``CTRL.abort`` stops both streams in the middle of a row, so the sink
        sees a row without ``out_tlast`` and the ingress loses its framing.
      - fixed
      - The egress finishes its row through ``out_tlast``. The ingress
        discards through the interrupted row's ``in_tlast`` and every later
-       row until CTRL.enable is written again, and the engine shows idle
-       only after that.
-     - bench ``+test=malformed``
+       row until CTRL.enable is written again. Flushing then ends at the next
+       row boundary. STATUS.idle can read 1 between rows while it goes on,
+       so the host can restart the chunk before it writes enable.
+     - top ``+test=malformed``, an abort with the egress held inside a row

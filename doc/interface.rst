@@ -47,7 +47,7 @@ Top ports
      - in
      - 1
      - south
-     - scan shift enable, opens every clock gate
+     - scan shift enable, opens every clock gate, 0 in functional operation
    * - ``test_mode``
      - in
      - 1
@@ -200,7 +200,8 @@ concurrent requests.
 * The K and V rows that block b needs (up to its last position) are sent
   before the Q rows of block b+2.
 * No more than CHUNK_LEN K rows and CHUNK_LEN V rows are sent before
-  ``CTRL.chunk_start`` is written again.
+  ``CTRL.chunk_start`` is written again. A row that comes early waits at the
+  limit (see concurrent requests).
 
 Framing and errors
 ------------------
@@ -241,18 +242,26 @@ bit.
    * - a reseed outside the seed window
      - The row is held in WINDOW_WAIT (see concurrent requests).
 
+The RoPE decides a row's rule, and with it WINDOW_WAIT and
+STATUS.rope_sequence, on beat 0. Every error bit of a row is set by the time
+the row has reached the K/V store or its Q set, and the cycle within that is
+not specified. A row discarded while the ingress is flushing sets no error
+bit.
+
 When ``in_tready`` is low
 -------------------------
 
 ``in_tready`` is low in these cases:
 
-* During reset, and after it until CTRL.enable is written 1.
-* While CTRL.enable is 0, unless the ingress is flushing after an abort.
+* From the third rising edge of ``clk`` after ``rst_n`` falls, through the
+  reset, and after it until CTRL.enable is written 1.
+* While CTRL.enable is 0, unless the ingress is flushing after an abort. While
+  it flushes, ``in_tready`` is high.
 * While a Q row waits for a free Q set (block b−2 has not issued its last
   row).
-* While a K or V row waits because its count equals CHUNK_LEN.
+* While a K or V row waits because its count is at or above CHUNK_LEN.
 * While a row is held in WINDOW_WAIT.
-* During a reseed stall (18 cycles).
+* During a reseed stall (18 cycles in which the RoPE pipeline advances).
 * While the K/V store has a write pending behind a read.
 * Whenever the credit count of the ingress buffer runs out.
 
@@ -308,8 +317,10 @@ Backpressure
 ------------
 
 The sink may hold ``out_tready`` low for any time. No data is lost. The
-output and skid registers at the east pins hold two beats, and the stall into
-the drain chain is registered. While the drain is stopped, the block two
+output and skid registers at the east pins hold two beats, because the stall
+into the drain chain is registered twice, at the east end and again beside
+each tile column. A stall leaves one cycle without a beat in the stream
+after it ends. While the drain is stopped, the block two
 blocks later cannot start (it needs the O set that is draining), and the
 ingress then stalls through its own interlocks.
 
@@ -327,7 +338,8 @@ ends without an error.
 
 A write that ends without an error has taken effect in the ``clk`` domain by
 the cycle in which ``pready`` rises, so a read that follows it returns the
-new value. A write that ends with PSLVERR has no effect at all.
+new value. A write that ends with PSLVERR has no effect at all, except one
+cut off by a reset of the ``clk`` domain (see resets).
 
 Addresses are byte addresses of 32-bit words. ``paddr[1:0]`` must be 0, and
 there are no byte strobes. An access ends with PSLVERR in these cases:
@@ -342,19 +354,26 @@ there are no byte strobes. An access ends with PSLVERR in these cases:
      - the address is not in the map (including addresses with
        ``paddr[1:0]`` not 0)
    * - any
-     - the ``clk`` domain is in reset as seen from the APB side (see resets)
+     - the ``clk`` domain is in reset as seen from the APB side, or was
+       when the access was pending (see resets)
    * - CTRL write with chunk_start set
-     - STATUS.idle is 0
+     - STATUS.idle is 0, unless a K or V row is held at the CHUNK_LEN limit
+       while no Q row is loaded and no block is loaded, running or draining
    * - CHUNK_BASE or CHUNK_LEN write
      - STATUS.idle is 0
    * - CHUNK_LEN write
      - the written value (``pwdata`` as a 32-bit unsigned number) is 0 or
        above 512
    * - step word write, WINDOW_BASE write, seed word read or write
-     - a row is inside the RoPE and not held in WINDOW_WAIT
+     - the RoPE is not empty, unless it holds a row in WINDOW_WAIT and the
+       row before it has left the stage that reads the state
 
-Reads of CTRL, STATUS, WINDOW_BASE, CHUNK_BASE, CHUNK_LEN and the step words
-never end with PSLVERR except in the first two cases.
+The RoPE is empty when no beat of any row is in it or waits at its output
+and no reseed is running. A row held at a Q set or at the CHUNK_LEN limit
+keeps the RoPE from being empty, and so does every row for about 13 cycles
+after its last beat has entered. Reads of CTRL, STATUS, WINDOW_BASE,
+CHUNK_BASE, CHUNK_LEN and the step words never end with PSLVERR except in the
+first two cases.
 
 Register map
 ============
@@ -386,15 +405,16 @@ Reserved bits read 0 and ignore writes. "W1" bits act when written 1 and read
      - abort
      - W1
      - 0
-     - drops every loaded and running block (see concurrent requests)
+     - stops both streams at a row boundary and drops every block (see
+       concurrent requests)
    * -
      -
      - 2
      - chunk_start
      - W1
      - 0
-     - sets the K and V counts to 0 and clears every bad mark, only while
-       idle
+     - sets the K and V counts to 0 and clears every bad mark, accepted
+       while idle or to release a row held at CHUNK_LEN
    * - 0x004
      - STATUS
      - 0
@@ -408,9 +428,11 @@ Reserved bits read 0 and ignore writes. "W1" bits act when written 1 and read
      - idle
      - RO
      - 1
-     - no row inside the ingress or the RoPE, no Q row loaded, no block
-       running or draining, the egress empty, and the ingress at a row
-       boundary and not flushing
+     - the ingress at a row boundary with no beat buffered, the RoPE
+       empty, no Q row loaded or waiting, no block loaded, running or
+       draining, no K or V row half received and no SRAM write pending,
+       and the egress empty. Registered, so it follows these one cycle
+       late. It can read 1 while the ingress is flushing.
    * -
      -
      - 2
@@ -514,9 +536,11 @@ The step words and the seed table have no reset. They keep their contents
 through both resets and are unknown after power-up, so software writes them
 before the first row.
 
-A CTRL write with abort set performs only the abort, and bits 0 and 2 of that
-write are ignored. A CTRL write with chunk_start set while the engine is not
-idle ends with PSLVERR and changes nothing, enable included. When a sticky
+A CTRL write with abort set clears enable, whatever its bit 0. If it also
+has chunk_start set, the chunk start is checked against the state before the
+abort and, when accepted, acts together with it. A CTRL write whose
+chunk_start is refused ends with PSLVERR and changes nothing, neither enable
+nor abort. When a sticky
 STATUS bit is cleared in the same cycle as a new error of its kind occurs,
 the bit stays set.
 
@@ -535,22 +559,26 @@ with the outcome or the statement that the order is free.
    * - APB step, seed or WINDOW_BASE access against a Q or K row on the
        ingress
      - The RoPE takes them in order of arrival. A write or seed read that
-       arrives while a row is inside the RoPE (and not held) ends with
-       PSLVERR and has no effect. One that is accepted takes effect before
+       arrives while the RoPE is not empty (and holds no row in WINDOW_WAIT)
+       ends with PSLVERR and has no effect. One that is accepted takes effect before
        any row that enters the RoPE after it. Since the crossing latency is
        not fixed, which of the two comes first is free when the host writes
        while the source is sending. Each word is written whole, so a row
        never sees half a word.
    * - APB seed access against a reseed
-     - They share the seed SRAM port. A seed access is accepted only while no
-       row is inside the RoPE, and a reseed that follows it waits for the
-       access to finish and reads the new entry.
+     - They share the seed SRAM port. A seed access is accepted only while
+       the RoPE is empty or holds a row in WINDOW_WAIT, and no reseed starts
+       while one is pending, so a later reseed reads the new entry. If the
+       access is accepted in the cycle in which a row's reseed is decided,
+       it waits until the reseed's reads have finished, and that row is
+       reseeded from the old entry. The order is free for that row.
    * - WINDOW_BASE write against a row held in WINDOW_WAIT
      - Software writes the seeds (and steps) first and WINDOW_BASE last.
        These writes are accepted during WINDOW_WAIT. Only a WINDOW_BASE write
        made during WINDOW_WAIT re-evaluates the held row, so seed and step
-       writes never release it. If the held row's entry is still outside the
-       window after the write, it stays held.
+       writes never release it. The write applies the whole rule order again
+       with the seeds present at that time. If the held row's entry is still
+       outside the window, it stays held.
    * - K or V write against a read of the same SRAM
      - The read goes first and the write waits, which may stall the ingress.
        A slot is read only after its last write has completed, so a read
@@ -565,26 +593,35 @@ with the outcome or the statement that the order is free.
    * - CHUNK_BASE or CHUNK_LEN write against running blocks
      - Accepted only while idle, otherwise PSLVERR with no effect.
    * - ``CTRL.chunk_start`` against K or V rows held at CHUNK_LEN
-     - A held row is inside the engine, so the engine is not idle and
-       ``chunk_start`` ends with PSLVERR. The host must write
-       ``chunk_start`` before the source sends the next chunk's K and V
-       rows. A row that arrives too early holds the ingress until
-       ``CTRL.abort``, after which ``chunk_start`` can be written once the
-       engine is idle.
+     - A held row keeps STATUS.idle at 0. ``chunk_start`` is still
+       accepted while no Q row is loaded and no block is loaded, running or
+       draining, and the held row then fills slot 0, checked against
+       CHUNK_BASE + 0. CHUNK_BASE and CHUNK_LEN cannot be changed while the
+       row is held, so a row of a chunk at another base fills slot 0 marked
+       bad. While a Q row or a block is still in the engine, ``chunk_start``
+       ends with PSLVERR, and the host tries again once the blocks have
+       drained. ``CTRL.abort`` also frees the row, which is dropped.
    * - ``CTRL.abort`` against rows in flight on the egress
-     - The egress finishes the row that it has started, through
-       ``out_tlast``, and then sends nothing more of the aborted blocks.
+     - The egress finishes the row that is open on the bus (a beat shown and
+       its ``out_tlast`` not yet taken) and drops every other row in its
+       drain chain and skid buffer. It sends nothing more of the aborted
+       blocks, and a block that had finished computing but not started to
+       drain is dropped whole.
    * - ``CTRL.abort`` against rows in flight on the ingress
      - The ingress enters flushing (STATUS.flushing). It consumes and
        discards the rest of the interrupted row, framed as usual (16 beats
-       and the ``in_tlast`` rules above), and then every later row, with ``in_tready`` high, until CTRL.enable
-       is written 1. Flushing then ends at the next row boundary, and the
-       engine shows idle only after that. A row held in WINDOW_WAIT is the
-       interrupted row, so it is dropped and WINDOW_WAIT clears. Rows that
-       the ingress had accepted whole before the abort may be completed or
-       dropped (a K or V row may still fill its slot), so the order is free,
-       and the host starts the chunk again with ``chunk_start`` after an
-       abort.
+       and the ``in_tlast`` rules above), and then every later row, with
+       ``in_tready`` high, until CTRL.enable is written 1. Flushing then ends
+       at the next row boundary, and the first beat of that row is kept.
+       STATUS.idle can read 1 between rows while flushing goes on. A row
+       held in WINDOW_WAIT, at a Q set or at CHUNK_LEN is the interrupted
+       row, so it is dropped, and WINDOW_WAIT clears. A K or V row that the
+       ingress had accepted whole is kept if its beat 15 had reached the
+       store and dropped otherwise, and its slot then goes to the next row of
+       its kind. Which of the two happens is free. The host therefore waits
+       for idle, writes ``chunk_start`` if the chunk is to be sent again,
+       sets CHUNK_BASE, CHUNK_LEN and the window, and then writes
+       CTRL.enable = 1.
    * - ``CTRL.abort`` against the RoPE states and the K/V store
      - Both RoPE states are invalidated, so the next Q and K rows must start
        at a multiple of 64. The K and V slots and counts are kept.
@@ -612,25 +649,27 @@ any cycle of a transfer.
      - ``rst_n`` low
      - ``presetn`` low
    * - ``in_tready``
-     - low. A beat in flight is lost, and a partial row is dropped. After
-       the reset the ingress expects beat 0 of a row and stays not ready
-       until CTRL.enable is written 1.
+     - low from the third rising edge of ``clk`` after ``rst_n`` falls. A
+       beat that moves at one of these three edges is lost, and a partial
+       row is dropped. After the reset the ingress expects beat 0 of a row
+       and stays not ready until CTRL.enable is written 1.
      - unaffected
    * - ``out_tvalid``
-     - low, also in the middle of a row. The sink must discard a partial
-       row. After the reset the egress is empty.
+     - low from the third rising edge of ``clk`` after ``rst_n`` falls, also
+       in the middle of a row. The sink must discard a partial row. After
+       the reset the egress is empty.
      - unaffected
    * - APB
      - Every access to a register ends with PSLVERR while the APB side sees
-       the ``clk`` reset. An access pending when ``rst_n`` falls either
-       completes before the reset reaches the registers or ends with
-       PSLVERR. An access that starts more than four ``pclk`` cycles after
-       ``rst_n`` rises reaches the registers.
+       the ``clk`` reset. An access still pending when the APB side sees the
+       reset ends with PSLVERR, even if it has already taken effect. Up to
+       three ``pclk`` cycles after the APB side sees the release, an access
+       can still end with PSLVERR. One that starts four ``pclk`` cycles or
+       more after ``rst_n`` rises reaches the registers.
      - ``pready`` is low while the APB side is in reset. An access that
        starts in the first cycles after ``presetn`` rises waits and is then
-       served. A pending access is abandoned. If its request had reached the
-       ``clk`` side, the write completes there with its own data, and
-       otherwise it is not performed.
+       served. A pending access is abandoned. It may or may not take effect
+       in the ``clk`` domain, and if it does, it writes its own data.
    * - registers
      - take their reset values, except the step words and the seed table,
        which keep their contents
@@ -667,7 +706,7 @@ value is said to be at port cycle c when it is on the tile's port during
    * - ``scan_en``
      - in
      - 1
-     - test enable of the tile's clock gates
+     - test enable of the tile's clock gates, 0 in functional operation
    * - ``scan_in``
      - in
      - 4
@@ -785,34 +824,54 @@ value is said to be at port cycle c when it is on the tile's port during
 Tile latencies
 --------------
 
-The constants are in ``attn_pkg``, and the tile meets them exactly.
+The constants are in ``attn_pkg``. The top relies on the contract column,
+and the tile as built meets it with the margin in the last column.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 44 36
 
    * - request at port cycle c
-     - result
+     - contract
+     - as built
    * - issue
      - ``score_valid`` and ``score`` at port cycle c+5 (``TILE_SCORE_LAT``)
+     - exactly c+5
    * - drain
      - ``drain_rvalid`` and ``drain_rdata`` at port cycle c+2
        (``TILE_DRAIN_LAT``)
+     - exactly c+2
    * - probability
      - a drain at port cycle c+5 or later reads the new O
        (``TILE_UPDATE_LAT``). A probability for the same set and row may
        come at c+4 and uses the result of the one at c.
+     - O is read at c+1 and written at the end of c+4, so a drain at c+4
+       already reads the new O
    * - Q load
      - seen by an issue at port cycle c+2 or later
+     - seen from c+1
    * - V write
      - seen by every probability at port cycle c+1 or later, and by none at
        c or earlier
+     - the same
    * - ``kv_k`` with ``iss_first``
      - used by the issue at c and by every later issue until the next
        ``iss_first``
+     - the same
 
-The top guarantees the rest. A Q load goes to the set that is not being
-issued from. A V write never replaces an entry whose last probability comes
-later than the write. ``scan_en`` only opens clock gates in the RTL and
-changes no function. The tile's logic enters and leaves reset three cycles
-after the top's, and the top sends it no message in that time.
+While ``score_valid`` or ``drain_rvalid`` is low, ``score`` or
+``drain_rdata`` holds its last value. Rows at or above ``RESIDENT_ROWS`` ignore
+writes and read as 0. The top guarantees the rest. A Q load goes to the set
+that is not being issued from. A V write never replaces an entry whose last
+probability comes later than the write.
+
+``scan_en`` must be 0 in functional operation. It opens every clock gate of
+the tile, and since the row gates are the only write enables of the register
+file, every row would then take the broadcast write data in every cycle.
+
+The tile retimes ``rst_n`` in two flops. If ``rst_n`` is low in port cycles a
+to b, the messages at port cycles a+2 to b+2 are dropped, and
+``score_valid`` and ``drain_rvalid`` are low from a+3 to b+3. The top drives
+the tile's ``rst_n`` from one flop of its own reset, so the tile's logic
+enters and leaves reset three cycles after the top's, and the top sends it no
+message in that time.

@@ -48,7 +48,7 @@ Names
    * - modes
      - ``func``, and ``shift`` (scan shift with every clock at 100 MHz)
    * - sizing parameter
-     - ``RESIDENT_ROWS`` (R below), 4, 8 or 12, planned at 12
+     - ``RESIDENT_ROWS`` (R below), 4, 8 or 12, set to 12
    * - top port prefixes
      - ``in_`` ingress, ``out_`` egress, ``apb_`` APB, ``scan_`` and ``test_mode``
    * - tile port prefixes
@@ -148,13 +148,14 @@ flushes to zero is +0 (all bits zero) in every format.
      - FP32, always normal or +0
    * - running max m
      - int32, the maximum of ⌈s⌉ over the row's visible keys, −2^31 while
-       the row has none
+       the row has none. Since ⌈s⌉ lies within ±2^24, m is kept in 26 bits
+       and sign-extended.
    * - shift
      - 8-bit unsigned, saturating at 255
    * - probability p
      - E4M3 in [0, 1]
    * - O and row sum l
-     - FP32, normal or +0
+     - FP32, normal or +0. The row sum is never negative.
 
 Operators
 =========
@@ -235,12 +236,18 @@ RTL and the model agree bit for bit.
      - guard, round and sticky after alignment
      - none in use
 
-Two rules in that table need a word. The E4M3 conversion rounds on the
+Three rules in that table need a word. The E4M3 conversion rounds on the
 unbounded E4M3 grid and saturates afterwards, so 464 (a tie between 448 and
 480) rounds to 448, and every value from 448 up gives 448. The running max
 and the shift are integers. A visible key has c = ⌈s⌉. If the row has no
 visible key yet, m becomes c with a shift of 0. Otherwise m becomes
 max(m, c) and the shift is min(m_new − m_old, 255).
+
+The flush of the accumulator's result can never act. A nonzero sum of
+O·2^-shift and p·v is at least 2^-42, so only the flush of
+O·2^-shift is built. The flush of l·2^-shift cannot be seen in l either,
+because whenever the shift is nonzero the new key is the row's maximum and
+p ≥ 1/2.
 
 Rotary embedding
 ================
@@ -283,8 +290,9 @@ Window wait
 A reseed whose entry lies outside the eight seeds holds the row. The ingress
 drops ``in_tready`` and STATUS shows ``window_wait``. Software then writes the
 new seeds (and steps, if they change) and writes WINDOW_BASE last. Only a
-WINDOW_BASE write made during WINDOW_WAIT re-evaluates the held row, which
-then proceeds, or stays held if its entry is still outside the window. This
+WINDOW_BASE write made during WINDOW_WAIT re-evaluates the held row. It
+applies the whole rule order again, with the seeds present at that time, so
+the row proceeds, or stays held if its entry is still outside the window. This
 is how a pass proceeds whose queries lie in a later window than its keys.
 For example, with K and V of positions 0 to 511 stored and WINDOW_BASE = 0,
 the Q row at 512 needs seed index 8 and waits. Software loads the seeds of
@@ -295,31 +303,40 @@ Reseed stall
 ------------
 
 The seed SRAM has one port and holds one pair in each entry, so a reseed
-takes 32 reads. The read is registered after the macro, so pair k, read in
-cycle k, is usable from cycle k+2. Beat b of the row needs pairs 2b and 2b+1.
-With a stall of S cycles, beat b is rotated in cycle b+S, and the condition
-b+S ≥ 2b+3 is tightest at beat 15. Pair 31 sets the stall:
+takes 32 reads. Beat b of a row needs pairs 2b and 2b+1 when it enters the
+stage that reads the state. Let T be the cycle in which the rule is decided
+on beat 0. Pair k is then read at the macro in cycle T+1+k and captured in
+the seed register at the end of T+2+k. A beat that finds its pair in the
+seed register, or one stage further in the first hold register, takes it
+from there by a bypass.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - event for pair 31
+   * - event
      - cycle
-   * - read address at the macro
-     - 31
-   * - macro output valid
-     - 32
-   * - read register output, pair usable
-     - 33
-   * - beat 15 rotated, earliest
-     - 33
-   * - beat 15 without a stall
-     - 15
+   * - rule decided on beat 0
+     - T
+   * - pair k read at the macro
+     - T+1+k
+   * - pair k captured in the seed register
+     - end of T+2+k
+   * - beat 0 taken by the RoPE
+     - T+18
+   * - beat b enters the state-read stage
+     - T+19+b
+   * - beat 15 enters it, pair 31 in the seed register, pair 30 in the
+       first hold register
+     - T+34
 
-The stall is therefore 33 − 15 = 18 cycles, which is 32 reads plus the two
-cycles of read pipeline less the 16 beats of the row. An unregistered read
-would give 17. Each stream pays it once every 64 positions.
+Without a reseed, beat 0 is taken in T and beat b reaches the state-read
+stage in T+1+b. With a stall of S cycles, beat b needs T+1+S+b ≥ T+3+(2b+1),
+so S ≥ b+3, which is tightest at beat 15. The stall is therefore
+32 + 2 − 16 = 18 cycles, which is 32 reads plus the two cycles of the
+registered read less the 16 beats of the row. The stall counts only cycles in which the RoPE
+pipeline advances, so a stall from the consumer lengthens it. Each stream
+pays it once every 64 positions.
 
 Probability
 ===========
@@ -372,16 +389,38 @@ K and V slots
 -------------
 
 K and V rows fill slots 0 to 511 in arrival order, counted separately
-(``k_count`` and ``v_count``, 0 to 512). A row whose position differs from
-CHUNK_BASE + slot still fills its slot, which is then marked bad, and the
-sticky STATUS bit ``kv_position`` is set. A K row that the RoPE marked bad and
-a K or V row with a framing error mark their slots bad too. A slot j is
+(``k_count`` and ``v_count``, 0 to 512). A count changes only when the
+row's beat 15 reaches the store, so a row cut short is never stored. A row
+whose position differs from CHUNK_BASE + slot still fills its slot, which is
+then marked bad, and the sticky STATUS bit ``kv_position`` is set when the
+row completes. The comparison uses the exact sum CHUNK_BASE + slot, with no
+16-bit wrap, and so does the mask below. A K row that the RoPE marked bad
+and a K or V row with a framing error mark their slots bad too. A slot j is
 stored when j < ``k_count``, j < ``v_count`` and its last SRAM write has
-completed. A K or V row that arrives while its count equals CHUNK_LEN is held
-until ``CTRL.chunk_start``, which is accepted only while the engine is idle
-and sets both counts to 0 and clears every bad mark. A held row keeps the
-engine from idle, so the host writes ``chunk_start`` before the source sends
-the next chunk's K and V rows.
+completed.
+
+The chunk is full for K when ``k_count`` is at or above CHUNK_LEN, and
+likewise for V. A row that arrives for a full chunk is held, and the ingress
+stalls behind it. ``CTRL.chunk_start`` sets both counts to 0 and clears every
+bad mark. It is accepted in two cases:
+
+* while STATUS.idle is 1, or
+* while the engine holds a K or V row at the CHUNK_LEN limit, no Q row is
+  loaded and no block is loaded, running or draining.
+
+In the second case the held row then fills slot 0 and is checked against
+CHUNK_BASE + 0. CHUNK_BASE and CHUNK_LEN cannot be written while the row is
+held, because a held row shows as busy in STATUS (STATUS.idle has no such
+exception), so the new chunk keeps the old base and length. For example,
+with CHUNK_BASE = 0 and CHUNK_LEN = 128, the K row at position 0 of a new
+pass that arrives before ``chunk_start`` waits at the limit. Once the last
+block of the old pass has drained, ``chunk_start`` is accepted and the row
+fills slot 0 with a good mark. A held row at position 128 would fill slot 0
+too, but marked bad.
+
+The store keeps only the first bad K slot and the first bad V slot. Since
+the visited, unmasked slots of a row always start at slot 0, the output row's
+error bit comes out as if every bad mark were kept.
 
 The store has four column groups. Group g holds head columns 16g to 16g+15,
 which are beats 4g to 4g+3 of a row and tiles 4g to 4g+3. Each group has a K
@@ -408,9 +447,11 @@ and head from its ``in_tuser``.
 There are two Q sets and two O sets. Block b uses set b mod 2 for both. Three
 interlocks order them:
 
-* The Q rows of block b load only after block b−2 has issued its last row.
+* The Q rows of block b reach a tile at least two cycles after the last
+  issue of block b−2, which used the same Q set.
 * Block b issues only after block b−1 has issued its last row.
-* Block b issues only after the drain of block b−2 has read all its O rows.
+* Block b issues only after block b−2 has sent its last drain read to tile
+  column 7, so every row of the O set has been read.
 
 The next block's Q rows therefore load while the current block runs, and the
 finished block drains while the next one runs, so back-to-back blocks have no
@@ -421,7 +462,8 @@ b+2. A breach stalls the ingress until ``CTRL.abort``.
 Key range and masking
 ---------------------
 
-Let last_pos be the position of the block's last loaded row. The sequencer
+Let last_pos be the position of the block's last loaded row. The order of
+the rows inside a block is not checked. The sequencer
 visits key slots 0 to min(CHUNK_LEN − 1, last_pos − CHUNK_BASE), computed
 signed. Keys past that are skipped and cost no cycle. A key is visited only
 once it is stored, so the block waits on the ingress when needed. Inside the
@@ -430,8 +472,9 @@ than the row's position. A masked key gives p = 0 and a shift of 0, and
 leaves m and l as they are.
 
 If the range is empty (last_pos < CHUNK_BASE), the block runs one clearing
-slot, in which every row is masked. This way every block visits at least one
-key, and the first-key rule below clears its rows.
+slot, in which every row is masked. It reads no K, and its V is loaded as
+zeros. This way every block visits at least one key, and the first-key rule
+below clears its rows.
 
 First key of a block
 --------------------
@@ -457,16 +500,21 @@ so the tile needs no knowledge of the loop latency. The V row of key j is
 written to its entry before the first probability of key j, and after the
 last probability of the key two visits earlier. That window is at least 4P
 cycles wide whatever the latency from issue to update, so two entries
-suffice. A
-parity of the slot number would not do, because a block that ends on an even
-slot is followed by one that starts on slot 0.
+suffice. The sequencer times the V read so that V reaches the tiles one
+cycle before the key's first probability, the latest cycle that the tile
+accepts. A parity of the slot number would not do, because a block that ends
+on an even slot is followed by one that starts on slot 0.
 
 Drain and output
 ----------------
 
 A block drains as soon as its last update has retired, without waiting for a
 successor, in resident row order 0 to n−1. A row leaves as eight beats, and
-beat x holds the columns of tiles 2x and 2x+1. The row's ``out_tuser`` carries
+beat x holds the columns of tiles 2x and 2x+1. The drain command of a row
+reaches tile column 0 two cycles after the sequencer sends it
+(``DRAIN_STAGES``) and column x another 2x cycles later, while it walks east
+along the spine. The beats leave the east end in order 0 to 7, one a cycle.
+Rows start 8 cycles apart, and at most three rows are in the chain at once. The row's ``out_tuser`` carries
 the Q row's position and head, the final l and m from the softmax and an error
 bit. The error bit is set when the Q row itself was bad, or when any visited
 slot that is not masked for that row is bad in K or V.
@@ -478,11 +526,25 @@ with a block of the 8 rows of positions 510 and 511.
 Abort
 -----
 
-``CTRL.abort`` clears ``CTRL.enable`` and drops every loaded and running
-block. The egress finishes the row that it has started, and the ingress
-discards beats until enable is written again. Both RoPE states are
-invalidated, and the K and V slots and counts are kept. The outcome at the
-ports is given in *Daejeon-ATTN interface*, section "Concurrent requests".
+``CTRL.abort`` stops both streams at a row boundary and leaves the K and V
+slots in place. Each unit acts as follows:
+
+* CTRL.enable is cleared.
+* The ingress enters flushing and discards rows until enable is written 1.
+* Both RoPE states are invalidated, and a row held in WINDOW_WAIT is dropped.
+* The store drops a K or V row whose beat 15 has not reached it, and the
+  row's slot goes to the next row of its kind. Rows already stored, and the
+  counts, are kept.
+* The sequencer drops every block, whether loaded, running, finished or
+  draining, and sends no further drain command. A block that has finished
+  computing but not started to drain is dropped whole. The softmax takes its
+  valid from the sequencer's tag line, so updates in flight are cancelled as
+  well.
+* The egress finishes the row that is open on the bus and drops everything
+  else in its drain chain and skid buffer.
+
+The outcome at the ports, and the host's sequence after an abort, are given
+in *Daejeon-ATTN interface*, section "Concurrent requests".
 
 Registers
 =========
@@ -524,8 +586,11 @@ Pipeline
 
 Every tile port is registered on both sides of the tile edge. The issue and
 probability messages reach every tile through the same number of flop
-stages, so the sixteen partial scores of one row arrive together. The latency
-constants are kept in the package ``attn_pkg``:
+stages, so the sixteen partial scores of one row arrive together. The tile's
+own latencies (``TILE_SCORE_LAT``, ``TILE_UPDATE_LAT`` and
+``TILE_DRAIN_LAT``) are given with the tile ports in *Daejeon-ATTN
+interface*, section "Tile latencies". The top's constants are kept in the
+package ``attn_pkg`` as well:
 
 .. list-table::
    :header-rows: 1
@@ -534,33 +599,82 @@ constants are kept in the package ``attn_pkg``:
    * - constant
      - cycles
      - from and to
-   * - ``TILE_SCORE_LAT``
+   * - ``ISS_STAGES``
      - 5
-     - issue at the tile port to the partial score at the tile port
+     - issue decision in the sequencer to the issue at the tile ports
+   * - ``KV_STAGES``
+     - 5
+     - K or V read decision to the data at the tile ports, the SRAM's read
+       register included
+   * - ``Q_STAGES``
+     - 3
+     - Q beat in the sequencer to the load at the tile ports
    * - ``SCORE_TREE_LAT``
      - 4
-     - partial scores at the tile ports to the sum at the tree output
+     - partial scores at the tile ports to the sum at the softmax input
    * - ``SOFTMAX_LAT``
-     - 8
+     - 4
      - sum at the softmax input to p and the shift at its output
-   * - ``TILE_UPDATE_LAT``
-     - 5
-     - probability at the tile port to a drain that reads the new O
-   * - ``TILE_DRAIN_LAT``
+   * - ``PROB_STAGES``
      - 2
-     - drain at the tile port to the data at the tile port
+     - softmax output to the probability at the tile ports
+   * - ``DRAIN_STAGES``
+     - 2
+     - drain command to the tile ports of column 0, and two more for each
+       column further east
 
-The sequencer's broadcast stages are in the same package. ``PROB_STAGES``
-(2) counts from the softmax output to the tile ports, so a probability reaches
-the tile ports 5 + 4 + 8 + 2 = 19 cycles after its issue. The V entry rule
-above does not depend on this figure.
+One key row of one resident row then runs as follows, counted from the
+sequencer's issue decision in cycle 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - event
+     - cycle
+     - added by
+   * - issue at the tile ports
+     - 5
+     - ``ISS_STAGES``
+   * - partial scores at the tile ports
+     - 10
+     - ``TILE_SCORE_LAT``
+   * - score sum at the softmax input
+     - 14
+     - ``SCORE_TREE_LAT``
+   * - p and the shift at the softmax output
+     - 18
+     - ``SOFTMAX_LAT``
+   * - probability at the tile ports
+     - 20
+     - ``PROB_STAGES``
+   * - O read in the tile
+     - 21
+     - 1
+   * - new O written
+     - end of 24
+     - 3
+
+From issue to update the total is therefore 20 cycles, against the first
+estimate of about 12. It costs no throughput, because the set interlocks and
+the two V entries do not depend on it. It only delays the start of each
+block's drain.
 
 The accumulator loop must close in four cycles, because at R = 4 the same row
 returns every fourth cycle. The update lane reads O in stage 1, scales,
 multiplies and aligns in stage 2, adds and counts leading zeros in stage 3,
 and normalizes, rounds and writes back at the end of stage 4. A probability
-for the same row four cycles later uses that result. The softmax keeps m and
-l under the same four-cycle rule.
+for the same row four cycles later uses that result. The softmax keeps the
+same rule. It reads m and the row's visible bit in its stage 2 and writes
+them at the end of stage 3, and it reads l in stage 4 and writes it at the
+end of stage 7, which closes the l loop in exactly four cycles. A read of m
+and l for the drain sees a row's last update from the seventh cycle after
+the row's last score sum entered the softmax, and the sequencer waits at
+least ``SOFTMAX_LAT`` + 4 = 8 cycles.
+
+On the input side, the ingress buffers four beats behind its input flops. A
+beat taken by the RoPE in cycle t leaves on the converted stream in cycle
+t+13, through 12 stages, and the RoPE sustains one beat a cycle.
 
 Clocks
 ======
@@ -617,14 +731,21 @@ table keep their contents (they have no reset). While the reset lasts,
 ``in_tready`` and ``out_tvalid`` are low, and APB accesses to the registers
 end with PSLVERR. The APB side stays usable.
 
+Entry takes three clock edges. The synchronizer's output falls at once, the
+two plain flops bring the reset to the top's logic at the second rising edge
+of ``clk`` after ``rst_n`` falls, and ``in_tready`` and ``out_tvalid`` are
+low from the third. A beat that moves on the ingress at one of these three
+edges is lost with its row, and a row that the egress has started is cut
+short. Release takes four edges the same way, after which ``in_tready``
+stays low until CTRL.enable is written 1.
+
 ``presetn`` alone
 -----------------
 
 The APB side and its half of the crossing return to rest. An access that is
-pending is abandoned without a false write. A write whose request the ``clk``
-side has already taken completes with its own held data, and any other is not
-performed. The ``clk`` domain keeps running, and the registers keep their
-values.
+pending is abandoned without a false write. It may or may not take effect in
+the ``clk`` domain, and if it does, it writes its own held data. The ``clk``
+domain keeps running, and the registers keep their values.
 
 Minimum lengths
 ---------------
@@ -692,7 +813,10 @@ behind one more lockup latch. No chain ends on the first stage of a
 synchronizer.
 
 In ``shift``, ``scan_en`` selects the scan inputs and opens every clock gate,
-and ``test_mode`` hands the reset pins straight to the logic. The chains are
+and ``test_mode`` hands the reset pins straight to the logic. In functional
+operation ``scan_en`` must be 0. With every gate open, every register-file
+row would take the broadcast write data in every cycle, since the row gates
+are the only write enables. The chains are
 stitched in layout. In the RTL the ``scan_out`` ports are tied to 0 and
 ``scan_in`` is not read.
 
@@ -842,23 +966,44 @@ as its input and output delays.
 Throughput
 ==========
 
-The workload run of the testbench streams a chunk with the ingress at full
-rate and the egress ready, and it reports
+We state the throughput from the ports, so that any testbench can measure it
+without looking inside. Let t_k be the ``clk`` cycle in which the first
+``out_`` beat of block k's first row moves, with ``out_tready`` held high. A
+block's drain starts a fixed time after its last issue, so t_z − t_a spans
+the issue of blocks a+1 to z, turnovers included:
 
-   macs_per_cycle = 2·64·R·(key rows visited) / (cycles)
+   macs_per_cycle = 128·R·K / (t_z − t_a)
 
-over the cycles from the first to the last key issue of the blocks that are
-compute bound. Block turnovers count. The limit is 121.6, which is 95% of
-128.
+Here a is the first block that visits at least 32 keys, z is the last block
+and K is the number of key rows visited by blocks a+1 to z. The limit is
+121.6, which is 95% of 128.
 
-Each visited key takes R cycles at 128 MACs, so a block that never waits gives
-128. At R = 12 a block needs 12 Q rows, 3 K rows and 3 V rows from the
-ingress, 288 beats, and computes for 12 cycles per visited key. With CHUNK_BASE
-at 0, a block is therefore compute bound from about the 24th key on, and the
-ingress runs ahead of it. Turnovers cost no cycle when the next block's Q rows
-and keys are in place, and the reseed stalls (18 cycles per stream every 64
-positions) fall on the ingress, which is ahead. The 5% margin covers
-turnovers where the next block waits on its last K or V row.
+The workload run of the testbench sets CHUNK_LEN to 128, sends the K and V
+rows of positions 0 to 127 first and then the Q rows of positions 0 to 125,
+which make 42 full blocks at R = 12. Block k visits 3k+3 keys, so a is block
+10 (33 keys), z is block 41 and K = 2,511. Each visited key takes R cycles at
+128 MACs, so a block that never waits gives 128. A block needs 192 ingress
+beats for its Q rows and computes for 12 cycles a key, so from block 10 on
+the ingress runs ahead, and the reseed stalls (18 cycles per stream every 64
+positions) fall on the ingress too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - result of the workload run, sign-off bench check
+     - value
+   * - ``bench_macs_per_cycle``
+     - 128.00
+   * - key rows K and cycles t_z − t_a
+     - 2,511 in 30,132
+   * - ``bench_cycles``, the whole run from its first command
+     - 48,498
+
+The blocks therefore issue back to back with no bubble. The tile testbench
+has a workload run of its own, which counts 4·(cycles with ``score_valid``
+plus cycles with ``prob_valid``) over the cycles from the first ``iss_valid``
+to the last ``prob_valid`` and gives 7.89 MACs a cycle in one tile, out of 8.
 
 Sizes
 =====
@@ -886,10 +1031,16 @@ Cells and area
        update lanes, the score lane)
      - 38,000 planned. The registers named in this specification come
        to about 12,600 and the RoPE multipliers to about 15,000 cells, so our
-       estimate is 40,000 to 43,000.
+       estimate was 40,000 to 43,000.
+   * - first synthesis at R = 12
+     - 14,143
+     - about 61,900 of the top's own, 21,939 of them registers
    * - ``cells`` setting of the limits
      - 38,000
      - 76,000
+   * - sign-off size bar, 1.5 times ``cells``
+     - 57,000
+     - 114,000
    * - routed cell area
      - about 3,900 um²
      - about 7,800 um² of cells and 23,174 um² of SRAM
@@ -900,9 +1051,10 @@ Cells and area
      - LVT free, SLVT at most 28% of cells
      - same
 
-Synthesis may reach 1.5 times the ``cells`` setting before sign-off fails it.
-The SRAM area is 16 macros of 16.72 × 84 um and one of 16.72 × 42 um. At
-R = 4 a tile shrinks by about a third.
+The SRAM area is 16 macros of 16.72 × 84 um and one of 16.72 × 42 um. The
+routed areas and the utilization figures are the plan's, derived before the
+first synthesis. Since the top came out well above its planned count, its
+figures are checked again on the placed top.
 
 Utilization is the area of standard cells (without fill and decap) and SRAMs
 over the level's core area less the footprints of the tiles in it. The tile
@@ -912,9 +1064,81 @@ derived with the floorplan below.
 Sizing parameter
 ----------------
 
-``RESIDENT_ROWS`` is set at the first synthesis to the value (4, 8 or 12)
-whose cell counts lie nearest the planned sizes above.
-The first synthesis counts are recorded in runs/.
+``RESIDENT_ROWS`` was set at the first synthesis to the value (4, 8 or 12)
+whose tile count lies nearest the planned 19,000 cells. We synthesized the
+tile alone at each value, at SS for 709 ps, and chose 12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - R
+     - 4
+     - 8
+     - 12
+   * - tile cells at first synthesis
+     - 9,413
+     - 12,142
+     - 14,143
+
+At R = 4 the tile is a third smaller than at 12, as expected. At 12 it
+stays about a quarter below the plan.
+
+The top's own logic came to about 61,900 cells at R = 12, against the plan's
+38,000 and our estimate of 40,000 to 43,000, so it is about 60% above the
+plan and 45% above the estimate. We accept this known overrun because it
+stays within the sign-off size bar of 114,000, and R stays at 12. The RoPE
+is the main contributor, with its recurrence states, step registers and
+multipliers. Synthesized one by one, the top's units came to the counts
+below. They add up to more than the top's total, which is synthesized as a
+whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - unit
+     - cells, synthesized alone
+   * - ``attn_rope``
+     - 27,996
+   * - ``attn_egress``
+     - 10,405
+   * - ``attn_kv_store``
+     - 7,563
+   * - ``attn_sequencer``
+     - 7,487
+   * - ``attn_softmax``
+     - 5,640
+   * - ``attn_csr``
+     - 3,951
+   * - ``attn_score_tree``
+     - 3,033
+   * - ``attn_ingress``
+     - 956
+
+The tile's first synthesis also gave the worst slack of each register-file
+port, before any layout buffering:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - port
+     - slack (ps)
+   * - ``rd_score``
+     - −6
+   * - ``rd_update``
+     - +32
+   * - ``rd_drain``
+     - +50
+   * - ``wr_load``
+     - +418
+   * - ``wr_update``
+     - −160
+
+The write data of ``wr_update`` is broadcast to all 24 O rows of the tile,
+and synthesis leaves that fanout unbuffered. Placement buffers it, and the
+slack of every port is reported again at sign-off.
 
 Floorplan
 =========
