@@ -288,7 +288,7 @@ class AttentionEngine:
             self._run()
             return False
         if address in (CHUNK_BASE, CHUNK_LEN):
-            if not self.idle:
+            if not self.chunk_start_open:
                 return True
             if address == CHUNK_BASE:
                 self.chunk_base = data & 0xFFFF

@@ -39,6 +39,7 @@ module attn_csr (
   input  logic               status_window_wait,
   input  logic               status_flushing,
   input  logic               status_idle,
+  input  logic               chunk_start_open,
   input  logic               err_nan,
   input  logic               err_rope_sequence,
   input  logic               err_frame,
@@ -185,13 +186,13 @@ module attn_csr (
       refuse = !rope_open;
     end else if (request_write) begin
       if (hit_ctrl) begin
-        refuse = request_wdata[2] & !status_idle;
+        refuse = request_wdata[2] & !chunk_start_open;
       end else if (hit_window_base | hit_step) begin
         refuse = !rope_open;
       end else if (hit_chunk_base) begin
-        refuse = !status_idle;
+        refuse = !chunk_start_open;
       end else if (hit_chunk_len) begin
-        refuse = !status_idle | !chunk_len_legal;
+        refuse = !chunk_start_open | !chunk_len_legal;
       end
     end
   end

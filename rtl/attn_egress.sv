@@ -11,6 +11,7 @@ module attn_egress
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  port_rst,
   input  logic                  scan_en,
   input  logic                  ctrl_abort,
 
@@ -451,6 +452,8 @@ module attn_egress
   assign skid_count_kept = (skid_count == 2'd0) ? 2'd0 : (skid_count == 2'd1) ? {1'b0, keep_first} : {1'b0, keep_first} + {1'b0, keep_second};
   assign skid_count_next = abort_kill ? skid_count_kept : skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
 
+  // port_rst leads rst by one cycle, so out_tvalid is low in every cycle in
+  // which the egress is in reset
   always_ff @(posedge clk) begin
     if (rst) begin
       out_tvalid <= 1'b0;
@@ -458,7 +461,9 @@ module attn_egress
       skid_read <= 1'b0;
       skid_write <= 1'b0;
     end else begin
-      if (abort_hold || abort_kill) begin
+      if (port_rst) begin
+        out_tvalid <= 1'b0;
+      end else if (abort_hold || abort_kill) begin
         out_tvalid <= out_tvalid && !out_tready;
       end else if (take) begin
         out_tvalid <= skid_count != 2'd0 || incoming;

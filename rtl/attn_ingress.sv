@@ -8,6 +8,7 @@
 module attn_ingress (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
   input  logic        scan_en,
 
   input  logic [63:0] in_tdata,
@@ -242,8 +243,10 @@ module attn_ingress (
   assign reserved = occupancy + {2'd0, beat_in} + {2'd0, in_tready};
   assign credit_ok = (reserved < 3'(DEPTH));
 
+  // port_rst leads rst by one cycle, so no beat moves at an edge where the
+  // logic behind the pins is already in reset
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || port_rst) begin
       in_tready <= 1'b0;
     end else begin
       in_tready <= flush_now | (ctrl_enable & credit_ok);

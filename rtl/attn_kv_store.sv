@@ -4,7 +4,8 @@
 // in the first cycle in which no read of that SRAM is due. K and V rows take
 // slots in arrival order, and a row at the wrong position still takes its slot
 // but marks it bad. The K and V words of a slot are read for the sequencer and
-// sent on to the sixteen tiles.
+// sent on to the sixteen tiles. A chunk start empties both kinds of slots at a
+// row boundary, so that the row held at CHUNK_LEN then fills slot 0.
 module attn_kv_store
   import attn_pkg::*;
 (
@@ -70,6 +71,10 @@ module attn_kv_store
   logic        row_end;
   logic        row_marked;
 
+  // chunk start
+  logic        clear_waiting;
+  logic        clear_now;
+
   // pending word writes
   logic [GROUPS-1:0] pending;
   logic [GROUPS-1:0] pending_value;
@@ -94,9 +99,9 @@ module attn_kv_store
   logic [127:0] key_word [GROUPS];
   logic [127:0] value_word [GROUPS];
 
-  assign key_full = key_fill >= chunk_len;
-  assign value_full = value_fill >= chunk_len;
-  assign idle = !row_active && pending == '0;
+  assign key_full = clear_waiting || key_fill >= chunk_len;
+  assign value_full = clear_waiting || value_fill >= chunk_len;
+  assign idle = !row_active && pending == '0 && !clear_waiting;
 
   // slot of a new row and its position check
   assign slot_next = beat_value ? value_fill[8:0] : key_fill[8:0];
@@ -106,10 +111,24 @@ module attn_kv_store
   assign row_end = beat_valid && beat_index == 4'd15 && !ctrl_abort;
   assign row_marked = row_bad || beat_bad;
 
+  // The CSR accepts a chunk start only while no row is in the store and none
+  // can start before the pulse, so the clear normally happens at once. Should a
+  // row still be in progress, it finishes in the old chunk and no new row
+  // starts until the clear, rather than have the clear cut it in two.
+  assign clear_now = (ctrl_chunk_start || clear_waiting) && !row_active && !(beat_valid && beat_index == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_waiting <= 1'b0;
+    end else begin
+      clear_waiting <= (ctrl_chunk_start || clear_waiting) && !clear_now;
+    end
+  end
+
   // A row cut short by an abort gives its slot back, so the next row of its
   // kind fills the same slot. Its words already written are overwritten then.
   always_ff @(posedge clk) begin
-    if (rst || ctrl_chunk_start) begin
+    if (rst || clear_now) begin
       key_fill <= 10'd0;
       value_fill <= 10'd0;
       key_first_bad <= NO_SLOT;
@@ -164,7 +183,7 @@ module attn_kv_store
   // Stored counts follow the last group's write one cycle later, which still
   // leaves the sequencer's first read of the slot two cycles behind the write.
   always_ff @(posedge clk) begin
-    if (rst || ctrl_chunk_start) begin
+    if (rst || clear_now) begin
       last_written <= 1'b0;
     end else begin
       last_written <= write_done[GROUPS-1];
@@ -176,7 +195,7 @@ module attn_kv_store
   end
 
   always_ff @(posedge clk) begin
-    if (rst || ctrl_chunk_start) begin
+    if (rst || clear_now) begin
       key_stored <= 10'd0;
       value_stored <= 10'd0;
     end else if (last_written) begin
@@ -279,7 +298,7 @@ module attn_kv_store
     assign write_done[g] = (write_go_key != 2'b00) || (write_go_value != 2'b00);
 
     always_ff @(posedge clk) begin
-      if (rst || ctrl_chunk_start) begin
+      if (rst || clear_now) begin
         pending[g] <= 1'b0;
       end else if (word_end) begin
         pending[g] <= 1'b1;

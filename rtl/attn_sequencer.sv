@@ -71,10 +71,11 @@ module attn_sequencer
   input  logic                  drain_done_set,
   input  logic                  egress_empty,
 
-  // STATUS.idle
+  // STATUS.idle and chunk start acceptance
   input  logic                  ingress_at_boundary,
   input  logic                  rope_empty,
   output logic                  status_idle,
+  output logic                  chunk_start_open,
 
   // tile ports
   output logic [TILES-1:0]      q_valid,
@@ -264,7 +265,10 @@ module attn_sequencer
   logic [1:0]  lookup_head;
   logic [16:0] bad_position;
   logic        lookup_error;
+  logic        blocks_free;
   logic        sequencer_idle;
+  logic        engine_idle;
+  logic        held_at_limit;
 
   // gated clocks
   logic        popped_clk;
@@ -859,21 +863,29 @@ module attn_sequencer
   end
 
   // ---------------------------------------------------------------------------
-  // STATUS.idle
+  // STATUS.idle and chunk start acceptance
 
-  assign sequencer_idle = buffer_count == 2'd0
-                       && !popped_valid
-                       && set_state[0] == SET_FREE
-                       && set_state[1] == SET_FREE
-                       && load_count[0] == 4'd0
-                       && load_count[1] == 4'd0
-                       && block_busy == 2'b00;
+  assign blocks_free = set_state[0] == SET_FREE
+                    && set_state[1] == SET_FREE
+                    && load_count[0] == 4'd0
+                    && load_count[1] == 4'd0
+                    && block_busy == 2'b00;
+
+  assign sequencer_idle = buffer_count == 2'd0 && !popped_valid && blocks_free;
+  assign engine_idle = sequencer_idle && store_idle && egress_empty && ingress_at_boundary && rope_empty;
+
+  // A K or V row waiting at CHUNK_LEN sits at the buffer head, so nothing
+  // behind it moves until a chunk start lets it into slot 0. With no Q row
+  // loaded and no block left, that chunk start races with nothing.
+  assign held_at_limit = buffer_count != 2'd0 && !discard && !head_query && !slot_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       status_idle <= 1'b0;
+      chunk_start_open <= 1'b0;
     end else begin
-      status_idle <= sequencer_idle && store_idle && egress_empty && ingress_at_boundary && rope_empty;
+      status_idle <= engine_idle;
+      chunk_start_open <= engine_idle || (held_at_limit && !popped_valid && blocks_free && store_idle);
     end
   end
 

@@ -72,6 +72,7 @@ module daejeon_attn
   logic              status_window_wait;
   logic              status_flushing;
   logic              status_idle;
+  logic              chunk_start_open;
   logic              ingress_at_boundary;
   logic              err_nan;
   logic              err_rope_sequence;
@@ -216,6 +217,7 @@ module daejeon_attn
   attn_ingress u_ingress (
     .clk(clk),
     .rst(rst),
+    .port_rst(reset_pipe[0]),
     .scan_en(scan_en),
     .in_tdata(in_tdata),
     .in_tuser(in_tuser),
@@ -309,6 +311,7 @@ module daejeon_attn
     .status_window_wait(status_window_wait),
     .status_flushing(status_flushing),
     .status_idle(status_idle),
+    .chunk_start_open(chunk_start_open),
     .err_nan(err_nan),
     .err_rope_sequence(err_rope_sequence),
     .err_frame(err_frame),
@@ -407,6 +410,7 @@ module daejeon_attn
     .ingress_at_boundary(ingress_at_boundary),
     .rope_empty(rope_empty),
     .status_idle(status_idle),
+    .chunk_start_open(chunk_start_open),
     .q_valid(q_valid),
     .q_set(q_set),
     .q_row(q_row),
@@ -463,6 +467,7 @@ module daejeon_attn
   attn_egress u_egress (
     .clk(clk),
     .rst(rst),
+    .port_rst(reset_pipe[0]),
     .scan_en(scan_en),
     .ctrl_abort(ctrl_abort),
     .drain_request_valid(drain_request_valid),

@@ -487,6 +487,16 @@ def test_kv_held_at_chunk_len():
     assert engine.k_bad[0]
 
 
+def test_held_row_takes_the_new_chunk_base():
+    # the next chunk's base is written while the row is held, then chunk_start
+    engine = identity_engine(chunk_len=1)
+    push_kv(engine, 0, 0, ONE)
+    engine.push_row(am.KIND_K, 1, 0, [0] * 64)
+    assert not engine.write(am.CHUNK_BASE, 1)
+    assert not engine.write(am.CTRL, 5)
+    assert engine.k_count == 1 and not engine.k_bad[0]
+
+
 def test_chunk_start_refused_while_block_runs():
     # a Q row loaded into an open block keeps chunk_start out
     engine = identity_engine(chunk_len=1)
