@@ -1,0 +1,75 @@
+====
+Runs
+====
+
+Each row is one run of the flow from committed files, at the commit named. Timing
+is at SS (0.63 V, 100 C) with 5% derates and 21 ps of setup uncertainty, scan
+flops in place and ideal clocks until the tree is built. Hold before the tree is
+shown for information only. Areas are standard-cell areas without taps, fill or
+decap. The records below give the paths, diagnosis and fix of each run that
+decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um²)
+     - cells
+   * - r01
+     - 9699976
+     - attn_tile
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,592
+     - 14,465
+   * - r01
+     - 9699976
+     - daejeon_attn
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 65,515 (33 macros)
+   * - r02
+     - 9699976
+     - attn_tile
+     - placement
+     - +29.3
+     - 0
+     - −8.7
+     - 0.096
+     - not routed
+     - 3,113
+     - 16,807 with taps
+   * - r03
+     - 9699976
+     - daejeon_attn
+     - placement
+     - −21.2
+     - −256.3
+     - −18.6
+     - 0.100
+     - not routed
+     - 13,697
+     - 79,191 with taps
+
+Records:
+
+* `r01_first_synthesis.rst`: first synthesis counts and the choice of ``RESIDENT_ROWS``.
+* `r02_tile_placement.rst`: the tile's placement, its column slices and the repair settings.
+* `r03_top_placement.rst`: the top's placement, the grid over the tiles, and the two failing path groups.
