@@ -74,14 +74,19 @@ SCORE_LAT = 5
 DRAIN_LAT = 2
 UPDATE_LAT = 5
 Q_LAT = 2
+NOISE_SEED = 77
 
 
 class TilePlan:
     """Port cycles of one tile run, checked against the tile's timing contract."""
 
-    def __init__(self, rows):
+    def __init__(self, rows, noise=None):
         self.rows = rows
         self.cycles = {}
+        self.resets = []
+
+        # random fields on idle ports, and on every port while the tile's logic is in reset
+        self.noise = noise
 
     def slot(self, cycle):
         return self.cycles.setdefault(cycle, {})
@@ -107,6 +112,10 @@ class TilePlan:
     def drain(self, cycle, set_, row):
         self.put(cycle, "drain", (set_, row))
 
+    def reset(self, cycle, length):
+        """rst_n low in port cycles cycle to cycle+length-1."""
+        self.resets.append((cycle, length))
+
     def evaluate(self):
         """Apply the contract in cycle order; return records and the expected outputs."""
         q_store = {}
@@ -120,8 +129,26 @@ class TilePlan:
         drains = []
         lines = []
         issued_sets = {}
+
+        # The two tile flops put the logic in reset from the third cycle of rst_n
+        # low to the second cycle after it. Every message then is dropped, and we
+        # keep the pipelines empty from six cycles before, so nothing is in flight.
+        # The Q and O rows carry no reset and keep their contents.
+        reset_low = set()
+        reset_logic = set()
+        for start, length in self.resets:
+            reset_low.update(range(start, start + length))
+            reset_logic.update(range(start + 2, start + length + 2))
+            for cycle in range(start - 6, start + length + 2):
+                if self.cycles.get(cycle):
+                    raise ValueError(f"message in port cycle {cycle}, beside the reset at {start}")
+            last = max(last, start + length + 2)
+
         for cycle in range(last + 1):
             slot = self.cycles.get(cycle, {})
+            if cycle in reset_logic:
+                key = None
+                v_store = [None, None]
 
             # issue: sees Q loaded at least two cycles before
             if "iss" in slot:
@@ -176,7 +203,7 @@ class TilePlan:
                     raise ValueError(f"drain of an empty row in {cycle}")
                 drains.append(sum(values[j] << 32 * j for j in range(4)))
 
-            lines.append(self.encode(slot))
+            lines.append(self.encode(slot, cycle in reset_logic) | int(cycle in reset_low) << 141)
 
         # one record per run of equal lines
         records = []
@@ -197,25 +224,39 @@ class TilePlan:
         records.append(REC_END << 156)
         return records, len(lines), len(scores), len(drains)
 
-    @staticmethod
-    def encode(slot):
+    def encode(self, slot, in_reset=False):
         word = 0
+        if self.noise is not None:
+            # port: lowest field bit, field width, valid bit
+            for low, width, valid in ((103, 37, 140), (96, 6, 102), (64, 32, None),
+                                      (30, 33, 63), (6, 23, 29), (0, 5, 5)):
+                word |= self.noise.getrandbits(width) << low
+                if in_reset and valid is not None:
+                    word |= 1 << valid
+        if in_reset:
+            return word
         if "q" in slot:
             set_, row, data = slot["q"]
+            word &= ~((1 << 141) - (1 << 103))
             word |= 1 << 140 | set_ << 139 | row << 135 | data << 103
         if "iss" in slot:
             set_, row, first, key = slot["iss"]
+            word &= ~((1 << 103) - (1 << 96))
             word |= 1 << 102 | set_ << 101 | row << 97 | first << 96
             if first:
+                word &= ~((1 << 96) - (1 << 64))
                 word |= key << 64
         if "v" in slot:
             select, value = slot["v"]
+            word &= ~((1 << 64) - (1 << 30))
             word |= 1 << 63 | select << 62 | value << 30
         if "prob" in slot:
             set_, row, first, select, p, shift = slot["prob"]
+            word &= ~((1 << 30) - (1 << 6))
             word |= 1 << 29 | set_ << 28 | row << 24 | first << 23 | select << 22 | p << 14 | shift << 6
         if "drain" in slot:
             set_, row = slot["drain"]
+            word &= ~((1 << 6) - 1)
             word |= 1 << 5 | set_ << 4 | row
         return word
 
@@ -307,18 +348,64 @@ def tile_loop(rng, rows):
     return plan
 
 
+def tile_cancel(plan, rng, start, rows):
+    """Blocks of three keys whose last update cancels all but the low bits of O.
+
+    The first key loads O = v1 (1 or 256), the second adds a small p2 * v2 and
+    the third adds -v1, which leaves p2 * v2. The sum then loses up to 23 leading
+    bits, depending on the magnitudes of p2, v2 and v1.
+    """
+    cycle = start
+    for block in range(8):
+        set_ = block % 2
+        for row in range(rows):
+            plan.load_q(cycle - Q_LAT - row, set_, row, random_word(rng))
+
+        # 1 or 256 by column, and v2 from 2^-9 to 2^-2 with either sign
+        large = [(block + column) % 2 for column in range(4)]
+        v1 = [0x78 if large[column] else 0x38 for column in range(4)]
+        v2 = []
+        for column in range(4):
+            field = (2 * block + 3 * column) % 6
+            code = field << 3 | rng.randrange(8) if field else rng.randint(1, 7)
+            v2.append(rng.randrange(2) << 7 | code)
+        values = [sum(v1[j] << 8 * j for j in range(4)),
+                  sum(v2[j] << 8 * j for j in range(4)),
+                  sum((v1[j] | 0x80) << 8 * j for j in range(4))]
+
+        for key_index in range(3):
+            key = random_word(rng)
+            for row in range(rows):
+                plan.issue(cycle + row, set_, row, int(row == 0), key)
+            plan.write_v(cycle + 11, key_index % 2, values[key_index])
+            for row in range(rows):
+                if key_index == 1:
+                    # p2 from 2^-9 to 1 by row
+                    field = (row + block) % 7
+                    p = field << 3 | rng.randrange(8) if field else rng.randint(1, 7)
+                else:
+                    p = 0x38
+                plan.prob(cycle + 12 + row, set_, row, int(key_index == 0), key_index % 2, p, 0)
+            cycle += rows
+        for row in range(rows):
+            plan.drain(cycle + 12 + UPDATE_LAT - 1 + row, set_, row)
+    return cycle + 12 + UPDATE_LAT + rows
+
+
 def tile_first(rng, rows):
-    # masked rows, masked first keys over stale O, and large shifts
+    # masked rows, masked first keys over stale O, large shifts, and deep cancellation
     plan = TilePlan(rows)
     end = tile_blocks(plan, rng, 3, rows, [6, 1, 5], 30, 12)
     end = tile_blocks(plan, rng, 4, rows, [3, 4, 1, 2], end + 40, 12, masked=0.4, first_p_zero=0.5)
-    tile_blocks(plan, rng, 2, min(rows, 8), [5, 5], end + 40, 10, masked=0.2, wide=0.5)
+    end = tile_blocks(plan, rng, 2, min(rows, 8), [5, 5], end + 40, 10, masked=0.2, wide=0.5)
+    tile_cancel(plan, rng, end + 40, rows)
     return plan
 
 
 def tile_vswitch(rng, rows):
-    # V written at the earliest and the latest legal cycle, odd and even key counts
-    plan = TilePlan(rows)
+    # V written at the earliest and the latest legal cycle, odd and even key counts,
+    # with random fields on idle ports
+    plan = TilePlan(rows, noise=random.Random(NOISE_SEED))
     end = tile_blocks(plan, rng, 3, rows, [3, 2, 5], 30, 12, v_early=True)
     end = tile_blocks(plan, rng, 3, rows, [2, 3, 1], end + 40, 12, v_early=False)
     tile_blocks(plan, rng, 4, 4, [3, 2, 1, 4], end + 40, 7, v_early=True)
@@ -350,9 +437,28 @@ def tile_qload(rng, rows):
     return plan
 
 
+def tile_reset(plan, rng, start, rows, length=32):
+    """A tile reset with random messages on every port while the logic is in it.
+
+    The message ports take nothing then, and the rows loaded before the reset
+    are issued, updated and drained from the first cycle after it.
+    """
+    plan.reset(start, length)
+    first = start + length + 2
+    key = random_word(rng)
+    plan.write_v(first, 0, random_word(rng))
+    for row in range(rows):
+        plan.issue(first + row, 0, row, int(row == 0), key)
+        plan.drain(first + row, 1, row)
+        plan.prob(first + 1 + row, 1, row, 0, 0, random_probability(rng), random_shift(rng))
+        plan.drain(first + rows + UPDATE_LAT + 1 + row, 1, row)
+    return first + 2 * rows + UPDATE_LAT + 2
+
+
 def tile_drain(rng, rows):
-    # drains in the fifth cycle after the last update, back to back, and beside updates
-    plan = TilePlan(rows)
+    # drains in the fifth cycle after the last update, back to back, beside updates,
+    # and across a tile reset, with random fields on idle ports
+    plan = TilePlan(rows, noise=random.Random(NOISE_SEED))
     end = tile_blocks(plan, rng, 4, rows, [2, 3, 2, 2], 30, 12)
     end = tile_blocks(plan, rng, 3, rows, [1, 1, 1], end + 40, 12, drain_gap=(0, 3))
     cycle = end + 40
@@ -361,6 +467,7 @@ def tile_drain(rng, rows):
         plan.drain(cycle + rows + row, 1, row)
     plan.drain(cycle + 2 * rows, 0, 0)
     plan.drain(cycle + 2 * rows + 1, 0, 0)
+    tile_reset(plan, rng, cycle + 2 * rows + 10, rows)
     return plan
 
 
@@ -588,6 +695,15 @@ class Scenario:
             for e in range(4):
                 data |= elements[4 * beat_index + e] << 16 * e
             self.beat(data, user, lasts[beat_index], defer=beat_index >= split)
+
+    def row_of(self, kind, position, elements, head=0, pass_end=0):
+        """A row of the given BF16 codes, sent beat by beat."""
+        user = pass_end << 20 | position << 4 | head << 2 | kind
+        for beat_index in range(16):
+            data = 0
+            for e in range(4):
+                data |= elements[4 * beat_index + e] << 16 * e
+            self.beat(data, user, int(beat_index == 15))
 
     def wait_rows(self, limit=200000):
         """Wait for every row that the model has sent so far."""
@@ -843,7 +959,87 @@ def top_rope_order(rows):
     s.queries(126, 5)
     s.wait_rows()
     s.status()
+
+    # a chunk of 260 slots, so that the upper half of every SRAM is written and read
+    s.program_seeds(0, (3, 4))
+    s.write(CTRL, ENABLE | CHUNK_START)
+    s.write(CHUNK_BASE, 0)
+    s.write(CHUNK_LEN, 260)
+    s.keys(0, 260)
+    s.queries(256, 3)
+    s.wait_rows()
+    s.status()
+
+    rope_ties(s)
     return s
+
+
+def rope_ties(s):
+    """Rotations that land exactly on an E4M3 rounding tie.
+
+    Any error in the sum of a rotation, or a step that misses its own tie by one
+    LSB, then moves a code by one step. The keys and queries are large where the
+    ties are not, so that every moved code shifts a score by several units.
+    """
+    one = 0x3F80
+    large = 0x4480
+    zeros = (0x0000, 0x8000)
+    rng = random.Random(11)
+
+    # Window 0 seeds c = s = a tie, either 0.265625 (even below) or 0.296875
+    # (even above). Windows 1 to 4 take random steps and sines and a cosine that
+    # puts c*C - s*S half an LSB beside such a tie, on the side where the tie wins.
+    ties_down = (0x4400, 0x5400, 0x6400, 0x7400)
+    ties_up = (0x4C00, 0x5C00, 0x6C00, 0x7C00)
+    for pair in range(32):
+        while True:
+            step_cos = rng.randrange(0x8001, 0x10000, 2)
+            step_sin = rng.randint(-0x4000, 0x4000)
+            if step_sin and math.gcd(step_sin, step_cos) == 1:
+                break
+        s.write(STEP + 8 * pair, step_cos & 0x3FFFF)
+        s.write(STEP + 8 * pair + 4, step_sin & 0x3FFFF)
+
+        tie = 0x4400 if pair // 2 % 2 == 0 else 0x4C00
+        s.write(SEED + 8 * pair, tie)
+        s.write(SEED + 8 * pair + 4, tie)
+        for window in range(1, 5):
+            if (pair // 2 + window) % 2 == 0:
+                target = rng.choice(ties_down) << 16 | 0x8000
+            else:
+                target = (rng.choice(ties_up) << 16) - 0x8000
+            sin = -target * pow(step_sin, -1, step_cos) % step_cos
+            cos = (target + sin * step_sin) // step_cos
+            entry = 32 * window + pair
+            s.write(SEED + 8 * entry, cos & 0x3FFFF)
+            s.write(SEED + 8 * entry + 4, sin & 0x3FFFF)
+
+    # at position 0 one element of each pair is zero, and the other meets the seed
+    def zero_pairs(value):
+        elements = []
+        for pair in range(32):
+            pattern = pair // 4 % 4
+            zero = zeros[pattern % 2]
+            elements += [zero, value] if pattern < 2 else [value, zero]
+        return elements
+
+    s.write(CTRL, ENABLE | CHUNK_START)
+    s.write(CHUNK_BASE, 0)
+    s.write(CHUNK_LEN, 2)
+    s.row_of(K, 0, zero_pairs(one))
+    s.row(V, 0)
+    s.row_of(K, 1, [large] * 64)
+    s.row(V, 1)
+    for head in range(4):
+        s.row_of(Q, 0, zero_pairs(large), head)
+    s.queries(1, 1, last_pass_end=False)
+
+    # one step after each reseed the cosine is the tie, and x = 1, y = 0 shows it
+    for window in range(1, 5):
+        s.row(Q, 64 * window)
+        s.row_of(Q, 64 * window + 1, [one, 0] * 32, pass_end=int(window == 4))
+    s.wait_rows()
+    s.status()
 
 
 def top_malformed(rows):
@@ -960,6 +1156,11 @@ def top_apb(rows):
         s.write(STEP + 4 * index, value | 0xFFFC0000 * (index % 2))
     for index in range(64):
         s.read(STEP + 4 * index)
+    for index in range(64):
+        value = values[index] ^ (0x20000 if index % 3 == 0 else 0) ^ (0x15555 if index % 5 == 0 else 0)
+        s.write(STEP + 4 * index, value ^ 0x3FFFF | 0xFFFC0000 * (index % 2 == 0))
+    for index in range(64):
+        s.read(STEP + 4 * index)
 
     # seeds of index 0 and 1 in full, the first and last pair of the others
     s.write(WINDOW_BASE, 0)
@@ -987,7 +1188,13 @@ def top_apb(rows):
     s.write(CHUNK_BASE, 0)
     s.write(CHUNK_LEN, 8)
     s.write(CTRL, ENABLE)
-    s.keys(0, 8)
+    for position in range(8):
+        s.row(K, position)
+        if position == 2:
+            # infinities saturate with no nan error
+            s.row_of(V, position, [(0x7F80, 0xFF80, 0x3F80, 0x7F80, 0xFF80)[e % 5] for e in range(64)])
+        else:
+            s.row(V, position)
     s.queries(0, 3)
     s.wait_rows()
     s.status()
@@ -1023,7 +1230,9 @@ def top_apb(rows):
             s.row(V, position, shape=RAW, seed=seed_with_nan(0x5EED))
         else:
             s.row(V, 60 if position == 6 else position, shape=SMALL)
-    s.queries(0, 3)
+
+    # blocks of both sets see the bad slot 6
+    s.queries(0, 12)
     s.wait_rows()
     s.status()
     s.write(STATUS, 0x100)
@@ -1032,6 +1241,53 @@ def top_apb(rows):
     s.status()
     s.write(CTRL, ENABLE | CHUNK_START)
     s.read(CTRL)
+    s.status()
+
+    # chunk_start is taken while a K row waits at the CHUNK_LEN limit with no
+    # block in the engine, and the row then fills slot 0
+    s.write(CHUNK_LEN, 4)
+    s.keys(0, 4)
+    s.queries(0, 3)
+    s.wait_rows()
+    s.row(K, 0)
+    s.row(V, 0)
+    s.bench(OP_WAIT_STALL, c=20000, d=200)
+    s.status()
+    s.write(CTRL, ENABLE | CHUNK_START)
+    s.keys(1, 3)
+    s.queries(0, 3)
+    s.wait_rows(20000)
+    s.status()
+
+    # refused while a block waits for the V row that sits behind the held K row
+    s.write(CTRL, ENABLE | CHUNK_START)
+    for position in range(4):
+        s.row(K, position)
+        if position < 3:
+            s.row(V, position)
+    s.queries(0, 4)
+    s.row(K, 0)
+    s.row(V, 3)
+    s.wait_rows()
+    s.bench(OP_WAIT_STALL, c=20000, d=200)
+    s.write(CTRL, ENABLE | CHUNK_START)
+    s.status()
+    s.write(CTRL, ABORT)
+    s.wait_ingress()
+    s.status()
+    s.write(CTRL, ENABLE)
+    s.status()
+
+    # a block that waits for its keys keeps the engine busy with the ingress empty
+    s.write(CTRL, ENABLE | CHUNK_START)
+    s.queries(0, 3)
+    s.wait_ingress()
+    s.wait_clk(200)
+    s.status()
+    s.write(CHUNK_LEN, 8)
+    s.write(CTRL, ENABLE | CHUNK_START)
+    s.keys(0, 4)
+    s.wait_rows()
     s.status()
     return s
 

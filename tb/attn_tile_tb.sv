@@ -97,7 +97,7 @@ module attn_tile_tb;
 
   // vectors
   logic [RECORD_W-1:0] records [RECORDS];
-  logic [140:0] stimulus[$];
+  logic [141:0] stimulus[$];
   logic [38:0] score_expected[$];
   logic [127:0] drain_expected[$];
 
@@ -112,6 +112,7 @@ module attn_tile_tb;
   longint unsigned cycle = 0;
   bit playing = 0;
   bit checking = 0;
+  logic [1:0] reset_history = '0;
 
   // figures
   longint unsigned issues = 0;
@@ -150,7 +151,7 @@ module attn_tile_tb;
       case (records[i][159:156])
         REC_CYCLE: begin
           for (int repeat_count = 0; repeat_count <= int'(records[i][155:144]); repeat_count++) begin
-            stimulus.push_back(records[i][140:0]);
+            stimulus.push_back(records[i][141:0]);
           end
         end
         REC_SCORE: begin
@@ -201,8 +202,9 @@ module attn_tile_tb;
     drain_row <= '0;
   endtask
 
-  // one port cycle of stimulus
-  task automatic drive(input logic [140:0] line);
+  // one port cycle of stimulus, with rst_n low where bit 141 is set
+  task automatic drive(input logic [141:0] line);
+    rst_n <= !line[141];
     q_valid <= line[140];
     q_set <= line[139];
     q_row <= line[138:135];
@@ -279,10 +281,16 @@ module attn_tile_tb;
         drive_idle();
         playing = 0;
       end else begin
-        logic [140:0] line;
+        logic [141:0] line;
+        bit dropped;
         line = stimulus.pop_front();
         drive(line);
-        if (line[102]) begin
+
+        // two tile flops retime rst_n, and the logic drops every message while in reset
+        dropped = reset_history[1];
+        reset_history = {reset_history[0], line[141]};
+
+        if (line[102] && !dropped) begin
           score_due.push_back(cycle + SCORE_LAT);
           issues = issues + 1;
           if (!issued_any) begin
@@ -290,11 +298,11 @@ module attn_tile_tb;
             issued_any = 1;
           end
         end
-        if (line[29]) begin
+        if (line[29] && !dropped) begin
           updates = updates + 1;
           last_update_cycle = cycle;
         end
-        if (line[5]) begin
+        if (line[5] && !dropped) begin
           drain_due.push_back(cycle + DRAIN_LAT);
         end
       end

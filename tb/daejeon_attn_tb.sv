@@ -10,8 +10,9 @@ module daejeon_attn_tb;
   localparam int RST_MIN_CLK = 32;
   localparam int PRESET_MIN_PCLK = 8;
 
-  // cycles from rst_n low until in_tready and out_tvalid must be low
-  localparam int RESET_ENTRY = 4;
+  // The first reset flop clears in_tready and out_tvalid at the second clk edge
+  // after rst_n falls, so the third edge finds them low
+  localparam int RESET_ENTRY = 2;
 
   // commands
   localparam logic [7:0] OP_END = 8'h00;
