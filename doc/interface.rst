@@ -488,14 +488,14 @@ Reserved bits read 0 and ignore writes. "W1" bits act when written 1 and read
      - base
      - RW
      - 0
-     - position of key slot 0, written only while idle
+     - position of key slot 0, written only under the ``chunk_start`` rule
    * - 0x010
      - CHUNK_LEN
      - 9:0
      - length
      - RW
      - 512
-     - slots in the chunk, 1 to 512, written only while idle
+     - slots in the chunk, 1 to 512, written only under the ``chunk_start`` rule
    * - 0x100 + 8i
      - STEP_C[i]
      - 17:0
@@ -591,14 +591,15 @@ with the outcome or the statement that the order is free.
      - The drain stops without losing data (see backpressure), and the
        block that needs the draining O set waits.
    * - CHUNK_BASE or CHUNK_LEN write against running blocks
-     - Accepted only while idle, otherwise PSLVERR with no effect.
+     - Accepted only while idle, or while the only work is a K or V row
+       held at CHUNK_LEN (the ``chunk_start`` rule), otherwise PSLVERR with
+       no effect.
    * - ``CTRL.chunk_start`` against K or V rows held at CHUNK_LEN
      - A held row keeps STATUS.idle at 0. ``chunk_start`` is still
        accepted while no Q row is loaded and no block is loaded, running or
        draining, and the held row then fills slot 0, checked against
-       CHUNK_BASE + 0. CHUNK_BASE and CHUNK_LEN cannot be changed while the
-       row is held, so a row of a chunk at another base fills slot 0 marked
-       bad. While a Q row or a block is still in the engine, ``chunk_start``
+       CHUNK_BASE + 0. CHUNK_BASE and CHUNK_LEN may be written first under
+       the same rule, so the row is checked against the new base. While a Q row or a block is still in the engine, ``chunk_start``
        ends with PSLVERR, and the host tries again once the blocks have
        drained. ``CTRL.abort`` also frees the row, which is dropped.
    * - ``CTRL.abort`` against rows in flight on the egress
@@ -650,7 +651,7 @@ any cycle of a transfer.
      - ``presetn`` low
    * - ``in_tready``
      - low from the third rising edge of ``clk`` after ``rst_n`` falls. A
-       beat that moves at one of these three edges is lost, and a partial
+       beat that moves at the first two edges is lost, and a partial
        row is dropped. After the reset the ingress expects beat 0 of a row
        and stays not ready until CTRL.enable is written 1.
      - unaffected

@@ -408,15 +408,14 @@ bad mark. It is accepted in two cases:
 * while the engine holds a K or V row at the CHUNK_LEN limit, no Q row is
   loaded and no block is loaded, running or draining.
 
-In the second case the held row then fills slot 0 and is checked against
-CHUNK_BASE + 0. CHUNK_BASE and CHUNK_LEN cannot be written while the row is
-held, because a held row shows as busy in STATUS (STATUS.idle has no such
-exception), so the new chunk keeps the old base and length. For example,
-with CHUNK_BASE = 0 and CHUNK_LEN = 128, the K row at position 0 of a new
-pass that arrives before ``chunk_start`` waits at the limit. Once the last
-block of the old pass has drained, ``chunk_start`` is accepted and the row
-fills slot 0 with a good mark. A held row at position 128 would fill slot 0
-too, but marked bad.
+CHUNK_BASE and CHUNK_LEN writes are accepted in the same two cases, so the
+host can set up the next chunk while its first row waits. The held row then
+fills slot 0 and is checked against the new CHUNK_BASE + 0. For example, with
+CHUNK_BASE = 0 and CHUNK_LEN = 128, the K row at position 128 of the next
+chunk arrives before ``chunk_start`` and waits at the limit. Once the last
+block of the old pass has drained, the host writes CHUNK_BASE = 128 and then
+``chunk_start``, and the row fills slot 0 with a good mark. Raising CHUNK_LEN
+above the count instead releases the row into the old chunk.
 
 The store keeps only the first bad K slot and the first bad V slot. Since
 the visited, unmasked slots of a row always start at slot 0, the output row's
@@ -731,12 +730,13 @@ table keep their contents (they have no reset). While the reset lasts,
 ``in_tready`` and ``out_tvalid`` are low, and APB accesses to the registers
 end with PSLVERR. The APB side stays usable.
 
-Entry takes three clock edges. The synchronizer's output falls at once, the
-two plain flops bring the reset to the top's logic at the second rising edge
-of ``clk`` after ``rst_n`` falls, and ``in_tready`` and ``out_tvalid`` are
-low from the third. A beat that moves on the ingress at one of these three
-edges is lost with its row, and a row that the egress has started is cut
-short. Release takes four edges the same way, after which ``in_tready``
+Entry takes two clock edges. The synchronizer's output falls at once, and
+the first plain flop clears ``in_tready`` and ``out_tvalid`` at the second
+rising edge of ``clk`` after ``rst_n`` falls, the same edge at which the second
+flop brings the reset to the rest of the top's logic. So no beat moves at an
+edge where the logic behind the pins is in reset. A beat that moves at the
+first two edges is lost with its row, and a row that the egress has started
+is cut short. Release takes four edges the same way, after which ``in_tready``
 stays low until CTRL.enable is written 1.
 
 ``presetn`` alone
