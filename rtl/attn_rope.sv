@@ -480,15 +480,29 @@ module attn_rope (
   end
 
   // ---------------------------------------------------------------------------
-  // stage 2: state and step words of both pairs
+  // stage 2: state words of both pairs and the Booth digits of their step words
+  // The step words are recoded here, where the stage has room, so that stage 3
+  // starts from the digit selects.
+  function automatic logic [26:0] booth_digits(input logic [17:0] word);
+    logic [18:0] padded;
+    logic [2:0]  group;
+    padded = {word, 1'b0};
+    for (int digit = 0; digit < 9; digit++) begin
+      group = padded[2*digit +: 3];
+      booth_digits[3*digit] = group[1] ^ group[0];
+      booth_digits[3*digit+1] = (group == 3'b011) | (group == 3'b100);
+      booth_digits[3*digit+2] = group[2];
+    end
+  endfunction
+
   logic [63:0] s2_data;
   logic        s2_stream;
   logic        s2_step;
   logic [3:0]  s2_beat;
   logic [17:0] s2_cos [2];
   logic [17:0] s2_sin [2];
-  logic [17:0] s2_step_cos [2];
-  logic [17:0] s2_step_sin [2];
+  logic [26:0] s2_step_cos_digits [2];
+  logic [26:0] s2_step_sin_digits [2];
   logic [71:0] step_group;
 
   assign step_group = step_values[s1_beat*72 +: 72];
@@ -501,47 +515,70 @@ module attn_rope (
     for (int half = 0; half < 2; half++) begin
       s2_cos[half] <= s1_cos[half];
       s2_sin[half] <= s1_sin[half];
-      s2_step_cos[half] <= step_group[36*half +: 18];
-      s2_step_sin[half] <= step_group[36*half+18 +: 18];
+      s2_step_cos_digits[half] <= booth_digits(step_group[36*half +: 18]);
+      s2_step_sin_digits[half] <= booth_digits(step_group[36*half+18 +: 18]);
     end
   end
 
   // ---------------------------------------------------------------------------
   // stage 3: step sums in carry-save form, modulo 2^34 (the result wraps to 18 bits)
-  // Each product is an AND array whose top row has negative weight; a row is
-  // inverted where its weight is negative, and the ones that complete those
-  // negations are added as one constant row.
-  localparam int STEP_ROWS = 37;
+  // Each product has nine radix-4 Booth rows, digit k as {negative, two, one}.
+  // A row is the selected multiple of the state word, inverted for a negative
+  // digit, with its sign bit flipped so that it needs no extension. The one that
+  // completes an inversion goes into a free bit of the next row, and the last
+  // digit's one and the constant of the flipped sign bits form a row of their own.
+  localparam int STEP_ROWS = 19;
+  // Minus the sign constants 2^(18+2k) of both products (k = 0..8), plus the
+  // rounding half 2^15 of RNE16, so that stage 5 only adds carries.
+  localparam logic [33:0] STEP_CONSTANT_ROW = 34'h8000 - (34'h15555 << 19);
 
-  function automatic logic [18*34-1:0] step_product_rows(input logic [17:0] x, input logic [17:0] y,
-                                                    input logic negative);
-    logic [33:0] extended;
+  function automatic logic [9*34-1:0] booth_rows(input logic [17:0] value, input logic [26:0] digits,
+                                                 input logic subtract);
+    logic [18:0] single;
+    logic [18:0] double;
+    logic [18:0] multiple;
+    logic        negative;
+    logic        negative_before;
     logic [33:0] row;
-    extended = {{16{x[17]}}, x};
-    for (int bit_index = 0; bit_index < 18; bit_index++) begin
-      row = y[bit_index] ? (extended << bit_index) : 34'd0;
-      step_product_rows[34*bit_index +: 34] = ((bit_index == 17) != negative) ? ~row : row;
+    single = {value[17], value};
+    double = {value, 1'b0};
+    negative_before = 1'b0;
+    for (int digit = 0; digit < 9; digit++) begin
+      negative = digits[3*digit+2] ^ subtract;
+      multiple = ({19{digits[3*digit]}} & single) | ({19{digits[3*digit+1]}} & double);
+      multiple = multiple ^ {19{negative}};
+      row = 34'({~multiple[18], multiple[17:0]}) << (2 * digit);
+      if (digit > 0) begin
+        row[2*digit-2] = negative_before;
+      end
+      booth_rows[34*digit +: 34] = row;
+      negative_before = negative;
     end
+  endfunction
+
+  // the last digit's one of both products, and the constant, which has no bits at 16 to 18
+  function automatic logic [33:0] booth_last_row(input logic first_negative, input logic second_negative);
+    return STEP_CONSTANT_ROW | {16'd0, first_negative & second_negative, first_negative ^ second_negative, 16'd0};
   endfunction
 
   logic [STEP_ROWS*34-1:0] cos_rows [2];
   logic [STEP_ROWS*34-1:0] sin_rows [2];
-  logic [3*34-1:0] cos_partial [2];
-  logic [3*34-1:0] sin_partial [2];
+  logic [4*34-1:0] cos_partial [2];
+  logic [4*34-1:0] sin_partial [2];
 
   for (genvar half = 0; half < 2; half++) begin : g_step_tree
-    assign cos_rows[half] = {34'd18,
-                             step_product_rows(s2_sin[half], s2_step_sin[half], 1'b1),
-                             step_product_rows(s2_cos[half], s2_step_cos[half], 1'b0)};
-    assign sin_rows[half] = {34'd2,
-                             step_product_rows(s2_cos[half], s2_step_sin[half], 1'b0),
-                             step_product_rows(s2_sin[half], s2_step_cos[half], 1'b0)};
+    assign cos_rows[half] = {booth_last_row(s2_step_cos_digits[half][26], !s2_step_sin_digits[half][26]),
+                             booth_rows(s2_sin[half], s2_step_sin_digits[half], 1'b1),
+                             booth_rows(s2_cos[half], s2_step_cos_digits[half], 1'b0)};
+    assign sin_rows[half] = {booth_last_row(s2_step_sin_digits[half][26], s2_step_cos_digits[half][26]),
+                             booth_rows(s2_cos[half], s2_step_sin_digits[half], 1'b0),
+                             booth_rows(s2_sin[half], s2_step_cos_digits[half], 1'b0)};
 
-    // three rows are left, so that the last level runs ahead of the adder
+    // four rows are left, and stage 4 takes the last two levels
     attn_csa_tree #(
       .ROWS(STEP_ROWS),
       .WIDTH(34),
-      .LEAVE(3)
+      .LEAVE(4)
     ) u_cos_tree (
       .rows(cos_rows[half]),
       .reduced(cos_partial[half])
@@ -550,15 +587,15 @@ module attn_rope (
     attn_csa_tree #(
       .ROWS(STEP_ROWS),
       .WIDTH(34),
-      .LEAVE(3)
+      .LEAVE(4)
     ) u_sin_tree (
       .rows(sin_rows[half]),
       .reduced(sin_partial[half])
     );
   end
 
-  logic [3*34-1:0] s3_cos_partial [2];
-  logic [3*34-1:0] s3_sin_partial [2];
+  logic [4*34-1:0] s3_cos_partial [2];
+  logic [4*34-1:0] s3_sin_partial [2];
   logic [63:0] s3_data;
   logic        s3_stream;
   logic        s3_step;
@@ -580,9 +617,47 @@ module attn_rope (
   end
 
   // ---------------------------------------------------------------------------
-  // stage 4: exact step sums
-  logic [33:0] s4_cos_sum [2];
-  logic [33:0] s4_sin_sum [2];
+  // stage 4: step sums with the rounding half, reduced to two rows. The low 16
+  // bits are added for their carry and tie, and the high 18 bits are left to stage 5.
+  // The low sum is zero exactly when a ^ b equals (a | b) shifted left by one, which
+  // needs no carry chain.
+  function automatic logic [1:0] low_carry_tie(input logic [2*34-1:0] rows);
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [16:0] sum;
+    first = rows[0 +: 16];
+    second = rows[34 +: 16];
+    sum = {1'b0, first} + {1'b0, second};
+    return {sum[16], (first ^ second) == 16'((first | second) << 1)};
+  endfunction
+
+  logic [2*34-1:0] cos_rows_left [2];
+  logic [2*34-1:0] sin_rows_left [2];
+
+  for (genvar half = 0; half < 2; half++) begin : g_step_rows
+    attn_csa_tree #(
+      .ROWS(4),
+      .WIDTH(34)
+    ) u_cos_rows (
+      .rows(s3_cos_partial[half]),
+      .reduced(cos_rows_left[half])
+    );
+
+    attn_csa_tree #(
+      .ROWS(4),
+      .WIDTH(34)
+    ) u_sin_rows (
+      .rows(s3_sin_partial[half]),
+      .reduced(sin_rows_left[half])
+    );
+  end
+
+  logic        s4_cos_carry [2];
+  logic        s4_sin_carry [2];
+  logic        s4_cos_tie [2];
+  logic        s4_sin_tie [2];
+  logic [35:0] s4_cos_high [2];
+  logic [35:0] s4_sin_high [2];
   logic [63:0] s4_data;
   logic        s4_stream;
   logic        s4_step;
@@ -598,25 +673,30 @@ module attn_rope (
     for (int half = 0; half < 2; half++) begin
       s4_cos[half] <= s3_cos[half];
       s4_sin[half] <= s3_sin[half];
-      s4_cos_sum[half] <= s3_cos_partial[half][0 +: 34] + s3_cos_partial[half][34 +: 34] + s3_cos_partial[half][68 +: 34];
-      s4_sin_sum[half] <= s3_sin_partial[half][0 +: 34] + s3_sin_partial[half][34 +: 34] + s3_sin_partial[half][68 +: 34];
+      {s4_cos_carry[half], s4_cos_tie[half]} <= low_carry_tie(cos_rows_left[half]);
+      {s4_sin_carry[half], s4_sin_tie[half]} <= low_carry_tie(sin_rows_left[half]);
+      s4_cos_high[half] <= {cos_rows_left[half][50 +: 18], cos_rows_left[half][16 +: 18]};
+      s4_sin_high[half] <= {sin_rows_left[half][50 +: 18], sin_rows_left[half][16 +: 18]};
     end
   end
 
   // RNE16 of the step
+  // The half is already added, so the carry out of the low bits rounds up. A tie
+  // leaves the low bits zero after that, and its result is made even.
   logic [17:0] step_cos [2];
   logic [17:0] step_sin [2];
 
-  function automatic logic [17:0] round_step(input logic [33:0] sum);
-    logic up;
-    up = sum[15] & (sum[16] | (sum[14:0] != 15'd0));
-    return sum[33:16] + {17'd0, up};
+  function automatic logic [17:0] round_step(input logic [35:0] high, input logic carry, input logic tie);
+    logic [17:0] rounded;
+    rounded = high[0 +: 18] + high[18 +: 18] + {17'd0, carry};
+    rounded[0] = rounded[0] & !tie;
+    return rounded;
   endfunction
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      step_cos[half] = round_step(s4_cos_sum[half]);
-      step_sin[half] = round_step(s4_sin_sum[half]);
+      step_cos[half] = round_step(s4_cos_high[half], s4_cos_carry[half], s4_cos_tie[half]);
+      step_sin[half] = round_step(s4_sin_high[half], s4_sin_carry[half], s4_sin_tie[half]);
     end
   end
 
@@ -835,6 +915,7 @@ module attn_rope (
       logic signed [9:0] a_exponent;
       logic signed [9:0] b_exponent;
       logic a_bigger;
+      logic a_later;
       logic signed [9:0] difference;
 
       first = 3'(4 * (output_index / 2) + ((output_index % 2 == 0) ? 0 : 2));
@@ -848,7 +929,10 @@ module attn_rope (
       a_bigger = s8_zero[second]
                | (!s8_zero[first] & ((a_exponent > b_exponent)
                                    | ((a_exponent == b_exponent) & (a_significand >= b_significand))));
-      difference = a_bigger ? (a_exponent - b_exponent) : (b_exponent - a_exponent);
+      // Equal exponents give a distance of 0 either way, so the distance skips
+      // the significand compare.
+      a_later = s8_zero[second] | (!s8_zero[first] & (a_exponent > b_exponent));
+      difference = a_later ? (a_exponent - b_exponent) : (b_exponent - a_exponent);
 
       s9_sign[output_index] <= a_bigger ? a_sign : b_sign;
       s9_subtract[output_index] <= a_sign ^ b_sign;
