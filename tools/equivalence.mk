@@ -1,0 +1,16 @@
+# Equivalence of each level's last layout netlist to its RTL, by eqcheck.
+# The top's tiles are black boxes compared at their pins.
+EQUIV_SCRIPT := tools/equivalence.sh
+
+define equivalence_rules
+.PHONY: equivalence-$(1)
+equivalence-$(1): $$($(1)_RESULTS)/$$($(1)_CHECK_STAGE).v $$($(1)_RESULTS)/1_synth.v
+	FLOW_HOME=$$(FLOW_HOME) $$(EQUIV_SCRIPT) $(1) $$($(1)_RESULTS)/$$($(1)_CHECK_STAGE).v \
+	  $$($(1)_BUILD)/synth/stages $$($(1)_BUILD)/equivalence $$(SRAM_LIBS_$(1))
+endef
+
+SRAM_LIBS_daejeon_attn := $(SRAM_LIBS)
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+.PHONY: equivalence
+equivalence: $(foreach level,$(LEVELS),equivalence-$(level))

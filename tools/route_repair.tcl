@@ -1,0 +1,8 @@
+# Setup and hold repair on extracted wires, rerouting what it changes. The
+# global-route estimate left a few port hold paths at the fast corner short.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_routed_timing -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# The router's report is from before the repair, so the final wires are checked again
+drt::check_drc -output_file $::env(REPORTS_DIR)/5_route_drc.rpt
