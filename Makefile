@@ -1,8 +1,11 @@
 # Daejeon-ATTN build: synthesis and layout of the tile and the top.
 #
-#   make                        every level through placement
-#   make attn_tile-place        one level up to one stage (synth, floorplan, place, cts, route, final)
+#   make                        every level as far as its flow goes
+#   make attn_tile-place        one level up to one stage (synth, floorplan, place, cts, grt, route, final, gds)
 #   make attn_tile-placed-def   the placed DEF that signoff run --early reads
+#   make ci-flow                the flow of every level and its checks, as CI runs them
+#   make early-attn_tile        sign-off's early run on the placed level
+#   make equivalence            the last netlist of each level against its RTL
 #
 # Each stage keeps its database in build/LEVEL/results and is redone only when
 # the content of its inputs changes.
@@ -27,11 +30,20 @@ daejeon_attn_BLACKBOXES := attn_tile
 daejeon_attn_MACRO_LIBS := $(BUILD_DIR)/attn_tile/views/attn_tile_ss.lib $(SRAM_LIBS)
 daejeon_attn_LAYOUT_VIEWS := $(foreach view,attn_tile.lef attn_tile_ss.lib attn_tile_ff.lib,$(BUILD_DIR)/attn_tile/views/$(view))
 
+# How far each level's flow goes: through the final layout once it routes, else placement
+attn_tile_LAST_STAGE := final
+daejeon_attn_LAST_STAGE := place
+
+# The tile's views for the top come from its routed layout. Sign-off reads
+# all three corners of them.
+attn_tile_ABSTRACT_STAGE := 6_final
+daejeon_attn_SIGNOFF_VIEWS = $(foreach corner,ss ff tt,$(BUILD_DIR)/attn_tile/views/attn_tile_$(corner).lib)
+
 # Flop with Q and no scan twin; the platform's list is kept.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: all
-all: $(foreach level,$(LEVELS),$(level)-place)
+all: $(foreach level,$(LEVELS),$(level)-$($(level)_LAST_STAGE))
 
 rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 
@@ -50,7 +62,7 @@ $(1)_RTL ?= $$(call rtl_files,$(1))
 $(1)_SDC := constraints/$(1).func.sdc
 $(1)_CONFIG := flow/$(1)/config.mk
 
-$(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+$(1)_ORFS = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$$($(1)_CONFIG) PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$$($(1)_BUILD) RESULTS_DIR=$$($(1)_RESULTS) LOG_DIR=$$($(1)_BUILD)/logs \
 	REPORTS_DIR=$$($(1)_BUILD)/reports OBJECTS_DIR=$$($(1)_BUILD)/objects \
@@ -58,14 +70,16 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 
 # stage inputs
 $(1)_SYNTH_INPUTS := $$($(1)_RTL) $$($(1)_SDC) $$(wildcard designs/$(1).json) tools/synth.tcl tools/tools.mk $$($(1)_MACRO_LIBS)
-$(1)_FLOORPLAN_INPUTS := $$($(1)_CONFIG) $$($(1)_SDC) $$(wildcard flow/$(1)/floorplan*.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/$(1)/macros.tcl) flow/common/scan_swap.tcl
-$(1)_PLACE_INPUTS := $$($(1)_CONFIG) flow/common/scan_stitch.tcl flow/common/place_repair.tcl
-$(1)_LATER_INPUTS := $$($(1)_CONFIG) $$(wildcard flow/$(1)/*.tcl flow/common/*.tcl)
+$(1)_FLOORPLAN_INPUTS := $$($(1)_CONFIG) $$($(1)_SDC) $$(wildcard flow/$(1)/floorplan*.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/$(1)/macros.tcl) flow/common/scan_swap.tcl flow/common/dont_use.tcl
+$(1)_PLACE_INPUTS := $$($(1)_CONFIG) $$(wildcard flow/$(1)/scan_stitch.tcl flow/$(1)/port_flops.tcl) flow/common/scan_stitch.tcl flow/common/place_repair.tcl
+$(1)_CTS_INPUTS := $$(wildcard flow/$(1)/cts.mk flow/$(1)/cts*.tcl) tools/tools.mk $$($(1)_SDC) flow/common/cts_setup.tcl flow/common/cts_repair.tcl flow/common/scan_reorder.tcl
+$(1)_ROUTE_INPUTS := $$(wildcard flow/$(1)/route.mk flow/$(1)/route*.tcl) tools/route_repair.tcl
 
 $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/synth,$$($(1)_SYNTH_INPUTS),$$($(1)_RTL) $$(NUM_CORES)))
 $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/floorplan,$$($(1)_FLOORPLAN_INPUTS),$$(NUM_CORES) $$(FLOW_DONT_USE)))
 $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/place,$$($(1)_PLACE_INPUTS),$$(NUM_CORES)))
-$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/later,$$($(1)_LATER_INPUTS),$$(NUM_CORES)))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/cts,$$($(1)_CTS_INPUTS),$$(NUM_CORES)))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/route,$$($(1)_ROUTE_INPUTS),$$(NUM_CORES)))
 
 # synthesis
 $$($(1)_RESULTS)/1_synth.v: $$($(1)_BUILD)/keys/synth $$($(1)_MACRO_LIBS)
@@ -76,7 +90,7 @@ $$($(1)_RESULTS)/1_synth.v: $$($(1)_BUILD)/keys/synth $$($(1)_MACRO_LIBS)
 	  $$(run_synthesis) > $$($(1)_BUILD)/synth/synth.log 2>&1 || { tail -20 $$($(1)_BUILD)/synth/synth.log; exit 1; }
 	cp $$($(1)_BUILD)/synth/$(1).v $$@
 
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_synth.v
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_synth.v $$($(1)_LAYOUT_VIEWS)
 	cp $$($(1)_RESULTS)/1_synth.v $$($(1)_RESULTS)/1_2_yosys.v
 	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
 	$$($(1)_ORFS) do-1_synth
@@ -88,14 +102,23 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_BUILD)/ke
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_BUILD)/keys/place
 	$$($(1)_ORFS) do-place
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_BUILD)/keys/later
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_BUILD)/keys/cts
 	$$($(1)_ORFS) do-cts
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_BUILD)/keys/later
-	$$($(1)_ORFS) do-route
+# global route alone, to judge a change before detailed routing
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_BUILD)/keys/route
+	$$($(1)_ORFS) do-5_1_grt
 
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$($(1)_BUILD)/keys/later
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_ORFS) do-finish
+
+$$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/6_final.odb
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+	$$($(1)_ORFS) do-gds
 
 # abstract for the level above, from ABSTRACT_STAGE (an estimate before the tree)
 $(1)_VIEWS := $$($(1)_BUILD)/views
@@ -107,27 +130,62 @@ $$($(1)_VIEWS)/view.sdc: $$($(1)_SDC)
 $$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_RESULTS)/$$($(1)_ABSTRACT_STAGE).odb $$($(1)_VIEWS)/view.sdc flow/common/abstract.tcl
 	env DESIGN_NAME=$(1) VIEW_CORNER=$$(shell echo $$* | tr a-z A-Z) DATABASE=$$< VIEW_SDC=$$($(1)_VIEWS)/view.sdc \
 	  CLOCK_TREE_BUILT=$$(if $$(filter 4_% 5_% 6_%,$$($(1)_ABSTRACT_STAGE)),1,0) VIEW_LIB=$$@ \
+	  ROUTED=$$(if $$(filter 5_route 6_%,$$($(1)_ABSTRACT_STAGE)),1,0) \
 	  $$(if $$(filter ss,$$*),VIEW_LEF=$$($(1)_VIEWS)/$(1).lef) \
 	  $$(run_layout_script) flow/common/abstract.tcl > $$($(1)_VIEWS)/$$*.log 2>&1 || { tail $$($(1)_VIEWS)/$$*.log; exit 1; }
 
 $$($(1)_VIEWS)/$(1).lef: $$($(1)_VIEWS)/$(1)_ss.lib
 
+# CI's checks of the last stage: constraints, supplies, macros, routing, slack
+$(1)_CHECK_STAGE := $$(if $$(filter final,$$($(1)_LAST_STAGE)),6_final,3_place)
+$(1)_FLOW_CHECK := $$($(1)_BUILD)/reports/flow_check.txt
+$$($(1)_FLOW_CHECK): $$($(1)_RESULTS)/$$($(1)_CHECK_STAGE).odb flow/common/flow_check.tcl
+	$$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/flow_check.tcl RUN_LOG_NAME_STEM=flow_check \
+	  FLOW_CHECK_STAGE=$$($(1)_CHECK_STAGE) FLOW_CHECK_REPORT=$$@.new > /dev/null
+	mv $$@.new $$@
+
+# netlist of the placed layout, for the equivalence check of a level that ends there
+$$($(1)_RESULTS)/3_place.v: $$($(1)_RESULTS)/3_place.odb flow/common/write_netlist.tcl
+	DATABASE=$$< NETLIST_FILE=$$@ $$(run_layout_script) flow/common/write_netlist.tcl > $$($(1)_BUILD)/logs/write_netlist.log 2>&1
+
+$$($(1)_RESULTS)/6_final.v: $$($(1)_RESULTS)/6_final.odb
+
+# CI: the flow as far as it goes, held to its rules
+.PHONY: ci-flow-$(1) early-$(1)
+ci-flow-$(1): $$($(1)_FLOW_CHECK)
+	python3 scripts/check_flow.py $(1)
+
+# sign-off's early run on the placed DEF
+early-$(1): $$($(1)_RESULTS)/3_place.def $$($(1)_SIGNOFF_VIEWS)
+	signoff run signoff/$(1).toml --early $$< --out $$(BUILD_DIR)/signoff/$(1).early
+
 # placed DEF for the early sign-off run
 $$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb flow/common/write_def.tcl
 	DATABASE=$$< DEF_FILE=$$@ $$(run_layout_script) flow/common/write_def.tcl
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-placed-def $(1)-abstract
+.PHONY: $(1)-flow-check $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-placed-def $(1)-abstract
 $(1)-synth: $$($(1)_RESULTS)/1_synth.odb
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-place: $$($(1)_RESULTS)/3_place.odb
 $(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
 $(1)-route: $$($(1)_RESULTS)/5_route.odb
 $(1)-final: $$($(1)_RESULTS)/6_final.odb
+$(1)-gds: $$($(1)_RESULTS)/6_final.gds
+$(1)-flow-check: $$($(1)_FLOW_CHECK)
 $(1)-placed-def: $$($(1)_RESULTS)/3_place.def
 $(1)-abstract: $$(foreach corner,ss ff tt,$$($(1)_VIEWS)/$(1)_$$(corner).lib)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The levels' checks run one after the other, since the top waits for the tile's views.
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) --no-print-directory ci-flow-attn_tile
+	$(MAKE) --no-print-directory ci-flow-daejeon_attn
+
+include tools/equivalence.mk
 
 # floorplan and scan targets of the placed design
 .PHONY: check-floorplan

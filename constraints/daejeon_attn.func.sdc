@@ -78,6 +78,12 @@ set_output_delay {*}$on_clk -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[
 set_output_delay {*}$on_pclk -max 2500 [get_ports {scan_out[7]}]
 set_output_delay {*}$on_pclk -min 0 [get_ports {scan_out[7]}]
 
+# Each chain ends on a tile of its column, up to 250 um from the south pins,
+# and in this mode scan_out only shows the last chain flop, which nothing at
+# the chip reads. Setup to these ports is therefore not checked here. Hold
+# stays, and the shift mode times the same paths at its own rate.
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # clk and pclk crossing
 # The APB request and its held data cross by a four-phase handshake through two
 # synchronizer flops each way. Bounding every crossing path to one clk period

@@ -273,7 +273,8 @@ def check_chains(level, design):
         warn(f"scan chains not stitched yet ({len(scan_flops)} scan flops)")
         return
     def reach(net):
-        # scan inputs and ports behind a net, through the buffers and inverters of repair
+        # scan inputs and ports behind a net, through the buffers and inverters
+        # of repair, lockup latches, and the chains of a hardened tile
         found_flops, found_ports, pending, visited = [], [], [net], set()
         while pending:
             current = pending.pop()
@@ -283,11 +284,23 @@ def check_chains(level, design):
             for inst, pin in loads.get(current, []):
                 if inst == "PIN":
                     found_ports.append(pin)
-                elif pin == "SI" and inst in scan_flops:
+                    continue
+                master = components[inst]["master"]
+                tile_input = re.fullmatch(r"scan_in\\?\[(\d+)\\?\]", pin)
+                if pin == "SI" and inst in scan_flops:
                     found_flops.append(inst)
-                elif pin == "A" and re.match(r"(BUF|HB|INV)", components[inst]["master"]):
+                elif pin == "A" and re.match(r"(BUF|HB|INV)", master):
                     pending.append(by_pin.get((inst, "Y")))
+                elif pin == "D" and master.startswith("DLL"):
+                    latches.add(inst)
+                    pending.append(by_pin.get((inst, "Q")))
+                elif master == "attn_tile" and tile_input:
+                    tile_chains.add((inst, tile_input.group(1)))
+                    pending.append(by_pin.get((inst, f"scan_out[{tile_input.group(1)}]")))
         return found_flops, found_ports
+
+    latches = set()
+    tile_chains = set()
 
     seen = set()
     lengths = []
@@ -314,7 +327,11 @@ def check_chains(level, design):
     missing = scan_flops - seen
     if missing:
         fail(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
-    print(f"scan chains: lengths {lengths}")
+    tiles = {inst for inst, _ in tile_chains}
+    expected_tiles = [name for name, component in components.items() if component["master"] == "attn_tile"]
+    if len(tile_chains) != 4 * len(expected_tiles):
+        fail(f"the chains pass {len(tile_chains)} tile chains, not {4 * len(expected_tiles)}")
+    print(f"scan chains: lengths {lengths} (own flops), {len(tile_chains)} tile chains in {len(tiles)} tiles, {len(latches)} lockup latches")
 
 
 def main():

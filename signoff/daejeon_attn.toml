@@ -30,6 +30,15 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Scan pins in functional mode: half a period outside, as the constraints set them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.354]
+output_ns = [0.0, 0.354]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # Behavioural models that write whole words; the kit's model ORs each write into the old word
 [[macro]]
 name = "fakeram_256x128"

@@ -10,7 +10,7 @@ export PLATFORM = asap7
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_synth.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/attn_tile.func.sdc
-export TILE_SDC_FILE = $(SDC_FILE)
+export LEVEL_SDC_FILE = $(SDC_FILE)
 
 # libraries: LVT first, so that taps, ties, fill and clock buffers come from it
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -45,5 +45,7 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SCAN_CHAINS = 4
 
-# clock tree and routing, not tuned yet
-export HOLD_SLACK_MARGIN = 10
+# clock tree and routing, in files of their own so that a change there
+# restarts the flow from that stage
+include $(LEVEL_DIR)/cts.mk
+include $(LEVEL_DIR)/route.mk

@@ -11,9 +11,18 @@ foreach vt {LVT RVT SLVT} {
 read_db $::env(DATABASE)
 
 # The view's SDC has no set_driving_cell, which write_timing_model would count into every arc.
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 read_sdc $::env(VIEW_SDC)
+# extracted wires on a routed layout, estimated ones before
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$::env(ROUTED)} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(VIEW_LIB).spef
+  read_spef $::env(VIEW_LIB).spef
+} else {
+  estimate_parasitics -placement
+}
 if {$::env(CLOCK_TREE_BUILT)} {
   set_propagated_clock [all_clocks]
 }

@@ -11,6 +11,7 @@ export PLATFORM = asap7
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_synth.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/daejeon_attn.func.sdc
+export LEVEL_SDC_FILE = $(SDC_FILE)
 
 # libraries: LVT first; the tile by its abstract, the SRAMs by their typical view
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -48,9 +49,12 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/port_flops.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SCAN_CHAINS = 8
 
-# clock tree and routing, not tuned yet
-export HOLD_SLACK_MARGIN = 10
+# clock tree, in a file of its own so that a change there restarts the flow
+# from that stage
+include $(LEVEL_DIR)/cts.mk

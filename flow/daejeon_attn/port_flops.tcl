@@ -1,0 +1,124 @@
+# Stream port flops at their pins, before repair and legalization.
+# The ingress leaves 227 ps inside the block and the egress 404 ps, but the
+# timing-driven placer pulls a port flop toward its wide internal fan-in and
+# leaves the pin at the end of a long wire. We take every in_ and out_ pin,
+# follow its net through buffers and inverters to the first register or gate,
+# and stack that cell and its repeaters in the pin's row from the core edge
+# inward. Detailed placement then moves them and their neighbours to legal
+# sites.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+proc is_repeater {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    switch [$mterm getIoType] {
+      INPUT { incr inputs }
+      OUTPUT { incr outputs }
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc signal_iterm {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getIoType] eq $direction} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# cells from an input pin to its first loads past the repeaters
+proc input_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    lappend cells $inst
+    if {[is_repeater $inst]} {
+      set output [signal_iterm $inst OUTPUT]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend cells {*}[input_cells [$output getNet]]
+      }
+    }
+  }
+  return $cells
+}
+
+# cells from an output pin back to its driver past the repeaters
+proc output_cells {net} {
+  set cells {}
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    lappend cells $driver
+    if {![is_repeater $driver]} break
+    set input [signal_iterm $driver INPUT]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  return $cells
+}
+
+# next free x in each row, from the west and from the east core edge
+array set west_free {}
+array set east_free {}
+set moved 0
+set registers 0
+foreach bterm [lsort -dictionary -index 0 [lmap term [$block getBTerms] {list [$term getName] $term}]] {
+  set name [lindex $bterm 0]
+  set bterm [lindex $bterm 1]
+  if {![string match in_* $name] && ![string match out_* $name]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    set cells [input_cells $net]
+  } else {
+    set cells [output_cells $net]
+  }
+
+  set pin_box [$bterm getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set row [expr {int(($pin_y - [$core yMin]) / $row_height)}]
+  set y [expr {[$core yMin] + $row * $row_height}]
+  set west [expr {abs([$pin_box xMin] - [$core xMin]) < abs([$pin_box xMax] - [$core xMax])}]
+
+  foreach inst $cells {
+    if {[$inst isFixed]} continue
+    set width [[$inst getMaster] getWidth]
+    if {$west} {
+      if {![info exists west_free($row)]} {
+        set west_free($row) [$core xMin]
+      }
+      set x $west_free($row)
+      set west_free($row) [expr {$x + $width}]
+    } else {
+      if {![info exists east_free($row)]} {
+        set east_free($row) [$core xMax]
+      }
+      set x [expr {$east_free($row) - $width}]
+      set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+      set east_free($row) $x
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+    if {[[$inst getMaster] isSequential]} {
+      incr registers
+    }
+  }
+}
+utl::info FLW 901 "Moved $moved stream port cells ($registers registers) next to their pins."
