@@ -68,8 +68,21 @@ decided something.
      - 13,697
      - 79,191 with taps
 
+   * - r04
+     - f7cb09b
+     - attn_tile
+     - GDS, first sign-off run
+     - +18.7
+     - 0
+     - +10.1 at FF
+     - 0
+     - 0
+     - 3,250
+     - 17,496
+
 Records:
 
 * `r01_first_synthesis.rst`: first synthesis counts and the choice of ``RESIDENT_ROWS``.
 * `r02_tile_placement.rst`: the tile's placement, its column slices and the repair settings.
 * `r03_top_placement.rst`: the top's placement, the grid over the tiles, and the two failing path groups.
+* `r04_tile_routed_signoff.rst`: the routed tile and its first sign-off run.
