@@ -6,6 +6,8 @@
 #   make ci-flow                the flow of every level and its checks, as CI runs them
 #   make early-attn_tile        sign-off's early run on the placed level
 #   make equivalence            the last netlist of each level against its RTL
+#   make signoff                sign-off of both levels, then the project's own checks
+#   make sim-checks sta-checks  the project's own checks alone
 #
 # Each stage keeps its database in build/LEVEL/results and is redone only when
 # the content of its inputs changes.
@@ -186,6 +188,22 @@ ci-flow:
 	$(MAKE) --no-print-directory ci-flow-daejeon_attn
 
 include tools/equivalence.mk
+
+# the project's own checks: scan shift and reset simulation, flat timing,
+# register-file ports, area, clocks and outline
+include scripts/checks_sim.mk
+include scripts/checks_sta.mk
+
+# Sign-off: the machine's command on each level's final layout, then the
+# project's own checks. Every step runs, and the target fails if any failed.
+.PHONY: signoff
+signoff: $(foreach level,$(LEVELS),$(level)-gds $($(level)_RESULTS)/6_final.def)
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k sim-checks sta-checks || status=1; \
+	exit $$status
 
 # floorplan and scan targets of the placed design
 .PHONY: check-floorplan

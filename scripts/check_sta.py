@@ -1,0 +1,219 @@
+#!/usr/bin/env python3
+"""Judges the reports of the timing, clock and area checks in scripts/checks_sta.mk."""
+
+import argparse
+import os
+import sys
+
+from check_floorplan import BAND, TARGETS
+
+SLVT_SHARE_LIMIT = 28.0
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_report(path):
+    """Figures ("key value") and the detail lines under each key."""
+    if not os.path.exists(path):
+        raise Unreadable(f"{path} does not exist")
+    figures = {}
+    details = {}
+    key = None
+    with open(path) as report:
+        for line in report:
+            if not line.strip():
+                continue
+            if line.startswith("  "):
+                if key is None:
+                    raise Unreadable(f"{path}: detail before any figure: {line.rstrip()}")
+                details.setdefault(key, []).append(line.strip())
+                continue
+            words = line.split(maxsplit=1)
+            if len(words) != 2:
+                raise Unreadable(f"{path}: unreadable line {line.rstrip()!r}")
+            key = words[0]
+            figures[key] = words[1].strip()
+    if figures.get("end") != "complete":
+        raise Unreadable(f"{path} ends early")
+    return figures, details
+
+
+def number(figures, key, path):
+    if key not in figures:
+        raise Unreadable(f"{path} has no {key}")
+    try:
+        return float(figures[key])
+    except ValueError:
+        raise Unreadable(f"{path}: {key} is {figures[key]!r}, not a number")
+
+
+def judge_flat(paths, failures):
+    reports = {}
+    for path in paths:
+        figures, details = read_report(path)
+        reports[(figures.get("mode"), figures.get("corner"))] = (path, figures, details)
+    for mode in ("func", "shift"):
+        for corner in ("ss", "ff"):
+            if (mode, corner) not in reports:
+                failures.append(f"no report of {mode} at {corner}")
+    judged = [("setup", "ss"), ("hold", "ss"), ("hold", "ff")]
+    print(f"{'mode':6} {'corner':6} {'check':6} {'WNS ps':>9} {'TNS ps':>11} {'edge in':>9} {'edge out':>9}")
+    for (mode, corner), (path, figures, details) in sorted(reports.items()):
+        if int(number(figures, "blocks", path)) < 1:
+            failures.append(f"{path}: no hardened block was read")
+        if figures.get("clocks") != "propagated":
+            failures.append(f"{mode} {corner}: clocks are {figures.get('clocks')}, since the top has no tree at {figures.get('top_stage')}")
+        if number(figures, "unannotated_drivers", path) != number(figures, "unannotated_listed", path):
+            failures.append(f"{path}: the timer counted {figures['unannotated_drivers']} drivers without parasitics "
+                            f"and listed {figures['unannotated_listed']}")
+        if int(number(figures, "unannotated_nets", path)):
+            examples = details.get("unannotated_nets", [])[:1]
+            failures.append(f"{mode} {corner}: {figures['unannotated_nets']} loaded nets have no parasitics {examples}")
+        for check in ("setup", "hold"):
+            wns = number(figures, f"{check}_wns", path)
+            tns = number(figures, f"{check}_tns", path)
+            edges = [number(figures, f"edge_{side}_{check}_wns", path) for side in ("in", "out")]
+            mark = "" if (check, corner) in judged else "  (not judged)"
+            print(f"{mode:6} {corner:6} {check:6} {wns:9.2f} {tns:11.2f} {edges[0]:9.2f} {edges[1]:9.2f}{mark}")
+            if (check, corner) in judged and min([wns] + edges) < 0:
+                failures.append(f"{mode} {corner}: {check} slack {min([wns] + edges):.2f} ps")
+    for key in ("top_stage", "block_stage", "top_parasitics", "clocks"):
+        values = sorted({figures.get(key, "?") for _, figures, _ in reports.values()})
+        print(f"{key.replace('_', ' ')}: {', '.join(values)}")
+
+    # worst paths of each judged check, the rest stays in the reports
+    for (mode, corner), (path, figures, details) in sorted(reports.items()):
+        for check, judged_corner in judged:
+            if corner != judged_corner:
+                continue
+            lines = details.get(f"{check}_tns", [])[:3]
+            for side in ("in", "out"):
+                lines += details.get(f"edge_{side}_{check}_wns", [])[:3]
+            for line in lines:
+                print(f"  {mode} {corner} {line}")
+
+
+def judge_ports(paths, failures):
+    ports = ("rd_score", "rd_update", "rd_drain", "wr_update", "wr_load")
+    reports = {}
+    for path in paths:
+        figures, details = read_report(path)
+        reports[figures.get("corner")] = (path, figures, details)
+    for corner in ("ss", "ff"):
+        if corner not in reports:
+            failures.append(f"no port report at {corner}")
+            return
+    for corner, (path, figures, _) in reports.items():
+        if figures.get("clocks") != "propagated":
+            failures.append(f"{path}: clocks are {figures.get('clocks')}, since the tile has no tree")
+    print(f"{'port':10} {'sources':>7} {'ends':>5} {'setup SS ps':>12} {'hold FF ps':>11}")
+    for port in ports:
+        slacks = []
+        for corner, check in (("ss", "setup"), ("ff", "hold")):
+            path, figures, _ = reports[corner]
+            if figures.get(f"{port}_{check}") == "none":
+                failures.append(f"{port}: no {check} path at {corner}")
+                slacks.append(None)
+                continue
+            slack = number(figures, f"{port}_{check}", path)
+            slacks.append(slack)
+            if slack < 0:
+                failures.append(f"{port}: {check} slack {slack:.2f} ps at {corner}")
+        path, figures, _ = reports["ss"]
+        sources = int(number(figures, f"{port}_sources", path))
+        ends = int(number(figures, f"{port}_ends", path))
+        shown = ["none" if slack is None else f"{slack:.2f}" for slack in slacks]
+        print(f"{port:10} {sources:7d} {ends:5d} {shown[0]:>12} {shown[1]:>11}")
+    for corner, check in (("ss", "setup"), ("ff", "hold")):
+        _, _, details = reports[corner]
+        for port in ports:
+            for line in details.get(f"{port}_{check}", [])[:1]:
+                print(f"  {port} {check} {corner}: {line}")
+
+
+def judge_area(paths, failures):
+    print(f"{'level':13} {'stage':8} {'cells':>7} {'SLVT':>6} {'SLVT %':>7} {'by area %':>9} {'utilization %':>14}")
+    for path in paths:
+        figures, details = read_report(path)
+        level = figures.get("level")
+        if level not in TARGETS:
+            raise Unreadable(f"{path}: unknown level {level!r}")
+        cells = int(number(figures, "cells", path))
+        slvt = int(number(figures, "cells_slvt", path))
+        unknown = int(number(figures, "cells_unknown_vt", path))
+        if not cells:
+            raise Unreadable(f"{path}: no standard cells")
+        if unknown:
+            examples = [line for lines in details.values() for line in lines if line.startswith("no Vt")]
+            failures.append(f"{level}: {unknown} cells of no known Vt, such as {examples[:1]}")
+        share = 100.0 * slvt / cells
+        area_share = 100.0 * number(figures, "slvt_area_um2", path) / number(figures, "cell_area_um2", path)
+        used = sum(number(figures, key, path) for key in ("cell_area_um2", "tap_area_um2", "sram_area_um2"))
+        free = number(figures, "core_area_um2", path) - number(figures, "block_footprints_um2", path)
+        utilization = 100.0 * used / free
+        target = TARGETS[level]["utilization"]
+        print(f"{level:13} {figures['stage']:8} {cells:7d} {slvt:6d} {share:7.1f} {area_share:9.1f} {utilization:14.1f}")
+        print(f"  {level}: cells {used - number(figures, 'sram_area_um2', path):.0f} um2 and SRAMs "
+              f"{number(figures, 'sram_area_um2', path):.0f} um2 over {free:.0f} um2 of core less blocks")
+        if share > SLVT_SHARE_LIMIT:
+            failures.append(f"{level}: SLVT is {share:.1f}% of the cells, above {SLVT_SHARE_LIMIT:.0f}%")
+        if abs(utilization - target) > BAND:
+            failures.append(f"{level}: utilization {utilization:.1f}% is outside {target:.0f} +- {BAND:.0f}%")
+
+
+def judge_clocks(paths, failures):
+    expected = {
+        "attn_tile": {"clk": ["registers"]},
+        "daejeon_attn": {"clk": ["registers", "blocks", "srams"], "pclk": ["registers"]},
+    }
+    print(f"{'level':13} {'corner':6} {'clock':5} {'group':9} {'pins':>6} {'mean ps':>8} {'min ps':>8} {'max ps':>8} {'skew ps':>8} {'to registers':>12}")
+    for path in paths:
+        figures, details = read_report(path)
+        level = figures.get("level")
+        corner = figures.get("corner")
+        if level not in expected:
+            raise Unreadable(f"{path}: unknown level {level!r}")
+        if figures.get("clocks") != "propagated":
+            failures.append(f"{level} at {corner}: no clock tree at {figures.get('stage')}, so there is no insertion delay or skew to judge")
+            continue
+        for clock, groups in expected[level].items():
+            registers = None
+            for group in ("registers", "blocks", "srams"):
+                key = f"{clock}_{group}"
+                pins = int(number(figures, f"{key}_pins", path))
+                if not pins:
+                    if group in groups:
+                        failures.append(f"{level} at {corner}: {clock} reaches no {group}")
+                    continue
+                values = [number(figures, f"{key}_{name}", path) for name in ("latency_mean", "latency_min", "latency_max", "skew")]
+                if group == "registers":
+                    registers = values[0]
+                offset = "" if registers is None or group == "registers" else f"{values[0] - registers:+12.2f}"
+                print(f"{level:13} {corner:6} {clock:5} {group:9} {pins:6d} " + " ".join(f"{value:8.2f}" for value in values) + f" {offset}")
+        for lines in details.values():
+            for line in lines:
+                if ": no arrival at " in line:
+                    failures.append(f"{level} at {corner}: {line}")
+    print("The specification sets no bound on insertion delay or skew by group, so only their presence is judged.")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("check", choices=["flat", "ports", "area", "clocks"])
+    parser.add_argument("reports", nargs="+")
+    arguments = parser.parse_args()
+    failures = []
+    try:
+        {"flat": judge_flat, "ports": judge_ports, "area": judge_area, "clocks": judge_clocks}[arguments.check](arguments.reports, failures)
+    except Unreadable as error:
+        failures.append(str(error))
+    for text in failures:
+        print(f"FAIL: {text}")
+    print(f"{arguments.check}: {'FAIL' if failures else 'pass'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,104 @@
+# Timing, clock, area and outline checks on the last saved stage of each level
+# It reads the level variables, so it is included after the Makefile's level rules.
+
+STA_THREADS ?= 4
+STA_CORNERS := ss ff tt
+STA_MODES := func shift
+STA_EDGE_PATHS ?= 10
+STA_BLOCK := attn_tile
+STA_TOP := daejeon_attn
+
+# database of each make stage name
+sta_stage_synth := 1_synth
+sta_stage_floorplan := 2_floorplan
+sta_stage_place := 3_place
+sta_stage_cts := 4_cts
+sta_stage_grt := 5_1_grt
+sta_stage_route := 5_route
+sta_stage_final := 6_final
+
+sta_run = $(subst -threads $(NUM_CORES),-threads $(STA_THREADS),$(run_layout_script))
+
+define sta_level_rules
+$(1)_STA_STAGE ?= $$(sta_stage_$$($(1)_LAST_STAGE))
+$(1)_STA_DB := $$($(1)_RESULTS)/$$($(1)_STA_STAGE).odb
+$(1)_CHECKS := $$($(1)_BUILD)/checks/$$($(1)_STA_STAGE)
+$(1)_PARASITICS = $$(if $$(filter 5_route 6_%,$$($(1)_STA_STAGE)),extracted,$$(if $$(filter 5_1_grt,$$($(1)_STA_STAGE)),global_routing,placement))
+$(1)_TREE_BUILT = $$(if $$(filter 4_% 5_% 6_%,$$($(1)_STA_STAGE)),1,0)
+
+# netlist and parasitics of the stage
+$$($(1)_CHECKS)/$(1).v: $$($(1)_STA_DB) flow/common/write_netlist.tcl
+	mkdir -p $$(@D)
+	DATABASE=$$< NETLIST_FILE=$$@ $$(sta_run) flow/common/write_netlist.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+
+$$($(1)_CHECKS)/$(1).spef: $$($(1)_STA_DB) $$($(1)_MACRO_LIBS) scripts/sta_parasitics.tcl scripts/sta_libraries.tcl
+	mkdir -p $$(@D)
+	DATABASE=$$< SPEF_FILE=$$@ PARASITICS=$$($(1)_PARASITICS) MACRO_LIBS='$$($(1)_MACRO_LIBS)' \
+	  $$(sta_run) scripts/sta_parasitics.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call sta_level_rules,$(level))))
+
+# flat timing of the top, one session for each mode and corner
+STA_FLAT_REPORTS := $(foreach mode,$(STA_MODES),$(foreach corner,ss ff,$($(STA_TOP)_CHECKS)/flat_$(mode)_$(corner).txt))
+
+$($(STA_TOP)_CHECKS)/flat_%.txt: $($(STA_TOP)_CHECKS)/$(STA_TOP).v $($(STA_TOP)_CHECKS)/$(STA_TOP).spef \
+  $($(STA_BLOCK)_CHECKS)/$(STA_BLOCK).v $($(STA_BLOCK)_CHECKS)/$(STA_BLOCK).spef \
+  constraints/$(STA_TOP).func.sdc constraints/$(STA_TOP).shift.sdc scripts/sta_flat.tcl scripts/sta_libraries.tcl
+	TOP=$(STA_TOP) BLOCK=$(STA_BLOCK) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  SDC=constraints/$(STA_TOP).$(word 1,$(subst _, ,$*)).sdc MACRO_LIBS='$(SRAM_LIBS)' \
+	  TOP_NETLIST=$(word 1,$^) TOP_SPEF=$(word 2,$^) BLOCK_NETLIST=$(word 3,$^) BLOCK_SPEF=$(word 4,$^) \
+	  TOP_STAGE=$($(STA_TOP)_STA_STAGE) BLOCK_STAGE=$($(STA_BLOCK)_STA_STAGE) TOP_PARASITICS=$($(STA_TOP)_PARASITICS) TREE_BUILT=$($(STA_TOP)_TREE_BUILT) EDGE_PATHS=$(STA_EDGE_PATHS) REPORT=$@ \
+	  $(sta_run) scripts/sta_flat.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+.PHONY: sta-checks sta-flat sta-ports sta-area sta-clocks sta-outline
+sta-flat: $(STA_FLAT_REPORTS)
+	python3 scripts/check_sta.py flat $^
+
+# register-file ports of the tile, functional mode, at the sign-off corners
+STA_PORT_REPORTS := $(foreach corner,ss ff,$($(STA_BLOCK)_CHECKS)/ports_$(corner).txt)
+
+$($(STA_BLOCK)_CHECKS)/ports_%.txt: $($(STA_BLOCK)_STA_DB) $($(STA_BLOCK)_CHECKS)/$(STA_BLOCK).spef \
+  constraints/$(STA_BLOCK).func.sdc scripts/sta_ports.tcl scripts/sta_libraries.tcl
+	DATABASE=$< SPEF=$(word 2,$^) SDC=constraints/$(STA_BLOCK).func.sdc MODE=func CORNER=$* MACRO_LIBS='$($(STA_BLOCK)_MACRO_LIBS)' \
+	  TREE_BUILT=$($(STA_BLOCK)_TREE_BUILT) REPORT=$@ $(sta_run) scripts/sta_ports.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+sta-ports: $(STA_PORT_REPORTS)
+	python3 scripts/check_sta.py ports $^
+
+# Vt shares, utilization and clock groups of each level
+define sta_level_reports
+$$($(1)_CHECKS)/area.txt: $$($(1)_STA_DB) scripts/sta_area.tcl scripts/sta_libraries.tcl
+	DATABASE=$$< STAGE=$$($(1)_STA_STAGE) BLOCKS='$$($(1)_BLACKBOXES)' REPORT=$$@ \
+	  $$(sta_run) scripts/sta_area.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+
+$$($(1)_CHECKS)/clocks_%.txt: $$($(1)_STA_DB) $$($(1)_CHECKS)/$(1).spef $$(subst _ss.lib,_%.lib,$$($(1)_MACRO_LIBS)) \
+  constraints/$(1).func.sdc scripts/sta_clocks.tcl scripts/sta_libraries.tcl
+	DATABASE=$$< SPEF=$$(word 2,$$^) SDC=constraints/$(1).func.sdc CORNER=$$* STAGE=$$($(1)_STA_STAGE) \
+	  MACRO_LIBS='$$(subst _ss.lib,_$$*.lib,$$($(1)_MACRO_LIBS))' BLOCKS='$$($(1)_BLACKBOXES)' \
+	  TREE_BUILT=$$($(1)_TREE_BUILT) REPORT=$$@ $$(sta_run) scripts/sta_clocks.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call sta_level_reports,$(level))))
+
+STA_AREA_REPORTS := $(foreach level,$(LEVELS),$($(level)_CHECKS)/area.txt)
+STA_CLOCK_REPORTS := $(foreach level,$(LEVELS),$(foreach corner,$(STA_CORNERS),$($(level)_CHECKS)/clocks_$(corner).txt))
+
+sta-area: $(STA_AREA_REPORTS)
+	python3 scripts/check_sta.py area $^
+
+sta-clocks: $(STA_CLOCK_REPORTS)
+	python3 scripts/check_sta.py clocks $^
+
+sta-outline: $(STA_AREA_REPORTS)
+	python3 scripts/outline.py --block $($(STA_BLOCK)_CHECKS)/area.txt --top $($(STA_TOP)_CHECKS)/area.txt
+
+# Every check is judged, and the target fails if any of them did.
+sta-checks: $(STA_FLAT_REPORTS) $(STA_PORT_REPORTS) $(STA_AREA_REPORTS) $(STA_CLOCK_REPORTS)
+	status=0; \
+	python3 scripts/check_sta.py flat $(STA_FLAT_REPORTS) || status=1; \
+	python3 scripts/check_sta.py ports $(STA_PORT_REPORTS) || status=1; \
+	python3 scripts/check_sta.py area $(STA_AREA_REPORTS) || status=1; \
+	python3 scripts/check_sta.py clocks $(STA_CLOCK_REPORTS) || status=1; \
+	python3 scripts/outline.py --block $($(STA_BLOCK)_CHECKS)/area.txt --top $($(STA_TOP)_CHECKS)/area.txt || status=1; \
+	exit $$status

@@ -1,0 +1,209 @@
+`timescale 1ns/1ps
+
+// Both resets from an unknown power-up state, for the minimum lengths that the
+// specification gives, then the control outputs, the state that the resets
+// clear and the registers' reset values must be known. Handshake inputs are
+// unknown until their domain's reset is released, and data inputs stay
+// unknown throughout.
+module daejeon_attn_reset_tb;
+
+  localparam real CLK_PERIOD = 0.709;
+  localparam real PCLK_PERIOD = 5.0;
+  localparam int RST_CYCLES = 32;
+  localparam int PRESET_CYCLES = 8;
+  localparam int SETTLE_PCLK = 16;
+  localparam int APB_TIMEOUT = 64;
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'bx;
+  logic presetn = 1'bx;
+  logic [7:0] scan_out;
+  logic in_tready;
+  logic [255:0] out_tdata;
+  logic [82:0] out_tuser;
+  logic out_tlast;
+  logic out_tvalid;
+  logic [11:0] apb_paddr = 'x;
+  logic apb_psel = 1'bx;
+  logic apb_penable = 1'bx;
+  logic in_tvalid = 1'bx;
+  logic out_tready = 1'bx;
+  logic apb_pwrite = 1'bx;
+  logic [31:0] apb_pwdata = 'x;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  int errors = 0;
+  logic check_state = 1'b0;
+  int state_errors;
+  bit in_reset_window = 0;
+  bit released = 0;
+
+  always #(CLK_PERIOD / 2.0) clk = ~clk;
+
+  // pclk is asynchronous to clk
+  initial begin
+    #1.3;
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+  end
+
+  daejeon_attn dut (
+    .clk(clk),
+    .pclk(pclk),
+    .rst_n(rst_n),
+    .presetn(presetn),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(8'bx),
+    .scan_out(scan_out),
+    .in_tdata(64'bx),
+    .in_tuser(21'bx),
+    .in_tlast(1'bx),
+    .in_tvalid(in_tvalid),
+    .in_tready(in_tready),
+    .out_tdata(out_tdata),
+    .out_tuser(out_tuser),
+    .out_tlast(out_tlast),
+    .out_tvalid(out_tvalid),
+    .out_tready(out_tready),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  daejeon_attn_reset_state u_state (
+    .check(check_state),
+    .errors(state_errors)
+  );
+
+  task automatic fail(input string message);
+    $error("reset: %s", message);
+    errors++;
+  endtask
+
+  // in_tready and out_tvalid low from the third rising edge after rst_n falls
+  always @(negedge clk) begin
+    if (in_reset_window && (in_tready !== 1'b0 || out_tvalid !== 1'b0)) begin
+      fail($sformatf("in_tready %b, out_tvalid %b while rst_n is low", in_tready, out_tvalid));
+    end
+  end
+
+  // Control outputs stay known once the resets have acted. out_tlast belongs
+  // to the beat, like out_tdata, and is judged only while out_tvalid is high.
+  // In a layout netlist scan_out shows the last flop of each chain, datapath
+  // flops among them, so it is not judged outside shift.
+  always @(negedge clk) begin
+    if (released && $isunknown({in_tready, out_tvalid, apb_pready, apb_pslverr})) begin
+      fail($sformatf("control output unknown: in_tready %b out_tvalid %b pready %b pslverr %b",
+                     in_tready, out_tvalid, apb_pready, apb_pslverr));
+    end
+    if (released && out_tvalid === 1'b1 && $isunknown(out_tlast)) begin
+      fail("out_tlast unknown on a valid beat");
+    end
+  end
+
+  task automatic apb_read(input logic [11:0] address, input logic [31:0] expected, input string name);
+    int waited;
+    @(negedge pclk);
+    apb_paddr = address;
+    apb_pwrite = 1'b0;
+    apb_psel = 1'b1;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (apb_pready !== 1'b1 && waited < APB_TIMEOUT);
+    if (apb_pready !== 1'b1) begin
+      fail($sformatf("no pready reading %s", name));
+    end else if (apb_pslverr !== 1'b0) begin
+      fail($sformatf("pslverr %b reading %s", apb_pslverr, name));
+    end else if (apb_prdata !== expected) begin
+      fail($sformatf("%s reads %h, its reset value is %h", name, apb_prdata, expected));
+    end else begin
+      $display("reset: %s reads %h", name, apb_prdata);
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr = 'x;
+    apb_pwrite = 1'bx;
+  endtask
+
+  initial begin
+    // both resets fall together, asynchronously
+    #3.0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        in_reset_window = 1;
+        repeat (RST_CYCLES - 2) @(posedge clk);
+        @(negedge clk);
+        in_reset_window = 0;
+        rst_n = 1'b1;
+        in_tvalid = 1'b0;
+        out_tready = 1'b1;
+      end
+      begin
+        repeat (PRESET_CYCLES) @(posedge pclk);
+        if (apb_pready !== 1'b0) begin
+          fail($sformatf("pready %b while presetn is low", apb_pready));
+        end
+        @(negedge pclk);
+        presetn = 1'b1;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+    join
+
+    repeat (SETTLE_PCLK) @(posedge pclk);
+    @(negedge clk);
+    released = 1;
+    check_state = 1'b1;
+    @(negedge clk);
+    check_state = 1'b0;
+    errors += state_errors;
+
+    apb_read(12'h000, 32'h0000_0000, "CTRL");
+    apb_read(12'h004, 32'h0000_0002, "STATUS");
+    apb_read(12'h008, 32'h0000_0000, "WINDOW_BASE");
+    apb_read(12'h00c, 32'h0000_0000, "CHUNK_BASE");
+    apb_read(12'h010, 32'h0000_0200, "CHUNK_LEN");
+    repeat (20) @(posedge clk);
+
+    if (in_tready !== 1'b0) begin
+      fail($sformatf("in_tready %b before CTRL.enable is written", in_tready));
+    end
+    if (out_tvalid !== 1'b0) begin
+      fail($sformatf("out_tvalid %b with the egress empty", out_tvalid));
+    end
+    $display("reset: %0d errors", errors);
+    if (errors == 0) begin
+      $display("RESET PASS");
+    end else begin
+      $display("RESET FAIL");
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #20us;
+    fail("watchdog expired");
+    $display("RESET FAIL");
+    $finish;
+  end
+
+endmodule

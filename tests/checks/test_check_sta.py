@@ -1,0 +1,162 @@
+"""The judges of scripts/check_sta.py and scripts/outline.py on reports written here."""
+
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+import check_sta
+
+SCRIPTS = Path(__file__).resolve().parents[2] / "scripts"
+
+
+def write(path, figures, details=None):
+    lines = []
+    for key, value in figures.items():
+        lines.append(f"{key} {value}")
+        lines += [f"  {line}" for line in (details or {}).get(key, [])]
+    lines.append("end complete")
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def flat(mode, corner, **changes):
+    figures = {"mode": mode, "corner": corner, "blocks": 16, "top_stage": "6_final", "block_stage": "6_final",
+               "top_parasitics": "extracted", "clocks": "propagated", "unannotated_drivers": 3,
+               "unannotated_listed": 3, "unannotated_nets": 0,
+               "setup_wns": 12.5, "setup_tns": 0.0, "hold_wns": 4.0, "hold_tns": 0.0}
+    for side in ("in", "out"):
+        for check in ("setup", "hold"):
+            figures[f"edge_{side}_{check}_wns"] = 30.0
+    figures.update(changes)
+    return figures
+
+
+def judge(check, paths):
+    failures = []
+    try:
+        getattr(check_sta, f"judge_{check}")([str(path) for path in paths], failures)
+    except check_sta.Unreadable as error:
+        failures.append(str(error))
+    return failures
+
+
+def flat_reports(tmp_path, changed=None, **changes):
+    paths = []
+    for mode in ("func", "shift"):
+        for corner in ("ss", "ff"):
+            figures = flat(mode, corner, **(changes if (mode, corner) == changed else {}))
+            paths.append(write(tmp_path / f"flat_{mode}_{corner}.txt", figures))
+    return paths
+
+
+def test_flat_passes_on_positive_slack(tmp_path):
+    assert judge("flat", flat_reports(tmp_path)) == []
+
+
+@pytest.mark.parametrize("changed, changes", [
+    (("func", "ss"), {"setup_wns": -0.5}),
+    (("func", "ff"), {"hold_wns": -1.0}),
+    (("shift", "ss"), {"hold_wns": -1.0}),
+    (("func", "ss"), {"edge_out_setup_wns": -3.0}),
+    (("func", "ss"), {"unannotated_nets": 4}),
+    (("func", "ss"), {"unannotated_listed": 2}),
+    (("shift", "ff"), {"clocks": "ideal"}),
+    (("func", "ss"), {"setup_wns": "none"}),
+])
+def test_flat_fails(tmp_path, changed, changes):
+    assert judge("flat", flat_reports(tmp_path, changed, **changes))
+
+
+def test_flat_leaves_setup_at_ff_unjudged(tmp_path):
+    assert judge("flat", flat_reports(tmp_path, ("func", "ff"), setup_wns=-1.0)) == []
+
+
+def test_flat_fails_on_a_missing_mode_or_a_cut_report(tmp_path):
+    paths = flat_reports(tmp_path)
+    assert judge("flat", paths[:2])
+    paths[0].write_text("\n".join(paths[0].read_text().splitlines()[:-1]) + "\n")
+    assert judge("flat", paths)
+
+
+def port_reports(tmp_path, **changes):
+    paths = []
+    for corner in ("ss", "ff"):
+        figures = {"corner": corner, "mode": "func", "clocks": "propagated"}
+        for port in ("wr_load", "wr_update", "rd_score", "rd_update", "rd_drain"):
+            figures.update({f"{port}_sources": 6, f"{port}_ends": 33, f"{port}_setup": 20.0, f"{port}_hold": 10.0})
+        figures.update(changes.get(corner, {}))
+        paths.append(write(tmp_path / f"ports_{corner}.txt", figures))
+    return paths
+
+
+def test_ports(tmp_path):
+    assert judge("ports", port_reports(tmp_path)) == []
+    assert judge("ports", port_reports(tmp_path, ss={"wr_update_setup": -160.0}))
+    assert judge("ports", port_reports(tmp_path, ff={"rd_score_hold": -2.0}))
+    assert judge("ports", port_reports(tmp_path, ss={"rd_drain_sources": 0, "rd_drain_setup": "none"}))
+    assert judge("ports", port_reports(tmp_path, ff={"clocks": "ideal"}))
+
+
+def area(level, **changes):
+    figures = {"level": level, "stage": "6_final", "cells": 1000, "cells_lvt": 500, "cells_rvt": 300,
+               "cells_slvt": 200, "cells_sram": 0, "cells_unknown_vt": 0, "cell_area_um2": 3900.0,
+               "tap_area_um2": 0.0, "slvt_area_um2": 500.0, "sram_area_um2": 0.0, "sram_height_um": 0.0,
+               "blocks": 0, "block_footprints_um2": 0.0, "block_width_um": 0.0, "block_height_um": 0.0,
+               "core_area_um2": 5800.0, "core_width_um": 58.0, "core_height_um": 100.0, "die_width_um": 58.4,
+               "die_height_um": 100.5, "site_width_um": 0.054, "row_height_um": 0.27}
+    if level == "daejeon_attn":
+        figures.update({"cell_area_um2": 7800.0, "sram_area_um2": 23174.0, "sram_height_um": 84.0, "blocks": 16,
+                        "block_footprints_um2": 92800.0, "block_width_um": 58.0, "block_height_um": 100.0,
+                        "core_area_um2": 141708.0, "core_width_um": 482.0, "core_height_um": 294.0,
+                        "die_width_um": 500.0, "die_height_um": 312.0})
+    figures.update(changes)
+    return figures
+
+
+def test_area(tmp_path):
+    tile = write(tmp_path / "tile.txt", area("attn_tile"))
+    top = write(tmp_path / "top.txt", area("daejeon_attn"))
+    assert judge("area", [tile, top]) == []
+    assert judge("area", [write(tmp_path / "slvt.txt", area("attn_tile", cells_slvt=290))])
+    assert judge("area", [write(tmp_path / "full.txt", area("attn_tile", cell_area_um2=4100.0))])
+    assert judge("area", [write(tmp_path / "empty.txt", area("daejeon_attn", cell_area_um2=6000.0))])
+    assert judge("area", [write(tmp_path / "vt.txt", area("attn_tile", cells_unknown_vt=1))])
+
+
+def clocks(level, **changes):
+    figures = {"level": level, "stage": "6_final", "corner": "ss", "clocks": "propagated"}
+    for clock, group in (("clk", "registers"), ("clk", "blocks"), ("clk", "srams"), ("pclk", "registers"),
+                         ("pclk", "blocks"), ("pclk", "srams")):
+        pins = 0 if level == "attn_tile" and (clock == "pclk" or group != "registers") else 10
+        pins = 0 if clock == "pclk" and group != "registers" else pins
+        figures[f"{clock}_{group}_pins"] = pins
+        if pins:
+            figures.update({f"{clock}_{group}_{name}": 300.0 for name in
+                            ("latency_min", "latency_mean", "latency_max", "skew", "early_min", "late_max")})
+    figures.update(changes)
+    return figures
+
+
+def test_clocks(tmp_path):
+    assert judge("clocks", [write(tmp_path / "top.txt", clocks("daejeon_attn"))]) == []
+    assert judge("clocks", [write(tmp_path / "ideal.txt", clocks("daejeon_attn", clocks="ideal"))])
+    assert judge("clocks", [write(tmp_path / "srams.txt", clocks("daejeon_attn", clk_srams_pins=0))])
+    assert judge("clocks", [write(tmp_path / "cut.txt", {"level": "attn_tile", "corner": "ss", "clocks": "propagated"})])
+
+
+def outline(tmp_path, **top_changes):
+    tile = write(tmp_path / "tile.txt", area("attn_tile"))
+    top = write(tmp_path / "top.txt", area("daejeon_attn", **top_changes))
+    return subprocess.run([sys.executable, str(SCRIPTS / "outline.py"), "--block", str(tile), "--top", str(top)],
+                          capture_output=True, text=True)
+
+
+def test_outline(tmp_path):
+    result = outline(tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "die_area_um2" in result.stdout
+    assert outline(tmp_path, sram_area_um2=80000.0).returncode == 1
+    assert outline(tmp_path, sram_height_um=150.0).returncode == 1
+    assert outline(tmp_path, blocks=15).returncode == 1
