@@ -79,6 +79,17 @@ decided something.
      - 0
      - 3,250
      - 17,496
+   * - r05
+     - 0009ae8 and the changes of its record
+     - attn_tile
+     - GDS, whole sign-off run passed
+     - +17.7
+     - 0
+     - +9.5 at FF
+     - 0
+     - 0
+     - 3,270
+     - 17,722
 
 Records:
 
@@ -86,3 +97,4 @@ Records:
 * `r02_tile_placement.rst`: the tile's placement, its column slices and the repair settings.
 * `r03_top_placement.rst`: the top's placement, the grid over the tiles, and the two failing path groups.
 * `r04_tile_routed_signoff.rst`: the routed tile and its first sign-off run.
+* `r05_tile_signoff.rst`: scan declared to sign-off, the tile's clock trunk and free leaves, and its first passing sign-off run.

@@ -8,6 +8,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 MACROS = ("fakeram", "attn_tile")
+FILL = ("FILLER", "DECAP", "TAPCELL")
+CLOCK_CELLS = re.compile(r"^(clkbuf_|clkdelay|.*u_icg$)")
 
 # register-file and lane cells by head-dimension column of the tile
 COLUMN_PATTERNS = (
@@ -52,6 +54,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--width", type=int, default=480)
     parser.add_argument("--columns", action="store_true", help="colour the tile's column slices")
+    parser.add_argument("--no-fill", action="store_true", help="leave out fill, decap and tap cells")
+    parser.add_argument("--clock", action="store_true", help="mark clock buffers and clock gates")
     args = parser.parse_args()
 
     source = read_def(args.layout, args.lef)
@@ -65,15 +69,21 @@ def main():
     macro_layer = picture.layer(2, 0)
     std_layer = picture.layer(3, 0)
     column_layers = [picture.layer(10 + column, 0) for column in range(4)]
+    clock_layer = picture.layer(4, 0)
     cell.shapes(die_layer).insert(top.bbox())
     for instance in top.each_inst():
         master = instance.cell.name
         if master.startswith("VIA"):
             continue
+        name = str(instance.property(1) or "").replace("\\", "")
+        if args.no_fill and master.startswith(FILL):
+            continue
         if master.startswith(MACROS):
             layer = macro_layer
+        elif args.clock and CLOCK_CELLS.match(name):
+            layer = clock_layer
         else:
-            column = column_of(str(instance.property(1) or "")) if args.columns else None
+            column = column_of(name) if args.columns else None
             layer = std_layer if column is None or column > 3 else column_layers[column]
         cell.shapes(layer).insert(instance.bbox())
 
@@ -83,7 +93,7 @@ def main():
     view.cellview(index).layout().assign(picture)
     view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
 
-    styles = {1: (0x000000, 1), 2: (0x7090e0, 0), 3: (0xd8b4a0, 0)}
+    styles = {1: (0x000000, 1), 2: (0x7090e0, 0), 3: (0xd8b4a0, 0), 4: (0x1d3557, 0)}
     for column, color in enumerate(COLUMN_COLORS):
         styles[10 + column] = (color, 0)
     for layer, (color, pattern) in styles.items():

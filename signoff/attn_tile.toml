@@ -6,6 +6,14 @@ synth = "build/attn_tile/results/1_synth.v"
 def = "build/attn_tile/results/6_final.def"
 gds = "build/attn_tile/results/6_final.gds"
 
+# The layout swaps every flop for a scan flop and stitches four chains from
+# scan_in to scan_out, which the RTL leaves unread and tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in layout, after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/attn_tile.func.sdc"]

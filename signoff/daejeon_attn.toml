@@ -7,6 +7,15 @@ synth = "build/daejeon_attn/results/1_synth.v"
 def = "build/daejeon_attn/results/6_final.def"
 gds = "build/daejeon_attn/results/6_final.gds"
 
+# The layout swaps the top's flops for scan flops and stitches eight chains
+# from scan_in through the top's flops and the tiles' chains to scan_out. The
+# RTL leaves scan_in unread and ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in layout, after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/daejeon_attn.func.sdc"]

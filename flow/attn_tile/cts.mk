@@ -3,10 +3,12 @@
 # at the registers, no skew spent on setup) are set with the tools.
 export PRE_CTS_TCL = $(COMMON_DIR)/cts_setup.tcl
 
-# The tree step itself does no repair. Behind the tree the hook stitches the
-# scan chains again by clock leaf, which took the hold buffers of this step
-# from 3,500 to 770, then reads the constraints again, since port delays
-# follow the built tree, and repairs setup and hold.
+# The tree step itself does no repair. Behind the tree the hook strengthens
+# the trunk and delays the leaves that no clock gate precedes, which came up
+# to 40 ps ahead of the mean arrival and broke the port registers' skew bound.
+# It then stitches the scan chains again by clock leaf, which took the hold
+# buffers of this step from 3,500 to 770, reads the constraints again, since
+# port delays follow the built tree, and repairs setup and hold.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_finish.tcl
 

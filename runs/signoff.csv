@@ -1,0 +1,15 @@
+name,figure,value
+attn_tile,bench_cycles,876
+attn_tile,bench_macs_per_cycle,7.89
+attn_tile,cell_area_um2,3270.44
+attn_tile,core_area_um2,5826.17
+attn_tile,die_area_um2,5901.05
+attn_tile,excepted_endpoints,0
+attn_tile,exceptions,2
+attn_tile,hold_slack_ns,0.00855
+attn_tile,period_ns,0.709
+attn_tile,power_mw,8.22576
+attn_tile,setup_slack_ns,0.023715
+attn_tile,synth_cells,14465
+attn_tile,timed_endpoints,21304
+attn_tile,wire_length_um,133790
