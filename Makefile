@@ -34,7 +34,7 @@ daejeon_attn_LAYOUT_VIEWS := $(foreach view,attn_tile.lef attn_tile_ss.lib attn_
 
 # How far each level's flow goes: through the final layout once it routes, else placement
 attn_tile_LAST_STAGE := final
-daejeon_attn_LAST_STAGE := place
+daejeon_attn_LAST_STAGE := final
 
 # The tile's views for the top come from its routed layout. Sign-off reads
 # all three corners of them.
@@ -68,14 +68,14 @@ $(1)_ORFS = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$$($(1)_CONFIG) PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$$($(1)_BUILD) RESULTS_DIR=$$($(1)_RESULTS) LOG_DIR=$$($(1)_BUILD)/logs \
 	REPORTS_DIR=$$($(1)_BUILD)/reports OBJECTS_DIR=$$($(1)_BUILD)/objects \
-	NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(FLOW_DONT_USE)' BUILD_DIR=$$(BUILD_DIR) $$(ORFS_TOOL_VARS)
+	NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(FLOW_DONT_USE)' BUILD_DIR=$$(BUILD_DIR) $$(ORFS_TOOL_VARS) $$(call orfs_level_vars,$(1))
 
 # stage inputs
 $(1)_SYNTH_INPUTS := $$($(1)_RTL) $$($(1)_SDC) $$(wildcard designs/$(1).json) tools/synth.tcl tools/tools.mk $$($(1)_MACRO_LIBS)
 $(1)_FLOORPLAN_INPUTS := $$($(1)_CONFIG) $$($(1)_SDC) $$(wildcard flow/$(1)/floorplan*.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/$(1)/macros.tcl) flow/common/scan_swap.tcl flow/common/dont_use.tcl
 $(1)_PLACE_INPUTS := $$($(1)_CONFIG) $$(wildcard flow/$(1)/scan_stitch.tcl flow/$(1)/port_flops.tcl) flow/common/scan_stitch.tcl flow/common/place_repair.tcl
-$(1)_CTS_INPUTS := $$(wildcard flow/$(1)/cts.mk flow/$(1)/cts*.tcl) tools/tools.mk $$($(1)_SDC) flow/common/cts_setup.tcl flow/common/cts_repair.tcl flow/common/scan_reorder.tcl
-$(1)_ROUTE_INPUTS := $$(wildcard flow/$(1)/route.mk flow/$(1)/route*.tcl) tools/route_repair.tcl
+$(1)_CTS_INPUTS := $$(wildcard flow/$(1)/cts.mk flow/$(1)/cts*.tcl flow/$(1)/scan_reorder.tcl) tools/tools.mk $$($(1)_SDC) flow/common/cts_setup.tcl flow/common/cts_repair.tcl flow/common/scan_reorder.tcl
+$(1)_ROUTE_INPUTS := $$(wildcard flow/$(1)/route.mk flow/$(1)/route*.tcl flow/$(1)/final_report.tcl) tools/route_repair.tcl
 
 $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/synth,$$($(1)_SYNTH_INPUTS),$$($(1)_RTL) $$(NUM_CORES)))
 $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/floorplan,$$($(1)_FLOORPLAN_INPUTS),$$(NUM_CORES) $$(FLOW_DONT_USE)))
@@ -181,6 +181,9 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# the top's GDS takes in the tile's
+$(daejeon_attn_RESULTS)/6_final.gds: $(attn_tile_RESULTS)/6_final.gds
+
 # The levels' checks run one after the other, since the top waits for the tile's views.
 .PHONY: ci-flow
 ci-flow:
@@ -197,7 +200,7 @@ include scripts/checks_sta.mk
 # Sign-off: the machine's command on each level's final layout, then the
 # project's own checks. Every step runs, and the target fails if any failed.
 .PHONY: signoff
-signoff: $(foreach level,$(LEVELS),$(level)-gds $($(level)_RESULTS)/6_final.def)
+signoff: $(foreach level,$(LEVELS),$(level)-gds $($(level)_RESULTS)/6_final.def) $(daejeon_attn_SIGNOFF_VIEWS)
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level || status=1; \

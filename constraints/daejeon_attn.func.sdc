@@ -56,11 +56,13 @@ set_input_delay {*}$on_pclk -min 0 $apb_inputs
 set_output_delay {*}$on_pclk -max 2500 $apb_outputs
 set_output_delay {*}$on_pclk -min 0 $apb_outputs
 
-# resets, each on its own clock
-set_input_delay {*}$on_clk -max 354 [get_ports rst_n]
-set_input_delay {*}$on_clk -min 0 [get_ports rst_n]
-set_input_delay {*}$on_pclk -max 2500 [get_ports presetn]
-set_input_delay {*}$on_pclk -min 0 [get_ports presetn]
+# Resets, each on its own clock. They are timed by the bounds below, which
+# ignore clock latency, so their input delays count from the clock edge
+# itself and not from a register's arrival.
+set_input_delay -clock clk -max 354 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock pclk -max 2500 [get_ports presetn]
+set_input_delay -clock pclk -min 0 [get_ports presetn]
 
 # The resets assert asynchronously and release through two synchronizer flops,
 # so their arrival at the clear pins is bounded by one period of their clock
@@ -80,9 +82,13 @@ set_output_delay {*}$on_pclk -min 0 [get_ports {scan_out[7]}]
 
 # Each chain ends on a tile of its column, up to 250 um from the south pins,
 # and in this mode scan_out only shows the last chain flop, which nothing at
-# the chip reads. Setup to these ports is therefore not checked here. Hold
-# stays, and the shift mode times the same paths at its own rate.
+# the chip reads. Likewise scan_in only reaches scan inputs that scan_en,
+# held low here, leaves unselected, and the first flop of a chain can sit
+# 100 um or more from its pin. Setup from and to these ports is therefore not
+# checked here. Hold stays, and the shift mode times the same paths at its
+# own rate.
 set_false_path -setup -to [get_ports {scan_out[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # clk and pclk crossing
 # The APB request and its held data cross by a four-phase handshake through two

@@ -21,10 +21,11 @@ export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/attn_tile_ss.lib $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/attn_tile_ff.lib $(SRAM_LIBS)
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/attn_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_GDS = $(BUILD_DIR)/attn_tile/results/6_final.gds
 
-# floorplan: a 1.6:1 die, 494.208 x 308.88 um, core one site row in
-export DIE_AREA = 0 0 494.208 308.88
-export CORE_AREA = 1.08 1.08 493.128 307.8
+# floorplan: a 1.6:1 die, 509.76 x 318.6 um, core one site row in
+export DIE_AREA = 0 0 509.76 318.6
+export CORE_AREA = 1.08 1.08 508.68 317.52
 export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
@@ -58,3 +59,6 @@ export SCAN_CHAINS = 8
 # clock tree, in a file of its own so that a change there restarts the flow
 # from that stage
 include $(LEVEL_DIR)/cts.mk
+
+# routing and finishing, in a file of its own for the same reason
+include $(LEVEL_DIR)/route.mk

@@ -1,8 +1,8 @@
-# Top clock tree: SRAM clocks back on, then timing repair behind the tree
-set block [ord::get_db_block]
-dict for {name net_name} $::sram_clock_nets {
-  [[$block findInst $name] findITerm clk] connect [$block findNet $net_name]
-}
-utl::info FLW 942 "[dict size $::sram_clock_nets] SRAM clock pins back on their gates"
+# Top clock tree: tile trunk, SRAM taps and root delay, scan chains by clock
+# leaf, then timing repair
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(LEVEL_DIR)/cts_trunk.tcl
+source $::env(LEVEL_DIR)/scan_reorder.tcl
 
 source $::env(COMMON_DIR)/cts_repair.tcl

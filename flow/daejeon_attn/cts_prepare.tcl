@@ -1,16 +1,22 @@
 # Top clock tree preparation
 source $::env(COMMON_DIR)/cts_setup.tcl
 
-# The tree builder would put the SRAMs on the tiles' macro tree and clock them
-# far from the spine registers, so their clock pins come off their gates while
-# the tree is built, and go back on in cts_finish.tcl.
+# The tree builder balances the tiles by their views and puts the SRAMs on one
+# macro tree, clocked far from the spine registers. Both kinds of clock pin
+# come off while the register tree is built: the tiles get their own trunk and
+# the SRAMs go back on their gates in cts_trunk.tcl.
 set block [ord::get_db_block]
 set ::sram_clock_nets {}
+set tile_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] eq "attn_tile"} continue
+  if {![$master isBlock]} continue
   set pin [$inst findITerm clk]
-  dict set ::sram_clock_nets [$inst getName] [[$pin getNet] getName]
+  if {[$master getName] eq "attn_tile"} {
+    incr tile_count
+  } else {
+    dict set ::sram_clock_nets [$inst getName] [[$pin getNet] getName]
+  }
   $pin disconnect
 }
-utl::info FLW 941 "[dict size $::sram_clock_nets] SRAM clock pins taken off their gates"
+utl::info FLW 941 "$tile_count tile and [dict size $::sram_clock_nets] SRAM clock pins taken off the clock nets"

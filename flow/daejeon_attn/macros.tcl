@@ -23,7 +23,6 @@ proc place_locked {inst x y orientation} {
 }
 
 # tiles
-set tile_channel 2.16
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "attn_tile"} {
@@ -33,9 +32,15 @@ foreach inst [$block getInsts] {
 }
 set tile_master [[dict get $tiles 0] getMaster]
 lassign [master_size $tile_master] tile_width tile_height
+
+# The channels share what the core leaves beside the tiles. Tile origins stay
+# on a 0.432 um grid from the die's origin, a multiple of the site and of the
+# M5 pitch, so that the tiles' M5 pins lie on the top's tracks.
+set tile_grid 0.432
+set tile_channel [expr {floor(($core_right - $core_left - 2.16 - 8 * $tile_width) / 7 / $tile_grid) * $tile_grid}]
 set tile_pitch [expr {$tile_width + $tile_channel}]
 set row_width [expr {8 * $tile_width + 7 * $tile_channel}]
-set tile_left [expr {$core_left + ($core_right - $core_left - $row_width) / 2}]
+set tile_left [expr {floor(($core_left + ($core_right - $core_left - $row_width) / 2) / $tile_grid) * $tile_grid}]
 set north_y [expr {$core_top - $tile_height}]
 set south_y $core_bottom
 dict for {index inst} $tiles {
@@ -65,7 +70,9 @@ foreach inst [$block getInsts] {
 }
 lassign [master_size [[dict get $srams 0 key 0] getMaster]] sram_width sram_height
 set group_width [expr {4 * $sram_width + 2 * $pin_channel}]
-set sram_y [expr {$spine_bottom + floor(($spine_top - $spine_bottom - $sram_height) / 2 / $row_height) * $row_height}]
+# SRAM pins lie on M4 tracks only where the macro's edge does: 2.16 um is a
+# multiple of both the row height and the M4 pitch.
+set sram_y [expr {floor(($spine_bottom + ($spine_top - $spine_bottom - $sram_height) / 2) / 2.16) * 2.16}]
 for {set group 0} {$group < 4} {incr group} {
   set pair_left [expr {$tile_left + 2 * $group * $tile_pitch}]
   set pair_width [expr {2 * $tile_pitch - $tile_channel}]
@@ -80,7 +87,7 @@ for {set group 0} {$group < 4} {incr group} {
 
 # seed SRAM at the west end of the spine
 lassign [master_size [$seed getMaster]] seed_width seed_height
-set seed_y [expr {$spine_bottom + floor(($spine_top - $spine_bottom - $seed_height) / 2 / $row_height) * $row_height}]
+set seed_y [expr {floor(($spine_bottom + ($spine_top - $spine_bottom - $seed_height) / 2) / 2.16) * 2.16}]
 place_locked $seed [expr {$core_left + 1.08}] $seed_y MY
 
 # No cells beside the tiles: the channels between them and the margins are too

@@ -1,0 +1,13 @@
+# daejeon_attn: routing and finishing settings
+export SKIP_REPORT_METRICS = 1
+
+# The repair after global routing buffers every net over the tiles for sharper
+# edges, which no limit asks for: 36,000 buffers that then overflowed the
+# spine. Timing is repaired after detailed routing instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Timing is repaired once more on extracted wires after detailed routing, with
+# the level's hold margin.
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
