@@ -94,7 +94,9 @@ module attn_stream_sink (
     bit handshake;
     bit next_ready;
     cycle = cycle + 1;
-    handshake = (tvalid === 1'b1) && (tready === 1'b1);
+    // nothing is taken while rst_n is low, which also covers the edges of
+    // reset entry and a netlist's random start
+    handshake = (rst_n === 1'b1) && (tvalid === 1'b1) && (tready === 1'b1);
 
     // no unknown on the handshake outside reset
     if (rst_n === 1'b1 && tvalid === 1'bx) begin
