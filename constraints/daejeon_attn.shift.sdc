@@ -26,6 +26,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # clock gate, and test_mode high, which hands the reset pins to the tester.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets released while it shifts, and test_mode hands
+# them to the flops' clear pins directly.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -45,11 +48,11 @@ set_output_delay {*}$on_clk -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[
 set_output_delay {*}$on_pclk -max $shift_outside [get_ports {scan_out[7]}]
 set_output_delay {*}$on_pclk -min 0 [get_ports {scan_out[7]}]
 
-# functional inputs and resets, held by the tester
-set clk_inputs [get_ports {in_tdata* in_tuser* in_tlast in_tvalid out_tready rst_n}]
+# functional inputs, held by the tester
+set clk_inputs [get_ports {in_tdata* in_tuser* in_tlast in_tvalid out_tready}]
 set_input_delay {*}$on_clk -max $shift_outside $clk_inputs
 set_input_delay {*}$on_clk -min 0 $clk_inputs
-set pclk_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* presetn}]
+set pclk_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
 set_input_delay {*}$on_pclk -max $shift_outside $pclk_inputs
 set_input_delay {*}$on_pclk -min 0 $pclk_inputs
 
@@ -60,3 +63,18 @@ set_output_delay {*}$on_clk -min 0 $clk_outputs
 set pclk_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$on_pclk -max $shift_outside $pclk_outputs
 set_output_delay {*}$on_pclk -min 0 $pclk_outputs
+
+# clk and pclk crossings
+# scan_en selects the scan input of every scan flop here, so the functional D
+# inputs of the crossings between clk and pclk, whose trees stand 300 ps apart,
+# capture nothing while shifting and have no hold to keep. Scan inputs stay
+# checked, and the chain's one pass between the trees goes through its lockup
+# latch.
+set clk_d [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == D"]
+set pclk_d [get_pins -of_objects [all_registers -clock pclk -edge_triggered] -filter "name == D"]
+set_false_path -hold -from [get_clocks pclk] -to $clk_d
+set_false_path -hold -from [get_clocks clk] -to $pclk_d
+# Likewise scan_en holds every clock gate open through its test enable, so
+# their enable inputs, all in the clk domain, take nothing from pclk here.
+set clk_gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+set_false_path -hold -from [get_clocks pclk] -to $clk_gate_enables
