@@ -49,11 +49,15 @@ all: $(foreach level,$(LEVELS),$(level)-$($(level)_LAST_STAGE))
 
 rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 
-# A stage's key file changes only when the content of its inputs or settings does.
+# A stage's key file changes only when the content of its inputs or settings
+# does. Inputs that are built (the tile's views) are made first, and a missing
+# one stops the build.
 define key_rule
-$(1): FORCE
+$(1): FORCE | $(4)
 	@mkdir -p $$(dir $$@)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@sha256sum $(2) > $$@.sums
+	@{ cat $$@.sums; echo '$(3)'; } | sha256sum > $$@.new
+	@rm $$@.sums
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
@@ -73,11 +77,12 @@ $(1)_ORFS = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
 # stage inputs
 $(1)_SYNTH_INPUTS := $$($(1)_RTL) $$($(1)_SDC) $$(wildcard designs/$(1).json) tools/synth.tcl tools/tools.mk $$($(1)_MACRO_LIBS)
 $(1)_FLOORPLAN_INPUTS := $$($(1)_CONFIG) $$($(1)_SDC) $$(wildcard flow/$(1)/floorplan*.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/$(1)/macros.tcl) flow/common/scan_swap.tcl flow/common/dont_use.tcl
-$(1)_PLACE_INPUTS := $$($(1)_CONFIG) $$(wildcard flow/$(1)/scan_stitch.tcl flow/$(1)/port_flops.tcl) flow/common/scan_stitch.tcl flow/common/place_repair.tcl
+$(1)_PLACE_INPUTS := $$($(1)_CONFIG) $$(wildcard flow/$(1)/scan_stitch.tcl flow/$(1)/port_flops.tcl flow/$(1)/place_finish.tcl) flow/common/scan_stitch.tcl flow/common/place_repair.tcl
 $(1)_CTS_INPUTS := $$(wildcard flow/$(1)/cts.mk flow/$(1)/cts*.tcl flow/$(1)/scan_reorder.tcl) tools/tools.mk $$($(1)_SDC) flow/common/cts_setup.tcl flow/common/cts_repair.tcl flow/common/scan_reorder.tcl
 $(1)_ROUTE_INPUTS := $$(wildcard flow/$(1)/route.mk flow/$(1)/route*.tcl flow/$(1)/final_report.tcl) tools/route_repair.tcl
 
-$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/synth,$$($(1)_SYNTH_INPUTS),$$($(1)_RTL) $$(NUM_CORES)))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/synth,$$($(1)_SYNTH_INPUTS),$$($(1)_RTL) $$(NUM_CORES),$$($(1)_MACRO_LIBS)))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/views,$$($(1)_LAYOUT_VIEWS) /dev/null,views,$$($(1)_LAYOUT_VIEWS)))
 $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/floorplan,$$($(1)_FLOORPLAN_INPUTS),$$(NUM_CORES) $$(FLOW_DONT_USE)))
 $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/place,$$($(1)_PLACE_INPUTS),$$(NUM_CORES)))
 $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/cts,$$($(1)_CTS_INPUTS),$$(NUM_CORES)))
@@ -92,13 +97,13 @@ $$($(1)_RESULTS)/1_synth.v: $$($(1)_BUILD)/keys/synth $$($(1)_MACRO_LIBS)
 	  $$(run_synthesis) > $$($(1)_BUILD)/synth/synth.log 2>&1 || { tail -20 $$($(1)_BUILD)/synth/synth.log; exit 1; }
 	cp $$($(1)_BUILD)/synth/$(1).v $$@
 
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_synth.v $$($(1)_LAYOUT_VIEWS)
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_synth.v $$($(1)_BUILD)/keys/views
 	cp $$($(1)_RESULTS)/1_synth.v $$($(1)_RESULTS)/1_2_yosys.v
 	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
 	$$($(1)_ORFS) do-1_synth
 
 # layout stages, each from the database of the one before
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_BUILD)/keys/floorplan $$($(1)_LAYOUT_VIEWS)
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_BUILD)/keys/floorplan $$($(1)_BUILD)/keys/views
 	$$($(1)_ORFS) do-floorplan
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_BUILD)/keys/place

@@ -52,7 +52,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/port_flops.tcl
-export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_finish.tcl
 export TNS_END_PERCENT = 100
 export SCAN_CHAINS = 8
 
