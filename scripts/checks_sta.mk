@@ -60,6 +60,7 @@ STA_PORT_REPORTS := $(foreach corner,ss ff,$($(STA_BLOCK)_CHECKS)/ports_$(corner
 
 $($(STA_BLOCK)_CHECKS)/ports_%.txt: $($(STA_BLOCK)_STA_DB) $($(STA_BLOCK)_CHECKS)/$(STA_BLOCK).spef \
   constraints/$(STA_BLOCK).func.sdc scripts/sta_ports.tcl scripts/sta_libraries.tcl
+	mkdir -p $(@D)
 	DATABASE=$< SPEF=$(word 2,$^) SDC=constraints/$(STA_BLOCK).func.sdc MODE=func CORNER=$* MACRO_LIBS='$($(STA_BLOCK)_MACRO_LIBS)' \
 	  TREE_BUILT=$($(STA_BLOCK)_TREE_BUILT) REPORT=$@ $(sta_run) scripts/sta_ports.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
@@ -69,11 +70,13 @@ sta-ports: $(STA_PORT_REPORTS)
 # Vt shares, utilization and clock groups of each level
 define sta_level_reports
 $$($(1)_CHECKS)/area.txt: $$($(1)_STA_DB) scripts/sta_area.tcl scripts/sta_libraries.tcl
+	mkdir -p $$(@D)
 	DATABASE=$$< STAGE=$$($(1)_STA_STAGE) BLOCKS='$$($(1)_BLACKBOXES)' REPORT=$$@ \
 	  $$(sta_run) scripts/sta_area.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 
 $$($(1)_CHECKS)/clocks_%.txt: $$($(1)_STA_DB) $$($(1)_CHECKS)/$(1).spef $$(subst _ss.lib,_%.lib,$$($(1)_MACRO_LIBS)) \
   constraints/$(1).func.sdc scripts/sta_clocks.tcl scripts/sta_libraries.tcl
+	mkdir -p $$(@D)
 	DATABASE=$$< SPEF=$$(word 2,$$^) SDC=constraints/$(1).func.sdc CORNER=$$* STAGE=$$($(1)_STA_STAGE) \
 	  MACRO_LIBS='$$(subst _ss.lib,_$$*.lib,$$($(1)_MACRO_LIBS))' BLOCKS='$$($(1)_BLACKBOXES)' \
 	  TREE_BUILT=$$($(1)_TREE_BUILT) REPORT=$$@ $$(sta_run) scripts/sta_clocks.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
