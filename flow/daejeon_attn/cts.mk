@@ -10,3 +10,7 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_finish.tcl
 export HOLD_SLACK_MARGIN = 5
+
+# Setup is repaired with a little slack in hand: extraction read the score
+# capture gates 1 ps worse than the estimate behind the router.
+export SETUP_SLACK_MARGIN = 5
