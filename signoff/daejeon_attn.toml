@@ -9,21 +9,22 @@ gds = "build/daejeon_attn/results/6_final.gds"
 
 # The layout swaps the top's flops for scan flops and stitches eight chains
 # from scan_in through the top's flops and the tiles' chains to scan_out. The
-# RTL leaves scan_in unread and ties scan_out low, and ties the tiles' scan
-# inputs low as well.
+# RTL leaves scan_in unread and ties scan_out low. It also ties the tiles'
+# scan inputs low, which the chains now drive; with scan_en low the tiles
+# ignore them, as the tile's own equivalence shows, so they are held at 0.
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "g_tile*.u_tile/scan_in*"]
+hold = { scan_en = 0, "g_tile*.u_tile/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout, after synthesis"
 
-# Synthesis joins a few registers that equal others from reset on (the last
-# egress column's command stage and the drain flags, one RoPE value bit), so
-# these and the registers they feed find no partner in the RTL check. eqcheck
-# proves the final netlist equal to the RTL (make equivalence).
+# Synthesis removes 16 registers that feed nothing (the last egress column's
+# second command stage), and the RTL check then pairs 7 registers beside them
+# with none and reads a different next state for 146 more, all in these
+# groups. eqcheck proves the final netlist equal to the RTL (make equivalence).
 [[retimed]]
 registers = ["u_egress.command_last", "u_egress.command_set", "u_egress.drain_set", "u_egress.drain_done", "u_egress.drain_done_set", "u_rope.s4_cos_carry", "u_rope.s4_cos_tie", "u_rope.s4_sin_carry", "u_rope.s4_sin_tie", "u_rope.s5_value", "u_sequencer.drain_request_user", "u_sequencer.g_block_record[0].bad", "u_sequencer.g_block_record[1].bad"]
-reason = "synthesis joins registers that equal others from reset on; eqcheck proves the final netlist equal to the RTL"
+reason = "synthesis removes unread registers beside these, which the RTL check cannot pair; eqcheck proves the final netlist equal to the RTL"
 
 # lockup latches where a chain passes from one clock tree to another
 [[allow]]
