@@ -108,7 +108,12 @@ Findings on the plan
      - Utilization counts standard cells and SRAMs over the core less the
        tile footprints. The top reaches about 62% with a spine of about
        95 um and channels of about 2 um, and the tile keeps 68%.
-     - floorplan and scan target check in CI, on the placed top and tile
+     - floorplan and scan target check in CI, on the placed top and tile.
+       The own area check on the routed layouts (run r06) reads 56.7% in the
+       tile and 57.8% in the top, both outside their bands: the routed top
+       needed a larger die for its cells, which are twice the plan. The
+       outline derived from these areas for freeze is in the specification.
+       Open.
    * - R9
      - The SRAM Liberty charges clock power on every edge whatever the
        enable, about 3.9 mW a macro and 66 mW for all 17. An SRAM group then
@@ -118,8 +123,9 @@ Findings on the plan
        enabled by the access. The specified 3 mW and 2 mW are added to the
        small gated Liberty figure, so the analysis errs high. The drop limit
        is split 0.8% to the tile and 2.2% to the top.
-     - The clock gates are in the SRAM wrappers. The power and IR checks of
-       the top's sign-off are open.
+     - The clock gates are in the SRAM wrappers. The top's sign-off run
+       (r06) passes power and ir with the bumps at a 40 um pitch on M9 as
+       sources; the tile's run passes its 0.8%.
    * - R10
      - 709 − 21 ps, less 82 ps of clock-to-output, 25 ps of setup and 18 ps
        of clock OCV, and derated by 5%, leaves about 536 ps of logic. The
@@ -141,7 +147,10 @@ Findings on the plan
        hold without buffer chains, since the read stage has room.
      - First synthesis gave about 61,900 top cells, above the estimate but
        within the sign-off size bar (*Daejeon-ATTN specification*, section
-       "Sizing parameter"). Hold at FF after the clock tree is open.
+       "Sizing parameter"). The SRAM clocks arrive 43 to 47 ps ahead of the
+       spine registers on average after the tree, and hold at FF passes in
+       the top's sign-off run (r06) with about 1,800 hold buffers in the tree
+       step.
    * - R12
      - The kit's SRAM simulation model ORs each write into the old word and
        starts unknown, so a simulation reads old OR new data after a

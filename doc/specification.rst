@@ -685,6 +685,49 @@ two sides of a tile edge are aligned. Each SRAM clock passes through a clock
 gate inside its wrapper and arrives about 60 ps before the spine registers
 (see the SRAM stage below).
 
+In the layout the register tree is built first, with the tile and SRAM clock
+pins off it. An entry buffer above the ``clk`` pin then drives both the
+register tree and an H-tree of its own over the eight tile columns (root, two
+halves, four column pairs, and one buffer beside each tile pin). The register
+tree's root is delayed until hold into the tiles is met at the fast corner,
+which took two buffers with the present tile. Each SRAM gate takes its clock
+from the tree net whose arrival clocks its SRAM about 60 ps ahead of the
+registers. On the routed top, timed with extracted wires at SS, the clocks
+arrive as follows (the tile's own insertion is 254 ps at SS and 132 ps at FF
+by its timing view):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - SS mean, ps
+     - SS spread, ps
+     - FF mean, ps
+   * - spine registers
+     - 22,600
+     - 418
+     - 397 to 437
+     - 256
+   * - tile clock pins
+     - 16
+     - 272
+     - 268 to 276
+     - 168
+   * - SRAM clock pins
+     - 17
+     - 371
+     - 359 to 405
+     - 213
+
+The SRAMs are clocked 47 ps (SS) and 43 ps (FF) ahead of the spine
+registers on average. The tile registers come out about 110 ps behind the spine
+registers at SS instead of level with them. The trunk reaches the tile pins
+later than planned, and delaying the register tree to match would add about
+100 ps to the clock of every port path, so the root delay stops where hold
+into the tiles is met. Every tile-edge path still meets setup and hold when
+the top is timed flat with all sixteen tiles.
+
 ``pclk`` clocks only the APB side of ``attn_csr``. The crossing between
 ``pclk`` and ``clk`` is a four-phase request and acknowledge handshake through
 ``attn_sync``. The request's address and data are held in ``pclk`` flops
@@ -1146,7 +1189,7 @@ Floorplan
 Top
 ---
 
-The top is a 1.6:1 rectangle of about 500 × 312 um. Tiles stand in two rows
+The top is a 1.6:1 rectangle. Tiles stand in two rows
 of eight, columns 0 to 7 from west to east. Tile 2x sits in the north row and
 tile 2x+1 in the south row of column x. North-row tiles are placed R0 and
 south-row tiles MX, so every tile has its pin edge facing the spine. Tile
@@ -1163,27 +1206,44 @@ the SRAMs on M5 to M7, since the SRAMs block only M1 to M4. APB, clock, reset
 and scan pins sit on the south edge near the center and reach the spine on M7
 over the south tiles.
 
+The first pass placed the top in a 494 × 309 um die with 2.16 um channels,
+as the plan's cell count allowed. With the top's cells at twice the plan, the
+spine was then over 64% full, and global routing overflowed by 22,700 tracks
+in the RoPE's columns between the SRAMs. The routed top of this pass stands in
+a larger die, and its outline for RTL freeze is derived from the routed cell
+areas below.
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
 
    * - dimension
-     - um
-   * - outline
-     - 500 × 312
-   * - core, 9 um inside the outline
-     - 482 × 294
-   * - tile columns, 8 × 58, and 7 channels
-     - 464 + 7 × 2.6
-   * - tile rows, 2 × 100, and the spine
-     - 200 + 94
-   * - SRAM height in the spine
-     - 84
-   * - core less the tiles, 141,708 − 92,800
-     - 48,908 um²
+     - routed in this pass
+     - derived for freeze
+   * - tile die, um
+     - 58.752 × 100.44
+     - 53.730 × 91.800
+   * - tile utilization
+     - 56.7%
+     - 68%
+   * - top die, um
+     - 509.76 × 318.60 (1.600:1)
+     - 477.20 × 298.35 (1.599:1)
+   * - channels between tiles, um
+     - 4.75
+     - 6.46
+   * - spine height, um
+     - 115.56
+     - 112.59
+   * - top utilization
+     - 57.8%
+     - 62%
 
-The top's utilization is then (7,800 + 23,174) / 48,908 = 63%, inside
-62% ± 2. The outline is fixed at RTL freeze from the routed cell areas.
+The derivation takes the routed tile's cells (3,303 um²) at 68% in a core of
+the present shape, and the routed top's cells and SRAMs (38,256 um²) at 62%
+of a 1.6:1 core less the sixteen smaller tiles in two rows of eight. That
+gives ``die_area_um2`` = 4,932.4 for the tile and 142,372.0 for the top. Both
+are the targets of the next pass, and the limits take them at freeze
+(``scripts/outline.py``, run by ``make sta-outline``).
 
 Tile
 ----
@@ -1210,3 +1270,15 @@ tile gets 0.8% and the top 2.2%. The IR analysis adds the specified SRAM power
 (3 mW for every 256x128 macro, all counted as active, and 2 mW for the seed
 macro) to what the SRAM Liberty gives for the workload's activity. With the
 SRAM clocks gated, that Liberty figure is small, so the analysis errs high.
+
+The bumps of the IR analysis stand on the top's M9 straps, one for each rail
+every 40 um in both directions, with the VSS bumps half a pitch from the VDD
+ones (``scripts/bump_points.py`` writes them into the sign-off configuration
+from the final layout).
+
+RTL freeze
+==========
+
+The RTL is frozen at commit c0bcc3a, the last that changed it. From here on
+an RTL change needs a reason from a report, a review or a failing test, and
+its commit message gives that reason.
