@@ -80,7 +80,7 @@ decided something.
      - 3,250
      - 17,496
    * - r05
-     - 0009ae8 and the changes of its record
+     - 12a7c6a
      - attn_tile
      - GDS, whole sign-off run passed
      - +17.7
@@ -90,6 +90,28 @@ decided something.
      - 0
      - 3,270
      - 17,722
+   * - r06a
+     - 9a75a5c
+     - daejeon_attn
+     - GDS, whole sign-off run, 4 checks failed
+     - −1.3
+     - −4.8
+     - +6.6 at FF
+     - 874 tracks
+     - 0
+     - 14,728
+     - 83,277 with taps
+   * - r06b
+     - 8e40f50
+     - daejeon_attn
+     - GDS, whole sign-off run, slack failed
+     - −5.4
+     - −5.4
+     - +3.3 at FF
+     - 783 tracks
+     - 0
+     - 14,790
+     - 83,578 with taps
 
 Records:
 
@@ -98,3 +120,4 @@ Records:
 * `r03_top_placement.rst`: the top's placement, the grid over the tiles, and the two failing path groups.
 * `r04_tile_routed_signoff.rst`: the routed tile and its first sign-off run.
 * `r05_tile_signoff.rst`: scan declared to sign-off, the tile's clock trunk and free leaves, and its first passing sign-off run.
+* `r06_top_routed_signoff.rst`: the top's clock trunk, the larger die, the routed top and the whole sign-off runs of both levels.

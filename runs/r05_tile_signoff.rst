@@ -5,9 +5,10 @@ r05: tile clock trunk, and its whole sign-off run
 The tile was rebuilt from the clock tree step on, with the RTL, synthesis,
 floorplan and placement of r04, and then signed off whole in both modes. The
 run ended with SIGNOFF PASS: 25 checks passed and the rest had nothing to
-judge. Its figures are the tile's first rows in ``signoff.csv``. The layout
-came from commit 0009ae8 with the changes of this record in the work tree, not
-yet committed.
+judge. The layout came from commit 0009ae8 with the changes of this record,
+which were then committed as 12a7c6a. The tile's rows in ``signoff.csv`` are
+from the run of r06, made again on the same tile from the main build, which
+also passed whole.
 
 Two checks had failed in r04. Equivalence (``equiv`` and ``rtl``) failed on
 every register, because the layout swaps each flop for a scan flop and stitches
