@@ -7,6 +7,7 @@
 #   make early-attn_tile        sign-off's early run on the placed level
 #   make equivalence            the last netlist of each level against its RTL
 #   make signoff                sign-off of both levels, then the project's own checks
+#   make handoff                GDS, LEF and Liberty views of both levels
 #   make sim-checks sta-checks  the project's own checks alone
 #
 # Each stage keeps its database in build/LEVEL/results and is redone only when
@@ -39,6 +40,7 @@ daejeon_attn_LAST_STAGE := final
 # The tile's views for the top come from its routed layout. Sign-off reads
 # all three corners of them.
 attn_tile_ABSTRACT_STAGE := 6_final
+daejeon_attn_ABSTRACT_STAGE := 6_final
 daejeon_attn_SIGNOFF_VIEWS = $(foreach corner,ss ff tt,$(BUILD_DIR)/attn_tile/views/attn_tile_$(corner).lib)
 
 # Flop with Q and no scan twin; the platform's list is kept.
@@ -188,6 +190,12 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # the top's GDS takes in the tile's
 $(daejeon_attn_RESULTS)/6_final.gds: $(attn_tile_RESULTS)/6_final.gds
+
+# hand-off views of both levels: GDS, LEF and Liberty for each corner (each
+# written in a session of its own, from the SDC without its driving cell),
+# beside the final netlist, SPEF and SDC in build/LEVEL/results
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-abstract)
 
 # The levels' checks run one after the other, since the top waits for the tile's views.
 .PHONY: ci-flow
