@@ -91,7 +91,7 @@ $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/cts,$$($(1)_CTS_INPUTS),$$(NUM_CORE
 $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/route,$$($(1)_ROUTE_INPUTS),$$(NUM_CORES)))
 
 # synthesis
-$$($(1)_RESULTS)/1_synth.v: $$($(1)_BUILD)/keys/synth $$($(1)_MACRO_LIBS)
+$$($(1)_RESULTS)/1_synth.v: $$($(1)_BUILD)/keys/synth | $$($(1)_MACRO_LIBS)
 	@test -n '$$($(1)_RTL)' || { echo "designs/$(1).json lists no RTL"; exit 1; }
 	mkdir -p $$($(1)_BUILD)/synth $$($(1)_RESULTS)
 	DESIGN_NAME=$(1) RTL_FILES='$$($(1)_RTL)' SDC_FILE=$$($(1)_SDC) SYNTH_DIR=$$($(1)_BUILD)/synth \
@@ -136,8 +136,9 @@ $$($(1)_VIEWS)/view.sdc: $$($(1)_SDC)
 	mkdir -p $$(dir $$@)
 	grep -v set_driving_cell $$< > $$@
 
-$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_RESULTS)/$$($(1)_ABSTRACT_STAGE).odb $$($(1)_VIEWS)/view.sdc flow/common/abstract.tcl
+$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_RESULTS)/$$($(1)_ABSTRACT_STAGE).odb $$($(1)_VIEWS)/view.sdc flow/common/abstract.tcl $$(subst _ss.lib,_%.lib,$$($(1)_MACRO_LIBS))
 	env DESIGN_NAME=$(1) VIEW_CORNER=$$(shell echo $$* | tr a-z A-Z) DATABASE=$$< VIEW_SDC=$$($(1)_VIEWS)/view.sdc \
+	  VIEW_MACRO_LIBS='$$(subst _ss.lib,_$$*.lib,$$($(1)_MACRO_LIBS))' \
 	  CLOCK_TREE_BUILT=$$(if $$(filter 4_% 5_% 6_%,$$($(1)_ABSTRACT_STAGE)),1,0) VIEW_LIB=$$@ \
 	  ROUTED=$$(if $$(filter 5_route 6_%,$$($(1)_ABSTRACT_STAGE)),1,0) \
 	  $$(if $$(filter ss,$$*),VIEW_LEF=$$($(1)_VIEWS)/$(1).lef) \

@@ -8,6 +8,10 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
   }
 }
+# the level's macros (SRAMs, hardened blocks) at the same corner
+foreach lib [expr {[info exists ::env(VIEW_MACRO_LIBS)] ? $::env(VIEW_MACRO_LIBS) : {}}] {
+  read_liberty $lib
+}
 read_db $::env(DATABASE)
 
 # The view's SDC has no set_driving_cell, which write_timing_model would count into every arc.
