@@ -147,9 +147,9 @@ Findings on the plan
        hold without buffer chains, since the read stage has room.
      - First synthesis gave about 61,900 top cells, above the estimate but
        within the sign-off size bar (*Daejeon-ATTN specification*, section
-       "Sizing parameter"). The SRAM clocks arrive 43 to 47 ps ahead of the
+       "Sizing parameter"). The SRAM clocks arrive 47 to 53 ps ahead of the
        spine registers on average after the tree, and hold at FF passes in
-       the top's sign-off run (r06) with about 1,800 hold buffers in the tree
+       the top's sign-off run (r06) with about 1,500 hold buffers in the tree
        step.
    * - R12
      - The kit's SRAM simulation model ORs each write into the old word and

@@ -690,7 +690,7 @@ pins off it. An entry buffer above the ``clk`` pin then drives both the
 register tree and an H-tree of its own over the eight tile columns (root, two
 halves, four column pairs, and one buffer beside each tile pin). The register
 tree's root is delayed until hold into the tiles is met at the fast corner,
-which took two buffers with the present tile. Each SRAM gate takes its clock
+which took none to two buffers with the present tile, from one build to the next. Each SRAM gate takes its clock
 from the tree net whose arrival clocks its SRAM about 60 ps ahead of the
 registers. On the routed top, timed with extracted wires at SS, the clocks
 arrive as follows (the tile's own insertion is 254 ps at SS and 132 ps at FF
@@ -706,22 +706,22 @@ by its timing view):
      - FF mean, ps
    * - spine registers
      - 22,600
-     - 418
-     - 397 to 437
-     - 256
+     - 422
+     - 399 to 445
+     - 260
    * - tile clock pins
      - 16
-     - 272
-     - 268 to 276
-     - 168
+     - 286
+     - 282 to 291
+     - 176
    * - SRAM clock pins
      - 17
-     - 371
-     - 359 to 405
+     - 369
+     - 330 to 387
      - 213
 
-The SRAMs are clocked 47 ps (SS) and 43 ps (FF) ahead of the spine
-registers on average. The tile registers come out about 110 ps behind the spine
+The SRAMs are clocked 53 ps (SS) and 47 ps (FF) ahead of the spine
+registers on average. The tile registers come out about 120 ps behind the spine
 registers at SS instead of level with them. The trunk reaches the tile pins
 later than planned, and delaying the register tree to match would add about
 100 ps to the clock of every port path, so the root delay stops where hold
@@ -1227,10 +1227,10 @@ areas below.
      - 68%
    * - top die, um
      - 509.76 × 318.60 (1.600:1)
-     - 477.20 × 298.35 (1.599:1)
+     - 477.14 × 298.35 (1.599:1)
    * - channels between tiles, um
      - 4.75
-     - 6.46
+     - 6.45
    * - spine height, um
      - 115.56
      - 112.59
@@ -1239,9 +1239,9 @@ areas below.
      - 62%
 
 The derivation takes the routed tile's cells (3,303 um²) at 68% in a core of
-the present shape, and the routed top's cells and SRAMs (38,256 um²) at 62%
+the present shape, and the routed top's cells and SRAMs (38,243 um²) at 62%
 of a 1.6:1 core less the sixteen smaller tiles in two rows of eight. That
-gives ``die_area_um2`` = 4,932.4 for the tile and 142,372.0 for the top. Both
+gives ``die_area_um2`` = 4,932.4 for the tile and 142,355.9 for the top. Both
 are the targets of the next pass, and the limits take them at freeze
 (``scripts/outline.py``, run by ``make sta-outline``).
 

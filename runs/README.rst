@@ -112,6 +112,17 @@ decided something.
      - 0
      - 14,790
      - 83,578 with taps
+   * - r06c
+     - cd65261
+     - daejeon_attn
+     - GDS, whole sign-off run OPEN on slack
+     - −2.8
+     - −25.8
+     - +7.2 at FF
+     - 1,261 tracks
+     - 0
+     - 14,778
+     - 83,287 with taps
 
 Records:
 
