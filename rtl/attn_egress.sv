@@ -269,13 +269,10 @@ module attn_egress
     always_ff @(posedge clk) begin
       if (rst) begin
         command_valid[x][0] <= 1'b0;
-        command_valid[x][1] <= 1'b0;
       end else if (abort_kill) begin
         command_valid[x][0] <= command_valid[x][0] && survive(keep_open, keep_sequence, command_tag[x][0]);
-        command_valid[x][1] <= command_valid[x][1] && survive(keep_open, keep_sequence, command_tag[x][1]);
       end else if (move) begin
         command_valid[x][0] <= entering_valid;
-        command_valid[x][1] <= command_valid[x][0];
       end
     end
 
@@ -284,16 +281,35 @@ module attn_egress
     always_ff @(posedge clk) begin
       if (abort_kill) begin
         command_last[x][0] <= 1'b0;
-        command_last[x][1] <= 1'b0;
       end else if (move) begin
         command_set[x][0] <= entering_set;
         command_row[x][0] <= entering_row;
         command_last[x][0] <= entering_last;
         command_tag[x][0] <= entering_tag;
-        command_set[x][1] <= command_set[x][0];
-        command_row[x][1] <= command_row[x][0];
-        command_last[x][1] <= command_last[x][0];
-        command_tag[x][1] <= command_tag[x][0];
+      end
+    end
+
+    // The last column passes no command east, so it has no second stage.
+    if (x < COLUMNS - 1) begin : g_pass
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          command_valid[x][1] <= 1'b0;
+        end else if (abort_kill) begin
+          command_valid[x][1] <= command_valid[x][1] && survive(keep_open, keep_sequence, command_tag[x][1]);
+        end else if (move) begin
+          command_valid[x][1] <= command_valid[x][0];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (abort_kill) begin
+          command_last[x][1] <= 1'b0;
+        end else if (move) begin
+          command_set[x][1] <= command_set[x][0];
+          command_row[x][1] <= command_row[x][0];
+          command_last[x][1] <= command_last[x][0];
+          command_tag[x][1] <= command_tag[x][0];
+        end
       end
     end
 
@@ -487,8 +503,17 @@ module attn_egress
   );
 
   always_ff @(posedge output_clk) begin
-    {out_tlast, out_tuser, out_tdata} <= skid_select ? skid_entry[skid_read] : incoming_entry;
+    {out_tuser, out_tdata} <= skid_select ? skid_entry[skid_read][ENTRY_W-2:0] : incoming_entry[ENTRY_W-2:0];
     out_sequence <= skid_select ? skid_sequence[skid_read] : head_sequence;
+  end
+
+  // out_tlast is a control output, so it is reset apart from the gated data.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_tlast <= 1'b0;
+    end else if (take && (skid_select || incoming)) begin
+      out_tlast <= skid_select ? skid_entry[skid_read][ENTRY_W-1] : incoming_entry[ENTRY_W-1];
+    end
   end
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_skid
