@@ -21,3 +21,9 @@ uncertainty_ns = [0.008, 0.021]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline fixed at RTL freeze: 53.730 x 91.800 um, the tile at 68% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4883.0
+max = 4933.0

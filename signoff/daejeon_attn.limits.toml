@@ -63,3 +63,9 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 2.0 }
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 121.6
+
+# Outline fixed at RTL freeze: 477.144 x 298.35 um (1.6:1), the top at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 140930.0
+max = 142360.0
