@@ -19,9 +19,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# floorplan: 58.32 x 99.9 um of rows inside a die of one row and four sites more
-export DIE_AREA = 0 0 58.752 100.44
-export CORE_AREA = 0.216 0.27 58.536 100.17
+# floorplan: the frozen outline, 53.298 x 91.26 um of rows inside a die of
+# one row and four sites more
+export DIE_AREA = 0 0 53.730 91.800
+export CORE_AREA = 0.216 0.27 53.514 91.53
 export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
