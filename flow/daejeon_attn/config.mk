@@ -23,9 +23,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/attn_tile_ff.lib $(SR
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/attn_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_GDS = $(BUILD_DIR)/attn_tile/results/6_final.gds
 
-# floorplan: a 1.6:1 die, 509.76 x 318.6 um, core one site row in
-export DIE_AREA = 0 0 509.76 318.6
-export CORE_AREA = 1.08 1.08 508.68 317.52
+# floorplan: the frozen outline, a 1.6:1 die of 477.144 x 298.35 um, core
+# 1.08 um in
+export DIE_AREA = 0 0 477.144 298.35
+export CORE_AREA = 1.08 1.08 476.064 297.27
 export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl

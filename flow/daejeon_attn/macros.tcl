@@ -35,10 +35,11 @@ lassign [master_size $tile_master] tile_width tile_height
 
 # The channels share what the core leaves beside the tiles. Tile origins stay
 # on a 0.432 um grid from the die's origin, a multiple of the site and of the
-# M5 pitch, so that the tiles' M5 pins lie on the top's tracks.
+# M5 pitch, so that the tiles' M5 pins lie on the top's tracks. The tile's
+# width is off that grid, so the pitch is rounded down to it.
 set tile_grid 0.432
-set tile_channel [expr {floor(($core_right - $core_left - 2.16 - 8 * $tile_width) / 7 / $tile_grid) * $tile_grid}]
-set tile_pitch [expr {$tile_width + $tile_channel}]
+set tile_pitch [expr {floor(($core_right - $core_left - $tile_width) / 7 / $tile_grid) * $tile_grid}]
+set tile_channel [expr {$tile_pitch - $tile_width}]
 set row_width [expr {8 * $tile_width + 7 * $tile_channel}]
 set tile_left [expr {floor(($core_left + ($core_right - $core_left - $row_width) / 2) / $tile_grid) * $tile_grid}]
 set north_y [expr {$core_top - $tile_height}]
@@ -59,7 +60,7 @@ set spine_top $north_y
 set row_height 0.27
 
 # SRAM groups: u_kv_store g_group[g] g_bank[b] u_key_sram or u_value_sram
-set pin_channel 16.2
+set pin_channel 10.8
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {g_group\[(\d+)\]\.g_bank\[(\d+)\]\.u_(key|value)_sram} $name -> group bank kind]} {
@@ -70,15 +71,25 @@ foreach inst [$block getInsts] {
 }
 lassign [master_size [[dict get $srams 0 key 0] getMaster]] sram_width sram_height
 set group_width [expr {4 * $sram_width + 2 * $pin_channel}]
+
+# Only M6 crosses an SRAM from west to east, so the SRAMs are packed into two
+# walls of two groups each, and the logic gets three open regions of the full
+# spine height: the RoPE at the west end, the score tree and softmax at the
+# center, and the egress output registers at the east end. Each wall stands
+# under its column pairs, offset by less than a tile.
+set center_width 27.0
+set die_middle [expr {($core_left + $core_right) / 2}]
+set wall_starts [list \
+  [expr {$die_middle - $center_width / 2 - 2 * $group_width}] \
+  [expr {$die_middle + $center_width / 2}]]
+
 # SRAM pins lie on M4 tracks only where the macro's edge does: 2.16 um is a
 # multiple of both the row height and the M4 pitch.
 set sram_y [expr {floor(($spine_bottom + ($spine_top - $spine_bottom - $sram_height) / 2) / 2.16) * 2.16}]
 for {set group 0} {$group < 4} {incr group} {
-  set pair_left [expr {$tile_left + 2 * $group * $tile_pitch}]
-  set pair_width [expr {2 * $tile_pitch - $tile_channel}]
-  # group 0 keeps to the east end of its pair, leaving the west end to the RoPE
-  set offset [expr {$group == 0 ? $pair_width - $group_width : ($pair_width - $group_width) / 2}]
-  set x [expr {round(($pair_left + $offset) / 0.054) * 0.054}]
+  if {$group % 2 == 0} {
+    set x [expr {round([lindex $wall_starts [expr {$group / 2}]] / 0.054) * 0.054}]
+  }
   foreach {kind bank orientation gap} {key 0 MY 1 key 1 R0 0 value 0 MY 1 value 1 R0 0} {
     place_locked [dict get $srams $group $kind $bank] $x $sram_y $orientation
     set x [expr {$x + $sram_width + $gap * $pin_channel}]
@@ -89,6 +100,10 @@ for {set group 0} {$group < 4} {incr group} {
 lassign [master_size [$seed getMaster]] seed_width seed_height
 set seed_y [expr {floor(($spine_bottom + ($spine_top - $spine_bottom - $seed_height) / 2) / 2.16) * 2.16}]
 place_locked $seed [expr {$core_left + 1.08}] $seed_y MY
+utl::info FLW 931 [format "SRAM walls at %.2f and %.2f um, %.2f um wide; RoPE region %.2f um, east region %.2f um" \
+  [lindex $wall_starts 0] [lindex $wall_starts 1] [expr {2 * $group_width}] \
+  [expr {[lindex $wall_starts 0] - $core_left - 1.08 - $seed_width}] \
+  [expr {$core_right - [lindex $wall_starts 1] - 2 * $group_width}]]
 
 # No cells beside the tiles: the channels between them and the margins are too
 # narrow for a row piece with a tap, so the rows of both tile bands go.
