@@ -2,8 +2,8 @@
 #
 # The tiles' clock pins and the SRAM clocks were kept off the tree builder
 # (cts_prepare.tcl). Here the tile pins get a trunk of their own from the clk
-# port, the register tree is delayed at its root until the tile registers line
-# up with the spine registers, and each SRAM gate is moved to the tree net that
+# port, the earlier of the register tree and the trunk is delayed at its root
+# until the tile registers line up with the spine registers, and each SRAM gate is moved to the tree net that
 # clocks its SRAM about 60 ps ahead of the spine registers.
 
 set block [ord::get_db_block]
@@ -220,9 +220,45 @@ foreach pass {1 2} {
 }
 estimate_parasitics -placement
 
-# Register tree delayed at its root. Tile registers trail the spine registers
-# more at the slow corner than at the fast one, so the delay is the shortest
-# that meets hold into the tiles at the fast corner.
+# Tile registers line up with the spine registers at the slow corner: the
+# tile pins' arrival plus the tile's own insertion, from its view, meets the
+# registers' mean. Whichever side is early gets delay buffers at its root.
+# Estimated wires read both top trees about 16% slower than extraction does
+# (r06c: 490 against 422 ps at the registers, 330 against 286 at the tile
+# pins), while the view's insertion is extracted, so it is scaled up by as
+# much to compare like with like.
+set estimate_scale 1.16
+set tile_pin_names [lmap iterm $tile_pins { string cat [[$iterm getInst] getName] / clk }]
+set tile_delay [expr {$estimate_scale * [tile_insertion $::env(TILE_VIEWS)/attn_tile_ss.lib]}]
+proc tile_gap {tile_pin_names register_pins tile_delay} {
+  expr {[mean_arrival [get_pins $tile_pin_names]] + $tile_delay - [mean_arrival $register_pins]}
+}
+set register_chain $entry_net
+set trunk_chain $entry_net
+set register_delays 0
+set trunk_delays 0
+set step 8.0
+set gap [tile_gap $tile_pin_names $register_pins $tile_delay]
+while {abs($gap) > $step && $register_delays + $trunk_delays < 16} {
+  if {$gap > 0} {
+    $register_root disconnect
+    set register_chain [clock_buffer clktrunk_delay_$register_delays $delay_buffer $register_root_x $register_root_y $register_chain]
+    $register_root connect $register_chain
+    incr register_delays
+  } else {
+    set trunk_input [[$block findInst clktrunk_root] findITerm A]
+    $trunk_input disconnect
+    set trunk_chain [clock_buffer clktrunk_trunk_delay_$trunk_delays $delay_buffer $root_x [expr {$spine_middle - 2.0}] $trunk_chain]
+    $trunk_input connect $trunk_chain
+    incr trunk_delays
+  }
+  estimate_parasitics -placement
+  set gap [tile_gap $tile_pin_names $register_pins $tile_delay]
+}
+utl::info FLW 945 [format "%d delay buffers at the register tree root, %d at the trunk root; tile registers %+.1f ps from the spine registers" \
+  $register_delays $trunk_delays $gap]
+
+# hold into the tiles, for the log; repair mends what is short
 set tile_inputs {}
 foreach iterm $tile_pins {
   foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "direction == input"] {
@@ -231,26 +267,11 @@ foreach iterm $tile_pins {
     }
   }
 }
-proc worst_hold {pins} {
-  set worst 1e9
-  foreach pin $pins {
-    set worst [expr {min($worst, [get_property $pin slack_min])}]
-  }
-  return $worst
+set tile_hold 1e9
+foreach pin $tile_inputs {
+  set tile_hold [expr {min($tile_hold, [get_property $pin slack_min])}]
 }
-set tile_pin_names [lmap iterm $tile_pins { string cat [[$iterm getInst] getName] / clk }]
-set chain_net $entry_net
-set delay_count 0
-set tile_hold [worst_hold $tile_inputs]
-while {$tile_hold < 0.0 && $delay_count < 16} {
-  $register_root disconnect
-  set chain_net [clock_buffer clktrunk_delay_$delay_count $delay_buffer $register_root_x $register_root_y $chain_net]
-  $register_root connect $chain_net
-  incr delay_count
-  estimate_parasitics -placement
-  set tile_hold [worst_hold $tile_inputs]
-}
-utl::info FLW 945 [format "%d delay buffers at the register tree root, worst hold into the tiles %.1f ps" $delay_count $tile_hold]
+utl::info FLW 944 [format "worst hold into the tiles %.1f ps" $tile_hold]
 
 # Repair would size or remove buffers placed by hand, so the trunk, its taps
 # and its nets are kept as they are.
