@@ -19,7 +19,9 @@ set slice_seeds {
   {^u_ctrl\.value_data\[(\d+)\]} 8
   {^g_column\[(\d+)\]\.} 1
 }
-set strip_height 24.3
+# The strip holds about 160 um2 of score sum, control and port logic, so 20
+# rows leave it about as full as the slices.
+set strip_height 5.4
 set channel 1.08
 set local_fanout 12
 
