@@ -1,63 +1,38 @@
-# Trunk drive
-# The tree builder gives the clock pin's buffer and the first branch buffer
-# below it BUFx4 cells, and puts the branch buffer 63 um up the channel between
-# the middle slices, while four of its five loads sit in the pin-edge strip.
-# These two stages took 140 ps of the 310 to 360 ps to the registers. Every
-# buffer from the pin down to the first branch becomes a BUFx16f, and the
-# branch buffer goes to the median of its driver and loads. That took about
-# 75 ps off the registers' latency at SS and left the skew as it was.
-set trunk_cell BUFx16f_ASAP7_75t_R
-
-proc buffer_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
-  }
-  return $loads
-}
-
-proc median {values} {
-  set values [lsort -integer $values]
-  set middle [expr {[llength $values] / 2}]
-  if {[llength $values] % 2} { return [lindex $values $middle] }
-  expr {([lindex $values $middle-1] + [lindex $values $middle]) / 2}
-}
+# Root at the pin
+# The tree builder puts its root near the middle of its loads, about 50 um up
+# the core, so the port drives that whole wire and the root's output came 90 ps
+# after the pin at SS. The root moves to the row above the clk pin and becomes
+# a strong buffer, which drives the long wires itself.
+set root_cell BUFx24_ASAP7_75t_SL
 
 set block [ord::get_db_block]
-set loads [buffer_loads [[$block findBTerm clk] getNet]]
-while {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
-  set trunk_buffer [lindex $loads 0]
-  utl::info FLW 963 "[$trunk_buffer getName]: [[$trunk_buffer getMaster] getName] to $trunk_cell"
-  replace_cell [get_cells [$trunk_buffer getName]] $trunk_cell
-  set_dont_touch [get_cells [$trunk_buffer getName]]
-  set input_net [[$trunk_buffer findITerm A] getNet]
-  set loads [buffer_loads [[$trunk_buffer findITerm Y] getNet]]
+set clock_port [$block findBTerm clk]
+set root {}
+foreach iterm [[$clock_port getNet] getITerms] {
+  if {[$iterm isInputSignal]} { lappend root [$iterm getInst] }
 }
-
-set ends $loads
-foreach iterm [$input_net getITerms] {
-  if {[$iterm isOutputSignal]} { lappend ends [$iterm getInst] }
+if {[llength $root] != 1 || ![string match BUF* [[[lindex $root 0] getMaster] getName]]} {
+  utl::error FLW 965 "the clk pin drives [llength $root] cells, not one root buffer"
 }
-set xs {}
-set ys {}
-foreach inst $ends {
-  set box [$inst getBBox]
-  lappend xs [$box xCenter]
-  lappend ys [$box yCenter]
-}
-set master [$trunk_buffer getMaster]
-$trunk_buffer setLocation [expr {[median $xs] - [$master getWidth] / 2}] [expr {[median $ys] - [$master getHeight] / 2}]
-utl::info FLW 964 [format "%s to (%.1f, %.1f)" [$trunk_buffer getName] [ord::dbu_to_microns [median $xs]] [ord::dbu_to_microns [median $ys]]]
+set root [lindex $root 0]
+replace_cell [get_cells [$root getName]] $root_cell
+set_dont_touch [get_cells [$root getName]]
+set pin_box [$clock_port getBBox]
+set core [$block getCoreArea]
+set root_x [expr {[$pin_box xCenter] - [[$root getMaster] getWidth] / 2}]
+$root setLocation $root_x [$core yMin]
+$root setPlacementStatus PLACED
+utl::info FLW 964 [format "%s: %s above the clk pin at x %.1f" [$root getName] $root_cell [ord::dbu_to_microns [$pin_box xCenter]]]
 detailed_placement
 estimate_parasitics -placement
 
 # Free leaves against the gated branches
 # The tree builder balances the branches behind the clock gates only coarsely.
 # The leaves that no gate precedes (control and port registers in the pin-edge
-# strip) clock up to 44 ps before the mean arrival of all registers, about two
-# buffer delays, while the gated leaves lie within 20 ps of it. A leaf whose
-# last register is more than 12 ps early gets a buffer ahead of its driver, up
-# to two. The mean is taken once, before any buffer is added.
+# strip) have one stage fewer and clock up to two buffer delays before the mean
+# arrival of all registers, which breaks the port registers' skew bound. A leaf
+# whose last register is more than 12 ps early gets a buffer ahead of its
+# driver, up to two. The mean is taken once, before any buffer is added.
 set early_limit 12.0
 set delay_cell BUFx2_ASAP7_75t_R
 
