@@ -1183,6 +1183,14 @@ The write data of ``wr_update`` is broadcast to all 24 O rows of the tile,
 and synthesis leaves that fanout unbuffered. Placement buffers it, and the
 slack of every port is reported again at sign-off.
 
+At sign-off a path is assigned to a port by its registers. A write port owns
+the paths captured at its store rows and at its row clock gates, whose enable
+is the decoded row. A read port owns the paths captured at its read register
+and its gate, which take in the row select, the mux and the store flops, and
+the paths launched from its read register. ``make sta-ports`` times them on
+sign-off's parasitics of the signed-off tile, setup at SS and hold at FF in
+the functional mode.
+
 Floorplan
 =========
 

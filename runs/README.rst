@@ -132,3 +132,4 @@ Records:
 * `r04_tile_routed_signoff.rst`: the routed tile and its first sign-off run.
 * `r05_tile_signoff.rst`: scan declared to sign-off, the tile's clock trunk and free leaves, and its first passing sign-off run.
 * `r06_top_routed_signoff.rst`: the top's clock trunk, the larger die, the routed top and the whole sign-off runs of both levels.
+* `r06c_regfile_ports.rst`: worst slack of each register-file port of the signed-off tile.

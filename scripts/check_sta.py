@@ -2,6 +2,8 @@
 """Judges the reports of the timing, clock and area checks in scripts/checks_sta.mk."""
 
 import argparse
+import hashlib
+import json
 import os
 import sys
 
@@ -95,42 +97,93 @@ def judge_flat(paths, failures):
                 print(f"  {mode} {corner} {line}")
 
 
-def judge_ports(paths, failures):
-    ports = ("rd_score", "rd_update", "rd_drain", "wr_update", "wr_load")
+# Register-file flops and gates by port at RESIDENT_ROWS = 12: capture flops,
+# capture gates, launch flops. A write port captures at its store rows and row
+# gates, a read port at its read register and gate, and launches from that register.
+RESIDENT_ROWS = 12
+PORTS = {
+    "rd_score": (32, 1, 32),
+    "rd_update": (128, 1, 128),
+    "rd_drain": (128, 1, 128),
+    "wr_update": (2 * RESIDENT_ROWS * 128, 2 * RESIDENT_ROWS, 0),
+    "wr_load": (2 * RESIDENT_ROWS * 32, 2 * RESIDENT_ROWS, 0),
+}
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def signed_off_layout(signoff_report, def_path, failures):
+    """The sign-off run's level, verdict and the DEF it read, held to the DEF on disk."""
+    if not os.path.exists(signoff_report):
+        raise Unreadable(f"{signoff_report} does not exist: the tile has no sign-off run")
+    with open(signoff_report) as report:
+        run = json.load(report)
+    recorded = [digest for name, digest in run.get("inputs", {}).items() if name.endswith(".def")]
+    if len(recorded) != 1:
+        raise Unreadable(f"{signoff_report} names {len(recorded)} DEF inputs")
+    if not os.path.exists(def_path):
+        raise Unreadable(f"{def_path} does not exist")
+    if sha256(def_path) != recorded[0]:
+        failures.append(f"{def_path} is not the layout that {signoff_report} signed off")
+    return run.get("name"), run.get("verdict"), recorded[0]
+
+
+def judge_ports(paths, failures, signoff_report=None, def_path=None):
+    if signoff_report is None or def_path is None:
+        raise Unreadable("the port check needs the sign-off report and the DEF it read")
+    level, verdict, signed_def = signed_off_layout(signoff_report, def_path, failures)
     reports = {}
     for path in paths:
         figures, details = read_report(path)
         reports[figures.get("corner")] = (path, figures, details)
     for corner in ("ss", "ff"):
         if corner not in reports:
-            failures.append(f"no port report at {corner}")
-            return
+            raise Unreadable(f"no port report at {corner}")
     for corner, (path, figures, _) in reports.items():
-        if figures.get("clocks") != "propagated":
-            failures.append(f"{path}: clocks are {figures.get('clocks')}, since the tile has no tree")
-    print(f"{'port':10} {'sources':>7} {'ends':>5} {'setup SS ps':>12} {'hold FF ps':>11}")
-    for port in ports:
+        if figures.get("mode") != "func":
+            failures.append(f"{path}: mode is {figures.get('mode')}, not func")
+        if figures.get("def_sha256") != signed_def:
+            failures.append(f"{path} timed another layout than the signed-off one")
+        if int(number(figures, "unannotated_nets", path)):
+            failures.append(f"{path}: {figures['unannotated_nets']} loaded nets have no parasitics")
+    print(f"sign-off run of {level}: {verdict}, parasitics {', '.join(reports[c][1].get('spef', '?') for c in ('ss', 'ff'))}")
+    print(f"{'port':10} {'flops':>5} {'gates':>5} {'setup SS ps':>12} {'hold FF ps':>11}   worst setup, worst hold")
+    for port, counts in PORTS.items():
         slacks = []
+        worst_paths = []
         for corner, check in (("ss", "setup"), ("ff", "hold")):
-            path, figures, _ = reports[corner]
-            if figures.get(f"{port}_{check}") == "none":
-                failures.append(f"{port}: no {check} path at {corner}")
+            path, figures, details = reports[corner]
+            found = [int(number(figures, f"{port}_{key}", path))
+                     for key in ("capture_flops", "capture_gates", "launch_flops")]
+            if tuple(found) != counts:
+                failures.append(f"{path}: {port} has {found} capture flops, capture gates and launch flops, "
+                                f"not {list(counts)}")
+            keys = [f"{port}_{check}_in"] + ([f"{port}_{check}_out"] if counts[2] else [])
+            values = []
+            for key in keys:
+                if figures.get(key) == "none":
+                    failures.append(f"{path}: {port} has no {check} path ({key})")
+                    continue
+                values.append((number(figures, key, path), key))
+            if not values:
                 slacks.append(None)
+                worst_paths.append("")
                 continue
-            slack = number(figures, f"{port}_{check}", path)
+            slack, key = min(values)
             slacks.append(slack)
+            worst_paths.append((details.get(key) or ["?"])[0])
             if slack < 0:
                 failures.append(f"{port}: {check} slack {slack:.2f} ps at {corner}")
-        path, figures, _ = reports["ss"]
-        sources = int(number(figures, f"{port}_sources", path))
-        ends = int(number(figures, f"{port}_ends", path))
         shown = ["none" if slack is None else f"{slack:.2f}" for slack in slacks]
-        print(f"{port:10} {sources:7d} {ends:5d} {shown[0]:>12} {shown[1]:>11}")
-    for corner, check in (("ss", "setup"), ("ff", "hold")):
-        _, _, details = reports[corner]
-        for port in ports:
-            for line in details.get(f"{port}_{check}", [])[:1]:
-                print(f"  {port} {check} {corner}: {line}")
+        print(f"{port:10} {counts[0]:5d} {counts[1]:5d} {shown[0]:>12} {shown[1]:>11}")
+        for corner, line in zip(("setup SS", "hold FF"), worst_paths):
+            print(f"  {corner}: {line}")
 
 
 def judge_area(paths, failures):
@@ -202,11 +255,16 @@ def judge_clocks(paths, failures):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("check", choices=["flat", "ports", "area", "clocks"])
+    parser.add_argument("--signoff", help="sign-off report of the level (ports)")
+    parser.add_argument("--def", dest="def_path", help="the level's final DEF (ports)")
     parser.add_argument("reports", nargs="+")
     arguments = parser.parse_args()
     failures = []
     try:
-        {"flat": judge_flat, "ports": judge_ports, "area": judge_area, "clocks": judge_clocks}[arguments.check](arguments.reports, failures)
+        if arguments.check == "ports":
+            judge_ports(arguments.reports, failures, arguments.signoff, arguments.def_path)
+        else:
+            {"flat": judge_flat, "area": judge_area, "clocks": judge_clocks}[arguments.check](arguments.reports, failures)
     except Unreadable as error:
         failures.append(str(error))
     for text in failures:

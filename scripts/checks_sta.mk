@@ -55,17 +55,30 @@ $($(STA_TOP)_CHECKS)/flat_%.txt: $($(STA_TOP)_CHECKS)/$(STA_TOP).v $($(STA_TOP)_
 sta-flat: $(STA_FLAT_REPORTS)
 	python3 scripts/check_sta.py flat $^
 
-# register-file ports of the tile, functional mode, at the sign-off corners
-STA_PORT_REPORTS := $(foreach corner,ss ff,$($(STA_BLOCK)_CHECKS)/ports_$(corner).txt)
+# Register-file ports of the signed-off tile, on sign-off's parasitics of the
+# corner: setup at SS and hold at FF, functional mode. The judge holds the
+# layout read here to the one that sign-off's report names.
+# These sessions run in openroad, sign-off's own timer: the router's timer read
+# the tile's output port paths up to 33 ps apart from it on the same SPEF.
+STA_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/$(STA_BLOCK)
+STA_PORT_DIR ?= $($(STA_BLOCK)_BUILD)/checks/signoff
+STA_PORT_REPORTS := $(foreach corner,ss ff,$(STA_PORT_DIR)/ports_$(corner).txt)
+STA_PORT_DEF := $($(STA_BLOCK)_RESULTS)/6_final.def
+STA_CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+sta_timer = openroad -no_init -no_splash -threads $(STA_THREADS) -exit
 
-$($(STA_BLOCK)_CHECKS)/ports_%.txt: $($(STA_BLOCK)_STA_DB) $($(STA_BLOCK)_CHECKS)/$(STA_BLOCK).spef \
-  constraints/$(STA_BLOCK).func.sdc scripts/sta_ports.tcl scripts/sta_libraries.tcl
+$(STA_PORT_DIR)/ports_%.txt: $(STA_SIGNOFF_DIR)/report.json constraints/$(STA_BLOCK).func.sdc scripts/sta_ports.tcl scripts/sta_libraries.tcl
 	mkdir -p $(@D)
-	DATABASE=$< SPEF=$(word 2,$^) SDC=constraints/$(STA_BLOCK).func.sdc MODE=func CORNER=$* MACRO_LIBS='$($(STA_BLOCK)_MACRO_LIBS)' \
-	  TREE_BUILT=$($(STA_BLOCK)_TREE_BUILT) REPORT=$@ $(sta_run) scripts/sta_ports.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+	DEF=$(STA_PORT_DEF) LEFS='$(STA_CELL_LEFS)' SPEF=$(STA_SIGNOFF_DIR)/parasitics/$(shell echo $* | tr a-z A-Z).spef \
+	  SDC=constraints/$(STA_BLOCK).func.sdc MODE=func CORNER=$* REPORT=$@ \
+	  $(sta_timer) scripts/sta_ports.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+$(STA_SIGNOFF_DIR)/report.json:
+	@echo "$@ does not exist: $(STA_BLOCK) has no sign-off run to read"; exit 1
 
 sta-ports: $(STA_PORT_REPORTS)
-	python3 scripts/check_sta.py ports $^
+	python3 scripts/check_sta.py ports --signoff $(STA_SIGNOFF_DIR)/report.json --def $(STA_PORT_DEF) $^
 
 # Vt shares, utilization and clock groups of each level
 define sta_level_reports
@@ -100,7 +113,7 @@ sta-outline: $(STA_AREA_REPORTS)
 sta-checks: $(STA_FLAT_REPORTS) $(STA_PORT_REPORTS) $(STA_AREA_REPORTS) $(STA_CLOCK_REPORTS)
 	status=0; \
 	python3 scripts/check_sta.py flat $(STA_FLAT_REPORTS) || status=1; \
-	python3 scripts/check_sta.py ports $(STA_PORT_REPORTS) || status=1; \
+	python3 scripts/check_sta.py ports --signoff $(STA_SIGNOFF_DIR)/report.json --def $(STA_PORT_DEF) $(STA_PORT_REPORTS) || status=1; \
 	python3 scripts/check_sta.py area $(STA_AREA_REPORTS) || status=1; \
 	python3 scripts/check_sta.py clocks $(STA_CLOCK_REPORTS) || status=1; \
 	python3 scripts/outline.py --block $($(STA_BLOCK)_CHECKS)/area.txt --top $($(STA_TOP)_CHECKS)/area.txt || status=1; \

@@ -1,5 +1,7 @@
 """The judges of scripts/check_sta.py and scripts/outline.py on reports written here."""
 
+import hashlib
+import json
 import subprocess
 import sys
 from pathlib import Path
@@ -80,23 +82,69 @@ def test_flat_fails_on_a_missing_mode_or_a_cut_report(tmp_path):
     assert judge("flat", paths)
 
 
-def port_reports(tmp_path, **changes):
+def signed_off(tmp_path, layout=b"DESIGN attn_tile ;\n"):
+    layout_path = tmp_path / "6_final.def"
+    layout_path.write_bytes(layout)
+    digest = hashlib.sha256(layout).hexdigest()
+    report = tmp_path / "report.json"
+    report.write_text(json.dumps({"name": "attn_tile", "verdict": "PASS",
+                                  "inputs": {"build/attn_tile/results/6_final.def": digest}}))
+    return report, layout_path, digest
+
+
+def port_reports(tmp_path, digest, **changes):
     paths = []
     for corner in ("ss", "ff"):
-        figures = {"corner": corner, "mode": "func", "clocks": "propagated"}
-        for port in ("wr_load", "wr_update", "rd_score", "rd_update", "rd_drain"):
-            figures.update({f"{port}_sources": 6, f"{port}_ends": 33, f"{port}_setup": 20.0, f"{port}_hold": 10.0})
+        check = {"ss": "setup", "ff": "hold"}[corner]
+        figures = {"def_sha256": digest, "spef": f"{corner.upper()}.spef", "corner": corner, "mode": "func",
+                   "unannotated_drivers": 44, "unannotated_nets": 0}
+        for port, (flops, gates, launches) in check_sta.PORTS.items():
+            figures.update({f"{port}_capture_flops": flops, f"{port}_capture_gates": gates,
+                            f"{port}_capture_pins": flops + gates, f"{port}_launch_flops": launches,
+                            f"{port}_{check}_in": 20.0})
+            if launches:
+                figures[f"{port}_{check}_out"] = 30.0
         figures.update(changes.get(corner, {}))
         paths.append(write(tmp_path / f"ports_{corner}.txt", figures))
     return paths
 
 
-def test_ports(tmp_path):
-    assert judge("ports", port_reports(tmp_path)) == []
-    assert judge("ports", port_reports(tmp_path, ss={"wr_update_setup": -160.0}))
-    assert judge("ports", port_reports(tmp_path, ff={"rd_score_hold": -2.0}))
-    assert judge("ports", port_reports(tmp_path, ss={"rd_drain_sources": 0, "rd_drain_setup": "none"}))
-    assert judge("ports", port_reports(tmp_path, ff={"clocks": "ideal"}))
+def judge_ports(report, layout, paths):
+    failures = []
+    try:
+        check_sta.judge_ports([str(path) for path in paths], failures, str(report), str(layout))
+    except check_sta.Unreadable as error:
+        failures.append(str(error))
+    return failures
+
+
+def test_ports_pass(tmp_path):
+    report, layout, digest = signed_off(tmp_path)
+    assert judge_ports(report, layout, port_reports(tmp_path, digest)) == []
+
+
+@pytest.mark.parametrize("changes", [
+    {"ss": {"wr_update_setup_in": -160.0}},
+    {"ff": {"rd_score_hold_out": -2.0}},
+    {"ss": {"rd_drain_setup_in": "none"}},
+    {"ff": {"rd_update_capture_flops": 0}},
+    {"ss": {"wr_load_capture_gates": 23}},
+    {"ss": {"unannotated_nets": 3}},
+    {"ff": {"mode": "shift"}},
+    {"ss": {"def_sha256": "0" * 64}},
+])
+def test_ports_fail(tmp_path, changes):
+    report, layout, digest = signed_off(tmp_path)
+    assert judge_ports(report, layout, port_reports(tmp_path, digest, **changes))
+
+
+def test_ports_fail_without_sign_off_or_on_a_changed_layout(tmp_path):
+    report, layout, digest = signed_off(tmp_path)
+    paths = port_reports(tmp_path, digest)
+    assert judge_ports(tmp_path / "missing.json", layout, paths)
+    assert judge_ports(report, layout, paths[:1])
+    layout.write_bytes(b"DESIGN attn_tile ;\nROW 1 ;\n")
+    assert judge_ports(report, layout, paths)
 
 
 def area(level, **changes):
