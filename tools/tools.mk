@@ -29,6 +29,9 @@ orfs_level_vars = CTS_ARGS='$(PNR_CTS_ARGS) $(PNR_CTS_ARGS_$(1))' $(PNR_VARS_$(1
 # single scripts on a saved layout (DEF out, abstracts)
 run_layout_script = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 
+# The stage keys take in the programs of synthesis and layout by content.
+TOOL_EXES = $(SYNTH_EXE) $(PNR_EXE)
+
 # simulation and equivalence
 SIM_EXE := /usr/local/bin/poppy
 EQUIV_EXE := /usr/local/bin/eqcheck
