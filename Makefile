@@ -32,6 +32,8 @@ SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HO
 daejeon_attn_BLACKBOXES := attn_tile
 daejeon_attn_MACRO_LIBS := $(BUILD_DIR)/attn_tile/views/attn_tile_ss.lib $(SRAM_LIBS)
 daejeon_attn_LAYOUT_VIEWS := $(foreach view,attn_tile.lef attn_tile_ss.lib attn_tile_ff.lib,$(BUILD_DIR)/attn_tile/views/$(view))
+# the top's GDS takes in the tile's
+daejeon_attn_GDS_INPUTS := $(BUILD_DIR)/attn_tile/results/6_final.gds
 
 # How far each level's flow goes: through the final layout once it routes, else placement
 attn_tile_LAST_STAGE := final
@@ -51,16 +53,28 @@ all: $(foreach level,$(LEVELS),$(level)-$($(level)_LAST_STAGE))
 
 rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 
-# A stage's key file changes only when the content of its inputs or settings
-# does. Inputs that are built (the tile's views) are made first, and a missing
-# one stops the build.
+# Stage keys. A stage's key is the digest of everything that it reads: its
+# own hooks, the level's settings and included .mk files, the constraints,
+# the tool and stock-flow settings below, the platform and stock-flow files
+# (keys/flow), the macro and tile views, and the database or netlist of the
+# stage before it by content. RESULT.key stores the key that a result was made
+# under and the result's own digest. A stage is redone when either differs,
+# whatever the files' dates, so a result left by another build or copied in
+# is never taken for this one. Thread counts are pinned in NUM_CORES.
+FLOW_KEY := $(BUILD_DIR)/keys/flow
+$(FLOW_KEY): FORCE
+	@mkdir -p $(dir $@)
+	@{ find -L $(FLOW_HOME)/platforms/asap7 $(FLOW_HOME)/scripts $(FLOW_HOME)/util -type f -print0 | sort -z | xargs -0 sha256sum; \
+	  sha256sum $(FLOW_HOME)/Makefile $(TOOL_EXES); } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# key_rule: key file, files read, settings, stage result
 define key_rule
-$(1): FORCE | $(4)
+$(1): $(FLOW_KEY) FORCE
 	@mkdir -p $$(dir $$@)
-	@sha256sum $(2) > $$@.sums
-	@{ cat $$@.sums; echo '$(3)'; } | sha256sum > $$@.new
-	@rm $$@.sums
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@{ sha256sum $(2) $(FLOW_KEY) || echo missing; echo '$(3)'; } | sha256sum > $$@.new
+	@if test -e $(4) && { cat $$@.new; sha256sum < $(4); } | cmp -s - $(4).key; \
+	 then mv $$@.new $$@; touch -r $(4) $$@; else mv $$@.new $$@; fi
 endef
 
 define level_rules
@@ -70,26 +84,38 @@ $(1)_RTL ?= $$(call rtl_files,$(1))
 $(1)_SDC := constraints/$(1).func.sdc
 $(1)_CONFIG := flow/$(1)/config.mk
 
-$(1)_ORFS = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
+$(1)_ORFS_ARGS = --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$$($(1)_CONFIG) PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$$($(1)_BUILD) RESULTS_DIR=$$($(1)_RESULTS) LOG_DIR=$$($(1)_BUILD)/logs \
 	REPORTS_DIR=$$($(1)_BUILD)/reports OBJECTS_DIR=$$($(1)_BUILD)/objects \
 	NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(FLOW_DONT_USE)' BUILD_DIR=$$(BUILD_DIR) $$(ORFS_TOOL_VARS) $$(call orfs_level_vars,$(1))
+$(1)_ORFS = $$(MAKE) -j1 $$($(1)_ORFS_ARGS)
+$(1)_SETTINGS = $$(subst ','"'"',$$($(1)_ORFS_ARGS))
 
-# stage inputs
-$(1)_SYNTH_INPUTS := $$($(1)_RTL) $$($(1)_SDC) $$(wildcard designs/$(1).json) tools/synth.tcl tools/tools.mk $$($(1)_MACRO_LIBS)
-$(1)_FLOORPLAN_INPUTS := $$($(1)_CONFIG) $$($(1)_SDC) $$(wildcard flow/$(1)/floorplan*.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/$(1)/macros.tcl) flow/common/scan_swap.tcl flow/common/dont_use.tcl
-$(1)_PLACE_INPUTS := $$($(1)_CONFIG) $$(wildcard flow/$(1)/scan_stitch.tcl flow/$(1)/port_flops.tcl flow/$(1)/place_finish.tcl) flow/common/scan_stitch.tcl flow/common/place_repair.tcl
-$(1)_CTS_INPUTS := $$(wildcard flow/$(1)/cts.mk flow/$(1)/cts*.tcl flow/$(1)/scan_reorder.tcl) tools/tools.mk $$($(1)_SDC) flow/common/cts_setup.tcl flow/common/cts_repair.tcl flow/common/scan_reorder.tcl
-$(1)_ROUTE_INPUTS := $$(wildcard flow/$(1)/route.mk flow/$(1)/route*.tcl flow/$(1)/final_report.tcl) tools/route_repair.tcl
+# Files that every layout stage reads: settings, constraints, tile and SRAM views
+$(1)_LAYOUT_INPUTS = $$($(1)_CONFIG) $$(wildcard flow/$(1)/*.mk) $$($(1)_SDC) tools/tools.mk $$($(1)_LAYOUT_VIEWS)
 
-$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/synth,$$($(1)_SYNTH_INPUTS),$$($(1)_RTL) $$(NUM_CORES),$$($(1)_MACRO_LIBS)))
-$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/views,$$($(1)_LAYOUT_VIEWS) /dev/null,views,$$($(1)_LAYOUT_VIEWS)))
-$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/floorplan,$$($(1)_FLOORPLAN_INPUTS),$$(NUM_CORES) $$(FLOW_DONT_USE)))
-$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/place,$$($(1)_PLACE_INPUTS),$$(NUM_CORES)))
-$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/cts,$$($(1)_CTS_INPUTS),$$(NUM_CORES)))
-$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/route,$$($(1)_ROUTE_INPUTS),$$(NUM_CORES)))
+# Hooks of each stage, with the files that they source
+$(1)_FLOORPLAN_HOOKS := $$(wildcard flow/$(1)/floorplan*.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/$(1)/macros.tcl) flow/common/scan_swap.tcl flow/common/dont_use.tcl
+$(1)_PLACE_HOOKS := $$(wildcard flow/$(1)/pins.tcl flow/$(1)/scan_stitch.tcl flow/$(1)/port_flops.tcl flow/$(1)/place_finish.tcl) flow/common/scan_stitch.tcl flow/common/place_repair.tcl
+$(1)_CTS_HOOKS := $$(wildcard flow/$(1)/cts*.tcl flow/$(1)/scan_reorder.tcl) flow/common/cts_setup.tcl flow/common/cts_repair.tcl flow/common/scan_reorder.tcl
+$(1)_ROUTE_HOOKS := tools/route_repair.tcl
+$(1)_FINAL_HOOKS := $$(wildcard flow/$(1)/final_report.tcl)
 
+# stage keys: key, files read, stage result
+$(1)_SYNTH_INPUTS = $$($(1)_RTL) $$($(1)_SDC) $$(wildcard designs/$(1).json) tools/synth.tcl tools/tools.mk $$($(1)_MACRO_LIBS)
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/synth,$$($(1)_SYNTH_INPUTS),$$($(1)_RTL) $$(NUM_CORES) $$($(1)_BLACKBOXES),$$($(1)_RESULTS)/1_synth.v))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/import,$$($(1)_RESULTS)/1_synth.v $$($(1)_LAYOUT_INPUTS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/1_synth.odb))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/floorplan,$$($(1)_RESULTS)/1_synth.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_FLOORPLAN_HOOKS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/2_floorplan.odb))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/place,$$($(1)_RESULTS)/2_floorplan.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_PLACE_HOOKS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/3_place.odb))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/cts,$$($(1)_RESULTS)/3_place.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_CTS_HOOKS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/4_cts.odb))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/grt,$$($(1)_RESULTS)/4_cts.odb $$($(1)_LAYOUT_INPUTS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/5_1_grt.odb))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/route,$$($(1)_RESULTS)/5_1_grt.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_ROUTE_HOOKS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/5_route.odb))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/final,$$($(1)_RESULTS)/5_route.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_FINAL_HOOKS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/6_final.odb))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/gds,$$($(1)_RESULTS)/6_final.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_GDS_INPUTS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/6_final.gds))
+
+# Each stage is made after the stage before it (order only, since its key
+# holds that result's content) and stores its key beside its result.
 # synthesis
 $$($(1)_RESULTS)/1_synth.v: $$($(1)_BUILD)/keys/synth | $$($(1)_MACRO_LIBS)
 	@test -n '$$($(1)_RTL)' || { echo "designs/$(1).json lists no RTL"; exit 1; }
@@ -98,36 +124,54 @@ $$($(1)_RESULTS)/1_synth.v: $$($(1)_BUILD)/keys/synth | $$($(1)_MACRO_LIBS)
 	  NUM_CORES=$$(NUM_CORES) MACRO_LIBS='$$($(1)_MACRO_LIBS)' SYNTH_BLACKBOXES='$$($(1)_BLACKBOXES)' \
 	  $$(run_synthesis) > $$($(1)_BUILD)/synth/synth.log 2>&1 || { tail -20 $$($(1)_BUILD)/synth/synth.log; exit 1; }
 	cp $$($(1)_BUILD)/synth/$(1).v $$@
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_synth.v $$($(1)_BUILD)/keys/views
+$$($(1)_BUILD)/keys/synth: | $$($(1)_MACRO_LIBS)
+$$($(1)_BUILD)/keys/import: | $$($(1)_RESULTS)/1_synth.v $$($(1)_LAYOUT_VIEWS)
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_BUILD)/keys/import
 	cp $$($(1)_RESULTS)/1_synth.v $$($(1)_RESULTS)/1_2_yosys.v
 	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
 	$$($(1)_ORFS) do-1_synth
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
-# layout stages, each from the database of the one before
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_BUILD)/keys/floorplan $$($(1)_BUILD)/keys/views
+# layout stages
+$$($(1)_BUILD)/keys/floorplan: | $$($(1)_RESULTS)/1_synth.odb
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_BUILD)/keys/floorplan
 	$$($(1)_ORFS) do-floorplan
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
-$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_BUILD)/keys/place
+$$($(1)_BUILD)/keys/place: | $$($(1)_RESULTS)/2_floorplan.odb
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_BUILD)/keys/place
 	$$($(1)_ORFS) do-place
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_BUILD)/keys/cts
+$$($(1)_BUILD)/keys/cts: | $$($(1)_RESULTS)/3_place.odb
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_BUILD)/keys/cts
 	$$($(1)_ORFS) do-cts
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
 # global route alone, to judge a change before detailed routing
-$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_BUILD)/keys/route
+$$($(1)_BUILD)/keys/grt: | $$($(1)_RESULTS)/4_cts.odb
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_BUILD)/keys/grt
 	$$($(1)_ORFS) do-5_1_grt
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+$$($(1)_BUILD)/keys/route: | $$($(1)_RESULTS)/5_1_grt.odb
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_BUILD)/keys/route
 	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+$$($(1)_BUILD)/keys/final: | $$($(1)_RESULTS)/5_route.odb
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_BUILD)/keys/final
 	$$($(1)_ORFS) do-finish
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
 $$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/6_final.odb
 
-$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+$$($(1)_BUILD)/keys/gds: | $$($(1)_RESULTS)/6_final.odb $$($(1)_GDS_INPUTS)
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_BUILD)/keys/gds
 	$$($(1)_ORFS) do-gds
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
 # abstract for the level above, from ABSTRACT_STAGE (an estimate before the tree)
 $(1)_VIEWS := $$($(1)_BUILD)/views
@@ -188,9 +232,6 @@ $(1)-abstract: $$(foreach corner,ss ff tt,$$($(1)_VIEWS)/$(1)_$$(corner).lib)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-
-# the top's GDS takes in the tile's
-$(daejeon_attn_RESULTS)/6_final.gds: $(attn_tile_RESULTS)/6_final.gds
 
 # hand-off views of both levels: GDS, LEF and Liberty for each corner (each
 # written in a session of its own, from the SDC without its driving cell),
