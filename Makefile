@@ -7,7 +7,7 @@
 #   make early-attn_tile        sign-off's early run on the placed level
 #   make equivalence            the last netlist of each level against its RTL
 #   make signoff                sign-off of both levels, then the project's own checks
-#   make handoff                GDS, LEF and Liberty views of both levels
+#   make handoff                hand-off views of both levels in build/LEVEL/handoff
 #   make sim-checks sta-checks  the project's own checks alone
 #
 # Each stage keeps its database in build/LEVEL/results and is redone only when
@@ -176,15 +176,23 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_BUILD)/keys/gds
 # abstract for the level above, from ABSTRACT_STAGE (an estimate before the tree)
 $(1)_VIEWS := $$($(1)_BUILD)/views
 $(1)_ABSTRACT_STAGE ?= 3_place
+$(1)_ROUTED = $$(if $$(filter 5_route 6_%,$$($(1)_ABSTRACT_STAGE)),1,0)
 $$($(1)_VIEWS)/view.sdc: $$($(1)_SDC)
 	mkdir -p $$(dir $$@)
 	grep -v set_driving_cell $$< > $$@
 
-$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_RESULTS)/$$($(1)_ABSTRACT_STAGE).odb $$($(1)_VIEWS)/view.sdc flow/common/abstract.tcl $$(subst _ss.lib,_%.lib,$$($(1)_MACRO_LIBS))
+# extracted parasitics of the routed level at each corner's RC model
+.PRECIOUS: $$($(1)_VIEWS)/$(1)_%.spef
+$$($(1)_VIEWS)/$(1)_%.spef: $$($(1)_RESULTS)/$$($(1)_ABSTRACT_STAGE).odb flow/common/extract.tcl
+	mkdir -p $$(dir $$@)
+	DATABASE=$$< RC_MODEL=$$(RC_MODEL_$$*) RC_RULES=$$(RC_RULES) SPEF_FILE=$$@ \
+	  $$(run_layout_script) flow/common/extract.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+
+$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_RESULTS)/$$($(1)_ABSTRACT_STAGE).odb $$($(1)_VIEWS)/view.sdc flow/common/abstract.tcl \
+  $$(subst _ss.lib,_%.lib,$$($(1)_MACRO_LIBS)) $$(if $$(filter 1,$$($(1)_ROUTED)),$$($(1)_VIEWS)/$(1)_%.spef)
 	env DESIGN_NAME=$(1) VIEW_CORNER=$$(shell echo $$* | tr a-z A-Z) DATABASE=$$< VIEW_SDC=$$($(1)_VIEWS)/view.sdc \
-	  VIEW_MACRO_LIBS='$$(subst _ss.lib,_$$*.lib,$$($(1)_MACRO_LIBS))' \
-	  CLOCK_TREE_BUILT=$$(if $$(filter 4_% 5_% 6_%,$$($(1)_ABSTRACT_STAGE)),1,0) VIEW_LIB=$$@ \
-	  ROUTED=$$(if $$(filter 5_route 6_%,$$($(1)_ABSTRACT_STAGE)),1,0) \
+	  VIEW_MACRO_LIBS='$$(subst _ss.lib,_$$*.lib,$$($(1)_MACRO_LIBS))' VIEW_SPEF=$$($(1)_VIEWS)/$(1)_$$*.spef \
+	  CLOCK_TREE_BUILT=$$(if $$(filter 4_% 5_% 6_%,$$($(1)_ABSTRACT_STAGE)),1,0) VIEW_LIB=$$@ ROUTED=$$($(1)_ROUTED) \
 	  $$(if $$(filter ss,$$*),VIEW_LEF=$$($(1)_VIEWS)/$(1).lef) \
 	  $$(run_layout_script) flow/common/abstract.tcl > $$($(1)_VIEWS)/$$*.log 2>&1 || { tail $$($(1)_VIEWS)/$$*.log; exit 1; }
 
@@ -233,11 +241,57 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# hand-off views of both levels: GDS, LEF and Liberty for each corner (each
-# written in a session of its own, from the SDC without its driving cell),
-# beside the final netlist, SPEF and SDC in build/LEVEL/results
+# Hand-off views of each level's final layout in build/LEVEL/handoff: GDS
+# (the top's with the tiles in it), LEF, Liberty at SS, FF and TT on the
+# corner's extracted SPEF, SPEF at SS (max RC) and FF (min RC), the netlist
+# for timing and the one with physical cells and supplies for LVS, and the
+# constraints of each mode with port delays resolved on the built tree.
+# ASAP7's extraction rules hold one RC model, so every corner takes model 0.
+RC_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+RC_MODEL_ss := 0
+RC_MODEL_ff := 0
+RC_MODEL_tt := 0
+
+define handoff_rules
+$(1)_HANDOFF := $$($(1)_BUILD)/handoff
+$(1)_HANDOFF_VIEWS := $$(foreach corner,ss ff tt,$(1)_$$(corner).lib) $(1)_ss.spef $(1)_ff.spef $(1).lef
+$(1)_HANDOFF_FILES := $$(addprefix $$($(1)_HANDOFF)/,$(1).gds $(1).v $(1).lvs.v $(1).func.sdc $(1).shift.sdc $$($(1)_HANDOFF_VIEWS))
+
+$$($(1)_HANDOFF)/$(1).gds: $$($(1)_RESULTS)/6_final.gds
+	mkdir -p $$(@D)
+	ln -f $$< $$@
+
+$$(addprefix $$($(1)_HANDOFF)/,$$($(1)_HANDOFF_VIEWS)): $$($(1)_HANDOFF)/%: $$($(1)_VIEWS)/%
+	mkdir -p $$(@D)
+	ln -f $$< $$@
+
+$$($(1)_HANDOFF)/$(1).v: $$($(1)_RESULTS)/6_final.odb flow/common/write_netlist.tcl
+	mkdir -p $$(@D)
+	DATABASE=$$< NETLIST_FILE=$$@ $$(run_layout_script) flow/common/write_netlist.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+
+$$($(1)_HANDOFF)/$(1).lvs.v: $$($(1)_RESULTS)/6_final.odb flow/common/write_netlist.tcl
+	mkdir -p $$(@D)
+	DATABASE=$$< NETLIST_FILE=$$@ NETLIST_LVS=1 $$(run_layout_script) flow/common/write_netlist.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+
+$$($(1)_HANDOFF)/$(1).%.sdc: $$($(1)_RESULTS)/6_final.odb $$($(1)_VIEWS)/$(1)_ss.spef constraints/$(1).%.sdc flow/common/handoff_sdc.tcl $$($(1)_MACRO_LIBS)
+	mkdir -p $$(@D)
+	DATABASE=$$< SPEF=$$(word 2,$$^) SDC=constraints/$(1).$$*.sdc SDC_OUT=$$@ PROJECT_DIR=$(CURDIR) MACRO_LIBS='$$($(1)_MACRO_LIBS)' \
+	  $$(run_layout_script) flow/common/handoff_sdc.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+
+# what made the views: commit, final layout and the digest of every view
+$$($(1)_HANDOFF)/manifest.txt: $$($(1)_HANDOFF_FILES)
+	{ echo "level $(1)"; echo "commit $$$$(git rev-parse HEAD)$$$$(git diff --quiet HEAD -- . || echo ' with local changes')"; \
+	  echo "layout $$$$(sha256sum $$($(1)_RESULTS)/6_final.def | cut -d' ' -f1) 6_final.def"; \
+	  cd $$($(1)_HANDOFF) && sha256sum $$(notdir $$^); } > $$@
+
+.PHONY: handoff-$(1)
+handoff-$(1): $$($(1)_HANDOFF)/manifest.txt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
 .PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-abstract)
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 # The levels' checks run one after the other, since the top waits for the tile's views.
 .PHONY: ci-flow

@@ -14,17 +14,22 @@ foreach lib [expr {[info exists ::env(VIEW_MACRO_LIBS)] ? $::env(VIEW_MACRO_LIBS
 }
 read_db $::env(DATABASE)
 
+# extracted wires before the constraints as well, whose port delays count
+# from the registers' mean clock arrival
+if {$::env(ROUTED)} {
+  read_spef $::env(VIEW_SPEF)
+}
+
 # The view's SDC has no set_driving_cell, which write_timing_model would count into every arc.
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 read_sdc $::env(VIEW_SDC)
-# extracted wires on a routed layout, estimated ones before
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# A routed layout is timed on the corner's extracted SPEF (max RC at SS, min
+# at FF, typical at TT), read again since a set_load read after it is timed
+# wrongly until then. Before routing the wires are estimated.
 if {$::env(ROUTED)} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $::env(VIEW_LIB).spef
-  read_spef $::env(VIEW_LIB).spef
+  read_spef $::env(VIEW_SPEF)
 } else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
 }
 if {$::env(CLOCK_TREE_BUILT)} {

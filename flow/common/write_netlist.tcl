@@ -1,12 +1,16 @@
-# Netlist of a saved layout without its physical-only cells (taps, fillers,
-# decaps), for the equivalence check
+# Netlist of a saved layout. Without physical-only cells (taps, fillers,
+# decaps) for equivalence and timing; with them and the supply pins for LVS.
 read_db $::env(DATABASE)
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match DECAP* [$master getName]]} {
-      lappend physical [$master getName]
+if {[info exists ::env(NETLIST_LVS)] && $::env(NETLIST_LVS)} {
+  write_verilog -include_pwr_gnd $::env(NETLIST_FILE)
+} else {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match DECAP* [$master getName]]} {
+        lappend physical [$master getName]
+      }
     }
   }
+  write_verilog -remove_cells $physical $::env(NETLIST_FILE)
 }
-write_verilog -remove_cells $physical $::env(NETLIST_FILE)
