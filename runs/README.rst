@@ -133,3 +133,4 @@ Records:
 * `r05_tile_signoff.rst`: scan declared to sign-off, the tile's clock trunk and free leaves, and its first passing sign-off run.
 * `r06_top_routed_signoff.rst`: the top's clock trunk, the larger die, the routed top and the whole sign-off runs of both levels.
 * `r06c_regfile_ports.rst`: worst slack of each register-file port of the signed-off tile.
+* `r06_tile_views_vs_flat.rst`: the tile's Liberty views against flat timing at the tile edges.

@@ -51,6 +51,22 @@ $($(STA_TOP)_CHECKS)/flat_%.txt: $($(STA_TOP)_CHECKS)/$(STA_TOP).v $($(STA_TOP)_
 	  TOP_STAGE=$($(STA_TOP)_STA_STAGE) BLOCK_STAGE=$($(STA_BLOCK)_STA_STAGE) TOP_PARASITICS=$($(STA_TOP)_PARASITICS) TREE_BUILT=$($(STA_TOP)_TREE_BUILT) EDGE_PATHS=$(STA_EDGE_PATHS) REPORT=$@ \
 	  $(sta_run) scripts/sta_flat.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
+# tile edges of the top at SS (setup) and FF (hold), flat with the tiles' own
+# netlist and parasitics and again with their Liberty view in their place
+STA_EDGE_REPORTS := $(foreach model,flat views,$(foreach corner,ss ff,$($(STA_TOP)_CHECKS)/edges_$(model)_$(corner).txt))
+
+$($(STA_TOP)_CHECKS)/edges_%.txt: $($(STA_TOP)_CHECKS)/$(STA_TOP).v $($(STA_TOP)_CHECKS)/$(STA_TOP).spef \
+  $($(STA_BLOCK)_CHECKS)/$(STA_BLOCK).v $($(STA_BLOCK)_CHECKS)/$(STA_BLOCK).spef $(foreach corner,ss ff,$($(STA_BLOCK)_VIEWS)/$(STA_BLOCK)_$(corner).lib) \
+  constraints/$(STA_TOP).func.sdc scripts/sta_edges.tcl scripts/sta_libraries.tcl
+	TOP=$(STA_TOP) BLOCK=$(STA_BLOCK) CORNER=$(word 2,$(subst _, ,$*)) SDC=constraints/$(STA_TOP).func.sdc MACRO_LIBS='$(SRAM_LIBS)' \
+	  TOP_NETLIST=$(word 1,$^) TOP_SPEF=$(word 2,$^) BLOCK_NETLIST=$(word 3,$^) BLOCK_SPEF=$(word 4,$^) REPORT=$@ \
+	  BLOCK_LIB=$(if $(filter views,$(word 1,$(subst _, ,$*))),$($(STA_BLOCK)_VIEWS)/$(STA_BLOCK)_$(word 2,$(subst _, ,$*)).lib) \
+	  $(sta_run) scripts/sta_edges.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+.PHONY: sta-edges
+sta-edges: $(STA_EDGE_REPORTS)
+	@for report in $^; do echo "== $$report"; grep -v '^end' $$report; done
+
 .PHONY: sta-checks sta-flat sta-ports sta-area sta-clocks sta-outline
 sta-flat: $(STA_FLAT_REPORTS)
 	python3 scripts/check_sta.py flat $^
