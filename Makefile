@@ -61,11 +61,14 @@ rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(s
 # under and the result's own digest. A stage is redone when either differs,
 # whatever the files' dates, so a result left by another build or copied in
 # is never taken for this one. Thread counts are pinned in NUM_CORES.
+# The constraints source sign-off's SDC helper by its path, and the GDS
+# stage runs KLayout.
+SDC_HELPER := /opt/signoff/sdc.tcl
 FLOW_KEY := $(BUILD_DIR)/keys/flow
 $(FLOW_KEY): FORCE
 	@mkdir -p $(dir $@)
 	@{ find -L $(FLOW_HOME)/platforms/asap7 $(FLOW_HOME)/scripts $(FLOW_HOME)/util -type f -print0 | sort -z | xargs -0 sha256sum; \
-	  sha256sum $(FLOW_HOME)/Makefile $(TOOL_EXES); } | sha256sum > $@.new
+	  sha256sum $(FLOW_HOME)/Makefile $(TOOL_EXES) $(SDC_HELPER) && klayout -v; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # key_rule: key file, files read, settings, stage result
