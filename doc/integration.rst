@@ -34,9 +34,11 @@ Outline and pins
      - M1 to M7 signals, M8 and M9 power
      - same
 
-The block is a 1.6:1 rectangle whose origin is its lower-left corner. Pins
-sit on three edges. They are kept in groups, and inside a group the bits keep
-their order (``lsort -dictionary`` of the names, so bit 0 first):
+The block is a 1.6:1 rectangle whose origin is its lower-left corner. Its
+pins sit on three edges, each group inside a band of its edge. Inside a band
+the pin placer chooses the positions, so the bits of a bus do not keep their
+order, and the LEF abstract is the only record of where each pin lies. The
+positions move with every layout, and those below are from run r06c.
 
 .. list-table::
    :header-rows: 1
@@ -44,23 +46,31 @@ their order (``lsort -dictionary`` of the names, so bit 0 first):
    * - edge
      - pins
      - layers
-     - position
+     - band
+     - r06c, um
    * - west
      - ``in_tvalid``, ``in_tlast``, ``in_tready``, ``in_tuser``, ``in_tdata``
+       (88)
      - M4, M6
-     - the spine's height, from 34% to 66% of the die height
+     - the spine's height, 34% to 66% of the die height
+     - y 108.38 to 206.11
    * - east
-     - ``out_tvalid``, ``out_tlast``, ``out_tready``, ``out_tuser``, ``out_tdata``
+     - ``out_tvalid``, ``out_tlast``, ``out_tready``, ``out_tuser``,
+       ``out_tdata`` (342)
      - M4, M6
-     - the same band as the west pins
+     - as the west pins
+     - y 108.38 to 210.24
    * - south
      - ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``,
-       ``test_mode``, ``scan_in``, ``scan_out``
+       ``test_mode``, ``scan_in``, ``scan_out`` (103)
      - M7
      - within 40 um of the middle of the edge
+     - x 214.91 to 294.78
 
-The exact pin shapes are those of the LEF abstract. The north edge has no
-pins.
+The north edge has no pins. Inside the block each tile has its pins on its own
+south edge, which faces the spine, on M5, in groups from west to east (query, issue, value, control,
+probability, score, drain) with the bits of each bus in rising order. This
+matters only for a tile view used on its own.
 
 Clocks
 ======
@@ -98,7 +108,10 @@ port budget.
 
 The chip's tree must treat the ``clk`` pin as a sink whose own insertion is
 the mean figure, so that the block's port registers and the chip's registers
-on the far side of each port are clocked together at both corners. The port
+on the far side of each port are clocked together at both corners. For
+example, where the chip's registers that drive ``in_*`` are clocked at 900 ps
+at SS, the chip's clock must reach the ``clk`` pin at 478 ps, and at FF the
+block's 260 ps must be matched in the same way. The port
 budgets below assume exactly that. Any offset between the two comes off the
 budget of the ports on that clock. ``pclk`` is balanced the same way with
 its own figure. No path between ``clk`` and ``pclk`` needs to be balanced,
