@@ -218,7 +218,7 @@ $$($(1)_RESULTS)/6_final.v: $$($(1)_RESULTS)/6_final.odb
 # CI: the flow as far as it goes, held to its rules
 .PHONY: ci-flow-$(1) early-$(1)
 ci-flow-$(1): $$($(1)_FLOW_CHECK)
-	python3 scripts/check_flow.py $(1)
+	python3 scripts/check_flow.py $(1) --report $$($(1)_FLOW_CHECK)
 
 # sign-off's early run on the placed DEF
 early-$(1): $$($(1)_RESULTS)/3_place.def $$($(1)_SIGNOFF_VIEWS)
