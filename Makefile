@@ -9,9 +9,12 @@
 #   make signoff                sign-off of both levels, then the project's own checks
 #   make handoff                hand-off views of both levels in build/LEVEL/handoff
 #   make sim-checks sta-checks  the project's own checks alone
+#   make sta-ports              register-file port slack of the signed-off tile
+#   make sta-edges              the tile's views against flat timing at the tile edges
 #
 # Each stage keeps its database in build/LEVEL/results and is redone only when
-# the content of its inputs changes.
+# the content of its inputs or its result changes (see the stage keys below).
+# make -n lists every stage, since it does not compute the keys.
 
 include tools/tools.mk
 

@@ -27,8 +27,8 @@ Contents
 Sign-off
 ========
 
-Each level is signed off by the machine's sign-off command on its final DEF
-and GDS, followed by the project's own checks (``make signoff``): scan shift
+Each level is signed off by the machine's sign-off command (version 1.6d in
+run r06c) on its final DEF and GDS, followed by the project's own checks (``make signoff``): scan shift
 and reset simulation, flat timing of the top with its sixteen tiles, the
 register-file ports of the tile, area, clocks and outline. Equivalence of
 each final netlist to the RTL is run by ``make equivalence``.
