@@ -11,6 +11,7 @@
 #   make sim-checks sta-checks  the project's own checks alone
 #   make sta-ports              register-file port slack of the signed-off tile
 #   make sta-edges              the tile's views against flat timing at the tile edges
+#   make sta-handoff            the top timed from its hand-off views alone
 #
 # Each stage keeps its database in build/LEVEL/results and is redone only when
 # the content of its inputs or its result changes (see the stage keys below).

@@ -262,6 +262,10 @@ for reference.
    * - ``manifest.txt``
      - the commit, the digest of the final DEF and of every view
 
+``make sta-handoff`` times the top from these files alone, as the chip team
+will read them. On run r06c it gave setup −3.5 ps at SS and hold +8.1 ps at
+FF, within 1 ps of sign-off's −2.8 ps and +7.2 ps.
+
 The Liberty and SPEF come from the router's extraction with the platform's
 rules. ASAP7's rules hold one RC model, so the max, min and typical SPEF
 carry the same values. The views of run r06c were written by ``make

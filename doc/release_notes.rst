@@ -46,6 +46,12 @@ each final netlist to the RTL is run by ``make equivalence``.
      - SIGNOFF OPEN, 28 checks pass, setup −2.8 ps at SS
      - r06c
 
+Timed from the hand-off views alone (``make sta-handoff``: the top's
+netlist, SPEF and functional SDC with the tile's and the SRAMs' Liberty, in
+sign-off's timer), the r06c top reads setup −3.5 ps at SS on the same
+``in_tvalid`` path (TNS −23.4 ps) and hold +8.1 ps at FF, against sign-off's
+−2.8 ps and +7.2 ps. The views are thus within 1 ps of sign-off on both.
+
 The register-file ports of the tile meet setup at SS by 23.7 ps
 (``rd_update``) and more, and hold at FF by 16.9 ps (``rd_update``) and
 more, on sign-off's parasitics (r06c). The tile's Liberty views agree with

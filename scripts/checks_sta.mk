@@ -67,6 +67,18 @@ $($(STA_TOP)_CHECKS)/edges_%.txt: $($(STA_TOP)_CHECKS)/$(STA_TOP).v $($(STA_TOP)
 sta-edges: $(STA_EDGE_REPORTS)
 	@for report in $^; do echo "== $$report"; grep -v '^end' $$report; done
 
+# the top timed from its hand-off views alone, in sign-off's timer
+STA_HANDOFF_REPORTS := $(foreach corner,ss ff,$($(STA_TOP)_HANDOFF)/timing_$(corner).txt)
+
+$($(STA_TOP)_HANDOFF)/timing_%.txt: $($(STA_TOP)_HANDOFF)/manifest.txt $($(STA_BLOCK)_HANDOFF)/manifest.txt scripts/sta_handoff.tcl scripts/sta_libraries.tcl
+	TOP=$(STA_TOP) BLOCK=$(STA_BLOCK) HANDOFF=$($(STA_TOP)_HANDOFF) BLOCK_HANDOFF=$($(STA_BLOCK)_HANDOFF) CORNER=$(shell echo $* | tr a-z A-Z) \
+	  MACRO_LIBS='$(SRAM_LIBS)' LEFS='$(STA_CELL_LEFS) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef)' REPORT=$@ \
+	  $(sta_timer) scripts/sta_handoff.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+.PHONY: sta-handoff
+sta-handoff: $(STA_HANDOFF_REPORTS)
+	@for report in $^; do echo "== $$report"; grep -v '^end' $$report; done
+
 .PHONY: sta-checks sta-flat sta-ports sta-area sta-clocks sta-outline
 sta-flat: $(STA_FLAT_REPORTS)
 	python3 scripts/check_sta.py flat $^
