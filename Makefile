@@ -64,7 +64,9 @@ rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(s
 # stage before it by content. RESULT.key stores the key that a result was made
 # under and the result's own digest. A stage is redone when either differs,
 # whatever the files' dates, so a result left by another build or copied in
-# is never taken for this one. Thread counts are pinned in NUM_CORES.
+# is never taken for this one. Thread counts are pinned in NUM_CORES, and a
+# missing input stops the build.
+
 # The constraints source sign-off's SDC helper by its path, and the GDS
 # stage runs KLayout.
 SDC_HELPER := /opt/signoff/sdc.tcl
@@ -79,7 +81,9 @@ $(FLOW_KEY): FORCE
 define key_rule
 $(1): $(FLOW_KEY) FORCE
 	@mkdir -p $$(dir $$@)
-	@{ sha256sum $(2) $(FLOW_KEY) || echo missing; echo '$(3)'; } | sha256sum > $$@.new
+	@sha256sum $(2) $(FLOW_KEY) > $$@.sums
+	@{ cat $$@.sums; echo '$(3)'; } | sha256sum > $$@.new
+	@rm $$@.sums
 	@if test -e $(4) && { cat $$@.new; sha256sum < $(4); } | cmp -s - $(4).key; \
 	 then mv $$@.new $$@; touch -r $(4) $$@; else mv $$@.new $$@; fi
 endef
