@@ -8,9 +8,12 @@ run r06c twice at each corner, once flat with all sixteen tiles read as their
 own netlist and parasitics, and once with the tile's Liberty view of the
 corner in their place (``make sta-edges``, ``scripts/sta_edges.tcl``). Both
 read the same top netlist, the top's extracted SPEF and the functional SDC,
-with propagated clocks, in the router's timer. The views are those that the
-top's sign-off run read (same digests), and the tile's netlist and SPEF come
-from the same routed tile.
+with propagated clocks, in the router's timer. ``make sta-edges`` read the
+views that the hand-off rules wrote from the r06c tile. The views that the
+top's sign-off run read (same digests as in its report) differ from them only
+in the fourth decimal of some table indices, and gave the same figures in a
+second pair of sessions. The tile's netlist and SPEF come from the same
+routed tile.
 
 Paths are grouped by the tile pin that they cross: functional pins, and the
 scan pins, which meet lockup latches on the spine.
@@ -75,6 +78,4 @@ registers, and flat that mean takes in the 83,000 tile registers, which are
 clocked about 120 ps after the spine's (see ``r06_top_routed_signoff.rst``).
 Such paths are left out of the table.
 
-Not checked: the TT view, the shift mode, and the views written by the new
-hand-off rules, which differ from these only in the fourth decimal of some
-table indices.
+Not checked: the TT view and the shift mode.

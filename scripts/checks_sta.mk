@@ -19,6 +19,13 @@ sta_stage_final := 6_final
 
 sta_run = $(subst -threads $(NUM_CORES),-threads $(STA_THREADS),$(run_layout_script))
 
+# Checks against sign-off's figures run in openroad, sign-off's own timer: the
+# router's timer read the tile's output port paths up to 33 ps apart from it
+# on the same SPEF.
+sta_timer = openroad -no_init -no_splash -threads $(STA_THREADS) -exit
+STA_CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+
 define sta_level_rules
 $(1)_STA_STAGE ?= $$(sta_stage_$$($(1)_LAST_STAGE))
 $(1)_STA_DB := $$($(1)_RESULTS)/$$($(1)_STA_STAGE).odb
@@ -86,15 +93,10 @@ sta-flat: $(STA_FLAT_REPORTS)
 # Register-file ports of the signed-off tile, on sign-off's parasitics of the
 # corner: setup at SS and hold at FF, functional mode. The judge holds the
 # layout read here to the one that sign-off's report names.
-# These sessions run in openroad, sign-off's own timer: the router's timer read
-# the tile's output port paths up to 33 ps apart from it on the same SPEF.
 STA_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/$(STA_BLOCK)
 STA_PORT_DIR ?= $($(STA_BLOCK)_BUILD)/checks/signoff
 STA_PORT_REPORTS := $(foreach corner,ss ff,$(STA_PORT_DIR)/ports_$(corner).txt)
 STA_PORT_DEF := $($(STA_BLOCK)_RESULTS)/6_final.def
-STA_CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
-sta_timer = openroad -no_init -no_splash -threads $(STA_THREADS) -exit
 
 $(STA_PORT_DIR)/ports_%.txt: $(STA_SIGNOFF_DIR)/report.json constraints/$(STA_BLOCK).func.sdc scripts/sta_ports.tcl scripts/sta_libraries.tcl
 	mkdir -p $(@D)
