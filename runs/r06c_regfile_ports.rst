@@ -28,12 +28,14 @@ Excerpt of the judge's output::
   ports: pass
 
 The worst setup of the tile as a whole (23.7 ps, sign-off's slack check) is
-the ``rd_update`` read register into the update lane of column 3. Before this
-check read sign-off's parasitics, the same layout timed on the flow's own
-extraction in the router's timer gave 48.7 ps (``rd_drain``) as the worst
-port setup, because it took only the paths into the read registers and the
-router's timer read the tile's output port paths up to 33 ps apart from
-sign-off's timer. The check now runs in openroad.
+the ``rd_update`` read register into the update lane of column 3. The
+earlier form of this check gave 48.7 ps (``rd_drain``) as the worst port
+setup on the same layout, because it took only the paths from the control
+and store flops into each port's registers and left out the paths launched
+from the read registers. It also read the flow's own extraction in the
+router's timer, which on sign-off's SPEF put the read registers' paths to the
+``drain_rdata`` ports 33 ps below sign-off's timer (32.5 against 65.8 ps). The
+check now reads sign-off's SPEF in openroad, sign-off's timer.
 
 The check fails when the sign-off report or a SPEF is missing, when a loaded
 net has no parasitics (seen on a copy of the SS SPEF with 200 nets cut out:
