@@ -111,10 +111,10 @@ the mean figure, so that the block's port registers and the chip's registers
 on the far side of each port are clocked together at both corners. For
 example, where the chip's registers that drive ``in_*`` are clocked at 900 ps
 at SS, the chip's clock must reach the ``clk`` pin at 478 ps, and at FF the
-block's 260 ps must be matched in the same way. The port
-budgets below assume exactly that. Any offset between the two comes off the
-budget of the ports on that clock. ``pclk`` is balanced the same way with
-its own figure. No path between ``clk`` and ``pclk`` needs to be balanced,
+block's 260 ps must be matched in the same way. The port budgets below
+assume this alignment, and any offset moves the budgets of the ports on that
+clock by the same amount. ``pclk`` is balanced the same way with its own
+figure. No path between ``clk`` and ``pclk`` needs to be balanced,
 since the block bounds every crossing itself.
 
 Resets
