@@ -25,7 +25,7 @@ record mode $::env(MODE)
 # loaded nets without parasitics
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found ([0-9]+) unannotated drivers} $text -> drivers]} {
-  set drivers none
+  error "the annotation report has no count of unannotated drivers"
 }
 set unannotated 0
 foreach line [split $text "\n"] {
