@@ -7,11 +7,15 @@
 #   make early-attn_tile        sign-off's early run on the placed level
 #   make equivalence            the last netlist of each level against its RTL
 #   make signoff                sign-off of both levels, then the project's own checks
-#   make handoff                GDS, LEF and Liberty views of both levels
+#   make handoff                hand-off views of both levels in build/LEVEL/handoff
 #   make sim-checks sta-checks  the project's own checks alone
+#   make sta-ports              register-file port slack of the signed-off tile
+#   make sta-edges              the tile's views against flat timing at the tile edges
+#   make sta-handoff            the top timed from its hand-off views alone
 #
 # Each stage keeps its database in build/LEVEL/results and is redone only when
-# the content of its inputs changes.
+# the content of its inputs or its result changes (see the stage keys below).
+# make -n lists every stage, since it does not compute the keys.
 
 include tools/tools.mk
 
@@ -32,6 +36,8 @@ SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HO
 daejeon_attn_BLACKBOXES := attn_tile
 daejeon_attn_MACRO_LIBS := $(BUILD_DIR)/attn_tile/views/attn_tile_ss.lib $(SRAM_LIBS)
 daejeon_attn_LAYOUT_VIEWS := $(foreach view,attn_tile.lef attn_tile_ss.lib attn_tile_ff.lib,$(BUILD_DIR)/attn_tile/views/$(view))
+# the top's GDS takes in the tile's
+daejeon_attn_GDS_INPUTS := $(BUILD_DIR)/attn_tile/results/6_final.gds
 
 # How far each level's flow goes: through the final layout once it routes, else placement
 attn_tile_LAST_STAGE := final
@@ -51,16 +57,35 @@ all: $(foreach level,$(LEVELS),$(level)-$($(level)_LAST_STAGE))
 
 rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 
-# A stage's key file changes only when the content of its inputs or settings
-# does. Inputs that are built (the tile's views) are made first, and a missing
-# one stops the build.
+# Stage keys. A stage's key is the digest of everything that it reads: its
+# own hooks, the level's settings and included .mk files, the constraints,
+# the tool and stock-flow settings below, the platform and stock-flow files
+# (keys/flow), the macro and tile views, and the database or netlist of the
+# stage before it by content. RESULT.key stores the key that a result was made
+# under and the result's own digest. A stage is redone when either differs,
+# whatever the files' dates, so a result left by another build or copied in
+# is never taken for this one. Thread counts are pinned in NUM_CORES, and a
+# missing input stops the build.
+
+# The constraints source sign-off's SDC helper by its path, and the GDS
+# stage runs KLayout.
+SDC_HELPER := /opt/signoff/sdc.tcl
+FLOW_KEY := $(BUILD_DIR)/keys/flow
+$(FLOW_KEY): FORCE
+	@mkdir -p $(dir $@)
+	@{ find -L $(FLOW_HOME)/platforms/asap7 $(FLOW_HOME)/scripts $(FLOW_HOME)/util -type f -print0 | sort -z | xargs -0 sha256sum; \
+	  sha256sum $(FLOW_HOME)/Makefile $(TOOL_EXES) $(SDC_HELPER) && klayout -v; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# key_rule: key file, files read, settings, stage result
 define key_rule
-$(1): FORCE | $(4)
+$(1): $(FLOW_KEY) FORCE
 	@mkdir -p $$(dir $$@)
-	@sha256sum $(2) > $$@.sums
+	@sha256sum $(2) $(FLOW_KEY) > $$@.sums
 	@{ cat $$@.sums; echo '$(3)'; } | sha256sum > $$@.new
 	@rm $$@.sums
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@if test -e $(4) && { cat $$@.new; sha256sum < $(4); } | cmp -s - $(4).key; \
+	 then mv $$@.new $$@; touch -r $(4) $$@; else mv $$@.new $$@; fi
 endef
 
 define level_rules
@@ -70,26 +95,38 @@ $(1)_RTL ?= $$(call rtl_files,$(1))
 $(1)_SDC := constraints/$(1).func.sdc
 $(1)_CONFIG := flow/$(1)/config.mk
 
-$(1)_ORFS = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
+$(1)_ORFS_ARGS = --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$$($(1)_CONFIG) PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$$($(1)_BUILD) RESULTS_DIR=$$($(1)_RESULTS) LOG_DIR=$$($(1)_BUILD)/logs \
 	REPORTS_DIR=$$($(1)_BUILD)/reports OBJECTS_DIR=$$($(1)_BUILD)/objects \
 	NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(FLOW_DONT_USE)' BUILD_DIR=$$(BUILD_DIR) $$(ORFS_TOOL_VARS) $$(call orfs_level_vars,$(1))
+$(1)_ORFS = $$(MAKE) -j1 $$($(1)_ORFS_ARGS)
+$(1)_SETTINGS = $$(subst ','"'"',$$($(1)_ORFS_ARGS))
 
-# stage inputs
-$(1)_SYNTH_INPUTS := $$($(1)_RTL) $$($(1)_SDC) $$(wildcard designs/$(1).json) tools/synth.tcl tools/tools.mk $$($(1)_MACRO_LIBS)
-$(1)_FLOORPLAN_INPUTS := $$($(1)_CONFIG) $$($(1)_SDC) $$(wildcard flow/$(1)/floorplan*.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/$(1)/macros.tcl) flow/common/scan_swap.tcl flow/common/dont_use.tcl
-$(1)_PLACE_INPUTS := $$($(1)_CONFIG) $$(wildcard flow/$(1)/scan_stitch.tcl flow/$(1)/port_flops.tcl flow/$(1)/place_finish.tcl) flow/common/scan_stitch.tcl flow/common/place_repair.tcl
-$(1)_CTS_INPUTS := $$(wildcard flow/$(1)/cts.mk flow/$(1)/cts*.tcl flow/$(1)/scan_reorder.tcl) tools/tools.mk $$($(1)_SDC) flow/common/cts_setup.tcl flow/common/cts_repair.tcl flow/common/scan_reorder.tcl
-$(1)_ROUTE_INPUTS := $$(wildcard flow/$(1)/route.mk flow/$(1)/route*.tcl flow/$(1)/final_report.tcl) tools/route_repair.tcl
+# Files that every layout stage reads: settings, constraints, tile and SRAM views
+$(1)_LAYOUT_INPUTS = $$($(1)_CONFIG) $$(wildcard flow/$(1)/*.mk) $$($(1)_SDC) tools/tools.mk $$($(1)_LAYOUT_VIEWS)
 
-$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/synth,$$($(1)_SYNTH_INPUTS),$$($(1)_RTL) $$(NUM_CORES),$$($(1)_MACRO_LIBS)))
-$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/views,$$($(1)_LAYOUT_VIEWS) /dev/null,views,$$($(1)_LAYOUT_VIEWS)))
-$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/floorplan,$$($(1)_FLOORPLAN_INPUTS),$$(NUM_CORES) $$(FLOW_DONT_USE)))
-$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/place,$$($(1)_PLACE_INPUTS),$$(NUM_CORES)))
-$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/cts,$$($(1)_CTS_INPUTS),$$(NUM_CORES)))
-$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/route,$$($(1)_ROUTE_INPUTS),$$(NUM_CORES)))
+# Hooks of each stage, with the files that they source
+$(1)_FLOORPLAN_HOOKS := $$(wildcard flow/$(1)/floorplan*.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/$(1)/macros.tcl) flow/common/scan_swap.tcl flow/common/dont_use.tcl
+$(1)_PLACE_HOOKS := $$(wildcard flow/$(1)/pins.tcl flow/$(1)/scan_stitch.tcl flow/$(1)/port_flops.tcl flow/$(1)/place_finish.tcl) flow/common/scan_stitch.tcl flow/common/place_repair.tcl
+$(1)_CTS_HOOKS := $$(wildcard flow/$(1)/cts*.tcl flow/$(1)/scan_reorder.tcl) flow/common/cts_setup.tcl flow/common/cts_repair.tcl flow/common/scan_reorder.tcl
+$(1)_ROUTE_HOOKS := tools/route_repair.tcl
+$(1)_FINAL_HOOKS := $$(wildcard flow/$(1)/final_report.tcl)
 
+# stage keys: key, files read, stage result
+$(1)_SYNTH_INPUTS = $$($(1)_RTL) $$($(1)_SDC) $$(wildcard designs/$(1).json) tools/synth.tcl tools/tools.mk $$($(1)_MACRO_LIBS)
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/synth,$$($(1)_SYNTH_INPUTS),$$($(1)_RTL) $$(NUM_CORES) $$($(1)_BLACKBOXES),$$($(1)_RESULTS)/1_synth.v))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/import,$$($(1)_RESULTS)/1_synth.v $$($(1)_LAYOUT_INPUTS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/1_synth.odb))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/floorplan,$$($(1)_RESULTS)/1_synth.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_FLOORPLAN_HOOKS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/2_floorplan.odb))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/place,$$($(1)_RESULTS)/2_floorplan.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_PLACE_HOOKS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/3_place.odb))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/cts,$$($(1)_RESULTS)/3_place.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_CTS_HOOKS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/4_cts.odb))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/grt,$$($(1)_RESULTS)/4_cts.odb $$($(1)_LAYOUT_INPUTS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/5_1_grt.odb))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/route,$$($(1)_RESULTS)/5_1_grt.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_ROUTE_HOOKS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/5_route.odb))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/final,$$($(1)_RESULTS)/5_route.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_FINAL_HOOKS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/6_final.odb))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/gds,$$($(1)_RESULTS)/6_final.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_GDS_INPUTS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/6_final.gds))
+
+# Each stage is made after the stage before it (order only, since its key
+# holds that result's content) and stores its key beside its result.
 # synthesis
 $$($(1)_RESULTS)/1_synth.v: $$($(1)_BUILD)/keys/synth | $$($(1)_MACRO_LIBS)
 	@test -n '$$($(1)_RTL)' || { echo "designs/$(1).json lists no RTL"; exit 1; }
@@ -98,49 +135,75 @@ $$($(1)_RESULTS)/1_synth.v: $$($(1)_BUILD)/keys/synth | $$($(1)_MACRO_LIBS)
 	  NUM_CORES=$$(NUM_CORES) MACRO_LIBS='$$($(1)_MACRO_LIBS)' SYNTH_BLACKBOXES='$$($(1)_BLACKBOXES)' \
 	  $$(run_synthesis) > $$($(1)_BUILD)/synth/synth.log 2>&1 || { tail -20 $$($(1)_BUILD)/synth/synth.log; exit 1; }
 	cp $$($(1)_BUILD)/synth/$(1).v $$@
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_synth.v $$($(1)_BUILD)/keys/views
+$$($(1)_BUILD)/keys/synth: | $$($(1)_MACRO_LIBS)
+$$($(1)_BUILD)/keys/import: | $$($(1)_RESULTS)/1_synth.v $$($(1)_LAYOUT_VIEWS)
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_BUILD)/keys/import
 	cp $$($(1)_RESULTS)/1_synth.v $$($(1)_RESULTS)/1_2_yosys.v
 	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
 	$$($(1)_ORFS) do-1_synth
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
-# layout stages, each from the database of the one before
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_BUILD)/keys/floorplan $$($(1)_BUILD)/keys/views
+# layout stages
+$$($(1)_BUILD)/keys/floorplan: | $$($(1)_RESULTS)/1_synth.odb
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_BUILD)/keys/floorplan
 	$$($(1)_ORFS) do-floorplan
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
-$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_BUILD)/keys/place
+$$($(1)_BUILD)/keys/place: | $$($(1)_RESULTS)/2_floorplan.odb
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_BUILD)/keys/place
 	$$($(1)_ORFS) do-place
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_BUILD)/keys/cts
+$$($(1)_BUILD)/keys/cts: | $$($(1)_RESULTS)/3_place.odb
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_BUILD)/keys/cts
 	$$($(1)_ORFS) do-cts
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
 # global route alone, to judge a change before detailed routing
-$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_BUILD)/keys/route
+$$($(1)_BUILD)/keys/grt: | $$($(1)_RESULTS)/4_cts.odb
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_BUILD)/keys/grt
 	$$($(1)_ORFS) do-5_1_grt
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+$$($(1)_BUILD)/keys/route: | $$($(1)_RESULTS)/5_1_grt.odb
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_BUILD)/keys/route
 	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+$$($(1)_BUILD)/keys/final: | $$($(1)_RESULTS)/5_route.odb
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_BUILD)/keys/final
 	$$($(1)_ORFS) do-finish
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
 $$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/6_final.odb
 
-$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+$$($(1)_BUILD)/keys/gds: | $$($(1)_RESULTS)/6_final.odb $$($(1)_GDS_INPUTS)
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_BUILD)/keys/gds
 	$$($(1)_ORFS) do-gds
+	{ cat $$<; sha256sum < $$@; } > $$@.key
 
 # abstract for the level above, from ABSTRACT_STAGE (an estimate before the tree)
 $(1)_VIEWS := $$($(1)_BUILD)/views
 $(1)_ABSTRACT_STAGE ?= 3_place
+$(1)_ROUTED = $$(if $$(filter 5_route 6_%,$$($(1)_ABSTRACT_STAGE)),1,0)
 $$($(1)_VIEWS)/view.sdc: $$($(1)_SDC)
 	mkdir -p $$(dir $$@)
 	grep -v set_driving_cell $$< > $$@
 
-$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_RESULTS)/$$($(1)_ABSTRACT_STAGE).odb $$($(1)_VIEWS)/view.sdc flow/common/abstract.tcl $$(subst _ss.lib,_%.lib,$$($(1)_MACRO_LIBS))
+# extracted parasitics of the routed level at each corner's RC model
+.PRECIOUS: $$($(1)_VIEWS)/$(1)_%.spef
+$$($(1)_VIEWS)/$(1)_%.spef: $$($(1)_RESULTS)/$$($(1)_ABSTRACT_STAGE).odb flow/common/extract.tcl
+	mkdir -p $$(dir $$@)
+	DATABASE=$$< RC_MODEL=$$(RC_MODEL_$$*) RC_RULES=$$(RC_RULES) SPEF_FILE=$$@ \
+	  $$(run_layout_script) flow/common/extract.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+
+$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_RESULTS)/$$($(1)_ABSTRACT_STAGE).odb $$($(1)_VIEWS)/view.sdc flow/common/abstract.tcl \
+  $$(subst _ss.lib,_%.lib,$$($(1)_MACRO_LIBS)) $$(if $$(filter 1,$$($(1)_ROUTED)),$$($(1)_VIEWS)/$(1)_%.spef)
 	env DESIGN_NAME=$(1) VIEW_CORNER=$$(shell echo $$* | tr a-z A-Z) DATABASE=$$< VIEW_SDC=$$($(1)_VIEWS)/view.sdc \
-	  VIEW_MACRO_LIBS='$$(subst _ss.lib,_$$*.lib,$$($(1)_MACRO_LIBS))' \
-	  CLOCK_TREE_BUILT=$$(if $$(filter 4_% 5_% 6_%,$$($(1)_ABSTRACT_STAGE)),1,0) VIEW_LIB=$$@ \
-	  ROUTED=$$(if $$(filter 5_route 6_%,$$($(1)_ABSTRACT_STAGE)),1,0) \
+	  VIEW_MACRO_LIBS='$$(subst _ss.lib,_$$*.lib,$$($(1)_MACRO_LIBS))' VIEW_SPEF=$$($(1)_VIEWS)/$(1)_$$*.spef \
+	  CLOCK_TREE_BUILT=$$(if $$(filter 4_% 5_% 6_%,$$($(1)_ABSTRACT_STAGE)),1,0) VIEW_LIB=$$@ ROUTED=$$($(1)_ROUTED) \
 	  $$(if $$(filter ss,$$*),VIEW_LEF=$$($(1)_VIEWS)/$(1).lef) \
 	  $$(run_layout_script) flow/common/abstract.tcl > $$($(1)_VIEWS)/$$*.log 2>&1 || { tail $$($(1)_VIEWS)/$$*.log; exit 1; }
 
@@ -163,7 +226,7 @@ $$($(1)_RESULTS)/6_final.v: $$($(1)_RESULTS)/6_final.odb
 # CI: the flow as far as it goes, held to its rules
 .PHONY: ci-flow-$(1) early-$(1)
 ci-flow-$(1): $$($(1)_FLOW_CHECK)
-	python3 scripts/check_flow.py $(1)
+	python3 scripts/check_flow.py $(1) --report $$($(1)_FLOW_CHECK)
 
 # sign-off's early run on the placed DEF
 early-$(1): $$($(1)_RESULTS)/3_place.def $$($(1)_SIGNOFF_VIEWS)
@@ -189,14 +252,57 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# the top's GDS takes in the tile's
-$(daejeon_attn_RESULTS)/6_final.gds: $(attn_tile_RESULTS)/6_final.gds
+# Hand-off views of each level's final layout in build/LEVEL/handoff: GDS
+# (the top's with the tiles in it), LEF, Liberty at SS, FF and TT on the
+# corner's extracted SPEF, SPEF at SS (max RC) and FF (min RC), the netlist
+# for timing and the one with physical cells and supplies for LVS, and the
+# constraints of each mode with port delays resolved on the built tree.
+# ASAP7's extraction rules hold one RC model, so every corner takes model 0.
+RC_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+RC_MODEL_ss := 0
+RC_MODEL_ff := 0
+RC_MODEL_tt := 0
 
-# hand-off views of both levels: GDS, LEF and Liberty for each corner (each
-# written in a session of its own, from the SDC without its driving cell),
-# beside the final netlist, SPEF and SDC in build/LEVEL/results
+define handoff_rules
+$(1)_HANDOFF := $$($(1)_BUILD)/handoff
+$(1)_HANDOFF_VIEWS := $$(foreach corner,ss ff tt,$(1)_$$(corner).lib) $(1)_ss.spef $(1)_ff.spef $(1).lef
+$(1)_HANDOFF_FILES := $$(addprefix $$($(1)_HANDOFF)/,$(1).gds $(1).v $(1).lvs.v $(1).func.sdc $(1).shift.sdc $$($(1)_HANDOFF_VIEWS))
+
+$$($(1)_HANDOFF)/$(1).gds: $$($(1)_RESULTS)/6_final.gds
+	mkdir -p $$(@D)
+	ln -f $$< $$@
+
+$$(addprefix $$($(1)_HANDOFF)/,$$($(1)_HANDOFF_VIEWS)): $$($(1)_HANDOFF)/%: $$($(1)_VIEWS)/%
+	mkdir -p $$(@D)
+	ln -f $$< $$@
+
+$$($(1)_HANDOFF)/$(1).v: $$($(1)_RESULTS)/6_final.odb flow/common/write_netlist.tcl
+	mkdir -p $$(@D)
+	DATABASE=$$< NETLIST_FILE=$$@ $$(run_layout_script) flow/common/write_netlist.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+
+$$($(1)_HANDOFF)/$(1).lvs.v: $$($(1)_RESULTS)/6_final.odb flow/common/write_netlist.tcl
+	mkdir -p $$(@D)
+	DATABASE=$$< NETLIST_FILE=$$@ NETLIST_LVS=1 $$(run_layout_script) flow/common/write_netlist.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+
+$$($(1)_HANDOFF)/$(1).%.sdc: $$($(1)_RESULTS)/6_final.odb $$($(1)_VIEWS)/$(1)_ss.spef constraints/$(1).%.sdc flow/common/handoff_sdc.tcl $$($(1)_MACRO_LIBS)
+	mkdir -p $$(@D)
+	DATABASE=$$< SPEF=$$(word 2,$$^) SDC=constraints/$(1).$$*.sdc SDC_OUT=$$@ PROJECT_DIR=$(CURDIR) MACRO_LIBS='$$($(1)_MACRO_LIBS)' \
+	  $$(run_layout_script) flow/common/handoff_sdc.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+
+# what made the views: commit, final layout and the digest of every view
+$$($(1)_HANDOFF)/manifest.txt: $$($(1)_HANDOFF_FILES)
+	{ echo "level $(1)"; echo "commit $$$$(git rev-parse HEAD)$$$$(git diff --quiet HEAD -- . || echo ' with local changes')"; \
+	  echo "layout $$$$(sha256sum $$($(1)_RESULTS)/6_final.def | cut -d' ' -f1) 6_final.def"; \
+	  cd $$($(1)_HANDOFF) && sha256sum $$(notdir $$^); } > $$@
+
+.PHONY: handoff-$(1)
+handoff-$(1): $$($(1)_HANDOFF)/manifest.txt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
 .PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-abstract)
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 # The levels' checks run one after the other, since the top waits for the tile's views.
 .PHONY: ci-flow

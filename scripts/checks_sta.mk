@@ -19,6 +19,13 @@ sta_stage_final := 6_final
 
 sta_run = $(subst -threads $(NUM_CORES),-threads $(STA_THREADS),$(run_layout_script))
 
+# Checks against sign-off's figures run in openroad, sign-off's own timer: the
+# router's timer read the tile's output port paths up to 33 ps apart from it
+# on the same SPEF.
+sta_timer = openroad -no_init -no_splash -threads $(STA_THREADS) -exit
+STA_CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+
 define sta_level_rules
 $(1)_STA_STAGE ?= $$(sta_stage_$$($(1)_LAST_STAGE))
 $(1)_STA_DB := $$($(1)_RESULTS)/$$($(1)_STA_STAGE).odb
@@ -51,21 +58,57 @@ $($(STA_TOP)_CHECKS)/flat_%.txt: $($(STA_TOP)_CHECKS)/$(STA_TOP).v $($(STA_TOP)_
 	  TOP_STAGE=$($(STA_TOP)_STA_STAGE) BLOCK_STAGE=$($(STA_BLOCK)_STA_STAGE) TOP_PARASITICS=$($(STA_TOP)_PARASITICS) TREE_BUILT=$($(STA_TOP)_TREE_BUILT) EDGE_PATHS=$(STA_EDGE_PATHS) REPORT=$@ \
 	  $(sta_run) scripts/sta_flat.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
+# tile edges of the top at SS (setup) and FF (hold), flat with the tiles' own
+# netlist and parasitics and again with their Liberty view in their place
+STA_EDGE_REPORTS := $(foreach model,flat views,$(foreach corner,ss ff,$($(STA_TOP)_CHECKS)/edges_$(model)_$(corner).txt))
+
+$($(STA_TOP)_CHECKS)/edges_%.txt: $($(STA_TOP)_CHECKS)/$(STA_TOP).v $($(STA_TOP)_CHECKS)/$(STA_TOP).spef \
+  $($(STA_BLOCK)_CHECKS)/$(STA_BLOCK).v $($(STA_BLOCK)_CHECKS)/$(STA_BLOCK).spef $(foreach corner,ss ff,$($(STA_BLOCK)_VIEWS)/$(STA_BLOCK)_$(corner).lib) \
+  constraints/$(STA_TOP).func.sdc scripts/sta_edges.tcl scripts/sta_libraries.tcl
+	TOP=$(STA_TOP) BLOCK=$(STA_BLOCK) CORNER=$(word 2,$(subst _, ,$*)) SDC=constraints/$(STA_TOP).func.sdc MACRO_LIBS='$(SRAM_LIBS)' \
+	  TOP_NETLIST=$(word 1,$^) TOP_SPEF=$(word 2,$^) BLOCK_NETLIST=$(word 3,$^) BLOCK_SPEF=$(word 4,$^) REPORT=$@ \
+	  BLOCK_LIB=$(if $(filter views,$(word 1,$(subst _, ,$*))),$($(STA_BLOCK)_VIEWS)/$(STA_BLOCK)_$(word 2,$(subst _, ,$*)).lib) \
+	  $(sta_run) scripts/sta_edges.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+.PHONY: sta-edges
+sta-edges: $(STA_EDGE_REPORTS)
+	@for report in $^; do echo "== $$report"; grep -v '^end' $$report; done
+
+# the top timed from its hand-off views alone, in sign-off's timer
+STA_HANDOFF_REPORTS := $(foreach corner,ss ff,$($(STA_TOP)_HANDOFF)/timing_$(corner).txt)
+
+$($(STA_TOP)_HANDOFF)/timing_%.txt: $($(STA_TOP)_HANDOFF)/manifest.txt $($(STA_BLOCK)_HANDOFF)/manifest.txt scripts/sta_handoff.tcl scripts/sta_libraries.tcl
+	TOP=$(STA_TOP) BLOCK=$(STA_BLOCK) HANDOFF=$($(STA_TOP)_HANDOFF) BLOCK_HANDOFF=$($(STA_BLOCK)_HANDOFF) CORNER=$(shell echo $* | tr a-z A-Z) \
+	  MACRO_LIBS='$(SRAM_LIBS)' LEFS='$(STA_CELL_LEFS) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef)' REPORT=$@ \
+	  $(sta_timer) scripts/sta_handoff.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+.PHONY: sta-handoff
+sta-handoff: $(STA_HANDOFF_REPORTS)
+	@for report in $^; do echo "== $$report"; grep -v '^end' $$report; done
+
 .PHONY: sta-checks sta-flat sta-ports sta-area sta-clocks sta-outline
 sta-flat: $(STA_FLAT_REPORTS)
 	python3 scripts/check_sta.py flat $^
 
-# register-file ports of the tile, functional mode, at the sign-off corners
-STA_PORT_REPORTS := $(foreach corner,ss ff,$($(STA_BLOCK)_CHECKS)/ports_$(corner).txt)
+# Register-file ports of the signed-off tile, on sign-off's parasitics of the
+# corner: setup at SS and hold at FF, functional mode. The judge holds the
+# layout read here to the one that sign-off's report names.
+STA_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/$(STA_BLOCK)
+STA_PORT_DIR ?= $($(STA_BLOCK)_BUILD)/checks/signoff
+STA_PORT_REPORTS := $(foreach corner,ss ff,$(STA_PORT_DIR)/ports_$(corner).txt)
+STA_PORT_DEF := $($(STA_BLOCK)_RESULTS)/6_final.def
 
-$($(STA_BLOCK)_CHECKS)/ports_%.txt: $($(STA_BLOCK)_STA_DB) $($(STA_BLOCK)_CHECKS)/$(STA_BLOCK).spef \
-  constraints/$(STA_BLOCK).func.sdc scripts/sta_ports.tcl scripts/sta_libraries.tcl
+$(STA_PORT_DIR)/ports_%.txt: $(STA_SIGNOFF_DIR)/report.json constraints/$(STA_BLOCK).func.sdc scripts/sta_ports.tcl scripts/sta_libraries.tcl
 	mkdir -p $(@D)
-	DATABASE=$< SPEF=$(word 2,$^) SDC=constraints/$(STA_BLOCK).func.sdc MODE=func CORNER=$* MACRO_LIBS='$($(STA_BLOCK)_MACRO_LIBS)' \
-	  TREE_BUILT=$($(STA_BLOCK)_TREE_BUILT) REPORT=$@ $(sta_run) scripts/sta_ports.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+	DEF=$(STA_PORT_DEF) LEFS='$(STA_CELL_LEFS)' SPEF=$(STA_SIGNOFF_DIR)/parasitics/$(shell echo $* | tr a-z A-Z).spef \
+	  SDC=constraints/$(STA_BLOCK).func.sdc MODE=func CORNER=$* REPORT=$@ \
+	  $(sta_timer) scripts/sta_ports.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+$(STA_SIGNOFF_DIR)/report.json:
+	@echo "$@ does not exist: $(STA_BLOCK) has no sign-off run to read"; exit 1
 
 sta-ports: $(STA_PORT_REPORTS)
-	python3 scripts/check_sta.py ports $^
+	python3 scripts/check_sta.py ports --signoff $(STA_SIGNOFF_DIR)/report.json --def $(STA_PORT_DEF) $^
 
 # Vt shares, utilization and clock groups of each level
 define sta_level_reports
@@ -100,7 +143,7 @@ sta-outline: $(STA_AREA_REPORTS)
 sta-checks: $(STA_FLAT_REPORTS) $(STA_PORT_REPORTS) $(STA_AREA_REPORTS) $(STA_CLOCK_REPORTS)
 	status=0; \
 	python3 scripts/check_sta.py flat $(STA_FLAT_REPORTS) || status=1; \
-	python3 scripts/check_sta.py ports $(STA_PORT_REPORTS) || status=1; \
+	python3 scripts/check_sta.py ports --signoff $(STA_SIGNOFF_DIR)/report.json --def $(STA_PORT_DEF) $(STA_PORT_REPORTS) || status=1; \
 	python3 scripts/check_sta.py area $(STA_AREA_REPORTS) || status=1; \
 	python3 scripts/check_sta.py clocks $(STA_CLOCK_REPORTS) || status=1; \
 	python3 scripts/outline.py --block $($(STA_BLOCK)_CHECKS)/area.txt --top $($(STA_TOP)_CHECKS)/area.txt || status=1; \
