@@ -236,3 +236,43 @@ Six more cases were found by reading the fixed plan.
        row boundary. STATUS.idle can read 1 between rows while it goes on,
        so the host can restart the chunk before it writes enable.
      - top ``+test=malformed``, an abort with the egress held inside a row
+
+Findings on the RTL
+===================
+
+These cases were found on the frozen RTL by the reset simulation and by the
+sign-off mutant check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 33 22
+
+   * - id
+     - failing case
+     - disposition
+     - fix or reason
+     - covered by
+   * - D1
+     - ``out_tlast`` had no reset and was unknown after reset until the first
+       beat. The reset check judged it only on valid beats, so it passed.
+     - fixed
+     - ``out_tlast`` has its own flop, cleared by the logic reset. The reset
+       check of each level now judges every control output in every cycle
+       once its reset has acted (``in_tready``, ``out_tvalid``,
+       ``out_tlast``, ``pready``, ``pslverr`` and ``scan_out`` at the top,
+       ``score_valid``, ``drain_rvalid`` and ``scan_out`` in the tile).
+     - ``make reset-sim-rtl-daejeon_attn``, which fails on a copy of the RTL
+       with that reset removed. The routed top of run r06c predates the fix,
+       and ``make reset-sim-netlist-daejeon_attn`` still fails on it. Open
+       until the next layout.
+   * - D2
+     - On the routed netlists of run r06c, ``scan_out`` of both levels is
+       unknown in functional operation after reset (all four tile chains,
+       top chains 0 to 6), because the chains end on flops without reset.
+       The specification does not exempt ``scan_out`` outside shift.
+     - open
+     - Either the specification states that ``scan_out`` is not read in
+       functional operation, or each chain ends on a flop that the reset
+       clears.
+     - ``make reset-sim-netlist-attn_tile`` and
+       ``make reset-sim-netlist-daejeon_attn`` fail on it.

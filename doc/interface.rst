@@ -282,7 +282,9 @@ beats, inside a row or between rows.
 An output row is 8 beats, with ``out_tlast`` on beat 7. Beat x carries head
 columns 8x to 8x+7, column 8x+j in bits 32j+31:32j of ``out_tdata``, each an
 FP32 value of the unnormalized output O. ``out_tuser`` is the same on all
-eight beats of a row.
+eight beats of a row. ``out_tdata`` and ``out_tuser`` are read only while
+``out_tvalid`` is high. They have no reset and are unknown after power-up
+until the first beat, whereas ``out_tlast`` is 0 from the reset on.
 
 .. list-table::
    :header-rows: 1
@@ -660,6 +662,10 @@ any cycle of a transfer.
        in the middle of a row. The sink must discard a partial row. After
        the reset the egress is empty.
      - unaffected
+   * - ``out_tlast``
+     - 0 from the fourth rising edge of ``clk`` after ``rst_n`` falls, one
+       edge after ``out_tvalid``, until the first beat after the reset
+     - unaffected
    * - APB
      - Every access to a register ends with PSLVERR while the APB side sees
        the ``clk`` reset. An access still pending when the APB side sees the
@@ -667,9 +673,10 @@ any cycle of a transfer.
        three ``pclk`` cycles after the APB side sees the release, an access
        can still end with PSLVERR. One that starts four ``pclk`` cycles or
        more after ``rst_n`` rises reaches the registers.
-     - ``pready`` is low while the APB side is in reset. An access that
-       starts in the first cycles after ``presetn`` rises waits and is then
-       served. A pending access is abandoned. It may or may not take effect
+     - ``pready`` and ``pslverr`` are low from the fourth rising edge of
+       ``pclk`` after ``presetn`` falls until the APB side has left its
+       reset. An access that starts in the first cycles after ``presetn``
+       rises waits and is then served. A pending access is abandoned. It may or may not take effect
        in the ``clk`` domain, and if it does, it writes its own data.
    * - registers
      - take their reset values, except the step words and the seed table,
@@ -861,8 +868,10 @@ and the tile as built meets it with the margin in the last column.
      - the same
 
 While ``score_valid`` or ``drain_rvalid`` is low, ``score`` or
-``drain_rdata`` holds its last value. Rows at or above ``RESIDENT_ROWS`` ignore
-writes and read as 0. The top guarantees the rest. A Q load goes to the set
+``drain_rdata`` holds its last value. Both are unknown after power-up until
+the first ``score_valid`` or ``drain_rvalid``, and the top reads them only
+with their valids. Rows at or above ``RESIDENT_ROWS`` ignore writes and read
+as 0. The top guarantees the rest. A Q load goes to the set
 that is not being issued from. A V write never replaces an entry whose last
 probability comes later than the write.
 

@@ -24,7 +24,7 @@ module attn_tile_reset_tb;
   int reset_last = -1;
   logic check_state = 1'b0;
   int state_errors;
-  bit released = 0;
+  int judged_cycles = 0;
 
   always #(CLK_PERIOD / 2.0) clk = ~clk;
 
@@ -72,18 +72,23 @@ module attn_tile_reset_tb;
     errors++;
   endtask
 
-  // In a layout netlist scan_out shows the last flop of each chain, datapath
-  // flops among them, so it is not judged outside shift.
-
-  // rst_n low in port cycles a to b: score_valid and drain_rvalid low in a+3 to b+3
+  // rst_n low in port cycles a to b: score_valid and drain_rvalid low in a+3 to
+  // b+3. From a+3 on, every control output is known in every cycle.
   always @(posedge clk) begin
     port_cycle++;
     if (reset_first >= 0 && port_cycle >= reset_first + 3 && (reset_last < 0 || port_cycle <= reset_last + 3)
         && (score_valid !== 1'b0 || drain_rvalid !== 1'b0)) begin
       fail($sformatf("score_valid %b, drain_rvalid %b in port cycle %0d of the reset", score_valid, drain_rvalid, port_cycle));
     end
-    if (released && $isunknown({score_valid, drain_rvalid})) begin
-      fail($sformatf("control output unknown: score_valid %b drain_rvalid %b", score_valid, drain_rvalid));
+    if (reset_first >= 0 && port_cycle >= reset_first + 3) begin
+      judged_cycles++;
+      if ($isunknown({score_valid, drain_rvalid, scan_out})) begin
+        fail($sformatf("control output unknown in port cycle %0d: score_valid %b drain_rvalid %b scan_out %b",
+                       port_cycle, score_valid, drain_rvalid, scan_out));
+      end
+      if ((score_valid === 1'b1 && $isunknown(score)) || (drain_rvalid === 1'b1 && $isunknown(drain_rdata))) begin
+        fail($sformatf("data output unknown with its valid in port cycle %0d", port_cycle));
+      end
     end
   end
 
@@ -96,7 +101,6 @@ module attn_tile_reset_tb;
     reset_last = port_cycle;
     rst_n = 1'b1;
     repeat (SETTLE_CYCLES) @(negedge clk);
-    released = 1;
     check_state = 1'b1;
     @(negedge clk);
     check_state = 1'b0;
@@ -105,6 +109,11 @@ module attn_tile_reset_tb;
     if (score_valid !== 1'b0 || drain_rvalid !== 1'b0) begin
       fail($sformatf("score_valid %b, drain_rvalid %b with no message sent", score_valid, drain_rvalid));
     end
+    if ($isunknown(score) || $isunknown(drain_rdata)) begin
+      $display("reset: data outputs unknown until their first valid: %s%s",
+               $isunknown(score) ? "score " : "", $isunknown(drain_rdata) ? "drain_rdata" : "");
+    end
+    $display("reset: control outputs judged in %0d port cycles", judged_cycles);
     $display("reset: %0d errors", errors);
     if (errors == 0) begin
       $display("RESET PASS");

@@ -166,6 +166,7 @@ module daejeon_attn_reset_state (
     // egress emptied
     `RESET_VALUE(daejeon_attn_reset_tb.dut.u_egress.out_tvalid, 1'b0)
     `RESET_VALUE(daejeon_attn_reset_tb.dut.u_egress.skid_count, 2'd0)
+    `RESET_VALUE(daejeon_attn_reset_tb.dut.u_egress.out_tlast, 1'b0)
     `RESET_KNOWN(daejeon_attn_reset_tb.dut.u_egress.skid_read)
     `RESET_KNOWN(daejeon_attn_reset_tb.dut.u_egress.skid_write)
     `RESET_KNOWN(daejeon_attn_reset_tb.dut.u_egress.stall)
@@ -186,7 +187,9 @@ module daejeon_attn_reset_state (
       `RESET_KNOWN(daejeon_attn_reset_tb.dut.u_egress.chain_valid[column])
       `RESET_KNOWN(daejeon_attn_reset_tb.dut.u_egress.advance[column])
       `RESET_KNOWN(daejeon_attn_reset_tb.dut.u_egress.command_valid[column][0])
-      `RESET_KNOWN(daejeon_attn_reset_tb.dut.u_egress.command_valid[column][1])
+      if (column < $size(daejeon_attn_reset_tb.dut.u_egress.chain_valid) - 1) begin
+        `RESET_KNOWN(daejeon_attn_reset_tb.dut.u_egress.command_valid[column][1])
+      end
     end
 
     // the tiles' control

@@ -39,7 +39,6 @@ module daejeon_attn_reset_tb;
   logic check_state = 1'b0;
   int state_errors;
   bit in_reset_window = 0;
-  bit released = 0;
 
   always #(CLK_PERIOD / 2.0) clk = ~clk;
 
@@ -95,17 +94,49 @@ module daejeon_attn_reset_tb;
     end
   end
 
-  // Control outputs stay known once the resets have acted. out_tlast belongs
-  // to the beat, like out_tdata, and is judged only while out_tvalid is high.
-  // In a layout netlist scan_out shows the last flop of each chain, datapath
-  // flops among them, so it is not judged outside shift.
-  always @(negedge clk) begin
-    if (released && $isunknown({in_tready, out_tvalid, apb_pready, apb_pslverr})) begin
-      fail($sformatf("control output unknown: in_tready %b out_tvalid %b pready %b pslverr %b",
-                     in_tready, out_tvalid, apb_pready, apb_pslverr));
+  // Every control output is known in every cycle once its reset has acted:
+  // in_tready, out_tvalid and scan_out from the third rising edge of clk after
+  // rst_n falls, out_tlast from the fourth, since the logic reset clears it one
+  // edge after the port reset. pready and pslverr are known from the fourth
+  // rising edge of pclk after presetn falls, and pready is low from then until
+  // presetn rises. out_tdata and out_tuser are read only with out_tvalid, and
+  // prdata only at the end of a read.
+  int clk_edges = 0;
+  int pclk_edges = 0;
+  int judged_clk = 0;
+  int judged_pclk = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 || clk_edges > 0) begin
+      clk_edges++;
     end
-    if (released && out_tvalid === 1'b1 && $isunknown(out_tlast)) begin
-      fail("out_tlast unknown on a valid beat");
+    if (clk_edges >= 3) begin
+      judged_clk++;
+      if ($isunknown({in_tready, out_tvalid, scan_out})) begin
+        fail($sformatf("control output unknown at clk edge %0d: in_tready %b out_tvalid %b scan_out %b",
+                       clk_edges, in_tready, out_tvalid, scan_out));
+      end
+      if (clk_edges >= 4 && $isunknown(out_tlast)) begin
+        fail($sformatf("out_tlast unknown at clk edge %0d", clk_edges));
+      end
+      if (out_tvalid === 1'b1 && $isunknown({out_tdata, out_tuser})) begin
+        fail($sformatf("beat data unknown at clk edge %0d", clk_edges));
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (presetn === 1'b0 || pclk_edges > 0) begin
+      pclk_edges++;
+    end
+    if (pclk_edges >= 4) begin
+      judged_pclk++;
+      if ($isunknown({apb_pready, apb_pslverr})) begin
+        fail($sformatf("control output unknown at pclk edge %0d: pready %b pslverr %b", pclk_edges, apb_pready, apb_pslverr));
+      end
+      if (presetn === 1'b0 && apb_pready !== 1'b0) begin
+        fail($sformatf("pready %b at pclk edge %0d of presetn low", apb_pready, pclk_edges));
+      end
     end
   end
 
@@ -170,7 +201,6 @@ module daejeon_attn_reset_tb;
 
     repeat (SETTLE_PCLK) @(posedge pclk);
     @(negedge clk);
-    released = 1;
     check_state = 1'b1;
     @(negedge clk);
     check_state = 1'b0;
@@ -189,6 +219,11 @@ module daejeon_attn_reset_tb;
     if (out_tvalid !== 1'b0) begin
       fail($sformatf("out_tvalid %b with the egress empty", out_tvalid));
     end
+    if ($isunknown({out_tdata, out_tuser})) begin
+      $display("reset: beat data unknown until the first beat: %s%s",
+               $isunknown(out_tdata) ? "out_tdata " : "", $isunknown(out_tuser) ? "out_tuser" : "");
+    end
+    $display("reset: control outputs judged at %0d clk and %0d pclk edges", judged_clk, judged_pclk);
     $display("reset: %0d errors", errors);
     if (errors == 0) begin
       $display("RESET PASS");
