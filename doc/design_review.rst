@@ -276,3 +276,35 @@ sign-off mutant check.
        clears.
      - ``make reset-sim-netlist-attn_tile`` and
        ``make reset-sim-netlist-daejeon_attn`` fail on it.
+   * - D3
+     - Sign-off mutant 16 inverts the clock of one O-row clock gate (tile 4,
+       set 0, row 6). The row then takes its write at the falling edge in
+       the middle of the write cycle instead of at the end, with the same
+       data, so its content differs only in the second half of that cycle.
+       It survives every run of the top's testbench.
+     - listed miss
+     - No input of the top can show it. A read samples an O row only at a
+       rising edge, and the difference would need a read of that row sampled
+       at the end of its write cycle, that is, a probability or a drain three
+       port cycles after a probability of the same set and row. The sequencer
+       returns to a row only every 4P cycles, at least four, and by its
+       constants a block's drain reaches tile column 0 at least six cycles
+       after its last probability (tile column 2 four cycles later), since
+       the drain waits for the softmax's m and l. No abort or reset shortens
+       either gap, as far as the sequencer's RTL was read. The design is not
+       changed for it.
+     - none at the top. A tile test that drains a row three cycles after its
+       probability would show it in the tile, where the tile's as-built timing
+       (O written at the end of c+4) gives the old O.
+   * - D4
+     - Sign-off mutant 18 leaves the second stage of the ``presetn``
+       synchronizer without reset. The APB side then enters its reset one
+       ``pclk`` edge late, and an acknowledge that arrives at the third edge
+       after ``presetn`` falls still raises ``pready``.
+     - fixed in the testbench
+     - The top's testbench checks in every run that ``pready`` is low from the
+       fourth rising edge of ``pclk`` after ``presetn`` falls while
+       ``presetn`` stays low, as *Daejeon-ATTN interface*, section "Resets",
+       states.
+     - top ``+test=resets``, whose ``presetn`` sweep across a write puts an
+       acknowledge on the third edge. The mutant fails there at pclk edge 4.

@@ -283,6 +283,21 @@ module daejeon_attn_tb;
     end
   end
 
+  // The APB side enters reset at the second pclk edge after presetn falls, and
+  // pready is a flop, so it is low from the fourth edge while presetn stays low.
+  int unsigned preset_edges = 0;
+
+  always @(posedge pclk) begin
+    if (presetn === 1'b0) begin
+      preset_edges = preset_edges + 1;
+      if (preset_edges >= 4 && apb_pready !== 1'b0) begin
+        fail($sformatf("reset: pready %b at pclk edge %0d of presetn low", apb_pready, preset_edges));
+      end
+    end else begin
+      preset_edges = 0;
+    end
+  end
+
   // watchdog
   initial begin
     #1;
