@@ -308,3 +308,13 @@ sign-off mutant check.
        states.
      - top ``+test=resets``, whose ``presetn`` sweep across a write puts an
        acknowledge on the third edge. The mutant fails there at pclk edge 4.
+   * - D5
+     - The RTL is frozen, but CI ran the sign-off function checks without
+       coverage, so a change to the RTL or the benches could drop below the
+       coverage bars unseen until a whole sign-off run.
+     - fixed
+     - The sign-off function step of CI runs coverage with lock, design,
+       bench and mutants. Alone, with four cores, the coverage check took
+       9 s for the tile (lines and branches 100%) and 25 s for the top (lines
+       99.5%, branches 98.8%).
+     - CI step "sign-off function" of each level
