@@ -75,7 +75,8 @@
       "+test=clearing",
       "+test=apb",
       "+test=resets",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=concurrent"
     ]
   },
   "spec": "doc/specification.rst",

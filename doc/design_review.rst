@@ -318,3 +318,89 @@ sign-off mutant check.
        9 s for the tile (lines and branches 100%) and 25 s for the top (lines
        99.5%, branches 98.8%).
      - CI step "sign-off function" of each level
+   * - D6
+     - The interface gave no outcome for a STATUS read while STATUS
+       changes, for ``CTRL.chunk_start`` against a K or V row arriving at an
+       idle engine, for clearing CTRL.enable while beats arrive, and for
+       raising CHUNK_LEN under a held row. The top's testbench had no case
+       for these, nor for an abort against a half-received K or V row, an
+       abort while idle, or a K or V word write that waits for a read of its
+       SRAM.
+     - fixed
+     - *Daejeon-ATTN interface*, section "Concurrent requests", states each
+       outcome, or that the order is free and what either order gives.
+     - top ``+test=concurrent``, mapped in the table below
+   * - D7
+     - Two outcomes cannot be told apart at the ports. A STATUS clear in the
+       same cycle as a new error of its kind leaves the bit set, but an error
+       one cycle earlier is cleared, and the testbench cannot place an error
+       in a chosen cycle. A seed write taken in the cycle of a reseed's
+       decision leaves that row on the old entry, but the sweep in
+       ``+test=concurrent`` zeroes the pair whose entry it writes, so that
+       the row comes out the same either way.
+     - listed miss
+     - Both rules are in *Daejeon-ATTN interface*. The testbench checks only
+       that a racing seed write reads back new exactly when it was taken,
+       and that every row is correct.
+     - none
+
+Concurrent requests and their cases
+===================================
+
+The table gives the runs of the top's testbench that exercise each row of
+*Daejeon-ATTN interface*, section "Concurrent requests". A sweep moves one
+request against the other one ``clk`` cycle at a time, and the run prints how
+many of the racing writes were taken and how many were refused (31 and 33 in
+``+test=concurrent``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - top runs
+   * - APB step, seed or WINDOW_BASE access against a Q or K row
+     - ``+test=apb`` (refused while a row is in the RoPE),
+       ``+test=concurrent`` (seed writes swept across a Q row at 64 and 128,
+       15 refused and 17 taken)
+   * - APB seed access against a reseed
+     - ``+test=concurrent``, the same sweep. See D7.
+   * - WINDOW_BASE write against a row held in WINDOW_WAIT
+     - ``+test=windows``
+   * - K or V write against a read of the same SRAM
+     - ``+test=concurrent``, where a block of 193 keys reads SRAM bank 0
+       every fourth cycle while 40 more K and V rows arrive at random. A
+       probe in a copy of the testbench counted 33 word writes that waited
+       for a read there, and none in any other run.
+   * - Q load into a set
+     - ``+test=workload``, ``+test=turnover``
+   * - drain against an egress stall
+     - ``+test=backpressure``
+   * - CHUNK_BASE or CHUNK_LEN write against running blocks
+     - ``+test=apb``
+   * - ``CTRL.chunk_start`` against K or V rows held at CHUNK_LEN
+     - ``+test=apb`` (taken, and refused while a block waits),
+       ``+test=concurrent`` (CHUNK_LEN raised under the held row)
+   * - ``CTRL.chunk_start`` against a K or V row arriving at an idle engine
+     - ``+test=concurrent`` (chunk start swept across a K row, 18 refused and
+       14 taken, each checked by STATUS.kv_position)
+   * - CTRL.enable written 0 against beats on the ingress
+     - ``+test=concurrent``
+   * - ``CTRL.abort`` against rows in flight on the egress
+     - ``+test=malformed``
+   * - ``CTRL.abort`` against rows in flight on the ingress
+     - ``+test=malformed`` (Q rows), ``+test=concurrent`` (a V row and a K
+       row cut after eight beats)
+   * - ``CTRL.abort`` against the RoPE states and the K/V store
+     - ``+test=malformed``, ``+test=concurrent`` (the cut K row comes again
+       at 64, and the stored slots are kept)
+   * - ``CTRL.abort`` while idle
+     - ``+test=concurrent``
+   * - a STATUS clear against a new error
+     - none at the cycle. See D7.
+   * - a STATUS read against a change of STATUS
+     - ``+test=concurrent`` (reads while rows stream and blocks drain, each
+       0x1 or 0x2)
+   * - resets against transfers in flight, and APB accesses during a reset
+       of the ``clk`` domain
+     - ``+test=resets``

@@ -604,6 +604,19 @@ with the outcome or the statement that the order is free.
        the same rule, so the row is checked against the new base. While a Q row or a block is still in the engine, ``chunk_start``
        ends with PSLVERR, and the host tries again once the blocks have
        drained. ``CTRL.abort`` also frees the row, which is dropped.
+       Raising CHUNK_LEN above the count instead releases the held row into
+       the old chunk, where it fills the next slot.
+   * - ``CTRL.chunk_start`` against a K or V row that arrives while the
+       engine is idle
+     - Which comes first is free. If the row has made STATUS.idle 0 by the
+       time the write reaches the registers, the write ends with PSLVERR and
+       the row fills the next slot of the old chunk. Otherwise the chunk
+       start is accepted and the row fills slot 0 of the new chunk, checked
+       against CHUNK_BASE + 0. A row is never split between the chunks.
+   * - CTRL.enable written 0 against beats on the ingress
+     - ``in_tready`` falls once the write has taken effect, and which beat
+       is the last to move before it is free. No beat is lost or taken
+       twice, and the row goes on where it stopped once enable is written 1.
    * - ``CTRL.abort`` against rows in flight on the egress
      - The egress finishes the row that is open on the bus (a beat shown and
        its ``out_tlast`` not yet taken) and drops every other row in its
@@ -633,7 +646,12 @@ with the outcome or the statement that the order is free.
        written 1.
    * - a STATUS clear against a new error
      - The bit stays set.
-   * - resets against transfers in flight
+   * - a STATUS read against a change of STATUS
+     - The read returns every bit as it stood in one ``clk`` cycle between
+       the request and ``pready``, so busy is always the inverse of idle.
+       Which cycle that is, is free.
+   * - resets against transfers in flight, and APB accesses during a reset
+       of the ``clk`` domain
      - See resets.
 
 Resets

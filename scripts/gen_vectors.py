@@ -540,6 +540,7 @@ OP_SOURCE_FLUSH = 0x16
 OP_WAIT_PCLK = 0x17
 OP_APB_WRITE_EITHER = 0x18
 OP_WAIT_SINK_BEAT = 0x19
+OP_APB_READ_AFTER = 0x1A
 
 FLAG_FIGURE_START = 1
 FLAG_FIGURE_BLOCK = 2
@@ -1416,6 +1417,149 @@ def top_resets(rows):
     return s
 
 
+def top_concurrent(rows):
+    s = Scenario("concurrent", rows)
+    s.setup(chunk_len=16, windows=(0, 1, 2))
+
+    # STATUS read while it changes: busy and idle come from one cycle
+    s.keys(0, 16)
+    s.queries(0, 6)
+    for _ in range(4):
+        s.bench(OP_APB_READ_EITHER, a=STATUS, b=0x1, c=0x2)
+    s.wait_ingress()
+    for _ in range(12):
+        s.bench(OP_APB_READ_EITHER, a=STATUS, b=0x1, c=0x2)
+    s.wait_rows()
+    s.status()
+
+    # enable cleared while rows stream: the ingress stops and goes on, losing nothing
+    s.write(CTRL, ENABLE | CHUNK_START)
+    s.keys(0, 8)
+    s.queries(0, 3, last_pass_end=False)
+    s.wait_clk(300)
+    s.write(CTRL, 0)
+    s.bench(OP_WAIT_STALL, c=20000, d=100)
+    s.read(CTRL)
+    s.write(CTRL, ENABLE)
+    s.keys(8, 8)
+    s.queries(3, 3)
+    s.wait_rows()
+    s.status()
+
+    # CHUNK_LEN raised while a K row is held at the limit: the row joins the old chunk
+    s.write(CTRL, ENABLE | CHUNK_START)
+    s.write(CHUNK_LEN, 4)
+    s.keys(0, 4)
+    s.queries(0, 1)
+    s.wait_rows()
+    s.row(K, 4)
+    s.row(V, 4)
+    s.bench(OP_WAIT_STALL, c=20000, d=200)
+    s.write(CHUNK_LEN, 6)
+    s.keys(5, 1)
+    s.queries(1, 5)
+    s.wait_rows()
+    s.status()
+
+    # abort while idle: every row is discarded until enable is written
+    s.write(CTRL, ABORT)
+    s.status()
+    s.row(K, 0)
+    s.row(V, 0)
+    s.wait_ingress()
+    s.status()
+    s.write(CTRL, ENABLE)
+
+    # abort against a V row and then a K row half received: each is dropped and
+    # its slot goes to the next row of its kind
+    s.write(CTRL, ENABLE | CHUNK_START)
+    s.write(CHUNK_BASE, 64)
+    s.write(CHUNK_LEN, 8)
+    for position in range(64, 68):
+        s.row(V, position)
+    for kind, position in ((V, 68), (K, 64)):
+        s.bench(OP_SOURCE_PAUSE, d=8)
+        s.beats_of_row(kind, position, split=8)
+        s.wait_clk(300)
+        s.write(CTRL, ABORT)
+        s.bench(OP_SOURCE_RESUME)
+        s.release_deferred()
+        s.wait_ingress()
+        s.status()
+        s.write(CTRL, ENABLE)
+    for position in range(68, 72):
+        s.row(V, position)
+    for position in range(64, 72):
+        s.row(K, position)
+    s.queries(64, 3)
+    s.wait_rows()
+    s.status()
+
+    # a seed write against the reseed of its own entry: taken before the row,
+    # taken in the cycle of the decision, or refused. Pair 0 of every row is
+    # zero, so the rows come out the same whichever seed they take, and the
+    # entry then reads the new value exactly when the write was taken.
+    for delay in range(32):
+        position = 64 if delay % 2 == 0 else 128
+        entry = 32 * (position // 64)
+        address = SEED + 8 * entry + 4 * (delay // 2 % 2)
+        old = s.seeds[address]
+        new = old ^ 0x15555
+        elements = row_elements(0x600D + delay, NORMAL)
+        elements[0] = elements[1] = 0
+        s.bench(OP_APB_START, a=address, b=new, e=4)
+        s.wait_clk(delay)
+        s.row_of(Q, position, elements, pass_end=1)
+        s.bench(OP_APB_FINISH, e=2)
+        s.wait_rows()
+        s.bench(OP_APB_READ_AFTER, a=address, b=sign_extend(new), c=sign_extend(old))
+        s.bench(OP_APB_WRITE, a=address, b=old)
+
+    # chunk_start against an arriving K row: refused with the row in slot 1 of
+    # the old chunk, or taken with the row in slot 0 of the new one, which
+    # marks it bad against CHUNK_BASE + 0
+    for delay in range(32):
+        s.write(CTRL, ENABLE | CHUNK_START)
+        s.row(K, 64)
+        s.row(V, 64)
+        s.wait_ingress()
+        s.wait_clk(100)
+        s.bench(OP_APB_START, a=CTRL, b=ENABLE | CHUNK_START, e=4)
+        s.wait_clk(delay)
+        s.bench(OP_ROW, a=K, b=65, c=0x5EED00 + delay)
+        s.bench(OP_APB_FINISH, e=2)
+        s.wait_ingress()
+        s.wait_clk(100)
+        s.bench(OP_APB_READ_AFTER, a=STATUS, b=IDLE | 0x800, c=IDLE)
+        s.write(STATUS, 0xF00)
+
+    # K and V writes against reads of the same SRAM: a long block reads bank 0
+    # every fourth cycle while later rows arrive at random, so some of their
+    # words wait for a read
+    s.program_seeds(0, (3,))
+    s.write(CTRL, ENABLE | CHUNK_START)
+    s.write(CHUNK_BASE, 0)
+    s.write(CHUNK_LEN, 256)
+    s.keys(0, 193)
+    s.wait_ingress()
+    s.queries(192, 1)
+    s.bench(OP_SOURCE_PATTERN, a=1, b=200, c=0x7F4A7C15)
+    s.keys(193, 40)
+    s.wait_rows()
+    s.bench(OP_SOURCE_PATTERN, a=0)
+    s.status()
+
+    # the engine is whole again
+    s.write(CTRL, ENABLE | CHUNK_START)
+    s.write(CHUNK_BASE, 64)
+    s.write(CHUNK_LEN, 8)
+    s.keys(64, 8)
+    s.queries(64, 3)
+    s.wait_rows()
+    s.status()
+    return s
+
+
 TOP_TESTS = {
     "workload": top_workload,
     "turnover": top_turnover,
@@ -1427,6 +1571,7 @@ TOP_TESTS = {
     "apb": top_apb,
     "resets": top_resets,
     "backpressure": top_backpressure,
+    "concurrent": top_concurrent,
 }
 
 

@@ -41,6 +41,7 @@ module daejeon_attn_tb;
   localparam logic [7:0] OP_WAIT_PCLK = 8'h17;
   localparam logic [7:0] OP_APB_WRITE_EITHER = 8'h18;
   localparam logic [7:0] OP_WAIT_SINK_BEAT = 8'h19;
+  localparam logic [7:0] OP_APB_READ_AFTER = 8'h1a;
 
   // expected row flags
   localparam int FLAG_FIGURE_START = 0;
@@ -314,9 +315,15 @@ module daejeon_attn_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // pslverr of the last write, for a read whose value depends on it
+  bit last_write_error = 0;
+  int unsigned writes_taken = 0;
+  int unsigned writes_refused = 0;
+
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit error, input bit check);
     bit got;
     u_apb.write(address, data, got);
+    last_write_error = got;
     if (check && got !== error) begin
       fail($sformatf("apb: write 0x%08h to 0x%03h ended with pslverr %b, expected %b", data, address, got, error));
     end
@@ -602,6 +609,9 @@ module daejeon_attn_tb;
           logic [31:0] data;
           bit got;
           u_apb.finish(data, got);
+          if (u_apb.request_write) begin
+            last_write_error = got;
+          end
           if (!u_apb.abandoned && !command[1] && got !== command[0]) begin
             fail($sformatf("apb: access to 0x%03h ended with pslverr %b, expected %b", u_apb.request_address, got, command[0]));
           end
@@ -634,6 +644,25 @@ module daejeon_attn_tb;
             fail($sformatf("apb: write to 0x%03h refused but reads 0x%08h, expected the old 0x%08h", command[115:104], data, command[71:40]));
           end
         end
+        OP_APB_READ_AFTER: begin
+          // the value that the last write leaves, taken or refused
+          logic [31:0] data;
+          logic [31:0] want;
+          bit got;
+          want = last_write_error ? command[71:40] : command[103:72];
+          if (last_write_error) begin
+            writes_refused = writes_refused + 1;
+          end else begin
+            writes_taken = writes_taken + 1;
+          end
+          u_apb.read(command[115:104], data, got);
+          if (got) begin
+            fail($sformatf("apb: read of 0x%03h ended with pslverr", command[115:104]));
+          end else if (data !== want) begin
+            fail($sformatf("apb: read of 0x%03h gave 0x%08h, expected 0x%08h after a write that ended with pslverr %b",
+                           command[115:104], data, want, last_write_error));
+          end
+        end
         default: begin
           fail($sformatf("bench: unknown command %02h at %0d", op, index - 1));
           ended = 1;
@@ -654,6 +683,9 @@ module daejeon_attn_tb;
     end
     errors = errors + u_sink.errors + u_apb.errors;
     report_figures(first_cycle);
+    if (writes_taken + writes_refused > 0) begin
+      $display("%s: %0d racing writes taken and %0d refused", test_name, writes_taken, writes_refused);
+    end
     $display("%s: %0d rows received, %0d expected rows passed, %0d cycles", test_name, u_sink.rows_done, cursor, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
