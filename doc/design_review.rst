@@ -293,9 +293,10 @@ sign-off mutant check.
        the drain waits for the softmax's m and l. No abort or reset shortens
        either gap, as far as the sequencer's RTL was read. The design is not
        changed for it.
-     - none at the top. A tile test that drains a row three cycles after its
-       probability would show it in the tile, where the tile's as-built timing
-       (O written at the end of c+4) gives the old O.
+     - none at the top. In the tile, ``+test=drain`` drains every row three
+       and four cycles after a probability, where the tile as built gives the
+       old and then the new O, and it fails on a copy of the RTL with the
+       gate of set 0, row 6 on the inverted clock.
    * - D4
      - Sign-off mutant 18 leaves the second stage of the ``presetn``
        synchronizer without reset. The APB side then enters its reset one

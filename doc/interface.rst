@@ -872,7 +872,7 @@ and the tile as built meets it with the margin in the last column.
        (``TILE_UPDATE_LAT``). A probability for the same set and row may
        come at c+4 and uses the result of the one at c.
      - O is read at c+1 and written at the end of c+4, so a drain at c+4
-       already reads the new O
+       already reads the new O, and a drain at c+3 the old one
    * - Q load
      - seen by an issue at port cycle c+2 or later
      - seen from c+1

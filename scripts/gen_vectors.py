@@ -121,6 +121,7 @@ class TilePlan:
         q_store = {}
         q_written = {}
         o_store = {}
+        o_before = {}
         o_written = {}
         v_store = [None, None]
         key = None
@@ -177,6 +178,7 @@ class TilePlan:
                 for j in range(4):
                     v_code = v_store[select] >> 8 * j & 0xFF
                     new.append(fmt.update_o(old[j], p, v_code, shift, first))
+                o_before[(set_, row)] = old
                 o_store[(set_, row)] = new
                 o_written[(set_, row)] = cycle
 
@@ -193,12 +195,15 @@ class TilePlan:
                 q_store[(set_, row)] = data
                 q_written[(set_, row)] = cycle
 
-            # drain: sees updates at least five cycles old
+            # drain: the contract gives the new O five cycles after the update,
+            # the tile as built four, and the old O three, read at the end of
+            # the cycle whose end writes the new one
             if "drain" in slot:
                 set_, row = slot["drain"]
-                if cycle - o_written.get((set_, row), -10) < UPDATE_LAT:
+                age = cycle - o_written.get((set_, row), -10)
+                if age < UPDATE_LAT - 2:
                     raise ValueError(f"drain too soon after an update in {cycle}")
-                values = o_store.get((set_, row))
+                values = o_before.get((set_, row)) if age == UPDATE_LAT - 2 else o_store.get((set_, row))
                 if values is None:
                     raise ValueError(f"drain of an empty row in {cycle}")
                 drains.append(sum(values[j] << 32 * j for j in range(4)))
@@ -457,7 +462,8 @@ def tile_reset(plan, rng, start, rows, length=32):
 
 def tile_drain(rng, rows):
     # drains in the fifth cycle after the last update, back to back, beside updates,
-    # and across a tile reset, with random fields on idle ports
+    # three and four cycles after an update, and across a tile reset, with random
+    # fields on idle ports
     plan = TilePlan(rows, noise=random.Random(NOISE_SEED))
     end = tile_blocks(plan, rng, 4, rows, [2, 3, 2, 2], 30, 12)
     end = tile_blocks(plan, rng, 3, rows, [1, 1, 1], end + 40, 12, drain_gap=(0, 3))
@@ -467,7 +473,17 @@ def tile_drain(rng, rows):
         plan.drain(cycle + rows + row, 1, row)
     plan.drain(cycle + 2 * rows, 0, 0)
     plan.drain(cycle + 2 * rows + 1, 0, 0)
-    tile_reset(plan, rng, cycle + 2 * rows + 10, rows)
+
+    # every row drained three and four cycles after an update, as built
+    cycle += 2 * rows + 10
+    plan.write_v(cycle, 0, random_word(rng))
+    for index in range(2 * rows):
+        set_, row = divmod(index, rows)
+        update = cycle + 1 + 2 * index
+        plan.prob(update, set_, row, 0, 0, random_probability(rng), random_shift(rng))
+        plan.drain(update + UPDATE_LAT - 2, set_, row)
+        plan.drain(update + UPDATE_LAT - 1, set_, row)
+    tile_reset(plan, rng, cycle + 4 * rows + 20, rows)
     return plan
 
 
