@@ -316,8 +316,8 @@ sign-off mutant check.
      - fixed
      - The sign-off function step of CI runs coverage with lock, design,
        bench and mutants. Alone, with four cores, the coverage check took
-       9 s for the tile (lines and branches 100%) and 25 s for the top (lines
-       99.5%, branches 98.8%).
+       8 s for the tile (lines and branches 100%) and 28 s for the top (lines
+       99.7%, branches 99.3%, with ``+test=concurrent``).
      - CI step "sign-off function" of each level
    * - D6
      - The interface gave no outcome for a STATUS read while STATUS
