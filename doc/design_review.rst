@@ -236,3 +236,172 @@ Six more cases were found by reading the fixed plan.
        row boundary. STATUS.idle can read 1 between rows while it goes on,
        so the host can restart the chunk before it writes enable.
      - top ``+test=malformed``, an abort with the egress held inside a row
+
+Findings on the RTL
+===================
+
+These cases were found on the frozen RTL by the reset simulation and by the
+sign-off mutant check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 33 22
+
+   * - id
+     - failing case
+     - disposition
+     - fix or reason
+     - covered by
+   * - D1
+     - ``out_tlast`` had no reset and was unknown after reset until the first
+       beat. The reset check judged it only on valid beats, so it passed.
+     - fixed
+     - ``out_tlast`` has its own flop, cleared by the logic reset. The reset
+       check of each level now judges every control output in every cycle
+       once its reset has acted (``in_tready``, ``out_tvalid``,
+       ``out_tlast``, ``pready``, ``pslverr`` and ``scan_out`` at the top,
+       ``score_valid``, ``drain_rvalid`` and ``scan_out`` in the tile).
+     - ``make reset-sim-rtl-daejeon_attn``, which fails on a copy of the RTL
+       with that reset removed. The routed top of run r06c predates the fix,
+       and ``make reset-sim-netlist-daejeon_attn`` still fails on it. Open
+       until the next layout.
+   * - D2
+     - On the routed netlists of run r06c, ``scan_out`` of both levels is
+       unknown in functional operation after reset (all four tile chains,
+       top chains 0 to 6), because the chains end on flops without reset.
+       The specification does not exempt ``scan_out`` outside shift.
+     - open
+     - Either the specification states that ``scan_out`` is not read in
+       functional operation, or each chain ends on a flop that the reset
+       clears.
+     - ``make reset-sim-netlist-attn_tile`` and
+       ``make reset-sim-netlist-daejeon_attn`` fail on it.
+   * - D3
+     - Sign-off mutant 16 inverts the clock of one O-row clock gate (tile 4,
+       set 0, row 6). The row then takes its write at the falling edge in
+       the middle of the write cycle instead of at the end, with the same
+       data, so its content differs only in the second half of that cycle.
+       It survives every run of the top's testbench.
+     - listed miss
+     - No input of the top can show it. A read samples an O row only at a
+       rising edge, and the difference would need a read of that row sampled
+       at the end of its write cycle, that is, a probability or a drain three
+       port cycles after a probability of the same set and row. The sequencer
+       returns to a row only every 4P cycles, at least four, and by its
+       constants a block's drain reaches tile column 0 at least six cycles
+       after its last probability (tile column 2 four cycles later), since
+       the drain waits for the softmax's m and l. No abort or reset shortens
+       either gap, as far as the sequencer's RTL was read. The design is not
+       changed for it.
+     - none at the top. In the tile, ``+test=drain`` drains every row three
+       and four cycles after a probability, where the tile as built gives the
+       old and then the new O, and it fails on a copy of the RTL with the
+       gate of set 0, row 6 on the inverted clock.
+   * - D4
+     - Sign-off mutant 18 leaves the second stage of the ``presetn``
+       synchronizer without reset. The APB side then enters its reset one
+       ``pclk`` edge late, and an acknowledge that arrives at the third edge
+       after ``presetn`` falls still raises ``pready``.
+     - fixed in the testbench
+     - The top's testbench checks in every run that ``pready`` is low from the
+       fourth rising edge of ``pclk`` after ``presetn`` falls while
+       ``presetn`` stays low, as *Daejeon-ATTN interface*, section "Resets",
+       states.
+     - top ``+test=resets``, whose ``presetn`` sweep across a write puts an
+       acknowledge on the third edge. The mutant fails there at pclk edge 4.
+   * - D5
+     - The RTL is frozen, but CI ran the sign-off function checks without
+       coverage, so a change to the RTL or the benches could drop below the
+       coverage bars unseen until a whole sign-off run.
+     - fixed
+     - The sign-off function step of CI runs coverage with lock, design,
+       bench and mutants. Alone, with four cores, the coverage check took
+       8 s for the tile (lines and branches 100%) and 28 s for the top (lines
+       99.7%, branches 99.3%, with ``+test=concurrent``).
+     - CI step "sign-off function" of each level
+   * - D6
+     - The interface gave no outcome for a STATUS read while STATUS
+       changes, for ``CTRL.chunk_start`` against a K or V row arriving at an
+       idle engine, for clearing CTRL.enable while beats arrive, and for
+       raising CHUNK_LEN under a held row. The top's testbench had no case
+       for these, nor for an abort against a half-received K or V row, an
+       abort while idle, or a K or V word write that waits for a read of its
+       SRAM.
+     - fixed
+     - *Daejeon-ATTN interface*, section "Concurrent requests", states each
+       outcome, or that the order is free and what either order gives.
+     - top ``+test=concurrent``, mapped in the table below
+   * - D7
+     - Two outcomes cannot be told apart at the ports. A STATUS clear in the
+       same cycle as a new error of its kind leaves the bit set, but an error
+       one cycle earlier is cleared, and the testbench cannot place an error
+       in a chosen cycle. A seed write taken in the cycle of a reseed's
+       decision leaves that row on the old entry, but the sweep in
+       ``+test=concurrent`` zeroes the pair whose entry it writes, so that
+       the row comes out the same either way.
+     - listed miss
+     - Both rules are in *Daejeon-ATTN interface*. The testbench checks only
+       that a racing seed write reads back new exactly when it was taken,
+       and that every row is correct.
+     - none
+
+Concurrent requests and their cases
+===================================
+
+The table gives the runs of the top's testbench that exercise each row of
+*Daejeon-ATTN interface*, section "Concurrent requests". A sweep moves one
+request against the other one ``clk`` cycle at a time, and the run prints how
+many of the racing writes were taken and how many were refused (31 and 33 in
+``+test=concurrent``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - top runs
+   * - APB step, seed or WINDOW_BASE access against a Q or K row
+     - ``+test=apb`` (refused while a row is in the RoPE),
+       ``+test=concurrent`` (seed writes swept across a Q row at 64 and 128,
+       15 refused and 17 taken)
+   * - APB seed access against a reseed
+     - ``+test=concurrent``, the same sweep. See D7.
+   * - WINDOW_BASE write against a row held in WINDOW_WAIT
+     - ``+test=windows``
+   * - K or V write against a read of the same SRAM
+     - ``+test=concurrent``, where a block of 193 keys reads SRAM bank 0
+       every fourth cycle while 40 more K and V rows arrive at random. A
+       probe in a copy of the testbench counted 33 word writes that waited
+       for a read there, and none in any other run.
+   * - Q load into a set
+     - ``+test=workload``, ``+test=turnover``
+   * - drain against an egress stall
+     - ``+test=backpressure``
+   * - CHUNK_BASE or CHUNK_LEN write against running blocks
+     - ``+test=apb``
+   * - ``CTRL.chunk_start`` against K or V rows held at CHUNK_LEN
+     - ``+test=apb`` (taken, and refused while a block waits),
+       ``+test=concurrent`` (CHUNK_LEN raised under the held row)
+   * - ``CTRL.chunk_start`` against a K or V row arriving at an idle engine
+     - ``+test=concurrent`` (chunk start swept across a K row, 18 refused and
+       14 taken, each checked by STATUS.kv_position)
+   * - CTRL.enable written 0 against beats on the ingress
+     - ``+test=concurrent``
+   * - ``CTRL.abort`` against rows in flight on the egress
+     - ``+test=malformed``
+   * - ``CTRL.abort`` against rows in flight on the ingress
+     - ``+test=malformed`` (Q rows), ``+test=concurrent`` (a V row and a K
+       row cut after eight beats)
+   * - ``CTRL.abort`` against the RoPE states and the K/V store
+     - ``+test=malformed``, ``+test=concurrent`` (the cut K row comes again
+       at 64, and the stored slots are kept)
+   * - ``CTRL.abort`` while idle
+     - ``+test=concurrent``
+   * - a STATUS clear against a new error
+     - none at the cycle. See D7.
+   * - a STATUS read against a change of STATUS
+     - ``+test=concurrent`` (reads while rows stream and blocks drain, each
+       0x1 or 0x2)
+   * - resets against transfers in flight, and APB accesses during a reset
+       of the ``clk`` domain
+     - ``+test=resets``

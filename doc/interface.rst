@@ -282,7 +282,9 @@ beats, inside a row or between rows.
 An output row is 8 beats, with ``out_tlast`` on beat 7. Beat x carries head
 columns 8x to 8x+7, column 8x+j in bits 32j+31:32j of ``out_tdata``, each an
 FP32 value of the unnormalized output O. ``out_tuser`` is the same on all
-eight beats of a row.
+eight beats of a row. ``out_tdata`` and ``out_tuser`` are read only while
+``out_tvalid`` is high. They have no reset and are unknown after power-up
+until the first beat, whereas ``out_tlast`` is 0 from the reset on.
 
 .. list-table::
    :header-rows: 1
@@ -602,6 +604,19 @@ with the outcome or the statement that the order is free.
        the same rule, so the row is checked against the new base. While a Q row or a block is still in the engine, ``chunk_start``
        ends with PSLVERR, and the host tries again once the blocks have
        drained. ``CTRL.abort`` also frees the row, which is dropped.
+       Raising CHUNK_LEN above the count instead releases the held row into
+       the old chunk, where it fills the next slot.
+   * - ``CTRL.chunk_start`` against a K or V row that arrives while the
+       engine is idle
+     - Which comes first is free. If the row has made STATUS.idle 0 by the
+       time the write reaches the registers, the write ends with PSLVERR and
+       the row fills the next slot of the old chunk. Otherwise the chunk
+       start is accepted and the row fills slot 0 of the new chunk, checked
+       against CHUNK_BASE + 0. A row is never split between the chunks.
+   * - CTRL.enable written 0 against beats on the ingress
+     - ``in_tready`` falls once the write has taken effect, and which beat
+       is the last to move before it is free. No beat is lost or taken
+       twice, and the row goes on where it stopped once enable is written 1.
    * - ``CTRL.abort`` against rows in flight on the egress
      - The egress finishes the row that is open on the bus (a beat shown and
        its ``out_tlast`` not yet taken) and drops every other row in its
@@ -631,7 +646,12 @@ with the outcome or the statement that the order is free.
        written 1.
    * - a STATUS clear against a new error
      - The bit stays set.
-   * - resets against transfers in flight
+   * - a STATUS read against a change of STATUS
+     - The read returns every bit as it stood in one ``clk`` cycle between
+       the request and ``pready``, so busy is always the inverse of idle.
+       Which cycle that is, is free.
+   * - resets against transfers in flight, and APB accesses during a reset
+       of the ``clk`` domain
      - See resets.
 
 Resets
@@ -660,6 +680,10 @@ any cycle of a transfer.
        in the middle of a row. The sink must discard a partial row. After
        the reset the egress is empty.
      - unaffected
+   * - ``out_tlast``
+     - 0 from the fourth rising edge of ``clk`` after ``rst_n`` falls, one
+       edge after ``out_tvalid``, until the first beat after the reset
+     - unaffected
    * - APB
      - Every access to a register ends with PSLVERR while the APB side sees
        the ``clk`` reset. An access still pending when the APB side sees the
@@ -667,9 +691,10 @@ any cycle of a transfer.
        three ``pclk`` cycles after the APB side sees the release, an access
        can still end with PSLVERR. One that starts four ``pclk`` cycles or
        more after ``rst_n`` rises reaches the registers.
-     - ``pready`` is low while the APB side is in reset. An access that
-       starts in the first cycles after ``presetn`` rises waits and is then
-       served. A pending access is abandoned. It may or may not take effect
+     - ``pready`` and ``pslverr`` are low from the fourth rising edge of
+       ``pclk`` after ``presetn`` falls until the APB side has left its
+       reset. An access that starts in the first cycles after ``presetn``
+       rises waits and is then served. A pending access is abandoned. It may or may not take effect
        in the ``clk`` domain, and if it does, it writes its own data.
    * - registers
      - take their reset values, except the step words and the seed table,
@@ -847,7 +872,7 @@ and the tile as built meets it with the margin in the last column.
        (``TILE_UPDATE_LAT``). A probability for the same set and row may
        come at c+4 and uses the result of the one at c.
      - O is read at c+1 and written at the end of c+4, so a drain at c+4
-       already reads the new O
+       already reads the new O, and a drain at c+3 the old one
    * - Q load
      - seen by an issue at port cycle c+2 or later
      - seen from c+1
@@ -861,8 +886,10 @@ and the tile as built meets it with the margin in the last column.
      - the same
 
 While ``score_valid`` or ``drain_rvalid`` is low, ``score`` or
-``drain_rdata`` holds its last value. Rows at or above ``RESIDENT_ROWS`` ignore
-writes and read as 0. The top guarantees the rest. A Q load goes to the set
+``drain_rdata`` holds its last value. Both are unknown after power-up until
+the first ``score_valid`` or ``drain_rvalid``, and the top reads them only
+with their valids. Rows at or above ``RESIDENT_ROWS`` ignore writes and read
+as 0. The top guarantees the rest. A Q load goes to the set
 that is not being issued from. A V write never replaces an entry whose last
 probability comes later than the write.
 
