@@ -17,9 +17,10 @@ PNR_CTS_ARGS = -repair_clock_nets -max_skew $(or $(PNR_CTS_SKEW_$(1)),40) -may_s
 PNR_CTS_SKEW_daejeon_attn := 25
 PNR_CTS_ARGS_daejeon_attn := -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 # The tile's tree takes SLVT buffers from BUFx6f up: with laypnr's default
-# choice (RVT, down to BUFx2) its registers clocked 250 ps after the pin at SS,
-# with these 164. A -root_buf puts the root at the middle of the core, 50 um
-# from the pin, so the tile's hook places and sizes the root instead.
+# choice (RVT, down to BUFx2) its registers clocked 235 ps after the pin at SS
+# by sign-off, with these and the tile's hooks 156 ps. A -root_buf puts the
+# root in the middle of the core, 50 um from the pin, so the tile's hook places
+# and sizes the root instead.
 PNR_CTS_ARGS_attn_tile := -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # timing repair on extracted wires after detailed routing, then a DRC check of the final wires
