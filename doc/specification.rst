@@ -728,6 +728,36 @@ later than planned, and delaying the register tree to match would add about
 into the tiles is met. Every tile-edge path still meets setup and hold when
 the top is timed flat with all sixteen tiles.
 
+Inside the tile, ``clk`` enters in the control group of the south edge. A
+strong root buffer stands in the row above the pin and drives seven first
+buffers in the strip and up the middle channel, which feed the 69 clock gates.
+Below a gate the clock fans out, mostly through two buffer levels, to leaves
+of about 16 registers. Every clock buffer and gate of the tile is SLVT, and the
+buffers are BUFx6f or stronger. The 166 registers behind no gate have one
+stage fewer, so a leaf of theirs that clocks more than 12 ps before the mean
+arrival gets a delay buffer ahead of it. Timed on extracted wires by the tile's sign-off run of r07, the
+registers arrive as follows after the ``clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean, ps
+     - spread, ps
+     - port registers from the mean, ps
+   * - SS
+     - 155.6
+     - 140.0 to 165.5
+     - 15.6 at most
+   * - FF
+     - 100.4
+     - 88.1 to 110.6
+     - 12.1 at most
+
+The top above was built and timed with the tile of r05 and r06, whose
+registers arrived 254 ps (SS) and 132 ps (FF) after its pin, so the trunk that
+aligns the tile pins must be balanced again against the new tile views.
+
 ``pclk`` clocks only the APB side of ``attn_csr``. The crossing between
 ``pclk`` and ``clk`` is a four-phase request and acknowledge handshake through
 ``attn_sync``. The request's address and data are held in ``pclk`` flops
@@ -1248,10 +1278,37 @@ are the targets of the next pass, and the limits take them at freeze
 Tile
 ----
 
-A tile is about 58 × 100 um with its interface pins on its south edge. Four
-column slices run north from the pin edge, each with its part of the register
-file beside its multiplier and update lane. The score sum and the control run
-along the pin edge.
+A tile is 53.730 × 91.800 um, the outline frozen at RTL freeze, with a core
+of 53.298 × 91.26 um and its interface pins on its south edge. Four column
+slices run north from a strip along the pin edge, each with its part of the
+register file beside its multiplier and update lane. The score sum and the
+control fill the strip, which is 20 rows (5.4 um) high because they take only
+about 160 um² of cells. The slices are fenced, so the channels of 1.08 um
+between them hold the output row clock gates, most clock buffers and the
+repair buffers that belong to no slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size, um
+     - routed cells in r07 (no taps), um²
+     - filled
+   * - pin-edge strip
+     - 53.298 × 5.4
+     - 159
+     - 55%
+   * - four column slices
+     - 12.24 to 12.78 × 85.86 each
+     - 2,911
+     - 68%
+   * - three channels
+     - 1.08 × 85.86 each
+     - 166
+     - 60%
+
+The routed tile of run r07 fills 67.2% of its core by the project's area
+check (cells and taps over the core), within the 68 ± 2% of the plan.
 
 Layers
 ------
