@@ -123,6 +123,28 @@ decided something.
      - 0
      - 14,778
      - 83,287 with taps
+   * - r07a
+     - 277a449
+     - attn_tile
+     - GDS at the frozen outline, whole sign-off run, all checks but record passed
+     - +16.3
+     - 0
+     - +10.9 at FF
+     - 4 tracks
+     - 0
+     - 3,259
+     - 17,563
+   * - r07b
+     - bd1996e
+     - attn_tile
+     - GDS at the frozen outline with the shallower tree, whole sign-off run passed
+     - +27.8
+     - 0
+     - +11.0 at FF
+     - 6 tracks
+     - 0
+     - 3,237
+     - 17,103
 
 Records:
 
@@ -132,3 +154,4 @@ Records:
 * `r04_tile_routed_signoff.rst`: the routed tile and its first sign-off run.
 * `r05_tile_signoff.rst`: scan declared to sign-off, the tile's clock trunk and free leaves, and its first passing sign-off run.
 * `r06_top_routed_signoff.rst`: the top's clock trunk, the larger die, the routed top and the whole sign-off runs of both levels.
+* `r07_tile_frozen_outline.rst`: the tile at its frozen outline, its lower pin-edge strip and its shallower clock tree, signed off whole.

@@ -1,18 +1,18 @@
 name,figure,value
 attn_tile,bench_cycles,876
 attn_tile,bench_macs_per_cycle,7.89
-attn_tile,cell_area_um2,3270.44
-attn_tile,core_area_um2,5826.17
-attn_tile,die_area_um2,5901.05
+attn_tile,cell_area_um2,3236.95
+attn_tile,core_area_um2,4863.98
+attn_tile,die_area_um2,4932.41
 attn_tile,excepted_endpoints,0
 attn_tile,exceptions,2
-attn_tile,hold_slack_ns,0.00855
+attn_tile,hold_slack_ns,0.010738
 attn_tile,period_ns,0.709
-attn_tile,power_mw,8.22576
-attn_tile,setup_slack_ns,0.023715
+attn_tile,power_mw,8.54074
+attn_tile,setup_slack_ns,0.03068
 attn_tile,synth_cells,14465
 attn_tile,timed_endpoints,21304
-attn_tile,wire_length_um,133790
+attn_tile,wire_length_um,127605
 daejeon_attn,bench_cycles,48499
 daejeon_attn,bench_macs_per_cycle,128
 daejeon_attn,cell_area_um2,14777.6
