@@ -8,7 +8,10 @@ of commit 277a449, with the lower pin-edge strip and the clock tree of r05.
 Run r07b is the layout of commit bd1996e, with the new tree, and ended SIGNOFF
 PASS with 27 checks passed. Its figures were written to ``signoff.csv`` by
 that run. The r07a run passed every check but ``record``, which compared it
-with the r07b figures already written and found its power 3.5% lower.
+with the r07b figures already written and found its power 3.5% lower. Once
+the figures and this record were committed (955de14), the tile was rebuilt
+from synthesis into the same layout and signed off whole again, and all 28
+checks passed, ``record`` among them.
 
 Floorplan
 ---------
