@@ -123,6 +123,28 @@ decided something.
      - 0
      - 14,778
      - 83,287 with taps
+   * - r07a
+     - 277a449
+     - attn_tile
+     - GDS at the frozen outline, whole sign-off run, all checks but record passed
+     - +16.3
+     - 0
+     - +10.9 at FF
+     - 4 tracks
+     - 0
+     - 3,259
+     - 17,563
+   * - r07b
+     - bd1996e
+     - attn_tile
+     - GDS at the frozen outline with the shallower tree, whole sign-off run passed
+     - +27.8
+     - 0
+     - +11.0 at FF
+     - 6 tracks
+     - 0
+     - 3,237
+     - 17,103
 
 Records:
 
@@ -134,3 +156,4 @@ Records:
 * `r06_top_routed_signoff.rst`: the top's clock trunk, the larger die, the routed top and the whole sign-off runs of both levels.
 * `r06c_regfile_ports.rst`: worst slack of each register-file port of the signed-off tile.
 * `r06_tile_views_vs_flat.rst`: the tile's Liberty views against flat timing at the tile edges.
+* `r07_tile_frozen_outline.rst`: the tile at its frozen outline, its lower pin-edge strip and its shallower clock tree, signed off whole.
