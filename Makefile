@@ -31,13 +31,16 @@ NUM_CORES := 8
 BUILD_DIR ?= $(CURDIR)/build
 LEVELS := attn_tile daejeon_attn
 
+# Each level's final layout is the one after its timing ECO (flow/common/eco.mk).
+$(foreach level,$(LEVELS),$(eval $(level)_FINAL := $(BUILD_DIR)/$(level)/eco/results))
+
 # The top takes the tile as a hardened block, by its abstract, beside the SRAMs.
 SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 daejeon_attn_BLACKBOXES := attn_tile
 daejeon_attn_MACRO_LIBS := $(BUILD_DIR)/attn_tile/views/attn_tile_ss.lib $(SRAM_LIBS)
 daejeon_attn_LAYOUT_VIEWS := $(foreach view,attn_tile.lef attn_tile_ss.lib attn_tile_ff.lib,$(BUILD_DIR)/attn_tile/views/$(view))
 # the top's GDS takes in the tile's
-daejeon_attn_GDS_INPUTS := $(BUILD_DIR)/attn_tile/results/6_final.gds
+daejeon_attn_GDS_INPUTS := $(attn_tile_FINAL)/6_final.gds
 
 # How far each level's flow goes: through the final layout once it routes, else placement
 attn_tile_LAST_STAGE := final
@@ -188,18 +191,19 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_BUILD)/keys/gds
 $(1)_VIEWS := $$($(1)_BUILD)/views
 $(1)_ABSTRACT_STAGE ?= 3_place
 $(1)_ROUTED = $$(if $$(filter 5_route 6_%,$$($(1)_ABSTRACT_STAGE)),1,0)
+$(1)_ABSTRACT_DB = $$(if $$(filter 6_final,$$($(1)_ABSTRACT_STAGE)),$$($(1)_FINAL),$$($(1)_RESULTS))/$$($(1)_ABSTRACT_STAGE).odb
 $$($(1)_VIEWS)/view.sdc: $$($(1)_SDC)
 	mkdir -p $$(dir $$@)
 	grep -v set_driving_cell $$< > $$@
 
 # extracted parasitics of the routed level at each corner's RC model
 .PRECIOUS: $$($(1)_VIEWS)/$(1)_%.spef
-$$($(1)_VIEWS)/$(1)_%.spef: $$($(1)_RESULTS)/$$($(1)_ABSTRACT_STAGE).odb flow/common/extract.tcl
+$$($(1)_VIEWS)/$(1)_%.spef: $$($(1)_ABSTRACT_DB) flow/common/extract.tcl
 	mkdir -p $$(dir $$@)
 	DATABASE=$$< RC_MODEL=$$(RC_MODEL_$$*) RC_RULES=$$(RC_RULES) SPEF_FILE=$$@ \
 	  $$(run_layout_script) flow/common/extract.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 
-$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_RESULTS)/$$($(1)_ABSTRACT_STAGE).odb $$($(1)_VIEWS)/view.sdc flow/common/abstract.tcl \
+$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_ABSTRACT_DB) $$($(1)_VIEWS)/view.sdc flow/common/abstract.tcl \
   $$(subst _ss.lib,_%.lib,$$($(1)_MACRO_LIBS)) $$(if $$(filter 1,$$($(1)_ROUTED)),$$($(1)_VIEWS)/$(1)_%.spef)
 	env DESIGN_NAME=$(1) VIEW_CORNER=$$(shell echo $$* | tr a-z A-Z) DATABASE=$$< VIEW_SDC=$$($(1)_VIEWS)/view.sdc \
 	  VIEW_MACRO_LIBS='$$(subst _ss.lib,_$$*.lib,$$($(1)_MACRO_LIBS))' VIEW_SPEF=$$($(1)_VIEWS)/$(1)_$$*.spef \
@@ -268,7 +272,7 @@ $(1)_HANDOFF := $$($(1)_BUILD)/handoff
 $(1)_HANDOFF_VIEWS := $$(foreach corner,ss ff tt,$(1)_$$(corner).lib) $(1)_ss.spef $(1)_ff.spef $(1).lef
 $(1)_HANDOFF_FILES := $$(addprefix $$($(1)_HANDOFF)/,$(1).gds $(1).v $(1).lvs.v $(1).func.sdc $(1).shift.sdc $$($(1)_HANDOFF_VIEWS))
 
-$$($(1)_HANDOFF)/$(1).gds: $$($(1)_RESULTS)/6_final.gds
+$$($(1)_HANDOFF)/$(1).gds: $$($(1)_FINAL)/6_final.gds
 	mkdir -p $$(@D)
 	ln -f $$< $$@
 
@@ -276,15 +280,15 @@ $$(addprefix $$($(1)_HANDOFF)/,$$($(1)_HANDOFF_VIEWS)): $$($(1)_HANDOFF)/%: $$($
 	mkdir -p $$(@D)
 	ln -f $$< $$@
 
-$$($(1)_HANDOFF)/$(1).v: $$($(1)_RESULTS)/6_final.odb flow/common/write_netlist.tcl
+$$($(1)_HANDOFF)/$(1).v: $$($(1)_FINAL)/6_final.odb flow/common/write_netlist.tcl
 	mkdir -p $$(@D)
 	DATABASE=$$< NETLIST_FILE=$$@ $$(run_layout_script) flow/common/write_netlist.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 
-$$($(1)_HANDOFF)/$(1).lvs.v: $$($(1)_RESULTS)/6_final.odb flow/common/write_netlist.tcl
+$$($(1)_HANDOFF)/$(1).lvs.v: $$($(1)_FINAL)/6_final.odb flow/common/write_netlist.tcl
 	mkdir -p $$(@D)
 	DATABASE=$$< NETLIST_FILE=$$@ NETLIST_LVS=1 $$(run_layout_script) flow/common/write_netlist.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 
-$$($(1)_HANDOFF)/$(1).%.sdc: $$($(1)_RESULTS)/6_final.odb $$($(1)_VIEWS)/$(1)_ss.spef constraints/$(1).%.sdc flow/common/handoff_sdc.tcl $$($(1)_MACRO_LIBS)
+$$($(1)_HANDOFF)/$(1).%.sdc: $$($(1)_FINAL)/6_final.odb $$($(1)_VIEWS)/$(1)_ss.spef constraints/$(1).%.sdc flow/common/handoff_sdc.tcl $$($(1)_MACRO_LIBS)
 	mkdir -p $$(@D)
 	DATABASE=$$< SPEF=$$(word 2,$$^) SDC=constraints/$(1).$$*.sdc SDC_OUT=$$@ PROJECT_DIR=$(CURDIR) MACRO_LIBS='$$($(1)_MACRO_LIBS)' \
 	  $$(run_layout_script) flow/common/handoff_sdc.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
@@ -292,7 +296,7 @@ $$($(1)_HANDOFF)/$(1).%.sdc: $$($(1)_RESULTS)/6_final.odb $$($(1)_VIEWS)/$(1)_ss
 # what made the views: commit, final layout and the digest of every view
 $$($(1)_HANDOFF)/manifest.txt: $$($(1)_HANDOFF_FILES)
 	{ echo "level $(1)"; echo "commit $$$$(git rev-parse HEAD)$$$$(git diff --quiet HEAD -- . || echo ' with local changes')"; \
-	  echo "layout $$$$(sha256sum $$($(1)_RESULTS)/6_final.def | cut -d' ' -f1) 6_final.def"; \
+	  echo "layout $$$$(sha256sum $$($(1)_FINAL)/6_final.def | cut -d' ' -f1) 6_final.def"; \
 	  cd $$($(1)_HANDOFF) && sha256sum $$(notdir $$^); } > $$@
 
 .PHONY: handoff-$(1)
@@ -310,6 +314,7 @@ ci-flow:
 	$(MAKE) --no-print-directory ci-flow-attn_tile
 	$(MAKE) --no-print-directory ci-flow-daejeon_attn
 
+include flow/common/eco.mk
 include tools/equivalence.mk
 
 # the project's own checks: scan shift and reset simulation, flat timing,
@@ -320,7 +325,7 @@ include scripts/checks_sta.mk
 # Sign-off: the machine's command on each level's final layout, then the
 # project's own checks. Every step runs, and the target fails if any failed.
 .PHONY: signoff
-signoff: $(foreach level,$(LEVELS),$(level)-gds $($(level)_RESULTS)/6_final.def) $(daejeon_attn_SIGNOFF_VIEWS)
+signoff: $(foreach level,$(LEVELS),$(level)-eco) $(daejeon_attn_SIGNOFF_VIEWS)
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level || status=1; \

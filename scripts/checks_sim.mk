@@ -41,7 +41,7 @@ attn_tile_NETLIST_MODELS :=
 daejeon_attn_NETLIST_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 
 define sim_check_rules
-$(1)_SIM_NETLIST ?= $$($(1)_RESULTS)/$$($(1)_CHECK_STAGE).v
+$(1)_SIM_NETLIST ?= $$(if $$(filter 6_final,$$($(1)_CHECK_STAGE)),$$($(1)_FINAL),$$($(1)_RESULTS))/$$($(1)_CHECK_STAGE).v
 $(1)_SIM_RTL ?= $$($(1)_RTL)
 $(1)_SIM_BLOCK_NETLISTS = $$(foreach block,$$($(1)_SIM_BLOCKS),$$($$(block)_SIM_NETLIST))
 $(1)_SIM_NETLISTS = $$(abspath $$($(1)_SIM_BLOCK_NETLISTS) $$($(1)_SIM_NETLIST))

@@ -28,7 +28,7 @@ STA_CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201
 
 define sta_level_rules
 $(1)_STA_STAGE ?= $$(sta_stage_$$($(1)_LAST_STAGE))
-$(1)_STA_DB := $$($(1)_RESULTS)/$$($(1)_STA_STAGE).odb
+$(1)_STA_DB := $$(if $$(filter 6_final,$$($(1)_STA_STAGE)),$$($(1)_FINAL),$$($(1)_RESULTS))/$$($(1)_STA_STAGE).odb
 $(1)_CHECKS := $$($(1)_BUILD)/checks/$$($(1)_STA_STAGE)
 $(1)_PARASITICS = $$(if $$(filter 5_route 6_%,$$($(1)_STA_STAGE)),extracted,$$(if $$(filter 5_1_grt,$$($(1)_STA_STAGE)),global_routing,placement))
 $(1)_TREE_BUILT = $$(if $$(filter 4_% 5_% 6_%,$$($(1)_STA_STAGE)),1,0)
@@ -96,7 +96,7 @@ sta-flat: $(STA_FLAT_REPORTS)
 STA_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/$(STA_BLOCK)
 STA_PORT_DIR ?= $($(STA_BLOCK)_BUILD)/checks/signoff
 STA_PORT_REPORTS := $(foreach corner,ss ff,$(STA_PORT_DIR)/ports_$(corner).txt)
-STA_PORT_DEF := $($(STA_BLOCK)_RESULTS)/6_final.def
+STA_PORT_DEF := $($(STA_BLOCK)_FINAL)/6_final.def
 
 $(STA_PORT_DIR)/ports_%.txt: $(STA_SIGNOFF_DIR)/report.json constraints/$(STA_BLOCK).func.sdc scripts/sta_ports.tcl scripts/sta_libraries.tcl
 	mkdir -p $(@D)

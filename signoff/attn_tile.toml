@@ -1,10 +1,15 @@
 include = "signoff/attn_tile.limits.toml"
 design = "designs/attn_tile.json"
 
+# The layout after the timing ECO; the ECO reads sign-off's parasitics of the
+# routed layout before it with -D layout=build/attn_tile/results.
+[vars]
+layout = "build/attn_tile/eco/results"
+
 [files]
 synth = "build/attn_tile/results/1_synth.v"
-def = "build/attn_tile/results/6_final.def"
-gds = "build/attn_tile/results/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # The layout swaps every flop for a scan flop and stitches four chains from
 # scan_in to scan_out, which the RTL leaves unread and tied low.

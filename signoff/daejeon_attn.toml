@@ -2,10 +2,15 @@ include = "signoff/daejeon_attn.limits.toml"
 design = "designs/daejeon_attn.json"
 patience = 4
 
+# The layout after the timing ECO; the ECO reads sign-off's parasitics of the
+# routed layout before it with -D layout=build/daejeon_attn/results.
+[vars]
+layout = "build/daejeon_attn/eco/results"
+
 [files]
 synth = "build/daejeon_attn/results/1_synth.v"
-def = "build/daejeon_attn/results/6_final.def"
-gds = "build/daejeon_attn/results/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # The layout swaps the top's flops for scan flops and stitches eight chains
 # from scan_in through the top's flops and the tiles' chains to scan_out. The
@@ -112,7 +117,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "attn_tile"
 lef = "build/attn_tile/views/attn_tile.lef"
-gds = "build/attn_tile/results/6_final.gds"
+gds = "build/attn_tile/eco/results/6_final.gds"
 lib = { slow = "build/attn_tile/views/attn_tile_ss.lib", fast = "build/attn_tile/views/attn_tile_ff.lib", typical = "build/attn_tile/views/attn_tile_tt.lib" }
 
 

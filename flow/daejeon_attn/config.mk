@@ -21,7 +21,7 @@ export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/attn_tile_ss.lib $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/attn_tile_ff.lib $(SRAM_LIBS)
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/attn_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-export ADDITIONAL_GDS = $(BUILD_DIR)/attn_tile/results/6_final.gds
+export ADDITIONAL_GDS = $(BUILD_DIR)/attn_tile/eco/results/6_final.gds
 
 # floorplan: the frozen outline, a 1.6:1 die of 477.144 x 298.35 um, core
 # 1.08 um in
