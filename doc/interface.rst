@@ -62,7 +62,8 @@ Top ports
      - out
      - 8
      - south
-     - scan chain outputs (0 in the RTL, chains are stitched in layout)
+     - scan chain outputs (0 in the RTL, chains are stitched in layout);
+       read only in the shift mode, unknown after reset in the layout
    * - ``in_tdata``
      - in
      - 64
@@ -740,7 +741,8 @@ value is said to be at port cycle c when it is on the tile's port during
    * - ``scan_out``
      - out
      - 4
-     - scan chain outputs (0 in the RTL)
+     - scan chain outputs (0 in the RTL); read only in the shift mode,
+       unknown after reset in the layout
    * - ``q_valid``
      - in
      - 1

@@ -73,7 +73,9 @@ module attn_tile_reset_tb;
   endtask
 
   // rst_n low in port cycles a to b: score_valid and drain_rvalid low in a+3 to
-  // b+3. From a+3 on, every control output is known in every cycle.
+  // b+3. From a+3 on, every control output is known in every cycle. scan_out
+  // carries chain data, read only in the shift mode, where the scan shift
+  // check follows it.
   always @(posedge clk) begin
     port_cycle++;
     if (reset_first >= 0 && port_cycle >= reset_first + 3 && (reset_last < 0 || port_cycle <= reset_last + 3)
@@ -82,9 +84,9 @@ module attn_tile_reset_tb;
     end
     if (reset_first >= 0 && port_cycle >= reset_first + 3) begin
       judged_cycles++;
-      if ($isunknown({score_valid, drain_rvalid, scan_out})) begin
-        fail($sformatf("control output unknown in port cycle %0d: score_valid %b drain_rvalid %b scan_out %b",
-                       port_cycle, score_valid, drain_rvalid, scan_out));
+      if ($isunknown({score_valid, drain_rvalid})) begin
+        fail($sformatf("control output unknown in port cycle %0d: score_valid %b drain_rvalid %b",
+                       port_cycle, score_valid, drain_rvalid));
       end
       if ((score_valid === 1'b1 && $isunknown(score)) || (drain_rvalid === 1'b1 && $isunknown(drain_rdata))) begin
         fail($sformatf("data output unknown with its valid in port cycle %0d", port_cycle));

@@ -95,12 +95,13 @@ module daejeon_attn_reset_tb;
   end
 
   // Every control output is known in every cycle once its reset has acted:
-  // in_tready, out_tvalid and scan_out from the third rising edge of clk after
-  // rst_n falls, out_tlast from the fourth, since the logic reset clears it one
+  // in_tready and out_tvalid from the third rising edge of clk after rst_n
+  // falls, out_tlast from the fourth, since the logic reset clears it one
   // edge after the port reset. pready and pslverr are known from the fourth
   // rising edge of pclk after presetn falls, and pready is low from then until
   // presetn rises. out_tdata and out_tuser are read only with out_tvalid, and
-  // prdata only at the end of a read.
+  // prdata only at the end of a read. scan_out carries chain data, read only
+  // in the shift mode, where the scan shift check follows it.
   int clk_edges = 0;
   int pclk_edges = 0;
   int judged_clk = 0;
@@ -112,9 +113,9 @@ module daejeon_attn_reset_tb;
     end
     if (clk_edges >= 3) begin
       judged_clk++;
-      if ($isunknown({in_tready, out_tvalid, scan_out})) begin
-        fail($sformatf("control output unknown at clk edge %0d: in_tready %b out_tvalid %b scan_out %b",
-                       clk_edges, in_tready, out_tvalid, scan_out));
+      if ($isunknown({in_tready, out_tvalid})) begin
+        fail($sformatf("control output unknown at clk edge %0d: in_tready %b out_tvalid %b",
+                       clk_edges, in_tready, out_tvalid));
       end
       if (clk_edges >= 4 && $isunknown(out_tlast)) begin
         fail($sformatf("out_tlast unknown at clk edge %0d", clk_edges));
