@@ -124,5 +124,5 @@ lib = { slow = "build/attn_tile/views/attn_tile_ss.lib", fast = "build/attn_tile
 # Bumps on the M9 straps at a 40 um pitch for each rail, written by
 # scripts/bump_points.py from the final layout's grid.
 [power]
-sources.VDD = [["M9", 8.280, 27.480], ["M9", 8.280, 67.480], ["M9", 8.280, 107.480], ["M9", 8.280, 147.480], ["M9", 8.280, 187.480], ["M9", 8.280, 227.480], ["M9", 8.280, 267.480], ["M9", 8.280, 307.480], ["M9", 48.280, 27.480], ["M9", 48.280, 67.480], ["M9", 48.280, 107.480], ["M9", 48.280, 147.480], ["M9", 48.280, 187.480], ["M9", 48.280, 227.480], ["M9", 48.280, 267.480], ["M9", 48.280, 307.480], ["M9", 88.280, 27.480], ["M9", 88.280, 67.480], ["M9", 88.280, 107.480], ["M9", 88.280, 147.480], ["M9", 88.280, 187.480], ["M9", 88.280, 227.480], ["M9", 88.280, 267.480], ["M9", 88.280, 307.480], ["M9", 128.280, 27.480], ["M9", 128.280, 67.480], ["M9", 128.280, 107.480], ["M9", 128.280, 147.480], ["M9", 128.280, 187.480], ["M9", 128.280, 227.480], ["M9", 128.280, 267.480], ["M9", 128.280, 307.480], ["M9", 168.280, 27.480], ["M9", 168.280, 67.480], ["M9", 168.280, 107.480], ["M9", 168.280, 147.480], ["M9", 168.280, 187.480], ["M9", 168.280, 227.480], ["M9", 168.280, 267.480], ["M9", 168.280, 307.480], ["M9", 208.280, 27.480], ["M9", 208.280, 67.480], ["M9", 208.280, 107.480], ["M9", 208.280, 147.480], ["M9", 208.280, 187.480], ["M9", 208.280, 227.480], ["M9", 208.280, 267.480], ["M9", 208.280, 307.480], ["M9", 248.280, 27.480], ["M9", 248.280, 67.480], ["M9", 248.280, 107.480], ["M9", 248.280, 147.480], ["M9", 248.280, 187.480], ["M9", 248.280, 227.480], ["M9", 248.280, 267.480], ["M9", 248.280, 307.480], ["M9", 288.280, 27.480], ["M9", 288.280, 67.480], ["M9", 288.280, 107.480], ["M9", 288.280, 147.480], ["M9", 288.280, 187.480], ["M9", 288.280, 227.480], ["M9", 288.280, 267.480], ["M9", 288.280, 307.480], ["M9", 328.280, 27.480], ["M9", 328.280, 67.480], ["M9", 328.280, 107.480], ["M9", 328.280, 147.480], ["M9", 328.280, 187.480], ["M9", 328.280, 227.480], ["M9", 328.280, 267.480], ["M9", 328.280, 307.480], ["M9", 368.280, 27.480], ["M9", 368.280, 67.480], ["M9", 368.280, 107.480], ["M9", 368.280, 147.480], ["M9", 368.280, 187.480], ["M9", 368.280, 227.480], ["M9", 368.280, 267.480], ["M9", 368.280, 307.480], ["M9", 408.280, 27.480], ["M9", 408.280, 67.480], ["M9", 408.280, 107.480], ["M9", 408.280, 147.480], ["M9", 408.280, 187.480], ["M9", 408.280, 227.480], ["M9", 408.280, 267.480], ["M9", 408.280, 307.480], ["M9", 448.280, 27.480], ["M9", 448.280, 67.480], ["M9", 448.280, 107.480], ["M9", 448.280, 147.480], ["M9", 448.280, 187.480], ["M9", 448.280, 227.480], ["M9", 448.280, 267.480], ["M9", 448.280, 307.480], ["M9", 488.280, 27.480], ["M9", 488.280, 67.480], ["M9", 488.280, 107.480], ["M9", 488.280, 147.480], ["M9", 488.280, 187.480], ["M9", 488.280, 227.480], ["M9", 488.280, 267.480], ["M9", 488.280, 307.480]]
-sources.VSS = [["M9", 5.080, 44.280], ["M9", 5.080, 84.280], ["M9", 5.080, 124.280], ["M9", 5.080, 164.280], ["M9", 5.080, 204.280], ["M9", 5.080, 244.280], ["M9", 5.080, 284.280], ["M9", 45.080, 44.280], ["M9", 45.080, 84.280], ["M9", 45.080, 124.280], ["M9", 45.080, 164.280], ["M9", 45.080, 204.280], ["M9", 45.080, 244.280], ["M9", 45.080, 284.280], ["M9", 85.080, 44.280], ["M9", 85.080, 84.280], ["M9", 85.080, 124.280], ["M9", 85.080, 164.280], ["M9", 85.080, 204.280], ["M9", 85.080, 244.280], ["M9", 85.080, 284.280], ["M9", 125.080, 44.280], ["M9", 125.080, 84.280], ["M9", 125.080, 124.280], ["M9", 125.080, 164.280], ["M9", 125.080, 204.280], ["M9", 125.080, 244.280], ["M9", 125.080, 284.280], ["M9", 165.080, 44.280], ["M9", 165.080, 84.280], ["M9", 165.080, 124.280], ["M9", 165.080, 164.280], ["M9", 165.080, 204.280], ["M9", 165.080, 244.280], ["M9", 165.080, 284.280], ["M9", 205.080, 44.280], ["M9", 205.080, 84.280], ["M9", 205.080, 124.280], ["M9", 205.080, 164.280], ["M9", 205.080, 204.280], ["M9", 205.080, 244.280], ["M9", 205.080, 284.280], ["M9", 245.080, 44.280], ["M9", 245.080, 84.280], ["M9", 245.080, 124.280], ["M9", 245.080, 164.280], ["M9", 245.080, 204.280], ["M9", 245.080, 244.280], ["M9", 245.080, 284.280], ["M9", 285.080, 44.280], ["M9", 285.080, 84.280], ["M9", 285.080, 124.280], ["M9", 285.080, 164.280], ["M9", 285.080, 204.280], ["M9", 285.080, 244.280], ["M9", 285.080, 284.280], ["M9", 325.080, 44.280], ["M9", 325.080, 84.280], ["M9", 325.080, 124.280], ["M9", 325.080, 164.280], ["M9", 325.080, 204.280], ["M9", 325.080, 244.280], ["M9", 325.080, 284.280], ["M9", 365.080, 44.280], ["M9", 365.080, 84.280], ["M9", 365.080, 124.280], ["M9", 365.080, 164.280], ["M9", 365.080, 204.280], ["M9", 365.080, 244.280], ["M9", 365.080, 284.280], ["M9", 405.080, 44.280], ["M9", 405.080, 84.280], ["M9", 405.080, 124.280], ["M9", 405.080, 164.280], ["M9", 405.080, 204.280], ["M9", 405.080, 244.280], ["M9", 405.080, 284.280], ["M9", 445.080, 44.280], ["M9", 445.080, 84.280], ["M9", 445.080, 124.280], ["M9", 445.080, 164.280], ["M9", 445.080, 204.280], ["M9", 445.080, 244.280], ["M9", 445.080, 284.280], ["M9", 485.080, 44.280], ["M9", 485.080, 84.280], ["M9", 485.080, 124.280], ["M9", 485.080, 164.280], ["M9", 485.080, 204.280], ["M9", 485.080, 244.280], ["M9", 485.080, 284.280]]
+sources.VDD = [["M9", 8.280, 27.480], ["M9", 8.280, 67.480], ["M9", 8.280, 107.480], ["M9", 8.280, 147.480], ["M9", 8.280, 187.480], ["M9", 8.280, 227.480], ["M9", 8.280, 267.480], ["M9", 48.280, 27.480], ["M9", 48.280, 67.480], ["M9", 48.280, 107.480], ["M9", 48.280, 147.480], ["M9", 48.280, 187.480], ["M9", 48.280, 227.480], ["M9", 48.280, 267.480], ["M9", 88.280, 27.480], ["M9", 88.280, 67.480], ["M9", 88.280, 107.480], ["M9", 88.280, 147.480], ["M9", 88.280, 187.480], ["M9", 88.280, 227.480], ["M9", 88.280, 267.480], ["M9", 128.280, 27.480], ["M9", 128.280, 67.480], ["M9", 128.280, 107.480], ["M9", 128.280, 147.480], ["M9", 128.280, 187.480], ["M9", 128.280, 227.480], ["M9", 128.280, 267.480], ["M9", 168.280, 27.480], ["M9", 168.280, 67.480], ["M9", 168.280, 107.480], ["M9", 168.280, 147.480], ["M9", 168.280, 187.480], ["M9", 168.280, 227.480], ["M9", 168.280, 267.480], ["M9", 208.280, 27.480], ["M9", 208.280, 67.480], ["M9", 208.280, 107.480], ["M9", 208.280, 147.480], ["M9", 208.280, 187.480], ["M9", 208.280, 227.480], ["M9", 208.280, 267.480], ["M9", 248.280, 27.480], ["M9", 248.280, 67.480], ["M9", 248.280, 107.480], ["M9", 248.280, 147.480], ["M9", 248.280, 187.480], ["M9", 248.280, 227.480], ["M9", 248.280, 267.480], ["M9", 288.280, 27.480], ["M9", 288.280, 67.480], ["M9", 288.280, 107.480], ["M9", 288.280, 147.480], ["M9", 288.280, 187.480], ["M9", 288.280, 227.480], ["M9", 288.280, 267.480], ["M9", 328.280, 27.480], ["M9", 328.280, 67.480], ["M9", 328.280, 107.480], ["M9", 328.280, 147.480], ["M9", 328.280, 187.480], ["M9", 328.280, 227.480], ["M9", 328.280, 267.480], ["M9", 368.280, 27.480], ["M9", 368.280, 67.480], ["M9", 368.280, 107.480], ["M9", 368.280, 147.480], ["M9", 368.280, 187.480], ["M9", 368.280, 227.480], ["M9", 368.280, 267.480], ["M9", 408.280, 27.480], ["M9", 408.280, 67.480], ["M9", 408.280, 107.480], ["M9", 408.280, 147.480], ["M9", 408.280, 187.480], ["M9", 408.280, 227.480], ["M9", 408.280, 267.480], ["M9", 448.280, 27.480], ["M9", 448.280, 67.480], ["M9", 448.280, 107.480], ["M9", 448.280, 147.480], ["M9", 448.280, 187.480], ["M9", 448.280, 227.480], ["M9", 448.280, 267.480]]
+sources.VSS = [["M9", 5.080, 44.280], ["M9", 5.080, 84.280], ["M9", 5.080, 124.280], ["M9", 5.080, 164.280], ["M9", 5.080, 204.280], ["M9", 5.080, 244.280], ["M9", 5.080, 284.280], ["M9", 45.080, 44.280], ["M9", 45.080, 84.280], ["M9", 45.080, 124.280], ["M9", 45.080, 164.280], ["M9", 45.080, 204.280], ["M9", 45.080, 244.280], ["M9", 45.080, 284.280], ["M9", 85.080, 44.280], ["M9", 85.080, 84.280], ["M9", 85.080, 124.280], ["M9", 85.080, 164.280], ["M9", 85.080, 204.280], ["M9", 85.080, 244.280], ["M9", 85.080, 284.280], ["M9", 125.080, 44.280], ["M9", 125.080, 84.280], ["M9", 125.080, 124.280], ["M9", 125.080, 164.280], ["M9", 125.080, 204.280], ["M9", 125.080, 244.280], ["M9", 125.080, 284.280], ["M9", 165.080, 44.280], ["M9", 165.080, 84.280], ["M9", 165.080, 124.280], ["M9", 165.080, 164.280], ["M9", 165.080, 204.280], ["M9", 165.080, 244.280], ["M9", 165.080, 284.280], ["M9", 205.080, 44.280], ["M9", 205.080, 84.280], ["M9", 205.080, 124.280], ["M9", 205.080, 164.280], ["M9", 205.080, 204.280], ["M9", 205.080, 244.280], ["M9", 205.080, 284.280], ["M9", 245.080, 44.280], ["M9", 245.080, 84.280], ["M9", 245.080, 124.280], ["M9", 245.080, 164.280], ["M9", 245.080, 204.280], ["M9", 245.080, 244.280], ["M9", 245.080, 284.280], ["M9", 285.080, 44.280], ["M9", 285.080, 84.280], ["M9", 285.080, 124.280], ["M9", 285.080, 164.280], ["M9", 285.080, 204.280], ["M9", 285.080, 244.280], ["M9", 285.080, 284.280], ["M9", 325.080, 44.280], ["M9", 325.080, 84.280], ["M9", 325.080, 124.280], ["M9", 325.080, 164.280], ["M9", 325.080, 204.280], ["M9", 325.080, 244.280], ["M9", 325.080, 284.280], ["M9", 365.080, 44.280], ["M9", 365.080, 84.280], ["M9", 365.080, 124.280], ["M9", 365.080, 164.280], ["M9", 365.080, 204.280], ["M9", 365.080, 244.280], ["M9", 365.080, 284.280], ["M9", 405.080, 44.280], ["M9", 405.080, 84.280], ["M9", 405.080, 124.280], ["M9", 405.080, 164.280], ["M9", 405.080, 204.280], ["M9", 405.080, 244.280], ["M9", 405.080, 284.280], ["M9", 445.080, 44.280], ["M9", 445.080, 84.280], ["M9", 445.080, 124.280], ["M9", 445.080, 164.280], ["M9", 445.080, 204.280], ["M9", 445.080, 244.280], ["M9", 445.080, 284.280]]
