@@ -1,8 +1,11 @@
 # Timing ECO on the routed layout, with the parasitics that sign-off extracted
-# from it. Setup and hold are repaired with the level's margins. Only the
-# cells that the repair adds or resizes move, and only their nets are routed
-# again. The result is the layout's 6_1_fill database in the ECO folder, from
-# which the flow writes the final views as usual.
+# from it. Cells on paths that miss setup by the level's margin are swapped for
+# their SLVT twins of the same footprint, so no cell moves and no wire changes,
+# and sign-off's parasitics stay those of the layout. A cell within 4 ps of a
+# hold limit, with the level's margin, is left as it is, since its faster twin
+# would eat that slack. The result is the
+# layout's 6_1_fill database in the ECO folder, from which the flow writes the
+# final views as usual.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -10,7 +13,6 @@ load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
 
 # sign-off's parasitics, one file for each corner
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
@@ -18,82 +20,86 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
-utl::info FLW 960 [format "before the ECO: setup %.1f ps, hold %.1f ps, on sign-off's parasitics" \
-  [sta::time_sta_ui $setup_before] [sta::time_sta_ui $hold_before]]
+proc slacks {} {
+  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+lassign [slacks] setup hold
+utl::info FLW 960 [format "before the ECO: setup %.1f ps, hold %.1f ps, on sign-off's parasitics" $setup $hold]
 
+# SLVT twin of a cell, where it has the same footprint and may be used
+set ::dont_use_patterns $::env(DONT_USE_CELLS)
+proc fast_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base vt]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    return ""
+  }
+  foreach pattern $::dont_use_patterns {
+    if {[string match $pattern [$twin getName]]} {
+      return ""
+    }
+  }
+  return $twin
+}
+
+# worst hold slack through a cell's outputs
+set ::hold_guard 4.0
+proc hold_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Each round swaps the cells of the worst path to every failing endpoint. A
+# round is kept only if setup gains and hold stays at its margin, or where it
+# was, since a faster cell loads its drivers more and can slow other paths.
 set block [ord::get_db_block]
-set ::eco_masters {}
-foreach inst [$block getInsts] {
-  dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
+set swapped 0
+set hold_floor [expr {min($hold, $hold_margin)}]
+for {set round 1} {$round <= 8 && $setup < $setup_margin} {incr round} {
+  set swaps {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+      -group_path_count 2000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      set master [$inst getMaster]
+      if {![$master isCore]} continue
+      set twin [fast_twin $master]
+      if {$twin eq ""} continue
+      # A cell that also sits on a path near its hold limit keeps its flavour.
+      if {[hold_slack $inst] < $hold_margin + $::hold_guard} continue
+      lappend swaps $inst $master
+      $inst swapMaster $twin
+    }
+  }
+  if {![llength $swaps]} break
+  lassign [slacks] new_setup new_hold
+  if {$new_setup > $setup && $new_hold >= $hold_floor} {
+    set setup $new_setup
+    set hold $new_hold
+    incr swapped [expr {[llength $swaps] / 2}]
+    utl::info FLW 961 [format "round %d kept: %d cells swapped to SLVT; setup %.1f ps, hold %.1f ps" \
+      $round [expr {[llength $swaps] / 2}] $setup $hold]
+  } else {
+    foreach {inst master} $swaps {
+      $inst swapMaster $master
+    }
+    utl::info FLW 961 [format "round %d undone: setup %.1f ps, hold %.1f ps" $round $new_setup $new_hold]
+    break
+  }
 }
-
-if {[sta::time_sta_ui $setup_before] < $setup_margin || [sta::time_sta_ui $hold_before] < $hold_margin} {
-  # Global routes of the layout as it is, against which the changed nets are
-  # routed incrementally.
-  remove_fillers
-  source $::env(FASTROUTE_TCL)
-  global_route
-  global_route -start_incremental
-
-  # Buffers are not removed and gates not cloned, so the change stays local.
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning
-  repair_timing -hold -hold_margin $hold_margin
-
-  # cells that the repair added or resized
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::eco_masters $name] || [dict get $::eco_masters $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    }
-  }
-  utl::info FLW 961 "[llength $changed] cells added or resized by the ECO"
-
-  # Unchanged cells stay where they are while the changed ones are legalised.
-  set kept {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend kept $inst
-    }
-  }
-  detailed_placement
-  foreach inst $kept {
-    $inst setPlacementStatus PLACED
-  }
-
-  # The nets of the changed cells lose their wires and are routed again.
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 962 "[dict size $nets] nets routed again"
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 0 \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  utl::info FLW 963 [format "after the ECO, by the flow's extraction: setup %.1f ps, hold %.1f ps" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-} else {
-  utl::info FLW 961 "setup and hold meet their margins on sign-off's parasitics; the layout is kept as it is"
-}
+lassign [slacks] setup hold
+utl::info FLW 962 [format "after the ECO: %d cells swapped; setup %.1f ps (margin %.1f), hold %.1f ps (margin %.1f)" \
+  $swapped $setup $setup_margin $hold $hold_margin]
 
 file mkdir $::env(ECO_RESULTS)
 orfs_write_db $::env(ECO_RESULTS)/6_1_fill.odb
