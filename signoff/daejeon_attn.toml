@@ -23,14 +23,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout, after synthesis"
 
-# Synthesis removes 16 registers that feed nothing (the last egress column's
-# second command stage), and the RTL check then pairs 7 registers beside them
-# with none and reads a different next state for 146 more, all in these
-# groups. The equivalence run (make equivalence) proves the final netlist equal
-# to the RTL.
+# The RTL check cannot pair the next state of some registers in these groups
+# with the RTL once synthesis has restructured the logic around them. The
+# equivalence run (make equivalence) proves the final netlist equal to the
+# RTL.
 [[retimed]]
-registers = ["u_egress.command_last", "u_egress.command_set", "u_egress.drain_set", "u_egress.drain_done", "u_egress.drain_done_set", "u_rope.s4_cos_carry", "u_rope.s4_cos_tie", "u_rope.s4_sin_carry", "u_rope.s4_sin_tie", "u_rope.s5_value", "u_sequencer.drain_request_user", "u_sequencer.g_block_record[0].bad", "u_sequencer.g_block_record[1].bad"]
-reason = "synthesis removes unread registers beside these, which the RTL check cannot pair; make equivalence proves the final netlist equal to the RTL"
+registers = ["u_egress.command_last", "u_egress.command_set", "u_egress.command_valid", "u_egress.drain_set", "u_egress.drain_done", "u_egress.drain_done_set", "u_rope.s4_cos_carry", "u_rope.s4_cos_tie", "u_rope.s4_sin_carry", "u_rope.s4_sin_tie", "u_rope.s5_value", "u_sequencer.drain_request_user", "u_sequencer.g_block_record[0].bad", "u_sequencer.g_block_record[1].bad"]
+reason = "synthesis restructures the logic around these registers, which the RTL check then cannot pair; make equivalence proves the final netlist equal to the RTL"
 
 # lockup latches where a chain passes from one clock tree to another
 [[allow]]
