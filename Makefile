@@ -324,11 +324,12 @@ include scripts/checks_sta.mk
 
 # Sign-off: the machine's command on each level's final layout, then the
 # project's own checks. Every step runs, and the target fails if any failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(level)-eco) $(daejeon_attn_SIGNOFF_VIEWS)
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k sim-checks sta-checks || status=1; \
 	exit $$status

@@ -38,6 +38,7 @@ $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/eco_final,$$($(1)_FINAL)/6_1_fill.o
 $$($(1)_BUILD)/keys/eco_final: | $$($(1)_FINAL)/6_1_fill.odb
 $$($(1)_FINAL)/6_final.odb: $$($(1)_BUILD)/keys/eco_final
 	$$($(1)_ECO_ORFS) RESULTS_DIR=$$($(1)_FINAL) do-6_report
+	cp $$($(1)_FINAL)/6_1_fill.sdc $$($(1)_FINAL)/6_final.sdc
 	{ cat $$<; sha256sum < $$@; } > $$@.key
 
 $$($(1)_FINAL)/6_final.def $$($(1)_FINAL)/6_final.v: $$($(1)_FINAL)/6_final.odb
