@@ -46,16 +46,29 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call sta_level_rules,$(level))))
 
-# flat timing of the top, one session for each mode and corner
-STA_FLAT_REPORTS := $(foreach mode,$(STA_MODES),$(foreach corner,ss ff,$($(STA_TOP)_CHECKS)/flat_$(mode)_$(corner).txt))
+# flat timing of the top, one session for each mode and corner. On the final
+# layouts it reads what sign-off read, each level's netlist and its
+# extraction at the corner, so that the top's own paths read close to the
+# top's sign-off run; before them, the stage's own netlists and estimates.
+STA_FLAT_MODES_CORNERS := $(foreach mode,$(STA_MODES),$(foreach corner,ss ff,$(mode)_$(corner)))
+STA_FLAT_REPORTS := $(foreach run,$(STA_FLAT_MODES_CORNERS),$($(STA_TOP)_CHECKS)/flat_$(run).txt)
+STA_SIGNOFF_OUT = $(BUILD_DIR)/signoff
+sta_flat_final := $(filter 6_final,$($(STA_TOP)_STA_STAGE))
+sta_flat_corner = $(shell echo $(word 2,$(subst _, ,$(1))) | tr a-z A-Z)
+sta_flat_netlist = $(if $(sta_flat_final),$(STA_SIGNOFF_OUT)/$(1)/layout/final.v,$($(1)_CHECKS)/$(1).v)
+sta_flat_spef = $(if $(sta_flat_final),$(STA_SIGNOFF_OUT)/$(1)/parasitics/$(call sta_flat_corner,$(2)).spef,$($(1)_CHECKS)/$(1).spef)
 
-$($(STA_TOP)_CHECKS)/flat_%.txt: $($(STA_TOP)_CHECKS)/$(STA_TOP).v $($(STA_TOP)_CHECKS)/$(STA_TOP).spef \
-  $($(STA_BLOCK)_CHECKS)/$(STA_BLOCK).v $($(STA_BLOCK)_CHECKS)/$(STA_BLOCK).spef \
-  constraints/$(STA_TOP).func.sdc constraints/$(STA_TOP).shift.sdc scripts/sta_flat.tcl scripts/sta_libraries.tcl
+$(foreach run,$(STA_FLAT_MODES_CORNERS),$(eval \
+$($(STA_TOP)_CHECKS)/flat_$(run).txt: $(call sta_flat_netlist,$(STA_TOP)) $(call sta_flat_spef,$(STA_TOP),$(run)) \
+  $(call sta_flat_netlist,$(STA_BLOCK)) $(call sta_flat_spef,$(STA_BLOCK),$(run)) \
+  constraints/$(STA_TOP).func.sdc constraints/$(STA_TOP).shift.sdc scripts/sta_flat.tcl scripts/sta_libraries.tcl))
+
+$($(STA_TOP)_CHECKS)/flat_%.txt:
+	mkdir -p $(@D)
 	TOP=$(STA_TOP) BLOCK=$(STA_BLOCK) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  SDC=constraints/$(STA_TOP).$(word 1,$(subst _, ,$*)).sdc MACRO_LIBS='$(SRAM_LIBS)' \
 	  TOP_NETLIST=$(word 1,$^) TOP_SPEF=$(word 2,$^) BLOCK_NETLIST=$(word 3,$^) BLOCK_SPEF=$(word 4,$^) \
-	  TOP_STAGE=$($(STA_TOP)_STA_STAGE) BLOCK_STAGE=$($(STA_BLOCK)_STA_STAGE) TOP_PARASITICS=$($(STA_TOP)_PARASITICS) TREE_BUILT=$($(STA_TOP)_TREE_BUILT) EDGE_PATHS=$(STA_EDGE_PATHS) REPORT=$@ \
+	  TOP_STAGE=$($(STA_TOP)_STA_STAGE) BLOCK_STAGE=$($(STA_BLOCK)_STA_STAGE) TOP_PARASITICS=$(if $(sta_flat_final),signoff,$($(STA_TOP)_PARASITICS)) TREE_BUILT=$($(STA_TOP)_TREE_BUILT) EDGE_PATHS=$(STA_EDGE_PATHS) REPORT=$@ \
 	  $(sta_run) scripts/sta_flat.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
 # tile edges of the top at SS (setup) and FF (hold), flat with the tiles' own
