@@ -688,45 +688,68 @@ gate inside its wrapper and arrives about 60 ps before the spine registers
 In the layout the register tree is built first, with the tile and SRAM clock
 pins off it. An entry buffer above the ``clk`` pin then drives both the
 register tree and an H-tree of its own over the eight tile columns (root, two
-halves, four column pairs, and one buffer beside each tile pin). The register
-tree's root is delayed until hold into the tiles is met at the fast corner,
-which took none to two buffers with the present tile, from one build to the next. Each SRAM gate takes its clock
-from the tree net whose arrival clocks its SRAM about 60 ps ahead of the
-registers. On the routed top, timed with extracted wires at SS, the clocks
-arrive as follows (the tile's own insertion is 254 ps at SS and 132 ps at FF
-by its timing view):
+halves, four column pairs, and one buffer beside each tile pin). Each SRAM
+gate takes its clock from the tree net whose arrival clocks its SRAM about
+60 ps ahead of the registers. The tile registers are then lined up with the
+spine registers at SS: the tile pins' arrival plus the tile's insertion from
+its view is compared with the registers' mean, and whichever side is early is
+delayed one buffer at a time at its root. Estimated wires read the top's
+trees about 16% slower than extraction, so the view's insertion is scaled by
+1.16 in that comparison. With the tile of r07 this takes one buffer at the
+register root.
+
+The top's own register tree is still the tree builder's, 7 to 10 buffers
+deep, because the builder balances the 318 gated branches only when it builds
+the whole tree. Leaves of 32 registers in place of 16 made it deeper, and a
+shorter trunk without the pin buffers made the tile pins later and uneven
+(run r08). On the routed top of r08, timed on extracted wires, the clocks
+arrive as follows after the ``clk`` pin. The tile registers are the tile pins'
+arrival plus the tile's insertion from its view; r06c is the last run of the
+larger outline, with the tile of r05.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - pins
-     - SS mean, ps
-     - SS spread, ps
-     - FF mean, ps
-   * - spine registers
+     - r06c SS, ps
+     - r06c FF, ps
+     - r08 SS, ps
+     - r08 FF, ps
+   * - spine registers (mean)
      - 22,600
      - 422
-     - 399 to 445
      - 260
+     - 436
+     - 267
    * - tile clock pins
      - 16
      - 286
-     - 282 to 291
      - 176
+     - 285
+     - 178
+   * - tile registers (mean, flat)
+     - 16 × 5,205
+     - 540
+     - 308
+     - 442
+     - 279
    * - SRAM clock pins
      - 17
      - 369
-     - 330 to 387
      - 213
+     - 387
+     - 224
 
-The SRAMs are clocked 53 ps (SS) and 47 ps (FF) ahead of the spine
-registers on average. The tile registers come out about 120 ps behind the spine
-registers at SS instead of level with them. The trunk reaches the tile pins
-later than planned, and delaying the register tree to match would add about
-100 ps to the clock of every port path, so the root delay stops where hold
-into the tiles is met. Every tile-edge path still meets setup and hold when
-the top is timed flat with all sixteen tiles.
+The tile registers now stand 6 ps (SS) and 12 ps (FF) behind the spine
+registers, against 118 and 48 ps before. The port registers stay within
+25.2 ps of the mean arrival at every corner (sign-off's clocks check of r08a,
+limit 35.45 ps), against 12.1 ps in r06c. The SRAMs are clocked 48 ps (SS)
+and 44 ps (FF) ahead of the spine registers. The spine registers spread from
+404 to 525 ps at SS on extracted wires, against 486 to 522 ps in the estimate
+that built the tree: routes round the crowded band under the west wall draw
+out some leaves, and the RoPE's stage-1 and stage-2 registers end 79 ps apart,
+which is what the top's remaining setup miss comes from.
 
 Inside the tile, ``clk`` enters in the control group of the south edge. A
 strong root buffer stands in the row above the pin and drives seven first
@@ -753,10 +776,6 @@ registers arrive as follows after the ``clk`` pin:
      - 100.4
      - 88.1 to 110.6
      - 12.1 at most
-
-The top above was built and timed with the tile of r05 and r06, whose
-registers arrived 254 ps (SS) and 132 ps (FF) after its pin, so the trunk that
-aligns the tile pins must be balanced again against the new tile views.
 
 ``pclk`` clocks only the APB side of ``attn_csr``. The crossing between
 ``pclk`` and ``clk`` is a four-phase request and acknowledge handshake through
@@ -1234,54 +1253,58 @@ south-row tiles MX, so every tile has its pin edge facing the spine. Tile
 column x supplies egress beat x, and column pair (2g, 2g+1), which holds tiles
 4g to 4g+3, owns K and V group g.
 
-The spine runs west to east between the rows. From west to east it holds the
-ingress flops at the west pins, the RoPE with the seed SRAM and the step
-registers, SRAM group g under each column pair, the score tree and softmax at
-the center, and the egress flops at the east pins. A group's four SRAMs (K
-bank 0, K bank 1, V bank 0, V bank 1) stand upright and are mirrored in pairs,
-so that their pin edges face a shared channel. Tile-to-spine wiring crosses
-the SRAMs on M5 to M7, since the SRAMs block only M1 to M4. APB, clock, reset
-and scan pins sit on the south edge near the center and reach the spine on M7
-over the south tiles.
+The spine runs west to east between the rows, 112.59 um high. The SRAMs are
+84 um tall and block M1 to M4, so only M6 crosses one from west to east, and
+the logic that stands between upright SRAMs has to reach its neighbours
+through the bands above and below them. The four SRAM groups therefore stand
+in two walls of two groups each, about 177 um wide, with the pin channels of
+each mirrored bank pair (10.8 um) inside the walls. This leaves three open
+regions of the full spine height: the west end for the ingress flops, the
+seed SRAM and the RoPE, the center for the score tree and the softmax, and
+the east end for the egress output registers. A wall stands under its two
+column pairs, offset by less than a tile. Tile-to-spine wiring crosses the
+SRAMs on M5 to M7. APB, clock, reset and scan pins sit on the south edge near
+the center and reach the spine on M7 over the south tiles.
 
-The first pass placed the top in a 494 × 309 um die with 2.16 um channels,
-as the plan's cell count allowed. With the top's cells at twice the plan, the
-spine was then over 64% full, and global routing overflowed by 22,700 tracks
-in the RoPE's columns between the SRAMs. The routed top of this pass stands in
-a larger die, and its outline for RTL freeze is derived from the routed cell
-areas below.
+The outline was fixed at RTL freeze from the routed areas of the first full
+pass, whose top stood in a 509.76 × 318.60 um die with the groups spread
+under their column pairs:
 
 .. list-table::
    :header-rows: 1
 
    * - dimension
-     - routed in this pass
-     - derived for freeze
+     - first full pass (r06)
+     - frozen outline
    * - tile die, um
      - 58.752 × 100.44
      - 53.730 × 91.800
-   * - tile utilization
-     - 56.7%
-     - 68%
    * - top die, um
      - 509.76 × 318.60 (1.600:1)
-     - 477.14 × 298.35 (1.599:1)
-   * - channels between tiles, um
-     - 4.75
-     - 6.45
+     - 477.144 × 298.35 (1.599:1)
+   * - tile pitch and channel, um
+     - 63.504 and 4.75
+     - 60.048 and 6.32
    * - spine height, um
      - 115.56
      - 112.59
-   * - top utilization
-     - 57.8%
-     - 62%
 
-The derivation takes the routed tile's cells (3,303 um²) at 68% in a core of
-the present shape, and the routed top's cells and SRAMs (38,243 um²) at 62%
-of a 1.6:1 core less the sixteen smaller tiles in two rows of eight. That
-gives ``die_area_um2`` = 4,932.4 for the tile and 142,355.9 for the top. Both
-are the targets of the next pass, and the limits take them at freeze
-(``scripts/outline.py``, run by ``make sta-outline``).
+The derivation took the routed tile's cells (3,303 um²) at 68% in a core of
+the same shape, and the routed top's cells and SRAMs (38,243 um²) at 62% of
+a 1.6:1 core less the sixteen tiles (``scripts/outline.py``, run by ``make
+sta-outline``). Tile origins keep to a 0.432 um grid, a multiple of the site
+and of the M5 pitch, so that the tiles' pins lie on the top's tracks.
+
+Three arrangements of the frozen spine were placed and routed (run r08).
+With the SRAM walls centred and 27 um at the center, global routing
+overflowed by 2,057 tracks, mostly in the band under the west wall, and
+detailed routing ended clean. Fencing the RoPE into the west region and the
+bands of the west wall, with the score tree and softmax at the center, left
+the RoPE's clock gates and much of its logic outside the fence and placed
+with setup at −87.6 ps, against 0.0 ps unfenced. Moving both walls 10 um east
+and the SRAMs one 2.16 um step north, to widen the RoPE region and the south
+band, lengthened the RoPE's paths to −228 ps after routing. The first
+arrangement is kept.
 
 Tile
 ----
