@@ -237,11 +237,12 @@ Six more cases were found by reading the fixed plan.
        so the host can restart the chunk before it writes enable.
      - top ``+test=malformed``, an abort with the egress held inside a row
 
-Findings on the RTL
-===================
+Findings on the RTL and the layout
+==================================
 
-These cases were found on the frozen RTL by the reset simulation and by the
-sign-off mutant check.
+These cases were found on the frozen RTL and the routed layouts, by the reset
+simulation, the sign-off mutant check, flat timing and a review of the first
+full pass.
 
 .. list-table::
    :header-rows: 1
@@ -259,23 +260,21 @@ sign-off mutant check.
      - ``out_tlast`` has its own flop, cleared by the logic reset. The reset
        check of each level now judges every control output in every cycle
        once its reset has acted (``in_tready``, ``out_tvalid``,
-       ``out_tlast``, ``pready``, ``pslverr`` and ``scan_out`` at the top,
-       ``score_valid``, ``drain_rvalid`` and ``scan_out`` in the tile).
+       ``out_tlast``, ``pready`` and ``pslverr`` at the top, ``score_valid``
+       and ``drain_rvalid`` in the tile).
      - ``make reset-sim-rtl-daejeon_attn``, which fails on a copy of the RTL
-       with that reset removed. The routed top of run r06c predates the fix,
-       and ``make reset-sim-netlist-daejeon_attn`` still fails on it. Open
-       until the next layout.
+       with that reset removed, and ``make reset-sim-netlist-daejeon_attn``
+       on the routed top of run r08, which passes.
    * - D2
      - On the routed netlists of run r06c, ``scan_out`` of both levels is
        unknown in functional operation after reset (all four tile chains,
        top chains 0 to 6), because the chains end on flops without reset.
-       The specification does not exempt ``scan_out`` outside shift.
-     - open
-     - Either the specification states that ``scan_out`` is not read in
-       functional operation, or each chain ends on a flop that the reset
-       clears.
-     - ``make reset-sim-netlist-attn_tile`` and
-       ``make reset-sim-netlist-daejeon_attn`` fail on it.
+     - fixed in the specification
+     - ``scan_out`` carries chain data and is read only in the shift mode,
+       as *Daejeon-ATTN interface* now states, so the four-state check
+       leaves it out and the scan shift check follows it through every chain.
+     - ``make scan-shift-attn_tile scan-shift-daejeon_attn`` and the
+       netlist reset checks, which pass on run r08
    * - D3
      - Sign-off mutant 16 inverts the clock of one O-row clock gate (tile 4,
        set 0, row 6). The row then takes its write at the falling edge in
@@ -344,6 +343,43 @@ sign-off mutant check.
        that a racing seed write reads back new exactly when it was taken,
        and that every row is correct.
      - none
+   * - D8
+     - The last egress column's second command stage (16 registers) was
+       read by nothing; synthesis removed it and the sign-off configuration
+       listed it as retimed.
+     - fixed
+     - The RTL no longer has that stage, with the review as the reason of
+       the RTL change (commit 7bd8fb8). One register beside it,
+       ``u_egress.command_valid``, is now among the retimed groups.
+     - the equivalence run on the final netlists of run r08, EQUIVALENT for
+       both levels
+   * - D9
+     - Runs r06b and r06c of the same committed flow differed, because the
+       placement of r06b started from an earlier build's floorplan that its
+       stage key did not cover.
+     - fixed
+     - Every stage's key covers all that the stage reads and the previous
+       result by content; a result made under another key is redone.
+     - three tile builds from empty folders gave byte-identical final
+       databases; the release run r09 rebuilt both levels from a clean
+       checkout
+   * - D10
+     - The tile registers stood about 120 ps behind the spine registers at
+       SS, which failed flat timing on every port path (−99 ps setup), and
+       the in_* port paths lost their OCV on a 422 ps tree (−2.8 ps).
+     - fixed in part
+     - The tile's tree is 156 ps deep at SS instead of 254, and the top's
+       trunk lines the tile registers up with the spine registers (6 ps
+       apart at SS). The port paths meet at the top and flat. The top's own
+       register tree is still the builder's, and its routed skew leaves the
+       RoPE's setup open (``signoff/pending``).
+     - runs r07 and r08; ``make sta-flat``
+   * - D11
+     - The pending list gave the top's derived width as 477.20 um, the
+       specification 477.14 um; the locked outline is 477.144 × 298.35 um.
+     - fixed
+     - Both now give the locked figure, and the top is built at it.
+     - sign-off goal ``die_area_um2`` of run r08
 
 Concurrent requests and their cases
 ===================================
