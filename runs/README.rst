@@ -145,6 +145,39 @@ decided something.
      - 0
      - 3,237
      - 17,103
+   * - r08 B
+     - uncommitted variant
+     - daejeon_attn
+     - placement with RoPE and center regions, stopped
+     - −87.6
+     - −22,170
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r08 C
+     - uncommitted variant
+     - daejeon_attn
+     - routed with the walls 10 um east, flow's extraction, rejected
+     - −228.0
+     - −32,911
+     - 
+     - 2,292 tracks
+     - 0
+     - 
+     - 
+   * - r08a
+     - de0e3b4
+     - daejeon_attn
+     - GDS at the frozen outline with ECO, whole sign-off run FAIL (rtl, electrical, levels, record; slack open)
+     - −8.9
+     - −22.4
+     - +2.1 at FF
+     - 3,334 tracks
+     - 0
+     - 15,436
+     - 90,467 with taps
 
 Records:
 
@@ -157,3 +190,4 @@ Records:
 * `r06c_regfile_ports.rst`: worst slack of each register-file port of the signed-off tile.
 * `r06_tile_views_vs_flat.rst`: the tile's Liberty views against flat timing at the tile edges.
 * `r07_tile_frozen_outline.rst`: the tile at its frozen outline, its lower pin-edge strip and its shallower clock tree, signed off whole.
+* `r08_top_frozen_outline.rst`: the top at its frozen outline, the three floorplans and the clock changes tried, and the timing ECO.
