@@ -92,7 +92,10 @@ changes. A first version resized and buffered and routed the changes
 incrementally; the incremental route on the crowded spine left 1,198 markers,
 so that version was dropped. Cells within 4 ps of their hold margin keep
 their flavour, and a round is undone where setup does not gain or hold falls
-below the margin. From the ECO log of r08a::
+below the margin. Swapping the clock buffers ahead of an early capture register to RVT, as a
+second kind of round, made setup −54.3 ps and hold −33.9 ps in its first
+round and was undone. Scan flops may swap flavour too, since they are barred
+only from synthesis and repair. From the ECO log of r08a::
 
   [INFO FLW-0960] before the ECO: setup -29.2 ps, hold 6.5 ps, on sign-off's parasitics
   [INFO FLW-0961] round 1 kept: 167 cells swapped to SLVT; setup -16.0 ps, hold 5.2 ps
@@ -112,7 +115,11 @@ From the sign-off run of r08a::
 The slew is on one gated branch of the sequencer (``u_popped_gate``), whose
 BUFx24 at x = 180 um drives leaves from 71 to 292 um along the crowded top
 band. The ECO now also gives a clock driver its SLVT twin where a load's slew
-passes 250 ps. The ``rtl`` item is the register of the last egress column
+passes 250 ps, which brought the slew at TT under the limit but left 327 ps
+at FF. A buffer on every clock wire longer than 60 um after the tree
+(``repair_clock_nets``) put 193 buffers into 83 nets, tile trunk and SRAM
+taps among them, and the routed top then read setup at −159 ps and hold at
+−125 ps, so it was taken back. The ``rtl`` item is the register of the last egress column
 whose second stage left the RTL at this freeze; it joins the ``[[retimed]]``
 groups that the equivalence run proves. ``levels`` wants the tile's own
 sign-off run on the same GDS first, as ``make signoff`` runs it. DRC, LVS,
