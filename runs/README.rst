@@ -178,6 +178,28 @@ decided something.
      - 0
      - 15,436
      - 90,467 with taps
+   * - r09
+     - 574c7ac
+     - attn_tile
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - +30.7
+     - 0
+     - +10.7 at FF
+     - 6 tracks
+     - 0
+     - 3,237
+     - 17,103
+   * - r09
+     - 574c7ac
+     - daejeon_attn
+     - make signoff from a clean checkout: SIGNOFF OPEN (slack, electrical)
+     - −5.5
+     - −8.6
+     - +2.5 at FF
+     - 3,334 tracks
+     - 0
+     - 15,436
+     - 90,467 with taps
 
 Records:
 
@@ -191,3 +213,4 @@ Records:
 * `r06_tile_views_vs_flat.rst`: the tile's Liberty views against flat timing at the tile edges.
 * `r07_tile_frozen_outline.rst`: the tile at its frozen outline, its lower pin-edge strip and its shallower clock tree, signed off whole.
 * `r08_top_frozen_outline.rst`: the top at its frozen outline, the three floorplans and the clock changes tried, and the timing ECO.
+* `r09_release_signoff.rst`: make signoff from a clean checkout for release 1.0, with the register-file ports.
