@@ -1367,6 +1367,8 @@ from the final layout).
 RTL freeze
 ==========
 
-The RTL is frozen at commit c0bcc3a, the last that changed it. From here on
-an RTL change needs a reason from a report, a review or a failing test, and
-its commit message gives that reason.
+The RTL was frozen at commit c0bcc3a. From there on an RTL change needs a
+reason from a report, a review or a failing test, and its commit message
+gives that reason. One change followed, for a review finding: ``out_tlast``
+got a reset, and the last egress column's unread second command stage left
+the RTL (commit 7bd8fb8).
