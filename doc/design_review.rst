@@ -370,7 +370,8 @@ full pass.
      - fixed in part
      - The tile's tree is 156 ps deep at SS instead of 254, and the top's
        trunk lines the tile registers up with the spine registers (6 ps
-       apart at SS). The port paths meet at the top and flat. The top's own
+       apart at SS). The port paths meet at the top, and flat every port
+       path but ``in_tready`` (−7.3 ps, not diagnosed) meets. The top's own
        register tree is still the builder's, and its routed skew leaves the
        RoPE's setup open (``signoff/pending``).
      - runs r07 and r08; ``make sta-flat``

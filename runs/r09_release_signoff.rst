@@ -23,8 +23,10 @@ The top's two open items are listed in ``signoff/pending``::
   OPEN  electrical   11 of 13 items passed, 246 s
           fail slew/func/FF: 3 pins over; worst clkbuf_leaf_2__027722_/A 0.3272 ns (at most 0.32), clkbuf_leaf_0__027722_/A 0.3267 ns (at most 0.32)
 
-Both come from the routed clock tree of the spine, as run r08 found, and the
-ECO took setup from −29.2 to −5.5 ps. The timing ECO of the tile found setup
+The two setup endpoints are ``u_rope.s2_cos[0][13]`` (−5.5 ps), from the
+routed clock tree of the spine as run r08 found, and ``u_softmax.round_up``
+from ``u_score_tree.sum[40]`` (−3.1 ps), which was not diagnosed. The ECO
+took setup from −29.2 to −5.5 ps. The timing ECO of the tile found setup
 and hold within their margins on sign-off's parasitics and left the layout
 as it was.
 
@@ -40,12 +42,20 @@ setup at SS::
   FAIL: func ss: setup slack -15.99 ps
     func ss setup -15.99 u_csr.ctrl_abort$_DFF_P_/QN -> u_kv_store.value_fill[9]$_DFFE_PP_/D
 
-The flat failures are top-internal paths. On the same parasitics the flat
-timer reads the worst of them at −16.0 ps, where the top's sign-off run
-finds only the two RoPE endpoints failing, at −5.5 ps at most. Every path
-across a tile edge meets (into the tiles +83.1 ps setup at SS and +24.3 ps
-hold at FF, out of them 0.0 ps setup into the lockup latches, which borrow,
-and +16.2 ps hold at FF), and so does every port path.
+The flat failures are top-internal paths and one port path::
+
+    func ss setup -15.99 u_csr.ctrl_abort$_DFF_P_/QN -> u_kv_store.value_fill[9]$_DFFE_PP_/D
+    func ss setup -9.26 u_score_tree.sum[40]$_DFF_P_/QN -> u_softmax.round_up$_DFF_P_/D
+    func ss setup -7.27 u_ingress.in_tready$_DFF_P_/QN -> in_tready
+    func ss setup -5.91 u_rope.s1_stream$_DFF_P_/QN -> u_rope.s2_cos[0][13]$_DFF_P_/D
+
+On the same parasitics the top's sign-off run finds only the RoPE and softmax
+endpoints failing, and reads ``in_tready`` at +46.7 ps. The 54 ps between the
+two readings of ``in_tready`` were not diagnosed; the flat run takes its mean
+clock arrival over the tile registers too, and its timer is not sign-off's.
+Every path across a tile edge meets (into the tiles +83.1 ps setup at SS and
++24.3 ps hold at FF, out of them 0.0 ps setup into the lockup latches, which
+borrow, and +16.2 ps hold at FF).
 
 .. list-table::
    :header-rows: 1
