@@ -749,7 +749,7 @@ and 44 ps (FF) ahead of the spine registers. The spine registers spread from
 404 to 525 ps at SS on extracted wires, against 486 to 522 ps in the estimate
 that built the tree: routes round the crowded band under the west wall draw
 out some leaves, and the RoPE's stage-1 and stage-2 registers end 79 ps apart,
-which is what the top's remaining setup miss comes from.
+which is what the top's worst remaining setup miss comes from.
 
 Inside the tile, ``clk`` enters in the control group of the south edge. A
 strong root buffer stands in the row above the pin and drives seven first
