@@ -10,10 +10,13 @@ places the block, feeds its clocks, resets and supplies, and closes timing
 to its ports with the views below. The ports and registers are specified in
 *Daejeon-ATTN interface*, and the design in *Daejeon-ATTN specification*.
 
-Figures below name the run that measured them. Run r06c is the last complete
-layout, at the larger outline. The layout is being rebuilt at the frozen
-outline, so every figure marked r06c will be measured again on it, and the
-outline table gives both.
+Every figure below comes from the layouts at the frozen outline and names
+the run that measured it. The tile's own figures are from run r07b. The
+top's are from run r08a, its whole sign-off run, and from the project's own
+checks on the same routed top (run r08). Run r08b is the top after a
+revision of the timing ECO, judged by sign-off's slack, clocks, electrical,
+power and levels checks only. The top is not yet signed off, and what is open
+is listed at the end.
 
 Outline and pins
 ================
@@ -22,23 +25,24 @@ Outline and pins
    :header-rows: 1
 
    * - item
-     - frozen outline (to be built)
-     - r06c layout
+     - value
+     - run
    * - top die, um
      - 477.144 × 298.35
-     - 509.76 × 318.60
+     - r08a
    * - tile die, um
      - 53.730 × 91.800
-     - 58.752 × 100.44
+     - r07b
    * - routing layers
-     - M1 to M7 signals, M8 and M9 power
-     - same
+     - top M1 to M7 for signals, M8 and M9 for power; tile M1 to M6
+     - r08a, r07b
 
 The block is a 1.6:1 rectangle whose origin is its lower-left corner. Its
 pins sit on three edges, each group inside a band of its edge. Inside a band
 the pin placer chooses the positions, so the bits of a bus do not keep their
 order, and the LEF abstract is the only record of where each pin lies. The
-positions move with every layout, and those below are from run r06c.
+positions can move with every layout. Those below are from the final DEF of
+run r08.
 
 .. list-table::
    :header-rows: 1
@@ -46,31 +50,35 @@ positions move with every layout, and those below are from run r06c.
    * - edge
      - pins
      - layers
-     - band
-     - r06c, um
+     - band, um
+     - r08, um
    * - west
      - ``in_tvalid``, ``in_tlast``, ``in_tready``, ``in_tuser``, ``in_tdata``
        (88)
      - M4, M6
-     - the spine's height, 34% to 66% of the die height
-     - y 108.38 to 206.11
+     - y 101.44 to 196.91 (34% to 66% of the die height)
+     - y 181.45 to 196.91
    * - east
      - ``out_tvalid``, ``out_tlast``, ``out_tready``, ``out_tuser``,
        ``out_tdata`` (342)
      - M4, M6
      - as the west pins
-     - y 108.38 to 210.24
+     - y 101.48 to 196.91
    * - south
      - ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out`` (103)
      - M7
-     - within 40 um of the middle of the edge
-     - x 214.91 to 294.78
+     - x 198.57 to 278.57 (40 um either side of the middle)
+     - x 198.67 to 278.54
 
-The north edge has no pins. Inside the block each tile has its pins on its own
-south edge, which faces the spine, on M5, in groups from west to east (query, issue, value, control,
-probability, score, drain) with the bits of each bus in rising order. This
-matters only for a tile view used on its own.
+In r08 the ``clk`` pin lies at x = 271.50 um and the ``pclk`` pin at
+x = 220.30 um. The north edge has no pins.
+
+Inside the block each tile has its 321 signal pins on its own south edge,
+which faces the spine, on M5 from x = 3.56 to 43.88 um (r07b). They stand in
+groups from west to east (query, issue, value, control, probability, score,
+drain), and the bits of each bus are in rising order. This matters only for
+a tile view used on its own.
 
 Clocks
 ======
@@ -78,44 +86,58 @@ Clocks
 ``clk`` (709 ps) clocks the whole engine, and ``pclk`` (5 ns, asynchronous
 to ``clk``) only the APB side. Both enter on the south edge. Inside the block
 ``clk`` rises to a trunk along the spine that also feeds the sixteen tile
-clock pins. The insertion delay from the ``clk`` pin to the spine registers is
-given below as the mean of their arrivals, which is the reference of every
-port budget.
+clock pins, early enough that the tile registers are clocked together with
+the spine registers. The mean arrival at the spine registers is the reference
+of every port budget, and sign-off's clocks check measures it.
 
 .. list-table::
    :header-rows: 1
 
-   * - insertion delay, mean (spread)
+   * - insertion delay after the pin, mean
      - SS, ps
      - FF, ps
      - run
-   * - ``clk`` to the spine registers (22,600)
-     - 422 (399 to 445)
-     - 260 (246 to 277)
-     - r06c
-   * - ``clk`` to the SRAM clock pins
-     - 369
-     - 213
-     - r06c
-   * - ``clk`` to the tile clock pins
-     - 286
-     - 176
-     - r06c
-   * - ``pclk`` to its registers (89)
-     - 147
-     - 79
-     - r06c
+   * - ``clk`` to the spine registers, sign-off's mean arrival (the
+       reference)
+     - 434.5
+     - 268.2
+     - r08a
+   * - ``clk`` to the spine registers (22,600), on extracted wires
+     - 436
+     - 267
+     - r08
+   * - ``clk`` to the tile clock pins (16)
+     - 285
+     - 178
+     - r08
+   * - ``clk`` to the tile registers, the pins' arrival plus the tile's
+       insertion from its view
+     - 442
+     - 279
+     - r08
+   * - ``clk`` to the SRAM clock pins (17)
+     - 387
+     - 224
+     - r08
+   * - ``pclk`` to its registers (89), sign-off's mean arrival
+     - 155.1
+     - 88.1
+     - r08a
+
+Every ``clk`` port register lies within 25.2 ps of the mean arrival at SS and
+13.1 ps at FF (r08a, limit 35.45 ps), and every ``pclk`` port register within
+5.1 ps. The spine registers spread from 404 to 525 ps at SS (r08).
 
 The chip's tree must treat the ``clk`` pin as a sink whose own insertion is
-the mean figure, so that the block's port registers and the chip's registers
-on the far side of each port are clocked together at both corners. For
-example, where the chip's registers that drive ``in_*`` are clocked at 900 ps
-at SS, the chip's clock must reach the ``clk`` pin at 478 ps, and at FF the
-block's 260 ps must be matched in the same way. The port budgets below
-assume this alignment, and any offset moves the budgets of the ports on that
-clock by the same amount. ``pclk`` is balanced the same way with its own
-figure. No path between ``clk`` and ``pclk`` needs to be balanced,
-since the block bounds every crossing itself.
+the reference figure, so that the block's port registers and the chip's
+registers on the far side of each port are clocked together at both corners.
+For example, where the chip's registers that drive ``in_*`` are clocked at
+900 ps at SS, the chip's clock must reach the ``clk`` pin at 465.5 ps, and at
+FF the block's 268.2 ps must be matched in the same way. The port budgets
+below assume this alignment, and any offset moves the budgets of the ports on
+that clock by the same amount. ``pclk`` is balanced the same way with its own
+figure. No path between ``clk`` and ``pclk`` needs to be balanced, since the
+block bounds every crossing itself.
 
 Resets
 ======
@@ -148,11 +170,11 @@ Port budgets
 ============
 
 Every budget counts from the mean clock arrival at the block's registers
-(the figure above), not from the clock pin. The outside figure is the time
-that the chip may use from its launching register's clock edge to the pin,
-or from the pin to its capturing register's setup, on the same mean-arrival
-reference. The block holds the inside part. The minimum delay outside is
-0 ps on every port.
+(the reference above), not from the clock pin. The outside figure is the
+time that the chip may use from its launching register's clock edge to the
+pin, or from the pin to its capturing register's setup, on the same
+mean-arrival reference. The block holds the inside part. The minimum delay
+outside is 0 ps on every port.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +198,12 @@ reference. The block holds the inside part. The minimum delay outside is
 
 The inside figure is the period less the outside figure and the 21 ps of
 setup uncertainty. Inputs are timed with a BUFx2 driver and outputs with a
-10 fF load. The hand-off SDC gives every delay with its reference pin, as
-timed on the final layout.
+10 fF load. At sign-off of r08a every port path meets its budget but one.
+``in_tvalid`` misses setup at SS by 2.9 ps into ``u_ingress.pin_valid``,
+through three hold buffers, and meets after the revised ECO of run r08b. The
+worst output setup is +47.1 ps at SS (``in_tready``), and the worst hold of
+the whole block, +2.1 ps at FF, is an input port path (``in_tuser``), both in
+r08a.
 
 Scan and test
 =============
@@ -186,7 +212,7 @@ The block has eight scan chains, ``scan_in[c]`` to ``scan_out[c]``. Chain c
 runs through the top's own flops near tile column c and then through the four
 chains of tiles 2c and 2c+1, with a lockup latch at every change of clock
 tree. Chain 7 ends in the ``pclk`` flops behind one more lockup latch. In
-run r06c the chains held 12,249 to 14,894 flops each.
+run r08 the chains held 12,413 to 14,348 flops each.
 
 In the shift mode both clocks run at 100 MHz (10 ns), ``pclk`` in phase with
 ``clk``, and the tester holds ``scan_en`` at 1, ``test_mode`` at 1 and both
@@ -221,14 +247,27 @@ errs high.
      - value
      - run
    * - static IR drop, tile
-     - 0.48% (3.4 mV)
-     - r06c
+     - 0.35% VDD and VSS (2.47 mV)
+     - r07b
    * - static IR drop, top
-     - 1.59% VDD, 1.69% VSS (11.9 mV)
-     - r06c
-   * - power of the workload run, top
-     - 213.5 mW, of which 185.6 mW in the SRAMs and tiles
-     - r06c
+     - 1.58% VDD, 1.88% VSS (13.2 mV)
+     - r08a
+   * - power of the workload run, one tile
+     - 8.54 mW, of which 1.74 mW in the clock
+     - r07b
+   * - power of the workload run, top without the tiles
+     - 83.0 mW, of which 54.0 mW in the SRAMs
+     - r08a
+   * - power of the workload run, top with the tiles
+     - 219.7 mW, of which 190.7 mW in the tiles and SRAMs
+     - r08b
+
+Power and drop are taken at TT, where the supply is 0.7 V. Note that the
+top's IR figure leaves out the tiles' current. The tiles' Liberty views carry
+no power, and in r08a no tile run had judged the same GDS, so the analysis
+drew only the 83.0 mW above. Run r08b counted each tile with the 8.54 mW of
+its own run but did not repeat the IR analysis, so the top's drop with the
+tiles was not measured at the frozen outline.
 
 Hand-off views
 ==============
@@ -263,26 +302,33 @@ for reference.
      - the commit, the digest of the final DEF and of every view
 
 ``make sta-handoff`` times the top from these files alone, as the chip team
-will read them. On run r06c it gave setup −3.5 ps at SS and hold +8.1 ps at
-FF, within 1 ps of sign-off's −2.8 ps and +7.2 ps.
+will read them. The Liberty and SPEF come from the router's extraction with
+the platform's rules. ASAP7's rules hold one RC model, so the max, min and
+typical SPEF carry the same values.
 
-The Liberty and SPEF come from the router's extraction with the platform's
-rules. ASAP7's rules hold one RC model, so the max, min and typical SPEF
-carry the same values. The views of run r06c were written by ``make
-handoff`` on the r06c layouts and will be written again on the final ones.
+The top's views have not yet been written from a layout at the frozen
+outline, so ``make sta-handoff`` has not been run on them, and no figure of
+it is given here.
 
-Open items and estimates
-========================
+Open items
+==========
 
-* The top is not signed off. In run r06c setup at SS misses by 2.8 ps on 26
-  ``in_*`` port paths, and the utilization of both levels lies below its
-  band. The layout is being rebuilt at the frozen outline.
+* The top is not signed off. Run r08a ended SIGNOFF FAIL with 25 checks
+  passed, and setup at SS misses on five endpoints. The worst, −8.9 ps, is
+  the RoPE's ``u_rope.s1_stream`` to ``u_rope.s2_cos``, because the routed
+  tree clocks the stage-1 register 79 ps after the stage-2 registers that it
+  feeds. The others are a second RoPE path (−3.7 ps), two softmax paths
+  (−3.7 and −3.1 ps) and ``in_tvalid`` (−2.9 ps). After the timing ECO was
+  revised, run r08b, which ran only sign-off's slack, clocks, electrical,
+  power and levels checks, read two misses: the RoPE path at −5.5 ps and
+  ``u_score_tree.sum`` to ``u_softmax.round_up`` at −3.1 ps.
+* One gated clock branch of the sequencer has a slew of 328 ps at FF against
+  320 ps (r08a, 327 ps in r08b).
+* Timed flat with all sixteen tiles on sign-off's parasitics (r08a), setup
+  at SS misses by 16.0 ps on paths inside the top. Every path across a tile
+  edge and every port path meets.
 * The SRAMs have a typical timing view only. Every corner times them with
   it, derated by 10%, and their power in the IR analysis is the specified
   figure above, not a measured one.
-* Every figure marked r06c is from the larger outline and is an estimate for
-  the frozen one until the rebuild is signed off.
-* The tile registers are clocked about 120 ps after the spine registers at
-  SS (r06c). Timed flat with all sixteen tiles, every tile-edge path meets
-  setup and hold, but a mean arrival taken over the tile registers would lie
-  later than the figure above.
+* The top's IR drop was measured without the tiles' current (see "Power"),
+  and its hand-off views are not yet written at the frozen outline.
