@@ -12,11 +12,10 @@ to its ports with the views below. The ports and registers are specified in
 
 Every figure below comes from the layouts at the frozen outline and names
 the run that measured it. The tile's own figures are from run r07b. The
-top's are from run r08a, its whole sign-off run, and from the project's own
-checks on the same routed top (run r08). Run r08b is the top after a
-revision of the timing ECO, judged by sign-off's slack, clocks, electrical,
-power and levels checks only. The top is not yet signed off, and what is open
-is listed at the end.
+top's are from run r09, which rebuilt both levels and ran ``make signoff``
+from a clean checkout of commit 574c7ac. The tile that r09 built has the same
+final DEF as r07b. The top is not yet signed off, and what is open is listed
+at the end.
 
 Outline and pins
 ================
@@ -29,20 +28,20 @@ Outline and pins
      - run
    * - top die, um
      - 477.144 × 298.35
-     - r08a
+     - r09
    * - tile die, um
      - 53.730 × 91.800
      - r07b
    * - routing layers
      - top M1 to M7 for signals, M8 and M9 for power; tile M1 to M6
-     - r08a, r07b
+     - r09, r07b
 
 The block is a 1.6:1 rectangle whose origin is its lower-left corner. Its
 pins sit on three edges, each group inside a band of its edge. Inside a band
 the pin placer chooses the positions, so the bits of a bus do not keep their
 order, and the LEF abstract is the only record of where each pin lies. The
 positions can move with every layout. Those below are from the final DEF of
-run r08.
+run r09.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +50,7 @@ run r08.
      - pins
      - layers
      - band, um
-     - r08, um
+     - r09, um
    * - west
      - ``in_tvalid``, ``in_tlast``, ``in_tready``, ``in_tuser``, ``in_tdata``
        (88)
@@ -71,7 +70,7 @@ run r08.
      - x 198.57 to 278.57 (40 um either side of the middle)
      - x 198.67 to 278.54
 
-In r08 the ``clk`` pin lies at x = 271.50 um and the ``pclk`` pin at
+In r09 the ``clk`` pin lies at x = 271.50 um and the ``pclk`` pin at
 x = 220.30 um. The north edge has no pins.
 
 Inside the block each tile has its 321 signal pins on its own south edge,
@@ -101,32 +100,32 @@ of every port budget, and sign-off's clocks check measures it.
        reference)
      - 434.5
      - 268.2
-     - r08a
-   * - ``clk`` to the spine registers (22,600), on extracted wires
-     - 436
-     - 267
-     - r08
+     - r09
+   * - ``clk`` to the spine registers (22,600), own clock check
+     - 436 (404 to 525)
+     - 267 (253 to 357)
+     - r09
    * - ``clk`` to the tile clock pins (16)
-     - 285
-     - 178
-     - r08
-   * - ``clk`` to the tile registers, the pins' arrival plus the tile's
-       insertion from its view
+     - 285 (278 to 295)
+     - 178 (172 to 185)
+     - r09
+   * - ``clk`` to the tile registers, the pins' arrival plus the tile's own
+       mean arrival (157 and 101 ps)
      - 442
      - 279
-     - r08
+     - r09
    * - ``clk`` to the SRAM clock pins (17)
-     - 387
-     - 224
-     - r08
+     - 387 (367 to 420)
+     - 224 (205 to 247)
+     - r09
    * - ``pclk`` to its registers (89), sign-off's mean arrival
      - 155.1
      - 88.1
-     - r08a
+     - r09
 
-Every ``clk`` port register lies within 25.2 ps of the mean arrival at SS and
-13.1 ps at FF (r08a, limit 35.45 ps), and every ``pclk`` port register within
-5.1 ps. The spine registers spread from 404 to 525 ps at SS (r08).
+The spread is given in brackets. Every ``clk`` port register lies within
+25.2 ps of the mean arrival at SS and 13.1 ps at FF (r09, limit 35.45 ps),
+and every ``pclk`` port register within 5.1 ps.
 
 The chip's tree must treat the ``clk`` pin as a sink whose own insertion is
 the reference figure, so that the block's port registers and the chip's
@@ -198,12 +197,10 @@ outside is 0 ps on every port.
 
 The inside figure is the period less the outside figure and the 21 ps of
 setup uncertainty. Inputs are timed with a BUFx2 driver and outputs with a
-10 fF load. At sign-off of r08a every port path meets its budget but one.
-``in_tvalid`` misses setup at SS by 2.9 ps into ``u_ingress.pin_valid``,
-through three hold buffers, and meets after the revised ECO of run r08b. The
-worst output setup is +47.1 ps at SS (``in_tready``), and the worst hold of
-the whole block, +2.1 ps at FF, is an input port path (``in_tuser``), both in
-r08a.
+10 fF load. At sign-off of r09 every port path meets its budget. The worst
+output setup is +46.7 ps at SS (``in_tready``), and the worst hold of the
+whole block, +2.5 ps at FF, is an input port path (``in_tuser``). Timed flat
+with the tiles, the ``in_tready`` path reads −7.3 ps (see "Open items").
 
 Scan and test
 =============
@@ -212,7 +209,8 @@ The block has eight scan chains, ``scan_in[c]`` to ``scan_out[c]``. Chain c
 runs through the top's own flops near tile column c and then through the four
 chains of tiles 2c and 2c+1, with a lockup latch at every change of clock
 tree. Chain 7 ends in the ``pclk`` flops behind one more lockup latch. In
-run r08 the chains held 12,413 to 14,348 flops each.
+run r09 the chains held 12,413 to 14,348 flops each, and the scan shift
+simulation passed through all eight.
 
 In the shift mode both clocks run at 100 MHz (10 ns), ``pclk`` in phase with
 ``clk``, and the tester holds ``scan_en`` at 1, ``test_mode`` at 1 and both
@@ -250,24 +248,18 @@ errs high.
      - 0.35% VDD and VSS (2.47 mV)
      - r07b
    * - static IR drop, top
-     - 1.58% VDD, 1.88% VSS (13.2 mV)
-     - r08a
+     - 1.63% VDD, 1.93% VSS (13.5 mV on VSS)
+     - r09
    * - power of the workload run, one tile
      - 8.54 mW, of which 1.74 mW in the clock
      - r07b
-   * - power of the workload run, top without the tiles
-     - 83.0 mW, of which 54.0 mW in the SRAMs
-     - r08a
-   * - power of the workload run, top with the tiles
+   * - power of the workload run, top
      - 219.7 mW, of which 190.7 mW in the tiles and SRAMs
-     - r08b
+     - r09
 
-Power and drop are taken at TT, where the supply is 0.7 V. Note that the
-top's IR figure leaves out the tiles' current. The tiles' Liberty views carry
-no power, and in r08a no tile run had judged the same GDS, so the analysis
-drew only the 83.0 mW above. Run r08b counted each tile with the 8.54 mW of
-its own run but did not repeat the IR analysis, so the top's drop with the
-tiles was not measured at the frozen outline.
+Power and drop are taken at TT, where the supply is 0.7 V. The tiles'
+Liberty views carry no power, so the top's analysis counts each tile with the
+8.54 mW of its own sign-off run, and the SRAMs with the figures above.
 
 Hand-off views
 ==============
@@ -306,29 +298,25 @@ will read them. The Liberty and SPEF come from the router's extraction with
 the platform's rules. ASAP7's rules hold one RC model, so the max, min and
 typical SPEF carry the same values.
 
-The top's views have not yet been written from a layout at the frozen
-outline, so ``make sta-handoff`` has not been run on them, and no figure of
-it is given here.
+No run recorded so far has timed the top's views at the frozen outline with
+``make sta-handoff``, so no figure of it is given here.
 
 Open items
 ==========
 
-* The top is not signed off. Run r08a ended SIGNOFF FAIL with 25 checks
-  passed, and setup at SS misses on five endpoints. The worst, −8.9 ps, is
-  the RoPE's ``u_rope.s1_stream`` to ``u_rope.s2_cos``, because the routed
-  tree clocks the stage-1 register 79 ps after the stage-2 registers that it
-  feeds. The others are a second RoPE path (−3.7 ps), two softmax paths
-  (−3.7 and −3.1 ps) and ``in_tvalid`` (−2.9 ps). After the timing ECO was
-  revised, run r08b, which ran only sign-off's slack, clocks, electrical,
-  power and levels checks, read two misses: the RoPE path at −5.5 ps and
-  ``u_score_tree.sum`` to ``u_softmax.round_up`` at −3.1 ps.
-* One gated clock branch of the sequencer has a slew of 328 ps at FF against
-  320 ps (r08a, 327 ps in r08b).
-* Timed flat with all sixteen tiles on sign-off's parasitics (r08a), setup
-  at SS misses by 16.0 ps on paths inside the top. Every path across a tile
-  edge and every port path meets.
+* The top is not signed off. Run r09 ended SIGNOFF OPEN with 27 checks
+  passed. Setup at SS misses on two endpoints. The RoPE's
+  ``u_rope.s1_stream`` to ``u_rope.s2_cos`` misses by 5.5 ps, because the
+  routed tree clocks the stage-1 register 79 ps after the stage-2 registers
+  that it feeds. ``u_score_tree.sum`` to ``u_softmax.round_up`` misses by
+  3.1 ps.
+* One gated clock branch of the sequencer has a slew of 327 ps at FF against
+  320 ps (r09).
+* Timed flat with all sixteen tiles on sign-off's parasitics (r09), setup at
+  SS misses by 16.0 ps inside the top (``u_csr.ctrl_abort`` to
+  ``u_kv_store.value_fill``), by 9.3 ps on the softmax path above and by
+  7.3 ps on the ``in_tready`` output, which sign-off's timing reads as met.
+  Every path across a tile edge meets setup and hold.
 * The SRAMs have a typical timing view only. Every corner times them with
   it, derated by 10%, and their power in the IR analysis is the specified
   figure above, not a measured one.
-* The top's IR drop was measured without the tiles' current (see "Power"),
-  and its hand-off views are not yet written at the frozen outline.

@@ -7,8 +7,10 @@ engine for one KV head group, as one hardened block ``daejeon_attn`` on
 ASAP7 for 709 ps at SS. Both levels are built at the outline frozen for RTL
 freeze, the tile at 53.730 × 91.800 um and the top at 477.144 × 298.35 um.
 The release is a draft until the top is signed off. Every figure below comes
-from the layouts at that outline: the tile's from run r07b, the top's from
-run r08a.
+from the layouts at that outline, the tile's from run r07b and the top's
+from the release run r09. Run r09 rebuilt both levels and ran ``make
+signoff`` from a clean checkout of commit 574c7ac, and the tile it built has
+the same final DEF as r07b.
 
 Contents
 ========
@@ -46,32 +48,34 @@ Equivalence of each final netlist to the RTL is run by ``make equivalence``.
      - SIGNOFF PASS, 28 checks passed
      - +30.7 ps, +10.7 ps
      - r07b
+   * - ``attn_tile``
+     - SIGNOFF PASS, 27 checks passed (``record`` writes the figures
+       instead of comparing them)
+     - +30.7 ps, +10.7 ps
+     - r09
    * - ``daejeon_attn``
-     - SIGNOFF FAIL, 25 checks passed, 4 failed and 1 open
-     - −8.9 ps on 5 endpoints, +2.1 ps
-     - r08a
+     - SIGNOFF OPEN, 27 checks passed, ``slack`` and ``electrical`` open
+     - −5.5 ps on 2 endpoints, +2.5 ps
+     - r09
 
-The top's failed checks in r08a are ``electrical`` (clock slew, below),
-``rtl``, ``levels`` and ``record``. The ``rtl`` check could not pair one
-register of the last egress column (``u_egress.command_valid[7][0]``) with
-the RTL, and that register now stands among the retimed groups that the
-equivalence run proves. ``levels`` asks for the tile's own sign-off run on
-the same GDS first, as ``make signoff`` runs it. ``record`` compares the
-figures with those recorded for the larger outline. DRC, LVS, IR, clocks,
-power, crossings, equivalence and the bench passed. Run r08b is the top after
-a revision of the timing ECO, judged by sign-off's slack, clocks,
-electrical, power and levels checks only, and its figures below are named
-so.
+The two open checks of the top are listed in the open items below. Every
+other check of the sign-off command that applies passed in r09, and so did
+the project's scan shift and reset simulations and its checks of the
+register-file ports, area, clocks and outline. Flat timing of the top failed
+(see "Open items").
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - tile (r07b)
-     - top (r08a)
+     - top (r09)
    * - die, um
      - 53.730 × 91.800
      - 477.144 × 298.35
+   * - utilization by the project's area check
+     - 67.2%
+     - 62.9%
    * - mean clock arrival after ``clk``, SS / FF, ps
      - 155.6 / 100.4
      - 434.5 / 268.2
@@ -83,22 +87,20 @@ so.
      - 53.9
    * - static IR drop, % (limit)
      - 0.35 (0.8)
-     - 1.88 (2.2), without the tiles' current
+     - 1.93 (2.2)
    * - power of the workload run at TT, mW
      - 8.54
-     - 83.0 without the tiles, 219.7 with them (r08b)
+     - 219.7, the tiles included
    * - workload rate, MACs a cycle
      - 7.89
      - 128.00
 
-The top's power and IR analysis in r08a took the tiles' power from their
-Liberty views, which carry none, so both figures leave out the sixteen tiles.
-Run r08b counted each tile with the 8.54 mW of its own run but did not
-repeat the IR analysis.
+The tiles' Liberty views carry no power, so the top's power and IR analysis
+counts each tile with the 8.54 mW of its own sign-off run.
 
-The register-file ports of the tile, timed by ``make sta-ports`` on
-sign-off's parasitics of the r07b layout in the functional mode, meet setup
-at SS and hold at FF:
+The register-file ports of the tile, timed by ``make sta-ports`` in run r09
+on sign-off's parasitics of the tile in the functional mode, meet setup at SS
+and hold at FF:
 
 .. list-table::
    :header-rows: 1
@@ -122,10 +124,9 @@ at SS and hold at FF:
      - +247.4
      - +28.8
 
-The hand-off views of the top have not been written at the frozen outline,
-so the top has not yet been timed from them alone (``make sta-handoff``). The
-tile's Liberty views were not compared with flat timing of the tile edges
-(``make sta-edges``) at this outline either.
+No run recorded so far has timed the top from its hand-off views alone
+(``make sta-handoff``) or compared the tile's Liberty views with flat timing
+of the tile edges (``make sta-edges``) at the frozen outline.
 
 Open items
 ==========
@@ -134,39 +135,30 @@ Open items
    :header-rows: 1
 
    * - item
-     - figure
+     - figure (r09)
      - cause
    * - top setup at SS, RoPE
-     - −8.9 ps (r08a) and −5.5 ps after the revised ECO (r08b),
-       ``u_rope.s1_stream`` to ``u_rope.s2_cos``
+     - −5.5 ps, ``u_rope.s1_stream`` to ``u_rope.s2_cos``
      - the routed tree clocks the RoPE's stage-1 register 79 ps after the
-       stage-2 registers that it feeds, and the ECO's swaps to SLVT take the
-       miss from −29.2 ps to this
+       stage-2 registers that it feeds, and the timing ECO's swaps to SLVT
+       take the miss from −29.2 ps to this
    * - top setup at SS, softmax
-     - ``u_score_tree.sum`` to ``u_softmax.round_up`` −3.1 ps (r08a and
-       r08b), ``u_softmax.prob_p`` to ``u_softmax.align_small`` −3.7 ps
-       (r08a, met in r08b)
+     - −3.1 ps, ``u_score_tree.sum`` to ``u_softmax.round_up``
      - not diagnosed
-   * - top setup at SS, ``in_tvalid``
-     - −2.9 ps into ``u_ingress.pin_valid`` (r08a), met in r08b
-     - three hold buffers on the path
    * - clock slew at FF
-     - 328 ps against 320 ps on three leaf inputs (r08a), 327 ps in r08b
+     - 327 ps against 320 ps on three leaf inputs
      - one BUFx24 of the sequencer's popped gate branch drives leaves from
        71 to 292 um along the crowded band. Only a buffer on the wire would
        mend it, and a buffer pass on long clock wires after the tree broke
        the tile alignment (setup −159 ps).
    * - flat timing of the top
-     - setup −16.0 ps at SS on paths inside the top, ``u_csr.ctrl_abort`` to
-       ``u_kv_store.value_fill`` and the RoPE paths above (r08a)
-     - the RoPE paths miss for the reason above, and the ``u_csr`` path was
-       not diagnosed. Every path across a tile edge meets, with
-       setup at SS of +83.1 ps into the tiles and 0.0 ps out of them (both
-       through the scan lockup latches) and hold at FF of +24.3 and
-       +16.2 ps. Every port path meets too.
-   * - IR drop of the top with the tiles' current
-     - not measured at the frozen outline
-     - r08a counted the tiles at no power, and r08b ran no IR analysis
+     - setup at SS −16.0 ps on ``u_csr.ctrl_abort`` to
+       ``u_kv_store.value_fill``, −9.3 ps on the softmax path above and
+       −7.3 ps on the ``in_tready`` output, TNS −44.3 ps
+     - not diagnosed. Sign-off's timing reads the ``u_csr`` and ``in_tready``
+       paths as met. Every path across a tile edge meets, with setup at SS
+       of +83.1 ps into the tiles and 0.0 ps out of them (both through the
+       scan lockup latches) and hold at FF of +24.3 and +16.2 ps.
 
 Known limits of the models
 ==========================
