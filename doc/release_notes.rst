@@ -4,9 +4,13 @@ Daejeon-ATTN release 1.0
 
 Release 1.0 is the first hand-off of Daejeon-ATTN, the causal attention
 engine for one KV head group, as one hardened block ``daejeon_attn`` on
-ASAP7 for 709 ps at SS. It is a draft until the layout at the frozen outline
-is signed off. Figures marked r06c come from the last complete layout, at
-the larger outline, and are replaced by those of the rebuild.
+ASAP7 for 709 ps at SS. Both levels are built at the outline frozen for RTL
+freeze, the tile at 53.730 × 91.800 um and the top at 477.144 × 298.35 um.
+The release is a draft until the top is signed off. Every figure below comes
+from the layouts at that outline, the tile's from run r07b and the top's
+from the release run r09. Run r09 rebuilt both levels and ran ``make
+signoff`` from a clean checkout of commit 574c7ac, and the tile it built has
+the same final DEF as r07b.
 
 Contents
 ========
@@ -27,35 +31,102 @@ Contents
 Sign-off
 ========
 
-Each level is signed off by the machine's sign-off command (version 1.6d in
-run r06c) on its final DEF and GDS, followed by the project's own checks (``make signoff``): scan shift
-and reset simulation, flat timing of the top with its sixteen tiles, the
-register-file ports of the tile, area, clocks and outline. Equivalence of
-each final netlist to the RTL is run by ``make equivalence``.
+Each level is signed off by the machine's sign-off command (version 1.6d) on
+its final DEF and GDS, followed by the project's own checks (``make
+signoff``): scan shift and reset simulation, flat timing of the top with its
+sixteen tiles, the register-file ports of the tile, area, clocks and outline.
+Equivalence of each final netlist to the RTL is run by ``make equivalence``.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - verdict
+     - setup at SS, hold at FF
      - run
    * - ``attn_tile``
-     - SIGNOFF PASS, setup +23.7 ps at SS, hold +8.6 ps at FF
-     - r06c
+     - SIGNOFF PASS, 28 checks passed
+     - +30.7 ps, +10.7 ps
+     - r07b
+   * - ``attn_tile``
+     - SIGNOFF PASS, 27 checks passed (``record`` writes the figures
+       instead of comparing them)
+     - +30.7 ps, +10.7 ps
+     - r09
    * - ``daejeon_attn``
-     - SIGNOFF OPEN, 28 checks pass, setup −2.8 ps at SS
-     - r06c
+     - SIGNOFF OPEN, 27 checks passed, ``slack`` and ``electrical`` open
+     - −5.5 ps on 2 endpoints, +2.5 ps
+     - r09
 
-Timed from the hand-off views alone (``make sta-handoff``: the top's
-netlist, SPEF and functional SDC with the tile's and the SRAMs' Liberty, in
-sign-off's timer), the r06c top reads setup −3.5 ps at SS on the same
-``in_tvalid`` path (TNS −23.4 ps) and hold +8.1 ps at FF, against sign-off's
-−2.8 ps and +7.2 ps. The views are thus within 1 ps of sign-off on both.
+The two open checks of the top are listed in the open items below. Every
+other check of the sign-off command that applies passed in r09, and so did
+the project's scan shift and reset simulations and its checks of the
+register-file ports, area, clocks and outline. Flat timing of the top failed
+(see "Open items").
 
-The register-file ports of the tile meet setup at SS by 23.7 ps
-(``rd_update``) and more, and hold at FF by 16.9 ps (``rd_update``) and
-more, on sign-off's parasitics (r06c). The tile's Liberty views agree with
-flat timing of the tile edges within 0.6 ps on every functional path (r06c).
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile (r07b)
+     - top (r09)
+   * - die, um
+     - 53.730 × 91.800
+     - 477.144 × 298.35
+   * - utilization by the project's area check
+     - 67.2%
+     - 62.9%
+   * - mean clock arrival after ``clk``, SS / FF, ps
+     - 155.6 / 100.4
+     - 434.5 / 268.2
+   * - port registers from the mean, SS / FF, ps (limit 35.45)
+     - 15.6 / 12.1
+     - 25.2 / 13.1
+   * - clock slew at the register pins at TT, ps (limit 60)
+     - 33.3
+     - 53.9
+   * - static IR drop, % (limit)
+     - 0.35 (0.8)
+     - 1.93 (2.2)
+   * - power of the workload run at TT, mW
+     - 8.54
+     - 219.7, the tiles included
+   * - workload rate, MACs a cycle
+     - 7.89
+     - 128.00
+
+The tiles' Liberty views carry no power, so the top's power and IR analysis
+counts each tile with the 8.54 mW of its own sign-off run.
+
+The register-file ports of the tile, timed by ``make sta-ports`` in run r09
+on sign-off's parasitics of the tile in the functional mode, meet setup at SS
+and hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - setup at SS, ps
+     - hold at FF, ps
+   * - ``rd_score``
+     - +48.4
+     - +45.6
+   * - ``rd_update``
+     - +40.2
+     - +28.3
+   * - ``rd_drain``
+     - +59.0
+     - +41.6
+   * - ``wr_update``
+     - +30.7
+     - +33.4
+   * - ``wr_load``
+     - +247.4
+     - +28.8
+
+No run recorded so far has timed the top from its hand-off views alone
+(``make sta-handoff``) or compared the tile's Liberty views with flat timing
+of the tile edges (``make sta-edges``) at the frozen outline.
 
 Open items
 ==========
@@ -64,27 +135,30 @@ Open items
    :header-rows: 1
 
    * - item
-     - figure
+     - figure (r09)
      - cause
-   * - top setup at SS
-     - −2.8 ps on 26 ``in_*`` port paths, TNS −25.8 ps (r06c)
-     - the router's repair reads these paths met, and sign-off's extraction
-       reads them a few ps slower
-   * - utilization
-     - tile 56.7% against 68 ± 2, top 57.8% against 62 ± 2 (r06c)
-     - r06c was built at the larger outline. The frozen outline (tile
-       53.730 × 91.800 um, top 477.144 × 298.35 um) is derived for the
-       bands and is being built.
+   * - top setup at SS, RoPE
+     - −5.5 ps, ``u_rope.s1_stream`` to ``u_rope.s2_cos``
+     - the routed tree clocks the RoPE's stage-1 register 79 ps after the
+       stage-2 registers that it feeds, and the timing ECO's swaps to SLVT
+       take the miss from −29.2 ps to this
+   * - top setup at SS, softmax
+     - −3.1 ps, ``u_score_tree.sum`` to ``u_softmax.round_up``
+     - not diagnosed
+   * - clock slew at FF
+     - 327 ps against 320 ps on three leaf inputs
+     - one BUFx24 of the sequencer's popped gate branch drives leaves from
+       71 to 292 um along the crowded band. Only a buffer on the wire would
+       mend it, and a buffer pass on long clock wires after the tree broke
+       the tile alignment (setup −159 ps).
    * - flat timing of the top
-     - setup −99.4 ps at SS on ``in_*`` paths, hold −25.4 ps at SS and
-       −19.1 ps at FF on port paths (r06c)
-     - the flat mean clock arrival takes in the tile registers, about
-       120 ps after the spine's, while the port budgets count from the
-       top's own registers. Every tile-edge path meets setup and hold.
-   * - clock alignment of tile and spine registers
-     - tile registers about 120 ps after the spine's at SS (r06c)
-     - the trunk reaches the tile pins later than planned, and delaying the
-       spine's tree would add to every port path
+     - setup at SS −16.0 ps on ``u_csr.ctrl_abort`` to
+       ``u_kv_store.value_fill``, −9.3 ps on the softmax path above and
+       −7.3 ps on the ``in_tready`` output, TNS −44.3 ps
+     - not diagnosed. Sign-off's timing reads the ``u_csr`` and ``in_tready``
+       paths as met. Every path across a tile edge meets, with setup at SS
+       of +83.1 ps into the tiles and 0.0 ps out of them (both through the
+       scan lockup latches) and hold at FF of +24.3 and +16.2 ps.
 
 Known limits of the models
 ==========================
@@ -97,6 +171,4 @@ Known limits of the models
 * The Liberty views are timing models of the final layout, written by the
   router at one corner each. They carry no power or noise data.
 * The hand-off SPEF is the router's extraction. Sign-off extracts its own,
-  and on the same SPEF its timer read the tile's output port paths up to
-  33 ps apart from the router's timer (r06c), so sign-off's figures are the
-  ones that count.
+  and sign-off's figures are the ones that count.
