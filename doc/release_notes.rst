@@ -15,7 +15,8 @@ the same final DEF as r07b.
 Contents
 ========
 
-* The RTL, frozen at commit c0bcc3a, with the Python model, the testbenches
+* The RTL, frozen at commit c0bcc3a and changed once since for a review
+  finding (commit 7bd8fb8), with the Python model, the testbenches
   and the test vectors.
 * The constraints of both levels in the functional and shift modes.
 * The layout flow of the tile and the top, from synthesis to GDS, and the

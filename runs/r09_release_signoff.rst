@@ -116,5 +116,16 @@ Register-file ports of the tile, on sign-off's parasitics of r09
      - +247.4
      - +28.8
 
-Not run in r09: ``make handoff`` and ``signoff run --release``, which ran
-afterwards in the same clone (below).
+Hand-off and release runs
+-------------------------
+
+``make handoff`` then ran in the same clone, in 37 s, and wrote every view of
+both levels into ``build/LEVEL/handoff``: GDS (the top's with the tiles
+merged), LEF, Liberty at SS, FF and TT, SPEF at SS and FF, the netlists for
+timing and for LVS, the SDC of both modes and a manifest. The manifest names
+commit 574c7ac "with local changes", which are the figures that the
+recording run wrote to ``signoff.csv``.
+
+``signoff run --release`` on the tile, in the same clone::
+
+  SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
