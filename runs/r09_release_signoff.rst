@@ -129,3 +129,8 @@ recording run wrote to ``signoff.csv``.
 ``signoff run --release`` on the tile, in the same clone::
 
   SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+and on the top, where the release bars let nothing stay open, so the two
+pending items fail::
+
+  SIGNOFF FAIL daejeon_attn (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
