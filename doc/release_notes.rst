@@ -10,7 +10,9 @@ The release is a draft until the top is signed off. Every figure below comes
 from the layouts at that outline, the tile's from run r07b and the top's
 from the release run r09. Run r09 rebuilt both levels and ran ``make
 signoff`` from a clean checkout of commit 574c7ac, and the tile it built has
-the same final DEF as r07b.
+the same final DEF as r07b. In the same clone ``signoff run --release``
+passed on the tile (28 checks) and failed on the top, whose two open items
+(slack and electrical) the release bars do not allow.
 
 Contents
 ========
