@@ -8,14 +8,51 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
-# Port delays count from the mean clock arrival of the built tree.
+# sign-off's parasitics, one file for each corner, before the constraints as
+# well, since port delays count from the mean clock arrival on these wires
+proc read_parasitics {} {
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+}
+set_propagated_clock [all_clocks]
+read_parasitics
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
+read_parasitics
 
-# sign-off's parasitics, one file for each corner
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+# The register at each clock's mean arrival is the origin of the port
+# budgets, so its clock path keeps its cells: a faster buffer there moved every
+# input's hold by 4 ps.
+set ::held [dict create]
+proc hold_clock_path {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  while {$iterm ne "" && $iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    dict set ::held [$inst getName] 1
+    set iterm ""
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+        set iterm $input
+        break
+      }
+    }
+  }
+}
+if {[llength [info procs ::at_mean_arrival]]} {
+  foreach clock [all_clocks] {
+    set origin [at_mean_arrival [get_name $clock]]
+    set index [lsearch -exact $origin -reference_pin]
+    if {$index >= 0} {
+      hold_clock_path [lindex $origin [expr {$index + 1}]]
+    }
+  }
+}
+utl::info FLW 964 "[dict size $::held] cells on the clock paths of the port budgets' origins kept"
 
 set block [ord::get_db_block]
 set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
@@ -98,9 +135,38 @@ lassign [slacks] setup hold
 
 # Rounds swap the cells of the worst path to every failing endpoint. The
 # path's pins run from the endpoint back through the launch clock, so a late
-# launch register's clock buffers are taken too. A round is kept
-# only if setup gains and hold stays at its margin, or where it was, since a
-# faster cell loads its drivers more and can slow other paths.
+# launch register's clock buffers are taken too. A faster cell can also bring
+# a hold path under its margin: the round's swaps on the failing hold paths
+# are then taken back and kept out of later rounds, a few times over. A round
+# is kept only if setup gains and hold stays at its margin, or where it was.
+proc revert_on_hold_paths {swaps floor} {
+  set swapped [dict create]
+  foreach {inst master} $swaps {
+    dict set swapped [$inst getName] $master
+  }
+  set reverted {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $floor \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || $inst eq ""} continue
+      set name [$inst getName]
+      if {![dict exists $swapped $name] || [dict exists $::held $name]} continue
+      $inst swapMaster [dict get $swapped $name]
+      dict set ::held $name 1
+      lappend reverted $name
+    }
+  }
+  set kept {}
+  foreach {inst master} $swaps {
+    if {[$inst getName] ni $reverted} {
+      lappend kept $inst $master
+    }
+  }
+  return $kept
+}
+
 set swapped 0
 set hold_floor [expr {min($hold, $hold_margin)}]
 for {set round 1} {$round <= 8 && $setup < $setup_margin} {incr round} {
@@ -111,6 +177,7 @@ for {set round 1} {$round <= 8 && $setup < $setup_margin} {incr round} {
       if {[$pin is_top_level_port]} continue
       set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst eq "NULL" || $inst eq "" || [$inst isDoNotTouch]} continue
+      if {[dict exists $::held [$inst getName]]} continue
       set master [$inst getMaster]
       if {![$master isCore]} continue
       set twin [fast_twin $master]
@@ -123,6 +190,14 @@ for {set round 1} {$round <= 8 && $setup < $setup_margin} {incr round} {
   }
   if {![llength $swaps]} break
   lassign [slacks] new_setup new_hold
+  for {set pass 1} {$pass <= 4 && $new_hold < $hold_floor} {incr pass} {
+    set before [llength $swaps]
+    set swaps [revert_on_hold_paths $swaps $hold_floor]
+    if {[llength $swaps] == $before} break
+    lassign [slacks] new_setup new_hold
+    utl::info FLW 963 [format "round %d: %d swaps taken back for hold; setup %.1f ps, hold %.1f ps" \
+      $round [expr {($before - [llength $swaps]) / 2}] $new_setup $new_hold]
+  }
   if {$new_setup > $setup && $new_hold >= $hold_floor} {
     set setup $new_setup
     set hold $new_hold
@@ -137,6 +212,66 @@ for {set round 1} {$round <= 8 && $setup < $setup_margin} {incr round} {
     break
   }
 }
+# Capture clocks last: an endpoint that still misses takes its leaf clock
+# buffer's slower twin, which clocks it a few ps later. Kept only where the
+# worst setup holds or gains, the total gains and hold stays at its floor,
+# since the same leaf also launches paths.
+proc slow_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base vt]} {
+    return ""
+  }
+  return [same_footprint $master ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
+}
+
+proc leaf_driver {pin} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "" || $inst eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      return [$driver getInst]
+    }
+  }
+  return ""
+}
+
+proc total_setup {} {
+  sta::time_sta_ui [total_negative_slack -max]
+}
+
+set leaves {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+    -group_path_count 200 -endpoint_path_count 1] {
+  set leaf [leaf_driver [$path_end pin]]
+  if {$leaf eq "" || $leaf in $leaves} continue
+  lappend leaves $leaf
+}
+set total [total_setup]
+set delayed 0
+foreach leaf $leaves {
+  if {[dict exists $::held [$leaf getName]] || [$leaf isDoNotTouch]} continue
+  set master [$leaf getMaster]
+  set twin [slow_twin $master]
+  if {$twin eq ""} continue
+  $leaf swapMaster $twin
+  lassign [slacks] new_setup new_hold
+  set new_total [total_setup]
+  if {$new_setup >= $setup && $new_total > $total && $new_hold >= $hold_floor} {
+    set setup $new_setup
+    set hold $new_hold
+    set total $new_total
+    incr delayed
+  } else {
+    $leaf swapMaster $master
+  }
+}
+utl::info FLW 965 [format "%d of %d capture leaves clocked later; setup %.1f ps, total %.1f ps, hold %.1f ps" \
+  $delayed [llength $leaves] $setup $total $hold]
+
 lassign [slacks] setup hold
 utl::info FLW 962 [format "after the ECO: %d cells swapped; setup %.1f ps (margin %.1f), hold %.1f ps (margin %.1f)" \
   $swapped $setup $setup_margin $hold $hold_margin]
