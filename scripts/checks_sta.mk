@@ -21,8 +21,13 @@ sta_run = $(subst -threads $(NUM_CORES),-threads $(STA_THREADS),$(run_layout_scr
 
 # Checks against sign-off's figures run in openroad, sign-off's own timer: the
 # router's timer read the tile's output port paths up to 33 ps apart from it
-# on the same SPEF.
+# on the same SPEF, and a carry chain of the top 18 ps apart (an FAx1 CI to
+# CON arc 6.4 ps slower at the same slew and load).
 sta_timer = openroad -no_init -no_splash -threads $(STA_THREADS) -exit
+# Flat timing links the tiles' netlists under the top's, which openroad
+# flattens so that the top's SPEF no longer finds the tile pins: the same
+# timer without the database (sta) reads them as they are.
+sta_flat_timer = sta -no_init -no_splash -threads $(STA_THREADS) -exit
 STA_CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 
@@ -69,7 +74,7 @@ $($(STA_TOP)_CHECKS)/flat_%.txt:
 	  SDC=constraints/$(STA_TOP).$(word 1,$(subst _, ,$*)).sdc MACRO_LIBS='$(SRAM_LIBS)' \
 	  TOP_NETLIST=$(word 1,$^) TOP_SPEF=$(word 2,$^) BLOCK_NETLIST=$(word 3,$^) BLOCK_SPEF=$(word 4,$^) \
 	  TOP_STAGE=$($(STA_TOP)_STA_STAGE) BLOCK_STAGE=$($(STA_BLOCK)_STA_STAGE) TOP_PARASITICS=$(if $(sta_flat_final),signoff,$($(STA_TOP)_PARASITICS)) TREE_BUILT=$($(STA_TOP)_TREE_BUILT) EDGE_PATHS=$(STA_EDGE_PATHS) REPORT=$@ \
-	  $(sta_run) scripts/sta_flat.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+	  $(sta_flat_timer) scripts/sta_flat.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
 # tile edges of the top at SS (setup) and FF (hold), flat with the tiles' own
 # netlist and parasitics and again with their Liberty view in their place
