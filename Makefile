@@ -113,7 +113,6 @@ $(1)_LAYOUT_INPUTS = $$($(1)_CONFIG) $$(wildcard flow/$(1)/*.mk) $$($(1)_SDC) to
 $(1)_FLOORPLAN_HOOKS := $$(wildcard flow/$(1)/floorplan*.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/$(1)/macros.tcl) flow/common/scan_swap.tcl flow/common/dont_use.tcl
 $(1)_PLACE_HOOKS := $$(wildcard flow/$(1)/pins.tcl flow/$(1)/scan_stitch.tcl flow/$(1)/port_flops.tcl flow/$(1)/place_finish.tcl) flow/common/scan_stitch.tcl flow/common/place_repair.tcl
 $(1)_CTS_HOOKS := $$(wildcard flow/$(1)/cts*.tcl flow/$(1)/scan_reorder.tcl) flow/common/cts_setup.tcl flow/common/cts_repair.tcl flow/common/scan_reorder.tcl
-$(1)_GRT_HOOKS := $$(wildcard flow/$(1)/grt*.tcl)
 $(1)_ROUTE_HOOKS := tools/route_repair.tcl
 $(1)_FINAL_HOOKS := $$(wildcard flow/$(1)/final_report.tcl)
 
@@ -124,7 +123,7 @@ $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/import,$$($(1)_RESULTS)/1_synth.v $
 $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/floorplan,$$($(1)_RESULTS)/1_synth.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_FLOORPLAN_HOOKS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/2_floorplan.odb))
 $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/place,$$($(1)_RESULTS)/2_floorplan.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_PLACE_HOOKS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/3_place.odb))
 $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/cts,$$($(1)_RESULTS)/3_place.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_CTS_HOOKS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/4_cts.odb))
-$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/grt,$$($(1)_RESULTS)/4_cts.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_GRT_HOOKS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/5_1_grt.odb))
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/grt,$$($(1)_RESULTS)/4_cts.odb $$($(1)_LAYOUT_INPUTS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/5_1_grt.odb))
 $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/route,$$($(1)_RESULTS)/5_1_grt.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_ROUTE_HOOKS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/5_route.odb))
 $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/final,$$($(1)_RESULTS)/5_route.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_FINAL_HOOKS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/6_final.odb))
 $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/gds,$$($(1)_RESULTS)/6_final.odb $$($(1)_LAYOUT_INPUTS) $$($(1)_GDS_INPUTS),$$($(1)_SETTINGS),$$($(1)_RESULTS)/6_final.gds))

@@ -6,10 +6,6 @@ export SKIP_REPORT_METRICS = 1
 # spine. Timing is repaired after detailed routing instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Tree nets that global routing leads round the crowded band get a repeater
-# before detailed routing.
-export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_clock_repeaters.tcl
-
 # Timing is repaired once more on extracted wires after detailed routing, with
 # the level's hold margin.
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
