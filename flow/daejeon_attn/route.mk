@@ -10,4 +10,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # the level's hold margin.
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
+# Tree nets routed round the crowded band then get repeaters, with only their
+# own nets routed again.
+export ROUTE_FINISH_TCL = $(LEVEL_DIR)/route_clock_repeaters.tcl
+
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl

@@ -1,0 +1,94 @@
+# Clock repeaters on the routed tree
+#
+# A gated branch whose leaf buffers lie far apart can be routed round the
+# crowded band. The sequencer's popped gate drove leaves 220 um apart over a
+# 482 um route, and its far leaves saw 328 ps of slew at FF on sign-off's
+# extraction against the 320 ps limit. The flow's own extraction read 21 ps on
+# that pin, so the routed length picks the nets: on r09 the two tree nets over
+# 400 um read 328 and 281 ps, the next longest (324 um) 98 ps. Such a net's
+# loads are split by side of its driver, and each side gets a repeater halfway
+# to its loads, so both sides keep the same depth. Every other cell stays where
+# it is and only the nets that changed are routed again.
+set ::repeater_length 380.0
+set ::repeater_cell BUFx16f_ASAP7_75t_L
+
+proc long_clock_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    set wire [$net getWire]
+    if {$driver eq "NULL" || $wire eq "NULL" || ![[[$driver getInst] getMaster] isCore]} continue
+    set length [expr {[$wire getLength] / double([$block getDbUnitsPerMicron])}]
+    if {$length > $::repeater_length} {
+      lappend found [list $net $driver $length]
+    }
+  }
+  return $found
+}
+
+set long_nets [long_clock_nets]
+utl::info FLW 970 "[llength $long_nets] clock nets routed over [format %.0f $::repeater_length] um"
+
+if {[llength $long_nets]} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+
+  # existing cells hold their places while the repeaters are legalized
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend placed $inst
+    }
+  }
+
+  global_route -start_incremental
+  set changed {}
+  foreach entry $long_nets {
+    lassign $entry net driver length
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set sides [dict create west {} east {}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      dict lappend sides [expr {$x < $driver_x ? "west" : "east"}] $iterm
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend changed $net
+    dict for {side iterms} $sides {
+      if {![llength $iterms]} continue
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [sta::db_to_sta_pin $iterm]
+      }
+      set x [expr {($driver_x + $sum_x / [llength $iterms]) / 2.0 / $unit}]
+      set y [expr {($driver_y + $sum_y / [llength $iterms]) / 2.0 / $unit}]
+      insert_buffer -buffer_cell $::repeater_cell -load_pins $pins \
+        -location [list $x $y] -buffer_name clkrepeat -net_name clkrepeat_net
+      utl::info FLW 971 [format "%s (%.0f um): %s repeater at (%.1f, %.1f) for %d loads" \
+        [$net getName] $length $side $x $y [llength $iterms]]
+    }
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(REPORTS_DIR)/5_route_repeaters_drc.rpt -verbose 0
+
+  foreach entry [long_clock_nets] {
+    lassign $entry net driver length
+    utl::warn FLW 972 [format "%s still routed over %.0f um after the repeaters" [$net getName] $length]
+  }
+}
