@@ -331,7 +331,7 @@ signoff: $(foreach level,$(LEVELS),$(level)-eco) $(daejeon_attn_SIGNOFF_VIEWS)
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k sim-checks sta-checks || status=1; \
+	$(MAKE) --no-print-directory -j4 -k sim-checks sta-checks || status=1; \
 	exit $$status
 
 # floorplan and scan targets of the placed design
