@@ -52,7 +52,7 @@ if {[llength [info procs ::at_mean_arrival]]} {
     }
   }
 }
-utl::info FLW 964 "[dict size $::held] cells on the clock paths of the port budgets' origins kept"
+utl::info FLW 968 "[dict size $::held] cells on the clock paths of the port budgets' origins kept"
 
 set block [ord::get_db_block]
 set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
@@ -195,7 +195,7 @@ for {set round 1} {$round <= 8 && $setup < $setup_margin} {incr round} {
     set swaps [revert_on_hold_paths $swaps $hold_floor]
     if {[llength $swaps] == $before} break
     lassign [slacks] new_setup new_hold
-    utl::info FLW 963 [format "round %d: %d swaps taken back for hold; setup %.1f ps, hold %.1f ps" \
+    utl::info FLW 967 [format "round %d: %d swaps taken back for hold; setup %.1f ps, hold %.1f ps" \
       $round [expr {($before - [llength $swaps]) / 2}] $new_setup $new_hold]
   }
   if {$new_setup > $setup && $new_hold >= $hold_floor} {
@@ -269,7 +269,7 @@ foreach leaf $leaves {
     $leaf swapMaster $master
   }
 }
-utl::info FLW 965 [format "%d of %d capture leaves clocked later; setup %.1f ps, total %.1f ps, hold %.1f ps" \
+utl::info FLW 969 [format "%d of %d capture leaves clocked later; setup %.1f ps, total %.1f ps, hold %.1f ps" \
   $delayed [llength $leaves] $setup $total $hold]
 
 lassign [slacks] setup hold

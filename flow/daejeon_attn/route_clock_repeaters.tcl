@@ -29,7 +29,7 @@ proc long_clock_nets {} {
 }
 
 set long_nets [long_clock_nets]
-utl::info FLW 970 "[llength $long_nets] clock nets routed over [format %.0f $::repeater_length] um"
+utl::info FLW 980 "[llength $long_nets] clock nets routed over [format %.0f $::repeater_length] um"
 
 if {[llength $long_nets]} {
   set block [ord::get_db_block]
@@ -75,7 +75,7 @@ if {[llength $long_nets]} {
       set y [expr {($driver_y + $sum_y / [llength $iterms]) / 2.0 / $unit}]
       insert_buffer -buffer_cell $::repeater_cell -load_pins $pins \
         -location [list $x $y] -buffer_name clkrepeat -net_name clkrepeat_net
-      utl::info FLW 971 [format "%s (%.0f um): %s repeater at (%.1f, %.1f) for %d loads" \
+      utl::info FLW 981 [format "%s (%.0f um): %s repeater at (%.1f, %.1f) for %d loads" \
         [$net getName] $length $side $x $y [llength $iterms]]
     }
   }
@@ -89,6 +89,6 @@ if {[llength $long_nets]} {
 
   foreach entry [long_clock_nets] {
     lassign $entry net driver length
-    utl::warn FLW 972 [format "%s still routed over %.0f um after the repeaters" [$net getName] $length]
+    utl::warn FLW 982 [format "%s still routed over %.0f um after the repeaters" [$net getName] $length]
   }
 }
