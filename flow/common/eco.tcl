@@ -239,8 +239,9 @@ proc leaf_driver {pin} {
   return ""
 }
 
+# total_negative_slack gives user units already
 proc total_setup {} {
-  sta::time_sta_ui [total_negative_slack -max]
+  total_negative_slack -max
 }
 
 set leaves {}
