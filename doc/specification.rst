@@ -748,8 +748,18 @@ limit 35.45 ps), against 12.1 ps in r06c. The SRAMs are clocked 48 ps (SS)
 and 44 ps (FF) ahead of the spine registers. The spine registers spread from
 404 to 525 ps at SS on extracted wires, against 486 to 522 ps in the estimate
 that built the tree: routes round the crowded band under the west wall draw
-out some leaves, and the RoPE's stage-1 and stage-2 registers end 79 ps apart,
-which is what the top's worst remaining setup miss comes from.
+out some leaves, and the RoPE's stage-1 and stage-2 registers end 79 ps apart.
+The timing ECO takes up that skew by swapping cells on the late side to SLVT
+and clocking the capture leaves of the last few endpoints one flavour slower.
+
+Two gated branches were routed round the band in full: the sequencer's popped
+gate (482 um of wire to leaves 220 um apart) and the RoPE's stage-8 gate
+(423 um). Their far leaves saw up to 328 ps of slew at FF, against the 320 ps
+limit. On the routed layout, every tree net with more than 380 um of wire
+therefore gets one repeater on each side of its driver, halfway to that
+side's leaves, and only those nets are routed again. Both sides gain the same
+buffer, so the branch stays balanced. On r09 the next longest tree net had 324 um
+and 98 ps of slew.
 
 Inside the tile, ``clk`` enters in the control group of the south edge. A
 strong root buffer stands in the row above the pin and drives seven first
