@@ -367,14 +367,15 @@ full pass.
      - The tile registers stood about 120 ps behind the spine registers at
        SS, which failed flat timing on every port path (−99 ps setup), and
        the in_* port paths lost their OCV on a 422 ps tree (−2.8 ps).
-     - fixed in part
+     - fixed
      - The tile's tree is 156 ps deep at SS instead of 254, and the top's
        trunk lines the tile registers up with the spine registers (6 ps
-       apart at SS). The port paths meet at the top, and flat every port
-       path but ``in_tready`` (−7.3 ps, not diagnosed) meets. The top's own
-       register tree is still the builder's, and its routed skew leaves the
-       RoPE's setup open (``signoff/pending``).
-     - runs r07 and r08; ``make sta-flat``
+       apart at SS). The port paths meet at the top, and flat timing of the
+       top with its tiles, now in sign-off's timer, meets on every path.
+       The top's own register tree is still the builder's. Its routed skew
+       is taken up by the timing ECO, and its two longest gated branches get
+       repeaters on the routed layout.
+     - runs r07, r08 and r11; ``make sta-flat``
    * - D11
      - The pending list gave the top's derived width as 477.20 um, the
        specification 477.14 um; the locked outline is 477.144 × 298.35 um.

@@ -12,10 +12,11 @@ to its ports with the views below. The ports and registers are specified in
 
 Every figure below comes from the layouts at the frozen outline and names
 the run that measured it. The tile's own figures are from run r07b. The
-top's are from run r09, which rebuilt both levels and ran ``make signoff``
-from a clean checkout of commit 574c7ac. The tile that r09 built has the same
-final DEF as r07b. The top is not yet signed off, and what is open is listed
-at the end.
+top's are from run r11, which rebuilt both levels and ran ``make signoff``
+from a clean checkout of commit 7c94d5e, and where both levels ended SIGNOFF
+PASS. The tile that r11 built has the same final DEF as r07b. Outline and
+pins are those of run r09, which has the same floorplan and pin placement as
+r11. What remains open is listed at the end.
 
 Outline and pins
 ================
@@ -98,33 +99,33 @@ of every port budget, and sign-off's clocks check measures it.
      - run
    * - ``clk`` to the spine registers, sign-off's mean arrival (the
        reference)
-     - 434.5
-     - 268.2
-     - r09
+     - 434.4
+     - 268.1
+     - r11
    * - ``clk`` to the spine registers (22,600), own clock check
-     - 436 (404 to 525)
-     - 267 (253 to 357)
-     - r09
+     - 436 (407 to 496)
+     - 267 (253 to 315)
+     - r11
    * - ``clk`` to the tile clock pins (16)
      - 285 (278 to 295)
      - 178 (172 to 185)
-     - r09
+     - r11
    * - ``clk`` to the tile registers, the pins' arrival plus the tile's own
        mean arrival (157 and 101 ps)
      - 442
      - 279
-     - r09
+     - r11
    * - ``clk`` to the SRAM clock pins (17)
-     - 387 (367 to 420)
+     - 388 (367 to 420)
      - 224 (205 to 247)
-     - r09
+     - r11
    * - ``pclk`` to its registers (89), sign-off's mean arrival
      - 155.1
      - 88.1
-     - r09
+     - r11
 
 The spread is given in brackets. Every ``clk`` port register lies within
-25.2 ps of the mean arrival at SS and 13.1 ps at FF (r09, limit 35.45 ps),
+25.1 ps of the mean arrival at SS and 13.0 ps at FF (r11, limit 35.45 ps),
 and every ``pclk`` port register within 5.1 ps.
 
 The chip's tree must treat the ``clk`` pin as a sink whose own insertion is
@@ -197,10 +198,11 @@ outside is 0 ps on every port.
 
 The inside figure is the period less the outside figure and the 21 ps of
 setup uncertainty. Inputs are timed with a BUFx2 driver and outputs with a
-10 fF load. At sign-off of r09 every port path meets its budget. The worst
-output setup is +46.7 ps at SS (``in_tready``), and the worst hold of the
-whole block, +2.5 ps at FF, is an input port path (``in_tuser``). Timed flat
-with the tiles, the ``in_tready`` path reads −7.3 ps (see "Open items").
+10 fF load. At sign-off of r11 every port path meets its budget. The worst
+input setup is +1.1 ps at SS (``in_tvalid``), the worst output setup +47.7 ps
+at SS (``in_tready``), and the worst hold of the whole block, +4.7 ps at FF,
+is an input port path (``in_tdata[52]``). Timed flat with the tiles, every
+port path meets as well.
 
 Scan and test
 =============
@@ -209,7 +211,7 @@ The block has eight scan chains, ``scan_in[c]`` to ``scan_out[c]``. Chain c
 runs through the top's own flops near tile column c and then through the four
 chains of tiles 2c and 2c+1, with a lockup latch at every change of clock
 tree. Chain 7 ends in the ``pclk`` flops behind one more lockup latch. In
-run r09 the chains held 12,413 to 14,348 flops each, and the scan shift
+run r11 the chains held 12,413 to 14,348 flops each, and the scan shift
 simulation passed through all eight.
 
 In the shift mode both clocks run at 100 MHz (10 ns), ``pclk`` in phase with
@@ -248,14 +250,14 @@ errs high.
      - 0.35% VDD and VSS (2.47 mV)
      - r07b
    * - static IR drop, top
-     - 1.63% VDD, 1.93% VSS (13.5 mV on VSS)
-     - r09
+     - 1.62% VDD, 1.93% VSS (13.5 mV on VSS)
+     - r11
    * - power of the workload run, one tile
      - 8.54 mW, of which 1.74 mW in the clock
      - r07b
    * - power of the workload run, top
      - 219.7 mW, of which 190.7 mW in the tiles and SRAMs
-     - r09
+     - r11
 
 Power and drop are taken at TT, where the supply is 0.7 V. The tiles'
 Liberty views carry no power, so the top's analysis counts each tile with the
@@ -304,19 +306,13 @@ No run recorded so far has timed the top's views at the frozen outline with
 Open items
 ==========
 
-* The top is not signed off. Run r09 ended SIGNOFF OPEN with 27 checks
-  passed. Setup at SS misses on two endpoints. The RoPE's
-  ``u_rope.s1_stream`` to ``u_rope.s2_cos`` misses by 5.5 ps, because the
-  routed tree clocks the stage-1 register 79 ps after the stage-2 registers
-  that it feeds. ``u_score_tree.sum`` to ``u_softmax.round_up`` misses by
-  3.1 ps.
-* One gated clock branch of the sequencer has a slew of 327 ps at FF against
-  320 ps (r09).
-* Timed flat with all sixteen tiles on sign-off's parasitics (r09), setup at
-  SS misses by 16.0 ps inside the top (``u_csr.ctrl_abort`` to
-  ``u_kv_store.value_fill``), by 9.3 ps on the softmax path above and by
-  7.3 ps on the ``in_tready`` output, which sign-off's timing reads as met.
-  Every path across a tile edge meets setup and hold.
+* Both levels end SIGNOFF PASS (r11). The top's setup margin is thin: after
+  the lockup latches, which borrow, the worst endpoints at SS are
+  ``u_rope.s2_cos[0][13]`` and ``u_ingress.pin_valid`` at +1.1 ps. Any
+  change of the layout must be signed off again.
+* Before its timing ECO the routed top reads setup −37.7 ps and hold −1.1 ps
+  by the flow's own extraction. The ECO on sign-off's parasitics is part of
+  ``make``, and the views are written after it.
 * The SRAMs have a typical timing view only. Every corner times them with
   it, derated by 10%, and their power in the IR analysis is the specified
   figure above, not a measured one.

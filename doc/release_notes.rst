@@ -6,13 +6,11 @@ Release 1.0 is the first hand-off of Daejeon-ATTN, the causal attention
 engine for one KV head group, as one hardened block ``daejeon_attn`` on
 ASAP7 for 709 ps at SS. Both levels are built at the outline frozen for RTL
 freeze, the tile at 53.730 × 91.800 um and the top at 477.144 × 298.35 um.
-The release is a draft until the top is signed off. Every figure below comes
-from the layouts at that outline, the tile's from run r07b and the top's
-from the release run r09. Run r09 rebuilt both levels and ran ``make
-signoff`` from a clean checkout of commit 574c7ac, and the tile it built has
-the same final DEF as r07b. In the same clone ``signoff run --release``
-passed on the tile (28 checks) and failed on the top, whose two open items
-(slack and electrical) the release bars do not allow.
+Every figure below comes from the layouts at that outline, the tile's from
+run r07b and the top's from the release run r11. Run r11 rebuilt both levels
+and ran ``make signoff`` from a clean checkout of commit 7c94d5e, and the
+tile it built has the same final DEF as r07b. Both levels ended SIGNOFF PASS,
+and every one of the project's own checks passed.
 
 Contents
 ========
@@ -55,24 +53,24 @@ Equivalence of each final netlist to the RTL is run by ``make equivalence``.
      - SIGNOFF PASS, 27 checks passed (``record`` writes the figures
        instead of comparing them)
      - +30.7 ps, +10.7 ps
-     - r09
+     - r11
    * - ``daejeon_attn``
-     - SIGNOFF OPEN, 27 checks passed, ``slack`` and ``electrical`` open
-     - −5.5 ps on 2 endpoints, +2.5 ps
-     - r09
+     - SIGNOFF PASS, 28 checks passed (``record`` as above)
+     - 0.0 ps on the lockup latches, which borrow, +1.1 ps past them;
+       +4.7 ps
+     - r11
 
-The two open checks of the top are listed in the open items below. Every
-other check of the sign-off command that applies passed in r09, and so did
-the project's scan shift and reset simulations and its checks of the
-register-file ports, area, clocks and outline. Flat timing of the top failed
-(see "Open items").
+In r11 the project's scan shift and reset simulations passed, as did flat
+timing of the top with its sixteen tiles (setup at SS 0.0 ps on the lockup
+latches and +1.1 ps past them, hold at FF +7.1 ps, shift mode met) and its
+checks of the register-file ports, area, clocks and outline.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - tile (r07b)
-     - top (r09)
+     - top (r11)
    * - die, um
      - 53.730 × 91.800
      - 477.144 × 298.35
@@ -81,10 +79,10 @@ register-file ports, area, clocks and outline. Flat timing of the top failed
      - 62.9%
    * - mean clock arrival after ``clk``, SS / FF, ps
      - 155.6 / 100.4
-     - 434.5 / 268.2
+     - 434.4 / 268.1
    * - port registers from the mean, SS / FF, ps (limit 35.45)
      - 15.6 / 12.1
-     - 25.2 / 13.1
+     - 25.1 / 13.0
    * - clock slew at the register pins at TT, ps (limit 60)
      - 33.3
      - 53.9
@@ -101,7 +99,7 @@ register-file ports, area, clocks and outline. Flat timing of the top failed
 The tiles' Liberty views carry no power, so the top's power and IR analysis
 counts each tile with the 8.54 mW of its own sign-off run.
 
-The register-file ports of the tile, timed by ``make sta-ports`` in run r09
+The register-file ports of the tile, timed by ``make sta-ports`` in run r11
 on sign-off's parasitics of the tile in the functional mode, meet setup at SS
 and hold at FF:
 
@@ -134,34 +132,14 @@ of the tile edges (``make sta-edges``) at the frozen outline.
 Open items
 ==========
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure (r09)
-     - cause
-   * - top setup at SS, RoPE
-     - −5.5 ps, ``u_rope.s1_stream`` to ``u_rope.s2_cos``
-     - the routed tree clocks the RoPE's stage-1 register 79 ps after the
-       stage-2 registers that it feeds, and the timing ECO's swaps to SLVT
-       take the miss from −29.2 ps to this
-   * - top setup at SS, softmax
-     - −3.1 ps, ``u_score_tree.sum`` to ``u_softmax.round_up``
-     - not diagnosed
-   * - clock slew at FF
-     - 327 ps against 320 ps on three leaf inputs
-     - one BUFx24 of the sequencer's popped gate branch drives leaves from
-       71 to 292 um along the crowded band. Only a buffer on the wire would
-       mend it, and a buffer pass on long clock wires after the tree broke
-       the tile alignment (setup −159 ps).
-   * - flat timing of the top
-     - setup at SS −16.0 ps on ``u_csr.ctrl_abort`` to
-       ``u_kv_store.value_fill``, −9.3 ps on the softmax path above and
-       −7.3 ps on the ``in_tready`` output, TNS −44.3 ps
-     - not diagnosed. Sign-off's timing reads the ``u_csr`` and ``in_tready``
-       paths as met. Every path across a tile edge meets, with setup at SS
-       of +83.1 ps into the tiles and 0.0 ps out of them (both through the
-       scan lockup latches) and hold at FF of +24.3 and +16.2 ps.
+* The top's setup margin at SS is +1.1 ps past the lockup latches
+  (``u_rope.s2_cos[0][13]`` and ``u_ingress.pin_valid``), so any change of
+  the layout must be signed off again.
+* Before its timing ECO the routed top reads setup −37.7 ps and hold −1.1 ps
+  by the flow's own extraction (``signoff/pending``, for CI's flow check).
+  The ECO on sign-off's parasitics is part of ``make``.
+* The top's register tree is still the tree builder's, 7 to 10 levels and
+  434 ps deep at SS. A hand-built trunk for the spine leaves was not built.
 
 Known limits of the models
 ==========================

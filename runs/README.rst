@@ -200,6 +200,40 @@ decided something.
      - 0
      - 15,436
      - 90,467 with taps
+   * - r10
+     - b6348e5
+     - daejeon_attn
+     - make signoff from a clean checkout: every check met, SIGNOFF FAIL only
+       on two pending rows with nothing left under them
+     - 0.0 (+1.1 past the lockup latches)
+     - 0
+     - +4.7 at FF
+     - 3,334 tracks
+     - 0
+     - 15,438
+     - 90,471 with taps
+   * - r11
+     - 7c94d5e
+     - attn_tile
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - +30.7
+     - 0
+     - +10.7 at FF
+     - 6 tracks
+     - 0
+     - 3,237
+     - 17,103
+   * - r11
+     - 7c94d5e
+     - daejeon_attn
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - 0.0 (+1.1 past the lockup latches)
+     - 0
+     - +4.7 at FF
+     - 3,334 tracks
+     - 0
+     - 15,438
+     - 90,471 with taps
 
 Records:
 
@@ -214,3 +248,4 @@ Records:
 * `r07_tile_frozen_outline.rst`: the tile at its frozen outline, its lower pin-edge strip and its shallower clock tree, signed off whole.
 * `r08_top_frozen_outline.rst`: the top at its frozen outline, the three floorplans and the clock changes tried, and the timing ECO.
 * `r09_release_signoff.rst`: make signoff from a clean checkout for release 1.0, with the register-file ports.
+* `r10_top_closure.rst`: the top closed at its frozen outline, with repeaters on the routed tree, the revised ECO and flat timing in sign-off's timer (runs r10 and r11).
