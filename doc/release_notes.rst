@@ -10,7 +10,9 @@ Every figure below comes from the layouts at that outline, the tile's from
 run r07b and the top's from the release run r11. Run r11 rebuilt both levels
 and ran ``make signoff`` from a clean checkout of commit 7c94d5e, and the
 tile it built has the same final DEF as r07b. Both levels ended SIGNOFF PASS,
-and every one of the project's own checks passed.
+and every one of the project's own checks passed. In the same clone
+``signoff run --release`` passed on the tile (28 checks) and on the top
+(30 checks), and ``make handoff`` wrote the views.
 
 Contents
 ========

@@ -136,6 +136,16 @@ off::
 Its figures were written to ``signoff.csv``, so its ``record`` check compared
 nothing. The table below is r10's, and r11 gave the same.
 
+In the same clone ``signoff run --release``, whose bars let nothing stay open
+and which compares the figures with ``signoff.csv``, passed on both levels::
+
+  SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS daejeon_attn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make ci-flow`` and ``make equivalence`` (EQUIVALENT for both final
+netlists) passed there too, and ``make handoff`` wrote the views of both
+levels.
+
 .. list-table::
    :header-rows: 1
 
