@@ -57,7 +57,7 @@ Equivalence of each final netlist to the RTL is run by ``make equivalence``.
      - +30.7 ps, +10.7 ps
      - r11
    * - ``daejeon_attn``
-     - SIGNOFF PASS, 28 checks passed (``record`` as above)
+     - SIGNOFF PASS, 29 checks passed (``record`` as above)
      - 0.0 ps on the lockup latches, which borrow, +1.1 ps past them;
        +4.7 ps
      - r11

@@ -115,11 +115,11 @@ which fell by 79 ps at SS. Each figure is the first entry of its table
      - 114.1 / 149.7
 
 The flow's own check of the final layout reads setup +17.7 ps at SS and hold
-+9.5 ps at FF. The picture ``attn_tile_routed.png`` shows the routed cells by
-column slice without fill, and the clock buffers and gates in dark blue along
-the channels and the strip. It was drawn by ``scripts/layout_picture.py
-build/attn_tile/results/6_final.def runs/attn_tile_routed.png --columns
---no-fill --clock --width 300``.
++9.5 ps at FF. The picture of this run, drawn at the outline of the time (58.752 × 100.44
+um), is no longer kept. ``attn_tile_routed.png`` now shows the released tile
+at the frozen outline (see the r07 record), drawn the same way by
+``scripts/layout_picture.py build/attn_tile/eco/results/6_final.def
+runs/attn_tile_routed.png --columns --no-fill --clock --width 300``.
 
 Not checked
 -----------
