@@ -15,7 +15,7 @@ PNR_CTS_ARGS = -repair_clock_nets -max_skew $(or $(PNR_CTS_SKEW_$(1)),40) -may_s
 # Its skew bound is tighter, since its clock is deep and logic paths such as
 # the RoPE products have little slack to give to skew.
 PNR_CTS_SKEW_daejeon_attn := 25
-PNR_CTS_ARGS_daejeon_attn := -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
+PNR_CTS_ARGS_daejeon_attn := -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -apply_ndr full
 # The tile's tree takes SLVT buffers from BUFx6f up: with laypnr's default
 # choice (RVT, down to BUFx2) its registers clocked 235 ps after the pin at SS
 # by sign-off, with these and the tile's hooks 156 ps. A -root_buf puts the
