@@ -685,81 +685,92 @@ two sides of a tile edge are aligned. Each SRAM clock passes through a clock
 gate inside its wrapper and arrives about 60 ps before the spine registers
 (see the SRAM stage below).
 
-In the layout the register tree is built first, with the tile and SRAM clock
-pins off it. An entry buffer above the ``clk`` pin then drives both the
-register tree and an H-tree of its own over the eight tile columns (root, two
-halves, four column pairs, and one buffer beside each tile pin). Each SRAM
-gate takes its clock from the tree net whose arrival clocks its SRAM about
-60 ps ahead of the registers. The tile registers are then lined up with the
-spine registers at SS: the tile pins' arrival plus the tile's insertion from
-its view is compared with the registers' mean, and whichever side is early is
-delayed one buffer at a time at its root. Estimated wires read the top's
-trees about 16% slower than extraction, so the view's insertion is scaled by
-1.16 in that comparison. With the tile of r07 this takes one buffer at the
-register root.
+Top clock distribution
+----------------------
 
-The top's own register tree is still the tree builder's, 7 to 10 buffers
-deep, because the builder balances the 318 gated branches only when it builds
-the whole tree. Leaves of 32 registers in place of 16 made it deeper, and a
-shorter trunk without the pin buffers made the tile pins later and uneven
-(run r08). On the routed top of r08, timed on extracted wires, the clocks
-arrive as follows after the ``clk`` pin. The tile registers are the tile pins'
-arrival plus the tile's insertion from its view; r06c is the last run of the
-larger outline, with the tile of r05.
+The top's own registers are clocked through a buffered H-tree along the spine
+to four regional taps, with the tree builder used only below the taps. The
+spine is a line 475 um long and 112.59 um high, so the H-tree is a binary
+tree on that line:
 
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - pins
-     - r06c SS, ps
-     - r06c FF, ps
-     - r08 SS, ps
-     - r08 FF, ps
-   * - spine registers (mean)
-     - 22,600
-     - 422
-     - 260
-     - 436
-     - 267
-   * - tile clock pins
-     - 16
-     - 286
-     - 176
-     - 285
-     - 178
-   * - tile registers (mean, flat)
-     - 16 × 5,205
-     - 540
-     - 308
-     - 442
-     - 279
-   * - SRAM clock pins
-     - 17
-     - 369
-     - 213
-     - 387
-     - 224
+   * - level
+     - cells
+     - where
+     - drives
+   * - port wire
+     - the source's driver
+     - from the ``clk`` pin up the center channel, about 94 um
+     - spine root and tile trunk entry
+   * - spine root
+     - BUFx24
+     - spine's south edge above the pin
+     - two legs
+   * - leg repeaters
+     - 2 × BUFx24
+     - halfway to each half, mid-height
+     - one half each
+   * - halves
+     - 2 × BUFx24
+     - x = W/4 and 3W/4 (about 120 and 358 um), mid-height
+     - two taps each
+   * - taps
+     - 4 × BUFx24
+     - middle of each quarter (about 60, 179, 298 and 417 um), mid-height
+     - the builder's tree of that quarter
 
-The tile registers now stand 6 ps (SS) and 12 ps (FF) behind the spine
-registers, against 118 and 48 ps before. The port registers stay within
-25.2 ps of the mean arrival at every corner (sign-off's clocks check of r08a,
-limit 35.45 ps), against 12.1 ps in r06c. The SRAMs are clocked 48 ps (SS)
-and 44 ps (FF) ahead of the spine registers. The spine registers spread from
-404 to 525 ps at SS on extracted wires, against 486 to 522 ps in the estimate
-that built the tree: routes round the crowded band under the west wall draw
-out some leaves, and the RoPE's stage-1 and stage-2 registers end 79 ps apart.
-The timing ECO takes up that skew by swapping cells on the late side to SLVT
-and clocking the capture leaves of the last few endpoints one flavour slower.
+Mid-height lies inside the walls, so the halves and taps stand in the pin
+channel or band nearest to their place, and their legs run over the SRAMs on
+M6 and M7, where only M6 is horizontal. Every net above the leaves carries
+the builder's double-spacing rule (CTS_NDR_0), the hand-placed ones included.
+Every clk sink goes to the tap of the quarter it stands in. The quarters
+follow the data flow: tap 0 clocks the ingress flops, the RoPE and the seed
+SRAM's gate at the west end with group 0's bands, tap 1 group 1 and the CSR,
+tap 2 the score tree, the softmax and group 2, and tap 3 group 3 and the
+egress output registers at the east end.
 
-Two gated branches were routed round the band in full: the sequencer's popped
-gate (482 um of wire to leaves 220 um apart) and the RoPE's stage-8 gate
-(423 um). Their far leaves saw up to 328 ps of slew at FF, against the 320 ps
-limit. On the routed layout, every tree net with more than 380 um of wire
-therefore gets one repeater on each side of its driver, halfway to that
-side's leaves, and only those nets are routed again. Both sides gain the same
-buffer, so the branch stays balanced. On r09 the next longest tree net had 324 um
-and 98 ps of slew.
+Below the taps the builder builds the tree from the ``clk`` source through the
+kept spine cells, with BUFx12f and BUFx16f, leaves of up to 16 registers and a
+60 ps slew aim. It sees each of the 318 clock gates as a sink and balances the
+gate's own branch against the rest of the tree, which it does only when it
+builds the whole clock at once. The 2,876 ungated flops and the lockup latches
+hang on it directly. It leaves the leaves nearest a tap early (up to 120 ps in
+the estimate on a few hundred registers), so a trim step follows: every clock
+net whose registers start more than 45 ps ahead of the latest register gets a
+BUFx2 ahead of its driver, one a pass, until none does. That window is the
+spread we build for.
+
+The tile pins keep their own H-tree over the eight columns (root, two
+halves, four column pairs and a BUFx12f beside each pin), fed by an entry
+buffer beside the spine root on the port net. Each SRAM gate takes its clock
+through a BUFx4f from the builder's net whose arrival puts the SRAM clock
+60 ps ahead of the spine registers' mean. The tile registers are then lined
+up with the spine registers at SS: the tile pins' arrival plus the tile's
+insertion from its view, scaled by 1.16 because estimated wires read the
+top's trees that much slower than extraction, is compared with the spine
+registers' mean. The early side gets BUFx12f delay cells ahead of its own
+root, one at a time, and a cell that overshoots by more than it closed is
+taken out again. The delay goes ahead of the spine root rather than behind
+it, so that the root keeps driving the legs.
+
+We expect the following at SS, in the estimate that builds the tree. The
+source's driver brings the edge to the spine root in about 60 ps. Each leg
+costs about 45 ps per segment and the half to tap about 55 ps, so the taps
+see the edge at about 200 ps. The builder's quarter trees take the deepest
+gated branches (the egress chain and skid gates, 340 to 712 registers, about
+120 ps behind the gate) to about 330 ps more, and the trim brings the rest to
+within 45 ps of them. That gives 495 to 545 ps, a mean near 515 ps, which
+extraction reads as about 445 ps with a spread near 40 ps. At FF every delay
+is about 0.61 of its SS value (r11: 267 against 436 ps), so about 270 ps with
+a spread near 25 ps. The depth is set by the gated branches, not by the
+trunk, so the spine tree buys the spread and the straight legs rather than a
+lower insertion. The tile pins need the spine mean less the tile's 151 ps at
+SS, about 295 ps extracted, and the trunk gives that within the 8 ps step.
+
+Tile clock
+----------
 
 Inside the tile, ``clk`` enters in the control group of the south edge. A
 strong root buffer stands in the row above the pin and drives seven first
@@ -786,6 +797,9 @@ registers arrive as follows after the ``clk`` pin:
      - 100.4
      - 88.1 to 110.6
      - 12.1 at most
+
+APB clock
+---------
 
 ``pclk`` clocks only the APB side of ``attn_csr``. The crossing between
 ``pclk`` and ``clk`` is a four-phase request and acknowledge handshake through

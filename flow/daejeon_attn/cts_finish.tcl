@@ -1,5 +1,5 @@
-# Top clock tree: tile trunk, SRAM taps and root delay, scan chains by clock
-# leaf, then timing repair
+# Top clock tree: leaf trim, tile trunk, SRAM taps and root delay, scan chains
+# by clock leaf, then timing repair
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(LEVEL_DIR)/cts_trunk.tcl

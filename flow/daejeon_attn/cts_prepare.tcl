@@ -4,7 +4,8 @@ source $::env(COMMON_DIR)/cts_setup.tcl
 # The tree builder balances the tiles by their views and puts the SRAMs on one
 # macro tree, clocked far from the spine registers. Both kinds of clock pin
 # come off while the register tree is built: the tiles get their own trunk and
-# the SRAMs go back on their gates in cts_trunk.tcl.
+# the SRAMs go back on their gates in cts_trunk.tcl. The register tree's upper
+# levels are the spine's H-tree (cts_spine.tcl).
 set block [ord::get_db_block]
 set ::sram_clock_nets {}
 set tile_count 0
@@ -20,3 +21,5 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 utl::info FLW 941 "$tile_count tile and [dict size $::sram_clock_nets] SRAM clock pins taken off the clock nets"
+
+source $::env(LEVEL_DIR)/cts_spine.tcl

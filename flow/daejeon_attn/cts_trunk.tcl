@@ -1,10 +1,12 @@
-# Top clock trunk, after the register tree is built
+# Top clock after the tree builder: leaf trim, tile trunk, SRAM taps, alignment
 #
-# The tiles' clock pins and the SRAM clocks were kept off the tree builder
-# (cts_prepare.tcl). Here the tile pins get a trunk of their own from the clk
-# port, the earlier of the register tree and the trunk is delayed at its root
-# until the tile registers line up with the spine registers, and each SRAM gate is moved to the tree net that
-# clocks its SRAM about 60 ps ahead of the spine registers.
+# The builder has built the register tree below the spine's taps
+# (cts_spine.tcl), with the tile and SRAM clock pins off (cts_prepare.tcl).
+# Here the leaves that the builder left early get delay cells, the tile pins
+# get a trunk of their own from the spine's root, each SRAM gate moves to the
+# tree net that clocks its SRAM about 60 ps ahead of the spine registers, and
+# the earlier of the register tree and the tile trunk is delayed at the root
+# until the tile registers line up with the spine registers.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,6 +15,7 @@ set branch_buffer BUFx16f_ASAP7_75t_L
 set pin_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx12f_ASAP7_75t_L
 set tap_buffer BUFx4f_ASAP7_75t_L
+set trim_buffer BUFx2_ASAP7_75t_L
 set sram_lead 60.0
 
 proc clock_buffer {name master_name x y input_net} {
@@ -60,7 +63,6 @@ proc tile_insertion {lib_file} {
   expr {([lindex $found 0] + [lindex $found 1]) / 2.0}
 }
 
-set clock_port_net [$block findNet clk]
 set register_pins [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {
   if {[get_property [$pin instance] is_macro]} continue
   set pin
@@ -85,6 +87,131 @@ if {[llength $columns] != 8} {
   error "expected 8 tile columns, found [llength $columns]"
 }
 
+# Leaf trim. The builder balances the clock gates' branches to about 70 ps in
+# the estimate but leaves a few hundred registers near the taps up to 120 ps
+# early. Every clock net whose registers start more than the window ahead of
+# the latest register gets a delay cell ahead of its driver, one a pass,
+# until none does.
+set trim_window 45.0
+set trim_count 0
+
+# Port budgets count from the clock's mean arrival, so the registers at the
+# stream ports are also held to within a few ps below the mean. The APB
+# ports are on pclk.
+set port_window 10.0
+set ::port_registers {}
+proc is_repeater {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    switch [$mterm getIoType] {
+      INPUT { incr inputs }
+      OUTPUT { incr outputs }
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc signal_iterm {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getIoType] eq $direction} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# first registers behind an input port and ahead of an output port, past repeaters
+proc port_register {inst} {
+  if {[[$inst getMaster] isSequential]} {
+    dict set ::port_registers "[$inst getName]/CLK" 1
+  }
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  if {[regexp {^(in_t(data|user|last|valid)|out_tready)} $name]} {
+    set queue [list $net]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+          lappend queue [[signal_iterm $inst OUTPUT] getNet]
+        } else {
+          port_register $inst
+        }
+      }
+    }
+  } elseif {[regexp {^(in_tready|out_t(data|user|last|valid))} $name]} {
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+      set driver [[[signal_iterm [$driver getInst] INPUT] getNet] getFirstOutput]
+    }
+    if {$driver ne "NULL"} {
+      port_register [$driver getInst]
+    }
+  }
+}
+set port_registers $::port_registers
+
+proc register_groups {register_pins} {
+  set groups {}
+  foreach pin $register_pins {
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+  }
+  return $groups
+}
+set port_nets {}
+foreach pin $register_pins {
+  if {[dict exists $port_registers "[[[sta::sta_to_db_pin $pin] getInst] getName]/CLK"]} {
+    dict set port_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+utl::info FLW 955 "[dict size $port_registers] port registers on [dict size $port_nets] clock nets"
+for {set pass 1} {$pass <= 8} {incr pass} {
+  estimate_parasitics -placement
+  set groups [register_groups $register_pins]
+  set latest -1e9
+  dict for {net_name arrivals} $groups {
+    set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
+  }
+  set mean [mean_arrival $register_pins]
+  set trimmed 0
+  dict for {net_name arrivals} $groups {
+    set floor [expr {$latest - $trim_window}]
+    if {[dict exists $port_nets $net_name]} {
+      set floor [expr {max($floor, $mean - $port_window)}]
+    }
+    if {[tcl::mathfunc::min {*}$arrivals] >= $floor} continue
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "leaf trim: no net $net_name in the database"
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match clkspine_* [$driver getName]]} continue
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set input_net [$input getNet]
+    lassign [pin_center $input] x y
+    $input disconnect
+    $input connect [clock_buffer clktrim_$trim_count $trim_buffer $x $y $input_net]
+    incr trim_count
+    incr trimmed
+  }
+  utl::info FLW 952 [format "leaf trim pass %d: %d clock nets delayed, latest register %.1f ps" $pass $trimmed $latest]
+  if {$trimmed == 0} break
+}
+
 # H-tree over the eight columns: root, two halves, four column pairs, then one
 # small buffer beside each tile pin in the spine's edge band
 set pair_x {}
@@ -94,24 +221,16 @@ foreach {left right} $columns {
 set half_x [list [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2}] [expr {([lindex $pair_x 2] + [lindex $pair_x 3]) / 2}]]
 set root_x [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2}]
 
-# entry buffer at the spine's edge above the clk pin, driving the register tree
-# and the trunk
-set register_root {}
-foreach iterm [$clock_port_net getITerms] {
-  if {[string match clkbuf_* [[$iterm getInst] getName]]} {
-    lappend register_root $iterm
-  }
-}
-if {[llength $register_root] != 1} {
-  error "expected one register tree root on the clk port net, found [llength $register_root]"
-}
-set register_root [lindex $register_root 0]
-set clock_port [$block findBTerm clk]
-lassign [pin_center $register_root] register_root_x register_root_y
-set entry_x [expr {[[$clock_port getBBox] xCenter] / double($dbu)}]
-$register_root disconnect
-set entry_net [clock_buffer clktrunk_entry $trunk_buffer $entry_x [expr {$spine_bottom + 3.0}] $clock_port_net]
-$register_root connect $entry_net
+# The clk port net drives the spine's root and, beside it, the tile trunk's
+# entry. Delay for alignment goes ahead of either, so that the root keeps
+# driving the spine's long legs itself.
+unset_dont_touch [get_nets {clk clkspine_*}]
+unset_dont_touch [get_cells clkspine_*]
+set clock_port_net [$block findNet clk]
+set spine_root [$block findInst clkspine_root]
+lassign [pin_center [$spine_root findITerm A]] spine_root_x spine_root_y
+set register_roots [list [$spine_root findITerm A]]
+set entry_net [clock_buffer clktrunk_entry $trunk_buffer [expr {$spine_root_x + 3.0}] $spine_root_y $clock_port_net]
 
 set root_net [clock_buffer clktrunk_root $trunk_buffer $root_x $spine_middle $entry_net]
 set half_nets {}
@@ -139,7 +258,7 @@ set ::tree_sinks {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getName] eq "clk"} continue
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match clkbuf_*_clk [[$iterm getInst] getName]]} {
+    if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
       lappend ::tree_sinks $iterm
     }
   }
@@ -196,7 +315,7 @@ foreach sram_pin $sram_pins {
   lappend sram_taps [list $sram_pin [$block findInst clktrunk_sram_$tap_count] $wanted $gate_x $gate_y]
   incr tap_count
 }
-foreach pass {1 2} {
+foreach pass {1 2 3 4} {
   estimate_parasitics -placement
   set register_arrival [mean_arrival $register_pins]
   set moved 0
@@ -233,28 +352,62 @@ set tile_delay [expr {$estimate_scale * [tile_insertion $::env(TILE_VIEWS)/attn_
 proc tile_gap {tile_pin_names register_pins tile_delay} {
   expr {[mean_arrival [get_pins $tile_pin_names]] + $tile_delay - [mean_arrival $register_pins]}
 }
-set register_chain $entry_net
+set register_chain $clock_port_net
 set trunk_chain $entry_net
 set register_delays 0
 set trunk_delays 0
 set step 8.0
 set gap [tile_gap $tile_pin_names $register_pins $tile_delay]
+utl::info FLW 954 [format "tile registers %+.1f ps from the spine registers before alignment" $gap]
+set trunk_input [[$block findInst clktrunk_root] findITerm A]
+
+# One side only, one buffer at a time; a buffer that overshoots by more than
+# the gap it closed is taken out again.
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+set delay_side [expr {$gap > 0 ? "register" : "trunk"}]
 while {abs($gap) > $step && $register_delays + $trunk_delays < 16} {
-  if {$gap > 0} {
-    $register_root disconnect
-    set register_chain [clock_buffer clktrunk_delay_$register_delays $delay_buffer $register_root_x $register_root_y $register_chain]
-    $register_root connect $register_chain
+  if {$delay_side eq "register"} {
+    set previous $register_chain
+    set register_chain [clock_buffer clktrunk_delay_$register_delays $delay_buffer [expr {$spine_root_x - 3.0}] $spine_root_y $register_chain]
+    move_loads $register_roots $register_chain
+    set delay_loads $register_roots
+    set delay_name clktrunk_delay_$register_delays
     incr register_delays
   } else {
-    set trunk_input [[$block findInst clktrunk_root] findITerm A]
-    $trunk_input disconnect
+    set previous $trunk_chain
     set trunk_chain [clock_buffer clktrunk_trunk_delay_$trunk_delays $delay_buffer $root_x [expr {$spine_middle - 2.0}] $trunk_chain]
-    $trunk_input connect $trunk_chain
+    move_loads [list $trunk_input] $trunk_chain
+    set delay_loads [list $trunk_input]
+    set delay_name clktrunk_trunk_delay_$trunk_delays
     incr trunk_delays
   }
   estimate_parasitics -placement
-  set gap [tile_gap $tile_pin_names $register_pins $tile_delay]
+  set new_gap [tile_gap $tile_pin_names $register_pins $tile_delay]
+  if {$new_gap * $gap < 0 && abs($new_gap) > abs($gap)} {
+    move_loads $delay_loads $previous
+    set inst [$block findInst $delay_name]
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$delay_side eq "register"} {
+      set register_chain $previous
+      incr register_delays -1
+    } else {
+      set trunk_chain $previous
+      incr trunk_delays -1
+    }
+    estimate_parasitics -placement
+    break
+  }
+  set gap $new_gap
+  if {$gap * ($delay_side eq "register" ? 1 : -1) < 0} break
 }
+set gap [tile_gap $tile_pin_names $register_pins $tile_delay]
 utl::info FLW 945 [format "%d delay buffers at the register tree root, %d at the trunk root; tile registers %+.1f ps from the spine registers" \
   $register_delays $trunk_delays $gap]
 
@@ -273,11 +426,30 @@ foreach pin $tile_inputs {
 }
 utl::info FLW 944 [format "worst hold into the tiles %.1f ps" $tile_hold]
 
-# Repair would size or remove buffers placed by hand, so the trunk, its taps
-# and its nets are kept as they are.
-set trunk_cells [get_cells clktrunk_*]
+# Repair would size or remove buffers placed by hand, so the spine tree, the
+# trunk, their taps and trims and their nets are kept as they are.
+set trunk_cells [get_cells {clkspine_* clktrunk_* clktrim_*}]
+set_dont_touch [get_nets clk]
+set trunk_nets [get_nets -of_objects [get_pins -of_objects $trunk_cells -filter "direction == output"]]
 set_dont_touch $trunk_cells
-set_dont_touch [get_nets -of_objects [get_pins -of_objects $trunk_cells -filter "direction == output"]]
+set_dont_touch $trunk_nets
+
+# The hand-placed nets take the builder's wider spacing rule, as its own upper
+# levels do, except those that drive registers.
+set ruled 0
+foreach net $trunk_nets {
+  set drives_registers 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property [get_property $pin instance] is_sequential] && ![get_property [get_property $pin instance] is_macro]} {
+      set drives_registers 1
+      break
+    }
+  }
+  if {$drives_registers} continue
+  assign_ndr -ndr CTS_NDR_0 -net [get_full_name $net]
+  incr ruled
+}
+utl::info FLW 953 "$ruled hand-placed clock nets take the rule CTS_NDR_0"
 
 # arrival of each group at the slow corner
 proc group_line {label pins} {

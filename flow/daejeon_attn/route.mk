@@ -10,6 +10,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # the level's hold margin.
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
+# The routed tree is evened out on extracted wires ahead of the repair, which
+# then pads the hold paths that it shortened.
+export ROUTE_BALANCE_TCL = $(LEVEL_DIR)/route_clock_balance.tcl
+
 # Tree nets routed round the crowded band then get repeaters, with only their
 # own nets routed again.
 export ROUTE_FINISH_TCL = $(LEVEL_DIR)/route_clock_repeaters.tcl
