@@ -1273,8 +1273,10 @@ regions of the full spine height: the west end for the ingress flops, the
 seed SRAM and the RoPE, the center for the score tree and the softmax, and
 the east end for the egress output registers. A wall stands under its two
 column pairs, offset by less than a tile. Tile-to-spine wiring crosses the
-SRAMs on M5 to M7. APB, clock, reset and scan pins sit on the south edge near
-the center and reach the spine on M7 over the south tiles.
+SRAMs on M5 to M7. APB, clock, reset and scan pins sit on the south edge in
+the channel between tile columns 3 and 4, on M5 and M7, with ``clk`` at the
+die's middle. A pin behind a south tile could leave the edge only through
+the 1.08 um below the tile.
 
 The outline was fixed at RTL freeze from the routed areas of the first full
 pass, whose top stood in a 509.76 × 318.60 um die with the groups spread
@@ -1314,7 +1316,20 @@ the RoPE's clock gates and much of its logic outside the fence and placed
 with setup at −87.6 ps, against 0.0 ps unfenced. Moving both walls 10 um east
 and the SRAMs one 2.16 um step north, to widen the RoPE region and the south
 band, lengthened the RoPE's paths to −228 ps after routing. The first
-arrangement is kept.
+arrangement was kept then.
+
+Its overflow came from the RoPE. The RoPE (about 4,900 um² of cells) did not
+fit the 29 um west region, and the 64 step words that its recurrence
+multiplies by sit in the APB registers, which the placer kept near the APB
+pins at the center. The recurrence and the state registers therefore spread
+through the bands and pin channels of the west wall, and the step words and
+the state crossed it. The walls now stand as far east as the egress output
+stages allow, which leaves 14 um at the east end and 62 um for the RoPE. The
+RoPE, the APB registers and the ingress, each with the logic that feeds only
+them, are held in the west region while the cells spread, and are then free
+for repair, legalization and the clock tree, so that their buffers stand
+beside their loads. The softmax then settles at the center without a region
+of its own, and the first stages of the score tree stay beside their tiles.
 
 Tile
 ----

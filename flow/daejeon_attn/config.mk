@@ -31,7 +31,7 @@ export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_H = M4 M6
-export IO_PLACER_V = M7
+export IO_PLACER_V = M5 M7
 
 # macros, placed by script and locked
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl

@@ -75,13 +75,15 @@ set group_width [expr {4 * $sram_width + 2 * $pin_channel}]
 # Only M6 crosses an SRAM from west to east, so the SRAMs are packed into two
 # walls of two groups each, and the logic gets three open regions of the full
 # spine height: the RoPE at the west end, the score tree and softmax at the
-# center, and the egress output registers at the east end. Each wall stands
-# under its column pairs, offset by less than a tile.
+# center, and the egress output registers at the east end. The RoPE, the APB
+# registers and the ingress take about 5,300 um2, so the walls stand as far
+# east as the egress output stages allow, and the west wall is offset by 51 um
+# from its column pairs, still less than a tile.
 set center_width 27.0
-set die_middle [expr {($core_left + $core_right) / 2}]
+set east_width 14.0
 set wall_starts [list \
-  [expr {$die_middle - $center_width / 2 - 2 * $group_width}] \
-  [expr {$die_middle + $center_width / 2}]]
+  [expr {$core_right - $east_width - 4 * $group_width - $center_width}] \
+  [expr {$core_right - $east_width - 2 * $group_width}]]
 
 # SRAM pins lie on M4 tracks only where the macro's edge does: 2.16 um is a
 # multiple of both the row height and the M4 pitch.
@@ -116,3 +118,11 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
+
+# The RoPE multiplies by the 64 step words of the APB registers. Placed freely,
+# the step words stay near the APB pins and draw the RoPE's recurrence across
+# the west wall, so the RoPE, the APB registers and the ingress are placed in
+# the west region.
+source $::env(LEVEL_DIR)/floorplan_regions.tcl
+make_region $block rope [list $core_left $spine_bottom [expr {[lindex $wall_starts 0] - 1.0}] $spine_top] \
+  {u_rope.* u_csr.* u_ingress.*}

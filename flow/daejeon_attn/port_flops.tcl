@@ -7,6 +7,15 @@
 # inward. Detailed placement then moves them and their neighbours to legal
 # sites.
 set block [ord::get_db_block]
+
+# The placement regions hold only while the cells spread. Repair, legalization
+# and the clock tree then put their buffers beside the loads, inside or out.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
