@@ -222,17 +222,16 @@ set half_x [list [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2}] [expr {(
 set root_x [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2}]
 
 # The clk port net drives the spine's root and, beside it, the tile trunk's
-# entry. Delay for alignment goes ahead of either, so that the root keeps
-# driving the spine's long legs itself.
+# root. Delay for alignment goes ahead of either, so that each root keeps
+# driving its own long legs.
 unset_dont_touch [get_nets {clk clkspine_*}]
 unset_dont_touch [get_cells clkspine_*]
 set clock_port_net [$block findNet clk]
 set spine_root [$block findInst clkspine_root]
 lassign [pin_center [$spine_root findITerm A]] spine_root_x spine_root_y
 set register_roots [list [$spine_root findITerm A]]
-set entry_net [clock_buffer clktrunk_entry $trunk_buffer [expr {$spine_root_x + 3.0}] $spine_root_y $clock_port_net]
-
-set root_net [clock_buffer clktrunk_root $trunk_buffer $root_x $spine_middle $entry_net]
+set trunk_root_x [expr {$spine_root_x + 3.0}]
+set root_net [clock_buffer clktrunk_root $trunk_buffer $trunk_root_x $spine_root_y $clock_port_net]
 set half_nets {}
 foreach x $half_x index {0 1} {
   lappend half_nets [clock_buffer clktrunk_half_$index $trunk_buffer $x $spine_middle $root_net]
@@ -289,15 +288,26 @@ estimate_parasitics -placement
 
 # A first pass assumes 20 ps in the tap buffer and its wire; later passes
 # correct each SRAM by the error measured.
+# Only tree nets within reach of the gate are taken: a far one left a tap net
+# of over 380 um and its gate past the slew limit.
+set ::tap_reach 60.0
 proc best_tree_sink {wanted gate_x gate_y} {
   set best {}
+  set nearest {}
   foreach iterm $::tree_sinks {
     lassign [pin_center $iterm] x y
     set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    set cost [expr {abs([arrival "[[$iterm getInst] getName]/A"] - $wanted) + 0.2 * $distance}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $iterm $x $y]
+    }
+    if {$distance > $::tap_reach} continue
+    set cost [expr {abs([arrival "[[$iterm getInst] getName]/A"] - $wanted) + 0.5 * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $iterm $x $y]
     }
+  }
+  if {$best eq ""} {
+    return $nearest
   }
   return $best
 }
@@ -353,7 +363,7 @@ proc tile_gap {tile_pin_names register_pins tile_delay} {
   expr {[mean_arrival [get_pins $tile_pin_names]] + $tile_delay - [mean_arrival $register_pins]}
 }
 set register_chain $clock_port_net
-set trunk_chain $entry_net
+set trunk_chain $clock_port_net
 set register_delays 0
 set trunk_delays 0
 set step 8.0
@@ -380,7 +390,7 @@ while {abs($gap) > $step && $register_delays + $trunk_delays < 16} {
     incr register_delays
   } else {
     set previous $trunk_chain
-    set trunk_chain [clock_buffer clktrunk_trunk_delay_$trunk_delays $delay_buffer $root_x [expr {$spine_middle - 2.0}] $trunk_chain]
+    set trunk_chain [clock_buffer clktrunk_trunk_delay_$trunk_delays $delay_buffer [expr {$trunk_root_x + 3.0}] $spine_root_y $trunk_chain]
     move_loads [list $trunk_input] $trunk_chain
     set delay_loads [list $trunk_input]
     set delay_name clktrunk_trunk_delay_$trunk_delays

@@ -9,7 +9,9 @@
 # gets a delay cell ahead of its driver, legalized beside it, and only the
 # nets that changed are routed again.
 set ::balance_late_margin 20.0
+set ::balance_fast_late_margin 14.0
 set ::balance_window 48.0
+set ::balance_sram_lead 40.0
 set ::balance_cell BUFx2_ASAP7_75t_L
 
 set block [ord::get_db_block]
@@ -28,19 +30,35 @@ proc balance_registers {} {
 proc balance_groups {pins} {
   set groups {}
   foreach pin $pins {
-    dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] \
+      [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
   }
   return $groups
 }
 
+# Slow-corner late and fast-corner early arrivals, the two ends that the
+# session's two corners give for one pin
 proc balance_report {label pins} {
   set arrivals [lsort -real [lmap pin $pins { get_property $pin arrival_max_rise }]]
   set fast [lsort -real [lmap pin $pins { get_property $pin arrival_min_rise }]]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  utl::info FLW 985 [format "%s: registers %.1f to %.1f ps at the slow corner (late), mean %.1f; %.1f to %.1f at the fast corner (early); worst hold %.1f ps" $label \
-    [lindex $arrivals 0] [lindex $arrivals end] $mean [lindex $fast 0] [lindex $fast end] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  set ::balance_fast_mean [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}]
+  set leads [lmap pin [balance_srams] { expr {$mean - [get_property $pin arrival_max_rise]} }]
+  utl::info FLW 985 [format "%s: registers %.1f to %.1f ps at the slow corner (late), mean %.1f; %.1f to %.1f at the fast corner (early); SRAMs %.1f to %.1f ps ahead; worst hold %.1f ps" $label \
+    [lindex $arrivals 0] [lindex $arrivals end] $mean [lindex $fast 0] [lindex $fast end] \
+    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   set ::balance_latest [lindex $arrivals end]
   return $mean
+}
+
+proc balance_srams {} {
+  set pins {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
 
 proc fast_clock_twin {master} {
@@ -131,12 +149,35 @@ proc speed_up {driver mean} {
 for {set round 1} {$round <= 3} {incr round} {
   set swapped 0
   dict for {net_name arrivals} [balance_groups $pins] {
-    if {[tcl::mathfunc::max {*}$arrivals] <= $mean + $::balance_late_margin} continue
+    set slow_latest [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 0 }]]
+    set fast_latest [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 1 }]]
+    if {$slow_latest <= $mean + $::balance_late_margin
+        && $fast_latest <= $::balance_fast_mean + $::balance_fast_late_margin} continue
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
       error "clock balance: no net $net_name in the database"
     }
     incr swapped [speed_up [[$net getFirstOutput] getInst] $mean]
+  }
+
+  # SRAMs whose clock comes too close to the registers: the gate in the
+  # wrapper, then its tap
+  foreach pin [balance_srams] {
+    if {$mean - [get_property $pin arrival_max_rise] >= $::balance_sram_lead} continue
+    set cell [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    foreach step {gate tap} {
+      set twin [fast_clock_twin [$cell getMaster]]
+      if {$twin ne ""} {
+        set kept [$cell isDoNotTouch]
+        $cell setDoNotTouch 0
+        $cell swapMaster $twin
+        $cell setDoNotTouch $kept
+        incr swapped
+        break
+      }
+      set cell [clock_parent $cell]
+      if {$cell eq "" || [string match clkspine_* [$cell getName]]} break
+    }
   }
   set mean [balance_report "round $round, $swapped clock cells to SLVT" $pins]
   if {$swapped == 0} break
@@ -149,7 +190,9 @@ set count 0
 for {set round 1} {$round <= 2} {incr round} {
   set delayed {}
   dict for {net_name arrivals} [balance_groups $pins] {
-    if {[tcl::mathfunc::min {*}$arrivals] >= $::balance_latest - $::balance_window} continue
+    set slow_earliest [tcl::mathfunc::min {*}[lmap entry $arrivals { lindex $entry 0 }]]
+    set fast_latest [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 1 }]]
+    if {$slow_earliest >= $::balance_latest - $::balance_window || $fast_latest > $::balance_fast_mean} continue
     lappend delayed [[[$block findNet $net_name] getFirstOutput] getInst]
   }
 

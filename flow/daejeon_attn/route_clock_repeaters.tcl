@@ -59,6 +59,7 @@ if {[llength $long_nets]} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    $net setDoNotTouch 0
     lappend changed $net
     dict for {side iterms} $sides {
       if {![llength $iterms]} continue
