@@ -212,33 +212,30 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   if {$trimmed == 0} break
 }
 
-# H-tree over the eight columns: root, two halves, four column pairs, then one
-# small buffer beside each tile pin in the spine's edge band
+# Tile pins hang on the spine tree: each half drives, beside its two taps, one
+# buffer for each of its two column pairs, which drives a small buffer beside
+# each of the pair's four pins in the spine's edge bands. A tile edge then
+# shares its clock path down to the half with the spine registers across it.
+unset_dont_touch [get_nets {clk clkspine_*}]
+unset_dont_touch [get_cells clkspine_*]
 set pair_x {}
 foreach {left right} $columns {
   lappend pair_x [expr {($left + $right) / 2}]
 }
-set half_x [list [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2}] [expr {([lindex $pair_x 2] + [lindex $pair_x 3]) / 2}]]
-set root_x [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2}]
-
-# The clk port net drives the spine's root and, beside it, the tile trunk's
-# root. Delay for alignment goes ahead of either, so that each root keeps
-# driving its own long legs.
-unset_dont_touch [get_nets {clk clkspine_*}]
-unset_dont_touch [get_cells clkspine_*]
-set clock_port_net [$block findNet clk]
-set spine_root [$block findInst clkspine_root]
-lassign [pin_center [$spine_root findITerm A]] spine_root_x spine_root_y
-set register_roots [list [$spine_root findITerm A]]
-set trunk_root_x [expr {$spine_root_x + 3.0}]
-set root_net [clock_buffer clktrunk_root $trunk_buffer $trunk_root_x $spine_root_y $clock_port_net]
 set half_nets {}
-foreach x $half_x index {0 1} {
-  lappend half_nets [clock_buffer clktrunk_half_$index $trunk_buffer $x $spine_middle $root_net]
+set tap_inputs {}
+foreach half {0 1} {
+  set half_net [[[$block findInst clkspine_half_$half] findITerm Y] getNet]
+  lappend half_nets $half_net
+  lappend tap_inputs [lmap quarter [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+    [$block findInst clkspine_tap_$quarter] findITerm A
+  }]
 }
+set pair_inputs {}
 set pair_nets {}
-foreach x $pair_x index {0 1 2 3} {
-  lappend pair_nets [clock_buffer clktrunk_pair_$index $branch_buffer $x $spine_middle [lindex $half_nets [expr {$index / 2}]]]
+foreach x $pair_x pair {0 1 2 3} {
+  lappend pair_nets [clock_buffer clktrunk_pair_$pair $branch_buffer $x $spine_middle [lindex $half_nets [expr {$pair / 2}]]]
+  lappend pair_inputs [list [[$block findInst clktrunk_pair_$pair] findITerm A]]
 }
 foreach iterm $tile_pins {
   lassign [pin_center $iterm] x y
@@ -247,7 +244,7 @@ foreach iterm $tile_pins {
   set name clktrunk_tile_[string map {\\ {} [ _ ] {} . _} [[$iterm getInst] getName]]
   $iterm connect [clock_buffer $name $pin_buffer $x [expr {$y + $offset}] [lindex $pair_nets [expr {$column / 2}]]]
 }
-utl::info FLW 943 "[llength $tile_pins] tile clock pins on the trunk"
+utl::info FLW 943 "[llength $tile_pins] tile clock pins on the spine's halves"
 
 # SRAM clocks back on their gates. Each gate then takes its clock from a tree
 # net that clocks its SRAM the lead ahead of the spine registers, through a
@@ -301,7 +298,7 @@ proc best_tree_sink {wanted gate_x gate_y} {
       set nearest [list $distance $iterm $x $y]
     }
     if {$distance > $::tap_reach} continue
-    set cost [expr {abs([arrival "[[$iterm getInst] getName]/A"] - $wanted) + 0.5 * $distance}]
+    set cost [expr {abs([arrival "[[$iterm getInst] getName]/A"] - $wanted) + 0.2 * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $iterm $x $y]
     }
@@ -351,7 +348,7 @@ estimate_parasitics -placement
 
 # Tile registers line up with the spine registers at the slow corner: the
 # tile pins' arrival plus the tile's own insertion, from its view, meets the
-# registers' mean. Whichever side is early gets delay buffers at its root.
+# registers' mean. Whichever side is early gets delay buffers below the halves.
 # Estimated wires read both top trees about 16% slower than extraction does
 # (r06c: 490 against 422 ps at the registers, 330 against 286 at the tile
 # pins), while the view's insertion is extracted, so it is scaled up by as
@@ -362,53 +359,59 @@ set tile_delay [expr {$estimate_scale * [tile_insertion $::env(TILE_VIEWS)/attn_
 proc tile_gap {tile_pin_names register_pins tile_delay} {
   expr {[mean_arrival [get_pins $tile_pin_names]] + $tile_delay - [mean_arrival $register_pins]}
 }
-set register_chain $clock_port_net
-set trunk_chain $clock_port_net
 set register_delays 0
 set trunk_delays 0
 set step 8.0
 set gap [tile_gap $tile_pin_names $register_pins $tile_delay]
 utl::info FLW 954 [format "tile registers %+.1f ps from the spine registers before alignment" $gap]
-set trunk_input [[$block findInst clktrunk_root] findITerm A]
 
-# One side only, one buffer at a time; a buffer that overshoots by more than
-# the gap it closed is taken out again.
+# The delay goes in on one side only, one buffer a time on every branch: ahead
+# of each half's two taps when the registers are early, ahead of each column
+# pair's buffer when the tiles are. A step that overshoots by more than the
+# gap it closed is taken out again.
 proc move_loads {loads net} {
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
   }
 }
+set register_heads $tap_inputs
+set trunk_heads $pair_inputs
 set delay_side [expr {$gap > 0 ? "register" : "trunk"}]
-while {abs($gap) > $step && $register_delays + $trunk_delays < 16} {
+while {abs($gap) > $step && $register_delays + $trunk_delays < 8} {
+  set added {}
+  set heads [expr {$delay_side eq "register" ? $register_heads : $trunk_heads}]
+  foreach loads $heads branch [lsort -integer [lrange {0 1 2 3} 0 [expr {[llength $heads] - 1}]]] {
+    if {$delay_side eq "register"} {
+      set name clktrunk_delay_${branch}_$register_delays
+    } else {
+      set name clktrunk_trunk_delay_${branch}_$trunk_delays
+    }
+    set input_net [[lindex $loads 0] getNet]
+    lassign [pin_center [lindex $loads 0]] x y
+    set delayed [clock_buffer $name $delay_buffer $x $y $input_net]
+    move_loads $loads $delayed
+    lappend added [list $name $input_net $loads]
+  }
   if {$delay_side eq "register"} {
-    set previous $register_chain
-    set register_chain [clock_buffer clktrunk_delay_$register_delays $delay_buffer [expr {$spine_root_x - 3.0}] $spine_root_y $register_chain]
-    move_loads $register_roots $register_chain
-    set delay_loads $register_roots
-    set delay_name clktrunk_delay_$register_delays
     incr register_delays
   } else {
-    set previous $trunk_chain
-    set trunk_chain [clock_buffer clktrunk_trunk_delay_$trunk_delays $delay_buffer [expr {$trunk_root_x + 3.0}] $spine_root_y $trunk_chain]
-    move_loads [list $trunk_input] $trunk_chain
-    set delay_loads [list $trunk_input]
-    set delay_name clktrunk_trunk_delay_$trunk_delays
     incr trunk_delays
   }
   estimate_parasitics -placement
   set new_gap [tile_gap $tile_pin_names $register_pins $tile_delay]
   if {$new_gap * $gap < 0 && abs($new_gap) > abs($gap)} {
-    move_loads $delay_loads $previous
-    set inst [$block findInst $delay_name]
-    set net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+    foreach entry $added {
+      lassign $entry name input_net loads
+      set inst [$block findInst $name]
+      set net [[$inst findITerm Y] getNet]
+      move_loads $loads $input_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
     if {$delay_side eq "register"} {
-      set register_chain $previous
       incr register_delays -1
     } else {
-      set trunk_chain $previous
       incr trunk_delays -1
     }
     estimate_parasitics -placement
@@ -418,7 +421,7 @@ while {abs($gap) > $step && $register_delays + $trunk_delays < 16} {
   if {$gap * ($delay_side eq "register" ? 1 : -1) < 0} break
 }
 set gap [tile_gap $tile_pin_names $register_pins $tile_delay]
-utl::info FLW 945 [format "%d delay buffers at the register tree root, %d at the trunk root; tile registers %+.1f ps from the spine registers" \
+utl::info FLW 945 [format "%d delay buffers ahead of each half's taps, %d ahead of each column pair; tile registers %+.1f ps from the spine registers" \
   $register_delays $trunk_delays $gap]
 
 # hold into the tiles, for the log; repair mends what is short
