@@ -383,6 +383,89 @@ full pass.
      - Both now give the locked figure, and the top is built at it.
      - sign-off goal ``die_area_um2`` of run r08
 
+Findings on the top clock distribution
+======================================
+
+The top's clock distribution of release 1.1 (*Daejeon-ATTN specification*,
+section "Top clock distribution") was worked through against the
+requirements and the specification alone, case by case: tile alignment, SRAM
+lead, port registers against the mean, scan shift and hold at FF. The rows
+below are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - C1
+     - The trim leaves a 45 ps window in the estimate (about 39 ps
+       extracted), which the stage budget does not carry: a path from a late
+       gated register to a leaf trimmed to the early edge keeps 499 ps after
+       derating against 530 planned. At FF the same pair reversed leaves
+       0.5 ps of a flop's 45 ps clock-to-output for hold.
+     - high
+     - The RTL is frozen, so the budget is not restated; the spread is
+       narrowed instead. After detailed routing the balance step evens the
+       tree out on extracted wires (late leaves take SLVT twins, early ones a
+       delay cell), and the repair on extracted wires that follows pads the
+       hold paths. Setup and hold at both corners are left to sign-off.
+     - CLOCK_RUNS_C1
+   * - C2
+     - The SRAM lead shrinks at FF to about 0.6 of its SS value, 37 ps,
+       where the specification's hold line used the SS figure (47 ps of
+       margin). With the launch register's offset and OCV on the SRAM clock
+       path the margin is about 6 ps, and negative if the lead is set in the
+       estimate (52 ps extracted at SS).
+     - medium
+     - The SRAM stage now gives the lead at both corners. The balance step
+       speeds up the gate and tap of any SRAM whose clock leads the
+       registers by less than 40 ps on extracted wires, and hold into the
+       SRAMs is judged by sign-off at FF, where the repair pads what is
+       short.
+     - CLOCK_RUNS_C2
+   * - C3
+     - The trim holds registers only against the latest one, while sign-off
+       checks port registers against the mean (35.45 ps). The ``in_`` flops
+       are ungated leaves that the trim stops at the latest less 45 ps, which
+       puts them about 32 ps early.
+     - medium
+     - The first registers behind the stream inputs and ahead of the stream
+       outputs (429) are held to within 10 ps below the mean in the trim.
+     - CLOCK_RUNS_C3
+   * - C4
+     - The tile is aligned at SS only, with the FF offset taken from a
+       uniform 0.61 factor that the tile's own figures contradict (0.645 for
+       its insertion). At FF the tile mean can land up to 10 ps after the
+       spine mean.
+     - medium
+     - The offset is measured after extraction at both corners by the
+       project's clock check and the flat timing, and the tile pins now hang
+       on the spine's halves, so that a tile edge shares its clock path with
+       the spine registers across it down to the half.
+     - CLOCK_RUNS_C4
+   * - C5
+     - The derived figures did not add up: taps at 200 ps and branches
+       330 ps below them give 530 ps, and a 45 ps trim gives 485 to 530 ps,
+       not the 495 to 545 ps stated.
+     - low
+     - The specification now derives one range and gives the measured
+       figures beside it.
+     - CLOCK_RUNS_C5
+   * - C6
+     - Sinks went to the tap of their quarter, which put the boundary at
+       237.5 um inside the center region of the frozen floorplan, splitting
+       the score tree's and the softmax's four-cycle loops across the spine
+       root with about 20 ps of OCV.
+     - low
+     - A center region between the walls that straddles the middle
+       boundary goes whole to tap 2. With the walls moved east for the RoPE
+       the center region lies wholly in quarter 2.
+     - ``FLW-0951`` in the tree log of every run
+
 Concurrent requests and their cases
 ===================================
 

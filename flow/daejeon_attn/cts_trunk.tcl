@@ -95,72 +95,15 @@ if {[llength $columns] != 8} {
 set trim_window 45.0
 set trim_count 0
 
-# Port budgets count from the clock's mean arrival, so the registers at the
-# stream ports are also held to within a few ps below the mean. The APB
-# ports are on pclk.
+# Port budgets count from the clock's mean arrival. The registers ahead of the
+# stream outputs are held to within a few ps below the mean. Those behind the
+# stream inputs are left up to 30 ps ahead of it, because their hold counts
+# from the mean with no delay outside (r12d: 4 ps behind the mean, hold at FF
+# -8 ps). The APB ports are on pclk.
 set port_window 10.0
-set ::port_registers {}
-proc is_repeater {inst} {
-  set master [$inst getMaster]
-  if {[$master isSequential]} {
-    return 0
-  }
-  set inputs 0
-  set outputs 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} continue
-    switch [$mterm getIoType] {
-      INPUT { incr inputs }
-      OUTPUT { incr outputs }
-    }
-  }
-  return [expr {$inputs == 1 && $outputs == 1}]
-}
-
-proc signal_iterm {inst direction} {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getIoType] eq $direction} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# first registers behind an input port and ahead of an output port, past repeaters
-proc port_register {inst} {
-  if {[[$inst getMaster] isSequential]} {
-    dict set ::port_registers "[$inst getName]/CLK" 1
-  }
-}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  if {[regexp {^(in_t(data|user|last|valid)|out_tready)} $name]} {
-    set queue [list $net]
-    while {[llength $queue]} {
-      set queue [lassign $queue net]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_repeater $inst]} {
-          lappend queue [[signal_iterm $inst OUTPUT] getNet]
-        } else {
-          port_register $inst
-        }
-      }
-    }
-  } elseif {[regexp {^(in_tready|out_t(data|user|last|valid))} $name]} {
-    set driver [$net getFirstOutput]
-    while {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
-      set driver [[[signal_iterm [$driver getInst] INPUT] getNet] getFirstOutput]
-    }
-    if {$driver ne "NULL"} {
-      port_register [$driver getInst]
-    }
-  }
-}
-set port_registers $::port_registers
+set input_window 30.0
+source $::env(LEVEL_DIR)/port_registers.tcl
+set port_registers [stream_port_registers [ord::get_db_block]]
 
 proc register_groups {register_pins} {
   set groups {}
@@ -171,8 +114,9 @@ proc register_groups {register_pins} {
 }
 set port_nets {}
 foreach pin $register_pins {
-  if {[dict exists $port_registers "[[[sta::sta_to_db_pin $pin] getInst] getName]/CLK"]} {
-    dict set port_nets [get_full_name [get_nets -of_objects $pin]] 1
+  set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+  if {[dict exists $port_registers $name]} {
+    dict set port_nets [get_full_name [get_nets -of_objects $pin]] [dict get $port_registers $name]
   }
 }
 utl::info FLW 955 "[dict size $port_registers] port registers on [dict size $port_nets] clock nets"
@@ -188,7 +132,11 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   dict for {net_name arrivals} $groups {
     set floor [expr {$latest - $trim_window}]
     if {[dict exists $port_nets $net_name]} {
-      set floor [expr {max($floor, $mean - $port_window)}]
+      if {[dict get $port_nets $net_name] eq "input"} {
+        set floor [expr {$mean - $input_window}]
+      } else {
+        set floor [expr {max($floor, $mean - $port_window)}]
+      }
     }
     if {[tcl::mathfunc::min {*}$arrivals] >= $floor} continue
     set net [$block findNet $net_name]
@@ -211,6 +159,21 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   utl::info FLW 952 [format "leaf trim pass %d: %d clock nets delayed, latest register %.1f ps" $pass $trimmed $latest]
   if {$trimmed == 0} break
 }
+proc report_port_registers {register_pins port_registers} {
+  foreach direction {input output} {
+    set arrivals {}
+    foreach pin $register_pins {
+      set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+      if {[dict exists $port_registers $name] && [dict get $port_registers $name] eq $direction} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    set mean [mean_arrival $register_pins]
+    utl::info FLW 956 [format "%s port registers %.1f to %.1f ps from the registers' mean" $direction \
+      [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+  }
+}
+report_port_registers $register_pins $port_registers
 
 # Tile pins hang on the spine tree: each half drives, beside its two taps, one
 # buffer for each of its two column pairs, which drives a small buffer beside
@@ -345,6 +308,52 @@ foreach pass {1 2 3 4} {
   utl::info FLW 950 "SRAM tap pass $pass: $moved taps moved"
 }
 estimate_parasitics -placement
+
+# The stream input registers' leaves that the builder left behind the mean
+# move up the tree: each leaf's driver takes its clock from a tree net within
+# reach that puts its registers about 12 ps ahead of the mean, and no net that
+# would put them much earlier, since sign-off holds port registers to 35 ps of
+# the mean.
+set input_lead 12.0
+foreach pass {1 2 3} {
+  set advanced 0
+  set register_mean [mean_arrival $register_pins]
+  dict for {net_name direction} $port_nets {
+    if {$direction ne "input"} continue
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "input registers: no net $net_name in the database"
+    }
+    set latest -1e9
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    if {$latest < $register_mean - $input_lead / 2} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match clkspine_* [$driver getName]]} continue
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set input_arrival [arrival "[$driver getName]/[[$input getMTerm] getName]"]
+    lassign [pin_center $input] x y
+    set wanted [expr {$input_arrival - ($latest - ($register_mean - $input_lead))}]
+    lassign [best_tree_sink $wanted $x $y] cost iterm sink_x sink_y
+    set sink_arrival [arrival "[[$iterm getInst] getName]/A"]
+    if {$sink_arrival > $input_arrival - 5.0 || $sink_arrival < $wanted - 6.0} continue
+    set old_net [$input getNet]
+    set kept [$old_net isDoNotTouch]
+    $old_net setDoNotTouch 0
+    $input disconnect
+    $old_net setDoNotTouch $kept
+    $input connect [$iterm getNet]
+    incr advanced
+  }
+  estimate_parasitics -placement
+  utl::info FLW 957 "pass $pass: $advanced leaves of the stream input registers moved up the tree"
+  if {$advanced == 0} break
+}
+report_port_registers $register_pins $port_registers
 
 # Tile registers line up with the spine registers at the slow corner: the
 # tile pins' arrival plus the tile's own insertion, from its view, meets the

@@ -1,17 +1,25 @@
 # Clock balance on the routed tree
 #
-# The tree was built and trimmed on estimated wires, which read single
-# leaves up to 30 ps apart from extraction, so the routed spine registers
-# spread wider than the estimate built them. Here, after detailed routing and
-# ahead of the repair on extracted wires, at the slow corner, a leaf whose registers end more than the late margin after the
-# mean takes the SLVT twin of its driver, which moves no cell and no wire. A
-# leaf whose registers start more than the window before the latest register
-# gets a delay cell ahead of its driver, legalized beside it, and only the
-# nets that changed are routed again.
+# The tree was built and trimmed on estimated wires, which read single leaves
+# up to 30 ps apart from extraction, so the routed spine registers spread
+# wider than the estimate built them. Here, after detailed routing and ahead
+# of the repair on extracted wires, a leaf whose registers end more than the
+# late margin after the mean at the slow corner takes the SLVT twin of its
+# driver, which moves no cell and no wire. The fast corner reads the
+# wire-heavy leaves later than the slow one does, so a leaf late there by its
+# own margin is taken too, and so is a leaf of the stream input registers
+# that is not ahead of the mean at the fast corner, since their input hold
+# counts from the mean. An SRAM whose clock leads the registers by less than
+# 40 ps gets the same for its gate and tap. Then a leaf whose registers start
+# more than the window before the latest register, are not late at the fast
+# corner and are no stream input registers, gets a delay cell ahead of its
+# driver, legalized beside it, and only the nets that changed are routed
+# again.
 set ::balance_late_margin 20.0
 set ::balance_fast_late_margin 14.0
 set ::balance_window 48.0
 set ::balance_sram_lead 40.0
+set ::balance_input_lead 3.0
 set ::balance_cell BUFx2_ASAP7_75t_L
 
 set block [ord::get_db_block]
@@ -81,6 +89,13 @@ proc balance_extract {} {
 }
 define_process_corner -ext_model_index 0 X
 set pins [balance_registers]
+source $::env(LEVEL_DIR)/port_registers.tcl
+set input_nets {}
+dict for {name direction} [stream_port_registers $block] {
+  if {$direction ne "input"} continue
+  set pin [[$block findInst $name] findITerm CLK]
+  dict set input_nets [[$pin getNet] getName] 1
+}
 balance_extract
 set mean [balance_report "before the balance" $pins]
 
@@ -151,12 +166,14 @@ for {set round 1} {$round <= 3} {incr round} {
   dict for {net_name arrivals} [balance_groups $pins] {
     set slow_latest [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 0 }]]
     set fast_latest [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 1 }]]
-    if {$slow_latest <= $mean + $::balance_late_margin
-        && $fast_latest <= $::balance_fast_mean + $::balance_fast_late_margin} continue
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
       error "clock balance: no net $net_name in the database"
     }
+    set input_late [expr {[dict exists $input_nets [$net getName]]
+                          && $fast_latest > $::balance_fast_mean - $::balance_input_lead}]
+    if {$slow_latest <= $mean + $::balance_late_margin && !$input_late
+        && $fast_latest <= $::balance_fast_mean + $::balance_fast_late_margin} continue
     incr swapped [speed_up [[$net getFirstOutput] getInst] $mean]
   }
 
@@ -193,6 +210,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set slow_earliest [tcl::mathfunc::min {*}[lmap entry $arrivals { lindex $entry 0 }]]
     set fast_latest [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 1 }]]
     if {$slow_earliest >= $::balance_latest - $::balance_window || $fast_latest > $::balance_fast_mean} continue
+    if {[dict exists $input_nets [[$block findNet $net_name] getName]]} continue
     lappend delayed [[[$block findNet $net_name] getFirstOutput] getInst]
   }
 
