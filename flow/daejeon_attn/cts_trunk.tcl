@@ -309,15 +309,57 @@ foreach pass {1 2 3 4} {
 }
 estimate_parasitics -placement
 
-# The stream input registers' leaves that the builder left behind the mean
-# move up the tree: each leaf's driver takes its clock from a tree net within
-# reach that puts its registers about 12 ps ahead of the mean, and no net that
-# would put them much earlier, since sign-off holds port registers to 35 ps of
-# the mean.
+# The stream input registers that the builder left behind the mean move up
+# the tree. What moves is the head of their branch: the clock gate above
+# their leaf where there is one, else the leaf's driver. It takes its clock
+# from a tree net within reach, in the same gated domain, that puts the
+# registers about 12 ps ahead of the mean, and from no net that would put them
+# much earlier, since sign-off holds port registers to 35 ps of the mean.
+proc clock_input {inst} {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# the clock gate that a clock net lies behind, or none
+proc gate_above {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [clock_input $inst]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc branch_head {net} {
+  set head [[$net getFirstOutput] getInst]
+  set up $head
+  while {![string match clkspine_* [$up getName]]} {
+    if {[string match ICG* [[$up getMaster] getName]]} {
+      return $up
+    }
+    set input [clock_input $up]
+    if {$input eq "NULL"} break
+    set up [[[$input getNet] getFirstOutput] getInst]
+  }
+  return $head
+}
+
 set input_lead 12.0
 foreach pass {1 2 3} {
   set advanced 0
   set register_mean [mean_arrival $register_pins]
+  set heads {}
   dict for {net_name direction} $port_nets {
     if {$direction ne "input"} continue
     set net [$block findNet $net_name]
@@ -328,29 +370,44 @@ foreach pass {1 2 3} {
     foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
       set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
-    if {$latest < $register_mean - $input_lead / 2} continue
-    set driver [[$net getFirstOutput] getInst]
-    if {[string match clkspine_* [$driver getName]]} continue
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm CLK]
+    set head [branch_head $net]
+    if {[string match clkspine_* [$head getName]]} continue
+    if {![dict exists $heads $head] || [dict get $heads $head] < $latest} {
+      dict set heads $head $latest
     }
-    set input_arrival [arrival "[$driver getName]/[[$input getMTerm] getName]"]
+  }
+  dict for {head latest} $heads {
+    if {$latest < $register_mean - $input_lead / 2} continue
+    set input [clock_input $head]
+    set domain [gate_above [$input getNet]]
+    set input_arrival [arrival "[$head getName]/[[$input getMTerm] getName]"]
     lassign [pin_center $input] x y
     set wanted [expr {$input_arrival - ($latest - ($register_mean - $input_lead))}]
-    lassign [best_tree_sink $wanted $x $y] cost iterm sink_x sink_y
-    set sink_arrival [arrival "[[$iterm getInst] getName]/A"]
-    if {$sink_arrival > $input_arrival - 5.0 || $sink_arrival < $wanted - 6.0} continue
+    set best {}
+    foreach iterm $::tree_sinks {
+      set sink_net [$iterm getNet]
+      if {[gate_above $sink_net] ne $domain} continue
+      lassign [pin_center $iterm] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance > $::tap_reach} continue
+      set sink_arrival [arrival "[[$iterm getInst] getName]/A"]
+      if {$sink_arrival > $input_arrival - 5.0 || $sink_arrival < $wanted - 6.0} continue
+      set cost [expr {abs($sink_arrival - $wanted) + 0.2 * $distance}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $sink_net]
+      }
+    }
+    if {$best eq ""} continue
     set old_net [$input getNet]
     set kept [$old_net isDoNotTouch]
     $old_net setDoNotTouch 0
     $input disconnect
     $old_net setDoNotTouch $kept
-    $input connect [$iterm getNet]
+    $input connect [lindex $best 1]
     incr advanced
   }
   estimate_parasitics -placement
-  utl::info FLW 957 "pass $pass: $advanced leaves of the stream input registers moved up the tree"
+  utl::info FLW 957 "pass $pass: $advanced branches of the stream input registers moved up the tree"
   if {$advanced == 0} break
 }
 report_port_registers $register_pins $port_registers
