@@ -17,18 +17,7 @@ set spine_root_buffer BUFx24_ASAP7_75t_L
 set spine_half_buffer BUFx24_ASAP7_75t_L
 set spine_tap_buffer BUFx24_ASAP7_75t_L
 
-proc spine_buffer {name master_name x y input_net} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  return $output
-}
+source $::env(LEVEL_DIR)/cts_cells.tcl
 
 # spine extent: above the south tile row, over the whole core width
 set core [$block getCoreArea]
@@ -59,16 +48,16 @@ foreach iterm [$clock_port_net getITerms] {
     lappend sinks $iterm
   }
 }
-set root_net [spine_buffer clkspine_root $spine_root_buffer $root_x [expr {$spine_bottom + 1.5}] $clock_port_net]
+set root_net [clock_buffer clkspine_root $spine_root_buffer $root_x [expr {$spine_bottom + 1.5}] $clock_port_net]
 set ::spine_taps {}
 foreach half {0 1} {
   set half_x [expr {$core_left + (2 * $half + 1) * $quarter_width}]
-  set leg_net [spine_buffer clkspine_leg_$half $spine_half_buffer [expr {($root_x + $half_x) / 2}] $spine_middle $root_net]
-  set half_net [spine_buffer clkspine_half_$half $spine_half_buffer $half_x $spine_middle $leg_net]
+  set leg_net [clock_buffer clkspine_leg_$half $spine_half_buffer [expr {($root_x + $half_x) / 2}] $spine_middle $root_net]
+  set half_net [clock_buffer clkspine_half_$half $spine_half_buffer $half_x $spine_middle $leg_net]
   foreach side {0 1} {
     set quarter [expr {2 * $half + $side}]
     set tap_x [expr {$core_left + ($quarter + 0.5) * $quarter_width}]
-    lappend ::spine_taps [spine_buffer clkspine_tap_$quarter $spine_tap_buffer $tap_x $spine_middle $half_net]
+    lappend ::spine_taps [clock_buffer clkspine_tap_$quarter $spine_tap_buffer $tap_x $spine_middle $half_net]
   }
 }
 

@@ -18,18 +18,7 @@ set tap_buffer BUFx4f_ASAP7_75t_L
 set trim_buffer BUFx2_ASAP7_75t_L
 set sram_lead 60.0
 
-proc clock_buffer {name master_name x y input_net} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  return $output
-}
+source $::env(LEVEL_DIR)/cts_cells.tcl
 
 proc pin_center {iterm} {
   set box [$iterm getBBox]

@@ -20,31 +20,7 @@ set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-proc is_repeater {inst} {
-  set master [$inst getMaster]
-  if {[$master isSequential]} {
-    return 0
-  }
-  set inputs 0
-  set outputs 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} continue
-    switch [$mterm getIoType] {
-      INPUT { incr inputs }
-      OUTPUT { incr outputs }
-    }
-  }
-  return [expr {$inputs == 1 && $outputs == 1}]
-}
-
-proc signal_iterm {inst direction} {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getIoType] eq $direction} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+source $::env(LEVEL_DIR)/port_registers.tcl
 
 # cells from an input pin to its first loads past the repeaters
 proc input_cells {net} {
@@ -53,8 +29,8 @@ proc input_cells {net} {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
     lappend cells $inst
-    if {[is_repeater $inst]} {
-      set output [signal_iterm $inst OUTPUT]
+    if {[port_is_repeater $inst]} {
+      set output [port_signal_iterm $inst OUTPUT]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend cells {*}[input_cells [$output getNet]]
       }
@@ -75,8 +51,8 @@ proc output_cells {net} {
     }
     if {$driver eq "NULL"} break
     lappend cells $driver
-    if {![is_repeater $driver]} break
-    set input [signal_iterm $driver INPUT]
+    if {![port_is_repeater $driver]} break
+    set input [port_signal_iterm $driver INPUT]
     set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
   }
   return $cells

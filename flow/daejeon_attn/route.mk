@@ -6,9 +6,10 @@ export SKIP_REPORT_METRICS = 1
 # spine. Timing is repaired after detailed routing instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Timing is repaired once more on extracted wires after detailed routing, with
-# the level's hold margin.
-export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Timing is repaired once more on extracted wires after detailed routing. The
+# hold margin is twice the level's: sign-off's extraction read the stream
+# input paths 5 ps worse at FF than the flow's (r12e: +4.0 against -1.1 ps).
+export ROUTE_HOLD_MARGIN = 10
 
 # The routed tree is evened out on extracted wires ahead of the repair, which
 # then pads the hold paths that it shortened.

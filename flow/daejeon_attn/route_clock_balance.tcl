@@ -15,6 +15,7 @@
 # corner and are no stream input registers, gets a delay cell ahead of its
 # driver, legalized beside it, and only the nets that changed are routed
 # again.
+source $::env(LEVEL_DIR)/route_edits.tcl
 set ::balance_late_margin 20.0
 set ::balance_fast_late_margin 14.0
 set ::balance_window 48.0
@@ -216,14 +217,7 @@ for {set round 1} {$round <= 2} {incr round} {
 
   if {![llength $delayed]} break
 
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend placed $inst
-    }
-  }
-  global_route -start_incremental
+  set placed [begin_route_edit]
   foreach driver $delayed {
     set input [$driver findITerm A]
     if {$input eq "NULL"} {
@@ -253,13 +247,7 @@ for {set round 1} {$round <= 2} {incr round} {
     $inst setDoNotTouch $kept
     incr count
   }
-  detailed_placement
-  foreach inst $placed {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(REPORTS_DIR)/5_route_balance_drc.rpt -verbose 0
+  end_route_edit $placed $::env(REPORTS_DIR)/5_route_balance_drc.rpt
   balance_extract
   set mean [balance_report "round $round, [llength $delayed] early leaves delayed" $pins]
 }

@@ -9,6 +9,7 @@
 # loads are split by side of its driver, and each side gets a repeater halfway
 # to its loads, so both sides keep the same depth. Every other cell stays where
 # it is and only the nets that changed are routed again.
+source $::env(LEVEL_DIR)/route_edits.tcl
 set ::repeater_length 380.0
 set ::repeater_cell BUFx16f_ASAP7_75t_L
 
@@ -35,16 +36,7 @@ if {[llength $long_nets]} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
 
-  # existing cells hold their places while the repeaters are legalized
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend placed $inst
-    }
-  }
-
-  global_route -start_incremental
+  set placed [begin_route_edit]
   set changed {}
   foreach entry $long_nets {
     lassign $entry net driver length
@@ -80,13 +72,7 @@ if {[llength $long_nets]} {
         [$net getName] $length $side $x $y [llength $iterms]]
     }
   }
-  detailed_placement
-  foreach inst $placed {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(REPORTS_DIR)/5_route_repeaters_drc.rpt -verbose 0
+  end_route_edit $placed $::env(REPORTS_DIR)/5_route_repeaters_drc.rpt
 
   foreach entry [long_clock_nets] {
     lassign $entry net driver length
