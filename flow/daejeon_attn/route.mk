@@ -7,9 +7,9 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Timing is repaired once more on extracted wires after detailed routing. The
-# hold margin is twice the level's: sign-off's extraction read the stream
-# input paths 5 ps worse at FF than the flow's (r12e: +4.0 against -1.1 ps).
-export ROUTE_HOLD_MARGIN = 10
+# hold margin is above the level's, since sign-off's extraction reads hold a
+# few ps below the flow's, and release 1.1 asks for 5 ps at FF after the ECO.
+export ROUTE_HOLD_MARGIN = 8
 
 # The routed tree is evened out on extracted wires ahead of the repair, which
 # then pads the hold paths that it shortened.

@@ -251,3 +251,12 @@ for {set round 1} {$round <= 2} {incr round} {
   balance_extract
   set mean [balance_report "round $round, [llength $delayed] early leaves delayed" $pins]
 }
+
+# The port budgets count from the register at the clock's mean arrival, which
+# the saved constraints still name as the tree estimate found it. Read on the
+# routed tree, as sign-off reads them, they named another register in r12g,
+# whose earlier edge left the stream input hold paths 9 ps short at FF. So the
+# constraints are read again here, ahead of the repair.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
