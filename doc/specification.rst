@@ -678,12 +678,13 @@ t+13, through 12 stages, and the RoPE sustains one beat a cycle.
 Clocks
 ======
 
-``clk`` enters on the south edge at the center channel and rises to a trunk
-along the spine. The trunk drives the sixteen tile clock pins ahead of the
-spine registers by the tile's insertion delay, so that the registers on the
-two sides of a tile edge are aligned. Each SRAM clock passes through a clock
-gate inside its wrapper and arrives about 60 ps before the spine registers
-(see the SRAM stage below).
+``clk`` enters on the south edge in the center channel and rises to an
+H-tree along the spine, which clocks the spine registers through four
+regional taps and the sixteen tile clock pins through its two halves. The
+tile pins are clocked ahead of the spine registers by the tile's insertion
+delay, so that the registers on the two sides of a tile edge are aligned.
+Each SRAM clock passes through a clock gate inside its wrapper and arrives
+about 60 ps before the spine registers (see the SRAM stage below).
 
 Top clock distribution
 ----------------------
@@ -702,72 +703,110 @@ tree on that line:
      - drives
    * - port wire
      - the source's driver
-     - from the ``clk`` pin up the center channel, about 94 um
-     - spine root and tile trunk entry
+     - from the ``clk`` pin at the die's middle, about 93 um up the center
+       channel over the south tiles
+     - spine root
    * - spine root
      - BUFx24
-     - spine's south edge above the pin
+     - the spine's south edge above the pin
      - two legs
    * - leg repeaters
      - 2 × BUFx24
-     - halfway to each half, mid-height
+     - halfway to each half, at mid-height
      - one half each
    * - halves
      - 2 × BUFx24
-     - x = W/4 and 3W/4 (about 120 and 358 um), mid-height
-     - two taps each
+     - x = W/4 and 3W/4 (about 120 and 358 um), at mid-height
+     - two taps and two column-pair buffers each, through one BUFx12f
+       ahead of the taps where the tile alignment asks for it
    * - taps
      - 4 × BUFx24
-     - middle of each quarter (about 60, 179, 298 and 417 um), mid-height
+     - middle of each quarter (about 60, 179, 298 and 417 um), at mid-height
      - the builder's tree of that quarter
+   * - column pairs
+     - 4 × BUFx16f
+     - between the two tile columns of a pair, at mid-height
+     - a BUFx12f beside each of the pair's four tile clock pins
 
-Mid-height lies inside the walls, so the halves and taps stand in the pin
-channel or band nearest to their place, and their legs run over the SRAMs on
-M6 and M7, where only M6 is horizontal. Every net above the leaves carries
-the builder's double-spacing rule (CTS_NDR_0), the hand-placed ones included.
-Every clk sink goes to the tap of the quarter it stands in. The quarters
-follow the data flow: tap 0 clocks the ingress flops, the RoPE and the seed
-SRAM's gate at the west end with group 0's bands, tap 1 group 1 and the CSR,
-tap 2 the score tree, the softmax and group 2, and tap 3 group 3 and the
-egress output registers at the east end.
+Mid-height lies inside the walls, so the halves, taps and pair buffers stand
+in the pin channel or band nearest to their place, and their legs run over
+the SRAMs on M6 and M7, M6 being the only horizontal layer there. Every net
+above the leaves carries the builder's double-spacing rule (CTS_NDR_0), the
+hand-placed ones included.
+
+Each clk sink goes to the tap of the quarter it stands in, with boundaries at
+W/4, W/2 and 3W/4. Where the center region between the walls straddles W/2,
+the whole region goes to tap 2, so that the score tree's and the softmax's
+four-cycle loops share their clock path down to one tap. With the walls moved
+east for the RoPE the center region (258 to 285 um) lies wholly in quarter 2.
+Tap 0 then clocks the ingress flops, the RoPE, the APB registers and the seed
+SRAM's gate at the west end with the west half of group 0, tap 1 the rest of
+group 0 and most of group 1, tap 2 the center and most of group 2, and tap 3
+group 3 and the egress output registers at the east end.
 
 Below the taps the builder builds the tree from the ``clk`` source through the
 kept spine cells, with BUFx12f and BUFx16f, leaves of up to 16 registers and a
 60 ps slew aim. It sees each of the 318 clock gates as a sink and balances the
 gate's own branch against the rest of the tree, which it does only when it
 builds the whole clock at once. The 2,876 ungated flops and the lockup latches
-hang on it directly. It leaves the leaves nearest a tap early (up to 120 ps in
-the estimate on a few hundred registers), so a trim step follows: every clock
-net whose registers start more than 45 ps ahead of the latest register gets a
-BUFx2 ahead of its driver, one a pass, until none does. That window is the
-spread we build for.
+hang on it directly. It leaves the leaves nearest a tap early, so a trim step
+follows in the estimate: every clock net whose registers start more than
+45 ps ahead of the latest register gets a BUFx2 ahead of its driver, one a
+pass, until none does. The port budgets count from the mean arrival, so the
+429 port registers (the first registers behind the stream inputs and ahead of
+the stream outputs) are held to within 10 ps below the mean instead. The
+stream inputs' budget is a narrow window: their hold at FF and their setup at
+SS both count from the register at the mean, with no delay outside the
+block, so their registers are best at the mean at both corners, and the hold
+buffers that the repair gives their paths have to fit the setup window.
 
-The tile pins keep their own H-tree over the eight columns (root, two
-halves, four column pairs and a BUFx12f beside each pin), fed by an entry
-buffer beside the spine root on the port net. Each SRAM gate takes its clock
-through a BUFx4f from the builder's net whose arrival puts the SRAM clock
-60 ps ahead of the spine registers' mean. The tile registers are then lined
-up with the spine registers at SS: the tile pins' arrival plus the tile's
-insertion from its view, scaled by 1.16 because estimated wires read the
-top's trees that much slower than extraction, is compared with the spine
-registers' mean. The early side gets BUFx12f delay cells ahead of its own
-root, one at a time, and a cell that overshoots by more than it closed is
-taken out again. The delay goes ahead of the spine root rather than behind
-it, so that the root keeps driving the legs.
+Each SRAM gate takes its clock through a BUFx4f from a tree net within 60 um
+whose arrival puts the SRAM clock about 60 ps ahead of the spine registers'
+mean. The tile pins hang on the spine's halves, so that a tile edge shares
+its clock path with the spine registers across it down to the half. The tile
+registers are then lined up with the spine registers at SS: the tile pins'
+arrival plus the tile's insertion from its view, scaled by 1.16 because
+estimated wires read the top's trees that much slower than extraction, is
+compared with the spine registers' mean. The early side gets a BUFx12f delay
+cell on each of its branches, ahead of each half's two taps or ahead of each
+column-pair buffer, one step at a time, and a step that overshoots by more
+than it closed is taken out again. With the tile of release 1.0 the
+registers come 42 ps early in the estimate and take one cell ahead of the
+taps.
 
-We expect the following at SS, in the estimate that builds the tree. The
-source's driver brings the edge to the spine root in about 60 ps. Each leg
-costs about 45 ps per segment and the half to tap about 55 ps, so the taps
-see the edge at about 200 ps. The builder's quarter trees take the deepest
-gated branches (the egress chain and skid gates, 340 to 712 registers, about
-120 ps behind the gate) to about 330 ps more, and the trim brings the rest to
-within 45 ps of them. That gives 495 to 545 ps, a mean near 515 ps, which
-extraction reads as about 445 ps with a spread near 40 ps. At FF every delay
-is about 0.61 of its SS value (r11: 267 against 436 ps), so about 270 ps with
-a spread near 25 ps. The depth is set by the gated branches, not by the
-trunk, so the spine tree buys the spread and the straight legs rather than a
-lower insertion. The tile pins need the spine mean less the tile's 151 ps at
-SS, about 295 ps extracted, and the trunk gives that within the 8 ps step.
+Single leaves read up to 30 ps apart between the estimate and extraction, so
+after detailed routing the tree is evened out once more on extracted wires,
+ahead of the repair. A leaf whose registers end more than 20 ps after the
+mean at SS, or 14 ps after it at FF, takes the SLVT twin of its driver, or of
+the nearest cell above whose registers are all late. An SRAM whose clock leads
+the registers by less than 40 ps gets the same for its gate and tap. These
+swaps keep every cell and wire where it is. A leaf whose registers start more
+than 48 ps before the latest register at SS, and are not late at FF, gets a
+BUFx2 delay cell legalized beside its driver, and only the nets that changed
+are routed again. The stream input registers are left out of that, and a
+leaf of theirs that is not ahead of the mean at FF takes an SLVT twin
+instead. The repair that follows pads the hold paths that a delay cell
+shortened.
+
+We expect the following at SS, first in the estimate that builds the tree.
+The source's driver brings the edge to the spine root in about 60 ps, each
+leg segment costs about 45 ps and each half to tap about 50 ps, so the taps
+see the edge at about 200 ps. The builder's quarter trees reach their
+deepest gated branches about 270 ps further, and the trim keeps every other
+leaf within 45 ps below them, so most registers arrive within 15 ps of the
+deepest branches, at a mean near 455 ps. The alignment cell ahead of the taps
+adds about 35 ps, for a mean near 490 ps. Extraction reads the trees about
+14% faster, a mean near 425 ps, but it reads single leaves up to 30 ps apart
+from the estimate, so the routed spread comes to about 60 ps until the
+balance step brings it back to about 45 ps. At FF the cells take about 0.55
+of their SS delay and the wires nearly all of theirs, so the mean comes to
+about 260 ps. The spread does not shrink with it: the balance evens out the
+slow corner, and at FF the gate-heavy leaves of the compact west region then
+come early and the wire-heavy leaves late, by about 45 ps in all. The tile
+pins need the spine mean less the tile's 151 ps at SS, about 275 ps
+extracted, which the halves give within the 8 ps alignment step. The
+measured figures of each run are in the run records.
+
 
 Tile clock
 ----------
@@ -969,6 +1008,12 @@ the data path.
    * - planned logic per stage
      - 530
 
+The table leaves about 6 ps for clock skew between the two registers of a
+stage. The top's spine registers spread over up to 50 ps at SS by the clock
+plan, so a path from a late leaf to an early one has up to 44 ps less than
+the table gives. The pipeline was cut before the clock plan, and such paths
+are closed by the repair and the timing ECO on the real clock arrivals.
+
 A 16-bit adder or an 8x8 multiplier fits in a stage. A 43-bit leading-zero
 count, shift and round does not, which is why the FP32 rounding of the score
 and the accumulator update each take several stages.
@@ -1005,7 +1050,13 @@ The bank mux and the wire need about 135 ps, so the read stage comes to about
 a flop's clock-to-output of about 45 ps against the macro's 50 ps of hold and
 8 ps of hold uncertainty would need about two hold buffers per input. With the
 SRAM clock 60 ps early the margin is 45 + 60 − 50 − 8 = 47 ps, and the inputs
-need no hold buffers.
+need no hold buffers. That margin holds at SS. At FF the lead is about 0.6 of
+its SS value, about 35 ps, and the margin 45 + 35 − 50 − 8 = 22 ps, less up
+to 10 ps for an address flop early in the spread and about 6 ps of OCV on the
+SRAM clock path, so about 6 ps. The balance step on the routed tree speeds
+up the gate and tap of every SRAM whose clock leads the registers by less
+than 40 ps at SS, and hold into the SRAMs at FF is left to the repair and to
+sign-off.
 
 Port budgets
 ------------

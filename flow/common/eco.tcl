@@ -167,8 +167,11 @@ proc revert_on_hold_paths {swaps floor} {
   return $kept
 }
 
+# A swap moves the slew on neighbouring hold paths by hundredths of a ps, so a
+# round may leave hold that much under its floor.
 set swapped 0
 set hold_floor [expr {min($hold, $hold_margin)}]
+set hold_noise 0.1
 for {set round 1} {$round <= 8 && $setup < $setup_margin} {incr round} {
   set swaps {}
   foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
@@ -198,7 +201,7 @@ for {set round 1} {$round <= 8 && $setup < $setup_margin} {incr round} {
     utl::info FLW 967 [format "round %d: %d swaps taken back for hold; setup %.1f ps, hold %.1f ps" \
       $round [expr {($before - [llength $swaps]) / 2}] $new_setup $new_hold]
   }
-  if {$new_setup > $setup && $new_hold >= $hold_floor} {
+  if {$new_setup > $setup && $new_hold >= $hold_floor - $hold_noise} {
     set setup $new_setup
     set hold $new_hold
     incr swapped [expr {[llength $swaps] / 2}]

@@ -84,13 +84,10 @@ if {[llength $columns] != 8} {
 set trim_window 45.0
 set trim_count 0
 
-# Port budgets count from the clock's mean arrival. The registers ahead of the
-# stream outputs are held to within a few ps below the mean. Those behind the
-# stream inputs are left up to 30 ps ahead of it, because their hold counts
-# from the mean with no delay outside (r12d: 4 ps behind the mean, hold at FF
-# -8 ps). The APB ports are on pclk.
+# Port budgets count from the clock's mean arrival, so the registers at the
+# stream ports are also held to within a few ps below the mean. The APB ports
+# are on pclk.
 set port_window 10.0
-set input_window 30.0
 source $::env(LEVEL_DIR)/port_registers.tcl
 set port_registers [stream_port_registers [ord::get_db_block]]
 
@@ -121,11 +118,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   dict for {net_name arrivals} $groups {
     set floor [expr {$latest - $trim_window}]
     if {[dict exists $port_nets $net_name]} {
-      if {[dict get $port_nets $net_name] eq "input"} {
-        set floor [expr {$mean - $input_window}]
-      } else {
-        set floor [expr {max($floor, $mean - $port_window)}]
-      }
+      set floor [expr {max($floor, $mean - $port_window)}]
     }
     if {[tcl::mathfunc::min {*}$arrivals] >= $floor} continue
     set net [$block findNet $net_name]
@@ -298,108 +291,6 @@ foreach pass {1 2 3 4} {
 }
 estimate_parasitics -placement
 
-# The stream input registers that the builder left behind the mean move up
-# the tree. What moves is the head of their branch: the clock gate above
-# their leaf where there is one, else the leaf's driver. It takes its clock
-# from a tree net within reach, in the same gated domain, that puts the
-# registers about 12 ps ahead of the mean, and from no net that would put them
-# much earlier, since sign-off holds port registers to 35 ps of the mean.
-proc clock_input {inst} {
-  foreach name {CLK A} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# the clock gate that a clock net lies behind, or none
-proc gate_above {net} {
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set input [clock_input $inst]
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-  }
-  return ""
-}
-
-proc branch_head {net} {
-  set head [[$net getFirstOutput] getInst]
-  set up $head
-  while {![string match clkspine_* [$up getName]]} {
-    if {[string match ICG* [[$up getMaster] getName]]} {
-      return $up
-    }
-    set input [clock_input $up]
-    if {$input eq "NULL"} break
-    set up [[[$input getNet] getFirstOutput] getInst]
-  }
-  return $head
-}
-
-set input_lead 12.0
-foreach pass {1 2 3} {
-  set advanced 0
-  set register_mean [mean_arrival $register_pins]
-  set heads {}
-  dict for {net_name direction} $port_nets {
-    if {$direction ne "input"} continue
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-      error "input registers: no net $net_name in the database"
-    }
-    set latest -1e9
-    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
-      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-    }
-    set head [branch_head $net]
-    if {[string match clkspine_* [$head getName]]} continue
-    if {![dict exists $heads $head] || [dict get $heads $head] < $latest} {
-      dict set heads $head $latest
-    }
-  }
-  dict for {head latest} $heads {
-    if {$latest < $register_mean - $input_lead / 2} continue
-    set input [clock_input $head]
-    set domain [gate_above [$input getNet]]
-    set input_arrival [arrival "[$head getName]/[[$input getMTerm] getName]"]
-    lassign [pin_center $input] x y
-    set wanted [expr {$input_arrival - ($latest - ($register_mean - $input_lead))}]
-    set best {}
-    foreach iterm $::tree_sinks {
-      set sink_net [$iterm getNet]
-      if {[gate_above $sink_net] ne $domain} continue
-      lassign [pin_center $iterm] sink_x sink_y
-      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-      if {$distance > $::tap_reach} continue
-      set sink_arrival [arrival "[[$iterm getInst] getName]/A"]
-      if {$sink_arrival > $input_arrival - 5.0 || $sink_arrival < $wanted - 6.0} continue
-      set cost [expr {abs($sink_arrival - $wanted) + 0.2 * $distance}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $sink_net]
-      }
-    }
-    if {$best eq ""} continue
-    set old_net [$input getNet]
-    set kept [$old_net isDoNotTouch]
-    $old_net setDoNotTouch 0
-    $input disconnect
-    $old_net setDoNotTouch $kept
-    $input connect [lindex $best 1]
-    incr advanced
-  }
-  estimate_parasitics -placement
-  utl::info FLW 957 "pass $pass: $advanced branches of the stream input registers moved up the tree"
-  if {$advanced == 0} break
-}
-report_port_registers $register_pins $port_registers
 
 # Tile registers line up with the spine registers at the slow corner: the
 # tile pins' arrival plus the tile's own insertion, from its view, meets the
