@@ -276,6 +276,57 @@ foreach leaf $leaves {
 utl::info FLW 969 [format "%d of %d capture leaves clocked later; setup %.1f ps, total %.1f ps, hold %.1f ps" \
   $delayed [llength $leaves] $setup $total $hold]
 
+# Hold last: an endpoint that still misses hold takes an earlier capture
+# clock, through the SLVT twin of the nearest cell on its clock path that has
+# one. Kept only where that endpoint gains, the worst hold does not fall and
+# setup stays at its floor, since the same cell clocks the launch of other
+# paths.
+proc clock_path_cells {pin} {
+  set cells {}
+  set inst [leaf_driver $pin]
+  while {$inst ne "" && $inst ne "NULL" && [llength $cells] < 4} {
+    lappend cells $inst
+    set next ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        set next [$driver getInst]
+      }
+    }
+    set inst $next
+  }
+  return $cells
+}
+
+lassign [slacks] setup hold
+set setup_floor [expr {min($setup, $setup_margin)}]
+set earlier 0
+set hold_ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
+foreach path_end $hold_ends {
+  set end_pin [$path_end pin]
+  set end_slack [get_property $end_pin slack_min]
+  foreach cell [clock_path_cells $end_pin] {
+    if {[dict exists $::held [$cell getName]] || [$cell isDoNotTouch]} continue
+    set master [$cell getMaster]
+    set twin [fast_twin $master]
+    if {$twin eq ""} continue
+    $cell swapMaster $twin
+    lassign [slacks] new_setup new_hold
+    if {[get_property $end_pin slack_min] > $end_slack && $new_hold >= $hold && $new_setup >= $setup_floor} {
+      set setup $new_setup
+      set hold $new_hold
+      incr earlier
+    } else {
+      $cell swapMaster $master
+    }
+    break
+  }
+}
+utl::info FLW 970 [format "%d clock cells of %d hold endpoints clocked earlier; setup %.1f ps, hold %.1f ps" \
+  $earlier [llength $hold_ends] $setup $hold]
+
 lassign [slacks] setup hold
 utl::info FLW 962 [format "after the ECO: %d cells swapped; setup %.1f ps (margin %.1f), hold %.1f ps (margin %.1f)" \
   $swapped $setup $setup_margin $hold $hold_margin]

@@ -97,7 +97,7 @@ foreach iterm $sinks {
   $iterm connect [lindex $::spine_taps $quarter]
   lset counts $quarter [expr {[lindex $counts $quarter] + 1}]
 }
-utl::info FLW 951 "spine tree: root at x = [format %.1f $root_x] um, quarters split at [lmap b $boundaries {format %.1f $b}] um, [llength $sinks] clk sinks on four taps: $counts"
+utl::info FLW 957 "spine tree: root at x = [format %.1f $root_x] um, quarters split at [lmap b $boundaries {format %.1f $b}] um, [llength $sinks] clk sinks on four taps: $counts"
 
 # The spine tree is kept as built; the builder starts at each tap.
 set spine_cells [get_cells clkspine_*]

@@ -138,7 +138,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     incr trim_count
     incr trimmed
   }
-  utl::info FLW 952 [format "leaf trim pass %d: %d clock nets delayed, latest register %.1f ps" $pass $trimmed $latest]
+  utl::info FLW 958 [format "leaf trim pass %d: %d clock nets delayed, latest register %.1f ps" $pass $trimmed $latest]
   if {$trimmed == 0} break
 }
 proc report_port_registers {register_pins port_registers} {
