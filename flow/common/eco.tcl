@@ -276,11 +276,11 @@ foreach leaf $leaves {
 utl::info FLW 969 [format "%d of %d capture leaves clocked later; setup %.1f ps, total %.1f ps, hold %.1f ps" \
   $delayed [llength $leaves] $setup $total $hold]
 
-# Hold last: an endpoint that still misses hold takes an earlier capture
-# clock, through the SLVT twin of the nearest cell on its clock path that has
-# one. Kept only where that endpoint gains, the worst hold does not fall and
-# setup stays at its floor, since the same cell clocks the launch of other
-# paths.
+# Hold last: an endpoint that still misses its hold margin takes an earlier
+# capture clock, through the SLVT twin of the nearest cell on its clock path
+# that has one. Kept only where that endpoint gains, the worst hold does not
+# fall and setup stays at its floor, since the same cell clocks the launch of
+# other paths.
 proc clock_path_cells {pin} {
   set cells {}
   set inst [leaf_driver $pin]
@@ -303,7 +303,7 @@ proc clock_path_cells {pin} {
 lassign [slacks] setup hold
 set setup_floor [expr {min($setup, $setup_margin)}]
 set earlier 0
-set hold_ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
+set hold_ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1]
 foreach path_end $hold_ends {
   set end_pin [$path_end pin]
   set end_slack [get_property $end_pin slack_min]

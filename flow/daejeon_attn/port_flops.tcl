@@ -58,9 +58,18 @@ proc output_cells {net} {
   return $cells
 }
 
+# The registers behind the west edge's stream inputs stand 40 um inside the
+# core, with their input buffer still at the pin. Their hold at FF and setup
+# at SS both count from the mean clock arrival, and with hold cells alone the
+# window between them closed by 3 ps (run r12i), since a cell costs about 2.5
+# times its FF delay at SS while a wire costs about the same at both corners.
+# At 30 um hold at FF missed by 0.3 ps (run r12k).
+set input_inset [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
+
 # next free x in each row, from the west and from the east core edge
 array set west_free {}
 array set east_free {}
+array set inset_free {}
 set moved 0
 set registers 0
 foreach bterm [lsort -dictionary -index 0 [lmap term [$block getBTerms] {list [$term getName] $term}]] {
@@ -84,7 +93,13 @@ foreach bterm [lsort -dictionary -index 0 [lmap term [$block getBTerms] {list [$
   foreach inst $cells {
     if {[$inst isFixed]} continue
     set width [[$inst getMaster] getWidth]
-    if {$west} {
+    if {$west && [$bterm getIoType] eq "INPUT" && [[$inst getMaster] isSequential]} {
+      if {![info exists inset_free($row)]} {
+        set inset_free($row) [expr {[$core xMin] + $input_inset}]
+      }
+      set x $inset_free($row)
+      set inset_free($row) [expr {$x + $width}]
+    } elseif {$west} {
       if {![info exists west_free($row)]} {
         set west_free($row) [$core xMin]
       }
