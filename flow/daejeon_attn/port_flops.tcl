@@ -58,13 +58,14 @@ proc output_cells {net} {
   return $cells
 }
 
-# The registers behind the west edge's stream inputs stand 40 um inside the
+# The registers behind the west edge's stream inputs stand 30 um inside the
 # core, with their input buffer still at the pin. Their hold at FF and setup
 # at SS both count from the mean clock arrival, and with hold cells alone the
 # window between them closed by 3 ps (run r12i), since a cell costs about 2.5
 # times its FF delay at SS while a wire costs about the same at both corners.
-# At 30 um hold at FF missed by 0.3 ps (run r12k).
-set input_inset [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
+# At 30 um hold at FF missed by 0.3 ps (run r12k); at 40 um the registers'
+# clock branch was placed worse and hold missed by 8.6 ps (run r12l).
+set input_inset [expr {round(30.0 * [$block getDbUnitsPerMicron])}]
 
 # next free x in each row, from the west and from the east core edge
 array set west_free {}
