@@ -9,7 +9,7 @@ import klayout.lay as lay
 
 MACROS = ("fakeram", "attn_tile")
 FILL = ("FILLER", "DECAP", "TAPCELL")
-CLOCK_CELLS = re.compile(r"^(clkbuf_|clkdelay|.*u_icg$)")
+CLOCK_CELLS = re.compile(r"^(clkbuf_|clkdelay|clkspine_|clktrunk_|clktrim_|clkbalance_|.*u_icg$)")
 
 # register-file and lane cells by head-dimension column of the tile
 COLUMN_PATTERNS = (
