@@ -176,10 +176,15 @@ foreach half {0 1} {
     [$block findInst clkspine_tap_$quarter] findITerm A
   }]
 }
+# A column pair's centre falls where its quarter's tap stands, and the two
+# buffers legalized into one spot of a pin channel made the worst static drop
+# of the top (2.61% at clktrunk_pair_3, run r13), so the pair buffer stands
+# 20 um north of the middle.
+set pair_y [expr {$spine_middle + 20.0}]
 set pair_inputs {}
 set pair_nets {}
 foreach x $pair_x pair {0 1 2 3} {
-  lappend pair_nets [clock_buffer clktrunk_pair_$pair $branch_buffer $x $spine_middle [lindex $half_nets [expr {$pair / 2}]]]
+  lappend pair_nets [clock_buffer clktrunk_pair_$pair $branch_buffer $x $pair_y [lindex $half_nets [expr {$pair / 2}]]]
   lappend pair_inputs [list [[$block findInst clktrunk_pair_$pair] findITerm A]]
 }
 foreach iterm $tile_pins {
