@@ -234,6 +234,72 @@ decided something.
      - 0
      - 15,438
      - 90,471 with taps
+   * - r12a
+     - 749bf01
+     - daejeon_attn
+     - routed, H-tree clock on the release 1.0 floorplan
+     - −33.3 (flow)
+     -
+     - +2.1 (flow)
+     - 3,591 tracks
+     - 0
+     -
+     -
+   * - r12e
+     - 22a8588
+     - daejeon_attn
+     - slack, electrical, clocks and power of sign-off: hold open
+     - −0.0 before the ECO
+     -
+     - −1.1 at FF
+     - 13 tracks
+     - 0
+     -
+     -
+   * - r12k
+     - 9f58c4a, registers 30 um in
+     - daejeon_attn
+     - slack and electrical of sign-off: hold open
+     - −1.5 before the ECO
+     -
+     - −0.3 at FF
+     - 19 tracks
+     - 0
+     -
+     -
+   * - r13
+     - 42e896c
+     - daejeon_attn
+     - make signoff from a clean checkout: SIGNOFF FAIL (IR drop 2.61%)
+     - 0.0 (+ latches)
+     - 0
+     - +1.5 at FF
+     - 19 tracks
+     - 0
+     - 14,823
+     - 83,699 with taps
+   * - r14
+     - 04875cd
+     - attn_tile
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - +30.7
+     - 0
+     - +10.7 at FF
+     - 6 tracks
+     - 0
+     - 3,237
+     - 17,103
+   * - r14
+     - 04875cd
+     - daejeon_attn
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - 0.0 (+4.9 past the lockup latches)
+     - 0
+     - +0.9 at FF
+     - 15 tracks
+     - 0
+     - 14,968
+     - 84,451 with taps
 
 Records:
 
@@ -249,3 +315,4 @@ Records:
 * `r08_top_frozen_outline.rst`: the top at its frozen outline, the three floorplans and the clock changes tried, and the timing ECO.
 * `r09_release_signoff.rst`: make signoff from a clean checkout for release 1.0, with the register-file ports.
 * `r10_top_closure.rst`: the top closed at its frozen outline, with repeaters on the routed tree, the revised ECO and flat timing in sign-off's timer (runs r10 and r11).
+* `r12_top_clock_spine.rst`: the top's H-tree clock, the spine's congestion found and moved, the stream input window, and release 1.1 (runs r12a to r14).

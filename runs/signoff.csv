@@ -15,16 +15,16 @@ attn_tile,timed_endpoints,21304
 attn_tile,wire_length_um,127605
 daejeon_attn,bench_cycles,48499
 daejeon_attn,bench_macs_per_cycle,128
-daejeon_attn,cell_area_um2,15437.7
+daejeon_attn,cell_area_um2,14968.5
 daejeon_attn,core_area_um2,53478.4
 daejeon_attn,die_area_um2,142356
 daejeon_attn,excepted_endpoints,4132
 daejeon_attn,exceptions,18
-daejeon_attn,hold_slack_ns,0.004699
+daejeon_attn,hold_slack_ns,0.000909
 daejeon_attn,max_delays_ns,5.709
 daejeon_attn,period_ns,0.709
-daejeon_attn,power_mw,219.687
+daejeon_attn,power_mw,219.138
 daejeon_attn,setup_slack_ns,0
 daejeon_attn,synth_cells,61379
 daejeon_attn,timed_endpoints,101154
-daejeon_attn,wire_length_um,1.10255e+06
+daejeon_attn,wire_length_um,1.0039e+06
