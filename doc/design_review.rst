@@ -413,7 +413,7 @@ below are its findings.
        tree out on extracted wires (late leaves take SLVT twins, early ones a
        delay cell), and the repair on extracted wires that follows pads the
        hold paths. Setup and hold at both corners are left to sign-off.
-     - CLOCK_RUNS_C1
+     - runs r12b to r14: spread 45.2 ps at SS after the balance; sign-off setup and hold met at every corner in r14
    * - C2
      - The SRAM lead shrinks at FF to about 0.6 of its SS value, 37 ps,
        where the specification's hold line used the SS figure (47 ps of
@@ -426,7 +426,7 @@ below are its findings.
        registers by less than 40 ps on extracted wires, and hold into the
        SRAMs is judged by sign-off at FF, where the repair pads what is
        short.
-     - CLOCK_RUNS_C2
+     - run r14: SRAM clocks 40.4 ps (SS) and 32.1 ps (FF) ahead of the spine mean; hold into the SRAMs met at FF by sign-off
    * - C3
      - The trim holds registers only against the latest one, while sign-off
        checks port registers against the mean (35.45 ps). The ``in_`` flops
@@ -435,7 +435,7 @@ below are its findings.
      - medium
      - The first registers behind the stream inputs and ahead of the stream
        outputs (429) are held to within 10 ps below the mean in the trim.
-     - CLOCK_RUNS_C3
+     - run r14: port registers within 17.7 ps (SS) and 12.4 ps (FF) of the mean, sign-off's clocks check
    * - C4
      - The tile is aligned at SS only, with the FF offset taken from a
        uniform 0.61 factor that the tile's own figures contradict (0.645 for
@@ -446,7 +446,7 @@ below are its findings.
        project's clock check and the flat timing, and the tile pins now hang
        on the spine's halves, so that a tile edge shares its clock path with
        the spine registers across it down to the half.
-     - CLOCK_RUNS_C4
+     - run r14: tile registers +2.6 ps (SS) and +8.7 ps (FF) from the spine mean by the own clock check; flat timing met
    * - C5
      - The derived figures did not add up: taps at 200 ps and branches
        330 ps below them give 530 ps, and a 45 ps trim gives 485 to 530 ps,
@@ -454,7 +454,7 @@ below are its findings.
      - low
      - The specification now derives one range and gives the measured
        figures beside it.
-     - CLOCK_RUNS_C5
+     - *Daejeon-ATTN specification*, section "Top clock distribution"; run record r12
    * - C6
      - Sinks went to the tap of their quarter, which put the boundary at
        237.5 um inside the center region of the frozen floorplan, splitting

@@ -12,11 +12,10 @@ to its ports with the views below. The ports and registers are specified in
 
 Every figure below comes from the layouts at the frozen outline and names
 the run that measured it. The tile's own figures are from run r07b. The
-top's are from run r11, which rebuilt both levels and ran ``make signoff``
-from a clean checkout of commit 7c94d5e, and where both levels ended SIGNOFF
-PASS. The tile that r11 built has the same final DEF as r07b. Outline and
-pins are those of run r09, which has the same floorplan and pin placement as
-r11. What remains open is listed at the end.
+top's are from run r14 (release 1.1), which rebuilt both levels and ran
+``make signoff`` from a clean checkout of commit 04875cd, and where both
+levels ended SIGNOFF PASS. The tile that r14 built has the same final DEF as
+r07b. What remains open is listed at the end.
 
 Outline and pins
 ================
@@ -29,20 +28,20 @@ Outline and pins
      - run
    * - top die, um
      - 477.144 × 298.35
-     - r09
+     - r14
    * - tile die, um
      - 53.730 × 91.800
      - r07b
    * - routing layers
      - top M1 to M7 for signals, M8 and M9 for power; tile M1 to M6
-     - r09, r07b
+     - r14, r07b
 
 The block is a 1.6:1 rectangle whose origin is its lower-left corner. Its
 pins sit on three edges, each group inside a band of its edge. Inside a band
 the pin placer chooses the positions, so the bits of a bus do not keep their
 order, and the LEF abstract is the only record of where each pin lies. The
 positions can move with every layout. Those below are from the final DEF of
-run r09.
+run r14.
 
 .. list-table::
    :header-rows: 1
@@ -51,13 +50,13 @@ run r09.
      - pins
      - layers
      - band, um
-     - r09, um
+     - r14, um
    * - west
      - ``in_tvalid``, ``in_tlast``, ``in_tready``, ``in_tuser``, ``in_tdata``
        (88)
      - M4, M6
      - y 101.44 to 196.91 (34% to 66% of the die height)
-     - y 181.45 to 196.91
+     - y 116.75 to 196.91
    * - east
      - ``out_tvalid``, ``out_tlast``, ``out_tready``, ``out_tuser``,
        ``out_tdata`` (342)
@@ -67,12 +66,14 @@ run r09.
    * - south
      - ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out`` (103)
-     - M7
-     - x 198.57 to 278.57 (40 um either side of the middle)
-     - x 198.67 to 278.54
+     - M5, M7
+     - x 235.37 to 241.29 (the channel between tile columns 3 and 4)
+     - x 235.40 to 241.26
 
-In r09 the ``clk`` pin lies at x = 271.50 um and the ``pclk`` pin at
-x = 220.30 um. The north edge has no pins.
+The ``clk`` pin lies at the die's middle, x = 238.544 um on M7, and the
+``pclk`` pin at x = 239.724 um on M5. The south pins stand in the channel so
+that their wires leave the edge there rather than under a tile. The north edge
+has no pins.
 
 Inside the block each tile has its 321 signal pins on its own south edge,
 which faces the spine, on M5 from x = 3.56 to 43.88 um (r07b). They stand in
@@ -85,9 +86,10 @@ Clocks
 
 ``clk`` (709 ps) clocks the whole engine, and ``pclk`` (5 ns, asynchronous
 to ``clk``) only the APB side. Both enter on the south edge. Inside the block
-``clk`` rises to a trunk along the spine that also feeds the sixteen tile
-clock pins, early enough that the tile registers are clocked together with
-the spine registers. The mean arrival at the spine registers is the reference
+``clk`` rises to an H-tree along the spine, which clocks the spine registers
+through four regional taps and the sixteen tile clock pins through its two
+halves, early enough that the tile registers are clocked together with the
+spine registers. The mean arrival at the spine registers is the reference
 of every port budget, and sign-off's clocks check measures it.
 
 .. list-table::
@@ -99,41 +101,41 @@ of every port budget, and sign-off's clocks check measures it.
      - run
    * - ``clk`` to the spine registers, sign-off's mean arrival (the
        reference)
-     - 434.4
-     - 268.1
-     - r11
+     - 440.3
+     - 269.7
+     - r14
    * - ``clk`` to the spine registers (22,600), own clock check
-     - 436 (407 to 496)
-     - 267 (253 to 315)
-     - r11
+     - 435.0 (415.6 to 460.9)
+     - 265.1 (244.5 to 301.8)
+     - r14
    * - ``clk`` to the tile clock pins (16)
-     - 285 (278 to 295)
-     - 178 (172 to 185)
-     - r11
+     - 280.6 (266.5 to 297.1)
+     - 172.8 (160.8 to 186.6)
+     - r14
    * - ``clk`` to the tile registers, the pins' arrival plus the tile's own
        mean arrival (157 and 101 ps)
-     - 442
-     - 279
-     - r11
+     - 437.5
+     - 273.8
+     - r14
    * - ``clk`` to the SRAM clock pins (17)
-     - 388 (367 to 420)
-     - 224 (205 to 247)
-     - r11
+     - 394.6 (378.2 to 403.2)
+     - 233.0 (217.0 to 243.0)
+     - r14
    * - ``pclk`` to its registers (89), sign-off's mean arrival
-     - 155.1
-     - 88.1
-     - r11
+     - 221.5
+     - 135.2
+     - r14
 
 The spread is given in brackets. Every ``clk`` port register lies within
-25.1 ps of the mean arrival at SS and 13.0 ps at FF (r11, limit 35.45 ps),
-and every ``pclk`` port register within 5.1 ps.
+17.7 ps of the mean arrival at SS and 12.4 ps at FF (r14, limit 35.45 ps),
+and every ``pclk`` port register within 0.9 ps.
 
 The chip's tree must treat the ``clk`` pin as a sink whose own insertion is
 the reference figure, so that the block's port registers and the chip's
 registers on the far side of each port are clocked together at both corners.
 For example, where the chip's registers that drive ``in_*`` are clocked at
-900 ps at SS, the chip's clock must reach the ``clk`` pin at 465.5 ps, and at
-FF the block's 268.2 ps must be matched in the same way. The port budgets
+900 ps at SS, the chip's clock must reach the ``clk`` pin at 459.7 ps, and at
+FF the block's 269.7 ps must be matched in the same way. The port budgets
 below assume this alignment, and any offset moves the budgets of the ports on
 that clock by the same amount. ``pclk`` is balanced the same way with its own
 figure. No path between ``clk`` and ``pclk`` needs to be balanced, since the
@@ -198,11 +200,13 @@ outside is 0 ps on every port.
 
 The inside figure is the period less the outside figure and the 21 ps of
 setup uncertainty. Inputs are timed with a BUFx2 driver and outputs with a
-10 fF load. At sign-off of r11 every port path meets its budget. The worst
-input setup is +1.1 ps at SS (``in_tvalid``), the worst output setup +47.7 ps
-at SS (``in_tready``), and the worst hold of the whole block, +4.7 ps at FF,
-is an input port path (``in_tdata[52]``). Timed flat with the tiles, every
-port path meets as well.
+10 fF load. At sign-off of r14 every port path meets its budget. The worst
+input setup is +4.9 ps at SS (``in_tdata[56]``), and the worst hold of the
+whole block, +0.9 ps at FF, is an input port path (``in_tdata[9]``). The
+input window is narrow: the budget counts from the mean arrival with 0 ps of
+minimum delay outside, so the registers behind ``in_*`` stand 30 um inside
+the block, behind an input buffer at the pin. Timed flat with the tiles,
+every port path meets as well.
 
 Scan and test
 =============
@@ -211,7 +215,7 @@ The block has eight scan chains, ``scan_in[c]`` to ``scan_out[c]``. Chain c
 runs through the top's own flops near tile column c and then through the four
 chains of tiles 2c and 2c+1, with a lockup latch at every change of clock
 tree. Chain 7 ends in the ``pclk`` flops behind one more lockup latch. In
-run r11 the chains held 12,413 to 14,348 flops each, and the scan shift
+run r14 the chains held 11,975 to 16,186 flops each, and the scan shift
 simulation passed through all eight.
 
 In the shift mode both clocks run at 100 MHz (10 ns), ``pclk`` in phase with
@@ -250,14 +254,15 @@ errs high.
      - 0.35% VDD and VSS (2.47 mV)
      - r07b
    * - static IR drop, top
-     - 1.62% VDD, 1.93% VSS (13.5 mV on VSS)
-     - r11
+     - 1.74% VDD, 1.77% VSS (12.4 mV on VSS)
+     - r14
    * - power of the workload run, one tile
      - 8.54 mW, of which 1.74 mW in the clock
      - r07b
    * - power of the workload run, top
-     - 219.7 mW, of which 190.7 mW in the tiles and SRAMs
-     - r11
+     - 219.1 mW, of which 190.7 mW in the tiles and SRAMs and 10.4 mW in the
+       top's clock network
+     - r14
 
 Power and drop are taken at TT, where the supply is 0.7 V. The tiles'
 Liberty views carry no power, so the top's analysis counts each tile with the
@@ -306,13 +311,15 @@ No run recorded so far has timed the top's views at the frozen outline with
 Open items
 ==========
 
-* Both levels end SIGNOFF PASS (r11). The top's setup margin is thin: after
-  the lockup latches, which borrow, the worst endpoints at SS are
-  ``u_rope.s2_cos[0][13]`` and ``u_ingress.pin_valid`` at +1.1 ps. Any
-  change of the layout must be signed off again.
-* Before its timing ECO the routed top reads setup −37.7 ps and hold −1.1 ps
-  by the flow's own extraction. The ECO on sign-off's parasitics is part of
-  ``make``, and the views are written after it.
+* Both levels end SIGNOFF PASS (r14). The top's margins are thin: setup at
+  SS is +4.9 ps after the lockup latches, which borrow, and hold at FF
+  +0.9 ps, both on the stream input paths. Any change of the layout must be
+  signed off again.
+* Before its timing ECO the routed top reads hold at FF −6.7 ps by the flow's
+  own extraction, on the same input paths. The ECO on sign-off's parasitics
+  is part of ``make``, and the views are written after it.
+* The views of r14 were not written in its clean clone; ``make handoff``
+  writes them from the same final layouts.
 * The SRAMs have a typical timing view only. Every corner times them with
   it, derated by 10%, and their power in the IR analysis is the specified
   figure above, not a measured one.

@@ -1,6 +1,120 @@
-=========================
-Daejeon-ATTN release 1.0
-=========================
+==========================
+Daejeon-ATTN release notes
+==========================
+
+Release 1.1
+===========
+
+Release 1.1 keeps the RTL, the constraints, the outline, the locked limits
+and the tile of release 1.0, and rebuilds the top around a designed clock
+distribution and an uncrowded spine. The top's register clock is an H-tree
+along the spine to four regional taps, with the tree builder below the taps,
+and the tile pins hang on the tree's two halves. The SRAM walls stand further
+east, so that the RoPE, the APB registers and the ingress fit the west end,
+and the south pins stand in the channel between tile columns 3 and 4. The
+figures below come from run r14, ``make signoff`` from a clean checkout of
+commit 04875cd with an empty build folder, and the release runs that followed
+it. *Daejeon-ATTN specification* describes the new distribution (section
+"Top clock distribution") and its floorplan, and the run record
+``runs/r12_top_clock_spine.rst`` gives every attempt.
+
+Run r14 gave SIGNOFF PASS for the tile (27 checks passed) and for the top
+(29 passed), and every one of the project's own checks passed: flat timing of
+the top with its sixteen tiles, scan shift through all eight chains (12,784 to
+16,186 flops each), four-state reset on the RTL and the netlists,
+register-file ports, area and SLVT share, clock groups and outline. In the
+same clone ``signoff run --release`` passed on the tile (28 checks) and on the
+top (30 checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (top)
+     - release 1.0 (r11)
+     - release 1.1 (r14)
+   * - clock insertion at SS, mean (own clock check / sign-off's mean), ps
+     - 436 / 434.4
+     - 435.0 / 440.3
+   * - spread of the spine registers at SS / FF, ps (aim 50 / 35)
+     - 89 / 62
+     - 45.2 / 57.3
+   * - tile registers from the spine mean at SS / FF, ps (aim 15)
+     - +6 / +12
+     - +2.6 / +8.7
+   * - SRAM clocks ahead of the spine mean at SS / FF, ps
+     - 48 / 43
+     - 40.4 / 32.1
+   * - tree nets given repeaters after routing
+     - 2
+     - 0
+   * - clock nets that lost their spacing rule in global routing
+     - 174
+     - 0
+   * - global routing overflow, tracks (aim 334)
+     - 3,334, tightest 117%, 0.8% of the die above 100%
+     - 15, tightest 106%, 0.0% of the die above 100%
+   * - setup at SS on sign-off's parasitics before the ECO, ps (aim −10)
+     - −29.3
+     - −2.8
+   * - cells the ECO swaps to SLVT
+     - 238
+     - 80
+   * - setup at SS past the lockup latches, ps (aim +5)
+     - +1.1
+     - +4.9
+   * - hold at FF, ps (aim +5)
+     - +4.7
+     - +0.9
+   * - flow's own reading before the ECO, setup at SS / hold at FF, ps
+     - −37.7 / −1.1
+     - met / −6.7
+   * - power of the workload run at TT, mW (clock network)
+     - 219.7 (10.1)
+     - 219.1 (10.4)
+   * - SLVT share of the top's cells
+     - 12.5%
+     - 18.0%
+   * - static IR drop of the top (limit 2.2%)
+     - 1.93%
+     - 1.77%
+
+Still open after release 1.1, with the best figure reached and its cause:
+
+* The spread of the spine registers at FF is 57.3 ps against an aim of 35.
+  The balance on the routed tree evens the slow corner out, and at FF the
+  leaves whose delay is mostly in cells (the compact west region) come early
+  while those whose delay is mostly in wire come late. Three forms of the
+  distribution were measured (runs r12b, r12d and r12e: 47.8, 35.7 and
+  48.7 ps at FF), and the two that followed kept r12e's. A tree balanced at
+  both corners needs matched cells and wires down to the leaves, which the
+  builder does not build.
+* Hold at FF after the ECO is +0.9 ps against an aim of +5, and setup past
+  the lockup latches +4.9 ps. Both sit on the stream input registers, whose
+  budget counts from the register at the mean arrival with no delay outside
+  the block: their branch runs along the west edge on long wires, reads early
+  at SS and late at FF against that register, and one more hold cell would
+  break setup at SS. Standing the registers 30 um inside the core, with the
+  wire as hold delay, opened the window to this; 40 um made it worse
+  (runs r12i, r12k, r12l).
+* The SLVT share of the top's cells rose from 12.5% to 18.0%, within the
+  specification's 28%. The balance step takes about 260 clock cells to SLVT
+  and the ECO 80, and the repair on extracted wires swaps the rest for setup.
+* The tightest global-routing area reads 106% (0.0% of the die above 100%),
+  in the north band over group 0's value channel, where the sequencer's block
+  records and the egress data chain meet. Ten floorplans were tried against
+  the congestion (run r12's record); the overflow target (334 tracks) is met.
+* The clock insertion at SS is 435.0 ps by the own clock check against 436
+  in r11, and 440.3 ps by sign-off's mean arrival against 434.4. The depth is
+  set by the deepest gated branches, not by the spine's H-tree.
+* Before its ECO the routed top reads hold at FF −6.7 ps by the flow's own
+  extraction on the same input paths (``signoff/pending``, for CI's flow
+  check); sign-off reads hold met after the ECO.
+
+Release 1.0 stays buildable: ``make`` at commit 7c94d5e rebuilds it, and its
+record is ``runs/r10_top_closure.rst``.
+
+Release 1.0
+===========
 
 Release 1.0 is the first hand-off of Daejeon-ATTN, the causal attention
 engine for one KV head group, as one hardened block ``daejeon_attn`` on
@@ -15,7 +129,7 @@ and every one of the project's own checks passed. In the same clone
 (30 checks), and ``make handoff`` wrote the views.
 
 Contents
-========
+--------
 
 * The RTL, frozen at commit c0bcc3a and changed once since for a review
   finding (commit 7bd8fb8), with the Python model, the testbenches
@@ -32,7 +146,7 @@ Contents
   the integration guide, the design review and the run records.
 
 Sign-off
-========
+--------
 
 Each level is signed off by the machine's sign-off command (version 1.6d) on
 its final DEF and GDS, followed by the project's own checks (``make
@@ -132,7 +246,7 @@ No run recorded so far has timed the top from its hand-off views alone
 of the tile edges (``make sta-edges``) at the frozen outline.
 
 Open items
-==========
+----------
 
 * The top's setup margin at SS is +1.1 ps past the lockup latches
   (``u_rope.s2_cos[0][13]`` and ``u_ingress.pin_valid``), so any change of
@@ -144,7 +258,7 @@ Open items
   434 ps deep at SS. A hand-built trunk for the spine leaves was not built.
 
 Known limits of the models
-==========================
+--------------------------
 
 * The SRAMs have a typical timing view only. Every corner times them with
   it, with a 10% derate, and the IR analysis takes their power as specified

@@ -725,7 +725,7 @@ tree on that line:
      - the builder's tree of that quarter
    * - column pairs
      - 4 × BUFx16f
-     - between the two tile columns of a pair, at mid-height
+     - between the two tile columns of a pair, 20 um north of mid-height
      - a BUFx12f beside each of the pair's four tile clock pins
 
 Mid-height lies inside the walls, so the halves, taps and pair buffers stand
@@ -762,7 +762,10 @@ buffers that the repair gives their paths have to fit the setup window.
 
 Each SRAM gate takes its clock through a BUFx4f from a tree net within 60 um
 whose arrival puts the SRAM clock about 60 ps ahead of the spine registers'
-mean. The tile pins hang on the spine's halves, so that a tile edge shares
+mean. A column pair's centre is its quarter's centre, so the pair buffer
+stands 20 um north of the tap: legalized into one spot of a pin channel, the
+two made the top's worst static drop (2.61% against its 2.2% share). The
+tile pins hang on the spine's halves, so that a tile edge shares
 its clock path with the spine registers across it down to the half. The tile
 registers are then lined up with the spine registers at SS: the tile pins'
 arrival plus the tile's insertion from its view, scaled by 1.16 because
@@ -1084,8 +1087,8 @@ SS checks every figure in this table.
    * - ``in_`` inputs
      - 461
      - 227
-     - west pin, buffer, input flop within about 10 um of the pin, setup 25
-     - 172 for the buffer and a wire of a few ps
+     - west pin, buffer at the pin, 30 um of wire, input flop, setup 25
+     - 172 for the buffer, the wire and the hold cells
    * - ``in_tready``
      - 461
      - 227
@@ -1111,12 +1114,22 @@ SS checks every figure in this table.
 
 The inside figure is the period less the outside delay and the setup
 uncertainty. The ingress leaves 35% of a cycle inside, which is why every
-``in_`` input goes straight into a flop at the west edge and ``in_tready``
+``in_`` input goes straight into a flop near the west edge and ``in_tready``
 comes from a flop there. The egress leaves 404 ps, so the ``out_`` outputs
 come from flops at the east edge. ``out_tready`` drives the output and skid
 register enables directly, because a sink may lower it in any cycle and a
 registered copy would lose a beat. Only the stall into the drain chain is
 registered.
+
+The ``in_`` window is narrow at the other end too: with 0 ps of minimum
+delay outside, hold at FF asks for about 40 ps of data delay inside, while
+setup at SS allows about 160 ps less whatever the input flops' clock stands
+ahead of the mean. A hold cell costs about 2.5 times its FF delay at SS, and
+the input flops' branch, running along the west edge on long wires, reads
+early at SS and late at FF, so with hold cells alone the window closed by
+about 3 ps (run r12i). The input flops therefore stand 30 um inside the
+core, behind their input buffer at the pin, and the wire between them,
+which costs about the same at both corners, carries part of the hold delay.
 
 Tile boundary
 -------------
