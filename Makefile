@@ -52,6 +52,14 @@ attn_tile_ABSTRACT_STAGE := 6_final
 daejeon_attn_ABSTRACT_STAGE := 6_final
 daejeon_attn_SIGNOFF_VIEWS = $(foreach corner,ss ff tt,$(BUILD_DIR)/attn_tile/views/attn_tile_$(corner).lib)
 
+# The top's timing ECO aims 1 ps above the setup target: with both corners in
+# one session the port budgets count from one register for both, where
+# sign-off takes each corner's own, and the ECO read the stream inputs' setup
+# 0.4 to 0.5 ps better than a session with the slow corner alone. It ends by
+# taking SLVT cells with 10 ps of setup slack or more back to LVT
+# (flow/common/eco.tcl). The tile's ECO is left as released.
+daejeon_attn_ECO_ARGS := SETUP_SLACK_MARGIN=6 ECO_LEAKAGE_FLOOR=10
+
 # Flop with Q and no scan twin; the platform's list is kept.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 

@@ -24,13 +24,14 @@ $$($(1)_ECO)/parasitics/SS.spef: $$($(1)_BUILD)/keys/eco_parasitics
 	cp $$($(1)_ECO)/signoff/parasitics/SS.spef $$@
 	{ cat $$<; sha256sum < $$@; } > $$@.key
 
-# repair on those parasitics
-$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/eco,$$($(1)_RESULTS)/6_final.odb $$($(1)_ECO)/parasitics/SS.spef $$($(1)_ECO)/parasitics/FF.spef flow/common/eco.tcl $$($(1)_LAYOUT_INPUTS),$$($(1)_SETTINGS),$$($(1)_FINAL)/6_1_fill.odb))
+# repair on those parasitics; LEVEL_ECO_ARGS adds the level's own settings
+$$(eval $$(call key_rule,$$($(1)_BUILD)/keys/eco,$$($(1)_RESULTS)/6_final.odb $$($(1)_ECO)/parasitics/SS.spef $$($(1)_ECO)/parasitics/FF.spef flow/common/eco.tcl $$($(1)_LAYOUT_INPUTS),$$($(1)_SETTINGS) $$($(1)_ECO_ARGS),$$($(1)_FINAL)/6_1_fill.odb))
 $$($(1)_BUILD)/keys/eco: | $$($(1)_ECO)/parasitics/SS.spef $$($(1)_RESULTS)/6_final.odb
 $$($(1)_FINAL)/6_1_fill.odb: $$($(1)_BUILD)/keys/eco
 	mkdir -p $$($(1)_ECO)/logs $$($(1)_ECO)/reports $$($(1)_FINAL)
 	$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_RESULTS=$$($(1)_FINAL) ECO_SPEF_SLOW=$$($(1)_ECO)/parasitics/SS.spef ECO_SPEF_FAST=$$($(1)_ECO)/parasitics/FF.spef
+	  ECO_RESULTS=$$($(1)_FINAL) ECO_SPEF_SLOW=$$($(1)_ECO)/parasitics/SS.spef ECO_SPEF_FAST=$$($(1)_ECO)/parasitics/FF.spef \
+	  $$($(1)_ECO_ARGS)
 	{ cat $$<; sha256sum < $$@; } > $$@.key
 
 # the flow's final report and GDS of the repaired layout

@@ -2,7 +2,8 @@
 # from it. Cells on paths that miss setup by the level's margin, launch clock
 # included, take their SLVT twins of the same footprint, so no cell
 # moves, no wire changes and sign-off's parasitics stay those of the layout. A
-# cell within 4 ps of its hold margin keeps its flavour. The result is the
+# cell within 4 ps of its hold margin keeps its flavour. Where the level sets a
+# floor, SLVT cells with setup slack above it go back to LVT. The result is the
 # layout's 6_1_fill database in the ECO folder, from which the flow writes the
 # final views as usual.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -57,11 +58,40 @@ utl::info FLW 968 "[dict size $::held] cells on the clock paths of the port budg
 set block [ord::get_db_block]
 set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+# A lockup latch that borrows reads 0 ps of setup slack however fast its
+# input, and the time it lends is charged to the path that leaves it. Setup is
+# therefore judged on the other endpoints, so that a round can still gain once
+# only the latches stand at 0 ps.
+set ::latch_masters {DLLx* DHLx*}
+proc latch_endpoint {pin} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "" || $inst eq "NULL"} {
+    return 0
+  }
+  set name [[$inst getMaster] getName]
+  foreach pattern $::latch_masters {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc worst_setup {} {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    if {![latch_endpoint [$path_end pin]]} {
+      return [sta::time_sta_ui [$path_end slack]]
+    }
+  }
+  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+
 proc slacks {} {
-  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  list [worst_setup] [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
 lassign [slacks] setup hold
-utl::info FLW 960 [format "before the ECO: setup %.1f ps, hold %.1f ps, on sign-off's parasitics" $setup $hold]
+utl::info FLW 960 [format "before the ECO: setup %.1f ps (latches aside), hold %.1f ps, on sign-off's parasitics" $setup $hold]
 
 # SLVT twin of a cell, where it has the same footprint and may be used
 set ::dont_use_patterns $::env(DONT_USE_CELLS)
@@ -77,9 +107,9 @@ proc same_footprint {master name} {
   if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
     return ""
   }
-  # Scan flops are barred from synthesis and repair only because the layout
-  # puts them in itself, so their flavours may be swapped here.
-  if {![string match SDF* [$twin getName]]} {
+  # Scan flops and clock gates are barred from synthesis and repair only
+  # because the flow puts them in itself, so their flavours may be swapped here.
+  if {![string match SDF* [$twin getName]] && ![string match ICG* [$twin getName]]} {
     foreach pattern $::dont_use_patterns {
       if {[string match $pattern [$twin getName]]} {
         return ""
@@ -176,6 +206,7 @@ for {set round 1} {$round <= 8 && $setup < $setup_margin} {incr round} {
   set swaps {}
   foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
       -group_path_count 2000 -endpoint_path_count 1] {
+    if {[latch_endpoint [$path_end pin]]} continue
     foreach pin [[$path_end path] pins] {
       if {[$pin is_top_level_port]} continue
       set inst [sta::sta_to_db_inst [$pin instance]]
@@ -250,6 +281,7 @@ proc total_setup {} {
 set leaves {}
 foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
     -group_path_count 200 -endpoint_path_count 1] {
+  if {[latch_endpoint [$path_end pin]]} continue
   set leaf [leaf_driver [$path_end pin]]
   if {$leaf eq "" || $leaf in $leaves} continue
   lappend leaves $leaf
@@ -277,14 +309,16 @@ utl::info FLW 969 [format "%d of %d capture leaves clocked later; setup %.1f ps,
   $delayed [llength $leaves] $setup $total $hold]
 
 # Hold last: an endpoint that still misses its hold margin takes an earlier
-# capture clock, through the SLVT twin of the nearest cell on its clock path
-# that has one. Kept only where that endpoint gains, the worst hold does not
-# fall and setup stays at its floor, since the same cell clocks the launch of
-# other paths.
+# capture clock, through the SLVT twins of the cells on its clock path, nearest
+# first. An earlier capture clock costs the same registers setup, so each swap
+# comes with the SLVT twins of the cells on the paths that then fall under the
+# setup margin (those with hold to spare, as in the rounds above). The set is
+# kept only where that endpoint gains, the worst hold does not fall and setup
+# stays at its floor, since the same cells clock the launch of other paths.
 proc clock_path_cells {pin} {
   set cells {}
   set inst [leaf_driver $pin]
-  while {$inst ne "" && $inst ne "NULL" && [llength $cells] < 4} {
+  while {$inst ne "" && $inst ne "NULL" && [llength $cells] < 6} {
     lappend cells $inst
     set next ""
     foreach iterm [$inst getITerms] {
@@ -300,35 +334,151 @@ proc clock_path_cells {pin} {
   return $cells
 }
 
+# SLVT twins for the cells of the worst path to each endpoint under the setup
+# margin, leaving out latches' inputs and cells near their hold margin
+proc swap_setup_paths {margin hold_margin} {
+  set swaps {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin \
+      -group_path_count 200 -endpoint_path_count 1] {
+    if {[latch_endpoint [$path_end pin]]} continue
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || $inst eq "" || [$inst isDoNotTouch]} continue
+      if {[dict exists $::held [$inst getName]]} continue
+      set master [$inst getMaster]
+      if {![$master isCore]} continue
+      set twin [fast_twin $master]
+      if {$twin eq ""} continue
+      if {[hold_slack $inst] < $hold_margin + $::hold_guard} continue
+      lappend swaps $inst $master
+      $inst swapMaster $twin
+    }
+  }
+  return $swaps
+}
+
 lassign [slacks] setup hold
 set setup_floor [expr {min($setup, $setup_margin)}]
 set earlier 0
+set path_swaps 0
 set hold_ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1]
 foreach path_end $hold_ends {
   set end_pin [$path_end pin]
   set end_slack [get_property $end_pin slack_min]
+  if {$end_slack >= $hold_margin} continue
   foreach cell [clock_path_cells $end_pin] {
     if {[dict exists $::held [$cell getName]] || [$cell isDoNotTouch]} continue
     set master [$cell getMaster]
     set twin [fast_twin $master]
     if {$twin eq ""} continue
     $cell swapMaster $twin
+    set swaps [swap_setup_paths $setup_margin $hold_margin]
     lassign [slacks] new_setup new_hold
-    if {[get_property $end_pin slack_min] > $end_slack && $new_hold >= $hold && $new_setup >= $setup_floor} {
+    for {set pass 1} {$pass <= 4 && $new_hold < $hold} {incr pass} {
+      set before [llength $swaps]
+      set swaps [revert_on_hold_paths $swaps $hold]
+      if {[llength $swaps] == $before} break
+      lassign [slacks] new_setup new_hold
+    }
+    set new_slack [get_property $end_pin slack_min]
+    if {$new_slack > $end_slack && $new_hold >= $hold && $new_setup >= $setup_floor} {
       set setup $new_setup
       set hold $new_hold
+      set end_slack $new_slack
       incr earlier
+      incr path_swaps [expr {[llength $swaps] / 2}]
+      if {$end_slack >= $hold_margin} break
     } else {
+      foreach {inst old} $swaps {
+        $inst swapMaster $old
+      }
       $cell swapMaster $master
     }
-    break
   }
 }
-utl::info FLW 970 [format "%d clock cells of %d hold endpoints clocked earlier; setup %.1f ps, hold %.1f ps" \
-  $earlier [llength $hold_ends] $setup $hold]
+incr swapped $path_swaps
+utl::info FLW 970 [format "%d clock cells of %d hold endpoints clocked earlier, with %d cells on setup paths; setup %.1f ps, hold %.1f ps" \
+  $earlier [llength $hold_ends] $path_swaps $setup $hold]
+
+# Leakage last, where the level asks for it (ECO_LEAKAGE_FLOOR, ps). The
+# repair before routing sizes cells on paths that met as well, and leaves SLVT
+# cells where the LVT twin would do. An SLVT cell with no pin on the clock
+# network takes its LVT twin of the same footprint where the worst setup slack
+# through any of its pins stays at the floor or above afterwards; a slower
+# data cell only adds to hold slack. Registers keep their flavour, since their
+# clock pins load the tree and move the registers' mean, from which the port
+# budgets count. Cells go in batches, those with the most slack first, and a
+# cell whose pins fall under the floor after its batch is taken back.
+proc lvt_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> base]} {
+    return ""
+  }
+  return [same_footprint $master ${base}_ASAP7_75t_L]
+}
+
+proc cell_setup_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || (![$iterm isInputSignal] && ![$iterm isOutputSignal])} continue
+    set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+if {[env_var_exists_and_non_empty ECO_LEAKAGE_FLOOR]} {
+  set floor $::env(ECO_LEAKAGE_FLOOR)
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$inst isDoNotTouch] || [dict exists $::held [$inst getName]]} continue
+    set twin [lvt_twin $master]
+    if {$twin eq ""} continue
+    set outputs 0
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[$iterm isOutputSignal]} {
+        incr outputs
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {!$outputs || $clock} continue
+    set slack [cell_setup_slack $inst]
+    if {$slack >= $floor} {
+      lappend candidates [list $slack $inst $master $twin]
+    }
+  }
+  set candidates [lsort -real -decreasing -index 0 $candidates]
+  set recovered 0
+  set batch 500
+  for {set first 0} {$first < [llength $candidates]} {incr first $batch} {
+    set part [lrange $candidates $first [expr {$first + $batch - 1}]]
+    foreach candidate $part {
+      [lindex $candidate 1] swapMaster [lindex $candidate 3]
+    }
+    foreach candidate $part {
+      lassign $candidate slack inst master twin
+      if {[cell_setup_slack $inst] < $floor} {
+        $inst swapMaster $master
+      } else {
+        incr recovered
+      }
+    }
+  }
+  lassign [slacks] setup hold
+  utl::info FLW 971 [format "%d of %d SLVT cells with %.1f ps of setup slack or more back to LVT; setup %.1f ps, hold %.1f ps" \
+    $recovered [llength $candidates] $floor $setup $hold]
+}
 
 lassign [slacks] setup hold
-utl::info FLW 962 [format "after the ECO: %d cells swapped; setup %.1f ps (margin %.1f), hold %.1f ps (margin %.1f)" \
+utl::info FLW 962 [format "after the ECO: %d cells swapped; setup %.1f ps past the latches (margin %.1f), hold %.1f ps (margin %.1f)" \
   $swapped $setup $setup_margin $hold $hold_margin]
 
 file mkdir $::env(ECO_RESULTS)
