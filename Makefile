@@ -52,6 +52,12 @@ attn_tile_ABSTRACT_STAGE := 6_final
 daejeon_attn_ABSTRACT_STAGE := 6_final
 daejeon_attn_SIGNOFF_VIEWS = $(foreach corner,ss ff tt,$(BUILD_DIR)/attn_tile/views/attn_tile_$(corner).lib)
 
+# The top's hand-off views time on sign-off's extraction of its final layout:
+# the router's own extraction read hold at FF on the stream inputs 5 ps worse
+# than sign-off (make sta-handoff, run r15). The tile's hand-off views are the
+# ones that the top's layout and sign-off read.
+daejeon_attn_HANDOFF_EXTRACTION := signoff
+
 # The top's timing ECO aims 1 ps above the setup target: with both corners in
 # one session the port budgets count from one register for both, where
 # sign-off takes each corner's own, and the ECO read the stream inputs' setup
@@ -277,8 +283,10 @@ RC_MODEL_tt := 0
 
 define handoff_rules
 $(1)_HANDOFF := $$($(1)_BUILD)/handoff
-$(1)_HANDOFF_VIEWS := $$(foreach corner,ss ff tt,$(1)_$$(corner).lib) $(1)_ss.spef $(1)_ff.spef $(1).lef
-$(1)_HANDOFF_FILES := $$(addprefix $$($(1)_HANDOFF)/,$(1).gds $(1).v $(1).lvs.v $(1).func.sdc $(1).shift.sdc $$($(1)_HANDOFF_VIEWS))
+$(1)_HANDOFF_TIMING := $$(foreach corner,ss ff tt,$(1)_$$(corner).lib) $(1)_ss.spef $(1)_ff.spef
+$(1)_HANDOFF_VIEWS := $$(if $$(filter signoff,$$($(1)_HANDOFF_EXTRACTION)),,$$($(1)_HANDOFF_TIMING)) $(1).lef
+$(1)_HANDOFF_FILES := $$(addprefix $$($(1)_HANDOFF)/,$(1).gds $(1).v $(1).lvs.v $(1).func.sdc $(1).shift.sdc $$($(1)_HANDOFF_TIMING) $(1).lef)
+$(1)_HANDOFF_SDC_SPEF := $$(addprefix $$(if $$(filter signoff,$$($(1)_HANDOFF_EXTRACTION)),$$($(1)_HANDOFF),$$($(1)_VIEWS))/$(1)_,ss.spef ff.spef)
 
 $$($(1)_HANDOFF)/$(1).gds: $$($(1)_FINAL)/6_final.gds
 	mkdir -p $$(@D)
@@ -288,6 +296,33 @@ $$(addprefix $$($(1)_HANDOFF)/,$$($(1)_HANDOFF_VIEWS)): $$($(1)_HANDOFF)/%: $$($
 	mkdir -p $$(@D)
 	ln -f $$< $$@
 
+# A level whose HANDOFF_EXTRACTION is signoff hands over the parasitics that
+# sign-off extracts from its final layout, one SPEF a corner, and timing
+# models written on them, so that its views time as it was signed off.
+$$($(1)_HANDOFF)/parasitics/SS.spef: $$($(1)_FINAL)/6_final.def $$($(1)_FINAL)/6_final.gds signoff/$(1).toml signoff/$(1).limits.toml $$($(1)_SIGNOFF_VIEWS)
+	rm -rf $$($(1)_HANDOFF)/parasitics $$($(1)_HANDOFF)/signoff && mkdir -p $$($(1)_HANDOFF)
+	signoff run signoff/$(1).toml -D layout=$$($(1)_FINAL) --only parasitics --out $$($(1)_HANDOFF)/signoff \
+	  > $$($(1)_HANDOFF)/parasitics.log 2>&1 || { tail $$($(1)_HANDOFF)/parasitics.log; exit 1; }
+	mkdir -p $$($(1)_HANDOFF)/parasitics
+	cp $$($(1)_HANDOFF)/signoff/parasitics/FF.spef $$($(1)_HANDOFF)/signoff/parasitics/TT.spef $$($(1)_HANDOFF)/parasitics/
+	cp $$($(1)_HANDOFF)/signoff/parasitics/SS.spef $$@
+
+$$($(1)_HANDOFF)/parasitics/FF.spef $$($(1)_HANDOFF)/parasitics/TT.spef: $$($(1)_HANDOFF)/parasitics/SS.spef
+
+ifeq ($$($(1)_HANDOFF_EXTRACTION),signoff)
+$$($(1)_HANDOFF)/$(1)_%.spef: $$($(1)_HANDOFF)/parasitics/SS.spef
+	rm -f $$@
+	cp $$($(1)_HANDOFF)/parasitics/$$(shell echo $$* | tr a-z A-Z).spef $$@
+
+$$($(1)_HANDOFF)/$(1)_%.lib: $$($(1)_FINAL)/6_final.odb $$($(1)_VIEWS)/view.sdc flow/common/abstract.tcl $$($(1)_HANDOFF)/parasitics/SS.spef \
+  $$(subst _ss.lib,_%.lib,$$($(1)_MACRO_LIBS))
+	env DESIGN_NAME=$(1) VIEW_CORNER=$$(shell echo $$* | tr a-z A-Z) DATABASE=$$< VIEW_SDC=$$($(1)_VIEWS)/view.sdc \
+	  VIEW_MACRO_LIBS='$$(subst _ss.lib,_$$*.lib,$$($(1)_MACRO_LIBS))' \
+	  VIEW_SPEF=$$($(1)_HANDOFF)/parasitics/$$(shell echo $$* | tr a-z A-Z).spef \
+	  CLOCK_TREE_BUILT=1 VIEW_LIB=$$@ ROUTED=1 \
+	  $$(run_layout_script) flow/common/abstract.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+endif
+
 $$($(1)_HANDOFF)/$(1).v: $$($(1)_FINAL)/6_final.odb flow/common/write_netlist.tcl
 	mkdir -p $$(@D)
 	DATABASE=$$< NETLIST_FILE=$$@ $$(run_layout_script) flow/common/write_netlist.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
@@ -296,9 +331,9 @@ $$($(1)_HANDOFF)/$(1).lvs.v: $$($(1)_FINAL)/6_final.odb flow/common/write_netlis
 	mkdir -p $$(@D)
 	DATABASE=$$< NETLIST_FILE=$$@ NETLIST_LVS=1 $$(run_layout_script) flow/common/write_netlist.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 
-$$($(1)_HANDOFF)/$(1).%.sdc: $$($(1)_FINAL)/6_final.odb $$($(1)_VIEWS)/$(1)_ss.spef constraints/$(1).%.sdc flow/common/handoff_sdc.tcl $$($(1)_MACRO_LIBS)
+$$($(1)_HANDOFF)/$(1).%.sdc: $$($(1)_FINAL)/6_final.odb $$($(1)_HANDOFF_SDC_SPEF) constraints/$(1).%.sdc flow/common/handoff_sdc.tcl $$($(1)_MACRO_LIBS)
 	mkdir -p $$(@D)
-	DATABASE=$$< SPEF=$$(word 2,$$^) SDC=constraints/$(1).$$*.sdc SDC_OUT=$$@ PROJECT_DIR=$(CURDIR) MACRO_LIBS='$$($(1)_MACRO_LIBS)' \
+	DATABASE=$$< SPEF_SS=$$(word 2,$$^) SPEF_FF=$$(word 3,$$^) SDC=constraints/$(1).$$*.sdc SDC_OUT=$$@ PROJECT_DIR=$(CURDIR) MACRO_LIBS='$$($(1)_MACRO_LIBS)' \
 	  $$(run_layout_script) flow/common/handoff_sdc.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 
 # what made the views: commit, final layout and the digest of every view

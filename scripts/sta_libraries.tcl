@@ -1,13 +1,15 @@
-# Liberty of the kit's cells in all three Vt at one corner (SS, FF or TT), and of the macros that make names
-proc read_corner_libraries {corner macro_libs} {
+# Liberty of the kit's cells in all three Vt at one corner (SS, FF or TT), and of the macros that make names;
+# with a scene name, into that scene of a session that holds several corners
+proc read_corner_libraries {corner macro_libs {scene ""}} {
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  set into [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt {LVT RVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-      read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
+      read_liberty {*}$into $lib_dir/asap7sc7p5t_[format $group $vt $corner]
     }
   }
   foreach lib $macro_libs {
-    read_liberty $lib
+    read_liberty {*}$into $lib
   }
 }
 

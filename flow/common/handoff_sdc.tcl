@@ -1,11 +1,35 @@
-# Constraints of one mode as the timer reads them on the final layout at SS,
-# with the port delays resolved against the built tree, for the level above
+# Constraints of one mode as the timer reads them on the final layout, with the
+# port delays resolved against the built tree, for the level above. The slow
+# and the fast corner are both loaded, so that the port budgets count from the
+# register nearest the registers' mean at both corners together: the level
+# above times both corners with this one file, where sign-off takes each
+# corner's own register. With SS alone, the fast corner's hold on the stream
+# inputs read 1.4 ps under sign-off's (run r15).
 source $::env(PROJECT_DIR)/scripts/sta_libraries.tcl
-read_corner_libraries SS $::env(MACRO_LIBS)
+define_corners ss ff
+foreach corner {ss ff} {
+  read_corner_libraries [string toupper $corner] [string map [list _ss.lib _$corner.lib] $::env(MACRO_LIBS)] $corner
+}
 read_db $::env(DATABASE)
-read_spef $::env(SPEF)
+proc read_parasitics {} {
+  read_spef -corner ss $::env(SPEF_SS)
+  read_spef -corner ff $::env(SPEF_FF)
+}
+read_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-read_spef $::env(SPEF)
+read_parasitics
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(SDC_OUT)
+
+# With two corners loaded the driving cells name the slow corner's library,
+# which a session of the fast corner alone does not hold; the cell's name
+# alone finds it in either.
+set file [open $::env(SDC_OUT)]
+set text [read $file]
+close $file
+set count [regsub -all {(set_driving_cell) -library \S+ } $text {\1 } text]
+set file [open $::env(SDC_OUT) w]
+puts -nonewline $file $text
+close $file
+puts "driving cells freed from the slow corner's library: $count"
