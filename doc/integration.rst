@@ -12,9 +12,9 @@ to its ports with the views below. The ports and registers are specified in
 
 Every figure below comes from the layouts at the frozen outline and names
 the run that measured it. The tile's own figures are from run r07b. The
-top's are from run r14 (release 1.1), which rebuilt both levels and ran
-``make signoff`` from a clean checkout of commit 04875cd, and where both
-levels ended SIGNOFF PASS. The tile that r14 built has the same final DEF as
+top's are from run r15 (release 1.1), which rebuilt both levels and ran
+``make signoff`` from a clean checkout of commit e89a9f3, and where both
+levels ended SIGNOFF PASS. The tile that r15 built has the same final DEF as
 r07b. What remains open is listed at the end.
 
 Outline and pins
@@ -28,20 +28,20 @@ Outline and pins
      - run
    * - top die, um
      - 477.144 × 298.35
-     - r14
+     - r15
    * - tile die, um
      - 53.730 × 91.800
      - r07b
    * - routing layers
      - top M1 to M7 for signals, M8 and M9 for power; tile M1 to M6
-     - r14, r07b
+     - r15, r07b
 
 The block is a 1.6:1 rectangle whose origin is its lower-left corner. Its
 pins sit on three edges, each group inside a band of its edge. Inside a band
 the pin placer chooses the positions, so the bits of a bus do not keep their
 order, and the LEF abstract is the only record of where each pin lies. The
 positions can move with every layout. Those below are from the final DEF of
-run r14.
+run r15.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,7 @@ run r14.
      - pins
      - layers
      - band, um
-     - r14, um
+     - r15, um
    * - west
      - ``in_tvalid``, ``in_tlast``, ``in_tready``, ``in_tuser``, ``in_tdata``
        (88)
@@ -103,31 +103,31 @@ of every port budget, and sign-off's clocks check measures it.
        reference)
      - 440.3
      - 269.7
-     - r14
+     - r15
    * - ``clk`` to the spine registers (22,600), own clock check
      - 435.0 (415.6 to 460.9)
      - 265.1 (244.5 to 301.8)
-     - r14
+     - r15
    * - ``clk`` to the tile clock pins (16)
      - 280.6 (266.5 to 297.1)
      - 172.8 (160.8 to 186.6)
-     - r14
+     - r15
    * - ``clk`` to the tile registers, the pins' arrival plus the tile's own
        mean arrival (157 and 101 ps)
      - 437.5
      - 273.8
-     - r14
+     - r15
    * - ``clk`` to the SRAM clock pins (17)
      - 394.6 (378.2 to 403.2)
      - 233.0 (217.0 to 243.0)
-     - r14
+     - r15
    * - ``pclk`` to its registers (89), sign-off's mean arrival
      - 221.5
      - 135.2
-     - r14
+     - r15
 
 The spread is given in brackets. Every ``clk`` port register lies within
-17.7 ps of the mean arrival at SS and 12.4 ps at FF (r14, limit 35.45 ps),
+17.7 ps of the mean arrival at SS and 12.4 ps at FF (r15, limit 35.45 ps),
 and every ``pclk`` port register within 0.9 ps.
 
 The chip's tree must treat the ``clk`` pin as a sink whose own insertion is
@@ -200,8 +200,8 @@ outside is 0 ps on every port.
 
 The inside figure is the period less the outside figure and the 21 ps of
 setup uncertainty. Inputs are timed with a BUFx2 driver and outputs with a
-10 fF load. At sign-off of r14 every port path meets its budget. The worst
-input setup is +4.9 ps at SS (``in_tdata[56]``), and the worst hold of the
+10 fF load. At sign-off of r15 every port path meets its budget. The worst
+input setup is +5.7 ps at SS (``in_tdata[12]``), and the worst hold of the
 whole block, +0.9 ps at FF, is an input port path (``in_tdata[9]``). The
 input window is narrow: the budget counts from the mean arrival with 0 ps of
 minimum delay outside, so the registers behind ``in_*`` stand 30 um inside
@@ -215,7 +215,7 @@ The block has eight scan chains, ``scan_in[c]`` to ``scan_out[c]``. Chain c
 runs through the top's own flops near tile column c and then through the four
 chains of tiles 2c and 2c+1, with a lockup latch at every change of clock
 tree. Chain 7 ends in the ``pclk`` flops behind one more lockup latch. In
-run r14 the chains held 11,975 to 16,186 flops each, and the scan shift
+run r15 the chains held 11,975 to 16,186 flops each, and the scan shift
 simulation passed through all eight.
 
 In the shift mode both clocks run at 100 MHz (10 ns), ``pclk`` in phase with
@@ -255,14 +255,14 @@ errs high.
      - r07b
    * - static IR drop, top
      - 1.74% VDD, 1.77% VSS (12.4 mV on VSS)
-     - r14
+     - r15
    * - power of the workload run, one tile
      - 8.54 mW, of which 1.74 mW in the clock
      - r07b
    * - power of the workload run, top
-     - 219.1 mW, of which 190.7 mW in the tiles and SRAMs and 10.4 mW in the
+     - 218.7 mW, of which 190.7 mW in the tiles and SRAMs and 10.4 mW in the
        top's clock network
-     - r14
+     - r15
 
 Power and drop are taken at TT, where the supply is 0.7 V. The tiles'
 Liberty views carry no power, so the top's analysis counts each tile with the
@@ -300,26 +300,80 @@ for reference.
    * - ``manifest.txt``
      - the commit, the digest of the final DEF and of every view
 
-``make sta-handoff`` times the top from these files alone, as the chip team
-will read them. The Liberty and SPEF come from the router's extraction with
-the platform's rules. ASAP7's rules hold one RC model, so the max, min and
-typical SPEF carry the same values.
+The top's SPEF is sign-off's own extraction of its final layout, taken by a
+parasitics-only sign-off run, and its Liberty models are written on it, one
+corner a session, so that the views time as the block was signed off.
+Sign-off's extraction uses one set of RC rules for every corner, so the SS
+and FF SPEF carry the same values. The tile's views are the ones that the
+top's layout and sign-off read, from the router's extraction with the
+platform's rules. The constraints are written with the slow and the fast
+corner loaded together: each clock's port budgets count from one register,
+the one nearest the registers' mean at both corners, where sign-off takes
+each corner's own.
 
-No run recorded so far has timed the top's views at the frozen outline with
-``make sta-handoff``, so no figure of it is given here.
+``make sta-handoff`` times the top from these files alone, as the chip team
+will read them. On r15's final layouts (views written at commit 086c2a5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading of the top's views
+     - setup at SS
+     - hold at FF
+   * - sign-off's extraction, one port reference for both corners
+     - 0.0 ps on the lockup latches, +11.5 ps past them
+     - +1.2 ps (``in_tdata[9]``)
+   * - the router's extraction, port reference of the slow corner (the
+       views before commit 086c2a5)
+     - −3.8 ps (score tree)
+     - −4.1 ps (``in_tdata[9]``)
+
+Sign-off reads the same layout at 0.0 ps past the latches' borrowing and
++0.9 ps of hold, so views from the router's extraction would have shown the
+chip team misses that the signed-off block does not have.
+
+``make sta-edges`` times the tile's edges inside the top, flat with the
+tiles' netlists and with their Liberty views, on r15's layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile edge
+     - flat
+     - views
+   * - functional inputs, setup at SS
+     - +12.41 ps
+     - +12.42 ps
+   * - functional outputs, setup at SS
+     - +65.06 ps
+     - +64.81 ps
+   * - scan inputs, setup at SS
+     - +67.22 ps
+     - +64.91 ps
+   * - functional inputs, hold at FF
+     - +41.05 ps
+     - +41.04 ps
+   * - functional outputs, hold at FF
+     - +24.15 ps
+     - +24.11 ps
+   * - scan inputs, hold at FF
+     - +134.59 ps
+     - +134.80 ps
 
 Open items
 ==========
 
-* Both levels end SIGNOFF PASS (r14). The top's margins are thin: setup at
-  SS is +4.9 ps after the lockup latches, which borrow, and hold at FF
+* Both levels end SIGNOFF PASS (r15). The top's margins are thin: setup at
+  SS is +5.7 ps after the lockup latches, which borrow, and hold at FF
   +0.9 ps, both on the stream input paths. Any change of the layout must be
   signed off again.
 * Before its timing ECO the routed top reads hold at FF −6.7 ps by the flow's
   own extraction, on the same input paths. The ECO on sign-off's parasitics
   is part of ``make``, and the views are written after it.
-* The views of r14 were not written in its clean clone; ``make handoff``
-  writes them from the same final layouts.
+* The views above were written in r15's clone after its ``make signoff``,
+  with the hand-off change of commit 086c2a5 applied there; that commit
+  changes no layout, and ``make handoff`` writes the same views from the same
+  final layouts.
 * The SRAMs have a typical timing view only. Every corner times them with
   it, derated by 10%, and their power in the IR analysis is the specified
   figure above, not a measured one.

@@ -12,93 +12,121 @@ along the spine to four regional taps, with the tree builder below the taps,
 and the tile pins hang on the tree's two halves. The SRAM walls stand further
 east, so that the RoPE, the APB registers and the ingress fit the west end,
 and the south pins stand in the channel between tile columns 3 and 4. The
-figures below come from run r14, ``make signoff`` from a clean checkout of
-commit 04875cd with an empty build folder, and the release runs that followed
-it. *Daejeon-ATTN specification* describes the new distribution (section
-"Top clock distribution") and its floorplan, and the run record
-``runs/r12_top_clock_spine.rst`` gives every attempt.
+top's timing ECO judges setup past the lockup latches, and ends by taking the
+SLVT cells with setup slack to spare back to LVT. The top's hand-off views
+time on sign-off's extraction of the final layout, and its constraints count
+the port budgets from one register for both corners (commit 086c2a5;
+*Daejeon-ATTN integration guide*, section "Hand-off views"). *Daejeon-ATTN
+specification* describes the new distribution (section "Top clock
+distribution") and its floorplan; the run records
+``runs/r12_top_clock_spine.rst`` and ``runs/r15_top_eco_leakage.rst`` give
+every attempt.
 
-Run r14 gave SIGNOFF PASS for the tile (27 checks passed) and for the top
-(29 passed), and every one of the project's own checks passed: flat timing of
-the top with its sixteen tiles, scan shift through all eight chains (12,784 to
-16,186 flops each), four-state reset on the RTL and the netlists,
-register-file ports, area and SLVT share, clock groups and outline. In the
-same clone ``signoff run --release`` passed on the tile (28 checks) and on the
-top (30 checks).
+The release figures come from run r15, ``make signoff`` from a clean checkout
+of commit e89a9f3 with an empty build folder, and the release runs that
+followed it. Run r15 gave SIGNOFF PASS for the tile (27 checks passed) and
+for the top (29 passed), and every one of the project's own checks passed:
+flat timing of the top with its sixteen tiles, scan shift through all eight
+chains (12,784 to 16,186 flops each), four-state reset on the RTL and the
+netlists, register-file ports, area and SLVT share, clock groups and outline.
+In the same clone ``signoff run --release`` passed on the tile (28 checks)
+and on the top (30 checks). Run r14 (commit 04875cd) had first passed the
+same way with the ECO of release 1.0; r15 differs from it only in the top's
+ECO, so the layout, the tree and the routing of the two runs are the same.
 
 .. list-table::
    :header-rows: 1
 
    * - figure (top)
      - release 1.0 (r11)
-     - release 1.1 (r14)
+     - r14
+     - release 1.1 (r15)
    * - clock insertion at SS, mean (own clock check / sign-off's mean), ps
      - 436 / 434.4
+     - 435.0 / 440.3
      - 435.0 / 440.3
    * - spread of the spine registers at SS / FF, ps (aim 50 / 35)
      - 89 / 62
      - 45.2 / 57.3
+     - 45.2 / 57.3
    * - tile registers from the spine mean at SS / FF, ps (aim 15)
      - +6 / +12
+     - +2.6 / +8.7
      - +2.6 / +8.7
    * - SRAM clocks ahead of the spine mean at SS / FF, ps
      - 48 / 43
      - 40.4 / 32.1
+     - 40.4 / 32.1
    * - tree nets given repeaters after routing
      - 2
+     - 0
      - 0
    * - clock nets that lost their spacing rule in global routing
      - 174
      - 0
+     - 0
    * - global routing overflow, tracks (aim 334)
      - 3,334, tightest 117%, 0.8% of the die above 100%
      - 15, tightest 106%, 0.0% of the die above 100%
+     - as r14
    * - setup at SS on sign-off's parasitics before the ECO, ps (aim −10)
      - −29.3
      - −2.8
-   * - cells the ECO swaps to SLVT
+     - −2.8 (latches aside)
+   * - cells the ECO swaps to SLVT (aim fewer than 238)
      - 238
      - 80
+     - 54, and 13,778 SLVT cells back to LVT
    * - setup at SS past the lockup latches, ps (aim +5)
      - +1.1
      - +4.9
+     - +5.7
    * - hold at FF, ps (aim +5)
      - +4.7
+     - +0.9
      - +0.9
    * - flow's own reading before the ECO, setup at SS / hold at FF, ps
      - −37.7 / −1.1
      - met / −6.7
+     - met / −6.7
    * - power of the workload run at TT, mW (clock network)
      - 219.7 (10.1)
      - 219.1 (10.4)
-   * - SLVT share of the top's cells
+     - 218.7 (10.4)
+   * - SLVT share of the top's cells (aim 12.5%)
      - 12.5%
      - 18.0%
+     - 1.7%
    * - static IR drop of the top (limit 2.2%)
      - 1.93%
+     - 1.77%
      - 1.77%
 
 Still open after release 1.1, with the best figure reached and its cause:
 
 * The spread of the spine registers at FF is 57.3 ps against an aim of 35.
-  The balance on the routed tree evens the slow corner out, and at FF the
-  leaves whose delay is mostly in cells (the compact west region) come early
-  while those whose delay is mostly in wire come late. Three forms of the
-  distribution were measured (runs r12b, r12d and r12e: 47.8, 35.7 and
-  48.7 ps at FF), and the two that followed kept r12e's. A tree balanced at
-  both corners needs matched cells and wires down to the leaves, which the
-  builder does not build.
-* Hold at FF after the ECO is +0.9 ps against an aim of +5, and setup past
-  the lockup latches +4.9 ps. Both sit on the stream input registers, whose
-  budget counts from the register at the mean arrival with no delay outside
-  the block: their branch runs along the west edge on long wires, reads early
-  at SS and late at FF against that register, and one more hold cell would
-  break setup at SS. Standing the registers 30 um inside the core, with the
-  wire as hold delay, opened the window to this; 40 um made it worse
-  (runs r12i, r12k, r12l).
-* The SLVT share of the top's cells rose from 12.5% to 18.0%, within the
-  specification's 28%. The balance step takes about 260 clock cells to SLVT
-  and the ECO 80, and the repair on extracted wires swaps the rest for setup.
+  Three forms of the distribution were measured (runs r12b, r12d and r12e:
+  47.8, 35.7 and 48.7 ps at FF), and the two that followed kept r12e's. On
+  r15's layout the cause reads in two parts. The four taps' subtrees are
+  offset after the builder (tap 1 13 to 20 ps after the registers' mean in
+  the estimate, taps 0 and 2 7 to 12 ps before it), which the leaf trim does
+  not remove. And SLVT cells gain less from SS to FF than LVT ones, so the
+  leaves that the balance step sped up for the slow corner come late at the
+  fast one (up to +15 ps beyond their place at SS); the latest are the K/V
+  store's quarter gates under tap 1, behind a long leaf net. Moving clock
+  gates one level up the builder's tree made the latest register later, not
+  earlier, and was dropped (``runs/r15_top_eco_leakage.rst``).
+* Hold at FF after the ECO is +0.9 ps against an aim of +5. It sits on the
+  stream input registers, whose budget counts from the register at the mean
+  arrival with no delay outside the block; their data paths are an input
+  buffer and two hold buffers, all of the slowest flavour. Setup at SS and
+  hold at FF add up to 12.3 ps at least on each of the 88 stream input
+  registers (median 16.8 ps; 30 of them hold less than +5 ps), so both ends
+  could hold +5 ps only with per-input delays finer than a buffer. Standing the
+  registers 30 um inside the core opened the window to this; 40 um made it
+  worse (runs r12i, r12k, r12l). An earlier capture clock (the stream
+  registers' clock gate to SLVT) gave +1.9 ps of hold and took setup on
+  another input to +4.7 ps, and is not kept.
 * The tightest global-routing area reads 106% (0.0% of the die above 100%),
   in the north band over group 0's value channel, where the sequencer's block
   records and the egress data chain meet. Ten floorplans were tried against
