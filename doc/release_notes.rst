@@ -126,7 +126,16 @@ Still open after release 1.1, with the best figure reached and its cause:
   registers 30 um inside the core opened the window to this; 40 um made it
   worse (runs r12i, r12k, r12l). An earlier capture clock (the stream
   registers' clock gate to SLVT) gave +1.9 ps of hold and took setup on
-  another input to +4.7 ps, and is not kept.
+  another input to +4.7 ps, and is not kept. Taking out the trim cells ahead
+  of the late stream input leaves on the routed tree raised hold to +5.3 ps
+  on the data inputs, but left ``in_tvalid`` at +3.8 ps, widened the spread
+  at SS to 50.3 ps and, through the ECO's leakage step, broke setup on the
+  ``in_tready`` output; it is not kept (``runs/r15_top_eco_leakage.rst``).
+* The ECO's leakage step judges setup with both corners loaded, where the
+  port budgets count from one register for both corners; on port paths that
+  reading can differ from sign-off's by more than its 10 ps floor. Run r15
+  signed off with ``in_tready`` at +50.6 ps, but the step has no guard for
+  port paths.
 * The tightest global-routing area reads 106% (0.0% of the die above 100%),
   in the north band over group 0's value channel, where the sequencer's block
   records and the egress data chain meet. Ten floorplans were tried against

@@ -152,6 +152,33 @@ and on the top (30 checks).
 Power is signed off at TT, where leakage is a small part of the block's
 power, so the total falls by 0.5 mW only.
 
+A trial against the hold target
+-------------------------------
+
+After r15, one more change was run on r14's placed and routed top in a
+scratch clone (not committed): in the balance step on the routed tree,
+stream input leaves still late at the fast corner with no faster flavour
+left lost the trim cell that the tree step had put ahead of them (8 leaves,
+rerouted with no DRC marker), followed by the routed repair and the ECO of
+commit e89a9f3. Read in sessions of one corner on sign-off's parasitics:
+
+* hold at FF +3.8 ps on ``in_tvalid``, whose leaf was not late and kept its
+  trim, and +5.3 ps or more on every data and user input (r15: +0.9 ps);
+* setup at SS +4.8 ps on the stream inputs, and −2.8 ps on the ``in_tready``
+  output: the ECO's leakage step had taken that path to LVT on its own
+  reading, which counts the port budgets from one register for both corners
+  and read it more than 10 ps better than the slow corner's session;
+* spread of the spine registers 50.3 ps at SS and 61.1 ps at FF, since the
+  untrimmed leaves are now the earliest;
+* 114 cells swapped by the ECO.
+
+The change was not kept: it breaks the output budget and the SS spread's aim,
+and leaves one input under +5 ps. It shows that the stream inputs' hold is
+set by the trim that the tree step adds to raise their registers to the mean,
+and that the ECO's leakage step must not judge port paths on the one-origin
+reading; in r15 that reading did no harm (sign-off: ``in_tready`` +50.6 ps at
+SS), but nothing in the step prevents it.
+
 The spread at FF
 ----------------
 
