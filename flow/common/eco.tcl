@@ -429,12 +429,31 @@ proc cell_setup_slack {inst} {
   return $worst
 }
 
+# Cells between a port and its register keep their flavour too: this session
+# counts the port budgets from one register for both corners, where sign-off
+# takes each corner's own, and on an output path the two readings differed by
+# more than the floor.
+proc port_path_cells {} {
+  set cells {}
+  foreach path_end [concat \
+      [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1] \
+      [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1]] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      dict set cells [get_full_name [$pin instance]] 1
+    }
+  }
+  return $cells
+}
+
 if {[env_var_exists_and_non_empty ECO_LEAKAGE_FLOOR]} {
   set floor $::env(ECO_LEAKAGE_FLOOR)
+  set port_cells [port_path_cells]
   set candidates {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isCore] || [$inst isDoNotTouch] || [dict exists $::held [$inst getName]]} continue
+    if {[dict exists $port_cells [get_full_name [sta::db_to_sta_inst $inst]]]} continue
     set twin [lvt_twin $master]
     if {$twin eq ""} continue
     set outputs 0
@@ -473,8 +492,8 @@ if {[env_var_exists_and_non_empty ECO_LEAKAGE_FLOOR]} {
     }
   }
   lassign [slacks] setup hold
-  utl::info FLW 971 [format "%d of %d SLVT cells with %.1f ps of setup slack or more back to LVT; setup %.1f ps, hold %.1f ps" \
-    $recovered [llength $candidates] $floor $setup $hold]
+  utl::info FLW 971 [format "%d of %d SLVT cells with %.1f ps of setup slack or more back to LVT, %d cells on port paths left out; setup %.1f ps, hold %.1f ps" \
+    $recovered [llength $candidates] $floor [dict size $port_cells] $setup $hold]
 }
 
 lassign [slacks] setup hold
