@@ -12,9 +12,9 @@ to its ports with the views below. The ports and registers are specified in
 
 Every figure below comes from the layouts at the frozen outline and names
 the run that measured it. The tile's own figures are from run r07b. The
-top's are from run r15 (release 1.1), which rebuilt both levels and ran
-``make signoff`` from a clean checkout of commit e89a9f3, and where both
-levels ended SIGNOFF PASS. The tile that r15 built has the same final DEF as
+top's are from run r16 (release 1.1), which rebuilt both levels and ran
+``make signoff`` from a clean checkout of commit c89a3bf, and where both
+levels ended SIGNOFF PASS. The tile that r16 built has the same final DEF as
 r07b. What remains open is listed at the end.
 
 Outline and pins
@@ -28,20 +28,20 @@ Outline and pins
      - run
    * - top die, um
      - 477.144 × 298.35
-     - r15
+     - r16
    * - tile die, um
      - 53.730 × 91.800
      - r07b
    * - routing layers
      - top M1 to M7 for signals, M8 and M9 for power; tile M1 to M6
-     - r15, r07b
+     - r16, r07b
 
 The block is a 1.6:1 rectangle whose origin is its lower-left corner. Its
 pins sit on three edges, each group inside a band of its edge. Inside a band
 the pin placer chooses the positions, so the bits of a bus do not keep their
 order, and the LEF abstract is the only record of where each pin lies. The
 positions can move with every layout. Those below are from the final DEF of
-run r15.
+run r16.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,7 @@ run r15.
      - pins
      - layers
      - band, um
-     - r15, um
+     - r16, um
    * - west
      - ``in_tvalid``, ``in_tlast``, ``in_tready``, ``in_tuser``, ``in_tdata``
        (88)
@@ -103,31 +103,31 @@ of every port budget, and sign-off's clocks check measures it.
        reference)
      - 440.3
      - 269.7
-     - r15
+     - r16
    * - ``clk`` to the spine registers (22,600), own clock check
      - 435.0 (415.6 to 460.9)
      - 265.1 (244.5 to 301.8)
-     - r15
+     - r16
    * - ``clk`` to the tile clock pins (16)
      - 280.6 (266.5 to 297.1)
      - 172.8 (160.8 to 186.6)
-     - r15
+     - r16
    * - ``clk`` to the tile registers, the pins' arrival plus the tile's own
        mean arrival (157 and 101 ps)
      - 437.5
      - 273.8
-     - r15
+     - r16
    * - ``clk`` to the SRAM clock pins (17)
      - 394.6 (378.2 to 403.2)
      - 233.0 (217.0 to 243.0)
-     - r15
+     - r16
    * - ``pclk`` to its registers (89), sign-off's mean arrival
      - 221.5
      - 135.2
-     - r15
+     - r16
 
 The spread is given in brackets. Every ``clk`` port register lies within
-17.7 ps of the mean arrival at SS and 12.4 ps at FF (r15, limit 35.45 ps),
+17.7 ps of the mean arrival at SS and 12.4 ps at FF (r16, limit 35.45 ps),
 and every ``pclk`` port register within 0.9 ps.
 
 The chip's tree must treat the ``clk`` pin as a sink whose own insertion is
@@ -200,7 +200,7 @@ outside is 0 ps on every port.
 
 The inside figure is the period less the outside figure and the 21 ps of
 setup uncertainty. Inputs are timed with a BUFx2 driver and outputs with a
-10 fF load. At sign-off of r15 every port path meets its budget. The worst
+10 fF load. At sign-off of r16 every port path meets its budget. The worst
 input setup is +5.7 ps at SS (``in_tdata[12]``), and the worst hold of the
 whole block, +0.9 ps at FF, is an input port path (``in_tdata[9]``). The
 input window is narrow: the budget counts from the mean arrival with 0 ps of
@@ -215,7 +215,7 @@ The block has eight scan chains, ``scan_in[c]`` to ``scan_out[c]``. Chain c
 runs through the top's own flops near tile column c and then through the four
 chains of tiles 2c and 2c+1, with a lockup latch at every change of clock
 tree. Chain 7 ends in the ``pclk`` flops behind one more lockup latch. In
-run r15 the chains held 11,975 to 16,186 flops each, and the scan shift
+run r16 the chains held 11,975 to 16,186 flops each, and the scan shift
 simulation passed through all eight.
 
 In the shift mode both clocks run at 100 MHz (10 ns), ``pclk`` in phase with
@@ -255,14 +255,14 @@ errs high.
      - r07b
    * - static IR drop, top
      - 1.74% VDD, 1.77% VSS (12.4 mV on VSS)
-     - r15
+     - r16
    * - power of the workload run, one tile
      - 8.54 mW, of which 1.74 mW in the clock
      - r07b
    * - power of the workload run, top
      - 218.7 mW, of which 190.7 mW in the tiles and SRAMs and 10.4 mW in the
        top's clock network
-     - r15
+     - r16
 
 Power and drop are taken at TT, where the supply is 0.7 V. The tiles'
 Liberty views carry no power, so the top's analysis counts each tile with the
@@ -312,7 +312,8 @@ the one nearest the registers' mean at both corners, where sign-off takes
 each corner's own.
 
 ``make sta-handoff`` times the top from these files alone, as the chip team
-will read them. On r15's final layouts (views written at commit 086c2a5):
+will read them. On r16's final layouts, with the views that ``make handoff``
+wrote in r16's clone:
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +325,7 @@ will read them. On r15's final layouts (views written at commit 086c2a5):
      - 0.0 ps on the lockup latches, +11.5 ps past them
      - +1.2 ps (``in_tdata[9]``)
    * - the router's extraction, port reference of the slow corner (the
-       views before commit 086c2a5)
+       views before commit 086c2a5, on r15's layouts)
      - −3.8 ps (score tree)
      - −4.1 ps (``in_tdata[9]``)
 
@@ -333,7 +334,8 @@ Sign-off reads the same layout at 0.0 ps past the latches' borrowing and
 chip team misses that the signed-off block does not have.
 
 ``make sta-edges`` times the tile's edges inside the top, flat with the
-tiles' netlists and with their Liberty views, on r15's layouts:
+tiles' netlists and with their Liberty views, on r16's layouts (r15's read
+the same):
 
 .. list-table::
    :header-rows: 1
@@ -363,17 +365,17 @@ tiles' netlists and with their Liberty views, on r15's layouts:
 Open items
 ==========
 
-* Both levels end SIGNOFF PASS (r15). The top's margins are thin: setup at
+* Both levels end SIGNOFF PASS (r16). The top's margins are thin: setup at
   SS is +5.7 ps after the lockup latches, which borrow, and hold at FF
   +0.9 ps, both on the stream input paths. Any change of the layout must be
   signed off again.
 * Before its timing ECO the routed top reads hold at FF −6.7 ps by the flow's
   own extraction, on the same input paths. The ECO on sign-off's parasitics
   is part of ``make``, and the views are written after it.
-* The views above were written in r15's clone after its ``make signoff``,
-  with the hand-off change of commit 086c2a5 applied there; that commit
-  changes no layout, and ``make handoff`` writes the same views from the same
-  final layouts.
+* The views above were written by ``make handoff`` in r16's clone after its
+  ``make signoff``; their manifest names commit c89a3bf "with local
+  changes", which are the figures that ``--record`` wrote into
+  ``runs/signoff.csv`` there.
 * The SRAMs have a typical timing view only. Every corner times them with
   it, derated by 10%, and their power in the IR analysis is the specified
   figure above, not a measured one.

@@ -22,17 +22,21 @@ distribution") and its floorplan; the run records
 ``runs/r12_top_clock_spine.rst`` and ``runs/r15_top_eco_leakage.rst`` give
 every attempt.
 
-The release figures come from run r15, ``make signoff`` from a clean checkout
-of commit e89a9f3 with an empty build folder, and the release runs that
-followed it. Run r15 gave SIGNOFF PASS for the tile (27 checks passed) and
+The release figures come from run r16, ``make signoff`` from a clean checkout
+of commit c89a3bf with an empty build folder, and the release runs that
+followed it. Run r16 gave SIGNOFF PASS for the tile (27 checks passed) and
 for the top (29 passed), and every one of the project's own checks passed:
 flat timing of the top with its sixteen tiles, scan shift through all eight
-chains (12,784 to 16,186 flops each), four-state reset on the RTL and the
+chains (11,975 to 16,186 flops each), four-state reset on the RTL and the
 netlists, register-file ports, area and SLVT share, clock groups and outline.
 In the same clone ``signoff run --release`` passed on the tile (28 checks)
-and on the top (30 checks). Run r14 (commit 04875cd) had first passed the
-same way with the ECO of release 1.0; r15 differs from it only in the top's
-ECO, so the layout, the tree and the routing of the two runs are the same.
+and on the top (30 checks), and ``make handoff``, ``make sta-handoff`` and
+``make sta-edges`` ran. Run r14 (commit 04875cd) had first passed the same
+way with the ECO of release 1.0, and run r15 (commit e89a9f3) with the new
+ECO before its leakage step left port paths alone (SLVT share 1.7%, setup on
+the ``in_tready`` output +50.6 ps at SS against r16's +58.2 ps). The three
+runs differ only in the top's ECO, so their layout, tree and routing are the
+same.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +44,7 @@ ECO, so the layout, the tree and the routing of the two runs are the same.
    * - figure (top)
      - release 1.0 (r11)
      - r14
-     - release 1.1 (r15)
+     - release 1.1 (r16)
    * - clock insertion at SS, mean (own clock check / sign-off's mean), ps
      - 436 / 434.4
      - 435.0 / 440.3
@@ -76,7 +80,7 @@ ECO, so the layout, the tree and the routing of the two runs are the same.
    * - cells the ECO swaps to SLVT (aim fewer than 238)
      - 238
      - 80
-     - 54, and 13,778 SLVT cells back to LVT
+     - 54, and 13,685 SLVT cells back to LVT
    * - setup at SS past the lockup latches, ps (aim +5)
      - +1.1
      - +4.9
@@ -96,7 +100,7 @@ ECO, so the layout, the tree and the routing of the two runs are the same.
    * - SLVT share of the top's cells (aim 12.5%)
      - 12.5%
      - 18.0%
-     - 1.7%
+     - 1.8%
    * - static IR drop of the top (limit 2.2%)
      - 1.93%
      - 1.77%
@@ -107,7 +111,7 @@ Still open after release 1.1, with the best figure reached and its cause:
 * The spread of the spine registers at FF is 57.3 ps against an aim of 35.
   Three forms of the distribution were measured (runs r12b, r12d and r12e:
   47.8, 35.7 and 48.7 ps at FF), and the two that followed kept r12e's. On
-  r15's layout the cause reads in two parts. The four taps' subtrees are
+  the release layout the cause reads in two parts. The four taps' subtrees are
   offset after the builder (tap 1 13 to 20 ps after the registers' mean in
   the estimate, taps 0 and 2 7 to 12 ps before it), which the leaf trim does
   not remove. And SLVT cells gain less from SS to FF than LVT ones, so the
@@ -131,11 +135,13 @@ Still open after release 1.1, with the best figure reached and its cause:
   on the data inputs, but left ``in_tvalid`` at +3.8 ps, widened the spread
   at SS to 50.3 ps and, through the ECO's leakage step, broke setup on the
   ``in_tready`` output; it is not kept (``runs/r15_top_eco_leakage.rst``).
-* The ECO's leakage step judges setup with both corners loaded, where the
-  port budgets count from one register for both corners; on port paths that
-  reading can differ from sign-off's by more than its 10 ps floor. Run r15
-  signed off with ``in_tready`` at +50.6 ps, but the step has no guard for
-  port paths.
+* The ECO judges setup and hold with both corners loaded, where the port
+  budgets count from one register for both corners; on port paths that
+  reading differed from a session of one corner by 0.3 to 1.4 ps on the
+  stream inputs and by more than 10 ps on the ``in_tready`` output of a trial
+  layout. The leakage step now leaves port-path cells alone (commit c89a3bf)
+  and the top's setup margin stands 1 ps above the target, but the rounds
+  and the hold step still read port paths that way.
 * The tightest global-routing area reads 106% (0.0% of the die above 100%),
   in the north band over group 0's value channel, where the sequencer's block
   records and the egress data chain meet. Ten floorplans were tried against

@@ -322,6 +322,28 @@ decided something.
      - 0
      - 14,968
      - 84,451 with taps
+   * - r16
+     - c89a3bf
+     - attn_tile
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - +30.7
+     - 0
+     - +10.7 at FF
+     - 6 tracks
+     - 0
+     - 3,237
+     - 17,103
+   * - r16
+     - c89a3bf
+     - daejeon_attn
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - 0.0 (+5.7 past the lockup latches)
+     - 0
+     - +0.9 at FF
+     - 15 tracks
+     - 0
+     - 14,968
+     - 84,451 with taps
 
 Records:
 
@@ -338,4 +360,4 @@ Records:
 * `r09_release_signoff.rst`: make signoff from a clean checkout for release 1.0, with the register-file ports.
 * `r10_top_closure.rst`: the top closed at its frozen outline, with repeaters on the routed tree, the revised ECO and flat timing in sign-off's timer (runs r10 and r11).
 * `r12_top_clock_spine.rst`: the top's H-tree clock, the spine's congestion found and moved, the stream input window, and the first release run of 1.1 (runs r12a to r14).
-* `r15_top_eco_leakage.rst`: the top's ECO judged past the lockup latches and SLVT taken back to LVT, the spread at FF traced by tap and flavour, and the release run of 1.1 (run r15).
+* `r15_top_eco_leakage.rst`: the top's ECO judged past the lockup latches and SLVT taken back to LVT, the spread at FF traced by tap and flavour, the hand-off views on sign-off's extraction, and the release runs of 1.1 (runs r15 and r16).

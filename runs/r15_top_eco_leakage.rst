@@ -179,6 +179,35 @@ and that the ECO's leakage step must not judge port paths on the one-origin
 reading; in r15 that reading did no harm (sign-off: ``in_tready`` +50.6 ps at
 SS), but nothing in the step prevents it.
 
+Run r16
+-------
+
+Commit c89a3bf leaves the cells on port paths out of the leakage step: those
+on the worst path from each input port and to each output port (1,922 cells
+on this layout). ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
+c89a3bf with an empty build folder, in 41 minutes, gave::
+
+  13685 of 14498 SLVT cells with 10.0 ps of setup slack or more back to LVT, 1922 cells on port paths left out; setup 6.2 ps, hold 1.2 ps
+  SIGNOFF PASS attn_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS daejeon_attn: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  flat: pass
+  ports: pass
+  area: pass
+  clocks: pass
+  outline: pass
+
+``signoff run --release`` then passed on the tile (28 checks) and on the top
+(30 checks). Against r15: 1,516 SLVT cells (1.8%) instead of 1,423, setup on
+the ``in_tready`` output at SS +58.2 ps instead of +50.6 (r14: +58.1), hold
+on the output ports at FF +57.9 ps instead of +59.6, power 218.7 mW, leakage
+of the top's own cells 2.28 mW. Setup past the latches (+5.7 ps in a session
+of the slow corner), hold at FF (+0.9 ps), the clocks and the IR drop are
+those of r15. In the same clone ``make handoff``, ``make sta-handoff``,
+``make sta-edges`` and ``make equivalence`` ran at c89a3bf: timed from its
+views alone the top reads
+setup at SS 0.00 ps on the lockup latches and +11.46 ps past them and hold at
+FF +1.22 ps (``in_tdata[9]``), and the tile edges read as in r15.
+
 The spread at FF
 ----------------
 
@@ -249,13 +278,18 @@ clone, the views were written again from the same layouts, and
 their outputs, +67.22 / +64.91 ps on their scan inputs; hold at FF
 +41.05 / +41.04, +24.15 / +24.11 and +134.59 / +134.80 ps.
 
-Not run
--------
+CI and what was not run
+-----------------------
 
 CI's script (``.ci/run``) ran on commit e89a9f3 in a clean clone with an
 empty environment: every step passed except the two Python steps, because
 that environment's interpreter had no pytest and refused the install; the
 same tests passed in the clone with the machine's interpreter (154 passed).
+On commit 6d294c6, in a clean clone with the machine's environment and an
+empty HOME, all ten steps passed. It was not run on commit c89a3bf, whose
+change (the ECO's leakage step) CI reaches only through its equivalence
+step; ``make equivalence`` ran in r16's clone and the equivalence check proved
+both final netlists equal to the RTL.
 Commit 086c2a5 also changes the library script that the own timing checks
 share; ``make sta-checks`` ran again in r15's clone with it and every check
 passed (flat, ports, area, clocks, outline).

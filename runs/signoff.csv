@@ -23,7 +23,7 @@ daejeon_attn,exceptions,18
 daejeon_attn,hold_slack_ns,0.000909
 daejeon_attn,max_delays_ns,5.709
 daejeon_attn,period_ns,0.709
-daejeon_attn,power_mw,218.658
+daejeon_attn,power_mw,218.661
 daejeon_attn,setup_slack_ns,0
 daejeon_attn,synth_cells,61379
 daejeon_attn,timed_endpoints,101154
