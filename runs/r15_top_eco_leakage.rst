@@ -12,7 +12,7 @@ those of r14.
 Causes found on r14's layout
 ----------------------------
 
-* **Setup.** The nine lockup latches borrow and read 0 ps of setup slack
+* **Setup.** Nine of the lockup latches borrow and read 0 ps of setup slack
   whatever their inputs. The ECO judged a round by the worst slack of all
   endpoints, so after its first round (−2.8 to 0.0 ps) no round could gain,
   and the stream inputs at +4.9 ps were never taken up.
