@@ -1,13 +1,4 @@
-# Simulation checks of both levels: scan shift through every chain of the
-# layout netlist, and reset from an unknown state on the RTL and the netlist.
-# Included after the level rules.
-#
-#   make sim-checks                      all of them
-#   make scan-shift-LEVEL                one level's chains
-#   make reset-sim-rtl-LEVEL             reset on the RTL
-#   make reset-sim-netlist-LEVEL         reset on the layout netlist
-#
-# LEVEL_SIM_NETLIST names the netlist (default: the level's last stage).
+# Scan shift and reset simulation checks
 
 ifndef attn_tile_RESULTS
 $(error scripts/checks_sim.mk needs the level rules of the Makefile first)

@@ -1,5 +1,4 @@
-# Timing, clock, area and outline checks on the last saved stage of each level
-# It reads the level variables, so it is included after the Makefile's level rules.
+# Timing, clock, area and outline checks
 
 STA_THREADS ?= 4
 STA_CORNERS := ss ff tt

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Both testbenches and the model at RESIDENT_ROWS = 4, where an accumulator row returns every fourth cycle
+# Both testbenches and the model at RESIDENT_ROWS = 4
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"

@@ -1,4 +1,4 @@
-# Insertion delay and skew of each clock at one corner, by group of clock pins
+# Insertion delay and skew of each clock at one corner
 source [file dirname [info script]]/sta_libraries.tcl
 set report [open $::env(REPORT).new w]
 read_corner_libraries [string toupper $::env(CORNER)] $::env(MACRO_LIBS)

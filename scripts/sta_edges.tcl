@@ -1,5 +1,4 @@
-# Worst paths across the tiles' edges, on the tiles' own netlist and parasitics
-# (flat) or on their Liberty view of the corner
+# Worst paths across the tiles' edges, flat or on the tiles' views
 source [file dirname [info script]]/sta_libraries.tcl
 set report [open $::env(REPORT).new w]
 set block_name $::env(BLOCK)

@@ -1,4 +1,4 @@
-# Flat timing of the top with every hardened block read as its own netlist and parasitics
+# Flat timing of the top on the blocks' own netlists and parasitics
 source [file dirname [info script]]/sta_libraries.tcl
 set report [open $::env(REPORT).new w]
 set block_name $::env(BLOCK)

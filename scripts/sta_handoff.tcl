@@ -1,6 +1,4 @@
-# The top timed from its hand-off views alone, as the chip team will read them:
-# netlist, the corner's SPEF and the functional SDC, with the tile's views and
-# the SRAM Liberty for the blocks inside
+# The top timed from its hand-off views alone
 source [file dirname [info script]]/sta_libraries.tcl
 set report [open $::env(REPORT).new w]
 set corner [string tolower $::env(CORNER)]

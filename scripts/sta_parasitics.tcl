@@ -1,4 +1,4 @@
-# Parasitics of a level's saved stage: extracted from routed wires, else estimated from the placement
+# Parasitics of a level's saved stage, extracted or estimated
 source [file dirname [info script]]/sta_libraries.tcl
 read_corner_libraries SS $::env(MACRO_LIBS)
 read_db $::env(DATABASE)

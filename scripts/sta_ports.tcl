@@ -1,4 +1,4 @@
-# Worst slack of each register-file port of the signed-off tile, on sign-off's parasitics
+# Worst slack of each register-file port of the signed-off tile
 source [file dirname [info script]]/sta_libraries.tcl
 set report [open $::env(REPORT).new w]
 read_corner_libraries [string toupper $::env(CORNER)] {}

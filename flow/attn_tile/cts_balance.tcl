@@ -1,8 +1,4 @@
 # Root at the pin
-# The tree builder puts its root near the middle of its loads, about 50 um up
-# the core, so the port drives that whole wire and the root's output came 90 ps
-# after the pin at SS. The root moves to the row above the clk pin and becomes
-# a strong buffer, which drives the long wires itself.
 set root_cell BUFx24_ASAP7_75t_SL
 
 set block [ord::get_db_block]
@@ -17,6 +13,8 @@ if {[llength $root] != 1 || ![string match BUF* [[[lindex $root 0] getMaster] ge
 set root [lindex $root 0]
 replace_cell [get_cells [$root getName]] $root_cell
 set_dont_touch [get_cells [$root getName]]
+# The builder put the root about 50 um up the core, 90 ps after the pin at SS,
+# so it stands above the clk pin as a strong buffer that drives the long wires.
 set pin_box [$clock_port getBBox]
 set core [$block getCoreArea]
 set root_x [expr {[$pin_box xCenter] - [[$root getMaster] getWidth] / 2}]
@@ -27,12 +25,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Free leaves against the gated branches
-# The tree builder balances the branches behind the clock gates only coarsely.
-# The leaves that no gate precedes (control and port registers in the pin-edge
-# strip) have one stage fewer and clock up to two buffer delays before the mean
-# arrival of all registers, which breaks the port registers' skew bound. A leaf
-# whose last register is more than 12 ps early gets a buffer ahead of its
-# driver, up to two. The mean is taken once, before any buffer is added.
+# Leaves that no clock gate precedes clock up to two buffer delays before the
+# mean, which breaks the port registers' skew bound.
 set early_limit 12.0
 set delay_cell BUFx2_ASAP7_75t_R
 

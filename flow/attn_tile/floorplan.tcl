@@ -1,15 +1,10 @@
-# Tile floorplan, after the core is made: scan flops, then the column slices
+# Tile floorplan: scan flops, then the column slices
 source $::env(COMMON_DIR)/scan_swap.tcl
 
-# Four column slices run north from the pin edge strip, column 0 in the west.
-# Each holds its column's accumulator and query bits, read registers, value
-# entry and update lane, so the read muxes and write fanout stay inside one
-# slice. The score lane, control and port registers keep to the strip along
-# the pin edge. The placer fences regions, and cells of no region (repair and
-# clock buffers too) need rows outside them, so the slices leave the strip and
-# a channel between each other.
-# Registers seed the slices, {regex divisor}: the column is the captured index
-# over the divisor.
+# Column slices, north of the pin-edge strip
+# Cells of no region, repair and clock buffers too, need rows outside the
+# fences, so the slices leave the strip and a channel between them free.
+# Seeds are {regex divisor}: the column is the captured index over the divisor.
 set slice_seeds {
   {^u_regfile\.g_set\[\d+\]\.g_row\[\d+\]\.output_row\[(\d+)\]} 32
   {^u_regfile\.rd_(?:update|drain)_data\[(\d+)\]} 32

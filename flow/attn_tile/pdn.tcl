@@ -1,5 +1,4 @@
-# Tile power grid: rails on M1 and M2, upright M5 straps, and level M6 straps
-# that are the tile's supply pins, which the top's M7 straps meet from above.
+# Tile power grid
 
 # supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

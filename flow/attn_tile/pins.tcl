@@ -1,6 +1,4 @@
-# Tile pins on the south edge, which faces the spine in both rows, in groups
-# from west to east. Each group gets a stretch of the edge in proportion to its
-# pin count, and the pins of a group keep their bit order.
+# Tile pins on the south edge, which faces the spine
 set pin_groups {
   query       {q_valid q_set q_row* q_data*}
   issue       {iss_valid iss_set iss_row* iss_first kv_k*}

@@ -1,7 +1,7 @@
-# Abstract of a hardened level for the level above: its LEF, and its timing at
-# one corner (Liberty). One corner a session, because with several loaded the
-# fast view takes the slow clock-to-output.
+# Abstract of a hardened level: LEF and one corner's Liberty
 set corner $::env(VIEW_CORNER)
+# One corner a session, because with several loaded the fast view takes the
+# slow clock-to-output.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT RVT SLVT} {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {

@@ -1,7 +1,7 @@
-# Timing repair behind the built tree. Port delays count from the mean clock
-# arrival at the registers, which only the propagated tree gives, so the
-# constraints are read again first.
+# Timing repair behind the built tree
 set ::clock_tree_built 1
+# Port delays count from the registers' mean clock arrival, which only the
+# propagated tree gives, so the constraints are read again first.
 source $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)

@@ -1,3 +1,2 @@
-# Clock wires are estimated on M5, where the tree is routed, in place of the
-# platform's 51 ohm/um average
+# Clock wires estimated on M5, where the tree is routed
 set_wire_rc -clock -layer M5

@@ -1,2 +1,2 @@
-# The stock floorplan and detailed placement steps repair without the barred cells
+# Barred cells for the stock floorplan and placement repair
 set_dont_use $::env(DONT_USE_CELLS)

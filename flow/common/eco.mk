@@ -1,7 +1,4 @@
-# Timing ECO of each level on its routed layout, with the parasitics that
-# sign-off extracts from it. The repaired layout's final views stand in
-# build/LEVEL/eco/results (LEVEL_FINAL); sign-off, the level above, the checks
-# and the hand-off read them from there. Included after the level rules.
+# Timing ECO of each level on its routed layout
 
 ifndef attn_tile_RESULTS
 $(error flow/common/eco.mk needs the level rules of the Makefile first)

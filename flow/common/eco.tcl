@@ -1,11 +1,4 @@
-# Timing ECO on the routed layout, with the parasitics that sign-off extracted
-# from it. Cells on paths that miss setup by the level's margin, launch clock
-# included, take their SLVT twins of the same footprint, so no cell
-# moves, no wire changes and sign-off's parasitics stay those of the layout. A
-# cell within 4 ps of its hold margin keeps its flavour. Where the level sets a
-# floor, SLVT cells with setup slack above it go back to LVT. The result is the
-# layout's 6_1_fill database in the ECO folder, from which the flow writes the
-# final views as usual.
+# Timing ECO on sign-off's parasitics
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -94,6 +87,7 @@ lassign [slacks] setup hold
 utl::info FLW 960 [format "before the ECO: setup %.1f ps (latches aside), hold %.1f ps, on sign-off's parasitics" $setup $hold]
 
 # SLVT twin of a cell, where it has the same footprint and may be used
+# Footprint twins move no cell and no wire, so sign-off's parasitics still hold.
 set ::dont_use_patterns $::env(DONT_USE_CELLS)
 proc fast_twin {master} {
   if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base vt]} {
@@ -163,12 +157,8 @@ foreach net [$block getNets] {
 utl::info FLW 966 "$slew_swaps clock drivers swapped to SLVT for slew"
 lassign [slacks] setup hold
 
-# Rounds swap the cells of the worst path to every failing endpoint. The
-# path's pins run from the endpoint back through the launch clock, so a late
-# launch register's clock buffers are taken too. A faster cell can also bring
-# a hold path under its margin: the round's swaps on the failing hold paths
-# are then taken back and kept out of later rounds, a few times over. A round
-# is kept only if setup gains and hold stays at its margin, or where it was.
+# Setup rounds, launch clock included. A faster cell can bring a hold path
+# under its margin, so the round's swaps on failing hold paths are taken back.
 proc revert_on_hold_paths {swaps floor} {
   set swapped [dict create]
   foreach {inst master} $swaps {
@@ -246,10 +236,8 @@ for {set round 1} {$round <= 8 && $setup < $setup_margin} {incr round} {
     break
   }
 }
-# Capture clocks last: an endpoint that still misses takes its leaf clock
-# buffer's slower twin, which clocks it a few ps later. Kept only where the
-# worst setup holds or gains, the total gains and hold stays at its floor,
-# since the same leaf also launches paths.
+# Capture clocks last, on slower leaf buffers. The same leaf also launches
+# paths, so a swap is kept only where setup and hold do not get worse.
 proc slow_twin {master} {
   if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base vt]} {
     return ""
@@ -308,13 +296,8 @@ foreach leaf $leaves {
 utl::info FLW 969 [format "%d of %d capture leaves clocked later; setup %.1f ps, total %.1f ps, hold %.1f ps" \
   $delayed [llength $leaves] $setup $total $hold]
 
-# Hold last: an endpoint that still misses its hold margin takes an earlier
-# capture clock, through the SLVT twins of the cells on its clock path, nearest
-# first. An earlier capture clock costs the same registers setup, so each swap
-# comes with the SLVT twins of the cells on the paths that then fall under the
-# setup margin (those with hold to spare, as in the rounds above). The set is
-# kept only where that endpoint gains, the worst hold does not fall and setup
-# stays at its floor, since the same cells clock the launch of other paths.
+# Hold last, on an earlier capture clock. That costs the same registers setup,
+# so each clock swap comes with SLVT twins on the paths that then fail setup.
 proc clock_path_cells {pin} {
   set cells {}
   set inst [leaf_driver $pin]
@@ -401,15 +384,8 @@ incr swapped $path_swaps
 utl::info FLW 970 [format "%d clock cells of %d hold endpoints clocked earlier, with %d cells on setup paths; setup %.1f ps, hold %.1f ps" \
   $earlier [llength $hold_ends] $path_swaps $setup $hold]
 
-# Leakage last, where the level asks for it (ECO_LEAKAGE_FLOOR, ps). The
-# repair before routing sizes cells on paths that met as well, and leaves SLVT
-# cells where the LVT twin would do. An SLVT cell with no pin on the clock
-# network takes its LVT twin of the same footprint where the worst setup slack
-# through any of its pins stays at the floor or above afterwards; a slower
-# data cell only adds to hold slack. Registers keep their flavour, since their
-# clock pins load the tree and move the registers' mean, from which the port
-# budgets count. Cells go in batches, those with the most slack first, and a
-# cell whose pins fall under the floor after its batch is taken back.
+# Leakage last, back to LVT above ECO_LEAKAGE_FLOOR (ps). Registers keep their
+# flavour, since their clock pins move the mean of the port budgets.
 proc lvt_twin {master} {
   if {![regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> base]} {
     return ""

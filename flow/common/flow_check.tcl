@@ -1,7 +1,4 @@
-# Checks of a level's last saved stage for CI: constraints, supplies, macros,
-# routing and slack at both corners. Writes one "key value" line per figure
-# to FLOW_CHECK_REPORT, followed by the offending objects, and leaves the
-# verdict to scripts/check_flow.py.
+# CI checks of a level's last saved stage
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(FLOW_CHECK_STAGE)
 set report [open $::env(FLOW_CHECK_REPORT) w]

@@ -1,11 +1,7 @@
-# Constraints of one mode as the timer reads them on the final layout, with the
-# port delays resolved against the built tree, for the level above. The slow
-# and the fast corner are both loaded, so that the port budgets count from the
-# register nearest the registers' mean at both corners together: the level
-# above times both corners with this one file, where sign-off takes each
-# corner's own register. With SS alone, the fast corner's hold on the stream
-# inputs read 1.4 ps under sign-off's (run r15).
+# Hand-off constraints of one mode, port delays resolved on the built tree
 source $::env(PROJECT_DIR)/scripts/sta_libraries.tcl
+# Both corners are loaded, since the level above times both with this file.
+# With SS alone the stream inputs' FF hold read 1.4 ps under sign-off's (r15).
 define_corners ss ff
 foreach corner {ss ff} {
   read_corner_libraries [string toupper $corner] [string map [list _ss.lib _$corner.lib] $::env(MACRO_LIBS)] $corner

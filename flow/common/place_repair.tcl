@@ -1,5 +1,4 @@
-# Setup repair at the slow corner once the cells are legal, then a placed
-# timing report for the run records.
+# Setup repair once the cells are legal, and the placed timing report
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper -setup

@@ -1,8 +1,4 @@
-# Scan chains stitched again once the clock tree is built. The chains keep
-# their strips of the core, as scan_stitch.tcl made them, but inside a strip
-# the flops of one clock leaf net follow each other, and the leaf groups are
-# walked in the serpentine order of their centres. A hop inside a leaf group
-# has almost no skew and shares its clock path, so it needs no hold buffer.
+# Scan chains stitched again by clock leaf
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set band_height [ord::microns_to_dbu 5.0]
@@ -86,6 +82,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 
   # leaf groups, by the net on their clock pins
+  # A hop inside a leaf group shares its clock path and needs no hold buffer.
   set groups [dict create]
   foreach member $members {
     set inst [lindex $member 2]

@@ -1,8 +1,4 @@
-# Stitch the scan flops into SCAN_CHAINS chains by location, after global
-# placement. The core is cut into as many upright strips as there are chains,
-# each strip is walked in 5 um bands that turn at each end, and chain c runs
-# from scan_in[c] to scan_out[c]. Flops under one root clock need no lockup
-# latch. SDFH has only QN, so every hop inverts.
+# Scan chains by location, after global placement
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set band_height [ord::microns_to_dbu 5.0]
@@ -36,6 +32,7 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 0 $flops]
 set per_chain [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
 
+# Every flop is under one root clock, so no chain needs a lockup latch.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 
@@ -57,6 +54,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $head connect $previous
   }
 
+  # SDFH has only QN, so every hop inverts.
   foreach entry $ordered {
     set inst [lindex $entry 2]
     set si [$inst findITerm SI]

@@ -1,10 +1,10 @@
-# Swap every plain rising-edge flop for its scan twin (DFFHQN to SDFH, same
-# drive and Vt), with SE on the scan enable port. The stock scan commands fail
-# on this platform. SI stays open until the chains are stitched after placement.
+# Scan twins for the plain rising-edge flops
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# The stock scan commands fail on this platform. SI stays open until the chains
+# are stitched after placement.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]

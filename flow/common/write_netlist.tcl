@@ -1,5 +1,4 @@
-# Netlist of a saved layout. Without physical-only cells (taps, fillers,
-# decaps) for equivalence and timing; with them and the supply pins for LVS.
+# Netlist of a saved layout, with physical cells and supplies only for LVS
 read_db $::env(DATABASE)
 if {[info exists ::env(NETLIST_LVS)] && $::env(NETLIST_LVS)} {
   write_verilog -include_pwr_gnd $::env(NETLIST_FILE)

@@ -1,8 +1,4 @@
 # daejeon_attn: clock tree settings
-# Clock wires go on M5. The register tree is built from strong buffers with the
-# tile and SRAM clock pins off; the hook then gives the tiles a trunk of their
-# own, taps each SRAM gate from the tree and delays the register tree's root
-# until hold into the tiles is met.
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_prepare.tcl
 
 # Port delays follow the built tree, so the hook reads the constraints again

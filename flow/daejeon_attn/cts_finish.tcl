@@ -1,5 +1,4 @@
-# Top clock tree: leaf trim, tile trunk, SRAM taps and root delay, scan chains
-# by clock leaf, then timing repair
+# Top behind the clock tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(LEVEL_DIR)/cts_trunk.tcl

@@ -2,10 +2,7 @@
 source $::env(COMMON_DIR)/cts_setup.tcl
 
 # The tree builder balances the tiles by their views and puts the SRAMs on one
-# macro tree, clocked far from the spine registers. Both kinds of clock pin
-# come off while the register tree is built: the tiles get their own trunk and
-# the SRAMs go back on their gates in cts_trunk.tcl. The register tree's upper
-# levels are the spine's H-tree (cts_spine.tcl).
+# macro tree, far from the spine registers, so both come off while it runs.
 set block [ord::get_db_block]
 set ::sram_clock_nets {}
 set tile_count 0

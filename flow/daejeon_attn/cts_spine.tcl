@@ -1,15 +1,4 @@
-# Top register clock: a buffered H-tree along the spine to four regional taps
-#
-# The clk port enters the spine at its south edge in the center region. The
-# root there drives two half buffers a quarter of the spine's length east and
-# west, each through a repeater halfway along its leg, and each half drives two
-# taps at the middle of their quarter, so that every tap sits behind the same
-# number of cells and nearly the same length of wire.
-# The root stands at the spine's south edge above the clk pin, the halves and
-# taps at the middle of its height, between the walls' two bands.
-# Each clk sink (register, clock gate or lockup latch) goes to the tap of the
-# quarter it lies in. The tree builder then builds below the taps, with the
-# clock gates' branches balanced against the rest, and keeps the spine tree.
+# Spine H-tree of the top register clock
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,12 +1,4 @@
-# Top clock after the tree builder: leaf trim, tile trunk, SRAM taps, alignment
-#
-# The builder has built the register tree below the spine's taps
-# (cts_spine.tcl), with the tile and SRAM clock pins off (cts_prepare.tcl).
-# Here the leaves that the builder left early get delay cells, the tile pins
-# get a trunk of their own from the spine's root, each SRAM gate moves to the
-# tree net that clocks its SRAM about 60 ps ahead of the spine registers, and
-# the earlier of the register tree and the tile trunk is delayed at the root
-# until the tile registers line up with the spine registers.
+# Top clock behind the tree builder
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -76,11 +68,9 @@ if {[llength $columns] != 8} {
   error "expected 8 tile columns, found [llength $columns]"
 }
 
-# Leaf trim. The builder balances the clock gates' branches to about 70 ps in
-# the estimate but leaves a few hundred registers near the taps up to 120 ps
-# early. Every clock net whose registers start more than the window ahead of
-# the latest register gets a delay cell ahead of its driver, one a pass,
-# until none does.
+# Leaf trim
+# The builder leaves a few hundred registers near the taps up to 120 ps early,
+# so their clock nets get delay cells, one a pass.
 set trim_window 45.0
 set trim_count 0
 
@@ -157,10 +147,8 @@ proc report_port_registers {register_pins port_registers} {
 }
 report_port_registers $register_pins $port_registers
 
-# Tile pins hang on the spine tree: each half drives, beside its two taps, one
-# buffer for each of its two column pairs, which drives a small buffer beside
-# each of the pair's four pins in the spine's edge bands. A tile edge then
-# shares its clock path down to the half with the spine registers across it.
+# Tile trunk from the spine halves, so a tile edge shares its clock path down
+# to the half with the spine registers across it
 unset_dont_touch [get_nets {clk clkspine_*}]
 unset_dont_touch [get_cells clkspine_*]
 set pair_x {}
@@ -297,13 +285,10 @@ foreach pass {1 2 3 4} {
 estimate_parasitics -placement
 
 
-# Tile registers line up with the spine registers at the slow corner: the
-# tile pins' arrival plus the tile's own insertion, from its view, meets the
-# registers' mean. Whichever side is early gets delay buffers below the halves.
-# Estimated wires read both top trees about 16% slower than extraction does
-# (r06c: 490 against 422 ps at the registers, 330 against 286 at the tile
-# pins), while the view's insertion is extracted, so it is scaled up by as
-# much to compare like with like.
+# Tile registers aligned with the spine registers
+# Estimated wires read both top trees about 16% slower than extraction (r06c:
+# 490 against 422 ps), while the tile view is extracted, so its insertion is
+# scaled up to match.
 set estimate_scale 1.16
 set tile_pin_names [lmap iterm $tile_pins { string cat [[$iterm getInst] getName] / clk }]
 set tile_delay [expr {$estimate_scale * [tile_insertion $::env(TILE_VIEWS)/attn_tile_ss.lib]}]

@@ -1,9 +1,4 @@
-# Tiles and SRAMs. Two rows of eight tiles, columns 0 to 7 from west to east,
-# tile 2x north (R0) and 2x+1 south (MX), so that every tile's pin edge faces
-# the spine. The spine between the rows holds SRAM group g under column pair
-# (2g, 2g+1): K bank 0, K bank 1, V bank 0, V bank 1, with each bank pair
-# mirrored so that their pin edges face a shared channel. The seed SRAM sits
-# at the west end, its pins facing east toward the RoPE.
+# Tiles and SRAMs
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -44,6 +39,7 @@ set row_width [expr {8 * $tile_width + 7 * $tile_channel}]
 set tile_left [expr {floor(($core_left + ($core_right - $core_left - $row_width) / 2) / $tile_grid) * $tile_grid}]
 set north_y [expr {$core_top - $tile_height}]
 set south_y $core_bottom
+# Odd tiles are mirrored, so that every tile's pin edge faces the spine.
 dict for {index inst} $tiles {
   set column [expr {$index / 2}]
   set x [expr {$tile_left + $column * $tile_pitch}]
@@ -72,13 +68,8 @@ foreach inst [$block getInsts] {
 lassign [master_size [[dict get $srams 0 key 0] getMaster]] sram_width sram_height
 set group_width [expr {4 * $sram_width + 2 * $pin_channel}]
 
-# Only M6 crosses an SRAM from west to east, so the SRAMs are packed into two
-# walls of two groups each, and the logic gets three open regions of the full
-# spine height: the RoPE at the west end, the score tree and softmax at the
-# center, and the egress output registers at the east end. The RoPE, the APB
-# registers and the ingress take about 5,300 um2, so the walls stand as far
-# east as the egress output stages allow, and the west wall is offset by 51 um
-# from its column pairs, still less than a tile.
+# Only M6 crosses an SRAM from west to east, so the SRAMs form two walls and
+# the logic keeps three open regions of the full spine height.
 set center_width 27.0
 set east_width 14.0
 set wall_starts [list \
@@ -92,6 +83,7 @@ for {set group 0} {$group < 4} {incr group} {
   if {$group % 2 == 0} {
     set x [expr {round([lindex $wall_starts [expr {$group / 2}]] / 0.054) * 0.054}]
   }
+  # bank pairs mirrored, pin edges facing a shared channel
   foreach {kind bank orientation gap} {key 0 MY 1 key 1 R0 0 value 0 MY 1 value 1 R0 0} {
     place_locked [dict get $srams $group $kind $bank] $x $sram_y $orientation
     set x [expr {$x + $sram_width + $gap * $pin_channel}]

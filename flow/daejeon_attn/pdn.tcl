@@ -1,5 +1,4 @@
-# Top power grid: rails on M1 and M2, M5 and M6 straps over the spine, M7
-# straps over everything, and an M8/M9 mesh on top, where the bumps land.
+# Top power grid
 
 # supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

@@ -1,6 +1,4 @@
-# Top pins: the ingress on the west edge and the egress on the east edge, both
-# at the height of the spine; APB, clocks, resets and scan on the south edge in
-# the channel between tile columns 3 and 4.
+# Top pins
 set die [ord::get_die_area]
 set die_height [expr {[lindex $die 3] - [lindex $die 1]}]
 set die_middle [expr {([lindex $die 0] + [lindex $die 2]) / 2}]

@@ -1,11 +1,4 @@
-# Stream port flops at their pins, before repair and legalization.
-# The ingress leaves 227 ps inside the block and the egress 404 ps, but the
-# timing-driven placer pulls a port flop toward its wide internal fan-in and
-# leaves the pin at the end of a long wire. We take every in_ and out_ pin,
-# follow its net through buffers and inverters to the first register or gate,
-# and stack that cell and its repeaters in the pin's row from the core edge
-# inward. Detailed placement then moves them and their neighbours to legal
-# sites.
+# Stream port flops at their pins
 set block [ord::get_db_block]
 
 # The placement regions hold only while the cells spread. Repair, legalization
@@ -67,6 +60,9 @@ proc output_cells {net} {
 # clock branch was placed worse and hold missed by 8.6 ps (run r12l).
 set input_inset [expr {round(30.0 * [$block getDbUnitsPerMicron])}]
 
+# The timing-driven placer pulls a port flop toward its wide fan-in and leaves
+# the pin at the end of a long wire, so the flop and its repeaters are stacked
+# in the pin's row.
 # next free x in each row, from the west and from the east core edge
 array set west_free {}
 array set east_free {}

@@ -1,5 +1,4 @@
-# Stream port registers: the first registers behind the in_ and out_tready
-# inputs and ahead of the in_tready and out_ outputs, past repeaters
+# Stream port registers, the first behind or ahead of each port
 
 proc port_is_repeater {inst} {
   set master [$inst getMaster]

@@ -1,20 +1,4 @@
 # Clock balance on the routed tree
-#
-# The tree was built and trimmed on estimated wires, which read single leaves
-# up to 30 ps apart from extraction, so the routed spine registers spread
-# wider than the estimate built them. Here, after detailed routing and ahead
-# of the repair on extracted wires, a leaf whose registers end more than the
-# late margin after the mean at the slow corner takes the SLVT twin of its
-# driver, which moves no cell and no wire. The fast corner reads the
-# wire-heavy leaves later than the slow one does, so a leaf late there by its
-# own margin is taken too, and so is a leaf of the stream input registers
-# that is not ahead of the mean at the fast corner, since their input hold
-# counts from the mean. An SRAM whose clock leads the registers by less than
-# 40 ps gets the same for its gate and tap. Then a leaf whose registers start
-# more than the window before the latest register, are not late at the fast
-# corner and are no stream input registers, gets a delay cell ahead of its
-# driver, legalized beside it, and only the nets that changed are routed
-# again.
 source $::env(LEVEL_DIR)/route_edits.tcl
 set ::balance_late_margin 20.0
 set ::balance_fast_late_margin 14.0
@@ -97,6 +81,8 @@ dict for {name direction} [stream_port_registers $block] {
   set pin [[$block findInst $name] findITerm CLK]
   dict set input_nets [[$pin getNet] getName] 1
 }
+# The tree was trimmed on estimated wires, which read single leaves up to
+# 30 ps off extraction, so it is balanced again on extracted wires.
 balance_extract
 set mean [balance_report "before the balance" $pins]
 
@@ -171,6 +157,8 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$net eq "NULL"} {
       error "clock balance: no net $net_name in the database"
     }
+    # The fast corner reads wire-heavy leaves later than the slow one, and the
+    # stream input hold counts from the mean, so those leaves count at FF too.
     set input_late [expr {[dict exists $input_nets [$net getName]]
                           && $fast_latest > $::balance_fast_mean - $::balance_input_lead}]
     if {$slow_latest <= $mean + $::balance_late_margin && !$input_late

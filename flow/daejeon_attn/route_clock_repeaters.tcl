@@ -1,15 +1,8 @@
 # Clock repeaters on the routed tree
-#
-# A gated branch whose leaf buffers lie far apart can be routed round the
-# crowded band. The sequencer's popped gate drove leaves 220 um apart over a
-# 482 um route, and its far leaves saw 328 ps of slew at FF on sign-off's
-# extraction against the 320 ps limit. The flow's own extraction read 21 ps on
-# that pin, so the routed length picks the nets: on r09 the two tree nets over
-# 400 um read 328 and 281 ps, the next longest (324 um) 98 ps. Such a net's
-# loads are split by side of its driver, and each side gets a repeater halfway
-# to its loads, so both sides keep the same depth. Every other cell stays where
-# it is and only the nets that changed are routed again.
 source $::env(LEVEL_DIR)/route_edits.tcl
+# The flow's extraction read 21 ps of slew on a far leaf that sign-off read at
+# 328 ps (limit 320), so routed length picks the nets. In r09 the two nets
+# over 400 um read 328 and 281 ps, the next longest (324 um) 98 ps.
 set ::repeater_length 380.0
 set ::repeater_cell BUFx16f_ASAP7_75t_L
 

@@ -1,5 +1,4 @@
-# Cells added to the routed layout: every standing cell holds its place while
-# the new ones are legalized, and only the nets that changed are routed again.
+# Cells added to the routed layout
 proc begin_route_edit {} {
   set placed {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -1,9 +1,4 @@
-# Top scan chains stitched again once the clock tree is built. Each chain's top
-# segment, from scan_in[c] to the lockup latch ahead of tile 2c, keeps the
-# clk flops of tile column c, but the flops of one clock leaf net now follow
-# each other, and the leaf groups are walked in the serpentine order of their
-# centres. A hop inside a leaf group shares its clock path and needs no hold
-# buffer. The tiles, the lockup latches and the pclk segment stay as they are.
+# Top scan chains stitched again by clock leaf
 set block [ord::get_db_block]
 set band_height [ord::microns_to_dbu 5.0]
 
@@ -107,6 +102,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set members [expr {[dict exists $columns $chain] ? [dict get $columns $chain] : {}}]
 
   # leaf groups, by the net on their clock pins
+  # A hop inside a leaf group shares its clock path and needs no hold buffer.
   set groups [dict create]
   foreach member $members {
     dict lappend groups [[[[lindex $member 2] findITerm CLK] getNet] getName] $member

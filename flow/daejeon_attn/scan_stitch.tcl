@@ -1,10 +1,4 @@
-# Top scan chains, stitched after global placement. Chain c runs from
-# scan_in[c] through the top's clk flops nearest tile column c, then the four
-# chains of tile 2c, then the four of tile 2c+1, to scan_out[c]. The pclk
-# flops end chain 7. A lockup latch, transparent while its clock is low, sits
-# wherever the chain passes into another clock tree (top to tile, tile to
-# tile, clk to pclk), so that a hop between trees keeps half a cycle of hold.
-# SDFH has only QN, so every hop inverts.
+# Top scan chains, stitched after global placement
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -81,6 +75,8 @@ proc serpentine {members band_height} {
 }
 
 # A lockup latch between two clock trees, placed at the receiving end
+# It is transparent while its clock is low, so a hop between trees keeps half a
+# cycle of hold.
 proc lockup {block master name data clock x y} {
   set latch [odb::dbInst_create $block $master $name]
   [$latch findITerm D] connect $data
@@ -135,6 +131,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
 
   # top flops of this column
+  # SDFH has only QN, so every hop inverts.
   set top_members [expr {[dict exists $clk_flops $chain] ? [serpentine [dict get $clk_flops $chain] $band_height] : {}}]
   foreach inst $top_members {
     join_chain [$inst findITerm SI] $previous
