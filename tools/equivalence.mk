@@ -1,6 +1,4 @@
-# Equivalence of each level's final layout netlist, after its ECO, to its RTL,
-# by eqcheck.
-# The top's tiles are black boxes compared at their pins.
+# Equivalence of each level's final layout netlist to its RTL
 EQUIV_SCRIPT := tools/equivalence.sh
 
 define equivalence_rules

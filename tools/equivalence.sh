@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Proves a level's last layout netlist equal to its RTL with eqcheck.
-#   tools/equivalence.sh LEVEL NETLIST STAGES_DIR WORK_DIR [MACRO_LIB...]
-# The reference comes from gatesyn ref. Hardened levels below are black boxes
-# compared at their pins, and SRAMs are cells of their Liberty views.
 set -euo pipefail
 
 level=$1
@@ -21,6 +18,7 @@ root=$(pwd -P)
 design=designs/$level.json
 files=$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 clocks=$(python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' "$design")
+# SRAMs are Liberty cells, so only hardened levels are black boxes.
 boxes=$(python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(m for m in d.get("macros", []) if not m.startswith("fakeram")))' "$design")
 
 # slow-corner cell libraries of every threshold voltage, then the macros

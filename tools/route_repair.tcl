@@ -1,5 +1,4 @@
-# Setup and hold repair on extracted wires, rerouting what it changes. The
-# global-route estimate left a few port hold paths at the fast corner short.
+# Setup and hold repair on extracted wires
 set_dont_use $::env(DONT_USE_CELLS)
 
 # the level's own step on the routed wires, ahead of the repair
@@ -7,6 +6,7 @@ if {[env_var_exists_and_non_empty ROUTE_BALANCE_TCL]} {
   source $::env(ROUTE_BALANCE_TCL)
 }
 
+# The global-route estimate left a few fast-corner port hold paths short.
 repair_routed_timing -hold_margin $::env(ROUTE_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 

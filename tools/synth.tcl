@@ -1,5 +1,4 @@
-# Synthesis of one level with gatesyn, run as: gatesyn tools/synth.tcl
-# The Makefile passes DESIGN_NAME, RTL_FILES, SDC_FILE, SYNTH_DIR, NUM_CORES, MACRO_LIBS and SYNTH_BLACKBOXES in the environment.
+# Synthesis of one level, run as: gatesyn tools/synth.tcl
 
 set top $::env(DESIGN_NAME)
 set out $::env(SYNTH_DIR)

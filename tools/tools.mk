@@ -1,4 +1,4 @@
-# Which tool runs each step. The Makefile and the layout scripts name only these variables.
+# Which tool runs each step, named only here
 
 # synthesis: gatesyn, by tools/synth.tcl
 SYNTH_EXE := /usr/local/bin/gatesyn
