@@ -358,6 +358,7 @@ ci-flow:
 	$(MAKE) --no-print-directory ci-flow-daejeon_attn
 
 include flow/common/eco.mk
+include flow/daejeon_attn_span/eco.mk
 include tools/equivalence.mk
 
 # the project's own checks: scan shift and reset simulation, flat timing,
