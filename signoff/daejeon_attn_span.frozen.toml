@@ -37,6 +37,8 @@ except = [
   "_072946_",
   "_072947_",
   "_076286_",
+  "_081733_",
+  "_085485_",
   "_086137_",
   "_086138_",
   "_086139_",
@@ -72,6 +74,8 @@ except = [
   "_088041_",
   "_088042_",
   "_088043_",
+  "_088442_",
+  "_089472_",
   "_090472_",
   "_090476_",
   "_090477_",
@@ -354,6 +358,7 @@ except = [
   "_092008_",
   "_092009_",
   "_092010_",
+  "_093843_",
   "_096217_",
   "_096218_",
   "_096257_",

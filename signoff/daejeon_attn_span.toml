@@ -2,9 +2,11 @@ include = ["signoff/daejeon_attn.limits.toml", "signoff/daejeon_attn_span.frozen
 design = "designs/daejeon_attn_span.json"
 patience = 4
 
-# The released top after the functional ECO that adds SPAN
+# The released top after the functional ECO that adds SPAN and its timing ECO;
+# the timing ECO reads sign-off's parasitics of the changed layout with
+# -D layout=build/daejeon_attn_span/results.
 [vars]
-layout = "build/daejeon_attn_span/results"
+layout = "build/daejeon_attn_span/eco/results"
 
 [files]
 synth = "build/daejeon_attn_span/results/1_synth.v"

@@ -7,7 +7,7 @@ endif
 define eco_rules
 $(1)_ECO := $$($(1)_BUILD)/eco
 $(1)_ECO_ORFS = $$($(1)_ORFS) LOG_DIR=$$($(1)_ECO)/logs REPORTS_DIR=$$($(1)_ECO)/reports
-$(1)_SIGNOFF_INPUTS = signoff/$(1).toml signoff/$(1).limits.toml $$(wildcard constraints/$(1).*.sdc) designs/$(1).json
+$(1)_SIGNOFF_INPUTS ?= signoff/$(1).toml signoff/$(1).limits.toml $$(wildcard constraints/$(1).*.sdc) designs/$(1).json
 
 # sign-off's extraction of the routed layout, before the ECO
 $$(eval $$(call key_rule,$$($(1)_BUILD)/keys/eco_parasitics,$$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.gds $$($(1)_SIGNOFF_INPUTS) $$($(1)_SIGNOFF_VIEWS),parasitics,$$($(1)_ECO)/parasitics/SS.spef))

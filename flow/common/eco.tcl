@@ -345,9 +345,13 @@ lassign [slacks] setup hold
 set setup_floor [expr {min($setup, $setup_margin)}]
 set earlier 0
 set path_swaps 0
-set hold_ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1]
-foreach path_end $hold_ends {
-  set end_pin [$path_end pin]
+# Endpoints go by name, since a swap makes the path objects stale.
+set hold_ends {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
+  lappend hold_ends [get_full_name [$path_end pin]]
+}
+foreach end_name $hold_ends {
+  set end_pin [get_pins $end_name]
   set end_slack [get_property $end_pin slack_min]
   if {$end_slack >= $hold_margin} continue
   foreach cell [clock_path_cells $end_pin] {

@@ -8,7 +8,7 @@ SPAN := daejeon_attn_span
 SPAN_BUILD := $(BUILD_DIR)/$(SPAN)
 SPAN_SOURCE := $(SPAN_BUILD)/src
 SPAN_RESULTS := $(SPAN_BUILD)/results
-SPAN_ECO := $(SPAN_BUILD)/eco
+SPAN_ECO := $(SPAN_BUILD)/change
 SPAN_PATCHES := $(sort $(wildcard eco/*.patch))
 SPAN_SCRIPTS := flow/daejeon_attn_span/netlist_dump.tcl flow/daejeon_attn_span/eco_plan.py flow/daejeon_attn_span/eco.tcl
 
@@ -79,33 +79,51 @@ span-plan: $(SPAN_ECO)/edits.tcl
 # start cell locked, clock and scan, repair of the new logic, routing of the
 # nets whose pins changed, fill.
 SPAN_SETUP_MARGIN := 25
-SPAN_HOLD_MARGIN := 6
+SPAN_HOLD_MARGIN := 8
+SPAN_LEAF_SINKS := 6
 SPAN_ORFS = $(daejeon_attn_ORFS) RESULTS_DIR=$(daejeon_attn_FINAL) LOG_DIR=$(SPAN_ECO)/logs REPORTS_DIR=$(SPAN_ECO)/reports
-$(eval $(call key_rule,$(SPAN_BUILD)/keys/eco,$(daejeon_attn_FINAL)/6_final.odb $(SPAN_ECO)/edits.tcl $(SPAN_SCRIPTS) $(daejeon_attn_LAYOUT_INPUTS),$(daejeon_attn_SETTINGS) $(SPAN_SETUP_MARGIN) $(SPAN_HOLD_MARGIN),$(SPAN_RESULTS)/6_1_fill.odb))
-$(SPAN_BUILD)/keys/eco: | $(SPAN_ECO)/edits.tcl $(daejeon_attn_FINAL)/6_final.odb
-$(SPAN_RESULTS)/6_1_fill.odb: $(SPAN_BUILD)/keys/eco
+$(eval $(call key_rule,$(SPAN_BUILD)/keys/change,$(daejeon_attn_FINAL)/6_final.odb $(SPAN_ECO)/edits.tcl $(SPAN_SCRIPTS) $(daejeon_attn_LAYOUT_INPUTS),$(daejeon_attn_SETTINGS) $(SPAN_SETUP_MARGIN) $(SPAN_HOLD_MARGIN) $(SPAN_LEAF_SINKS),$(SPAN_RESULTS)/6_1_fill.odb))
+$(SPAN_BUILD)/keys/change: | $(SPAN_ECO)/edits.tcl $(daejeon_attn_FINAL)/6_final.odb
+$(SPAN_RESULTS)/6_1_fill.odb: $(SPAN_BUILD)/keys/change
 	mkdir -p $(SPAN_ECO)/logs $(SPAN_ECO)/reports $(SPAN_RESULTS)
 	$(SPAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/daejeon_attn_span/eco.tcl RUN_LOG_NAME_STEM=span_eco \
 	  ECO_RESULTS=$(SPAN_RESULTS) ECO_EDITS=$(SPAN_ECO)/edits.tcl \
-	  ECO_SETUP_MARGIN=$(SPAN_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SPAN_HOLD_MARGIN)
+	  ECO_SETUP_MARGIN=$(SPAN_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SPAN_HOLD_MARGIN) ECO_LEAF_SINKS=$(SPAN_LEAF_SINKS) ECO_RC_RULES=$(RC_RULES)
 	{ cat $<; sha256sum < $@; } > $@.key
 
 # the flow's final report and GDS of the changed layout
-$(eval $(call key_rule,$(SPAN_BUILD)/keys/final,$(SPAN_RESULTS)/6_1_fill.odb $(daejeon_attn_LAYOUT_INPUTS) $(daejeon_attn_FINAL_HOOKS),$(daejeon_attn_SETTINGS),$(SPAN_RESULTS)/6_final.odb))
-$(SPAN_BUILD)/keys/final: | $(SPAN_RESULTS)/6_1_fill.odb
-$(SPAN_RESULTS)/6_final.odb: $(SPAN_BUILD)/keys/final
+$(eval $(call key_rule,$(SPAN_BUILD)/keys/change_final,$(SPAN_RESULTS)/6_1_fill.odb $(daejeon_attn_LAYOUT_INPUTS) $(daejeon_attn_FINAL_HOOKS),$(daejeon_attn_SETTINGS),$(SPAN_RESULTS)/6_final.odb))
+$(SPAN_BUILD)/keys/change_final: | $(SPAN_RESULTS)/6_1_fill.odb
+$(SPAN_RESULTS)/6_final.odb: $(SPAN_BUILD)/keys/change_final
 	$(daejeon_attn_ORFS) RESULTS_DIR=$(SPAN_RESULTS) LOG_DIR=$(SPAN_ECO)/logs REPORTS_DIR=$(SPAN_ECO)/reports do-6_report
 	cp $(SPAN_RESULTS)/6_1_fill.sdc $(SPAN_RESULTS)/6_final.sdc
 	{ cat $<; sha256sum < $@; } > $@.key
 
 $(SPAN_RESULTS)/6_final.def $(SPAN_RESULTS)/6_final.v: $(SPAN_RESULTS)/6_final.odb
 
-$(eval $(call key_rule,$(SPAN_BUILD)/keys/gds,$(SPAN_RESULTS)/6_final.odb $(daejeon_attn_LAYOUT_INPUTS) $(daejeon_attn_GDS_INPUTS),$(daejeon_attn_SETTINGS),$(SPAN_RESULTS)/6_final.gds))
-$(SPAN_BUILD)/keys/gds: | $(SPAN_RESULTS)/6_final.odb $(daejeon_attn_GDS_INPUTS)
-$(SPAN_RESULTS)/6_final.gds: $(SPAN_BUILD)/keys/gds
+$(eval $(call key_rule,$(SPAN_BUILD)/keys/change_gds,$(SPAN_RESULTS)/6_final.odb $(daejeon_attn_LAYOUT_INPUTS) $(daejeon_attn_GDS_INPUTS),$(daejeon_attn_SETTINGS),$(SPAN_RESULTS)/6_final.gds))
+$(SPAN_BUILD)/keys/change_gds: | $(SPAN_RESULTS)/6_final.odb $(daejeon_attn_GDS_INPUTS)
+$(SPAN_RESULTS)/6_final.gds: $(SPAN_BUILD)/keys/change_gds
 	$(daejeon_attn_ORFS) RESULTS_DIR=$(SPAN_RESULTS) LOG_DIR=$(SPAN_ECO)/logs REPORTS_DIR=$(SPAN_ECO)/reports do-gds
 	{ cat $<; sha256sum < $@; } > $@.key
 
+# The timing ECO of the release then closes what the new wires cost the paths
+# that they join, on sign-off's parasitics of the changed layout, as a level
+# of its own whose final layout is build/daejeon_attn_span/eco/results.
+$(SPAN)_BUILD := $(SPAN_BUILD)
+$(SPAN)_RESULTS := $(SPAN_RESULTS)
+$(SPAN)_FINAL := $(SPAN_BUILD)/eco/results
+$(SPAN)_ORFS = $(daejeon_attn_ORFS) RESULTS_DIR=$(SPAN_RESULTS)
+$(SPAN)_SETTINGS = $(daejeon_attn_SETTINGS)
+$(SPAN)_LAYOUT_INPUTS = $(daejeon_attn_LAYOUT_INPUTS)
+$(SPAN)_FINAL_HOOKS = $(daejeon_attn_FINAL_HOOKS)
+$(SPAN)_GDS_INPUTS = $(daejeon_attn_GDS_INPUTS)
+$(SPAN)_SIGNOFF_VIEWS = $(daejeon_attn_SIGNOFF_VIEWS)
+$(SPAN)_ECO_ARGS := $(daejeon_attn_ECO_ARGS)
+$(SPAN)_SIGNOFF_INPUTS = signoff/$(SPAN).toml signoff/$(SPAN).frozen.toml signoff/daejeon_attn.limits.toml \
+  $(wildcard constraints/daejeon_attn.*.sdc) designs/$(SPAN).json
+$(eval $(call eco_rules,$(SPAN)))
+
 .PHONY: span-synth span-eco
 span-synth: $(SPAN_RESULTS)/1_synth.v
-span-eco: $(SPAN_RESULTS)/6_final.gds $(SPAN_RESULTS)/6_final.def $(SPAN_RESULTS)/6_final.v
+span-eco: $(SPAN)-eco

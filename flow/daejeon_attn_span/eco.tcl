@@ -240,6 +240,7 @@ proc nearest_leaf {domain x y} {
   }
   foreach leaf [dict get $::leaves $domain] {
     lassign $leaf net sinks
+    if {[dict exists $::leaf_count [$net getName]] && [dict get $::leaf_count [$net getName]] >= $::env(ECO_LEAF_SINKS)} continue
     foreach sink $sinks {
       lassign $sink sink_x sink_y
       set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
@@ -252,6 +253,8 @@ proc nearest_leaf {domain x y} {
   return $best
 }
 
+# A leaf takes a few new flops at most, so that the arrival of the flops
+# already on it hardly moves.
 set leaf_count [dict create]
 foreach flop $new_flops {
   lassign $flop inst domain
@@ -453,6 +456,49 @@ dict for {name one} $touched_nets {
 utl::info FLW 992 "ECO: $rerouted nets to route"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# A second repair on the extracted wires, since the placement estimate missed
+# hold on new scan hops, then the changed nets are routed again.
+global_route -start_incremental
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RC_RULES)
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]]} {
+    lappend held_insts [sta::db_to_sta_inst $inst]
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched_nets [$net getName]]} continue
+  lappend held_nets [sta::db_to_sta_net $net]
+}
+set_dont_touch $held_insts
+set_dont_touch $held_nets
+dict for {name status} $saved_status {
+  [$block findInst $name] setPlacementStatus LOCKED
+}
+set before [llength [$block getInsts]]
+repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -max_buffer_percent 100 -max_utilization 100
+unset_dont_touch $held_insts
+unset_dont_touch $held_nets
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
+    dict set new_names [$inst getName] 1
+    lappend new_insts $inst
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+utl::info FLW 996 "ECO: repair on the extracted wires added [expr {[llength [$block getInsts]] - $before}] cells"
+detailed_placement
+dict for {name status} $saved_status {
+  [$block findInst $name] setPlacementStatus $status
+}
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_2.rpt -verbose 1
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

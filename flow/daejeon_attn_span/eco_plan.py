@@ -154,6 +154,62 @@ class Signatures:
         # a flop's QN carries the complement of the biased register value
         return ~value & self.mask if term[0] == "REG" and term[-1] == "QN" else value
 
+    def supports(self, netlist):
+        """A Bloom mask of the named boundaries that each net's cone reads."""
+        import random
+        memo = {}
+        masks = {}
+
+        def boundary_mask(term):
+            if term not in masks:
+                masks[term] = random.Random(f"support:{term}").getrandbits(256)
+            return masks[term]
+
+        def visit(net):
+            stack = [(net, False)]
+            while stack:
+                current, expanded = stack.pop()
+                if current in memo:
+                    continue
+                driver = netlist.drivers.get(current)
+                inputs = []
+                term = None
+                if driver is None:
+                    term = ("UNDRIVEN",)
+                elif driver[0] == "port":
+                    term = ("PORT", driver[1])
+                else:
+                    inst = netlist.insts[driver[1]]
+                    kind = netlist.kind(inst)
+                    if kind == "flop":
+                        term = ("REG", register_key(inst["name"]))
+                    elif kind in ("macro", "latch", "gate"):
+                        term = (kind.upper(), inst["name"], driver[2])
+                    elif kind == "tie":
+                        memo[current] = 0
+                        continue
+                    else:
+                        inputs = [n for p, n in inst["pins"].items() if inst["dirs"][p] != "OUTPUT"]
+                if term is not None:
+                    memo[current] = boundary_mask(term)
+                    continue
+                if not expanded:
+                    memo_pending = [n for n in inputs if n not in memo]
+                    if memo_pending and current not in self.visiting:
+                        self.visiting.add(current)
+                        stack.append((current, True))
+                        stack.extend((n, False) for n in memo_pending)
+                        continue
+                mask = 0
+                for pin_net in inputs:
+                    mask |= memo.get(pin_net, 0)
+                memo[current] = mask
+
+        self.visiting = set()
+        for net in list(netlist.drivers):
+            visit(net)
+        return memo
+
     def nets(self, netlist):
         memo = {}
         order = []
@@ -246,8 +302,16 @@ def main():
     patched = Netlist(args.patched)
     functions = cell_functions(args.liberty)
     signatures = Signatures(functions)
-    layout_ids = signatures.nets(layout)
-    patched_ids = signatures.nets(patched)
+    layout_values = signatures.nets(layout)
+    patched_values = signatures.nets(patched)
+    layout_supports = signatures.supports(layout)
+    patched_supports = signatures.supports(patched)
+
+    # A net is known by its values and by the boundaries that its cone reads:
+    # two functions that differ only in a rare event (an address compare) give
+    # the same values, but then seldom read the same registers.
+    layout_ids = {net: (value, layout_supports.get(net, 0)) for net, value in layout_values.items()}
+    patched_ids = {net: (value, patched_supports.get(net, 0)) for net, value in patched_values.items()}
 
     layout_sinks = sinks(layout)
     patched_sinks = sinks(patched)
@@ -265,7 +329,7 @@ def main():
     by_id = {}
     for net, value in layout_ids.items():
         driver = layout.drivers.get(net)
-        if driver is None or not low <= bin(value).count("1") <= signatures.patterns - low:
+        if driver is None or not low <= bin(value[0]).count("1") <= signatures.patterns - low:
             continue
         direct = driver[0] == "port" or layout.kind(layout.insts[driver[1]]) != "buffer"
         if value not in by_id or direct:
@@ -382,6 +446,21 @@ def main():
             return source if source != inner else net
         return net
 
+    def scan_path(name, depth=0):
+        """A buffer (or a run of them) that ends at the SI pin of a flop that stays."""
+        inst = layout.insts[name]
+        if layout.kind(inst) != "buffer" or depth > 8:
+            return False
+        for pin, net in inst["pins"].items():
+            if inst["dirs"][pin] != "OUTPUT":
+                continue
+            for member in layout.loads.get(net, []):
+                if member[0] != "inst" or member[1] in removed:
+                    continue
+                if member[2] == "SI" or scan_path(member[1], depth + 1):
+                    return True
+        return False
+
     for name in sorted(removed):
         output = layout.insts[name]["pins"].get("QN")
         if output is None:
@@ -389,11 +468,7 @@ def main():
         for load in sorted(loads[output]):
             if load[0] == "port" or load[0] in removed:
                 continue
-            load_inst = layout.insts[load[0]]
-            scan_buffer = layout.kind(load_inst) == "buffer" and any(
-                member[2] == "SI" and member[1] not in removed for pin, net in load_inst["pins"].items()
-                if load_inst["dirs"][pin] == "OUTPUT" for member in layout.loads.get(net, []) if member[0] == "inst")
-            if load[1] != "SI" and not scan_buffer:
+            if load[1] != "SI" and not scan_path(load[0]):
                 continue
             previous = scan_source(output)
             loads[output].discard(load)
