@@ -5,10 +5,11 @@
 #   make attn_tile-placed-def   the placed DEF that signoff run --early reads
 #   make ci-flow                the flow of every level and its checks, as CI runs them
 #   make early-attn_tile        sign-off's early run on the placed level
-#   make equivalence            the last netlist of each level against its RTL
-#   make signoff                sign-off of both levels, then the project's own checks
+#   make equivalence            the last netlist of each level against its RTL, the ECO's against the patched RTL
+#   make signoff                sign-off of both levels and of the ECO, then the project's own checks
 #   make handoff                hand-off views of both levels in build/LEVEL/handoff
-#   make sim-checks sta-checks  the project's own checks alone
+#   make sim-checks sta-checks  the project's own checks of both levels alone
+#   make sim-checks-span sta-checks-span  the same checks of the top after the functional ECO
 #   make sta-ports              register-file port slack of the signed-off tile
 #   make sta-edges              the tile's views against flat timing at the tile edges
 #   make sta-handoff            the top timed from its hand-off views alone
@@ -359,6 +360,20 @@ ci-flow:
 
 include flow/common/eco.mk
 include flow/daejeon_attn_span/eco.mk
+
+# The functional ECO's own checks take it as a level: the released top's
+# design and settings, with the ECO's patched sources and final layout.
+CHECK_LEVELS := $(LEVELS) $(SPAN)
+$(SPAN)_DESIGN_NAME := daejeon_attn
+$(SPAN)_BUILD := $(SPAN_BUILD)
+$(SPAN)_RESULTS := $(SPAN_RESULTS)
+$(SPAN)_FINAL := $(SPAN_RESULTS)
+$(SPAN)_LAST_STAGE := final
+$(SPAN)_CHECK_STAGE := 6_final
+$(SPAN)_BLACKBOXES := $(daejeon_attn_BLACKBOXES)
+$(SPAN)_MACRO_LIBS := $(daejeon_attn_MACRO_LIBS)
+$(SPAN)_SOURCE := $(SPAN_SOURCE)/applied
+
 include tools/equivalence.mk
 
 # the project's own checks: scan shift and reset simulation, flat timing,
@@ -366,16 +381,17 @@ include tools/equivalence.mk
 include scripts/checks_sim.mk
 include scripts/checks_sta.mk
 
-# Sign-off: the machine's command on each level's final layout, then the
-# project's own checks. Every step runs, and the target fails if any failed.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# Sign-off: the machine's command on each level's final layout and on the
+# functional ECO's, then the project's own checks of all three. Every step
+# runs, and the target fails if any failed. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv from the run.
 .PHONY: signoff
-signoff: $(foreach level,$(LEVELS),$(level)-eco) $(daejeon_attn_SIGNOFF_VIEWS)
+signoff: $(foreach level,$(LEVELS),$(level)-eco) span-eco $(SPAN_SOURCE)/applied $(daejeon_attn_SIGNOFF_VIEWS)
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(CHECK_LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -j4 -k sim-checks sta-checks || status=1; \
+	$(MAKE) --no-print-directory -j4 -k sim-checks sta-checks sim-checks-span sta-checks-span || status=1; \
 	exit $$status
 
 # floorplan and scan targets of the placed design

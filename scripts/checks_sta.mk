@@ -31,6 +31,7 @@ STA_CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 
 define sta_level_rules
+$(1)_DESIGN_NAME ?= $(1)
 $(1)_STA_STAGE ?= $$(sta_stage_$$($(1)_LAST_STAGE))
 $(1)_STA_DB := $$(if $$(filter 6_final,$$($(1)_STA_STAGE)),$$($(1)_FINAL),$$($(1)_RESULTS))/$$($(1)_STA_STAGE).odb
 $(1)_CHECKS := $$($(1)_BUILD)/checks/$$($(1)_STA_STAGE)
@@ -48,32 +49,43 @@ $$($(1)_CHECKS)/$(1).spef: $$($(1)_STA_DB) $$($(1)_MACRO_LIBS) scripts/sta_paras
 	  $$(sta_run) scripts/sta_parasitics.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call sta_level_rules,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(eval $(call sta_level_rules,$(level))))
 
-# flat timing of the top, one session for each mode and corner. On the final
-# layouts it reads what sign-off read, each level's netlist and its
-# extraction at the corner, so that the top's own paths read close to the
-# top's sign-off run; before them, the stage's own netlists and estimates.
+# flat timing of a top, the released one and the one after the functional
+# ECO, one session for each mode and corner. On the final layouts it reads
+# what sign-off read, each level's netlist and its extraction at the corner,
+# so that the top's own paths read close to the top's sign-off run; before
+# them, the stage's own netlists and estimates.
+STA_FLAT_TOPS := $(STA_TOP) $(SPAN)
 STA_FLAT_MODES_CORNERS := $(foreach mode,$(STA_MODES),$(foreach corner,ss ff,$(mode)_$(corner)))
-STA_FLAT_REPORTS := $(foreach run,$(STA_FLAT_MODES_CORNERS),$($(STA_TOP)_CHECKS)/flat_$(run).txt)
 STA_SIGNOFF_OUT = $(BUILD_DIR)/signoff
-sta_flat_final := $(filter 6_final,$($(STA_TOP)_STA_STAGE))
+sta_flat_final = $(filter 6_final,$($(1)_STA_STAGE))
 sta_flat_corner = $(shell echo $(word 2,$(subst _, ,$(1))) | tr a-z A-Z)
-sta_flat_netlist = $(if $(sta_flat_final),$(STA_SIGNOFF_OUT)/$(1)/layout/final.v,$($(1)_CHECKS)/$(1).v)
-sta_flat_spef = $(if $(sta_flat_final),$(STA_SIGNOFF_OUT)/$(1)/parasitics/$(call sta_flat_corner,$(2)).spef,$($(1)_CHECKS)/$(1).spef)
+# netlist and parasitics of a level (2) in the flat run of a top (1) at a mode and corner (3)
+sta_flat_netlist = $(if $(call sta_flat_final,$(1)),$(STA_SIGNOFF_OUT)/$(2)/layout/final.v,$($(2)_CHECKS)/$(2).v)
+sta_flat_spef = $(if $(call sta_flat_final,$(1)),$(STA_SIGNOFF_OUT)/$(2)/parasitics/$(call sta_flat_corner,$(3)).spef,$($(2)_CHECKS)/$(2).spef)
 
-$(foreach run,$(STA_FLAT_MODES_CORNERS),$(eval \
-$($(STA_TOP)_CHECKS)/flat_$(run).txt: $(call sta_flat_netlist,$(STA_TOP)) $(call sta_flat_spef,$(STA_TOP),$(run)) \
-  $(call sta_flat_netlist,$(STA_BLOCK)) $(call sta_flat_spef,$(STA_BLOCK),$(run)) \
-  constraints/$(STA_TOP).func.sdc constraints/$(STA_TOP).shift.sdc scripts/sta_flat.tcl scripts/sta_libraries.tcl))
+define sta_flat_run
+$$($(1)_CHECKS)/flat_$(2).txt: $$(call sta_flat_netlist,$(1),$(1)) $$(call sta_flat_spef,$(1),$(1),$(2)) \
+  $$(call sta_flat_netlist,$(1),$$(STA_BLOCK)) $$(call sta_flat_spef,$(1),$$(STA_BLOCK),$(2)) \
+  constraints/$$($(1)_DESIGN_NAME).func.sdc constraints/$$($(1)_DESIGN_NAME).shift.sdc scripts/sta_flat.tcl scripts/sta_libraries.tcl
+endef
 
-$($(STA_TOP)_CHECKS)/flat_%.txt:
-	mkdir -p $(@D)
-	TOP=$(STA_TOP) BLOCK=$(STA_BLOCK) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	  SDC=constraints/$(STA_TOP).$(word 1,$(subst _, ,$*)).sdc MACRO_LIBS='$(SRAM_LIBS)' \
-	  TOP_NETLIST=$(word 1,$^) TOP_SPEF=$(word 2,$^) BLOCK_NETLIST=$(word 3,$^) BLOCK_SPEF=$(word 4,$^) \
-	  TOP_STAGE=$($(STA_TOP)_STA_STAGE) BLOCK_STAGE=$($(STA_BLOCK)_STA_STAGE) TOP_PARASITICS=$(if $(sta_flat_final),signoff,$($(STA_TOP)_PARASITICS)) TREE_BUILT=$($(STA_TOP)_TREE_BUILT) EDGE_PATHS=$(STA_EDGE_PATHS) REPORT=$@ \
-	  $(sta_flat_timer) scripts/sta_flat.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+define sta_flat_rules
+$(1)_FLAT_REPORTS := $$(foreach run,$$(STA_FLAT_MODES_CORNERS),$$($(1)_CHECKS)/flat_$$(run).txt)
+
+$$($(1)_CHECKS)/flat_%.txt:
+	mkdir -p $$(@D)
+	TOP=$$($(1)_DESIGN_NAME) BLOCK=$$(STA_BLOCK) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  SDC=constraints/$$($(1)_DESIGN_NAME).$$(word 1,$$(subst _, ,$$*)).sdc MACRO_LIBS='$$(SRAM_LIBS)' \
+	  TOP_NETLIST=$$(word 1,$$^) TOP_SPEF=$$(word 2,$$^) BLOCK_NETLIST=$$(word 3,$$^) BLOCK_SPEF=$$(word 4,$$^) \
+	  TOP_STAGE=$$($(1)_STA_STAGE) BLOCK_STAGE=$$($$(STA_BLOCK)_STA_STAGE) TOP_PARASITICS=$$(if $$(call sta_flat_final,$(1)),signoff,$$($(1)_PARASITICS)) TREE_BUILT=$$($(1)_TREE_BUILT) EDGE_PATHS=$$(STA_EDGE_PATHS) REPORT=$$@ \
+	  $$(sta_flat_timer) scripts/sta_flat.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+endef
+
+$(foreach top,$(STA_FLAT_TOPS),$(foreach run,$(STA_FLAT_MODES_CORNERS),$(eval $(call sta_flat_run,$(top),$(run)))))
+$(foreach top,$(STA_FLAT_TOPS),$(eval $(call sta_flat_rules,$(top))))
+STA_FLAT_REPORTS := $($(STA_TOP)_FLAT_REPORTS)
 
 # tile edges of the top at SS (setup) and FF (hold), flat with the tiles' own
 # netlist and parasitics and again with their Liberty view in their place
@@ -135,14 +147,14 @@ $$($(1)_CHECKS)/area.txt: $$($(1)_STA_DB) scripts/sta_area.tcl scripts/sta_libra
 	  $$(sta_run) scripts/sta_area.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 
 $$($(1)_CHECKS)/clocks_%.txt: $$($(1)_STA_DB) $$($(1)_CHECKS)/$(1).spef $$(subst _ss.lib,_%.lib,$$($(1)_MACRO_LIBS)) \
-  constraints/$(1).func.sdc scripts/sta_clocks.tcl scripts/sta_libraries.tcl
+  constraints/$$($(1)_DESIGN_NAME).func.sdc scripts/sta_clocks.tcl scripts/sta_libraries.tcl
 	mkdir -p $$(@D)
-	DATABASE=$$< SPEF=$$(word 2,$$^) SDC=constraints/$(1).func.sdc CORNER=$$* STAGE=$$($(1)_STA_STAGE) \
+	DATABASE=$$< SPEF=$$(word 2,$$^) SDC=constraints/$$($(1)_DESIGN_NAME).func.sdc CORNER=$$* STAGE=$$($(1)_STA_STAGE) \
 	  MACRO_LIBS='$$(subst _ss.lib,_$$*.lib,$$($(1)_MACRO_LIBS))' BLOCKS='$$($(1)_BLACKBOXES)' \
 	  TREE_BUILT=$$($(1)_TREE_BUILT) REPORT=$$@ $$(sta_run) scripts/sta_clocks.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call sta_level_reports,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(eval $(call sta_level_reports,$(level))))
 
 STA_AREA_REPORTS := $(foreach level,$(LEVELS),$($(level)_CHECKS)/area.txt)
 STA_CLOCK_REPORTS := $(foreach level,$(LEVELS),$(foreach corner,$(STA_CORNERS),$($(level)_CHECKS)/clocks_$(corner).txt))
@@ -164,4 +176,19 @@ sta-checks: $(STA_FLAT_REPORTS) $(STA_PORT_REPORTS) $(STA_AREA_REPORTS) $(STA_CL
 	python3 scripts/check_sta.py area $(STA_AREA_REPORTS) || status=1; \
 	python3 scripts/check_sta.py clocks $(STA_CLOCK_REPORTS) || status=1; \
 	python3 scripts/outline.py --block $($(STA_BLOCK)_CHECKS)/area.txt --top $($(STA_TOP)_CHECKS)/area.txt || status=1; \
+	exit $$status
+
+# The top after the functional ECO, beside the released tile. CI does not
+# build its layout. The tile's register-file ports are not timed again,
+# since the ECO leaves the tile as released.
+SPAN_STA_AREA_REPORT := $($(SPAN)_CHECKS)/area.txt
+SPAN_STA_CLOCK_REPORTS := $(foreach corner,$(STA_CORNERS),$($(SPAN)_CHECKS)/clocks_$(corner).txt)
+
+.PHONY: sta-checks-span
+sta-checks-span: $($(SPAN)_FLAT_REPORTS) $(SPAN_STA_AREA_REPORT) $($(STA_BLOCK)_CHECKS)/area.txt $(SPAN_STA_CLOCK_REPORTS)
+	status=0; \
+	python3 scripts/check_sta.py flat $($(SPAN)_FLAT_REPORTS) || status=1; \
+	python3 scripts/check_sta.py area $(SPAN_STA_AREA_REPORT) || status=1; \
+	python3 scripts/check_sta.py clocks $(SPAN_STA_CLOCK_REPORTS) || status=1; \
+	python3 scripts/outline.py --block $($(STA_BLOCK)_CHECKS)/area.txt --top $(SPAN_STA_AREA_REPORT) || status=1; \
 	exit $$status
