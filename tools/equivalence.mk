@@ -1,4 +1,5 @@
-# Equivalence of each level's final layout netlist to its RTL
+# Equivalence of each level's final layout netlist to its RTL, and of the
+# functional ECO's to the patched RTL
 EQUIV_SCRIPT := tools/equivalence.sh
 
 define equivalence_rules
@@ -10,7 +11,8 @@ equivalence-$(1): $$($(1)_EQUIV_NETLIST) $$($(1)_RESULTS)/1_synth.v
 endef
 
 SRAM_LIBS_daejeon_attn := $(SRAM_LIBS)
-$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
+SRAM_LIBS_$(SPAN) := $(SRAM_LIBS)
+$(foreach level,$(CHECK_LEVELS),$(eval $(call equivalence_rules,$(level))))
 
 .PHONY: equivalence
-equivalence: $(foreach level,$(LEVELS),equivalence-$(level))
+equivalence: $(foreach level,$(CHECK_LEVELS),equivalence-$(level))

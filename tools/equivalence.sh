@@ -16,6 +16,8 @@ done
 
 root=$(pwd -P)
 design=designs/$level.json
+# A level such as the functional ECO's keeps the top's module name.
+top=$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
 files=$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 clocks=$(python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' "$design")
 # SRAMs are Liberty cells, so only hardened levels are black boxes.
@@ -38,7 +40,7 @@ mkdir -p "$work/in"
 cp -r "$stages" "$work/in/stages"
 
 # reference without the scan outputs, which the RTL ties low
-ref_args=(--top "$level" -o "$work/in/ref.v" --findings "$work/in/findings.txt" --remove-port scan_out)
+ref_args=(--top "$top" -o "$work/in/ref.v" --findings "$work/in/findings.txt" --remove-port scan_out)
 for lib in "${libs[@]}"; do
   ref_args+=(--lib "$lib")
 done
@@ -88,8 +90,8 @@ quoted_clocks=$(printf "'%s', " $clocks)
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
   echo "  - ['in/net.v', 'in/ref.v.boxes']"
-  echo "verilog_design1_top: '$level'"
-  echo "verilog_design2_top: '$level'"
+  echo "verilog_design1_top: '$top'"
+  echo "verilog_design2_top: '$top'"
   echo "liberty_files: [${quoted_libs%, }]"
   echo "mode: replace"
   echo "golden_x: free"
