@@ -365,9 +365,6 @@ include flow/daejeon_attn_span/eco.mk
 # design and settings, with the ECO's patched sources and final layout.
 CHECK_LEVELS := $(LEVELS) $(SPAN)
 $(SPAN)_DESIGN_NAME := daejeon_attn
-$(SPAN)_BUILD := $(SPAN_BUILD)
-$(SPAN)_RESULTS := $(SPAN_RESULTS)
-$(SPAN)_FINAL := $(SPAN_RESULTS)
 $(SPAN)_LAST_STAGE := final
 $(SPAN)_CHECK_STAGE := 6_final
 $(SPAN)_BLACKBOXES := $(daejeon_attn_BLACKBOXES)

@@ -184,10 +184,24 @@ sta-checks: $(STA_FLAT_REPORTS) $(STA_PORT_REPORTS) $(STA_AREA_REPORTS) $(STA_CL
 SPAN_STA_AREA_REPORT := $($(SPAN)_CHECKS)/area.txt
 SPAN_STA_CLOCK_REPORTS := $(foreach corner,$(STA_CORNERS),$($(SPAN)_CHECKS)/clocks_$(corner).txt)
 
-.PHONY: sta-checks-span
-sta-checks-span: $($(SPAN)_FLAT_REPORTS) $(SPAN_STA_AREA_REPORT) $($(STA_BLOCK)_CHECKS)/area.txt $(SPAN_STA_CLOCK_REPORTS)
+# setup at SS through every cell that the ECO added, on sign-off's netlist and
+# parasitics of the changed top
+SPAN_STA_ECO_REPORT := $($(SPAN)_CHECKS)/eco_cells.txt
+$(SPAN_STA_ECO_REPORT): $(STA_SIGNOFF_OUT)/$(SPAN)/layout/final.v $(STA_SIGNOFF_OUT)/$(SPAN)/parasitics/SS.spef \
+  $(daejeon_attn_FINAL)/6_final.def constraints/daejeon_attn.func.sdc scripts/sta_eco_cells.tcl scripts/sta_libraries.tcl
+	mkdir -p $(@D)
+	TOP=daejeon_attn NETLIST=$(word 1,$^) SPEF=$(word 2,$^) START_DEF=$(word 3,$^) SDC=$(word 4,$^) \
+	  MACRO_LIBS='$(daejeon_attn_MACRO_LIBS)' MIN_SLACK_PS=10 REPORT=$@ \
+	  $(sta_flat_timer) scripts/sta_eco_cells.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+.PHONY: sta-checks-span sta-eco-cells
+sta-eco-cells: $(SPAN_STA_ECO_REPORT)
+	python3 scripts/check_sta.py eco $^
+
+sta-checks-span: $($(SPAN)_FLAT_REPORTS) $(SPAN_STA_AREA_REPORT) $($(STA_BLOCK)_CHECKS)/area.txt $(SPAN_STA_CLOCK_REPORTS) $(SPAN_STA_ECO_REPORT)
 	status=0; \
 	python3 scripts/check_sta.py flat $($(SPAN)_FLAT_REPORTS) || status=1; \
+	python3 scripts/check_sta.py eco $(SPAN_STA_ECO_REPORT) || status=1; \
 	python3 scripts/check_sta.py area $(SPAN_STA_AREA_REPORT) || status=1; \
 	python3 scripts/check_sta.py clocks $(SPAN_STA_CLOCK_REPORTS) || status=1; \
 	python3 scripts/outline.py --block $($(STA_BLOCK)_CHECKS)/area.txt --top $(SPAN_STA_AREA_REPORT) || status=1; \

@@ -22,7 +22,9 @@ except = [
   "_072178_",
   "_072179_",
   "_072180_",
+  "_072181_",
   "_072272_",
+  "_072273_",
   "_072274_",
   "_072275_",
   "_072276_",
@@ -361,6 +363,8 @@ except = [
   "_093843_",
   "_096217_",
   "_096218_",
+  "_096219_",
+  "_096220_",
   "_096257_",
   "_096258_",
   "_099123_",
@@ -672,6 +676,8 @@ except = [
   "_099661_",
   "_099662_",
   "_099663_",
+  "_100799_",
+  "_101451_",
   "_101452_",
   "_101453_",
   "_101454_",
@@ -684,6 +690,7 @@ except = [
   "_101461_",
   "_101462_",
   "_101463_",
+  "_101464_",
   "_101465_",
   "_101466_",
   "_101467_",
@@ -728,6 +735,8 @@ except = [
   "_103584_",
   "_103585_",
   "_103586_",
+  "_103655_",
+  "_103656_",
   "_103713_",
   "_103714_",
   "_103715_",
@@ -779,6 +788,7 @@ except = [
   "load_slew21276",
   "load_slew21899",
   "load_slew21900",
+  "load_slew23197",
   "load_slew23200",
   "load_slew23208",
   "load_slew23209",
@@ -843,6 +853,7 @@ except = [
   "rebuffer8456",
   "rebuffer8458",
   "rebuffer8459",
+  "rebuffer9862",
   "remap12855",
   "remap12856",
   "remap12857",

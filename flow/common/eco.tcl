@@ -48,6 +48,18 @@ if {[llength [info procs ::at_mean_arrival]]} {
 }
 utl::info FLW 968 "[dict size $::held] cells on the clock paths of the port budgets' origins kept"
 
+# After a functional ECO the clock tree stays as released, every cell of it.
+if {[env_var_exists_and_non_empty ECO_KEEP_CLOCK_TREE]} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set ::held [[$driver getInst] getName] 1
+    }
+  }
+  utl::info FLW 972 "clock tree kept: [dict size $::held] cells held"
+}
+
 set block [ord::get_db_block]
 set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
@@ -136,7 +148,7 @@ foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set inst [$driver getInst]
-  if {[$inst isDoNotTouch] || ![[$inst getMaster] isCore]} continue
+  if {[$inst isDoNotTouch] || ![[$inst getMaster] isCore] || [dict exists $::held [$inst getName]]} continue
   set worst 0.0
   set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
   if {$sta_net eq ""} continue

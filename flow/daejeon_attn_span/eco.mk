@@ -14,7 +14,7 @@ SPAN_SCRIPTS := flow/daejeon_attn_span/netlist_dump.tcl flow/daejeon_attn_span/e
 
 # The release's sources that the patches start from; tb/ is copied so that a
 # locked file can carry a changed expectation in the copy alone.
-SPAN_COPIED := rtl model scripts tests tb
+SPAN_COPIED := rtl model tests tb scripts/gen_vectors.py
 SPAN_BASE_FILES = $(shell git ls-files $(SPAN_COPIED) 2>/dev/null)
 
 # patched copy of the sources
@@ -119,7 +119,7 @@ $(SPAN)_LAYOUT_INPUTS = $(daejeon_attn_LAYOUT_INPUTS)
 $(SPAN)_FINAL_HOOKS = $(daejeon_attn_FINAL_HOOKS)
 $(SPAN)_GDS_INPUTS = $(daejeon_attn_GDS_INPUTS)
 $(SPAN)_SIGNOFF_VIEWS = $(daejeon_attn_SIGNOFF_VIEWS)
-$(SPAN)_ECO_ARGS := $(daejeon_attn_ECO_ARGS)
+$(SPAN)_ECO_ARGS := SETUP_SLACK_MARGIN=11 ECO_LEAKAGE_FLOOR=15 ECO_KEEP_CLOCK_TREE=1
 $(SPAN)_SIGNOFF_INPUTS = signoff/$(SPAN).toml signoff/$(SPAN).frozen.toml signoff/daejeon_attn.limits.toml \
   $(wildcard constraints/daejeon_attn.*.sdc) designs/$(SPAN).json
 $(eval $(call eco_rules,$(SPAN)))

@@ -162,7 +162,8 @@ class Signatures:
 
         def boundary_mask(term):
             if term not in masks:
-                masks[term] = random.Random(f"support:{term}").getrandbits(256)
+                rng = random.Random(f"support:{term}")
+                masks[term] = (1 << rng.randrange(8192)) | (1 << rng.randrange(8192))
             return masks[term]
 
         def visit(net):
