@@ -350,7 +350,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 .PHONY: handoff
-handoff: $(foreach level,$(LEVELS),handoff-$(level))
+handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-span
 
 # The levels' checks run one after the other, since the top waits for the tile's views.
 .PHONY: ci-flow

@@ -252,8 +252,10 @@ def judge_clocks(paths, failures):
     print("The specification sets no bound on insertion delay or skew by group, so only their presence is judged.")
 
 
-# the ECO's added cells need this setup slack at SS, in ps
+# the ECO's added cells need this setup slack at SS, in ps, and the top's
+# setup past the lockup latches may lose 1 ps against release 1.1's +5.7
 ECO_CELL_SLACK = 10.0
+ECO_PAST_LATCHES = 4.7
 
 
 def judge_eco(paths, failures):
@@ -269,7 +271,11 @@ def judge_eco(paths, failures):
             failures.append(f"{path}: no added cell was timed")
         if below or worst < ECO_CELL_SLACK:
             failures.append(f"{path}: {below:.0f} added cells below {ECO_CELL_SLACK} ps of setup, worst {worst} ps at {figures.get('worst_pin')}")
-        print(f"{path}: {added:.0f} added cells, worst setup {worst} ps at {figures.get('worst_pin')}")
+        past = number(figures, "past_latches_slack_ps", path)
+        if past < ECO_PAST_LATCHES:
+            failures.append(f"{path}: setup past the lockup latches {past} ps at {figures.get('past_latches_endpoint')}, under {ECO_PAST_LATCHES}")
+        print(f"{path}: {added:.0f} added cells, worst setup {worst} ps at {figures.get('worst_pin')}; "
+              f"past the latches {past} ps at {figures.get('past_latches_endpoint')}")
 
 
 def main():

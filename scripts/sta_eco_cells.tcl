@@ -64,6 +64,19 @@ foreach cell [get_cells *] {
     }
   }
 }
+# worst setup endpoint past the lockup latches, which borrow and read 0 ps
+set past ""
+foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+  set end_name [get_full_name [$path_end pin]]
+  if {[string match *lockup* $end_name]} continue
+  set past [list [expr {[$path_end slack] * 1e12}] $end_name]
+  break
+}
+if {$past ne ""} {
+  record past_latches_slack_ps [format %.2f [lindex $past 0]]
+  record past_latches_endpoint [lindex $past 1]
+}
+
 record added_cells $added
 record timed_pins $pins_seen
 record cells_below $below

@@ -127,3 +127,60 @@ $(eval $(call eco_rules,$(SPAN)))
 .PHONY: span-synth span-eco
 span-synth: $(SPAN_RESULTS)/1_synth.v
 span-eco: $(SPAN)-eco
+
+# Hand-off views of the changed top in build/daejeon_attn_span/handoff, named
+# after the module (daejeon_attn), on sign-off's extraction of its final layout
+SPAN_HANDOFF := $(SPAN_BUILD)/handoff
+SPAN_FINAL_DB := $($(SPAN)_FINAL)/6_final.odb
+SPAN_HANDOFF_FILES := $(addprefix $(SPAN_HANDOFF)/daejeon_attn,.gds .v .lvs.v .func.sdc .shift.sdc .lef _ss.lib _ff.lib _tt.lib _ss.spef _ff.spef)
+
+$(SPAN_HANDOFF)/daejeon_attn.gds: $($(SPAN)_FINAL)/6_final.gds
+	mkdir -p $(@D)
+	ln -f $< $@
+
+$(SPAN_HANDOFF)/parasitics/SS.spef: $($(SPAN)_FINAL)/6_final.def $($(SPAN)_FINAL)/6_final.gds $($(SPAN)_SIGNOFF_INPUTS) $(daejeon_attn_SIGNOFF_VIEWS) $(SPAN_SOURCE)/applied
+	rm -rf $(SPAN_HANDOFF)/parasitics $(SPAN_HANDOFF)/signoff && mkdir -p $(SPAN_HANDOFF)
+	signoff run signoff/$(SPAN).toml --only parasitics --out $(SPAN_HANDOFF)/signoff \
+	  > $(SPAN_HANDOFF)/parasitics.log 2>&1 || { tail $(SPAN_HANDOFF)/parasitics.log; exit 1; }
+	mkdir -p $(SPAN_HANDOFF)/parasitics
+	cp $(SPAN_HANDOFF)/signoff/parasitics/FF.spef $(SPAN_HANDOFF)/signoff/parasitics/TT.spef $(SPAN_HANDOFF)/parasitics/
+	cp $(SPAN_HANDOFF)/signoff/parasitics/SS.spef $@
+
+$(SPAN_HANDOFF)/parasitics/FF.spef $(SPAN_HANDOFF)/parasitics/TT.spef: $(SPAN_HANDOFF)/parasitics/SS.spef
+
+$(SPAN_HANDOFF)/daejeon_attn_%.spef: $(SPAN_HANDOFF)/parasitics/SS.spef
+	rm -f $@
+	cp $(SPAN_HANDOFF)/parasitics/$(shell echo $* | tr a-z A-Z).spef $@
+
+# Liberty of each corner in a session of its own; the slow one writes the LEF.
+$(SPAN_HANDOFF)/daejeon_attn_%.lib: $(SPAN_FINAL_DB) $(daejeon_attn_VIEWS)/view.sdc flow/common/abstract.tcl $(SPAN_HANDOFF)/parasitics/SS.spef \
+  $(subst _ss.lib,_%.lib,$(daejeon_attn_MACRO_LIBS))
+	env DESIGN_NAME=daejeon_attn VIEW_CORNER=$(shell echo $* | tr a-z A-Z) DATABASE=$< VIEW_SDC=$(daejeon_attn_VIEWS)/view.sdc \
+	  VIEW_MACRO_LIBS='$(subst _ss.lib,_$*.lib,$(daejeon_attn_MACRO_LIBS))' \
+	  VIEW_SPEF=$(SPAN_HANDOFF)/parasitics/$(shell echo $* | tr a-z A-Z).spef \
+	  CLOCK_TREE_BUILT=1 VIEW_LIB=$@ ROUTED=1 $(if $(filter ss,$*),VIEW_LEF=$(SPAN_HANDOFF)/daejeon_attn.lef) \
+	  $(run_layout_script) flow/common/abstract.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+$(SPAN_HANDOFF)/daejeon_attn.lef: $(SPAN_HANDOFF)/daejeon_attn_ss.lib
+
+$(SPAN_HANDOFF)/daejeon_attn.v: $(SPAN_FINAL_DB) flow/common/write_netlist.tcl
+	mkdir -p $(@D)
+	DATABASE=$< NETLIST_FILE=$@ $(run_layout_script) flow/common/write_netlist.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+$(SPAN_HANDOFF)/daejeon_attn.lvs.v: $(SPAN_FINAL_DB) flow/common/write_netlist.tcl
+	mkdir -p $(@D)
+	DATABASE=$< NETLIST_FILE=$@ NETLIST_LVS=1 $(run_layout_script) flow/common/write_netlist.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+$(SPAN_HANDOFF)/daejeon_attn.%.sdc: $(SPAN_FINAL_DB) $(SPAN_HANDOFF)/daejeon_attn_ss.spef $(SPAN_HANDOFF)/daejeon_attn_ff.spef \
+  constraints/daejeon_attn.%.sdc flow/common/handoff_sdc.tcl $(daejeon_attn_MACRO_LIBS)
+	mkdir -p $(@D)
+	DATABASE=$< SPEF_SS=$(word 2,$^) SPEF_FF=$(word 3,$^) SDC=constraints/daejeon_attn.$*.sdc SDC_OUT=$@ PROJECT_DIR=$(CURDIR) \
+	  MACRO_LIBS='$(daejeon_attn_MACRO_LIBS)' $(run_layout_script) flow/common/handoff_sdc.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+$(SPAN_HANDOFF)/manifest.txt: $(SPAN_HANDOFF_FILES)
+	{ echo "level daejeon_attn after the SPAN ECO"; echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . || echo ' with local changes')"; \
+	  echo "layout $$(sha256sum $($(SPAN)_FINAL)/6_final.def | cut -d' ' -f1) 6_final.def"; \
+	  cd $(SPAN_HANDOFF) && sha256sum $(notdir $^); } > $@
+
+.PHONY: handoff-span
+handoff-span: $(SPAN_HANDOFF)/manifest.txt
