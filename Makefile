@@ -1,22 +1,4 @@
-# Daejeon-ATTN build: synthesis and layout of the tile and the top.
-#
-#   make                        every level as far as its flow goes
-#   make attn_tile-place        one level up to one stage (synth, floorplan, place, cts, grt, route, final, gds)
-#   make attn_tile-placed-def   the placed DEF that signoff run --early reads
-#   make ci-flow                the flow of every level and its checks, as CI runs them
-#   make early-attn_tile        sign-off's early run on the placed level
-#   make equivalence            the last netlist of each level against its RTL, the ECO's against the patched RTL
-#   make signoff                sign-off of both levels and of the ECO, then the project's own checks
-#   make handoff                hand-off views of both levels in build/LEVEL/handoff
-#   make sim-checks sta-checks  the project's own checks of both levels alone
-#   make sim-checks-span sta-checks-span  the same checks of the top after the functional ECO
-#   make sta-ports              register-file port slack of the signed-off tile
-#   make sta-edges              the tile's views against flat timing at the tile edges
-#   make sta-handoff            the top timed from its hand-off views alone
-#
-# Each stage keeps its database in build/LEVEL/results and is redone only when
-# the content of its inputs or its result changes (see the stage keys below).
-# make -n lists every stage, since it does not compute the keys.
+# Daejeon-ATTN build (targets in README.rst); stages redo when their inputs' content changes
 
 include tools/tools.mk
 
