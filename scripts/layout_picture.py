@@ -56,7 +56,9 @@ def main():
     parser.add_argument("--columns", action="store_true", help="colour the tile's column slices")
     parser.add_argument("--no-fill", action="store_true", help="leave out fill, decap and tap cells")
     parser.add_argument("--clock", action="store_true", help="mark clock buffers and clock gates")
+    parser.add_argument("--mark", help="mark the cells whose names match this expression (an ECO's cells)")
     args = parser.parse_args()
+    marked = re.compile(args.mark) if args.mark else None
 
     source = read_def(args.layout, args.lef)
     top = source.top_cell()
@@ -70,7 +72,9 @@ def main():
     std_layer = picture.layer(3, 0)
     column_layers = [picture.layer(10 + column, 0) for column in range(4)]
     clock_layer = picture.layer(4, 0)
+    mark_layer = picture.layer(5, 0)
     cell.shapes(die_layer).insert(top.bbox())
+    marks = []
     for instance in top.each_inst():
         master = instance.cell.name
         if master.startswith("VIA"):
@@ -80,12 +84,19 @@ def main():
             continue
         if master.startswith(MACROS):
             layer = macro_layer
+        elif marked and marked.search(name):
+            marks.append(instance.bbox())
+            continue
         elif args.clock and CLOCK_CELLS.match(name):
             layer = clock_layer
         else:
             column = column_of(name) if args.columns else None
             layer = std_layer if column is None or column > 3 else column_layers[column]
         cell.shapes(layer).insert(instance.bbox())
+    # marked cells go on top, grown so that single cells show at this scale
+    grow = int(0.6 / source.dbu)
+    for box in marks:
+        cell.shapes(mark_layer).insert(box.enlarged(grow, grow))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -93,7 +104,7 @@ def main():
     view.cellview(index).layout().assign(picture)
     view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
 
-    styles = {1: (0x000000, 1), 2: (0x7090e0, 0), 3: (0xd8b4a0, 0), 4: (0x1d3557, 0)}
+    styles = {1: (0x000000, 1), 2: (0x7090e0, 0), 3: (0xd8b4a0, 0), 4: (0x1d3557, 0), 5: (0xd62828, 0)}
     for column, color in enumerate(COLUMN_COLORS):
         styles[10 + column] = (color, 0)
     for layer, (color, pattern) in styles.items():
