@@ -466,6 +466,158 @@ below are its findings.
        the center region lies wholly in quarter 2.
      - ``FLW-0951`` in the tree log of every run
 
+Findings on the SPAN change
+===========================
+
+The SPAN change (*Daejeon-ATTN specification*, sections "Key range and
+masking" and "SPAN ECO") was worked through case by case against the
+requirements, the description of the change and the specification and
+interface of release 1.1, without the RTL or the tests. The rows below are
+its findings. Further worked cases came out right, among them a span of 1,
+a window that ends exactly at a bad slot, keys across the 16-bit wrap,
+clearing slots, aborts and resets around a SPAN write, and unchanged cycle
+counts. Every run of the top's testbench, ``+test=span`` among them, passes
+on the patched RTL in the bench check of the ECO's sign-off configuration.
+The checks on the ECO's layout have not been run yet and are marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - S1
+     - The change adds 628 flops (SPAN, the 512 bad marks, the lookup and
+       compare stages and 24 error bits) to a frozen top whose scan chains
+       and clock gates it leaves alone, so they would sit on no chain and
+       behind no gate. The marks change at most once every 16 cycles but
+       are clocked in every cycle.
+     - high
+     - The ECO stitches the new flops into the top's chains in groups of 32
+       at the nearest link and hangs them on the existing clock leaf next to
+       them. The marks are not gated, because the frozen clock tree admits
+       no new clock cell, and their cost is in the ECO layout's power
+       figure.
+     - scan shift through every chain of the ECO's layout, open
+   * - S2
+     - The lifetime of a row's visible-bad record was not given. With
+       CHUNK_BASE = 0, CHUNK_LEN = 128, SPAN = 1 and K row 122 bad, block 40
+       (120 to 122, set 0) runs back to back with block 41 (123 to 125,
+       set 1), which starts before block 40 drains. One record for the
+       running set loses block 40's flags, and one never restarted flags
+       block 41.
+     - medium
+     - One bit per set and resident row, restarted by the block's first
+       visited key and read by the drain of its set.
+     - top ``+test=span`` (blocks at 9 to 11 and 12 to 14, and at 21 to 23
+       and 24 to 26, sent together with different error bits)
+   * - S3
+     - The change's timing rule took 45 ps of clock-to-output at SS, which
+       is the FF figure. The stage budget gives 82 ps derated, which leaves
+       527 ps of logic for a new stage at +10 ps, 37 ps less than assumed,
+       before clock spread.
+     - medium
+     - Accepted. The mark lookup takes two registered steps (one of 32 in
+       each group, then one of 16 groups), and the span compare is
+       registered and joins the mask at tag stage 3.
+     - sign-off setup at SS on the ECO's layout, with +10 ps on every path
+       through an added cell, open
+   * - S4
+     - With CHUNK_BASE = 0, CHUNK_LEN = 128, the pass drained and K row 128
+       held at the limit, a SPAN write is accepted by the ``chunk_start``
+       rule, but the PSLVERR table refused CHUNK_BASE and CHUNK_LEN writes
+       whenever STATUS.idle is 0 and had no SPAN row.
+     - medium
+     - The PSLVERR table states the ``chunk_start`` rule once and applies it
+       to CHUNK_BASE, CHUNK_LEN and SPAN writes, as the text does, and SPAN
+       reads join those that never fail outside reset.
+     - top ``+test=span``: a write refused under a held row behind an open
+       block, and a SPAN = 4 write taken under the K row at 64 held at the
+       limit with no block, after which the held row fills slot 0 with a good
+       mark and the next block shows the new span; the model's tests too.
+   * - S5
+     - At an idle engine with SPAN = 0 the host writes SPAN = 4 while the
+       source sends Q row 10. The block uses 0 or 4 depending on which
+       reaches the engine first, and no outcome was given.
+     - medium
+     - A row in "Concurrent requests" states that which comes first is
+       free, as for ``CTRL.chunk_start``. The write either takes effect
+       before the row's block is loaded or ends with PSLVERR.
+     - top ``+test=span``: a write refused behind a loaded block and
+       accepted once idle, and 32 tries of a SPAN write against a Q row sent
+       0 to 31 cycles after it (17 taken, 15 refused on the release RTL), each
+       read back as taken or refused. The bench holds one expected row a
+       block, so each try pairs SPAN 0 with a SPAN of 6 or more, which give
+       the block the same output; which value the block used is not seen.
+   * - S6
+     - No host sequence was given for a new SPAN between passes. After
+       ``chunk_start`` the released rows keep the engine busy, and a source
+       that sends passes back to back never lets a SPAN write in.
+     - medium
+     - *Daejeon-ATTN interface*, section "Changing SPAN", gives the host
+       sequence. The host waits for STATUS.idle and writes SPAN with
+       CHUNK_BASE and CHUNK_LEN before ``chunk_start``, and the source then
+       sends the pass. No hardware change.
+     - top ``+test=span``, which waits for idle before each SPAN write
+       between passes
+   * - S7
+     - The span rule was also written as CHUNK_BASE + j + SPAN ≤ pos_r
+       without the guard SPAN ≠ 0. Read alone at SPAN = 0, it masks slot 3
+       for a row at 5, which release 1.1 shows.
+     - low
+     - The specification states the guard with both forms and that
+       SPAN = 0 leaves the function unchanged.
+     - the earlier top runs on the patched RTL at SPAN = 0 (only
+       ``+test=apb`` changes, since 0x014 is now in the map), and the passes
+       of ``+test=span`` with SPAN written 0
+   * - S8
+     - A write of 0x0001_0001 sets SPAN to 1 without an error, and
+       0x0001_0000 sets it to 0 (no limit), while CHUNK_LEN refuses values
+       out of range.
+     - low
+     - None. Bits 31:16 are reserved, read 0 and ignore writes, as in every
+       register of the map. The interface gives both examples.
+     - top ``+test=span`` (0xFFFF_0003 reads back 3, 0x5A5A_0000 reads
+       back 0)
+   * - S9
+     - The store's first bad K and V slots and their compare lose every
+       reader, and an ECO that only adds would leave them in the layout. The
+       specification's paragraph on them rests on unmasked slots that start
+       at slot 0.
+     - low
+     - Removed by the patch, with the block records' last slot and
+       clearing flag (50 flops in all). The per-slot marks replace the
+       paragraph.
+     - equivalence of the ECO's layout with the patched RTL, open
+   * - S10
+     - A mark "set when a row completes into the slot" named no cycle. Set
+       at the SRAM write, a write pending at ``chunk_start`` would mark the
+       new chunk. Set at beat 0, an aborted bad row would flag the good row
+       that takes its slot.
+     - low
+     - A mark is set in the cycle in which beat 15 of the row reaches the
+       store, the event that advances the count, and reaches the array one
+       cycle later.
+     - top ``+test=span`` (K and V rows cut short by ``in_tlast`` flag
+       exactly the rows that see their slots, and three bad rows aborted at
+       beat 8 leave slot 64 unmarked for the rows at 64 to 66)
+   * - S11
+     - The span run's aborted rows (a V row at 200 and a K row at 0, both
+       for slot 64, cut off at beat 8) failed on its last STATUS read, which
+       expected STATUS.kv_position clear because the specification set it
+       "when the row completes". Release 1.1's RTL sets it as the row's
+       first beat reaches the store, as the interface allowed ("the cycle
+       within that is not specified"), and SPAN = 0 must keep release 1.1's
+       function.
+     - low
+     - The specification and the interface now state that a row cut short
+       at the wrong position sets the bit, and the model sets it at the
+       abort. The RTL is unchanged.
+     - top ``+test=span`` (its last STATUS read expects the bit)
+
 Concurrent requests and their cases
 ===================================
 
@@ -498,14 +650,17 @@ many of the racing writes were taken and how many were refused (31 and 33 in
      - ``+test=workload``, ``+test=turnover``
    * - drain against an egress stall
      - ``+test=backpressure``
-   * - CHUNK_BASE or CHUNK_LEN write against running blocks
-     - ``+test=apb``
+   * - CHUNK_BASE, CHUNK_LEN or SPAN write against running blocks
+     - ``+test=apb``, ``+test=span``
    * - ``CTRL.chunk_start`` against K or V rows held at CHUNK_LEN
      - ``+test=apb`` (taken, and refused while a block waits),
        ``+test=concurrent`` (CHUNK_LEN raised under the held row)
    * - ``CTRL.chunk_start`` against a K or V row arriving at an idle engine
      - ``+test=concurrent`` (chunk start swept across a K row, 18 refused and
        14 taken, each checked by STATUS.kv_position)
+   * - SPAN write against a row arriving at an idle engine
+     - ``+test=span`` (refused behind a loaded block, taken once idle). The
+       race is not swept. See S5.
    * - CTRL.enable written 0 against beats on the ingress
      - ``+test=concurrent``
    * - ``CTRL.abort`` against rows in flight on the egress

@@ -168,6 +168,26 @@ inside the block, through a synchronizer and two flops.
 The minimum lengths are derived in *Daejeon-ATTN specification*, section
 "Resets". Either reset may come alone or with the other, in any state.
 
+Registers
+=========
+
+The registers are specified in *Daejeon-ATTN interface*, section "Register
+map". Release 1.2 adds one, SPAN (0x014, bits 15:0, reset 0), through a
+functional ECO on the routed top. For sliding-window layers it limits each
+query row to the keys at its own position and the SPAN − 1 positions below
+it, and 0 keeps full causal attention. No port changes, and the cycle counts stay as
+they were. Software that leaves SPAN at 0 needs no change. Software that sets
+it waits for STATUS.idle, writes SPAN together with CHUNK_BASE and CHUNK_LEN
+before ``CTRL.chunk_start``, and holds the next pass until the write has
+ended without PSLVERR (*Daejeon-ATTN interface*, section "Changing SPAN").
+
+The release 1.1 top still builds from the same checkout, since its RTL,
+constraints and flow are unchanged, and ``make handoff`` writes its netlist
+and views as before. ``make span-eco`` builds the ECO's layout, with its
+GDS, DEF and netlist, in ``build/daejeon_attn_span/results``. The figures in
+this guide are those of release 1.1. The ECO's layout has not been signed off
+yet, and no hand-off views are written for it.
+
 Port budgets
 ============
 

@@ -235,7 +235,8 @@ bit.
        set.
    * - K or V position other than CHUNK_BASE + slot
      - The row fills its slot, which is marked bad, and STATUS.kv_position
-       is set.
+       is set. A row that an abort cuts short fills no slot, but sets
+       STATUS.kv_position once its first beat has reached the K/V store.
    * - NaN element
      - Taken as +448, and STATUS.nan is set. The row is not marked bad.
    * - infinite element
@@ -362,8 +363,9 @@ there are no byte strobes. An access ends with PSLVERR in these cases:
    * - CTRL write with chunk_start set
      - STATUS.idle is 0, unless a K or V row is held at the CHUNK_LEN limit
        while no Q row is loaded and no block is loaded, running or draining
-   * - CHUNK_BASE or CHUNK_LEN write
-     - STATUS.idle is 0
+       (the ``chunk_start`` rule)
+   * - CHUNK_BASE, CHUNK_LEN or SPAN write
+     - the same condition as for chunk_start
    * - CHUNK_LEN write
      - the written value (``pwdata`` as a 32-bit unsigned number) is 0 or
        above 512
@@ -375,8 +377,8 @@ The RoPE is empty when no beat of any row is in it or waits at its output
 and no reseed is running. A row held at a Q set or at the CHUNK_LEN limit
 keeps the RoPE from being empty, and so does every row for about 13 cycles
 after its last beat has entered. Reads of CTRL, STATUS, WINDOW_BASE,
-CHUNK_BASE, CHUNK_LEN and the step words never end with PSLVERR except in the
-first two cases.
+CHUNK_BASE, CHUNK_LEN, SPAN and the step words never end with PSLVERR except
+in the first two cases.
 
 Register map
 ============
@@ -499,6 +501,14 @@ Reserved bits read 0 and ignore writes. "W1" bits act when written 1 and read
      - RW
      - 512
      - slots in the chunk, 1 to 512, written only under the ``chunk_start`` rule
+   * - 0x014
+     - SPAN
+     - 15:0
+     - span
+     - RW
+     - 0
+     - keys that a row sees, counted back from its own position, 0 for no
+       limit, written only under the ``chunk_start`` rule
    * - 0x100 + 8i
      - STEP_C[i]
      - 17:0
@@ -547,6 +557,29 @@ nor abort. When a sticky
 STATUS bit is cleared in the same cycle as a new error of its kind occurs,
 the bit stays set.
 
+SPAN takes bits 15:0 of a write, and bits 31:16 are reserved as in every
+register. A write of 0x0001_0001 therefore sets SPAN to 1, and one of
+0x0001_0000 sets it to 0, which means no limit. The mask that SPAN sets is
+specified in *Daejeon-ATTN specification*, section "Key range and masking".
+
+Changing SPAN
+-------------
+
+A block uses the SPAN value that holds while it is loaded and run, and SPAN
+can change only when no block is in the engine. Between two passes with
+different spans the host and the source keep this order:
+
+1. The source stops after the pass_end row of the pass, and the host waits
+   until STATUS.idle reads 1.
+2. For a new chunk, the host writes CHUNK_BASE, CHUNK_LEN and SPAN, and then
+   CTRL.chunk_start. For the same chunk it writes SPAN alone.
+3. The source sends the next pass.
+
+A write that ends with PSLVERR has changed nothing, and the host writes it
+again once STATUS.idle reads 1. A source that sends passes back to back
+without stopping keeps the engine busy, and every SPAN write is then
+refused.
+
 Concurrent requests
 ===================
 
@@ -593,10 +626,10 @@ with the outcome or the statement that the order is free.
    * - drain against an egress stall
      - The drain stops without losing data (see backpressure), and the
        block that needs the draining O set waits.
-   * - CHUNK_BASE or CHUNK_LEN write against running blocks
-     - Accepted only while idle, or while the only work is a K or V row
-       held at CHUNK_LEN (the ``chunk_start`` rule), otherwise PSLVERR with
-       no effect.
+   * - CHUNK_BASE, CHUNK_LEN or SPAN write against running blocks
+     - Accepted only under the ``chunk_start`` rule (see APB), otherwise
+       PSLVERR with no effect. SPAN therefore never changes while a block is
+       loaded, running or draining.
    * - ``CTRL.chunk_start`` against K or V rows held at CHUNK_LEN
      - A held row keeps STATUS.idle at 0. ``chunk_start`` is still
        accepted while no Q row is loaded and no block is loaded, running or
@@ -614,6 +647,14 @@ with the outcome or the statement that the order is free.
        the row fills the next slot of the old chunk. Otherwise the chunk
        start is accepted and the row fills slot 0 of the new chunk, checked
        against CHUNK_BASE + 0. A row is never split between the chunks.
+   * - SPAN write against a Q, K or V row that arrives while the engine is
+       idle
+     - Which comes first is free, as for ``CTRL.chunk_start``. If the row
+       has made STATUS.idle 0 by the time the write reaches the registers,
+       the write ends with PSLVERR and SPAN keeps its value. Otherwise the
+       write takes effect before the row's block is loaded, and that block
+       uses the new value. The row itself is taken the same way in both
+       cases.
    * - CTRL.enable written 0 against beats on the ingress
      - ``in_tready`` falls once the write has taken effect, and which beat
        is the last to move before it is free. No beat is lost or taken

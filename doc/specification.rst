@@ -392,8 +392,9 @@ K and V rows fill slots 0 to 511 in arrival order, counted separately
 (``k_count`` and ``v_count``, 0 to 512). A count changes only when the
 row's beat 15 reaches the store, so a row cut short is never stored. A row
 whose position differs from CHUNK_BASE + slot still fills its slot, which is
-then marked bad, and the sticky STATUS bit ``kv_position`` is set when the
-row completes. The comparison uses the exact sum CHUNK_BASE + slot, with no
+then marked bad. The sticky STATUS bit ``kv_position`` is set as the row's
+first beat reaches the store, so a row at the wrong position that an abort
+cuts short sets it too, although it fills no slot. The comparison uses the exact sum CHUNK_BASE + slot, with no
 16-bit wrap, and so does the mask below. A K row that the RoPE marked bad
 and a K or V row with a framing error mark their slots bad too. A slot j is
 stored when j < ``k_count``, j < ``v_count`` and its last SRAM write has
@@ -417,9 +418,25 @@ block of the old pass has drained, the host writes CHUNK_BASE = 128 and then
 ``chunk_start``, and the row fills slot 0 with a good mark. Raising CHUNK_LEN
 above the count instead releases the row into the old chunk.
 
-The store keeps only the first bad K slot and the first bad V slot. Since
-the visited, unmasked slots of a row always start at slot 0, the output row's
-error bit comes out as if every bad mark were kept.
+The store keeps one bad mark for each slot, 512 flops in all, and a slot's K
+row and V row set the same mark. A mark is set in the cycle in which beat 15
+of a bad K or V row reaches the store, the same event that advances the
+count, and it reaches the array one cycle later. A row dropped before its beat 15 sets no
+mark. ``chunk_start`` and ``rst_n`` clear every mark, also one cycle late,
+and a mark set in the cycle of the clear belongs to the old chunk and is
+cleared.
+
+The sequencer reads the mark of every visited key in two registered steps
+from a registered copy of the key's read slot. The first step picks one mark
+in each group of 32 slots, and the second picks one of the 16 groups, so the
+mark arrives three cycles after the read slot, at stage 3 of the tag line.
+For each set and resident row the sequencer keeps one bit, which records
+that a visited key with its mark set was not masked for the row (the mask is
+complete at stage 3, see the next sections). The first visited key of a
+block restarts the bit, as it restarts the row's sums. The drain reads the
+bit of its set and row, and the output row's error bit is that bit or the Q
+row's own bad mark. Each set has its own bits because a block drains while
+the next one runs.
 
 The store has four column groups. Group g holds head columns 16g to 16g+15,
 which are beats 4g to 4g+3 of a row and tiles 4g to 4g+3. Each group has a K
@@ -465,10 +482,65 @@ Let last_pos be the position of the block's last loaded row. The order of
 the rows inside a block is not checked. The sequencer
 visits key slots 0 to min(CHUNK_LEN − 1, last_pos − CHUNK_BASE), computed
 signed. Keys past that are skipped and cost no cycle. A key is visited only
-once it is stored, so the block waits on the ingress when needed. Inside the
-visited range, key slot j is masked for row r when CHUNK_BASE + j is greater
-than the row's position. A masked key gives p = 0 and a shift of 0, and
-leaves m and l as they are.
+once it is stored, so the block waits on the ingress when needed.
+
+Inside the visited range, key slot j is masked for row r at position pos_r
+in two cases:
+
+* CHUNK_BASE + j > pos_r (the causal rule), or
+* SPAN is not 0 and pos_r − (CHUNK_BASE + j) ≥ SPAN (the span rule).
+
+Both compare exact integers. CHUNK_BASE + j has 17 bits and never wraps at
+16 bits, and the span rule is computed as CHUNK_BASE + j + SPAN ≤ pos_r on
+18 bits, so a row at a position below SPAN has nothing masked by it. For
+SPAN not 0, a row therefore sees at most SPAN keys, its own position
+included. With SPAN = 0 only the causal rule applies, and the engine behaves
+exactly as it did before SPAN existed. SPAN was added in release 1.2 by a
+functional ECO on the frozen top (see "SPAN ECO").
+
+A masked key gives p = 0 and a shift of 0, and leaves m and l as they are,
+whichever rule masked it. Keys below a row's span are still visited, so the
+visited range, the cycle counts and the throughput do not depend on SPAN.
+
+For example, with SPAN = 3, CHUNK_BASE = 0, CHUNK_LEN = 512 and a block at
+positions 10, 11 and 12, the sequencer visits slots 0 to 12 and each row sees
+three of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 24 22
+
+   * - rows
+     - position
+     - visible slots
+     - masked by SPAN
+     - masked as causal
+   * - 0 to 3
+     - 10
+     - 8 to 10
+     - 0 to 7
+     - 11 and 12
+   * - 4 to 7
+     - 11
+     - 9 to 11
+     - 0 to 8
+     - 12
+   * - 8 to 11
+     - 12
+     - 10 to 12
+     - 0 to 9
+     - none
+
+Near the top of the position range the exact sums matter. With
+CHUNK_BASE = 0xFFF0, CHUNK_LEN = 32, SPAN = 8 and a row at 0xFFFF, the range
+is slots 0 to 15. Slot 7 is masked (0xFFF0 + 7 + 8 = 0xFFFF) and slots 8 to
+15 are visible, eight keys. A 16-bit sum would wrap to 0 at slot 8 and mask
+every slot.
+
+In hardware the span compare works on registered copies of the key's limit
+(CHUNK_BASE + j + SPAN) and of the row's position, and its result joins the
+causal mask at stage 3 of the tag line. The stage that forms the causal mask
+keeps its depth, and the softmax sees one mask bit as before.
 
 If the range is empty (last_pos < CHUNK_BASE), the block runs one clearing
 slot, in which every row is masked. It reads no K, and its V is loaded as
@@ -483,6 +555,14 @@ ignores the old values, and m is reset to −2^31 before the key is applied.
 This holds for masked rows too, which load O = 0 and l = 0. No row keeps data
 from the block that used its set two blocks earlier. A row that sees no
 visible key in the whole block leaves with O = 0, l = 0 and m = −2^31.
+
+A key masked by SPAN is masked in every sense here too. With SPAN = 4,
+CHUNK_BASE = 0, CHUNK_LEN = 512 and a block at positions 100, 101 and 102,
+slot 0 lies outside every row's span, so every row loads O = 0, l = 0 and
+m = −2^31 on it. The rows at 100, 101 and 102 start their sums at slots 97,
+98 and 99, where m is first set, with a shift of 0. A row whose window lies wholly above the
+visited range (a block at 198 to 200 with CHUNK_LEN = 128 and SPAN = 4)
+leaves with zeros.
 
 For example, with CHUNK_BASE = 512 and a block at positions 510, 511 and 512,
 the range is slot 0 alone. Rows 0 to 7 are masked and leave as zeros, and
@@ -516,7 +596,10 @@ along the spine. The beats leave the east end in order 0 to 7, one a cycle.
 Rows start 8 cycles apart, and at most three rows are in the chain at once. The row's ``out_tuser`` carries
 the Q row's position and head, the final l and m from the softmax and an error
 bit. The error bit is set when the Q row itself was bad, or when any visited
-slot that is not masked for that row is bad in K or V.
+slot that is not masked for that row is bad in K or V. A bad slot masked for
+the row, by either rule, does not set it. For example, with K slots 2 and 9
+bad, SPAN = 4 and a block at positions 10, 11 and 12, every row sees slot 9,
+so all twelve rows carry the error bit, while slot 2 is masked for every row.
 
 A Q row with pass_end set closes its block early. The missing positions are
 neither issued nor drained. A 512-position pass at R = 12, for example, ends
@@ -573,6 +656,10 @@ are in *Daejeon-ATTN interface*, section "Register map".
    * - 0x010
      - CHUNK_LEN
      - number of slots in the chunk, 1 to 512
+   * - 0x014
+     - SPAN
+     - keys that a row sees, counted back from its own position, 0 for no
+       limit
    * - 0x100 to 0x1FC
      - step words
      - C and S of each pair
@@ -1475,3 +1562,86 @@ reason from a report, a review or a failing test, and its commit message
 gives that reason. One change followed, for a review finding: ``out_tlast``
 got a reset, and the last egress column's unread second command stage left
 the RTL (commit 7bd8fb8).
+
+ECOs
+====
+
+After the RTL freeze the released top changes only by ECOs on its final
+database. Its RTL, constraints and flow stay as they are, so that ``make``
+still rebuilds the released layout, and an ECO is a script that starts from
+that layout. An RTL or test change comes as a patch in ``eco/``, which
+``make`` applies to a copy of the sources. The tile does not change.
+
+SPAN ECO
+--------
+
+The SPAN ECO starts from the synthesis of the patched copy. A plan compares
+that netlist with the released layout by value and finds the registers whose
+logic changes: bits 0 to 15 of the CSR read data and its error bit
+(``u_csr.response_rdata`` and ``u_csr.response_error``), the mask bit of tag
+stage 3 in the sequencer, and the drained row's error bit in
+``u_sequencer.drain_request_user``. Their fan-in cones are copied from the
+patched netlist. They bring 628 new flops (SPAN, the 512 bad marks, the
+mark's set, clear and lookup stages, the span compare and the 24 error bits
+of the two sets), and 50 flops leave with the first bad slot logic and the
+block records' last slot and clearing flag.
+
+The new cells are placed in free sites of the routed top by the global
+placer and the legalizer, with every start cell locked through placement and
+repair, and the ECO fails if one has moved. Each new flop takes its clock from
+the nearest leaf of its own clock source that has fewer than six new flops, so
+the tree gains sinks but no clock cell and no leaf's arrival moves by more
+than a few picoseconds. The SPAN flops are all on the ungated clock, whose 195
+leaves carry about 2,900 flops. The new flops join the scan chains in groups
+of 32 nearby flops, each group between two neighbouring flops of its clock
+source at the nearest link of a chain. Repair works on the new logic alone,
+once on the placement estimate and once on extracted wires, with 25 ps of
+setup and 8 ps of hold in hand, and only the nets whose pins changed are
+routed again.
+
+The release's timing ECO then runs on the changed top, on sign-off's
+parasitics, with the clock tree held as released. It swaps cells for their
+SLVT twins on paths under 11 ps of setup, so that the paths that the new wires
+joined get back their margin.
+
+Every path through an added cell must have at least +10 ps of setup at SS.
+With the 82 ps clock-to-output of an LVT scan flop (see "Stage budget"), a new
+stage has 709 − 21 − 82 − 25 − 18 − 10 = 553 ps derated, or 527 ps of logic
+and wire less the skew between its registers. That is why the mark lookup
+takes two registered steps and the span compare works on registered copies.
+
+The 512 marks are not clock-gated, although they change at most once every
+16 cycles, because the frozen clock tree takes no new clock cell. Their clock
+power is part of the power figure of the ECO's layout.
+
+The size was estimated from the first plan on the patched synthesis and set
+as the sign-off goals before the flow's first ECO run. Repair buffers and hold
+buffers come on top of the plan, so the estimate rounds it up, and the goals
+are 1.5 times the estimate. The plan grew a little after that, when the
+comparison learned to tell registers read by each cone apart (26 endpoints in
+place of 19, 3,357 cells added and 905 removed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 20 20
+
+   * - figure
+     - plan
+     - estimate
+     - sign-off goal
+   * - cells added
+     - 3,343 (628 flops, 2,715 other cells)
+     - 3,400
+     - 5,100
+   * - cells removed
+     - 889 (50 flops)
+     -
+     -
+   * - nets rerouted
+     - 5,837 touched by the plan
+     - 6,000
+     - 9,000
+   * - start cells moved
+     - 0
+     - 0
+     - 0
