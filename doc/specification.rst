@@ -1265,7 +1265,7 @@ positions) fall on the ingress too.
    * - key rows K and cycles t_z − t_a
      - 2,511 in 30,132
    * - ``bench_cycles``, the whole run from its first command
-     - 48,498
+     - 48,499
 
 The blocks therefore issue back to back with no bubble. The tile testbench
 has a workload run of its own, which counts 4·(cycles with ``score_valid``
