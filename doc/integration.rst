@@ -181,12 +181,17 @@ it waits for STATUS.idle, writes SPAN together with CHUNK_BASE and CHUNK_LEN
 before ``CTRL.chunk_start``, and holds the next pass until the write has
 ended without PSLVERR (*Daejeon-ATTN interface*, section "Changing SPAN").
 
-The release 1.1 top still builds from the same checkout, since its RTL,
-constraints and flow are unchanged, and ``make handoff`` writes its netlist
-and views as before. ``make span-eco`` builds the ECO's layout, with its
-GDS, DEF and netlist, in ``build/daejeon_attn_span/results``. The figures in
-this guide are those of release 1.1. The ECO's layout has not been signed off
-yet, and no hand-off views are written for it.
+``make handoff`` writes the views of the top after the ECO, which is the
+release 1.2 block, to ``build/daejeon_attn_span/handoff``. They have the
+same kinds and names as the release 1.1 views (``daejeon_attn.gds``,
+``.lef``, ``_ss.lib``, ``_ff.lib``, ``_tt.lib``, ``_ss.spef``, ``_ff.spef``,
+the netlists and the SDC of each mode), the same module, ports, pins and
+outline, and a manifest with the commit and the layout's digest. The
+release 1.1 top still builds from the same checkout, since its RTL,
+constraints and flow are unchanged, and its views stay in
+``build/daejeon_attn/handoff``. The figures in this guide are release 1.1's
+unless a row names release 1.2; the ECO moved no start cell and no pin, and
+its own figures are in *Daejeon-ATTN release notes*, section "Release 1.2".
 
 Port budgets
 ============

@@ -2,6 +2,120 @@
 Daejeon-ATTN release notes
 ==========================
 
+Release 1.2
+===========
+
+Release 1.2 adds one register, SPAN, for sliding-window (local) attention:
+while SPAN is not 0, a query row sees at most SPAN keys, its own position
+included (*Daejeon-ATTN specification*, section "Key range and masking";
+*Daejeon-ATTN interface*, sections "Register map" and "Changing SPAN"). SPAN
+= 0 leaves the function of release 1.1. The row error bit now comes from one
+bad mark per slot, so that a bad key below a row's span no longer hides a
+later one inside it. The change was reviewed before its RTL (*Daejeon-ATTN
+design review*, section "Findings on the SPAN change") and reached the top as
+a functional ECO on release 1.1's final layout. Release 1.1's RTL,
+constraints and flow are unchanged, ``make`` still rebuilds its top with the
+final DEF of run r16, and the RTL, model and test change is the patch in
+``eco/``. The tile and its sixteen instances are as released. The record of
+the ECO is ``runs/r17_span_eco.rst``.
+
+The release figures come from run r18, ``make signoff`` from a clean checkout
+of commit cd5df93 with an empty build folder, the ECO included: SIGNOFF PASS
+for the tile (27 checks), for the top as released (29) and for the top
+after the ECO (30), every own check passing on both tops. In the same
+clone ``signoff run --release`` passed on the tile and on the ECO's
+configuration, and ``make handoff`` and ``make equivalence`` ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (top)
+     - release 1.1 (r16)
+     - release 1.2 (r18)
+   * - registers added / removed by the ECO
+     - 
+     - 628 / 50
+   * - cells added / removed / moved (sign-off's frozen check; goals 5,100 / none / 0)
+     - 
+     - 3,921 / 905 / 0
+   * - nets rerouted (goal 9,000)
+     - 
+     - 7,392
+   * - setup at SS past the lockup latches, ps (aim no less than +4.7)
+     - +5.7
+     - +8.6
+   * - worst setup at SS through an added cell, ps (aim +10)
+     - 
+     - +11.4
+   * - hold at FF (sign-off), ps
+     - +0.9
+     - +2.4
+   * - workload throughput, MACs a cycle
+     - 128.00
+     - 128.00
+   * - power of the workload run at TT, mW (clock network)
+     - 218.7 (10.4)
+     - 220.7 (11.4)
+   * - SLVT share of the top's cells
+     - 1.8%
+     - 1.7%
+   * - scan chains, flops each
+     - 11,975 to 16,186
+     - 11,975 to 16,186 (chain 2 +12, chain 3 +514, chain 4 +52)
+   * - static IR drop of the top (limit 2.2%)
+     - 1.77%
+     - 1.78%
+   * - run time: ECO stage / full rebuild of the top
+     - 
+     - 5.7 min (patched synthesis 15 s, plan 27 s, layout 26 s, views 20 s, sign-off extraction and timing ECO 3.9 min, views 20 s) against 8.3 min from synthesis to the final GDS
+
+The ECO's size was estimated from its first plan (3,343 cells and 628 flops
+added, 889 cells removed, 5,837 nets touched) as 3,400 cells and 6,000 nets,
+and set as its configuration's goals of 5,100 and 9,000 before the flow's
+first ECO run; trial runs of the layout script on run r16's database came
+before that, and the specification's section "SPAN ECO" was written after it.
+The added cells are the plan's 3,357 and the repair's 564 (hold buffers on
+the new scan hops among them); the timing ECO then swapped 405 cells to SLVT
+and back 570 to LVT, which sign-off counts as 389 cells resized. The new
+flops hang on 118 of the ungated clock's 195 leaves, six at most on each, and
+joined chains 2, 3 and 4 in 20 groups.
+
+Open after release 1.2, beside the items of release 1.1 below:
+
+* The ECO widened the spread of the registers at SS from 45.2 to 55.9 ps
+  (latest register 472.0 ps against 460.9), since a new flop takes the
+  nearest leaf with room and some hang at the far end of its wire. At FF the
+  spread is 57.8 ps (57.3). Hold at FF after the ECO is +2.4 ps, still under
+  the aim of +5 ps of release 1.1.
+* The plan tells changed cones by their values over 32,768 biased patterns
+  and by the registers that they read. A difference that no pattern reaches
+  and that reads the same registers would pass it unseen; the equivalence
+  checks (eqcheck, and sign-off's equiv and rtl) prove the result instead.
+  Seven endpoints whose cones read other registers after resynthesis but hold
+  the same values were copied as changed.
+* The 512 bad marks are not clock-gated, because the frozen clock tree takes
+  no new clock cell; the clock network's power rose from 10.4 to 11.4 mW.
+* Sign-off's RTL check reads the 24 visible-bad bits as different from the
+  RTL from start states that it chooses freely; they and the error bit that
+  they feed are listed as retimed, and eqcheck proves the netlist equal from
+  reset.
+* In the span run, a SPAN write against an arriving Q row is checked by its
+  read-back alone: the bench holds one expected row a block, so each try pairs
+  values that give the block the same output.
+* A second draw of mutants (``--seed 2``) on the ECO's configuration passed
+  its bars (26 of 30, 15 of 20) but left survivors, two of them in unchanged
+  lines of changed modules: ``u_sequencer.fetch_go`` stuck at 1 as the load
+  condition of the fetch registers, and the reset value of
+  ``u_kv_store.value_access_valid`` inverted. Neither has a better test yet.
+  The default draw's one survivor is release 1.1's, in the tile's register
+  file.
+* ``make sta-handoff`` times the released top from its views; the release
+  1.2 top's views were written but not timed that way.
+
+Release 1.1 stays buildable: ``make`` rebuilds its top from this checkout
+with the final DEF of run r16 (commit c89a3bf is its release commit), and its
+views stay in ``build/daejeon_attn/handoff``.
+
 Release 1.1
 ===========
 

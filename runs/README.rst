@@ -344,6 +344,50 @@ decided something.
      - 0
      - 14,968
      - 84,451 with taps
+   * - r17
+     - 617052f
+     - daejeon_attn_span
+     - working build: functional ECO, timing ECO, sign-off (fails then fixed: structure, frozen, rtl)
+     - 0.0 (+8.6 past the lockup latches)
+     - 0
+     - +2.4 at FF
+     - 1 edge by 1 track (incremental)
+     - 0
+     - 15,393
+     - 
+   * - r18
+     - cd5df93
+     - attn_tile
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - +30.7
+     - 0
+     - +10.7 at FF
+     - 6 tracks
+     - 0
+     - 3,237
+     - 17,103
+   * - r18
+     - cd5df93
+     - daejeon_attn
+     - make signoff from a clean checkout: SIGNOFF PASS (release 1.1's DEF)
+     - 0.0 (+5.7 past the lockup latches)
+     - 0
+     - +0.9 at FF
+     - 15 tracks
+     - 0
+     - 14,968
+     - 84,451 with taps
+   * - r18
+     - cd5df93
+     - daejeon_attn_span
+     - make signoff from a clean checkout, SPAN ECO: SIGNOFF PASS
+     - 0.0 (+8.6 past the lockup latches)
+     - 0
+     - +2.4 at FF
+     - 1 edge by 1 track (incremental)
+     - 0
+     - 15,393
+     - 87,467
 
 Records:
 
@@ -361,3 +405,4 @@ Records:
 * `r10_top_closure.rst`: the top closed at its frozen outline, with repeaters on the routed tree, the revised ECO and flat timing in sign-off's timer (runs r10 and r11).
 * `r12_top_clock_spine.rst`: the top's H-tree clock, the spine's congestion found and moved, the stream input window, and the first release run of 1.1 (runs r12a to r14).
 * `r15_top_eco_leakage.rst`: the top's ECO judged past the lockup latches and SLVT taken back to LVT, the spread at FF traced by tap and flavour, the hand-off views on sign-off's extraction, and the release runs of 1.1 (runs r15 and r16).
+* `r17_span_eco.rst`: the SPAN ECO on the released top, its plan by values, the layout trials, and the release run of 1.2 (runs r17 and r18).

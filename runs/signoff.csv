@@ -28,3 +28,18 @@ daejeon_attn,setup_slack_ns,0
 daejeon_attn,synth_cells,61379
 daejeon_attn,timed_endpoints,101154
 daejeon_attn,wire_length_um,1.0039e+06
+daejeon_attn_span,bench_cycles,48499
+daejeon_attn_span,bench_macs_per_cycle,128
+daejeon_attn_span,cell_area_um2,15393.3
+daejeon_attn_span,core_area_um2,53478.4
+daejeon_attn_span,die_area_um2,142356
+daejeon_attn_span,excepted_endpoints,4180
+daejeon_attn_span,exceptions,18
+daejeon_attn_span,hold_slack_ns,0.002371
+daejeon_attn_span,max_delays_ns,5.709
+daejeon_attn_span,period_ns,0.709
+daejeon_attn_span,power_mw,220.653
+daejeon_attn_span,setup_slack_ns,0
+daejeon_attn_span,synth_cells,64874
+daejeon_attn_span,timed_endpoints,103466
+daejeon_attn_span,wire_length_um,1.04028e+06
