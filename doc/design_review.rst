@@ -478,7 +478,7 @@ a window that ends exactly at a bad slot, keys across the 16-bit wrap,
 clearing slots, aborts and resets around a SPAN write, and unchanged cycle
 counts. Every run of the top's testbench, ``+test=span`` among them, passes
 on the patched RTL in the bench check of the ECO's sign-off configuration.
-The checks on the ECO's layout have not been run yet and are marked open.
+The checks on the ECO's layout ran in run r18 and passed.
 
 .. list-table::
    :header-rows: 1
@@ -501,7 +501,8 @@ The checks on the ECO's layout have not been run yet and are marked open.
        them. The marks are not gated, because the frozen clock tree admits
        no new clock cell, and their cost is in the ECO layout's power
        figure.
-     - scan shift through every chain of the ECO's layout, open
+     - scan shift through every chain of the ECO's layout (run r18: eight
+       chains, the new flops in chains 2, 3 and 4)
    * - S2
      - The lifetime of a row's visible-bad record was not given. With
        CHUNK_BASE = 0, CHUNK_LEN = 128, SPAN = 1 and K row 122 bad, block 40
@@ -524,7 +525,7 @@ The checks on the ECO's layout have not been run yet and are marked open.
        each group, then one of 16 groups), and the span compare is
        registered and joins the mask at tag stage 3.
      - sign-off setup at SS on the ECO's layout, with +10 ps on every path
-       through an added cell, open
+       through an added cell (run r18: +11.4 ps worst)
    * - S4
      - With CHUNK_BASE = 0, CHUNK_LEN = 128, the pass drained and K row 128
        held at the limit, a SPAN write is accepted by the ``chunk_start``
@@ -591,7 +592,8 @@ The checks on the ECO's layout have not been run yet and are marked open.
      - Removed by the patch, with the block records' last slot and
        clearing flag (50 flops in all). The per-slot marks replace the
        paragraph.
-     - equivalence of the ECO's layout with the patched RTL, open
+     - equivalence of the ECO's layout with the patched RTL (run r18:
+       EQUIVALENT, and sign-off's equiv and rtl pass)
    * - S10
      - A mark "set when a row completes into the slot" named no cycle. Set
        at the SRAM write, a write pending at ``chunk_start`` would mark the

@@ -1589,9 +1589,9 @@ block records' last slot and clearing flag.
 The new cells are placed in free sites of the routed top by the global
 placer and the legalizer, with every start cell locked through placement and
 repair, and the ECO fails if one has moved. Each new flop takes its clock from
-the nearest leaf of its own clock source that has fewer than six new flops, so
-the tree gains sinks but no clock cell and no leaf's arrival moves by more
-than a few picoseconds. The SPAN flops are all on the ungated clock, whose 195
+the nearest leaf of its own clock source that has taken fewer than six new
+flops, so the tree gains sinks but no clock cell, and no leaf takes more
+than six. The SPAN flops are all on the ungated clock, whose 195
 leaves carry about 2,900 flops. The new flops join the scan chains in groups
 of 32 nearby flops, each group between two neighbouring flops of its clock
 source at the nearest link of a chain. Repair works on the new logic alone,
