@@ -13,10 +13,12 @@ included (*Daejeon-ATTN specification*, section "Key range and masking";
 bad mark per slot, so that a bad key below a row's span no longer hides a
 later one inside it. The change was reviewed before its RTL (*Daejeon-ATTN
 design review*, section "Findings on the SPAN change") and reached the top as
-a functional ECO on release 1.1's final layout. Release 1.1's RTL,
-constraints and flow are unchanged, ``make`` still rebuilds its top with the
-final DEF of run r16, and the RTL, model and test change is the patch in
-``eco/``. The tile and its sixteen instances are as released. The record of
+a functional ECO on release 1.1's final layout. Release 1.1's RTL and
+constraints are unchanged, its flow scripts changed only in comments and in
+the timing ECO's bookkeeping (endpoints kept by name, and an option to hold
+the clock tree that only the ECO's level sets), ``make`` still rebuilds its
+top with the final DEF of run r16, and the RTL, model and test change is the
+patch in ``eco/``. The tile and its sixteen instances are as released. The record of
 the ECO is ``runs/r17_span_eco.rst``.
 
 The release figures come from run r18, ``make signoff`` from a clean checkout
