@@ -25,8 +25,10 @@ The release figures come from run r18, ``make signoff`` from a clean checkout
 of commit cd5df93 with an empty build folder, the ECO included: SIGNOFF PASS
 for the tile (27 checks), for the top as released (29) and for the top
 after the ECO (30), every own check passing on both tops. In the same
-clone ``signoff run --release`` passed on the tile and on the ECO's
-configuration, and ``make handoff`` and ``make equivalence`` ran.
+clone ``signoff run --release`` passed on the tile (28 checks) and on the
+ECO's configuration (31 checks), ``make handoff`` wrote the views of all
+three, and ``make equivalence`` proved the final netlists of the tile, the
+top as released and the top after the ECO equal to their RTL (EQUIVALENT).
 
 .. list-table::
    :header-rows: 1

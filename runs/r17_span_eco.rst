@@ -193,6 +193,8 @@ timing ECO 3.9 minutes and their report and GDS 20 s: 5.7 minutes, against
 same run (its tile already built).
 
 In the same clone ``signoff run --release`` passed on the tile (28 checks)
-and on the ECO's configuration, and ``make handoff`` and ``make equivalence``
-ran. The widened spread at SS and the checks left for later are listed in
+and on the ECO's configuration (31 checks), ``make handoff`` wrote the views
+of all three levels (11 minutes), and ``make equivalence`` gave EQUIVALENT
+for all three final netlists. The ECO's layout came out byte-identical to the
+working build's (final DEF digest 56d5d2e9). The widened spread at SS and the checks left for later are listed in
 *Daejeon-ATTN release notes*, section "Release 1.2".
