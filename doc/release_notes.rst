@@ -94,14 +94,15 @@ Open after release 1.2, beside the items of release 1.1 below:
 * The plan tells changed cones by their values over 32,768 biased patterns
   and by the registers that they read. A difference that no pattern reaches
   and that reads the same registers would pass it unseen; the equivalence
-  checks (eqcheck, and sign-off's equiv and rtl) prove the result instead.
+  checks (``make equivalence``, and sign-off's equiv and rtl) prove the result
+  instead.
   Seven endpoints whose cones read other registers after resynthesis but hold
   the same values were copied as changed.
 * The 512 bad marks are not clock-gated, because the frozen clock tree takes
   no new clock cell; the clock network's power rose from 10.4 to 11.4 mW.
 * Sign-off's RTL check reads the 24 visible-bad bits as different from the
   RTL from start states that it chooses freely; they and the error bit that
-  they feed are listed as retimed, and eqcheck proves the netlist equal from
+  they feed are listed as retimed, and ``make equivalence`` proves the netlist equal from
   reset.
 * In the span run, a SPAN write against an arriving Q row is checked by its
   read-back alone: the bench holds one expected row a block, so each try pairs

@@ -60,7 +60,7 @@ Layout trials
 The first trials on the r16 database placed the new cells at the middle of
 what they connect to. Most of them only meet each other, so they piled up
 by the SRAM walls, the legalizer moved them up to 39 um, and the incremental
-global route stopped on congestion (GRT-0232). The global placer, with every
+global route stopped on congestion. The global placer, with every
 start cell locked, spreads them over the free sites (largest move from the
 seed 80.6 um in r18); global routing then left one edge over by one track, and
 detailed routing ended with no violation.
@@ -97,7 +97,7 @@ aims at 11 ps, and the worst added cell reads +11.4 ps.
 
 The RTL check of sign-off read the next state of the 24 new visible-bad bits
 as different from the RTL, from start states that it picks freely, and left
-bit 82 of ``drain_request_user`` without a partner. eqcheck proves the final
+bit 82 of ``drain_request_user`` without a partner. ``make equivalence`` proves the final
 netlist equal to the patched RTL from reset, and the bench passes on it, so
 those registers are listed as retimed in the ECO's configuration with that
 reason.
