@@ -114,8 +114,12 @@ Open after release 1.2, beside the items of release 1.1 below:
   ``u_kv_store.value_access_valid`` inverted. Neither has a better test yet.
   The default draw's one survivor is release 1.1's, in the tile's register
   file.
-* ``make sta-handoff`` times the released top from its views; the release
-  1.2 top's views were written but not timed that way.
+* ``make sta-handoff`` times only the released top from its views. The
+  release 1.2 views were timed by hand with the same script
+  (``scripts/sta_handoff.tcl`` on ``build/daejeon_attn_span/handoff``, run
+  r18): setup met at SS (0.0 ps on the lockup latches) and hold at FF
+  +1.41 ps on ``in_tdata[9]`` (release 1.1's views: +1.22 ps). The make
+  target for them is still to come.
 
 Release 1.1 stays buildable: ``make`` rebuilds its top from this checkout
 with the final DEF of run r16 (commit c89a3bf is its release commit), and its

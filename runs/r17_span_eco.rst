@@ -221,5 +221,11 @@ In the same clone ``signoff run --release`` passed on the tile (28 checks)
 and on the ECO's configuration (31 checks), ``make handoff`` wrote the views
 of all three levels (11 minutes), and ``make equivalence`` gave EQUIVALENT
 for all three final netlists. The ECO's layout came out byte-identical to the
-working build's (final DEF digest 56d5d2e9). The widened spread at SS and the checks left for later are listed in
+working build's (final DEF digest 56d5d2e9). Timed from its hand-off views
+alone, by hand with ``scripts/sta_handoff.tcl``, the release 1.2 top meets
+setup at SS and holds +1.41 ps at FF on ``in_tdata[9]``.
+
+``.ci/run`` passed 13 of 13 steps in 29 minutes in a clean clone of commit
+761d65f with an empty HOME, the ECO's design, bench, mutants and coverage
+checks and the patched model tests among them. The widened spread at SS and the checks left for later are listed in
 *Daejeon-ATTN release notes*, section "Release 1.2".
