@@ -1,24 +1,7 @@
-include = "signoff/attn_tile.limits.toml"
+include = ["signoff/attn_tile.limits.toml", "signoff/attn_tile.layout.toml"]
 design = "designs/attn_tile.json"
 
-# The layout after the timing ECO; the ECO reads sign-off's parasitics of the
-# routed layout before it with -D layout=build/attn_tile/results.
-[vars]
-layout = "build/attn_tile/eco/results"
-
-[files]
-synth = "build/attn_tile/results/1_synth.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
-
-# The layout swaps every flop for a scan flop and stitches four chains from
-# scan_in to scan_out, which the RTL leaves unread and tied low.
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added in layout, after synthesis"
-
+# 1.41 GHz grade, on the layout closed at 1.5 GHz
 [[mode]]
 name = "func"
 sdc = ["constraints/attn_tile.func.sdc"]

@@ -1,0 +1,36 @@
+include = ["signoff/daejeon_attn_1500.limits.toml", "signoff/daejeon_attn.layout.toml"]
+design = "designs/daejeon_attn_1500.json"
+patience = 4
+
+# 1.5 GHz grade
+[[mode]]
+name = "func"
+sdc = ["constraints/daejeon_attn_1500.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/daejeon_attn_1500.shift.sdc"]
+
+# Clocks, resets and test pins: driver and load only
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Scan pins in functional mode: half a period outside, as the constraints set them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.334]
+output_ns = [0.0, 0.334]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
