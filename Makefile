@@ -92,7 +92,7 @@ define level_rules
 $(1)_BUILD := $(BUILD_DIR)/$(1)
 $(1)_RESULTS := $$($(1)_BUILD)/results
 $(1)_RTL ?= $$(call rtl_files,$(1))
-$(1)_SDC := constraints/$(1).func.sdc
+$(1)_SDC := constraints/$(1)_1500.func.sdc
 $(1)_CONFIG := flow/$(1)/config.mk
 
 $(1)_ORFS_ARGS = --no-print-directory -f $$(FLOW_HOME)/Makefile \

@@ -9,7 +9,7 @@ export PLATFORM = asap7
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_synth.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/attn_tile.func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/attn_tile_1500.func.sdc
 export LEVEL_SDC_FILE = $(SDC_FILE)
 
 # libraries: LVT first, so that taps, ties, fill and clock buffers come from it

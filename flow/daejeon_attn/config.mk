@@ -10,7 +10,7 @@ export PLATFORM = asap7
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_synth.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/daejeon_attn.func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/daejeon_attn_1500.func.sdc
 export LEVEL_SDC_FILE = $(SDC_FILE)
 
 # libraries: LVT first; the tile by its abstract, the SRAMs by their typical view
