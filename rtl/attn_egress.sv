@@ -521,9 +521,14 @@ module attn_egress
     logic [ENTRY_W-1:0] stored;
     logic [1:0]         stored_sequence;
 
+    // The gate opens on every incoming beat, pushed or not, so that
+    // out_tready stays off its enable: at 667 ps the gate's early clock left
+    // out_tready to the skid gates 6 ps short at SS. A beat that goes
+    // straight to the output only overwrites the free entry that skid_write
+    // points at, which nothing reads while skid_count is 0.
     attn_clock_gate u_skid_gate (
       .clk(clk),
-      .enable(skid_push && skid_write == 1'(entry)),
+      .enable(incoming && skid_write == 1'(entry)),
       .test_enable(scan_en),
       .gated_clk(skid_clk)
     );
