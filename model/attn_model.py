@@ -7,7 +7,8 @@ register access sees the state reached once everything before it has
 settled. A testbench that compares against this model must give the design
 the same chance: it waits for the rows that the model sends before an access
 whose outcome depends on state (CHUNK_BASE, CHUNK_LEN and chunk_start need
-idle, step, seed and WINDOW_BASE accesses need no row inside the RoPE).
+idle, and so do SPAN writes; step, seed and WINDOW_BASE accesses need no row
+inside the RoPE).
 
 Abort is modelled only where it is deterministic. At an abort the model drops
 every block that has not finished, discards the row held or in progress and
@@ -59,6 +60,7 @@ STATUS = 0x004
 WINDOW_BASE = 0x008
 CHUNK_BASE = 0x00C
 CHUNK_LEN = 0x010
+SPAN = 0x014
 STEP_BASE = 0x100
 SEED_BASE = 0x800
 
@@ -216,6 +218,7 @@ class AttentionEngine:
         self.window_base = 0
         self.chunk_base = 0
         self.chunk_len = SLOTS
+        self.span = 0
         self.steps = [0] * 64
         self.seeds = [[0, 0] for _ in range(256)]
         self.sticky = 0
@@ -287,11 +290,13 @@ class AttentionEngine:
                 self._retry_window()
             self._run()
             return False
-        if address in (CHUNK_BASE, CHUNK_LEN):
+        if address in (CHUNK_BASE, CHUNK_LEN, SPAN):
             if not self.chunk_start_open:
                 return True
             if address == CHUNK_BASE:
                 self.chunk_base = data & 0xFFFF
+            elif address == SPAN:
+                self.span = data & 0xFFFF
             elif 1 <= data <= SLOTS:
                 self.chunk_len = data
             else:
@@ -323,6 +328,8 @@ class AttentionEngine:
             return False, self.chunk_base
         if address == CHUNK_LEN:
             return False, self.chunk_len
+        if address == SPAN:
+            return False, self.span
         if STEP_BASE <= address < STEP_BASE + 4 * 64 and address % 4 == 0:
             return False, fmt.q16_signed(self.steps[(address - STEP_BASE) // 4]) & 0xFFFFFFFF
         if SEED_BASE <= address < SEED_BASE + 4 * 512 and address % 4 == 0:
@@ -363,6 +370,13 @@ class AttentionEngine:
         return False
 
     def _abort(self):
+        # A K or V row cut short has still set STATUS.kv_position if its first
+        # beat reached the store at a position other than CHUNK_BASE + slot.
+        row = self.row
+        if row is not None and not row.flushed and row.kind in (KIND_K, KIND_V) and self.hold is None:
+            count = self.k_count if row.kind == KIND_K else self.v_count
+            if count < self.chunk_len and row.position != self.chunk_base + count:
+                self.sticky |= ERR_KV_POSITION
         self.enable = False
         self.blocks = [block for block in self.blocks if block.done]
         self.hold = None
@@ -593,6 +607,15 @@ class AttentionEngine:
             self._run_block(block, last)
             block.done = True
 
+    def _masked(self, slot, position):
+        # CHUNK_BASE + slot (17 bits) and the sum with SPAN (18 bits) are exact, with no 16-bit wrap
+        if slot is None:
+            return True
+        key = self.chunk_base + slot
+        if key > position:
+            return True
+        return self.span != 0 and key + self.span <= position
+
     def _run_block(self, block, last):
         number = block.number
         set_index = number % 2
@@ -604,7 +627,7 @@ class AttentionEngine:
         for index, slot in enumerate(keys):
             first = index == 0
             for r, row in enumerate(block.rows):
-                masked = slot is None or self.chunk_base + slot > row.position
+                masked = self._masked(slot, row.position)
                 if masked:
                     score_sum = 0
                 else:

@@ -27,6 +27,7 @@ module attn_csr (
   output logic               window_base_written,
   output logic [15:0]        chunk_base,
   output logic [9:0]         chunk_len,
+  output logic [15:0]        span,
   output logic [64*18-1:0]   step_values,
   output logic               seed_req,
   output logic               seed_write,
@@ -51,6 +52,7 @@ module attn_csr (
   localparam logic [11:0] ADDRESS_WINDOW_BASE = 12'h008;
   localparam logic [11:0] ADDRESS_CHUNK_BASE = 12'h00C;
   localparam logic [11:0] ADDRESS_CHUNK_LEN = 12'h010;
+  localparam logic [11:0] ADDRESS_SPAN = 12'h014;
 
   // ---------------------------------------------------------------------------
   // pclk side
@@ -158,6 +160,7 @@ module attn_csr (
   logic       hit_window_base;
   logic       hit_chunk_base;
   logic       hit_chunk_len;
+  logic       hit_span;
   logic       hit_step;
   logic       hit_seed;
   logic [5:0] step_index;
@@ -168,6 +171,7 @@ module attn_csr (
   assign hit_window_base = (request_address == ADDRESS_WINDOW_BASE);
   assign hit_chunk_base = (request_address == ADDRESS_CHUNK_BASE);
   assign hit_chunk_len = (request_address == ADDRESS_CHUNK_LEN);
+  assign hit_span = (request_address == ADDRESS_SPAN);
   assign hit_step = aligned & (request_address[11:8] == 4'h1);
   assign hit_seed = aligned & request_address[11];
   assign step_index = request_address[7:2];
@@ -180,7 +184,7 @@ module attn_csr (
 
   always_comb begin
     refuse = 1'b0;
-    if (!(hit_ctrl | hit_status | hit_window_base | hit_chunk_base | hit_chunk_len | hit_step | hit_seed)) begin
+    if (!(hit_ctrl | hit_status | hit_window_base | hit_chunk_base | hit_chunk_len | hit_span | hit_step | hit_seed)) begin
       refuse = 1'b1;
     end else if (hit_seed) begin
       refuse = !rope_open;
@@ -189,7 +193,7 @@ module attn_csr (
         refuse = request_wdata[2] & !chunk_start_open;
       end else if (hit_window_base | hit_step) begin
         refuse = !rope_open;
-      end else if (hit_chunk_base) begin
+      end else if (hit_chunk_base | hit_span) begin
         refuse = !chunk_start_open;
       end else if (hit_chunk_len) begin
         refuse = !chunk_start_open | !chunk_len_legal;
@@ -217,6 +221,7 @@ module attn_csr (
       window_base_written <= 1'b0;
       chunk_base <= 16'd0;
       chunk_len <= 10'd512;
+      span <= 16'd0;
       sticky <= 4'd0;
     end else begin
       ctrl_abort <= do_write & hit_ctrl & request_wdata[1];
@@ -233,6 +238,9 @@ module attn_csr (
       end
       if (do_write & hit_chunk_len) begin
         chunk_len <= request_wdata[9:0];
+      end
+      if (do_write & hit_span) begin
+        span <= request_wdata[15:0];
       end
       // a new error in the cycle of its clearing write stays set
       if (do_write & hit_status) begin
@@ -301,6 +309,8 @@ module attn_csr (
       read_value = {16'd0, chunk_base};
     end else if (hit_chunk_len) begin
       read_value = {22'd0, chunk_len};
+    end else if (hit_span) begin
+      read_value = {16'd0, span};
     end else if (hit_step) begin
       read_value = {{14{step_values[18*step_index+17]}}, step_values[18*step_index +: 18]};
     end

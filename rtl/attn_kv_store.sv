@@ -29,7 +29,6 @@ module attn_kv_store
   output logic                 key_full,
   output logic                 value_full,
   output logic [9:0]           stored_count,
-  output logic [9:0]           first_bad,
   output logic                 idle,
   output logic                 err_kv_position,
 
@@ -40,6 +39,7 @@ module attn_kv_store
   input  logic [8:0]           value_read_slot,
   input  logic                 value_read_sel,
   input  logic                 value_read_zero,
+  output logic                 slot_bad,
 
   // tile ports
   output logic [TILES*32-1:0]  kv_k,
@@ -49,15 +49,13 @@ module attn_kv_store
 );
 
   localparam int GROUPS = TILES / 4;
-  localparam logic [9:0] NO_SLOT = 10'd512;
+  localparam int MARK_GROUPS = 16;
 
   // slot counters
   logic [9:0]  key_fill;
   logic [9:0]  value_fill;
   logic [9:0]  key_stored;
   logic [9:0]  value_stored;
-  logic [9:0]  key_first_bad;
-  logic [9:0]  value_first_bad;
 
   // row in progress
   logic        row_active;
@@ -74,6 +72,15 @@ module attn_kv_store
   // chunk start
   logic        clear_waiting;
   logic        clear_now;
+
+  // bad marks
+  logic         mark_write;
+  logic [8:0]   mark_write_slot;
+  logic         mark_clear;
+  logic [511:0] bad_mark;
+  logic [8:0]   mark_slot;
+  logic [MARK_GROUPS-1:0] mark_group;
+  logic [3:0]   mark_group_index;
 
   // pending word writes
   logic [GROUPS-1:0] pending;
@@ -131,8 +138,6 @@ module attn_kv_store
     if (rst || clear_now) begin
       key_fill <= 10'd0;
       value_fill <= 10'd0;
-      key_first_bad <= NO_SLOT;
-      value_first_bad <= NO_SLOT;
       row_active <= 1'b0;
     end else if (ctrl_abort) begin
       row_active <= 1'b0;
@@ -154,12 +159,6 @@ module attn_kv_store
 
       if (row_end) begin
         row_active <= 1'b0;
-        if (row_marked && !row_value && key_first_bad == NO_SLOT) begin
-          key_first_bad <= {1'b0, row_slot};
-        end
-        if (row_marked && row_value && value_first_bad == NO_SLOT) begin
-          value_first_bad <= {1'b0, row_slot};
-        end
       end
     end
   end
@@ -210,11 +209,44 @@ module attn_kv_store
   always_ff @(posedge clk) begin
     if (rst) begin
       stored_count <= 10'd0;
-      first_bad <= NO_SLOT;
     end else begin
       stored_count <= (key_stored < value_stored) ? key_stored : value_stored;
-      first_bad <= (key_first_bad < value_first_bad) ? key_first_bad : value_first_bad;
     end
+  end
+
+  // Set and clear reach the 512 marks a cycle late, from flops of their own,
+  // so that the decode and the clear fanout stay off the existing nets. No row
+  // of the new chunk ends and no block reads a mark within that cycle, and a
+  // set that meets the clear belongs to the old chunk.
+  always_ff @(posedge clk) begin
+    mark_write <= row_end && row_marked;
+    mark_write_slot <= row_slot;
+    mark_clear <= rst || clear_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (mark_clear) begin
+      bad_mark <= '0;
+    end else if (mark_write) begin
+      bad_mark[mark_write_slot] <= 1'b1;
+    end
+  end
+
+  // Mark of the slot read for the sequencer, in two registered steps from a
+  // copy of the read slot. It follows key_read_slot by three cycles.
+  always_ff @(posedge clk) begin
+    mark_slot <= key_read_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < MARK_GROUPS; group++) begin
+      mark_group[group] <= bad_mark[32 * group + int'(mark_slot[4:0])];
+    end
+    mark_group_index <= mark_slot[8:5];
+  end
+
+  always_ff @(posedge clk) begin
+    slot_bad <= mark_group[mark_group_index];
   end
 
   // reads due in this cycle, per bank

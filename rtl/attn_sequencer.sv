@@ -14,6 +14,7 @@ module attn_sequencer
   input  logic                  scan_en,
   input  logic [15:0]           chunk_base,
   input  logic [9:0]            chunk_len,
+  input  logic [15:0]           span,
   input  logic                  ctrl_abort,
 
   // converted stream
@@ -37,7 +38,6 @@ module attn_sequencer
   input  logic                  key_full,
   input  logic                  value_full,
   input  logic [9:0]            stored_count,
-  input  logic [9:0]            first_bad,
   input  logic                  store_idle,
 
   // store reads
@@ -47,6 +47,7 @@ module attn_sequencer
   output logic [8:0]            value_read_slot,
   output logic                  value_read_sel,
   output logic                  value_read_zero,
+  input  logic                  slot_bad,
 
   // softmax
   output logic                  score_valid,
@@ -123,6 +124,11 @@ module attn_sequencer
   // the issue leaves from this stage of the tag line
   localparam int ISSUE_TAP = ISS_STAGES - 3;
 
+  // The store's bad mark of the issued key meets this stage of the tag line:
+  // key_read_slot follows the decision by one cycle and the mark follows
+  // key_read_slot by three.
+  localparam int MARK_TAP = 3;
+
   typedef enum logic [1:0] {
     SET_FREE,
     SET_CLOSED,
@@ -191,8 +197,6 @@ module attn_sequencer
   logic [15:0] block_position [2][ROWS];
   logic [1:0]  block_head [2][ROWS];
   logic        block_bad [2][ROWS];
-  logic [8:0]  block_last [2];
-  logic        block_clear [2];
 
   // issue
   logic        running;
@@ -217,7 +221,15 @@ module attn_sequencer
   logic [3:0]  tag_row;
   logic [15:0] tag_position;
   logic [16:0] tag_key_position;
+  logic [17:0] tag_key_limit;
+  logic [15:0] tag_row_position;
+  logic        span_masked;
   logic [3:0]  start_count;
+
+  // bad keys seen by each row
+  logic [3:0]  mark_row;
+  logic        mark_hit;
+  logic        visible_bad [2][ROWS];
 
   // tag line, from the decision to the softmax input
   logic        tag_valid [TAG_STAGES];
@@ -263,7 +275,6 @@ module attn_sequencer
   logic        lookup_last;
   logic [15:0] lookup_position;
   logic [1:0]  lookup_head;
-  logic [16:0] bad_position;
   logic        lookup_error;
   logic        blocks_free;
   logic        sequencer_idle;
@@ -593,16 +604,12 @@ module attn_sequencer
     );
 
     logic [3:0]  count;
-    logic [8:0]  last;
-    logic        clear;
     logic [15:0] position [ROWS];
     logic [1:0]  head_index [ROWS];
     logic        bad [ROWS];
 
     always_ff @(posedge record_clk) begin
       count <= load_count[s];
-      last <= load_last[s];
-      clear <= load_clear[s];
       for (int r = 0; r < ROWS; r++) begin
         position[r] <= load_position[s][r];
         head_index[r] <= load_head[s][r];
@@ -611,8 +618,6 @@ module attn_sequencer
     end
 
     assign block_count[s] = count;
-    assign block_last[s] = last;
-    assign block_clear[s] = clear;
     assign block_position[s] = position;
     assign block_head[s] = head_index;
     assign block_bad[s] = bad;
@@ -653,12 +658,34 @@ module attn_sequencer
     tag[0][TAG_VSEL] <= value_select;
     tag_key_first[0] <= row == 4'd0;
     tag_key_position <= key_position;
+
+    // The span compare works on registered copies of the key limit and the
+    // row's position and joins the mask at stage 3, so that the masked stage
+    // keeps its depth.
+    tag_key_limit <= {1'b0, tag_key_position} + {2'd0, span};
+    tag_row_position <= tag_position;
+    span_masked <= span != 16'd0 && tag_key_limit <= {2'd0, tag_row_position};
     for (int i = 1; i < TAG_STAGES; i++) begin
       tag[i] <= tag[i-1];
     end
     tag[1][TAG_MASKED] <= masked;
+    tag[3][TAG_MASKED] <= tag[2][TAG_MASKED] || span_masked;
     for (int i = 1; i <= ISSUE_TAP; i++) begin
       tag_key_first[i] <= tag_key_first[i-1];
+    end
+  end
+
+  // visible bad keys, restarted by the first key of a block like the row's sums
+  assign mark_row = tag[MARK_TAP][TAG_ROW_LSB +: 4];
+  assign mark_hit = slot_bad && !tag[MARK_TAP][TAG_MASKED];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (tag_valid[MARK_TAP] && tag[MARK_TAP][TAG_SET] == 1'(s) && mark_row == 4'(r)) begin
+          visible_bad[s][r] <= mark_hit || (!tag[MARK_TAP][TAG_FIRST] && visible_bad[s][r]);
+        end
+      end
     end
   end
 
@@ -840,13 +867,10 @@ module attn_sequencer
   assign ml_rd_set = fetch_set;
   assign ml_rd_row = fetch_row;
 
-  // The first bad slot decides the row's error flag: it is flagged if that
-  // slot was visited and not masked for the row.
+  // error bit of the drained row
   assign lookup_position = (lookup_row < 4'(ROWS)) ? block_position[lookup_set][lookup_row[ROW_W-1:0]] : 16'd0;
   assign lookup_head = (lookup_row < 4'(ROWS)) ? block_head[lookup_set][lookup_row[ROW_W-1:0]] : 2'd0;
-  assign bad_position = {1'b0, chunk_base} + {7'd0, first_bad};
-  assign lookup_error = ((lookup_row < 4'(ROWS)) && block_bad[lookup_set][lookup_row[ROW_W-1:0]])
-                      || (!block_clear[lookup_set] && first_bad <= {1'b0, block_last[lookup_set]} && bad_position <= {1'b0, lookup_position});
+  assign lookup_error = (lookup_row < 4'(ROWS)) && (block_bad[lookup_set][lookup_row[ROW_W-1:0]] || visible_bad[lookup_set][lookup_row[ROW_W-1:0]]);
 
   attn_clock_gate u_request_gate (
     .clk(clk),

@@ -60,6 +60,7 @@ module daejeon_attn
   logic              window_base_written;
   logic [15:0]       chunk_base;
   logic [9:0]        chunk_len;
+  logic [15:0]       span;
   logic [64*18-1:0]  step_values;
   logic              seed_req;
   logic              seed_write;
@@ -111,7 +112,6 @@ module daejeon_attn
   logic              key_full;
   logic              value_full;
   logic [9:0]        stored_count;
-  logic [9:0]        first_bad;
   logic              store_idle;
   logic              key_read;
   logic [8:0]        key_read_slot;
@@ -119,6 +119,7 @@ module daejeon_attn
   logic [8:0]        value_read_slot;
   logic              value_read_sel;
   logic              value_read_zero;
+  logic              slot_bad;
 
   // spine arithmetic
   logic              score_sum_valid;
@@ -300,6 +301,7 @@ module daejeon_attn
     .window_base_written(window_base_written),
     .chunk_base(chunk_base),
     .chunk_len(chunk_len),
+    .span(span),
     .step_values(step_values),
     .seed_req(seed_req),
     .seed_write(seed_write),
@@ -338,7 +340,6 @@ module daejeon_attn
     .key_full(key_full),
     .value_full(value_full),
     .stored_count(stored_count),
-    .first_bad(first_bad),
     .idle(store_idle),
     .err_kv_position(err_kv_position),
     .key_read(key_read),
@@ -347,6 +348,7 @@ module daejeon_attn
     .value_read_slot(value_read_slot),
     .value_read_sel(value_read_sel),
     .value_read_zero(value_read_zero),
+    .slot_bad(slot_bad),
     .kv_k(kv_k),
     .kv_v_valid(kv_v_valid),
     .kv_v_sel(kv_v_sel),
@@ -361,6 +363,7 @@ module daejeon_attn
     .scan_en(scan_en),
     .chunk_base(chunk_base),
     .chunk_len(chunk_len),
+    .span(span),
     .ctrl_abort(ctrl_abort),
     .conv_valid(conv_valid),
     .conv_ready(conv_ready),
@@ -380,7 +383,6 @@ module daejeon_attn
     .key_full(key_full),
     .value_full(value_full),
     .stored_count(stored_count),
-    .first_bad(first_bad),
     .store_idle(store_idle),
     .key_read(key_read),
     .key_read_slot(key_read_slot),
@@ -388,6 +390,7 @@ module daejeon_attn
     .value_read_slot(value_read_slot),
     .value_read_sel(value_read_sel),
     .value_read_zero(value_read_zero),
+    .slot_bad(slot_bad),
     .score_valid(score_valid),
     .score_tag(score_tag),
     .softmax_valid(softmax_valid),

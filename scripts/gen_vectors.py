@@ -517,6 +517,7 @@ STATUS = 0x004
 WINDOW_BASE = 0x008
 CHUNK_BASE = 0x00C
 CHUNK_LEN = 0x010
+SPAN = 0x014
 STEP = 0x100
 SEED = 0x800
 
@@ -526,6 +527,8 @@ CHUNK_START = 4
 IDLE = 2
 WINDOW_WAIT = 4
 FLUSHING = 8
+FRAME = 0x400
+KV_POSITION = 0x800
 
 Q, K, V, RESERVED = 0, 1, 2, 3
 NORMAL, WIDE, SMALL, RAW = 0, 1, 2, 3
@@ -1144,7 +1147,7 @@ def top_apb(rows):
     for address in (CTRL, STATUS, WINDOW_BASE, CHUNK_BASE, CHUNK_LEN):
         s.read(address)
 
-    # addresses outside the map, and unaligned ones
+    # addresses outside the map, unaligned ones, and SPAN (0x014), which takes the write
     for address in (0x014, 0x018, 0x0FC, 0x200, 0x7FC, 0x001, 0x102, 0x806):
         s.read(address)
         s.write(address, 0xFFFFFFFF)
@@ -1576,6 +1579,258 @@ def top_concurrent(rows):
     return s
 
 
+def top_span(rows):
+    s = Scenario("span", rows)
+    early_last = [int(b in (3, 15)) for b in range(16)]
+
+    # reset value, and bits 31:16 ignored
+    s.read(SPAN)
+    s.write(SPAN, 0xFFFF0003)
+    s.read(SPAN)
+    s.write(SPAN, 0x5A5A0000)
+    s.read(SPAN)
+
+    # K rows at 4, 13 and 16 and V rows at 22 and 25 end early, and the V row of
+    # slot 9 carries position 40, so slots 4 and 9 come first and would hide the
+    # later bad slots from a rule that kept only the first bad K and V slot
+    s.setup(chunk_len=32, windows=(0, 1))
+    s.write(SPAN, 1)
+    s.keys(0, 2)
+
+    # the first block runs slots 0 and 1 and waits inside its range
+    s.queries(0, 3)
+    s.wait_ingress()
+    s.wait_clk(300)
+    s.write(SPAN, 6)
+    s.read(SPAN)
+    s.status()
+    for position in range(2, 32):
+        if position in (4, 13, 16):
+            s.beats_of_row(K, position, lasts=early_last)
+        else:
+            s.row(K, position)
+        if position == 9:
+            s.row(V, 40)
+        elif position in (22, 25):
+            s.beats_of_row(V, position, lasts=early_last)
+        else:
+            s.row(V, position)
+    s.wait_rows()
+
+    # the block needs only slots 0 to 2, so its rows can leave while the rest
+    # of the chunk still streams in, and SPAN would be refused until idle
+    s.wait_ingress()
+    s.status()
+
+    # refused while the next block is loaded but not closed
+    s.write(SPAN, 2)
+    s.queries(3, 1, last_pass_end=False)
+    s.wait_ingress()
+    s.wait_clk(100)
+    s.write(SPAN, 7)
+    s.read(SPAN)
+    s.queries(4, 2)
+    s.wait_rows()
+
+    # the row at 8 is 4 from the bad slot 4: SPAN 4 masks it, SPAN 5 shows it
+    for span, first, count in ((4, 6, 3), (5, 8, 1), (3, 9, 6), (3, 15, 6), (2, 21, 6),
+                               (0, 27, 3), (0xFFFF, 30, 2)):
+        s.write(SPAN, span)
+        s.read(SPAN)
+        s.queries(first, count)
+        s.wait_rows()
+    s.status()
+
+    # a K row held at CHUNK_LEN behind an open block: refused until the abort.
+    # The ingress buffer can take a whole row, so a V row follows to show the stall.
+    s.queries(32, 1, last_pass_end=False)
+    s.row(K, 64)
+    s.row(V, 64)
+    s.bench(OP_WAIT_STALL, c=20000, d=200)
+    s.write(SPAN, 9)
+    s.read(SPAN)
+    s.status()
+    s.write(CTRL, ABORT)
+    s.wait_ingress()
+    s.status()
+    s.write(SPAN, 2)
+    s.read(SPAN)
+
+    # refused while the flushing ingress is inside a row
+    s.bench(OP_SOURCE_PAUSE, d=8)
+    s.beats_of_row(K, 64, split=8)
+    s.wait_clk(300)
+    s.write(SPAN, 5)
+    s.read(SPAN)
+    s.bench(OP_SOURCE_RESUME)
+    s.release_deferred()
+    s.wait_ingress()
+    s.status()
+
+    # CHUNK_BASE = 64 with slot 0 bad: a clearing block, then rows that mask slot 0
+    s.write(CTRL, CHUNK_START)
+    s.write(CHUNK_BASE, 64)
+    s.write(CHUNK_LEN, 8)
+    s.write(CTRL, ENABLE)
+    s.beats_of_row(K, 64, lasts=early_last)
+    s.row(V, 64)
+    s.keys(65, 7)
+    s.queries(0, 1)
+    s.queries(64, 8)
+    s.wait_rows()
+    s.status()
+
+    # rst_n alone clears SPAN, and the next pass runs as with SPAN = 0
+    s.bench(OP_RESET_ASSERT, d=131, e=RESET_CLK)
+    s.bench(OP_WAIT_CLK, d=8)
+    s.cut(abort=False)
+    s.bench(OP_RESET_RELEASE, d=32, e=RESET_CLK)
+    s.new_segment()
+    s.bench(OP_WAIT_PCLK, d=5)
+    s.read(SPAN)
+    s.write(CHUNK_LEN, 6)
+    s.write(CTRL, ENABLE)
+    s.keys(0, 6)
+    s.queries(0, 3)
+    s.wait_rows()
+
+    # presetn alone in mid-traffic keeps it, and a read right after is served
+    s.write(SPAN, 3)
+    s.queries(3, 3)
+    s.wait_clk(150)
+    s.bench(OP_RESET_ASSERT, d=1900, e=RESET_APB)
+    s.bench(OP_RESET_RELEASE, d=8, e=RESET_APB)
+    s.read(SPAN)
+    s.wait_rows()
+
+    # accesses during rst_n end with PSLVERR, and a write in the first cycle
+    # after it is either taken or refused
+    s.bench(OP_RESET_ASSERT, d=77, e=RESET_CLK)
+    s.bench(OP_WAIT_CLK, d=40)
+    s.bench(OP_APB_READ, a=SPAN, e=1)
+    s.bench(OP_APB_WRITE, a=SPAN, b=0x3F, e=1)
+    s.bench(OP_RESET_RELEASE, d=77, e=RESET_CLK)
+    s.cut(abort=False)
+    s.new_segment()
+    s.bench(OP_APB_WRITE_EITHER, a=SPAN, b=0x3F, c=0)
+    s.write(SPAN, 0x3F)
+    s.read(SPAN)
+
+    # keys 0xFFC0 to 0xFFFF: CHUNK_BASE + slot + SPAN passes 0xFFFF, and with
+    # SPAN = 0x3F the row at 0xFFFF masks slot 0
+    s.program_seeds(0xFE00, (7,))
+    s.write(WINDOW_BASE, 0xFE00)
+    s.write(CHUNK_BASE, 0xFFC0)
+    s.write(CHUNK_LEN, 64)
+    s.write(SPAN, 0xFFFF)
+    s.write(CTRL, ENABLE)
+    s.keys(0xFFC0, 64)
+    for index, position in enumerate(range(0xFFC0, 0xFFF0)):
+        s.row(Q, position, pass_end=int(index % 12 == 11))
+    s.wait_rows()
+    for span, first, stop in ((0x8000, 0xFFF0, 0xFFF8), (0x41, 0xFFF8, 0xFFFD)):
+        s.write(SPAN, span)
+        for position in range(first, stop):
+            s.row(Q, position, pass_end=int(position == stop - 1))
+        s.wait_rows()
+    s.write(SPAN, 0x3F)
+    s.queries(0xFFFD, 3)
+    s.wait_rows()
+    s.status()
+
+    # CHUNK_BASE = 0 with slot 0 bad in V: the rows at 0xFFFF are 0xFFFF and
+    # 0xFFFE from the two keys. The K row at 0 first waits for its window.
+    s.write(CTRL, ENABLE | CHUNK_START)
+    s.write(CHUNK_BASE, 0)
+    s.write(CHUNK_LEN, 2)
+    s.row(K, 0)
+    s.row(V, 5)
+    s.bench(OP_WAIT_STALL, c=20000, d=200)
+    s.status()
+    s.write(SPAN, 1)
+    s.read(SPAN)
+    s.write(WINDOW_BASE, 0)
+    s.keys(1, 1)
+    s.wait_ingress()
+    s.status()
+    for span in (0xFFFF, 0xFFFE, 0):
+        s.write(SPAN, span)
+        s.queries(0xFFFF, 1)
+        s.wait_rows()
+    s.read(SPAN)
+    s.status()
+
+    # the K row at 64 held at CHUNK_LEN with its V row and Q rows queued behind
+    # it and no block in the engine: SPAN, CHUNK_BASE and chunk_start are taken.
+    # The row fills slot 0 against CHUNK_BASE = 64 and is seen by the row at 67,
+    # and the new SPAN = 4 masks slots 0 and 1 for the row at 69.
+    s.write(STATUS, 0xF00)
+    s.write(CTRL, ENABLE | CHUNK_START)
+    s.write(CHUNK_LEN, 64)
+    s.keys(0, 64)
+    s.queries(64, 3)
+    s.wait_rows()
+    s.status()
+    s.row(K, 64)
+    s.row(V, 64)
+    s.queries(67, 3)
+    s.bench(OP_WAIT_STALL, c=20000, d=200)
+    s.status()
+    s.write(SPAN, 4)
+    s.read(SPAN)
+    s.write(CHUNK_BASE, 64)
+    s.write(CTRL, ENABLE | CHUNK_START)
+    s.keys(65, 5)
+    s.wait_rows()
+    s.status()
+
+    # SPAN written against a Q row that arrives at the idle engine: taken
+    # before the row, or refused. The row at 69 sees slots 0 to 5 with SPAN 0
+    # and with any SPAN from 6, so it leaves the same either way, and SPAN then
+    # reads the new value exactly when the write was taken.
+    for delay in range(32):
+        old, new = (0, 6 + delay) if delay % 2 == 0 else (0x40 + delay, 0)
+        s.write(SPAN, old)
+        s.bench(OP_APB_START, a=SPAN, b=new, e=4)
+        s.wait_clk(delay)
+        s.row(Q, 69, head=delay % 4, pass_end=1)
+        s.bench(OP_APB_FINISH, e=2)
+        s.wait_rows()
+        s.bench(OP_APB_READ_AFTER, a=SPAN, b=new, c=old)
+
+    # bad rows for slot 64 cut off by an abort before beat 15: a V row and a K
+    # row at the wrong position, then a K row with in_tlast on beat 3. Each
+    # gives the slot back and sets no mark, so the rows at 64 to 66, which see
+    # slot 64 under SPAN = 4, carry no error bit. Whether the early in_tlast of
+    # a dropped row sets STATUS.frame is left open, so that bit is cleared.
+    # The two rows at the wrong position set STATUS.kv_position as their first
+    # beat reaches the store, and the last read of the run checks it.
+    s.write(CTRL, ENABLE | CHUNK_START)
+    s.write(CHUNK_BASE, 0)
+    s.write(CHUNK_LEN, 67)
+    s.write(SPAN, 4)
+    s.keys(0, 64)
+    s.wait_ingress()
+    for kind, position, lasts in ((V, 200, None), (K, 0, None), (K, 64, early_last)):
+        s.bench(OP_SOURCE_PAUSE, d=8)
+        s.beats_of_row(kind, position, lasts=lasts, split=8)
+        s.wait_clk(300)
+        s.write(CTRL, ABORT)
+        s.bench(OP_SOURCE_RESUME)
+        s.release_deferred()
+        s.wait_ingress()
+        s.write(STATUS, FRAME)
+        s.status(mask=~KV_POSITION)
+        s.write(CTRL, ENABLE)
+    s.keys(64, 3)
+    s.queries(64, 3)
+    s.wait_rows()
+    s.write(SPAN, 0)
+    s.read(SPAN)
+    s.status()
+    return s
+
+
 TOP_TESTS = {
     "workload": top_workload,
     "turnover": top_turnover,
@@ -1588,6 +1843,7 @@ TOP_TESTS = {
     "resets": top_resets,
     "backpressure": top_backpressure,
     "concurrent": top_concurrent,
+    "span": top_span,
 }
 
 

@@ -435,7 +435,8 @@ def test_register_rules():
     assert engine.write(am.CHUNK_LEN, 0)
     assert engine.write(am.CHUNK_LEN, 513)
     assert not engine.write(am.CHUNK_LEN, 512)
-    assert engine.write(0x014, 0) and engine.read(0x014)[0]
+    assert not engine.write(0x014, 0) and engine.read(0x014) == (False, 0)
+    assert engine.write(0x018, 0) and engine.read(0x018)[0]
     assert engine.write(am.STEP_BASE + 1, 0)
 
     # step words read back sign-extended
