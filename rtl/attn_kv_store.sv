@@ -215,20 +215,40 @@ module attn_kv_store
   end
 
   // Set and clear reach the 512 marks a cycle late, from flops of their own,
-  // so that the decode and the clear fanout stay off the existing nets. No row
-  // of the new chunk ends and no block reads a mark within that cycle, and a
-  // set that meets the clear belongs to the old chunk.
+  // so that the slot decode, the clear fanout and the mark gates' enables all
+  // start at a register. No row of the new chunk ends and no block reads a
+  // mark within that cycle, and a set that meets the clear belongs to the old
+  // chunk.
   always_ff @(posedge clk) begin
     mark_write <= row_end && row_marked;
     mark_write_slot <= row_slot;
     mark_clear <= rst || clear_now;
   end
 
-  always_ff @(posedge clk) begin
-    if (mark_clear) begin
-      bad_mark <= '0;
-    end else if (mark_write) begin
-      bad_mark[mark_write_slot] <= 1'b1;
+  // marks, one clock gate per group of 32 slots
+  for (genvar group = 0; group < MARK_GROUPS; group++) begin : g_mark
+    logic group_write;
+    logic group_load;
+    logic mark_clk;
+
+    assign group_write = mark_write && mark_write_slot[8:5] == 4'(group);
+    assign group_load = mark_clear || group_write;
+
+    attn_clock_gate u_mark_gate (
+      .clk(clk),
+      .enable(group_load),
+      .test_enable(scan_en),
+      .gated_clk(mark_clk)
+    );
+
+    // The marks repeat the group compare, so that their next state is the
+    // same whether the gate is open or not (scan_en opens every gate).
+    always_ff @(posedge mark_clk) begin
+      if (mark_clear) begin
+        bad_mark[32 * group +: 32] <= '0;
+      end else if (group_write) begin
+        bad_mark[32 * group +: 32] <= bad_mark[32 * group +: 32] | (32'd1 << mark_write_slot[4:0]);
+      end
     end
   end
 
