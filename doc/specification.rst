@@ -426,6 +426,32 @@ mark. ``chunk_start`` and ``rst_n`` clear every mark, also one cycle late,
 and a mark set in the cycle of the clear belongs to the old chunk and is
 cleared.
 
+The marks are clock-gated in 16 groups of 32 slots, group g holding slots
+32g to 32g+31, which are also the groups of the sequencer's lookup below. A
+group's gate opens in the cycle in which a mark of that group is set, and in
+the cycle of the clear, so a set clocks 32 flops and a clear clocks all 512.
+The enable is formed from the registered set, slot and clear, so it starts
+at a flop. As with every gate of the design, ``scan_en`` holds them open. The marks also check their group in their own logic, so an open gate
+alone changes none of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - gate
+     - flops
+     - enable
+   * - ``u_kv_store.g_mark[g].u_mark_gate``, g = 0 to 15
+     - 32 each, ``bad_mark[32g+31:32g]``
+     - ``mark_clear`` (``chunk_start`` or reset, one cycle late), or
+       ``mark_write`` with ``mark_write_slot[8:5]`` = g
+
+We chose groups of 32 because a gate of 32 flops is as large as most of the
+top's other gates, and its flops are exactly those that one multiplexer of
+the lookup's first step reads, so they can stand together. One gate for all
+512 marks would clock 16 times as many flops on every set. While rows
+arrive, a mark is clocked in at most one cycle of 16.
+
 The sequencer reads the mark of every visited key in two registered steps
 from a registered copy of the key's read slot. The first step picks one mark
 in each group of 32 slots, and the second picks one of the 16 groups, so the
@@ -496,7 +522,8 @@ Both compare exact integers. CHUNK_BASE + j has 17 bits and never wraps at
 SPAN not 0, a row therefore sees at most SPAN keys, its own position
 included. With SPAN = 0 only the causal rule applies, and the engine behaves
 exactly as it did before SPAN existed. SPAN was added in release 1.2 by a
-functional ECO on the frozen top (see "SPAN ECO").
+functional ECO on the frozen top, and from release 2.0 on it is part of the
+RTL (see "SPAN ECO").
 
 A masked key gives p = 0 and a shift of 0, and leaves m and l as they are,
 whichever rule masked it. Keys below a row's span are still visited, so the
@@ -1566,60 +1593,53 @@ the RTL (commit 7bd8fb8).
 ECOs
 ====
 
-After the RTL freeze the released top changes only by ECOs on its final
-database. Its RTL, constraints and flow stay as they are, so that ``make``
-still rebuilds the released layout, and an ECO is a script that starts from
-that layout. An RTL or test change comes as a patch in ``eco/``, which
-``make`` applies to a copy of the sources. The tile does not change.
+Release 1.2 changed the frozen top by ECOs on its final database, so that
+``make`` still rebuilt release 1.1's layout, and each ECO was a script that
+started from that layout. Its RTL and test changes were patches that
+``make`` applied to a copy of the sources. Release 2.0 is a new base, which
+carries those changes in the RTL and the tests themselves. The tile did not
+change.
 
 SPAN ECO
 --------
 
-The SPAN ECO starts from the synthesis of the patched copy. A plan compares
-that netlist with the released layout by value and finds the registers whose
-logic changes: bits 0 to 15 of the CSR read data and its error bit
+SPAN, the per-slot bad marks and the error bit from visited keys came in
+release 1.2 by a functional ECO. A plan compared the synthesis of the
+patched copy with the released layout by value and found the registers
+whose logic changed: bits 0 to 15 of the CSR read data and its error bit
 (``u_csr.response_rdata`` and ``u_csr.response_error``), the mask bit of tag
 stage 3 in the sequencer, and the drained row's error bit in
-``u_sequencer.drain_request_user``. Their fan-in cones are copied from the
-patched netlist. They bring 628 new flops (SPAN, the 512 bad marks, the
+``u_sequencer.drain_request_user``. Their fan-in cones were copied from the
+patched netlist. They brought 628 new flops (SPAN, the 512 bad marks, the
 mark's set, clear and lookup stages, the span compare and the 24 error bits
-of the two sets), and 50 flops leave with the first bad slot logic and the
+of the two sets), and 50 flops left with the first bad slot logic and the
 block records' last slot and clearing flag.
 
-The new cells are placed in free sites of the routed top by the global
-placer and the legalizer, with every start cell locked through placement and
-repair, and the ECO fails if one has moved. Each new flop takes its clock from
-the nearest leaf of its own clock source that has taken fewer than six new
-flops, so the tree gains sinks but no clock cell, and no leaf takes more
-than six. The SPAN flops are all on the ungated clock, whose 195
-leaves carry about 2,900 flops. The new flops join the scan chains in groups
-of 32 nearby flops, each group between two neighbouring flops of its clock
-source at the nearest link of a chain. Repair works on the new logic alone,
-once on the placement estimate and once on extracted wires, with 25 ps of
-setup and 8 ps of hold in hand, and only the nets whose pins changed are
-routed again.
+The new cells were placed in free sites of the routed top with every start
+cell locked. The frozen clock tree took no new clock cell, so each new flop
+took its clock from the nearest leaf of its own clock source that had taken
+fewer than six new flops. All of them, the 512 marks included, hung on the
+ungated clock and were clocked in every cycle, and their clock power was
+part of the power figure of the ECO's layout. Release 2.0 gates the marks as
+"K and V slots" describes. The new flops joined the scan chains in groups of
+32 nearby flops. Repair worked on the new logic alone, with 25 ps of setup
+and 8 ps of hold in hand, only the nets whose pins changed were routed
+again, and the release's timing ECO then closed the changed top with its
+clock tree held.
 
-The release's timing ECO then runs on the changed top, on sign-off's
-parasitics, with the clock tree held as released. It swaps cells for their
-SLVT twins on paths under 11 ps of setup, so that the paths that the new wires
-joined get back their margin.
+Every path through an added cell had to keep +10 ps of setup at SS. With the
+82 ps clock-to-output of an LVT scan flop (see "Stage budget"), a new stage
+has 709 − 21 − 82 − 25 − 18 − 10 = 553 ps derated, or 527 ps of logic and
+wire less the skew between its registers. That is why the mark lookup takes
+two registered steps and the span compare works on registered copies, and
+the RTL of release 2.0 keeps both.
 
-Every path through an added cell must have at least +10 ps of setup at SS.
-With the 82 ps clock-to-output of an LVT scan flop (see "Stage budget"), a new
-stage has 709 − 21 − 82 − 25 − 18 − 10 = 553 ps derated, or 527 ps of logic
-and wire less the skew between its registers. That is why the mark lookup
-takes two registered steps and the span compare works on registered copies.
-
-The 512 marks are not clock-gated, although they change at most once every
-16 cycles, because the frozen clock tree takes no new clock cell. Their clock
-power is part of the power figure of the ECO's layout.
-
-The size was estimated from the first plan on the patched synthesis and set
-as the sign-off goals before the flow's first ECO run. Repair buffers and hold
-buffers come on top of the plan, so the estimate rounds it up, and the goals
-are 1.5 times the estimate. The plan grew a little after that, when the
-comparison learned to tell registers read by each cone apart (26 endpoints in
-place of 19, 3,357 cells added and 905 removed).
+The ECO's size was estimated from the first plan on the patched synthesis
+and set as the sign-off goals before the flow's first ECO run. Repair
+buffers and hold buffers came on top of the plan, so the estimate rounded it
+up, and the goals were 1.5 times the estimate. The plan grew a little after
+that, when the comparison learned to tell registers read by each cone apart
+(26 endpoints in place of 19, 3,357 cells added and 905 removed).
 
 .. list-table::
    :header-rows: 1
