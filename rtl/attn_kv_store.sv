@@ -227,12 +227,10 @@ module attn_kv_store
 
   // marks, one clock gate per group of 32 slots
   for (genvar group = 0; group < MARK_GROUPS; group++) begin : g_mark
-    logic group_write;
     logic group_load;
     logic mark_clk;
 
-    assign group_write = mark_write && mark_write_slot[8:5] == 4'(group);
-    assign group_load = mark_clear || group_write;
+    assign group_load = mark_clear || (mark_write && mark_write_slot[8:5] == 4'(group));
 
     attn_clock_gate u_mark_gate (
       .clk(clk),
@@ -241,12 +239,11 @@ module attn_kv_store
       .gated_clk(mark_clk)
     );
 
-    // The marks repeat the group compare, so that their next state is the
-    // same whether the gate is open or not (scan_en opens every gate).
+    // the gate opens only for the clear or a set in this group
     always_ff @(posedge mark_clk) begin
       if (mark_clear) begin
         bad_mark[32 * group +: 32] <= '0;
-      end else if (group_write) begin
+      end else begin
         bad_mark[32 * group +: 32] <= bad_mark[32 * group +: 32] | (32'd1 << mark_write_slot[4:0]);
       end
     end
