@@ -431,8 +431,9 @@ The marks are clock-gated in 16 groups of 32 slots, group g holding slots
 group's gate opens in the cycle in which a mark of that group is set, and in
 the cycle of the clear, so a set clocks 32 flops and a clear clocks all 512.
 The enable is formed from the registered set, slot and clear, so it starts
-at a flop. As with every gate of the design, ``scan_en`` holds them open. The marks also check their group in their own logic, so an open gate
-alone changes none of them.
+at a flop. The marks' own logic does not check the group, so the gate is
+part of their function. As with every gate of the design, ``scan_en`` holds
+them open.
 
 .. list-table::
    :header-rows: 1
@@ -446,8 +447,8 @@ alone changes none of them.
      - ``mark_clear`` (``chunk_start`` or reset, one cycle late), or
        ``mark_write`` with ``mark_write_slot[8:5]`` = g
 
-We chose groups of 32 because a gate of 32 flops is as large as most of the
-top's other gates, and its flops are exactly those that one multiplexer of
+We chose groups of 32 because a gate of 32 flops is of the size of most of
+the top's other gates, and its flops are exactly those that one multiplexer of
 the lookup's first step reads, so they can stand together. One gate for all
 512 marks would clock 16 times as many flops on every set. While rows
 arrive, a mark is clocked in at most one cycle of 16.
