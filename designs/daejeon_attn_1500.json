@@ -76,7 +76,8 @@
       "+test=apb",
       "+test=resets",
       "+test=backpressure",
-      "+test=concurrent"
+      "+test=concurrent",
+      "+test=span"
     ]
   },
   "spec": "doc/specification.rst",
