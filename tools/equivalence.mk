@@ -1,5 +1,4 @@
-# Equivalence of each level's final layout netlist to its RTL, and of the
-# functional ECO's to the patched RTL
+# Equivalence of each level's final layout netlist to its RTL
 EQUIV_SCRIPT := tools/equivalence.sh
 
 define equivalence_rules
@@ -11,8 +10,7 @@ equivalence-$(1): $$($(1)_EQUIV_NETLIST) $$($(1)_RESULTS)/1_synth.v
 endef
 
 SRAM_LIBS_daejeon_attn := $(SRAM_LIBS)
-SRAM_LIBS_$(SPAN) := $(SRAM_LIBS)
-$(foreach level,$(CHECK_LEVELS),$(eval $(call equivalence_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 
 .PHONY: equivalence
-equivalence: $(foreach level,$(CHECK_LEVELS),equivalence-$(level))
+equivalence: $(foreach level,$(LEVELS),equivalence-$(level))

@@ -16,7 +16,6 @@ done
 
 root=$(pwd -P)
 design=designs/$level.json
-# A level such as the functional ECO's keeps the top's module name.
 top=$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
 files=$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 clocks=$(python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' "$design")
