@@ -332,7 +332,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 .PHONY: handoff
-handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-span
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 # The levels' checks run one after the other, since the top waits for the tile's views.
 .PHONY: ci-flow
@@ -341,18 +341,6 @@ ci-flow:
 	$(MAKE) --no-print-directory ci-flow-daejeon_attn
 
 include flow/common/eco.mk
-include flow/daejeon_attn_span/eco.mk
-
-# The functional ECO's own checks take it as a level: the released top's
-# design and settings, with the ECO's patched sources and final layout.
-CHECK_LEVELS := $(LEVELS) $(SPAN)
-$(SPAN)_DESIGN_NAME := daejeon_attn
-$(SPAN)_LAST_STAGE := final
-$(SPAN)_CHECK_STAGE := 6_final
-$(SPAN)_BLACKBOXES := $(daejeon_attn_BLACKBOXES)
-$(SPAN)_MACRO_LIBS := $(daejeon_attn_MACRO_LIBS)
-$(SPAN)_SOURCE := $(SPAN_SOURCE)/applied
-
 include tools/equivalence.mk
 
 # the project's own checks: scan shift and reset simulation, flat timing,
@@ -360,17 +348,16 @@ include tools/equivalence.mk
 include scripts/checks_sim.mk
 include scripts/checks_sta.mk
 
-# Sign-off: the machine's command on each level's final layout and on the
-# functional ECO's, then the project's own checks of all three. Every step
-# runs, and the target fails if any failed. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv from the run.
+# Sign-off: the machine's command on each level's final layout, then the
+# project's own checks. Every step runs, and the target fails if any failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 .PHONY: signoff
-signoff: $(foreach level,$(LEVELS),$(level)-eco) span-eco $(SPAN_SOURCE)/applied $(daejeon_attn_SIGNOFF_VIEWS)
+signoff: $(foreach level,$(LEVELS),$(level)-eco) $(daejeon_attn_SIGNOFF_VIEWS)
 	status=0; \
-	for level in $(CHECK_LEVELS); do \
+	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -j4 -k sim-checks sta-checks sim-checks-span sta-checks-span || status=1; \
+	$(MAKE) --no-print-directory -j4 -k sim-checks sta-checks || status=1; \
 	exit $$status
 
 # floorplan and scan targets of the placed design

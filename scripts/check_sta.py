@@ -252,35 +252,9 @@ def judge_clocks(paths, failures):
     print("The specification sets no bound on insertion delay or skew by group, so only their presence is judged.")
 
 
-# the ECO's added cells need this setup slack at SS, in ps, and the top's
-# setup past the lockup latches may lose 1 ps against release 1.1's +5.7
-ECO_CELL_SLACK = 10.0
-ECO_PAST_LATCHES = 4.7
-
-
-def judge_eco(paths, failures):
-    for path in paths:
-        figures, details = read_report(path)
-        added = number(figures, "added_cells", path)
-        pins = number(figures, "timed_pins", path)
-        below = number(figures, "cells_below", path)
-        worst = number(figures, "worst_slack_ps", path)
-        if number(figures, "min_slack_ps", path) != ECO_CELL_SLACK:
-            failures.append(f"{path} judged against {figures['min_slack_ps']} ps, not {ECO_CELL_SLACK}")
-        if added == 0 or pins == 0:
-            failures.append(f"{path}: no added cell was timed")
-        if below or worst < ECO_CELL_SLACK:
-            failures.append(f"{path}: {below:.0f} added cells below {ECO_CELL_SLACK} ps of setup, worst {worst} ps at {figures.get('worst_pin')}")
-        past = number(figures, "past_latches_slack_ps", path)
-        if past < ECO_PAST_LATCHES:
-            failures.append(f"{path}: setup past the lockup latches {past} ps at {figures.get('past_latches_endpoint')}, under {ECO_PAST_LATCHES}")
-        print(f"{path}: {added:.0f} added cells, worst setup {worst} ps at {figures.get('worst_pin')}; "
-              f"past the latches {past} ps at {figures.get('past_latches_endpoint')}")
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("check", choices=["flat", "ports", "area", "clocks", "eco"])
+    parser.add_argument("check", choices=["flat", "ports", "area", "clocks"])
     parser.add_argument("--signoff", help="sign-off report of the level (ports)")
     parser.add_argument("--def", dest="def_path", help="the level's final DEF (ports)")
     parser.add_argument("reports", nargs="+")
@@ -290,8 +264,7 @@ def main():
         if arguments.check == "ports":
             judge_ports(arguments.reports, failures, arguments.signoff, arguments.def_path)
         else:
-            {"flat": judge_flat, "area": judge_area, "clocks": judge_clocks,
-             "eco": judge_eco}[arguments.check](arguments.reports, failures)
+            {"flat": judge_flat, "area": judge_area, "clocks": judge_clocks}[arguments.check](arguments.reports, failures)
     except Unreadable as error:
         failures.append(str(error))
     for text in failures:

@@ -1,7 +1,7 @@
 # Scan shift and reset simulation checks
 
-ifndef CHECK_LEVELS
-$(error scripts/checks_sim.mk needs the level rules and the check levels of the Makefile first)
+ifndef attn_tile_RESULTS
+$(error scripts/checks_sim.mk needs the level rules of the Makefile first)
 endif
 
 include tools/sim.mk
@@ -31,17 +31,7 @@ daejeon_attn_SIM_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x
 attn_tile_NETLIST_MODELS :=
 daejeon_attn_NETLIST_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 
-# The ECO's top runs the released top's benches. Its reset state is the
-# patched copy, since the patch renames registers that the state names.
-$(SPAN)_SCAN_CHAINS := $(daejeon_attn_SCAN_CHAINS)
-$(SPAN)_SIM_BLOCKS := $(daejeon_attn_SIM_BLOCKS)
-$(SPAN)_SCAN_TRACE := $(daejeon_attn_SCAN_TRACE)
-$(SPAN)_SIM_MODELS := $(daejeon_attn_SIM_MODELS)
-$(SPAN)_NETLIST_MODELS := $(daejeon_attn_NETLIST_MODELS)
-$(SPAN)_RESET_STATE := $(SPAN_SOURCE)/tb/daejeon_attn_reset_state.sv
-
 define sim_check_rules
-$(1)_DESIGN_NAME ?= $(1)
 $(1)_RESET_STATE ?= tb/$(1)_reset_state.sv
 $(1)_SIM_NETLIST ?= $$(if $$(filter 6_final,$$($(1)_CHECK_STAGE)),$$($(1)_FINAL),$$($(1)_RESULTS))/$$($(1)_CHECK_STAGE).v
 $(1)_SIM_RTL ?= $$($(1)_RTL)
@@ -53,43 +43,40 @@ $(1)_SIM_NETLISTS = $$(abspath $$($(1)_SIM_BLOCK_NETLISTS) $$($(1)_SIM_NETLIST))
 # chains traced in the netlist, then shifted
 scan-shift-$(1): $$($(1)_SIM_NETLIST) $$($(1)_SIM_BLOCK_NETLISTS) $$(SIM_CELLS)
 	@rm -rf $$(SIM_CHECKS_DIR)/scan-$(1) && mkdir -p $$(SIM_CHECKS_DIR)/scan-$(1)
-	python3 scripts/scan_chains.py $$($(1)_SIM_NETLIST) --top $$($(1)_DESIGN_NAME) --chains $$($(1)_SCAN_CHAINS) \
+	python3 scripts/scan_chains.py $$($(1)_SIM_NETLIST) --top $(1) --chains $$($(1)_SCAN_CHAINS) \
 	  $$(foreach block,$$($(1)_SIM_BLOCKS),--block $$(block)=$$($$(block)_SIM_NETLIST)) $$($(1)_SCAN_TRACE) \
 	  --json $$(SIM_CHECKS_DIR)/scan-$(1)/chains.json --plusargs $$(SIM_CHECKS_DIR)/scan-$(1)/chains.args
 	printf '%s\n' $$(abspath $$(SIM_CELLS) $$($(1)_NETLIST_MODELS)) $$($(1)_SIM_NETLISTS) \
-	  $$(abspath tb/scan_shift_check.sv tb/$$($(1)_DESIGN_NAME)_scan_tb.sv) > $$(SIM_CHECKS_DIR)/scan-$(1)/files.f
+	  $$(abspath tb/scan_shift_check.sv tb/$(1)_scan_tb.sv) > $$(SIM_CHECKS_DIR)/scan-$(1)/files.f
 	cat $$(SIM_CHECKS_DIR)/scan-$(1)/chains.args >> $$(SIM_CHECKS_DIR)/scan-$(1)/files.f
 	python3 scripts/sim_check.py --log $$(SIM_CHECKS_DIR)/scan-$(1)/shift.log --timeout $$(SIM_TIMEOUT) \
 	  --pass-line 'SCAN PASS' --chains $$(SIM_CHECKS_DIR)/scan-$(1)/chains.json \
-	  -- $$(call simulate_netlist,$$($(1)_DESIGN_NAME)_scan_tb,$$(SIM_CHECKS_DIR)/scan-$(1)/files.f)
+	  -- $$(call simulate_netlist,$(1)_scan_tb,$$(SIM_CHECKS_DIR)/scan-$(1)/files.f)
 
 # reset from X on the RTL, with the state that the reset clears
-reset-sim-rtl-$(1): $$($(1)_SOURCE)
+reset-sim-rtl-$(1):
 	@test -n '$$($(1)_SIM_RTL)' || { echo "designs/$(1).json lists no RTL"; exit 1; }
 	@rm -rf $$(SIM_CHECKS_DIR)/reset-rtl-$(1) && mkdir -p $$(SIM_CHECKS_DIR)/reset-rtl-$(1)
-	printf '%s\n' $$(abspath $$($(1)_SIM_RTL) $$($(1)_SIM_MODELS) $$($(1)_RESET_STATE) tb/$$($(1)_DESIGN_NAME)_reset_tb.sv) \
+	printf '%s\n' $$(abspath $$($(1)_SIM_RTL) $$($(1)_SIM_MODELS) $$($(1)_RESET_STATE) tb/$(1)_reset_tb.sv) \
 	  > $$(SIM_CHECKS_DIR)/reset-rtl-$(1)/files.f
 	python3 scripts/sim_check.py --log $$(SIM_CHECKS_DIR)/reset-rtl-$(1)/reset.log --timeout $$(SIM_TIMEOUT) \
 	  --pass-line 'RESET PASS' --require '^reset: [1-9][0-9]* state items checked, 0 unknown' \
-	  -- $$(call simulate,$$($(1)_DESIGN_NAME)_reset_tb,$$(SIM_CHECKS_DIR)/reset-rtl-$(1)/files.f)
+	  -- $$(call simulate,$(1)_reset_tb,$$(SIM_CHECKS_DIR)/reset-rtl-$(1)/files.f)
 
 # reset from X on the layout netlist, ports only
 reset-sim-netlist-$(1): $$($(1)_SIM_NETLIST) $$($(1)_SIM_BLOCK_NETLISTS) $$(SIM_CELLS)
 	@rm -rf $$(SIM_CHECKS_DIR)/reset-netlist-$(1) && mkdir -p $$(SIM_CHECKS_DIR)/reset-netlist-$(1)
 	printf '%s\n' $$(abspath $$(SIM_CELLS) $$($(1)_NETLIST_MODELS)) $$($(1)_SIM_NETLISTS) \
-	  $$(abspath tb/reset_state_netlist.sv tb/$$($(1)_DESIGN_NAME)_reset_tb.sv) > $$(SIM_CHECKS_DIR)/reset-netlist-$(1)/files.f
+	  $$(abspath tb/reset_state_netlist.sv tb/$(1)_reset_tb.sv) > $$(SIM_CHECKS_DIR)/reset-netlist-$(1)/files.f
 	python3 scripts/sim_check.py --log $$(SIM_CHECKS_DIR)/reset-netlist-$(1)/reset.log --timeout $$(SIM_TIMEOUT) \
 	  --pass-line 'RESET PASS' \
-	  -- $$(call simulate_netlist,$$($(1)_DESIGN_NAME)_reset_tb,$$(SIM_CHECKS_DIR)/reset-netlist-$(1)/files.f)
+	  -- $$(call simulate_netlist,$(1)_reset_tb,$$(SIM_CHECKS_DIR)/reset-netlist-$(1)/files.f)
 
 endef
 
-$(foreach level,$(CHECK_LEVELS),$(eval $(call sim_check_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call sim_check_rules,$(level))))
 
-.PHONY: sim-checks scan-shift reset-sim sim-checks-span
+.PHONY: sim-checks scan-shift reset-sim
 scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 reset-sim: $(foreach level,$(LEVELS),reset-sim-rtl-$(level) reset-sim-netlist-$(level))
 sim-checks: scan-shift reset-sim
-
-# the top after the functional ECO, which CI does not build
-sim-checks-span: scan-shift-$(SPAN) reset-sim-rtl-$(SPAN) reset-sim-netlist-$(SPAN)

@@ -31,7 +31,6 @@ STA_CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 
 define sta_level_rules
-$(1)_DESIGN_NAME ?= $(1)
 $(1)_STA_STAGE ?= $$(sta_stage_$$($(1)_LAST_STAGE))
 $(1)_STA_DB := $$(if $$(filter 6_final,$$($(1)_STA_STAGE)),$$($(1)_FINAL),$$($(1)_RESULTS))/$$($(1)_STA_STAGE).odb
 $(1)_CHECKS := $$($(1)_BUILD)/checks/$$($(1)_STA_STAGE)
@@ -49,14 +48,12 @@ $$($(1)_CHECKS)/$(1).spef: $$($(1)_STA_DB) $$($(1)_MACRO_LIBS) scripts/sta_paras
 	  $$(sta_run) scripts/sta_parasitics.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 endef
 
-$(foreach level,$(CHECK_LEVELS),$(eval $(call sta_level_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call sta_level_rules,$(level))))
 
-# flat timing of a top, the released one and the one after the functional
-# ECO, one session for each mode and corner. On the final layouts it reads
-# what sign-off read, each level's netlist and its extraction at the corner,
-# so that the top's own paths read close to the top's sign-off run; before
-# them, the stage's own netlists and estimates.
-STA_FLAT_TOPS := $(STA_TOP) $(SPAN)
+# flat timing of the top, one session for each mode and corner. On the final
+# layouts it reads what sign-off read, each level's netlist and its extraction
+# at the corner, so that the top's own paths read close to the top's sign-off
+# run; before them, the stage's own netlists and estimates.
 STA_FLAT_MODES_CORNERS := $(foreach mode,$(STA_MODES),$(foreach corner,ss ff,$(mode)_$(corner)))
 STA_SIGNOFF_OUT = $(BUILD_DIR)/signoff
 sta_flat_final = $(filter 6_final,$($(1)_STA_STAGE))
@@ -68,7 +65,7 @@ sta_flat_spef = $(if $(call sta_flat_final,$(1)),$(STA_SIGNOFF_OUT)/$(2)/parasit
 define sta_flat_run
 $$($(1)_CHECKS)/flat_$(2).txt: $$(call sta_flat_netlist,$(1),$(1)) $$(call sta_flat_spef,$(1),$(1),$(2)) \
   $$(call sta_flat_netlist,$(1),$$(STA_BLOCK)) $$(call sta_flat_spef,$(1),$$(STA_BLOCK),$(2)) \
-  constraints/$$($(1)_DESIGN_NAME).func.sdc constraints/$$($(1)_DESIGN_NAME).shift.sdc scripts/sta_flat.tcl scripts/sta_libraries.tcl
+  constraints/$(1).func.sdc constraints/$(1).shift.sdc scripts/sta_flat.tcl scripts/sta_libraries.tcl
 endef
 
 define sta_flat_rules
@@ -76,15 +73,15 @@ $(1)_FLAT_REPORTS := $$(foreach run,$$(STA_FLAT_MODES_CORNERS),$$($(1)_CHECKS)/f
 
 $$($(1)_CHECKS)/flat_%.txt:
 	mkdir -p $$(@D)
-	TOP=$$($(1)_DESIGN_NAME) BLOCK=$$(STA_BLOCK) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
-	  SDC=constraints/$$($(1)_DESIGN_NAME).$$(word 1,$$(subst _, ,$$*)).sdc MACRO_LIBS='$$(SRAM_LIBS)' \
+	TOP=$(1) BLOCK=$$(STA_BLOCK) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  SDC=constraints/$(1).$$(word 1,$$(subst _, ,$$*)).sdc MACRO_LIBS='$$(SRAM_LIBS)' \
 	  TOP_NETLIST=$$(word 1,$$^) TOP_SPEF=$$(word 2,$$^) BLOCK_NETLIST=$$(word 3,$$^) BLOCK_SPEF=$$(word 4,$$^) \
 	  TOP_STAGE=$$($(1)_STA_STAGE) BLOCK_STAGE=$$($$(STA_BLOCK)_STA_STAGE) TOP_PARASITICS=$$(if $$(call sta_flat_final,$(1)),signoff,$$($(1)_PARASITICS)) TREE_BUILT=$$($(1)_TREE_BUILT) EDGE_PATHS=$$(STA_EDGE_PATHS) REPORT=$$@ \
 	  $$(sta_flat_timer) scripts/sta_flat.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 endef
 
-$(foreach top,$(STA_FLAT_TOPS),$(foreach run,$(STA_FLAT_MODES_CORNERS),$(eval $(call sta_flat_run,$(top),$(run)))))
-$(foreach top,$(STA_FLAT_TOPS),$(eval $(call sta_flat_rules,$(top))))
+$(foreach run,$(STA_FLAT_MODES_CORNERS),$(eval $(call sta_flat_run,$(STA_TOP),$(run))))
+$(eval $(call sta_flat_rules,$(STA_TOP)))
 STA_FLAT_REPORTS := $($(STA_TOP)_FLAT_REPORTS)
 
 # tile edges of the top at SS (setup) and FF (hold), flat with the tiles' own
@@ -147,14 +144,14 @@ $$($(1)_CHECKS)/area.txt: $$($(1)_STA_DB) scripts/sta_area.tcl scripts/sta_libra
 	  $$(sta_run) scripts/sta_area.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 
 $$($(1)_CHECKS)/clocks_%.txt: $$($(1)_STA_DB) $$($(1)_CHECKS)/$(1).spef $$(subst _ss.lib,_%.lib,$$($(1)_MACRO_LIBS)) \
-  constraints/$$($(1)_DESIGN_NAME).func.sdc scripts/sta_clocks.tcl scripts/sta_libraries.tcl
+  constraints/$(1).func.sdc scripts/sta_clocks.tcl scripts/sta_libraries.tcl
 	mkdir -p $$(@D)
-	DATABASE=$$< SPEF=$$(word 2,$$^) SDC=constraints/$$($(1)_DESIGN_NAME).func.sdc CORNER=$$* STAGE=$$($(1)_STA_STAGE) \
+	DATABASE=$$< SPEF=$$(word 2,$$^) SDC=constraints/$(1).func.sdc CORNER=$$* STAGE=$$($(1)_STA_STAGE) \
 	  MACRO_LIBS='$$(subst _ss.lib,_$$*.lib,$$($(1)_MACRO_LIBS))' BLOCKS='$$($(1)_BLACKBOXES)' \
 	  TREE_BUILT=$$($(1)_TREE_BUILT) REPORT=$$@ $$(sta_run) scripts/sta_clocks.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 endef
 
-$(foreach level,$(CHECK_LEVELS),$(eval $(call sta_level_reports,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call sta_level_reports,$(level))))
 
 STA_AREA_REPORTS := $(foreach level,$(LEVELS),$($(level)_CHECKS)/area.txt)
 STA_CLOCK_REPORTS := $(foreach level,$(LEVELS),$(foreach corner,$(STA_CORNERS),$($(level)_CHECKS)/clocks_$(corner).txt))
@@ -176,33 +173,4 @@ sta-checks: $(STA_FLAT_REPORTS) $(STA_PORT_REPORTS) $(STA_AREA_REPORTS) $(STA_CL
 	python3 scripts/check_sta.py area $(STA_AREA_REPORTS) || status=1; \
 	python3 scripts/check_sta.py clocks $(STA_CLOCK_REPORTS) || status=1; \
 	python3 scripts/outline.py --block $($(STA_BLOCK)_CHECKS)/area.txt --top $($(STA_TOP)_CHECKS)/area.txt || status=1; \
-	exit $$status
-
-# The top after the functional ECO, beside the released tile. CI does not
-# build its layout. The tile's register-file ports are not timed again,
-# since the ECO leaves the tile as released.
-SPAN_STA_AREA_REPORT := $($(SPAN)_CHECKS)/area.txt
-SPAN_STA_CLOCK_REPORTS := $(foreach corner,$(STA_CORNERS),$($(SPAN)_CHECKS)/clocks_$(corner).txt)
-
-# setup at SS through every cell that the ECO added, on sign-off's netlist and
-# parasitics of the changed top
-SPAN_STA_ECO_REPORT := $($(SPAN)_CHECKS)/eco_cells.txt
-$(SPAN_STA_ECO_REPORT): $(STA_SIGNOFF_OUT)/$(SPAN)/layout/final.v $(STA_SIGNOFF_OUT)/$(SPAN)/parasitics/SS.spef \
-  $(daejeon_attn_FINAL)/6_final.def constraints/daejeon_attn.func.sdc scripts/sta_eco_cells.tcl scripts/sta_libraries.tcl
-	mkdir -p $(@D)
-	TOP=daejeon_attn NETLIST=$(word 1,$^) SPEF=$(word 2,$^) START_DEF=$(word 3,$^) SDC=$(word 4,$^) \
-	  MACRO_LIBS='$(daejeon_attn_MACRO_LIBS)' MIN_SLACK_PS=10 REPORT=$@ \
-	  $(sta_flat_timer) scripts/sta_eco_cells.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
-
-.PHONY: sta-checks-span sta-eco-cells
-sta-eco-cells: $(SPAN_STA_ECO_REPORT)
-	python3 scripts/check_sta.py eco $^
-
-sta-checks-span: $($(SPAN)_FLAT_REPORTS) $(SPAN_STA_AREA_REPORT) $($(STA_BLOCK)_CHECKS)/area.txt $(SPAN_STA_CLOCK_REPORTS) $(SPAN_STA_ECO_REPORT)
-	status=0; \
-	python3 scripts/check_sta.py flat $($(SPAN)_FLAT_REPORTS) || status=1; \
-	python3 scripts/check_sta.py eco $(SPAN_STA_ECO_REPORT) || status=1; \
-	python3 scripts/check_sta.py area $(SPAN_STA_AREA_REPORT) || status=1; \
-	python3 scripts/check_sta.py clocks $(SPAN_STA_CLOCK_REPORTS) || status=1; \
-	python3 scripts/outline.py --block $($(STA_BLOCK)_CHECKS)/area.txt --top $(SPAN_STA_AREA_REPORT) || status=1; \
 	exit $$status
