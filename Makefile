@@ -14,6 +14,17 @@ NUM_CORES := 8
 BUILD_DIR ?= $(CURDIR)/build
 LEVELS := attn_tile daejeon_attn
 
+# Speed grades: 1.5 GHz (667 ps) and 1.41 GHz (709 ps). Each level has one
+# layout, closed at the 1.5 GHz grade, and a sign-off configuration for each
+# grade (signoff/LEVEL_1500.toml and signoff/LEVEL.toml) with the grade's own
+# constraints.
+GRADES := 1500 1410
+FLOW_GRADE := 1500
+grade_suffix_1500 := _1500
+grade_suffix_1410 :=
+# configuration and constraints name of a level (1) at a grade (2)
+grade_name = $(1)$(grade_suffix_$(2))
+
 # Each level's final layout is the one after its timing ECO (flow/common/eco.mk).
 $(foreach level,$(LEVELS),$(eval $(level)_FINAL := $(BUILD_DIR)/$(level)/eco/results))
 
@@ -92,7 +103,7 @@ define level_rules
 $(1)_BUILD := $(BUILD_DIR)/$(1)
 $(1)_RESULTS := $$($(1)_BUILD)/results
 $(1)_RTL ?= $$(call rtl_files,$(1))
-$(1)_SDC := constraints/$(1)_1500.func.sdc
+$(1)_SDC := constraints/$$(call grade_name,$(1),$$(FLOW_GRADE)).func.sdc
 $(1)_CONFIG := flow/$(1)/config.mk
 
 $(1)_ORFS_ARGS = --no-print-directory -f $$(FLOW_HOME)/Makefile \
@@ -229,9 +240,9 @@ $$($(1)_RESULTS)/6_final.v: $$($(1)_RESULTS)/6_final.odb
 ci-flow-$(1): $$($(1)_FLOW_CHECK)
 	python3 scripts/check_flow.py $(1) --report $$($(1)_FLOW_CHECK)
 
-# sign-off's early run on the placed DEF
+# sign-off's early run on the placed DEF, at the grade that the flow closes
 early-$(1): $$($(1)_RESULTS)/3_place.def $$($(1)_SIGNOFF_VIEWS)
-	signoff run signoff/$(1).toml --early $$< --out $$(BUILD_DIR)/signoff/$(1).early
+	signoff run signoff/$$(call grade_name,$(1),$$(FLOW_GRADE)).toml --early $$< --out $$(BUILD_DIR)/signoff/$(1).early
 
 # placed DEF for the early sign-off run
 $$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb flow/common/write_def.tcl
@@ -257,7 +268,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # (the top's with the tiles in it), LEF, Liberty at SS, FF and TT on the
 # corner's extracted SPEF, SPEF at SS (max RC) and FF (min RC), the netlist
 # for timing and the one with physical cells and supplies for LVS, and the
-# constraints of each mode with port delays resolved on the built tree.
+# constraints of each mode at each grade (LEVEL.MODE.sdc, LEVEL_1500.MODE.sdc)
+# with port delays resolved on the built tree. The Liberty models hold no
+# clock period, so one set serves both grades.
 # ASAP7's extraction rules hold one RC model, so every corner takes model 0.
 RC_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 RC_MODEL_ss := 0
@@ -268,7 +281,8 @@ define handoff_rules
 $(1)_HANDOFF := $$($(1)_BUILD)/handoff
 $(1)_HANDOFF_TIMING := $$(foreach corner,ss ff tt,$(1)_$$(corner).lib) $(1)_ss.spef $(1)_ff.spef
 $(1)_HANDOFF_VIEWS := $$(if $$(filter signoff,$$($(1)_HANDOFF_EXTRACTION)),,$$($(1)_HANDOFF_TIMING)) $(1).lef
-$(1)_HANDOFF_FILES := $$(addprefix $$($(1)_HANDOFF)/,$(1).gds $(1).v $(1).lvs.v $(1).func.sdc $(1).shift.sdc $$($(1)_HANDOFF_TIMING) $(1).lef)
+$(1)_HANDOFF_SDCS := $$(foreach grade,$$(GRADES),$$(foreach mode,func shift,$$(call grade_name,$(1),$$(grade)).$$(mode).sdc))
+$(1)_HANDOFF_FILES := $$(addprefix $$($(1)_HANDOFF)/,$(1).gds $(1).v $(1).lvs.v $$($(1)_HANDOFF_SDCS) $$($(1)_HANDOFF_TIMING) $(1).lef)
 $(1)_HANDOFF_SDC_SPEF := $$(addprefix $$(if $$(filter signoff,$$($(1)_HANDOFF_EXTRACTION)),$$($(1)_HANDOFF),$$($(1)_VIEWS))/$(1)_,ss.spef ff.spef)
 
 $$($(1)_HANDOFF)/$(1).gds: $$($(1)_FINAL)/6_final.gds
@@ -314,9 +328,10 @@ $$($(1)_HANDOFF)/$(1).lvs.v: $$($(1)_FINAL)/6_final.odb flow/common/write_netlis
 	mkdir -p $$(@D)
 	DATABASE=$$< NETLIST_FILE=$$@ NETLIST_LVS=1 $$(run_layout_script) flow/common/write_netlist.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 
-$$($(1)_HANDOFF)/$(1).%.sdc: $$($(1)_FINAL)/6_final.odb $$($(1)_HANDOFF_SDC_SPEF) constraints/$(1).%.sdc flow/common/handoff_sdc.tcl $$($(1)_MACRO_LIBS)
+# the stem is .MODE or _1500.MODE
+$$($(1)_HANDOFF)/$(1)%.sdc: $$($(1)_FINAL)/6_final.odb $$($(1)_HANDOFF_SDC_SPEF) constraints/$(1)%.sdc flow/common/handoff_sdc.tcl $$($(1)_MACRO_LIBS)
 	mkdir -p $$(@D)
-	DATABASE=$$< SPEF_SS=$$(word 2,$$^) SPEF_FF=$$(word 3,$$^) SDC=constraints/$(1).$$*.sdc SDC_OUT=$$@ PROJECT_DIR=$(CURDIR) MACRO_LIBS='$$($(1)_MACRO_LIBS)' \
+	DATABASE=$$< SPEF_SS=$$(word 2,$$^) SPEF_FF=$$(word 3,$$^) SDC=constraints/$(1)$$*.sdc SDC_OUT=$$@ PROJECT_DIR=$(CURDIR) MACRO_LIBS='$$($(1)_MACRO_LIBS)' \
 	  $$(run_layout_script) flow/common/handoff_sdc.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 
 # what made the views: commit, final layout and the digest of every view
@@ -348,14 +363,15 @@ include tools/equivalence.mk
 include scripts/checks_sim.mk
 include scripts/checks_sta.mk
 
-# Sign-off: the machine's command on each level's final layout, then the
-# project's own checks. Every step runs, and the target fails if any failed.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# Sign-off: the machine's command on each level's final layout at both
+# grades, then the project's own checks. Every step runs, and the target fails
+# if any failed. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_CONFIGS := $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(call grade_name,$(level),$(grade))))
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(level)-eco) $(daejeon_attn_SIGNOFF_VIEWS)
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level $(SIGNOFF_ARGS) || status=1; \
+	for name in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$name.toml --out $(BUILD_DIR)/signoff/$$name $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -j4 -k sim-checks sta-checks || status=1; \
 	exit $$status

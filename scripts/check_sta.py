@@ -6,8 +6,9 @@ import hashlib
 import json
 import os
 import sys
+import tomllib
 
-from check_floorplan import BAND, TARGETS
+from check_floorplan import BAND, ROOT, TARGETS
 
 SLVT_SHARE_LIMIT = 28.0
 
@@ -51,50 +52,99 @@ def number(figures, key, path):
         raise Unreadable(f"{path}: {key} is {figures[key]!r}, not a number")
 
 
-def judge_flat(paths, failures):
+def configured_period(config, mode, clock="clk"):
+    """Period in ps of a clock in one mode, as a sign-off configuration and the files it includes give it."""
+    clocks = []
+    pending = [f"signoff/{config}.toml"]
+    read = set()
+    while pending:
+        name = pending.pop()
+        if name in read:
+            continue
+        read.add(name)
+        path = os.path.join(ROOT, name)
+        if not os.path.exists(path):
+            raise Unreadable(f"{name} does not exist")
+        with open(path, "rb") as handle:
+            configuration = tomllib.load(handle)
+        included = configuration.get("include", [])
+        pending += [included] if isinstance(included, str) else included
+        clocks += configuration.get("timing", {}).get("clock", [])
+    for wanted in (clock, "*"):
+        for entry in clocks:
+            if entry.get("name") == wanted and mode in entry.get("modes", [mode]):
+                return 1000.0 * entry["period_ns"]
+    raise Unreadable(f"signoff/{config}.toml gives no period of {clock} in {mode} mode")
+
+
+def check_period(figures, path, config, mode, failures):
+    """The report's constraints must clock clk at the configuration's period."""
+    period = configured_period(config, mode)
+    timed = number(figures, "clk_period", path)
+    if abs(timed - period) > 0.005:
+        failures.append(f"{path}: clk is timed at {timed:g} ps, where {config} gives {period:g} ps in {mode} mode")
+
+
+def judge_flat(paths, failures, configs):
+    """Each configuration's functional mode at SS and FF, and shift once, which is the same at every grade."""
+    if not configs:
+        raise Unreadable("the flat check needs the configurations of the grades")
+    expected = [f"{config} func {corner}" for config in configs for corner in ("ss", "ff")]
+    expected += [f"shift {corner}" for corner in ("ss", "ff")]
     reports = {}
     for path in paths:
         figures, details = read_report(path)
-        reports[(figures.get("mode"), figures.get("corner"))] = (path, figures, details)
-    for mode in ("func", "shift"):
-        for corner in ("ss", "ff"):
-            if (mode, corner) not in reports:
-                failures.append(f"no report of {mode} at {corner}")
+        mode, corner, config = figures.get("mode"), figures.get("corner"), figures.get("config")
+        if config not in configs:
+            failures.append(f"{path} times {config}, which is none of {', '.join(configs)}")
+            continue
+        check_period(figures, path, config, mode, failures)
+        run = f"{config} func {corner}" if mode == "func" else f"{mode} {corner}"
+        if run in reports:
+            failures.append(f"{path} and {reports[run][0]} are both reports of {run}")
+        reports[run] = (path, figures, details)
+    for run in expected:
+        if run not in reports:
+            failures.append(f"no report of {run}")
+    for run in reports:
+        if run not in expected:
+            failures.append(f"{reports[run][0]} is a report of {run}, which the check does not know")
     judged = [("setup", "ss"), ("hold", "ss"), ("hold", "ff")]
-    print(f"{'mode':6} {'corner':6} {'check':6} {'WNS ps':>9} {'TNS ps':>11} {'edge in':>9} {'edge out':>9}")
-    for (mode, corner), (path, figures, details) in sorted(reports.items()):
+    print(f"{'run':26} {'check':6} {'WNS ps':>9} {'TNS ps':>11} {'edge in':>9} {'edge out':>9}")
+    for run, (path, figures, details) in sorted(reports.items()):
+        corner = figures["corner"]
         if int(number(figures, "blocks", path)) < 1:
             failures.append(f"{path}: no hardened block was read")
         if figures.get("clocks") != "propagated":
-            failures.append(f"{mode} {corner}: clocks are {figures.get('clocks')}, since the top has no tree at {figures.get('top_stage')}")
+            failures.append(f"{run}: clocks are {figures.get('clocks')}, since the top has no tree at {figures.get('top_stage')}")
         if number(figures, "unannotated_drivers", path) != number(figures, "unannotated_listed", path):
             failures.append(f"{path}: the timer counted {figures['unannotated_drivers']} drivers without parasitics "
                             f"and listed {figures['unannotated_listed']}")
         if int(number(figures, "unannotated_nets", path)):
             examples = details.get("unannotated_nets", [])[:1]
-            failures.append(f"{mode} {corner}: {figures['unannotated_nets']} loaded nets have no parasitics {examples}")
+            failures.append(f"{run}: {figures['unannotated_nets']} loaded nets have no parasitics {examples}")
         for check in ("setup", "hold"):
             wns = number(figures, f"{check}_wns", path)
             tns = number(figures, f"{check}_tns", path)
             edges = [number(figures, f"edge_{side}_{check}_wns", path) for side in ("in", "out")]
             mark = "" if (check, corner) in judged else "  (not judged)"
-            print(f"{mode:6} {corner:6} {check:6} {wns:9.2f} {tns:11.2f} {edges[0]:9.2f} {edges[1]:9.2f}{mark}")
+            print(f"{run:26} {check:6} {wns:9.2f} {tns:11.2f} {edges[0]:9.2f} {edges[1]:9.2f}{mark}")
             if (check, corner) in judged and min([wns] + edges) < 0:
-                failures.append(f"{mode} {corner}: {check} slack {min([wns] + edges):.2f} ps")
-    for key in ("top_stage", "block_stage", "top_parasitics", "clocks"):
+                failures.append(f"{run}: {check} slack {min([wns] + edges):.2f} ps")
+    for key in ("top_stage", "block_stage", "top_parasitics", "clocks", "clk_period"):
         values = sorted({figures.get(key, "?") for _, figures, _ in reports.values()})
         print(f"{key.replace('_', ' ')}: {', '.join(values)}")
 
     # worst paths of each judged check, the rest stays in the reports
-    for (mode, corner), (path, figures, details) in sorted(reports.items()):
+    for run, (path, figures, details) in sorted(reports.items()):
         for check, judged_corner in judged:
-            if corner != judged_corner:
+            if figures["corner"] != judged_corner:
                 continue
             lines = details.get(f"{check}_tns", [])[:3]
             for side in ("in", "out"):
                 lines += details.get(f"edge_{side}_{check}_wns", [])[:3]
             for line in lines:
-                print(f"  {mode} {corner} {line}")
+                print(f"  {run} {line}")
 
 
 # Register-file flops and gates by port at RESIDENT_ROWS = 12: capture flops,
@@ -119,7 +169,7 @@ def sha256(path):
 
 
 def signed_off_layout(signoff_report, def_path, failures):
-    """The sign-off run's level, verdict and the DEF it read, held to the DEF on disk."""
+    """The sign-off run's configuration, verdict and the DEF it read, held to the DEF on disk."""
     if not os.path.exists(signoff_report):
         raise Unreadable(f"{signoff_report} does not exist: the tile has no sign-off run")
     with open(signoff_report) as report:
@@ -137,7 +187,8 @@ def signed_off_layout(signoff_report, def_path, failures):
 def judge_ports(paths, failures, signoff_report=None, def_path=None):
     if signoff_report is None or def_path is None:
         raise Unreadable("the port check needs the sign-off report and the DEF it read")
-    level, verdict, signed_def = signed_off_layout(signoff_report, def_path, failures)
+    config, verdict, signed_def = signed_off_layout(signoff_report, def_path, failures)
+    parasitics = os.path.realpath(os.path.join(os.path.dirname(signoff_report), "parasitics"))
     reports = {}
     for path in paths:
         figures, details = read_report(path)
@@ -150,9 +201,12 @@ def judge_ports(paths, failures, signoff_report=None, def_path=None):
             failures.append(f"{path}: mode is {figures.get('mode')}, not func")
         if figures.get("def_sha256") != signed_def:
             failures.append(f"{path} timed another layout than the signed-off one")
+        if os.path.dirname(os.path.realpath(figures.get("spef", ""))) != parasitics:
+            failures.append(f"{path} read {figures.get('spef')}, not the parasitics of {signoff_report}")
+        check_period(figures, path, config, "func", failures)
         if int(number(figures, "unannotated_nets", path)):
             failures.append(f"{path}: {figures['unannotated_nets']} loaded nets have no parasitics")
-    print(f"sign-off run of {level}: {verdict}, parasitics {', '.join(reports[c][1].get('spef', '?') for c in ('ss', 'ff'))}")
+    print(f"sign-off run of {config}: {verdict}, parasitics {', '.join(reports[c][1].get('spef', '?') for c in ('ss', 'ff'))}")
     print(f"{'port':10} {'flops':>5} {'gates':>5} {'setup SS ps':>12} {'hold FF ps':>11}   worst setup, worst hold")
     for port, counts in PORTS.items():
         slacks = []
@@ -188,11 +242,15 @@ def judge_ports(paths, failures, signoff_report=None, def_path=None):
 
 def judge_area(paths, failures):
     print(f"{'level':13} {'stage':8} {'cells':>7} {'SLVT':>6} {'SLVT %':>7} {'by area %':>9} {'utilization %':>14}")
+    seen = []
     for path in paths:
         figures, details = read_report(path)
         level = figures.get("level")
         if level not in TARGETS:
             raise Unreadable(f"{path}: unknown level {level!r}")
+        if level in seen:
+            failures.append(f"{path} is a second area report of {level}")
+        seen.append(level)
         cells = int(number(figures, "cells", path))
         slvt = int(number(figures, "cells_slvt", path))
         unknown = int(number(figures, "cells_unknown_vt", path))
@@ -214,6 +272,12 @@ def judge_area(paths, failures):
             failures.append(f"{level}: SLVT is {share:.1f}% of the cells, above {SLVT_SHARE_LIMIT:.0f}%")
         if abs(utilization - target) > BAND:
             failures.append(f"{level}: utilization {utilization:.1f}% is outside {target:.0f} +- {BAND:.0f}%")
+    for level in TARGETS:
+        if level not in seen:
+            failures.append(f"no area report of {level}")
+
+
+CLOCK_CORNERS = ("ss", "ff", "tt")
 
 
 def judge_clocks(paths, failures):
@@ -222,12 +286,16 @@ def judge_clocks(paths, failures):
         "daejeon_attn": {"clk": ["registers", "blocks", "srams"], "pclk": ["registers"]},
     }
     print(f"{'level':13} {'corner':6} {'clock':5} {'group':9} {'pins':>6} {'mean ps':>8} {'min ps':>8} {'max ps':>8} {'skew ps':>8} {'to registers':>12}")
+    seen = []
     for path in paths:
         figures, details = read_report(path)
         level = figures.get("level")
         corner = figures.get("corner")
         if level not in expected:
             raise Unreadable(f"{path}: unknown level {level!r}")
+        if (level, corner) in seen:
+            failures.append(f"{path} is a second clock report of {level} at {corner}")
+        seen.append((level, corner))
         if figures.get("clocks") != "propagated":
             failures.append(f"{level} at {corner}: no clock tree at {figures.get('stage')}, so there is no insertion delay or skew to judge")
             continue
@@ -249,22 +317,68 @@ def judge_clocks(paths, failures):
             for line in lines:
                 if ": no arrival at " in line:
                     failures.append(f"{level} at {corner}: {line}")
+    for level in expected:
+        for corner in CLOCK_CORNERS:
+            if (level, corner) not in seen:
+                failures.append(f"no clock report of {level} at {corner}")
     print("The specification sets no bound on insertion delay or skew by group, so only their presence is judged.")
+
+
+def judge_handoff(paths, failures, configs):
+    """The top timed from its hand-off views at SS and FF for each configuration."""
+    if not configs:
+        raise Unreadable("the hand-off check needs the configurations of the grades")
+    reports = {}
+    for path in paths:
+        figures, details = read_report(path)
+        config, corner = figures.get("config"), figures.get("corner")
+        if config not in configs:
+            failures.append(f"{path} times {config}, which is none of {', '.join(configs)}")
+            continue
+        check_period(figures, path, config, "func", failures)
+        if (config, corner) in reports:
+            failures.append(f"{path} and {reports[(config, corner)][0]} are both reports of {config} at {corner}")
+        reports[(config, corner)] = (path, figures, details)
+    for config in configs:
+        for corner in ("ss", "ff"):
+            if (config, corner) not in reports:
+                failures.append(f"no hand-off timing of {config} at {corner}")
+    judged = [("setup", "ss"), ("hold", "ss"), ("hold", "ff")]
+    print(f"{'configuration':20} {'corner':6} {'check':6} {'WNS ps':>9} {'TNS ps':>11}")
+    for (config, corner), (path, figures, details) in sorted(reports.items()):
+        for check in ("setup", "hold"):
+            mark = "" if (check, corner) in judged else "  (not judged)"
+            if (check, corner) not in judged and figures.get(f"{check}_wns") == "none":
+                print(f"{config:20} {corner:6} {check:6} {'none':>9} {'':>11}{mark}")
+                continue
+            wns = number(figures, f"{check}_wns", path)
+            tns = number(figures, f"{check}_tns", path)
+            print(f"{config:20} {corner:6} {check:6} {wns:9.2f} {tns:11.2f}{mark}")
+            if (check, corner) in judged and wns < 0:
+                failures.append(f"{config} at {corner}: {check} slack {wns:.2f} ps")
+    for (config, corner), (path, figures, details) in sorted(reports.items()):
+        for check, judged_corner in judged:
+            if corner == judged_corner:
+                for line in details.get(f"{check}_wns", [])[:3]:
+                    print(f"  {config} {corner} {check} {line}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("check", choices=["flat", "ports", "area", "clocks"])
+    parser.add_argument("check", choices=["flat", "ports", "area", "clocks", "handoff"])
     parser.add_argument("--signoff", help="sign-off report of the level (ports)")
     parser.add_argument("--def", dest="def_path", help="the level's final DEF (ports)")
+    parser.add_argument("--configs", nargs="+", default=[], help="sign-off configuration of each grade (flat, handoff)")
     parser.add_argument("reports", nargs="+")
     arguments = parser.parse_args()
     failures = []
     try:
         if arguments.check == "ports":
             judge_ports(arguments.reports, failures, arguments.signoff, arguments.def_path)
+        elif arguments.check in ("flat", "handoff"):
+            {"flat": judge_flat, "handoff": judge_handoff}[arguments.check](arguments.reports, failures, arguments.configs)
         else:
-            {"flat": judge_flat, "area": judge_area, "clocks": judge_clocks}[arguments.check](arguments.reports, failures)
+            {"area": judge_area, "clocks": judge_clocks}[arguments.check](arguments.reports, failures)
     except Unreadable as error:
         failures.append(str(error))
     for text in failures:

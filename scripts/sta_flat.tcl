@@ -8,6 +8,7 @@ read_verilog $::env(TOP_NETLIST)
 link_design $::env(TOP)
 
 set blocks [get_cells -filter "ref_name == $block_name" *]
+record config $::env(CONFIG)
 record mode $::env(MODE)
 record corner $::env(CORNER)
 record blocks [llength $blocks]
@@ -29,6 +30,7 @@ read_parasitics
 set ::clock_tree_built $::env(TREE_BUILT)
 read_sdc $::env(SDC)
 read_parasitics
+record clk_period [format %.2f [get_property [get_clocks clk] period]]
 
 # A placed top has no clock tree, so its clocks stay ideal, the blocks' trees too.
 if {$::env(TREE_BUILT)} {

@@ -11,8 +11,10 @@ read_lef $::env(BLOCK_HANDOFF)/$::env(BLOCK).lef
 read_verilog $::env(HANDOFF)/$::env(TOP).v
 link_design $::env(TOP)
 read_spef $::env(HANDOFF)/$::env(TOP)_${corner}.spef
-read_sdc $::env(HANDOFF)/$::env(TOP).func.sdc
+read_sdc $::env(SDC)
+record config $::env(CONFIG)
 record corner $corner
+record clk_period [format %.2f [get_property [get_clocks clk] period]]
 
 foreach {check delay} {setup max hold min} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 3 -endpoint_path_count 1 -sort_by_slack]

@@ -19,6 +19,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
+record sdc $::env(SDC)
+record clk_period [format %.2f [get_property [get_clocks clk] period]]
 record corner $::env(CORNER)
 record mode $::env(MODE)
 
