@@ -46,13 +46,18 @@ class RaceScenario(gv.Scenario):
         self.tries[-1][1] = self.q_rows
 
 
-def span_values(tries):
-    """SPAN written from 0 to N on even tries and from N to 0 on odd ones."""
-    values = []
+TRIES = 64
+
+
+def sweep(tries):
+    """The row leaves 0 to 31 cycles after the write starts, then 8 to 23 twice
+    around where the outcome turns. SPAN goes from 0 to N on even tries and
+    from N to 0 on odd ones."""
     for number in range(tries):
+        delay = number if number < 32 else 8 + number % 16
         span = 1 + (11 * number) % 40
-        values.append((0, span) if number % 2 == 0 else (span, 0))
-    return values
+        old, new = (0, span) if number % 2 == 0 else (span, 0)
+        yield number, delay, old, new
 
 
 def race_q(rows, taken):
@@ -66,12 +71,12 @@ def race_q(rows, taken):
     s.wait_ingress()
     s.write(gv.STATUS, KV_POSITION)
 
-    # the Q rows of the block at 64 to 71 leave 0 to 31 cycles after the write starts
-    for number, (old, new) in enumerate(span_values(32)):
-        position = 64 + number // 4
+    # each try is one block of four Q rows at 64 to 71
+    for number, delay, old, new in sweep(TRIES):
+        position = 64 + number // 8
         s.write(SPAN_ADDRESS, old)
         s.race_start(SPAN_ADDRESS, new, old)
-        s.wait_clk(number)
+        s.wait_clk(delay)
         s.queries(position, 1)
         s.race_end(SPAN_ADDRESS, new, old)
         s.close_try()
@@ -82,9 +87,9 @@ def race_q(rows, taken):
 
 
 def race_kv(rows, taken):
-    # the K row at 64 + n races the write of try n, then its V row and the Q
-    # rows at the same position follow, so the block sees slot 5 (bad) and the
-    # new key with SPAN 0 and only the last few keys otherwise
+    # the K row at 64 + n races the write of try n, and its V row and the Q
+    # rows at the same position follow. With SPAN 0 the block sees every slot,
+    # bad slot 5 included, and with SPAN N only the last N.
     s = RaceScenario("span_kv", rows, taken)
     s.setup(chunk_len=512, windows=(0, 1))
     for position in range(64):
@@ -93,11 +98,11 @@ def race_kv(rows, taken):
     s.wait_ingress()
     s.write(gv.STATUS, KV_POSITION)
 
-    for number, (old, new) in enumerate(span_values(32)):
+    for number, delay, old, new in sweep(TRIES):
         position = 64 + number
         s.write(SPAN_ADDRESS, old)
         s.race_start(SPAN_ADDRESS, new, old)
-        s.wait_clk(number)
+        s.wait_clk(delay)
         s.row(gv.K, position)
         s.row(gv.V, position)
         s.race_end(SPAN_ADDRESS, new, old)
