@@ -7,9 +7,10 @@ the requirements: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. A finding was kept only with a case that shows it failing. The
 plan was then fixed, and *Daejeon-ATTN specification* states the result.
-Runs of the top's testbench and of the tile's testbench are named by their
-plusarg (``+test=NAME``). A row whose run has not been made yet is marked
-open.
+Runs of the top's testbench, of its race testbench
+(``daejeon_attn_span_race_tb``) and of the tile's testbench are named by
+their plusarg (``+test=NAME``). A row whose run has not been made yet is
+marked open.
 
 Findings on the plan
 ====================
@@ -382,6 +383,41 @@ full pass.
      - fixed
      - Both now give the locked figure, and the top is built at it.
      - sign-off goal ``die_area_um2`` of run r08
+   * - D12
+     - A second draw of the sign-off mutant check on the patched RTL of
+       release 1.2 (``--seed 2``) holds the enable of the drain's fetch
+       registers in ``attn_sequencer`` (``fetch_set``, ``fetch_row``,
+       ``fetch_last``) at 1. They then follow the drain row in every cycle,
+       so the read port of m and l in the softmax moves on to the next row
+       while a fetched row waits for the egress. It survives every run.
+     - listed miss
+     - No input of the top can show it while ``scan_en`` is 0. The softmax
+       registers m and l at the end of the cycle after the fetch, from the
+       fetch registers that the fetch itself loaded, and the drain request
+       takes them one cycle later through a clock gate that only that lookup
+       opens. The later moves of the read port change only the softmax's read
+       register, which no request takes before a new fetch has loaded it
+       again. Only with ``scan_en`` high, which opens the gate in every cycle,
+       would a waiting request take the next row's m and l, and in functional
+       operation ``scan_en`` must be 0. The design is not changed for it.
+     - none. Every run of the top's testbench and of its race testbench
+       passes on a copy of the RTL with the enable tied to 1.
+   * - D13
+     - The same draw resets ``value_access_valid`` in ``attn_kv_store`` to 1
+       instead of 0. After every release of ``rst_n`` the V read pipeline
+       then runs once with no read behind it, and each tile writes one V
+       entry with whatever the read register holds. It survives every run.
+     - listed miss
+     - No output row can use that entry. Every visited key, clearing slots
+       included, writes its V row to its entry before the key's first
+       probability, and no key is visited before CTRL.enable has been written
+       after the reset. A probe in a copy of the testbench counted 16 such
+       writes after each reset (256 in ``+test=resets``) and no update that
+       read one, in all twelve runs. With the register's reset removed
+       instead, it takes the V read of the first reset cycle and the next
+       stage, still held in reset, drops it, so no later stage differs.
+     - none. Every run of the top's testbench and of its race testbench
+       passes on copies of the RTL with either change.
 
 Findings on the top clock distribution
 ======================================
@@ -548,11 +584,21 @@ The checks on the ECO's layout ran in run r18 and passed.
        free, as for ``CTRL.chunk_start``. The write either takes effect
        before the row's block is loaded or ends with PSLVERR.
      - top ``+test=span``: a write refused behind a loaded block and
-       accepted once idle, and 32 tries of a SPAN write against a Q row sent
-       0 to 31 cycles after it (17 taken, 15 refused on the release RTL), each
-       read back as taken or refused. The bench holds one expected row a
-       block, so each try pairs SPAN 0 with a SPAN of 6 or more, which give
-       the block the same output; which value the block used is not seen.
+       accepted once idle, and 32 tries against a Q row whose two SPAN values
+       give the block the same output, each read back as taken or refused.
+       The race testbench shows which value the block used. In
+       ``+test=span_q`` the write races the first of a block's four Q rows,
+       and in ``+test=span_kv`` a K row followed by its V row and the Q rows
+       of its position. Each run has 64 tries, with the row sent 0 to 31
+       cycles after the write starts and then twice more 8 to 23 cycles
+       after. SPAN goes between 0 and a value from 1 to 40, and slot 5 is
+       bad, so the two values give the block different rows, error bit
+       included. Every row is checked against the model's row for the value
+       that PSLVERR says was in force, and SPAN is read back. In sign-off's
+       coverage runs on the patched RTL each run had 35 writes taken and 29
+       refused. Both runs fail with
+       the two expected rows of each try swapped, and on a copy of the RTL
+       in which a refused SPAN write still lands.
    * - S6
      - No host sequence was given for a new SPAN between passes. After
        ``chunk_start`` the released rows keep the engine busy, and a source
@@ -623,11 +669,11 @@ The checks on the ECO's layout ran in run r18 and passed.
 Concurrent requests and their cases
 ===================================
 
-The table gives the runs of the top's testbench that exercise each row of
-*Daejeon-ATTN interface*, section "Concurrent requests". A sweep moves one
-request against the other one ``clk`` cycle at a time, and the run prints how
-many of the racing writes were taken and how many were refused (31 and 33 in
-``+test=concurrent``).
+The table gives the runs of the top's testbench and of its race testbench
+that exercise each row of *Daejeon-ATTN interface*, section "Concurrent
+requests". A sweep moves one request against the other one ``clk`` cycle at
+a time, and the run prints how many of the racing writes were taken and how
+many were refused (31 and 33 in ``+test=concurrent``).
 
 .. list-table::
    :header-rows: 1
@@ -661,8 +707,10 @@ many of the racing writes were taken and how many were refused (31 and 33 in
      - ``+test=concurrent`` (chunk start swept across a K row, 18 refused and
        14 taken, each checked by STATUS.kv_position)
    * - SPAN write against a row arriving at an idle engine
-     - ``+test=span`` (refused behind a loaded block, taken once idle). The
-       race is not swept. See S5.
+     - ``+test=span`` (refused behind a loaded block, taken once idle), and
+       the race testbench's ``+test=span_q`` and ``+test=span_kv``, which sweep
+       the write across a Q row and a K row and check each block against the
+       SPAN in force. See S5.
    * - CTRL.enable written 0 against beats on the ingress
      - ``+test=concurrent``
    * - ``CTRL.abort`` against rows in flight on the egress
