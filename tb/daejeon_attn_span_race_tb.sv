@@ -9,7 +9,7 @@ module daejeon_attn_span_race_tb;
   localparam int RST_MIN_CLK = 32;
   localparam int PRESET_MIN_PCLK = 8;
 
-  // commands shared with daejeon_attn_tb
+  // commands as in daejeon_attn_tb
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_APB_WRITE = 8'h01;
   localparam logic [7:0] OP_APB_READ = 8'h02;
