@@ -1044,6 +1044,18 @@ the reset and brings the handshake to rest before the ``clk`` side leaves it.
    * - total
      - 30.3, rounded up to 32
 
+The table counts at 709 ps. At the 1.5 GHz grade (667 ps) the same steps
+take 2 + 22.5 + 7.5 = 32.0 ``clk`` cycles (31.99), so 32 cycles still cover
+them, but with only 7 ps to spare, against 1.3 ns at 709 ps. We keep 32 in
+both grades, because the steps assume the worst phase of ``pclk`` and
+because the handshake rule guards the case where the reset is shorter than
+the steps: the ``clk`` side acts on a request only after it has seen the
+request low since its own reset, so a request that the ``pclk`` side had
+not yet dropped when the ``clk`` side left its reset is never performed, and
+the access ends with PSLVERR as it would inside the reset. The top's
+testbench runs its reset cases at 32 cycles at both periods (``+test=resets``
+in each grade's bench runs).
+
 The tile enters its reset three cycles after the top (one top flop and two
 tile flops) and leaves it three cycles after the top, so it sees the same
 length and adds nothing to the minimum. After a reset CTRL.enable is 0, and
