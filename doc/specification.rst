@@ -1051,8 +1051,7 @@ both grades, because the steps assume the worst phase of ``pclk`` and
 because the handshake rule guards the case where the reset is shorter than
 the steps: the ``clk`` side acts on a request only after it has seen the
 request low since its own reset, so a request that the ``pclk`` side had
-not yet dropped when the ``clk`` side left its reset is never performed, and
-the access ends with PSLVERR as it would inside the reset. The top's
+not yet dropped when the ``clk`` side left its reset is never performed. The top's
 testbench runs its reset cases at 32 cycles at both periods (``+test=resets``
 in each grade's bench runs).
 
