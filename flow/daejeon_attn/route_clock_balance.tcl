@@ -4,6 +4,7 @@ set ::balance_late_margin 20.0
 set ::balance_fast_late_margin 14.0
 set ::balance_window 48.0
 set ::balance_sram_lead 40.0
+set ::balance_input_lead 3.0
 set ::balance_cell BUFx2_ASAP7_75t_L
 
 set block [ord::get_db_block]
@@ -156,10 +157,11 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$net eq "NULL"} {
       error "clock balance: no net $net_name in the database"
     }
-    # The stream input registers' branch is built from RVT cells below, so
-    # it takes no SLVT twin here.
-    if {[dict exists $input_nets [$net getName]]} continue
-    if {$slow_latest <= $mean + $::balance_late_margin
+    # The fast corner reads wire-heavy leaves later than the slow one, and the
+    # stream input hold counts from the mean, so those leaves count at FF too.
+    set input_late [expr {[dict exists $input_nets [$net getName]]
+                          && $fast_latest > $::balance_fast_mean - $::balance_input_lead}]
+    if {$slow_latest <= $mean + $::balance_late_margin && !$input_late
         && $fast_latest <= $::balance_fast_mean + $::balance_fast_late_margin} continue
     incr swapped [speed_up [[$net getFirstOutput] getInst] $mean]
   }
@@ -237,92 +239,6 @@ for {set round 1} {$round <= 2} {incr round} {
   balance_extract
   set mean [balance_report "round $round, [llength $delayed] early leaves delayed" $pins]
 }
-
-# Stream input registers on a corner-sensitive branch
-# Their setup at SS and hold at FF both count from the mean clock arrival. RVT
-# cells slow down from FF to SS more than the tree's mix of cells and wire, so
-# the cells that clock only these registers take their RVT twins: the branch
-# then reaches them later than the mean at SS and earlier at FF, which widens
-# the window between the two checks instead of trading one for the other.
-proc slow_clock_twin {master} {
-  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base vt]} {
-    return ""
-  }
-  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
-  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} {
-    return ""
-  }
-  return $twin
-}
-
-set input_registers {}
-dict for {name direction} [stream_port_registers $block] {
-  if {$direction eq "input"} {
-    dict set input_registers $name 1
-  }
-}
-set input_branch {}
-foreach net_name [dict keys $input_nets] {
-  set cell [[[$block findNet $net_name] getFirstOutput] getInst]
-  while {$cell ne "" && ![string match clkspine_* [$cell getName]] && ![dict exists $input_branch [$cell getName]]} {
-    set others 0
-    foreach pin [registers_below $cell] {
-      if {![dict exists $input_registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
-        incr others
-      }
-    }
-    if {$others} break
-    dict set input_branch [$cell getName] $cell
-    set cell [clock_parent $cell]
-  }
-}
-set swapped 0
-set input_masters {}
-dict for {name cell} $input_branch {
-  set twin [slow_clock_twin [$cell getMaster]]
-  if {$twin eq ""} continue
-  dict set input_masters $name [[$cell getMaster] getName]
-  set kept [$cell isDoNotTouch]
-  $cell setDoNotTouch 0
-  $cell swapMaster $twin
-  $cell setDoNotTouch $kept
-  incr swapped
-}
-set input_pins [lmap pin $pins {
-  if {![dict exists $input_registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} continue
-  set pin
-}]
-set mean [balance_report "stream input branch, $swapped of [dict size $input_branch] clock cells to RVT" $pins]
-
-# Leaves that the swap took too far past the mean at SS, toward the port
-# register skew limit, give their lowest RVT cell back its former flavour,
-# one a round.
-set ::balance_input_slow_late 25.0
-for {set round 1} {$round <= 4} {incr round} {
-  set restored 0
-  dict for {net_name arrivals} [balance_groups $input_pins] {
-    set slow_latest [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 0 }]]
-    if {$slow_latest <= $mean + $::balance_input_slow_late} continue
-    set cell [[[$block findNet $net_name] getFirstOutput] getInst]
-    while {$cell ne "" && [dict exists $input_branch [$cell getName]]} {
-      if {[dict exists $input_masters [$cell getName]] && [[$cell getMaster] getName] ne [dict get $input_masters [$cell getName]]} {
-        set kept [$cell isDoNotTouch]
-        $cell setDoNotTouch 0
-        $cell swapMaster [[ord::get_db] findMaster [dict get $input_masters [$cell getName]]]
-        $cell setDoNotTouch $kept
-        incr restored
-        break
-      }
-      set cell [clock_parent $cell]
-    }
-  }
-  set mean [balance_report "stream input branch, round $round, $restored clock cells back" $pins]
-  if {$restored == 0} break
-}
-set slow [lmap pin $input_pins { expr {[get_property $pin arrival_max_rise] - $mean} }]
-set fast [lmap pin $input_pins { expr {[get_property $pin arrival_min_rise] - $::balance_fast_mean} }]
-utl::info FLW 986 [format "stream input registers %.1f to %.1f ps from the mean at the slow corner, %.1f to %.1f at the fast corner" \
-  [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
 
 # The port budgets count from the register at the clock's mean arrival, which
 # the saved constraints still name as the tree estimate found it. Read on the
