@@ -1045,8 +1045,10 @@ the reset and brings the handshake to rest before the ``clk`` side leaves it.
      - 30.3, rounded up to 32
 
 The table counts at 709 ps. At the 1.5 GHz grade (667 ps) the same steps
-take 2 + 22.5 + 7.5 = 32.0 ``clk`` cycles (31.99), so 32 cycles still cover
-them, but with only 7 ps to spare, against 1.3 ns at 709 ps. We keep 32 in
+take 2 + 22.49 + 7.50 = 31.985 ``clk`` cycles (21,334 ps), so 32 cycles
+(21,344 ps) still cover them, but with only 10 ps to spare, against 1.3 ns
+at 709 ps. The count assumes ``pclk`` at 200 MHz or faster, since a period
+0.05% longer than 5 ns uses up the 10 ps. We keep 32 in
 both grades, because the steps assume the worst phase of ``pclk`` and
 because the handshake rule guards the case where the reset is shorter than
 the steps: the ``clk`` side acts on a request only after it has seen the
