@@ -666,6 +666,165 @@ The checks on the ECO's layout ran in run r18 and passed.
        abort. The RTL is unchanged.
      - top ``+test=span`` (its last STATUS read expects the bit)
 
+Findings on release 2.0
+=======================
+
+The changes from release 1.2 to release 2.0 were worked through against the
+requirements, the specification and the changes themselves: the gated bad
+marks, the spare cells of the ``spares`` branch at commit 3e15c84 (not yet
+merged), the egress skid gates, the clock branch of the stream input
+registers and the minimum length of ``rst_n`` at 667 ps. The rows continue
+the numbering of the findings on the RTL and the layout.
+
+Several worked cases came out right. An ungated copy of the marks (set and
+cleared as before the gates) equals ``bad_mark`` in every cycle of the twelve
+runs of the top's testbench and the two runs of its race testbench at
+667 ps, with 26 sets, 66 clears by ``chunk_start`` and the resets of
+``+test=resets`` among them. A set and a clear meet only when the logic reset
+arrives in the cycle in which beat 15 of a bad row reaches the store. No run
+reaches that cycle, but the clear opens every gate and has priority in the
+flops, so the mark is cleared as the specification says. From an unknown
+power-up state, the gates' enables included, the four-state reset check
+clears all 512 marks at 709 ps and at 667 ps, and it fails on a copy of the
+RTL whose ``mark_clear`` does not take the reset. With ``scan_en`` high every
+gate is open, and since the group compare left the flops each group then
+takes the bit of ``mark_write_slot`` in every cycle. The marks, like the
+fetch registers of D12, therefore rely on ``scan_en`` being low in functional
+operation, as *Daejeon-ATTN interface* requires.
+
+The skid change of commit a036d51 is bit-exact. The skid select is a
+registered copy of ``skid_count_next`` ≠ 0, so it equals ``skid_count`` ≠ 0
+in every cycle, ``abort_kill`` included. While ``skid_count`` is 0 the entry
+at ``skid_write`` is the one at ``skid_read``, and nothing reads it before a
+push writes it again. A copy of the top with both versions of the egress side
+by side compared their outputs, ``skid_count``, ``skid_read`` and
+``skid_write`` in every cycle. There were no differences in the twelve runs at
+667 ps, nor in four random runs of the two versions alone, 200,000 cycles
+each (tiles answering every drain, ``out_tready`` high in 10% to 100% of
+cycles, aborts and resets at random). These reached ``skid_count`` = 2 in 106,531 cycles, ``abort_kill``
+at a count of 1 in 420 cycles and of 2 in 181, and ``keep_second`` in 144. The
+comparison fails on a copy whose skid gates open on every incoming beat
+whatever ``skid_write`` is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - D14
+     - Every mark that the benches set is in group 0 (slots 0 to 31). Since
+       release 2.0 the group compare is only in the enable of the marks'
+       gates, and no run exercises it. A copy of the RTL in which every gate
+       opens on a set (slot j then marks j + 32k in every group) passes all
+       twelve runs of the top's testbench and fails only the race
+       testbench's two, which count for the mutant check but not at a
+       release. A copy in which a set opens gate 0 alone, so that a mark in
+       slots 32 to 511 is lost, passes every run of both testbenches.
+     - medium
+     - No RTL change. The top's testbench needs a run with bad K and V rows
+       in several groups (slots 37, 300 and 511, for example), read by
+       unmasked rows beside good slots at the same offset in other groups,
+       and a ``chunk_start`` with marks in several groups. Its vectors come
+       from the model, and the run is not written yet.
+     - none
+   * - D15
+     - The spare cells have no section in the specification. Their mix, the
+       1% count, the grid pitch, the tie and clock pins, the 30 um reach that
+       the flow check holds, their absence from the scan chains and the way
+       an ECO takes a cell are stated only in the scripts.
+     - medium
+     - Not written yet. The specification needs a section before the branch
+       is merged, giving these figures once and the steps of a metal-only
+       ECO. It must say what a group can build: two scan flops with QN only
+       (an inverter of the group gives Q), a 2:1 multiplexer or a hold loop
+       from AO22 and an inverter, and small decodes. No clock gate or latch
+       can be built, so a spare flop for a gated group runs on its clock
+       through a hold loop or takes that group's gated leaf.
+     - none
+   * - D16
+     - At 3e15c84 the spare flops (two a group, 152 at the top and 32 in each
+       tile, 664 in all) have their clock pins on ``clk`` before the tree is
+       built. They are clocked in every cycle with D tied low, the tree
+       builder balances them as sinks, and they count in the registers' mean
+       clock arrival from which the port budgets and the port register skew
+       check count. Tying the clock pins low instead, as the branch's working
+       copy does, leaves an ECO to join a taken flop's clock pin to a nearby
+       leaf by metal, with a clock arrival that no tree step has balanced.
+     - medium
+     - The specification states which of the two is built and why. With
+       clocked spares, their clock power is part of the power figure and the
+       port register means include them. With tied clocks, the ECO's timing
+       takes the new flop's clock path and skew at both corners, and the
+       leaf that it joins must belong to the clock (and gate) that its
+       function needs.
+     - none
+   * - D17
+     - The output register's gate in the egress still takes ``out_tready``
+       through ``take``, by the same early gate clock that left the skid
+       gates 6 ps short at SS. That enable cannot be cut in the same way,
+       because the output register must hold its beat while ``out_tready``
+       is low. The skid entry is now also clocked on every outgoing beat
+       (in 8.2% of the cycles of ``+test=workload``), which adds a little
+       clock power.
+     - low
+     - None in the RTL. The ready path's margin at 667 ps now rests on this
+       one gate, and sign-off setup at SS on the routed top judges it.
+     - sign-off slack at SS on the routed top at 667 ps, not run yet
+   * - D18
+     - The clock branch of the stream input registers takes RVT cells on
+       the premise that it then reaches them later than the mean at SS and
+       earlier at FF. A swap from LVT to RVT adds delay at both corners
+       (BUFx12f at 5 fF and 30 ps of input slew, +6.9 ps at SS and +3.5 ps
+       at FF by the kit's tables), so the registers move later at both.
+       Setup at SS gains about twice what hold at FF loses, and hold at SS
+       loses the whole SS shift, since the minimum input delay of 0 ps holds
+       at every corner. The window between setup at SS and hold at FF leaves
+       that check out. The loop that gives cells back watches only registers
+       more than 25 ps late at SS, not hold and not the FF side of the
+       33.35 ps skew limit. On the routed top of the flow at commit 7f91b99,
+       before the timing ECO, the loop had given back all ten cells of the
+       branch. A timing session at 667 ps read the input registers +6.6 to
+       +16.7 ps from the mean at SS and -4.9 to +6.1 ps at FF, port setup at
+       SS +0.1 ps (``u_ingress.pin_user[9]``), and port hold -10.6 ps at SS
+       and -17.7 ps at FF (``u_ingress.pin_user[19]``). With the ten cells in
+       RVT the registers were +6.4 to +45.5 ps from the mean at SS and -5.0
+       to +14.5 ps at FF, setup +1.4 ps, and hold -40.2 ps at SS and
+       -28.5 ps at FF. Paths onward from the port registers and the scan
+       shift hops into them kept at least +14.8 ps of hold. The 1.41 GHz
+       grade is timed on the same layout. Its constraints gave +15.1 ps of
+       port setup and the same two hold figures, so it does not relieve the
+       hold.
+     - high
+     - Not fixed yet. The RVT branch should come out, with its comment. Each
+       stream input register is judged by setup at SS and hold at SS and FF
+       together, and the hold is met on the port paths themselves (delay on
+       the ``in_`` nets ahead of the registers), with the registers kept
+       within the skew limit of the mean at both corners. Where a register
+       has no window at all, its distance from the west pins must shrink.
+       The stream input hold stays open until sign-off passes at both
+       grades.
+     - sign-off slack and clocks on the routed top at both grades, not run
+       yet. Open.
+   * - D19
+     - At 667 ps the specification's steps for the minimum length of
+       ``rst_n`` come to 2 + 22.49 + 7.50 = 31.985 cycles, or 21,334 ps
+       against 21,344 ps for 32 cycles. The spare is 10 ps, not the 7 ps
+       stated, and a ``pclk`` period longer than 5.0025 ns uses it up. The
+       four-state reset check runs at 709 ps only, since its testbench fixes
+       the period.
+     - low
+     - The specification now gives 10 ps and states that the count assumes
+       ``pclk`` at 200 MHz or faster. The handshake rule keeps a shorter
+       reset safe, so the length stays 32 cycles. The four-state reset check
+       should run at each grade's period. A copy of its testbench at 667 ps
+       passes (417 state items, none unknown).
+     - top ``+test=resets`` at 667 ps in the bench check of the 1.5 GHz
+       grade, which passes. No four-state check at 667 ps in the project.
+
 Concurrent requests and their cases
 ===================================
 
