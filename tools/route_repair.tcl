@@ -7,14 +7,7 @@ if {[env_var_exists_and_non_empty ROUTE_BALANCE_TCL]} {
 }
 
 # The global-route estimate left a few fast-corner port hold paths short.
-# A level that sets ROUTE_HOLD_FIRST lets hold repair cost setup where both
-# cannot be met: its layout signs off at two periods, and only the shorter
-# one's setup depends on it.
-set hold_args {}
-if {[env_var_exists_and_non_empty ROUTE_HOLD_FIRST] && $::env(ROUTE_HOLD_FIRST)} {
-  set hold_args -allow_setup_violations
-}
-repair_routed_timing -hold_margin $::env(ROUTE_HOLD_MARGIN) -hold_args $hold_args \
+repair_routed_timing -hold_margin $::env(ROUTE_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # the level's own step on the repaired wires, ahead of the check
