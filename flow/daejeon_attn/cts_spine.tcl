@@ -2,7 +2,6 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set spine_pin_buffer BUFx12f_ASAP7_75t_L
 set spine_root_buffer BUFx24_ASAP7_75t_L
 set spine_half_buffer BUFx24_ASAP7_75t_L
 set spine_tap_buffer BUFx24_ASAP7_75t_L
@@ -38,13 +37,7 @@ foreach iterm [$clock_port_net getITerms] {
     lappend sinks $iterm
   }
 }
-# A strong buffer at the clock pin, so that the port's driver sees one small
-# input instead of the 90 um up to the root, and the root a sharp edge. The
-# 5% derates act on the whole depth of the tree at both corners, and the
-# stream ports' window between setup at SS and hold at FF loses a tenth of it.
-set core_bottom [expr {[$core yMin] / double($dbu)}]
-set pin_net [clock_buffer clkspine_pin $spine_pin_buffer $root_x $core_bottom $clock_port_net]
-set root_net [clock_buffer clkspine_root $spine_root_buffer $root_x [expr {$spine_bottom + 1.5}] $pin_net]
+set root_net [clock_buffer clkspine_root $spine_root_buffer $root_x [expr {$spine_bottom + 1.5}] $clock_port_net]
 set ::spine_taps {}
 foreach half {0 1} {
   set half_x [expr {$core_left + (2 * $half + 1) * $quarter_width}]
@@ -98,4 +91,4 @@ utl::info FLW 957 "spine tree: root at x = [format %.1f $root_x] um, quarters sp
 # The spine tree is kept as built; the builder starts at each tap.
 set spine_cells [get_cells clkspine_*]
 set_dont_touch $spine_cells
-set_dont_touch [get_nets {clk clkspine_pin_net clkspine_root_net clkspine_leg_*_net clkspine_half_*_net}]
+set_dont_touch [get_nets {clk clkspine_root_net clkspine_leg_*_net clkspine_half_*_net}]

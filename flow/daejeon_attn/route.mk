@@ -11,11 +11,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # few ps below the flow's, and release 1.1 asks for 5 ps at FF after the ECO.
 export ROUTE_HOLD_MARGIN = 8
 
-# Hold comes first on the stream ports: at 667 ps their window between setup
-# at SS and hold at FF is a few ps, and the 1.41 GHz grade, signed off on the
-# same layout, needs hold as much but has 15 ps more for setup.
-export ROUTE_HOLD_FIRST = 1
-
 # The routed tree is evened out on extracted wires ahead of the repair, which
 # then pads the hold paths that it shortened.
 export ROUTE_BALANCE_TCL = $(LEVEL_DIR)/route_clock_balance.tcl
