@@ -8,16 +8,7 @@ proc serpentine_key {x y band_height} {
   list $band [expr {$band % 2 ? -$x : $x}]
 }
 
-# scan flops, by x, and their old chain nets
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
-  }
-}
-set flops [lsort -integer -index 0 $flops]
-set per_chain [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+source $::env(COMMON_DIR)/scan_trace.tcl
 
 # Chain ends, past the port buffers, which stay: the net behind scan_in[c]'s
 # buffer starts the chain, and the pin that drives scan_out[c] ends it.
@@ -47,14 +38,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 
-# take the chains apart: every SI and the chain ends come off their nets
-foreach entry $flops {
-  set si [[lindex $entry 2] findITerm SI]
-  if {[$si getNet] ne "NULL"} {
-    $si disconnect
-  }
-}
+# Each chain keeps the flops that it was stitched with, which detailed
+# placement and repair have since moved. Its SIs and end then come off their
+# nets.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set chain_flops($chain) [scan_segment_flops $start($chain) [$end($chain) getNet]]
+  foreach inst $chain_flops($chain) {
+    [$inst findITerm SI] disconnect
+  }
   $end($chain) disconnect
 }
 
@@ -64,7 +55,7 @@ set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || $inst in $kept_buffers} continue
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || $inst in $kept_buffers || [$inst isDoNotTouch]} continue
     set output [$inst findITerm Y]
     set net [$output getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
@@ -79,7 +70,11 @@ while {$again} {
 }
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set members {}
+  foreach inst $chain_flops($chain) {
+    lassign [$inst getLocation] x y
+    lappend members [list $x $y $inst]
+  }
 
   # leaf groups, by the net on their clock pins
   # A hop inside a leaf group shares its clock path and needs no hold buffer.

@@ -7,44 +7,7 @@ proc serpentine_key {x y band_height} {
   list $band [expr {$band % 2 ? -$x : $x}]
 }
 
-# clock port behind a clock pin, through the tree's buffers and clock gates
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-  }
-  return ""
-}
-
-# clk scan flops by tile column, as scan_stitch.tcl assigned them
-set tiles {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "attn_tile"} {
-    regexp {g_tile\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> index
-    dict set tiles $index $inst
-  }
-}
-set first_box [[dict get $tiles 0] getBBox]
-set column_pitch [expr {[[[dict get $tiles 2] getBBox] xMin] - [$first_box xMin]}]
-set columns {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {[clock_source [$inst findITerm CLK]] ne "clk"} continue
-  lassign [$inst getLocation] x y
-  set column [expr {int(floor(double($x - [$first_box xMin]) / $column_pitch))}]
-  dict lappend columns [expr {min(7, max(0, $column))}] [list $x $y $inst]
-}
+source $::env(COMMON_DIR)/scan_trace.tcl
 
 # Segment ends: the net behind scan_in[c]'s port buffer, and the D pin of the
 # lockup latch ahead of tile 2c
@@ -66,16 +29,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set end($chain) [[$block findInst scan_lockup_tile_[expr {2 * $chain}]] findITerm D]
 }
 
-# take the segments apart
-dict for {column members} $columns {
-  foreach member $members {
-    set si [[lindex $member 2] findITerm SI]
-    if {[$si getNet] ne "NULL"} {
-      $si disconnect
-    }
-  }
-}
+# Each segment keeps the flops that it was stitched with, which detailed
+# placement and repair have since moved. Its SIs and end then come off their
+# nets.
 for {set chain 0} {$chain < 8} {incr chain} {
+  set segment_flops($chain) [scan_segment_flops $start($chain) [$end($chain) getNet]]
+  foreach inst $segment_flops($chain) {
+    [$inst findITerm SI] disconnect
+  }
   $end($chain) disconnect
 }
 
@@ -85,7 +46,7 @@ set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || $inst in $kept_buffers} continue
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || $inst in $kept_buffers || [$inst isDoNotTouch]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
@@ -99,7 +60,11 @@ while {$again} {
 }
 
 for {set chain 0} {$chain < 8} {incr chain} {
-  set members [expr {[dict exists $columns $chain] ? [dict get $columns $chain] : {}}]
+  set members {}
+  foreach inst $segment_flops($chain) {
+    lassign [$inst getLocation] x y
+    lappend members [list $x $y $inst]
+  }
 
   # leaf groups, by the net on their clock pins
   # A hop inside a leaf group shares its clock path and needs no hold buffer.
