@@ -86,7 +86,7 @@ proc lockup {block master name data clock x y} {
   return [output_net $block [$latch findITerm Q] ${name}_q]
 }
 
-# tiles by index, and the tile columns' x extent
+# tiles by index
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "attn_tile"} {
@@ -94,10 +94,8 @@ foreach inst [$block getInsts] {
     dict set tiles $index $inst
   }
 }
-set first_box [[dict get $tiles 0] getBBox]
-set column_pitch [expr {[[[dict get $tiles 2] getBBox] xMin] - [$first_box xMin]}]
 
-# scan flops by clock and column
+# scan flops by clock
 set clk_flops {}
 set pclk_flops {}
 foreach inst [$block getInsts] {
@@ -107,12 +105,29 @@ foreach inst [$block getInsts] {
     lappend pclk_flops $inst
   } elseif {$source eq "clk"} {
     lassign [$inst getLocation] x y
-    set column [expr {int(floor(double($x - [$first_box xMin]) / $column_pitch))}]
-    set column [expr {min(7, max(0, $column))}]
-    dict lappend clk_flops $column $inst
+    lappend clk_flops [list $x $y $inst]
   } else {
     utl::error FLW 931 "scan flop [$inst getName] has no clock port behind it"
   }
+}
+
+# Every chain passes two tiles, so the chains balance when each takes the same
+# number of top flops. The clk flops are cut by x into eight runs, west to
+# east like the tile columns, and chain 7 takes the pclk flops in place of
+# some of its clk flops.
+set top_count [expr {[llength $clk_flops] + [llength $pclk_flops]}]
+set clk_flops [lsort -integer -index 0 $clk_flops]
+set first 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set share [expr {$top_count / 8 + ($chain < $top_count % 8)}]
+  if {$chain == 7} {
+    incr share -[llength $pclk_flops]
+  }
+  if {$share < 0} {
+    utl::error FLW 933 "[llength $pclk_flops] pclk flops are more than chain 7's share of the top flops"
+  }
+  set run($chain) [lmap entry [lrange $clk_flops $first [expr {$first + $share - 1}]] { lindex $entry 2 }]
+  incr first $share
 }
 
 # A synchronizer's first stage must not end the chain, since its output would
@@ -130,9 +145,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     $head connect $previous
   }
 
-  # top flops of this column
+  # the chain's run of clk flops
   # SDFH has only QN, so every hop inverts.
-  set top_members [expr {[dict exists $clk_flops $chain] ? [serpentine [dict get $clk_flops $chain] $band_height] : {}}]
+  set top_members [serpentine $run($chain) $band_height]
   foreach inst $top_members {
     join_chain [$inst findITerm SI] $previous
     set previous [output_net $block [$inst findITerm QN] "[$inst getName]_scan_QN"]
@@ -177,7 +192,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   $tail connect $previous
   set extra [expr {$chain == 7 ? [llength $pclk_order] : 0}]
-  utl::info FLW 932 "top scan chain $chain: [llength $top_members] top flops, tiles [expr {2 * $chain}] and [expr {2 * $chain + 1}], $extra pclk flops"
+  set xs [lmap inst $top_members { lindex [$inst getLocation] 0 }]
+  utl::info FLW 932 [format "top scan chain %d: %d top flops (%d clk from x %.1f to %.1f um, %d pclk), tiles %d and %d" \
+    $chain [expr {[llength $top_members] + $extra}] [llength $top_members] \
+    [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}] \
+    $extra [expr {2 * $chain}] [expr {2 * $chain + 1}]]
 }
 
 # supplies of the lockup latches
