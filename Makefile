@@ -108,7 +108,7 @@ $(1)_LAYOUT_INPUTS = $$($(1)_CONFIG) $$(wildcard flow/$(1)/*.mk) $$($(1)_SDC) to
 
 # Hooks of each stage, with the files that they source
 $(1)_FLOORPLAN_HOOKS := $$(wildcard flow/$(1)/floorplan*.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/$(1)/macros.tcl) flow/common/scan_swap.tcl flow/common/dont_use.tcl
-$(1)_PLACE_HOOKS := $$(wildcard flow/$(1)/pins.tcl flow/$(1)/scan_stitch.tcl flow/$(1)/port_flops.tcl flow/$(1)/port_registers.tcl flow/$(1)/place_finish.tcl) flow/common/scan_stitch.tcl flow/common/place_repair.tcl
+$(1)_PLACE_HOOKS := $$(wildcard flow/$(1)/pins.tcl flow/$(1)/scan_stitch.tcl flow/$(1)/port_flops.tcl flow/$(1)/port_registers.tcl flow/$(1)/place_finish.tcl) flow/common/scan_stitch.tcl flow/common/place_repair.tcl flow/common/spare_cells.tcl flow/common/spares.tcl
 $(1)_CTS_HOOKS := $$(wildcard flow/$(1)/cts*.tcl flow/$(1)/scan_reorder.tcl flow/$(1)/port_registers.tcl) flow/common/cts_setup.tcl flow/common/cts_repair.tcl flow/common/scan_reorder.tcl flow/common/scan_trace.tcl
 $(1)_ROUTE_HOOKS := tools/route_repair.tcl $$(wildcard flow/$(1)/route_*.tcl flow/$(1)/port_registers.tcl)
 $(1)_FINAL_HOOKS := $$(wildcard flow/$(1)/final_report.tcl)
@@ -213,7 +213,7 @@ $$($(1)_VIEWS)/$(1).lef: $$($(1)_VIEWS)/$(1)_ss.lib
 # CI's checks of the last stage: constraints, supplies, macros, routing, slack
 $(1)_CHECK_STAGE := $$(if $$(filter final,$$($(1)_LAST_STAGE)),6_final,3_place)
 $(1)_FLOW_CHECK := $$($(1)_BUILD)/reports/flow_check.txt
-$$($(1)_FLOW_CHECK): $$($(1)_RESULTS)/$$($(1)_CHECK_STAGE).odb flow/common/flow_check.tcl
+$$($(1)_FLOW_CHECK): $$($(1)_RESULTS)/$$($(1)_CHECK_STAGE).odb flow/common/flow_check.tcl flow/common/spares.tcl
 	$$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/flow_check.tcl RUN_LOG_NAME_STEM=flow_check \
 	  FLOW_CHECK_STAGE=$$($(1)_CHECK_STAGE) FLOW_CHECK_REPORT=$$@.new > /dev/null
 	mv $$@.new $$@

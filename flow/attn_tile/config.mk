@@ -41,6 +41,9 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.74
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Spare groups of eleven gates and a tie cell, for about 1% of the final
+# cells (17,103 in run r18), placed with the scan chains after global placement
+export SPARE_GROUPS = 16
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100

@@ -21,10 +21,10 @@ proc output_net {block inst pin} {
   return $net
 }
 
-# scan flops, by x
+# scan flops, by x, spares aside
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend flops [list $x $y $inst]
   }
@@ -83,3 +83,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $tail connect $previous
   utl::info FLW 912 "scan chain $chain: [llength $ordered] flops"
 }
+
+# spare cells, off the chains
+source $::env(COMMON_DIR)/spare_cells.tcl

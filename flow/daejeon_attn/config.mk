@@ -51,6 +51,9 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Spare groups of eleven gates and a tie cell, for about 1% of the final
+# cells (84,451 in run r18), placed with the scan chains after global placement
+export SPARE_GROUPS = 77
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/port_flops.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_finish.tcl

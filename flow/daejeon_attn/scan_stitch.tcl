@@ -95,11 +95,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# scan flops by clock
+# scan flops by clock, spares aside
 set clk_flops {}
 set pclk_flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set source [clock_source [$inst findITerm CLK]]
   if {$source eq "pclk"} {
     lappend pclk_flops $inst
@@ -201,3 +201,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
 
 # supplies of the lockup latches
 global_connect
+
+# spare cells, off the chains
+source $::env(COMMON_DIR)/spare_cells.tcl

@@ -1,0 +1,212 @@
+# Spare cell groups on a grid over the free rows, after global placement
+source $::env(COMMON_DIR)/spares.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set group_target $::env(SPARE_GROUPS)
+
+# the flop that most of the level's chains use
+set flop_counts [dict create]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match SDFH* $name]} {
+    dict incr flop_counts $name
+  }
+}
+if {![dict size $flop_counts]} {
+  utl::error FLW 915 "no scan flop to take as the spare flop"
+}
+set flop_master [lindex [lsort -integer -decreasing -stride 2 -index 1 $flop_counts] 0]
+
+# masters and the group's footprint
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set row_widths {0 0}
+set masters [dict create]
+foreach {role master_name row} $::spare_mix {
+  if {$master_name eq "scan_flop"} {
+    set master_name $flop_master
+  }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 915 "no master $master_name for the spare $role"
+  }
+  dict set masters $role $master
+  lset row_widths $row [expr {[lindex $row_widths $row] + [$master getWidth]}]
+}
+set group_width [expr {[tcl::mathfunc::max {*}$row_widths]}]
+
+# row pieces by height, and the rows' extent
+set rows [dict create]
+set row_area 0.0
+set left 1e30
+set bottom 1e30
+set right -1e30
+set top -1e30
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  set left [expr {min($left, [$box xMin])}]
+  set bottom [expr {min($bottom, [$box yMin])}]
+  set right [expr {max($right, [$box xMax])}]
+  set top [expr {max($top, [$box yMax])}]
+}
+
+proc on_row {rows row_height bottom x y} {
+  set row_y [expr {$bottom + int(($y - $bottom) / $row_height) * $row_height}]
+  if {![dict exists $rows $row_y]} {
+    return 0
+  }
+  foreach piece [dict get $rows $row_y] {
+    if {$x >= [lindex $piece 0] && $x < [lindex $piece 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Grid: the column and row counts whose points on free rows come nearest the
+# target, with pitches no more than 2:1 apart
+set best {}
+set best_miss 1e9
+set extent_x [expr {$right - $left}]
+set extent_y [expr {$top - $bottom}]
+set row_share [expr {$row_area * $dbu * $dbu / (double($extent_x) * $extent_y)}]
+for {set columns 1} {$columns <= 4 * $group_target} {incr columns} {
+  set pitch_x [expr {double($extent_x) / $columns}]
+  set fewest_rows [expr {max(1, int(ceil($extent_y / (2 * $pitch_x))))}]
+  if {$columns * $fewest_rows * $row_share > 2 * $group_target} break
+  for {set grid_rows $fewest_rows} {$grid_rows <= 4 * $group_target} {incr grid_rows} {
+    set pitch_y [expr {double($extent_y) / $grid_rows}]
+    if {$pitch_y > 2 * $pitch_x} continue
+    if {$pitch_x > 2 * $pitch_y || $columns * $grid_rows * $row_share > 2 * $group_target} break
+    if {$columns * $grid_rows * $row_share < $group_target / 2.0} continue
+    set points {}
+    for {set i 0} {$i < $columns} {incr i} {
+      for {set j 0} {$j < $grid_rows} {incr j} {
+        set x [expr {$left + ($i + 0.5) * $pitch_x}]
+        set y [expr {$bottom + ($j + 0.5) * $pitch_y}]
+        if {[on_row $rows $row_height $bottom $x $y]} {
+          lappend points [list $x $y]
+        }
+      }
+    }
+    set miss [expr {abs([llength $points] - $group_target) + abs(log($pitch_x / $pitch_y)) / 10}]
+    if {$miss < $best_miss} {
+      set best_miss $miss
+      set best [list $pitch_x $pitch_y $points]
+    }
+  }
+}
+if {![llength $best]} {
+  utl::error FLW 915 "no grid of spare groups fits the rows"
+}
+lassign $best pitch_x pitch_y points
+
+# The group takes two rows. Its spot is the nearest one where both rows are
+# free for its width and no other group stands.
+proc group_spot {rows row_height width site_width taken x y} {
+  set best ""
+  set best_distance 1e30
+  dict for {lower pieces} $rows {
+    set upper [expr {$lower + $row_height}]
+    if {![dict exists $rows $upper]} continue
+    foreach low $pieces {
+      foreach high [dict get $rows $upper] {
+        set start [expr {max([lindex $low 0], [lindex $high 0])}]
+        set end [expr {min([lindex $low 1], [lindex $high 1])}]
+        if {$end - $start < $width} continue
+        set spot_x [expr {min(max($x - $width / 2, $start), $end - $width)}]
+        set spot_x [expr {$start + int(($spot_x - $start) / $site_width) * $site_width}]
+        set distance [expr {hypot($spot_x + $width / 2 - $x, $upper - $y)}]
+        if {$distance >= $best_distance} continue
+        set clear 1
+        foreach box $taken {
+          lassign $box box_x box_y
+          if {abs($box_x - $spot_x) < $width + 2 * $site_width && abs($box_y - $lower) < 2 * $row_height} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set best_distance $distance
+          set best [list $spot_x $lower [lindex $low 2] [lindex $high 2]]
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# Regions keep out every cell outside their group, so a spare inside a
+# region's box joins its group.
+proc region_group {block x y} {
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return $group
+      }
+    }
+  }
+  return NULL
+}
+
+# Inputs low through the group's tie cell, clock pins on the clock, outputs
+# open. Only the flops stay free of dont_touch, since the tree builder moves
+# their clock pins.
+set clock_net [[$block findBTerm clk] getNet]
+set taken {}
+set number 0
+set in_regions 0
+foreach point [lsort -real -index 0 [lsort -real -index 1 $points]] {
+  lassign $point x y
+  set spot [group_spot $rows $row_height $group_width $site_width $taken $x $y]
+  if {$spot eq ""} {
+    utl::error FLW 915 [format "no free spot for a spare group near %.1f %.1f um" [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
+  lassign $spot spot_x spot_y lower_orient upper_orient
+  lappend taken [list $spot_x $spot_y]
+  set tag [format %02d $number]
+
+  set low [odb::dbNet_create $block spare_${tag}_low]
+  set next_x [list $spot_x $spot_x]
+  foreach {role master_name row} $::spare_mix {
+    set inst [odb::dbInst_create $block [dict get $masters $role] spare_${tag}_$role]
+    set inst_x [lindex $next_x $row]
+    set inst_y [expr {$spot_y + $row * $row_height}]
+    $inst setOrient [expr {$row ? $upper_orient : $lower_orient}]
+    $inst setLocation $inst_x $inst_y
+    $inst setPlacementStatus PLACED
+    lset next_x $row [expr {$inst_x + [[$inst getMaster] getWidth]}]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getName] eq "CLK"} {
+        $iterm connect $clock_net
+      } elseif {[$mterm getIoType] eq "INPUT" || $role eq "tie"} {
+        $iterm connect $low
+      }
+    }
+    if {![string match flop* $role]} {
+      $inst setDoNotTouch 1
+    }
+    set group [region_group $block [expr {$inst_x + [[$inst getMaster] getWidth] / 2}] $inst_y]
+    if {$group ne "NULL"} {
+      $group addInst $inst
+      incr in_regions
+    }
+  }
+  $low setDoNotTouch 1
+  incr number
+}
+global_connect
+
+set spare_cells [expr {$number * [llength [dict keys $masters]]}]
+utl::info FLW 913 [format "%d spare groups of %d cells (flops %s), %d of them in regions, at a pitch of %.1f x %.1f um over %.0f um2 of rows" \
+  $number [dict size $masters] $flop_master $in_regions [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}] $row_area]
+lassign [spare_reach $block] reach reach_cell
+utl::info FLW 914 [format "farthest cell from a spare group: %.1f um (%s)" $reach $reach_cell]
