@@ -16,8 +16,12 @@ ZERO = {
     "illegal_macros": "illegal macros",
     "illegal_placement": "illegal standard cell placement",
     "unrouted_nets": "unrouted nets",
+    "spare_incomplete_groups": "spare groups that lack a cell",
+    "spare_loaded_outputs": "spare cell outputs that drive a net",
 }
 CORNERS = ("slow", "fast")
+# every standard cell has a spare group's centre within this distance
+SPARE_REACH_UM = 30.0
 
 
 def read_report(path):
@@ -108,6 +112,14 @@ def main():
             if drc:
                 miss(f"flow.{arguments.level}.drc", f"{drc} router DRC violations")
         print(f"{arguments.level} {stage}: {figures.get('cells')} cells, {figures.get('cell_area_um2')} um2")
+        groups = number(figures, "spare_groups")
+        reach = number(figures, "spare_reach_um")
+        print(f"{arguments.level} {stage}: {groups:g} spare groups, {figures.get('spare_cells')} spare cells, "
+              f"farthest cell {reach:.1f} um from a group")
+        if groups < 1:
+            failures.append("no spare groups")
+        elif reach > SPARE_REACH_UM:
+            failures.append(f"a cell stands {reach:.1f} um from the nearest spare group, more than {SPARE_REACH_UM:g} um")
     except (OSError, KeyError, ValueError) as error:
         failures.append(f"no verdict: {error}")
         details = []

@@ -159,5 +159,35 @@ foreach inst [$block getInsts] {
 }
 record cells $cells
 record cell_area_um2 [format %.0f $area]
+
+# spare groups: complete, outputs open, and near every cell
+source $::env(COMMON_DIR)/spares.tcl
+set spare_count 0
+set incomplete 0
+set loaded 0
+set roles [llength $::spare_mix]
+dict for {group members} [spare_groups $block] {
+  incr spare_count [dict size $members]
+  if {[dict size $members] * 3 != $roles} {
+    incr incomplete
+    detail "spare group $group has [dict size $members] cells"
+  }
+  dict for {role inst} $members {
+    if {$role eq "tie"} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr loaded
+        detail "[$inst getName]/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
+      }
+    }
+  }
+}
+record spare_groups [dict size [spare_groups $block]]
+record spare_cells $spare_count
+record spare_incomplete_groups $incomplete
+record spare_loaded_outputs $loaded
+lassign [spare_reach $block] reach reach_cell
+record spare_reach_um [format %.1f $reach]
+detail "farthest cell from a spare group: $reach_cell"
 record stage $stage
 close $report
