@@ -210,6 +210,15 @@ def judge_area(paths, failures):
         print(f"{level:13} {figures['stage']:8} {cells:7d} {slvt:6d} {share:7.1f} {area_share:9.1f} {utilization:14.1f}")
         print(f"  {level}: cells {used - number(figures, 'sram_area_um2', path):.0f} um2 and SRAMs "
               f"{number(figures, 'sram_area_um2', path):.0f} um2 over {free:.0f} um2 of core less blocks")
+        # Reports from before the spare cells have no figures for them.
+        if "cells_spare" in figures:
+            spares = int(number(figures, "cells_spare", path))
+            spare_area = number(figures, "spare_area_um2", path)
+            print(f"  {level}: {spares} spare cells in {number(figures, 'spare_groups', path):.0f} groups, "
+                  f"{spare_area:.1f} um2; without them {cells - spares} cells and "
+                  f"{100.0 * (used - spare_area) / free:.1f}% utilization")
+        else:
+            print(f"  {level}: the report gives no spare cell figures")
         if share > SLVT_SHARE_LIMIT:
             failures.append(f"{level}: SLVT is {share:.1f}% of the cells, above {SLVT_SHARE_LIMIT:.0f}%")
         if abs(utilization - target) > BAND:

@@ -12,6 +12,7 @@ record stage $::env(STAGE)
 
 # Fill and decap cells do not count. Taps count for the area but not among the
 # cells whose Vt is shared out. Hardened blocks count by their footprint.
+# Spare cells count everywhere, and again on their own.
 set counts [dict create LVT 0 RVT 0 SLVT 0 SRAM 0]
 set cell_area 0.0
 set slvt_area 0.0
@@ -23,6 +24,9 @@ set footprint_size {0 0}
 set unknown 0
 set taps 0
 set tap_area 0.0
+set spares 0
+set spare_area 0.0
+set spare_groups [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -53,6 +57,11 @@ foreach inst [$block getInsts] {
   set vt [dict get {SL SLVT L LVT R RVT SRAM SRAM} $vt]
   dict incr counts $vt
   set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+    dict set spare_groups $group 1
+  }
   if {$vt eq "SLVT"} {
     set slvt_area [expr {$slvt_area + $area}]
   }
@@ -63,6 +72,9 @@ dict for {vt count} $counts {
 }
 record cells_unknown_vt $unknown
 record cell_area_um2 [format %.3f $cell_area]
+record cells_spare $spares
+record spare_groups [dict size $spare_groups]
+record spare_area_um2 [format %.3f $spare_area]
 record tap_cells $taps
 record tap_area_um2 [format %.3f $tap_area]
 record slvt_area_um2 [format %.3f $slvt_area]
