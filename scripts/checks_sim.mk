@@ -23,7 +23,9 @@ $(SIM_CELLS): $(KIT_CELL_MODELS)
 attn_tile_SCAN_CHAINS := 4
 daejeon_attn_SCAN_CHAINS := 8
 daejeon_attn_SIM_BLOCKS := attn_tile
-daejeon_attn_SCAN_TRACE := --tiles-per-chain 2
+# Every chain of a released level lies within 2% of the mean length.
+attn_tile_SCAN_TRACE := --balance 2
+daejeon_attn_SCAN_TRACE := --tiles-per-chain 2 --balance 2
 
 # models that neither the RTL nor the netlist carries
 attn_tile_SIM_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv
@@ -35,7 +37,7 @@ daejeon_attn_NETLIST_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_25
 # patched copy, since the patch renames registers that the state names.
 $(SPAN)_SCAN_CHAINS := $(daejeon_attn_SCAN_CHAINS)
 $(SPAN)_SIM_BLOCKS := $(daejeon_attn_SIM_BLOCKS)
-$(SPAN)_SCAN_TRACE := $(daejeon_attn_SCAN_TRACE)
+$(SPAN)_SCAN_TRACE := --tiles-per-chain 2
 $(SPAN)_SIM_MODELS := $(daejeon_attn_SIM_MODELS)
 $(SPAN)_NETLIST_MODELS := $(daejeon_attn_NETLIST_MODELS)
 $(SPAN)_RESET_STATE := $(SPAN_SOURCE)/tb/daejeon_attn_reset_state.sv

@@ -9,6 +9,7 @@ import sys
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
+SPARE = re.compile(r"^spare_\d+_")
 LATCH = re.compile(r"^(DLL|DHL)x")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
@@ -291,10 +292,14 @@ def trace_level(netlist, top, blocks, chains_expected):
     chains = [tracer.trace(chain) for chain in range(chain_count)]
 
     scan_flops = {name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)}
+    spares = {name for name in scan_flops if SPARE.match(name)}
     on_chains = [flop for chain in chains for flop in chain["flops"]]
     if len(on_chains) != len(set(on_chains)):
         raise NetlistError("a scan flop stands on two chains")
-    missing = scan_flops - set(on_chains)
+    taken = spares & set(on_chains)
+    if taken:
+        raise NetlistError(f"{len(taken)} spare flops are on a chain, such as {sorted(taken)[0]}")
+    missing = scan_flops - spares - set(on_chains)
     if missing:
         raise NetlistError(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
     block_instances = [(name, master) for name, (master, _) in module.instances.items() if master in blocks]
@@ -303,8 +308,8 @@ def trace_level(netlist, top, blocks, chains_expected):
         for part in range(len(blocks[master]["chains"])):
             if (name, part) not in passed:
                 raise NetlistError(f"no chain passes chain {part} of {name}")
-    return {"top": top, "netlist": netlist, "chains": chains, "scan_flops": len(scan_flops),
-            "widths": module.widths}
+    return {"top": top, "netlist": netlist, "chains": chains, "scan_flops": len(scan_flops) - len(spares),
+            "spare_flops": len(spares), "widths": module.widths}
 
 
 def main():
@@ -316,6 +321,8 @@ def main():
                         help="hardened block whose own chains the level's chains pass")
     parser.add_argument("--tiles-per-chain", type=int,
                         help="chain c must pass blocks g_tile[n*c] to g_tile[n*c+n-1], each chain of each in order")
+    parser.add_argument("--balance", type=float, metavar="PERCENT",
+                        help="every chain's length must lie within this share of the mean")
     parser.add_argument("--json", required=True, help="chains, lengths and polarities")
     parser.add_argument("--plusargs", help="lengths and polarities for the shift bench")
     arguments = parser.parse_args()
@@ -332,6 +339,8 @@ def main():
         level = trace_level(arguments.netlist, arguments.top, blocks, arguments.chains)
         if arguments.tiles_per_chain:
             check_tile_order(level["chains"], arguments.tiles_per_chain)
+        if arguments.balance is not None:
+            check_balance(level["chains"], arguments.balance)
     except (NetlistError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL: {error}")
         return 1
@@ -340,7 +349,7 @@ def main():
         parts = f", {len(chain['segments'])} block chains" if chain["segments"] else ""
         print(f"{arguments.top} chain {chain['chain']}: {chain['length']} flops ({chain['own_flops']} own{parts}, "
               f"{len(chain['latches'])} lockup latches), {'inverted' if chain['inverted'] else 'same polarity'}")
-    print(f"{arguments.top}: {level['scan_flops']} scan flops, all on a chain")
+    print(f"{arguments.top}: {level['scan_flops']} scan flops, all on a chain, and {level['spare_flops']} spare flops off the chains")
 
     summary = {"top": arguments.top, "netlist": arguments.netlist,
                "chains": [{key: value for key, value in chain.items() if key != "flops"} for chain in level["chains"]]}
@@ -353,6 +362,15 @@ def main():
                 handle.write(f"+length{chain['chain']}={chain['length']}\n")
                 handle.write(f"+inverted{chain['chain']}={int(chain['inverted'])}\n")
     return 0
+
+
+def check_balance(chains, percent):
+    lengths = [chain["length"] for chain in chains]
+    mean = sum(lengths) / len(lengths)
+    low, high = 100.0 * (min(lengths) / mean - 1), 100.0 * (max(lengths) / mean - 1)
+    print(f"chain lengths from {min(lengths)} to {max(lengths)} flops, {low:+.2f}% to {high:+.2f}% of the mean {mean:.1f}")
+    if max(-low, high) > percent:
+        raise NetlistError(f"a chain lies {max(-low, high):.2f}% from the mean length, more than {percent:g}%")
 
 
 def check_tile_order(chains, per_chain):
