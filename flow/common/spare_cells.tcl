@@ -54,56 +54,32 @@ foreach row [$block getRows] {
   set top [expr {max($top, [$box yMax])}]
 }
 
-proc on_row {rows row_height bottom x y} {
-  set row_y [expr {$bottom + int(($y - $bottom) / $row_height) * $row_height}]
-  if {![dict exists $rows $row_y]} {
-    return 0
-  }
-  foreach piece [dict get $rows $row_y] {
-    if {$x >= [lindex $piece 0] && $x < [lindex $piece 1]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Grid: the column and row counts whose points on free rows come nearest the
-# target, with pitches no more than 2:1 apart
-set best {}
-set best_miss 1e9
+# Grid over the rows' extent: the column and row counts nearest the target,
+# with pitches no more than 2:1 apart. A point on a macro moves to the nearest
+# free rows, so that the pin channels between SRAMs get groups as well.
 set extent_x [expr {$right - $left}]
 set extent_y [expr {$top - $bottom}]
-set row_share [expr {$row_area * $dbu * $dbu / (double($extent_x) * $extent_y)}]
-for {set columns 1} {$columns <= 4 * $group_target} {incr columns} {
+set best {}
+set best_miss 1e9
+for {set columns 1} {$columns <= $group_target} {incr columns} {
   set pitch_x [expr {double($extent_x) / $columns}]
-  set fewest_rows [expr {max(1, int(ceil($extent_y / (2 * $pitch_x))))}]
-  if {$columns * $fewest_rows * $row_share > 2 * $group_target} break
-  for {set grid_rows $fewest_rows} {$grid_rows <= 4 * $group_target} {incr grid_rows} {
+  for {set grid_rows 1} {$grid_rows <= $group_target} {incr grid_rows} {
     set pitch_y [expr {double($extent_y) / $grid_rows}]
-    if {$pitch_y > 2 * $pitch_x} continue
-    if {$pitch_x > 2 * $pitch_y || $columns * $grid_rows * $row_share > 2 * $group_target} break
-    if {$columns * $grid_rows * $row_share < $group_target / 2.0} continue
-    set points {}
-    for {set i 0} {$i < $columns} {incr i} {
-      for {set j 0} {$j < $grid_rows} {incr j} {
-        set x [expr {$left + ($i + 0.5) * $pitch_x}]
-        set y [expr {$bottom + ($j + 0.5) * $pitch_y}]
-        if {[on_row $rows $row_height $bottom $x $y]} {
-          lappend points [list $x $y]
-        }
-      }
-    }
-    set miss [expr {abs([llength $points] - $group_target) + abs(log($pitch_x / $pitch_y)) / 10}]
+    if {$pitch_y > 2 * $pitch_x || $pitch_x > 2 * $pitch_y} continue
+    set miss [expr {abs($columns * $grid_rows - $group_target) + abs(log($pitch_x / $pitch_y)) / 10}]
     if {$miss < $best_miss} {
       set best_miss $miss
-      set best [list $pitch_x $pitch_y $points]
+      set best [list $columns $grid_rows $pitch_x $pitch_y]
     }
   }
 }
-if {![llength $best]} {
-  utl::error FLW 915 "no grid of spare groups fits the rows"
+lassign $best columns grid_rows pitch_x pitch_y
+set points {}
+for {set i 0} {$i < $columns} {incr i} {
+  for {set j 0} {$j < $grid_rows} {incr j} {
+    lappend points [list [expr {$left + ($i + 0.5) * $pitch_x}] [expr {$bottom + ($j + 0.5) * $pitch_y}]]
+  }
 }
-lassign $best pitch_x pitch_y points
 
 # The group takes two rows. Its spot is the nearest one where both rows are
 # free for its width and no other group stands.
