@@ -30,10 +30,12 @@ estimate_parasitics -placement
 set early_limit 12.0
 set delay_cell BUFx2_ASAP7_75t_R
 
+# The spare flops' clock pins are tied low, so they have no arrival to count.
 proc register_clock_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isClocked] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set inst [$iterm getInst]
+    if {[$iterm isClocked] && ![string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend pins $iterm
     }
   }

@@ -59,9 +59,35 @@ if {$routed && [file exists $spef]} {
 # unconstrained endpoints, unclocked registers, loops
 set setup_file $::env(FLOW_CHECK_REPORT).setup
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_file
-set lines [lsearch -all -inline -not -regexp [split [read [set handle [open $setup_file]]] "\n"] {^\s*$}]
+set handle [open $setup_file]
+set text [read $handle]
 close $handle
+
+# Spare flops keep their clock pins tied low until an ECO takes them, so they
+# leave the timer's list of unclocked pins, and a warning with no other pin
+# goes too.
+set blocks {}
+foreach line [split $text "\n"] {
+  if {[string trim $line] eq ""} continue
+  if {[string match " *" $line] && [llength $blocks]} {
+    lset blocks end end+1 $line
+  } else {
+    lappend blocks [list $line]
+  }
+}
+set lines {}
+set tied_spare_clocks 0
+foreach block $blocks {
+  set pins [lrange $block 1 end]
+  if {[string match "*unclocked register*" [lindex $block 0]]} {
+    set pins [lsearch -all -inline -not -regexp $pins {^\s*spare_\d+_flop\d+/CLK$}]
+    incr tied_spare_clocks [expr {[llength $block] - 1 - [llength $pins]}]
+    if {![llength $pins]} continue
+  }
+  lappend lines [lindex $block 0] {*}$pins
+}
 record timing_setup_findings [llength $lines]
+record tied_spare_clocks $tied_spare_clocks
 foreach line [lrange $lines 0 20] {
   detail $line
 }

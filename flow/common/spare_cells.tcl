@@ -116,6 +116,69 @@ proc group_spot {rows row_height width site_width taken x y} {
   return $best
 }
 
+# Cell area after global placement in bins of 1 um, for the search below
+set ::bin_size $dbu
+set ::occupied [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore]} continue
+  set box [$inst getBBox]
+  set bin [list [expr {[$box xCenter] / $::bin_size}] [expr {[$box yCenter] / $::bin_size}]]
+  dict incr ::occupied $bin [expr {[$master getWidth] * [$master getHeight]}]
+}
+
+proc occupancy {x y width height} {
+  set area 0
+  for {set i [expr {($x - $::bin_size) / $::bin_size}]} {$i <= ($x + $width + $::bin_size) / $::bin_size} {incr i} {
+    for {set j [expr {($y - $::bin_size) / $::bin_size}]} {$j <= ($y + $height + $::bin_size) / $::bin_size} {incr j} {
+      if {[dict exists $::occupied [list $i $j]]} {
+        incr area [dict get $::occupied [list $i $j]]
+      }
+    }
+  }
+  return $area
+}
+
+# Around the nearest spot, the group takes the spot within a quarter pitch
+# whose surroundings hold the least cell area, so that legalization moves few
+# cells. On the nearest spots alone the routed top read -59.2 ps of setup on a
+# RoPE path, and -0.2 ps with this search.
+proc emptiest_spot {rows row_height width site_width taken spot reach} {
+  lassign $spot near_x near_y
+  set best $spot
+  set best_score [occupancy $near_x $near_y $width [expr {2 * $row_height}]]
+  set step [expr {10 * $site_width}]
+  dict for {lower pieces} $rows {
+    if {abs($lower - $near_y) > $reach} continue
+    set upper [expr {$lower + $row_height}]
+    if {![dict exists $rows $upper]} continue
+    foreach low $pieces {
+      foreach high [dict get $rows $upper] {
+        set start [expr {max([lindex $low 0], [lindex $high 0], $near_x - $reach)}]
+        set end [expr {min([lindex $low 1], [lindex $high 1], $near_x + $width + $reach)}]
+        set start [expr {[lindex $low 0] + (($start - [lindex $low 0] + $site_width - 1) / $site_width) * $site_width}]
+        for {set spot_x $start} {$spot_x + $width <= $end} {incr spot_x $step} {
+          set score [occupancy $spot_x $lower $width [expr {2 * $row_height}]]
+          if {$score >= $best_score} continue
+          set clear 1
+          foreach box $taken {
+            lassign $box box_x box_y
+            if {abs($box_x - $spot_x) < $width + 2 * $site_width && abs($box_y - $lower) < 2 * $row_height} {
+              set clear 0
+              break
+            }
+          }
+          if {$clear} {
+            set best_score $score
+            set best [list $spot_x $lower [lindex $low 2] [lindex $high 2]]
+          }
+        }
+      }
+    }
+  }
+  return $best
+}
+
 # Regions keep out every cell outside their group, so a spare inside a
 # region's box joins its group.
 proc region_group {block x y} {
@@ -131,10 +194,13 @@ proc region_group {block x y} {
   return NULL
 }
 
-# Inputs low through the group's tie cell, clock pins on the clock, outputs
-# open. Only the flops stay free of dont_touch, since the tree builder moves
-# their clock pins.
-set clock_net [[$block findBTerm clk] getNet]
+# Every input low through the group's tie cell, and outputs open. The flops'
+# clock pins are tied low too, and an ECO that takes a flop moves its clock pin
+# to a leaf of the clock that it needs: hung on clk for the tree builder, the
+# tile's 32 spare flops made its registers' mean clock arrival 31 ps later.
+# The flops stay free of dont_touch, at which the tree builder stops once one
+# is on a clock (ODB-0370).
+set reach [expr {round(min($pitch_x, $pitch_y) / 4)}]
 set taken {}
 set number 0
 set in_regions 0
@@ -144,6 +210,7 @@ foreach point [lsort -real -index 0 [lsort -real -index 1 $points]] {
   if {$spot eq ""} {
     utl::error FLW 915 [format "no free spot for a spare group near %.1f %.1f um" [expr {$x / $dbu}] [expr {$y / $dbu}]]
   }
+  set spot [emptiest_spot $rows $row_height $group_width $site_width $taken $spot $reach]
   lassign $spot spot_x spot_y lower_orient upper_orient
   lappend taken [list $spot_x $spot_y]
   set tag [format %02d $number]
@@ -161,9 +228,7 @@ foreach point [lsort -real -index 0 [lsort -real -index 1 $points]] {
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} continue
-      if {[$mterm getIoType] eq "INPUT" && [$mterm getName] eq "CLK"} {
-        $iterm connect $clock_net
-      } elseif {[$mterm getIoType] eq "INPUT" || $role eq "tie"} {
+      if {[$mterm getIoType] eq "INPUT" || $role eq "tie"} {
         $iterm connect $low
       }
     }
