@@ -1049,13 +1049,51 @@ Scan
 ====
 
 Scan has four chains in each tile and eight in the top. Top chain c (0 to 7)
-runs through the top's own flops nearest tile column c, then through the four
-chains of tile 2c and then through those of tile 2c+1. A lockup latch sits
-wherever a chain passes from one clock tree to another, that is, on the way
-into each tile and from tile 2c to tile 2c+1. In ``shift`` the tester drives
-``pclk`` in phase with ``clk``, and the ``pclk`` flops form the end of chain 7
-behind one more lockup latch. No chain ends on the first stage of a
-synchronizer.
+runs through a share of the top's own flops, then through the four chains of
+tile 2c and then through those of tile 2c+1. A lockup latch sits wherever a
+chain passes from one clock tree to another, that is, on the way into each
+tile and from tile 2c to tile 2c+1. In ``shift`` the tester drives ``pclk`` in
+phase with ``clk``, and the ``pclk`` flops form the end of chain 7 behind one
+more lockup latch. No chain ends on the first stage of a synchronizer.
+
+The longest chain sets the shift time, so every chain must lie within 2% of
+the mean length. Since each top chain passes two tiles, the top balances its
+chains by giving each the same number of its own flops. After global
+placement the ``clk`` flops are sorted by x and cut into eight runs, west to
+east like the tile columns, and chain 7 takes as many fewer as it has
+``pclk`` flops. Each run is stitched in a serpentine of 5 um bands. Once the
+clock tree is built, every chain is stitched again by clock leaf, with the
+same flops. The tile cuts its flops by x into four runs in the same way. In
+the layout of commit 41e6cfe the chains came out as follows, against 11,975 to
+16,186 flops in release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - own flops
+     - tile flops
+     - length
+   * - tile chains 0 to 2
+     - 1,302
+     -
+     - 1,302
+   * - tile chain 3
+     - 1,299
+     -
+     - 1,299
+   * - top chains 0 to 4
+     - 2,836
+     - 10,410
+     - 13,246
+   * - top chains 5 and 6
+     - 2,835
+     - 10,410
+     - 13,245
+   * - top chain 7
+     - 2,748 and 87 ``pclk`` flops
+     - 10,410
+     - 13,245
 
 In ``shift``, ``scan_en`` selects the scan inputs and opens every clock gate,
 and ``test_mode`` hands the reset pins straight to the logic. In functional
@@ -1571,6 +1609,91 @@ database. Its RTL, constraints and flow stay as they are, so that ``make``
 still rebuilds the released layout, and an ECO is a script that starts from
 that layout. An RTL or test change comes as a patch in ``eco/``, which
 ``make`` applies to a copy of the sources. The tile does not change.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal ECOs. A group holds the
+cells below. The flops are the scan flop that most of the level's chains use
+(LVT in the tile, RVT in the top), and the other cells are LVT. The kit has no
+mux cell, so an AO22 with an inverter serves as one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+   * - ``SDFHx1``
+     - 2
+   * - ``NAND2x1``, ``NOR2x1``, ``XOR2x1``
+     - 1 each
+   * - ``INVx1``
+     - 2
+   * - ``AO22x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+   * - ``BUFx2``
+     - 1
+   * - ``TIELOx1``, which holds every input of the group low
+     - 1
+
+Every input of a group is tied low through its tie cell, the flops' D, SI, SE
+and CLK included, and every output is open. The spare flops are on no scan
+chain. Their clock pins are tied low rather than hung on ``clk``, because the
+tree builder then takes them as sinks and spreads the tree over them. With its
+32 spare flops on ``clk``, the tile's registers clocked 31 ps later on average
+than in release 1.2 (200.2 against 169.5 ps before the tile's leaf balance),
+and 173.5 ps with the pins tied low. A later tile clock is paid for again at
+the top, which delays the spine to match the tiles. Tied low, the spare flops
+cost the tree no load, skew or power. An ECO that takes a spare flop moves its
+clock pin to the nearest leaf of the clock that it needs, gated or not, once
+it has taken dont_touch off the group's tie net. Sign-off takes a clock pin
+tied to a constant as needing no clock, and the flow's own check leaves the
+spare flops out of the timer's unclocked pins. Every cell of a group but the
+flops is dont_touch, so that repair and the timing ECO leave it alone. The
+flops are not, because the tree builder stops at a dont_touch flop once one is
+on a clock.
+
+The groups are placed after global placement, on a grid over the level's
+rows. The grid's column and row counts are those whose product comes
+nearest the level's group count, with pitches no more than 2:1 apart. A
+point on a macro moves to the nearest free rows, so that the pin channels
+between the SRAMs get groups too. Within a quarter pitch of that spot, a
+group takes the one whose surroundings held the least cell area after global
+placement, so that legalization moves few cells around it. A group fills
+two rows over 3.46 um and joins the placement region that it stands in.
+Every standard cell must have a group's centre within 30 um, which the
+flow's check measures on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (layout of commit 41e6cfe)
+     - tile
+     - top
+   * - groups
+     - 16
+     - 76
+   * - spare cells (gates and tie cells)
+     - 192 (176 and 16)
+     - 912 (836 and 76)
+   * - gates as a share of the other cells
+     - 1.0%
+     - 1.0%
+   * - grid pitch
+     - 13.3 × 22.8 um
+     - 25.0 × 28.1 um
+   * - farthest cell from a group's centre
+     - 15.2 um
+     - 25.9 um
+   * - utilization with spares (without)
+     - 67.3% (66.7%)
+     - 62.5% (62.3%)
+
+The utilization bands of "Cells and area" count the spare cells, and the
+area check (``make sta-area``) gives cell counts and utilization with them
+and without them. The spare cells are not part of the design's size against
+its planned cell counts. The sign-off size bar reads the synthesized
+netlist, which has none.
 
 SPAN ECO
 --------
