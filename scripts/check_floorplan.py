@@ -328,14 +328,18 @@ def check_chains(level, design):
             length += 1
             net = by_pin.get((flop, "QN"))
         lengths.append(length)
-    missing = scan_flops - seen
+    spares = {flop for flop in scan_flops if re.match(r"spare_\d+_", flop)}
+    if spares & seen:
+        fail(f"{len(spares & seen)} spare flops are on a chain, such as {sorted(spares & seen)[0]}")
+    missing = scan_flops - spares - seen
     if missing:
         fail(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
     tiles = {inst for inst, _ in tile_chains}
     expected_tiles = [name for name, component in components.items() if component["master"] == "attn_tile"]
     if len(tile_chains) != 4 * len(expected_tiles):
         fail(f"the chains pass {len(tile_chains)} tile chains, not {4 * len(expected_tiles)}")
-    print(f"scan chains: lengths {lengths} (own flops), {len(tile_chains)} tile chains in {len(tiles)} tiles, {len(latches)} lockup latches")
+    print(f"scan chains: lengths {lengths} (own flops), {len(tile_chains)} tile chains in {len(tiles)} tiles, "
+          f"{len(latches)} lockup latches, {len(spares)} spare flops off the chains")
 
 
 def main():
