@@ -23,7 +23,9 @@ $(SIM_CELLS): $(KIT_CELL_MODELS)
 attn_tile_SCAN_CHAINS := 4
 daejeon_attn_SCAN_CHAINS := 8
 daejeon_attn_SIM_BLOCKS := attn_tile
-daejeon_attn_SCAN_TRACE := --tiles-per-chain 2
+# Every chain of a released level lies within 2% of the mean length.
+attn_tile_SCAN_TRACE := --balance 2
+daejeon_attn_SCAN_TRACE := --tiles-per-chain 2 --balance 2
 
 # models that neither the RTL nor the netlist carries
 attn_tile_SIM_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv

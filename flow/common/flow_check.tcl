@@ -59,9 +59,35 @@ if {$routed && [file exists $spef]} {
 # unconstrained endpoints, unclocked registers, loops
 set setup_file $::env(FLOW_CHECK_REPORT).setup
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_file
-set lines [lsearch -all -inline -not -regexp [split [read [set handle [open $setup_file]]] "\n"] {^\s*$}]
+set handle [open $setup_file]
+set text [read $handle]
 close $handle
+
+# Spare flops keep their clock pins tied low until an ECO takes them, so they
+# leave the timer's list of unclocked pins, and a warning with no other pin
+# goes too.
+set blocks {}
+foreach line [split $text "\n"] {
+  if {[string trim $line] eq ""} continue
+  if {[string match " *" $line] && [llength $blocks]} {
+    lset blocks end end+1 $line
+  } else {
+    lappend blocks [list $line]
+  }
+}
+set lines {}
+set tied_spare_clocks 0
+foreach block $blocks {
+  set pins [lrange $block 1 end]
+  if {[string match "*unclocked register*" [lindex $block 0]]} {
+    set pins [lsearch -all -inline -not -regexp $pins {^\s*spare_\d+_flop\d+/CLK$}]
+    incr tied_spare_clocks [expr {[llength $block] - 1 - [llength $pins]}]
+    if {![llength $pins]} continue
+  }
+  lappend lines [lindex $block 0] {*}$pins
+}
 record timing_setup_findings [llength $lines]
+record tied_spare_clocks $tied_spare_clocks
 foreach line [lrange $lines 0 20] {
   detail $line
 }
@@ -159,5 +185,35 @@ foreach inst [$block getInsts] {
 }
 record cells $cells
 record cell_area_um2 [format %.0f $area]
+
+# spare groups: complete, outputs open, and near every cell
+source $::env(COMMON_DIR)/spares.tcl
+set spare_count 0
+set incomplete 0
+set loaded 0
+set roles [llength $::spare_mix]
+dict for {group members} [spare_groups $block] {
+  incr spare_count [dict size $members]
+  if {[dict size $members] * 3 != $roles} {
+    incr incomplete
+    detail "spare group $group has [dict size $members] cells"
+  }
+  dict for {role inst} $members {
+    if {$role eq "tie"} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr loaded
+        detail "[$inst getName]/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
+      }
+    }
+  }
+}
+record spare_groups [dict size [spare_groups $block]]
+record spare_cells $spare_count
+record spare_incomplete_groups $incomplete
+record spare_loaded_outputs $loaded
+lassign [spare_reach $block] reach reach_cell
+record spare_reach_um [format %.1f $reach]
+detail "farthest cell from a spare group: $reach_cell"
 record stage $stage
 close $report
