@@ -1147,6 +1147,55 @@ stitched in layout. In the RTL the ``scan_out`` ports are tied to 0 and
 Timing budgets
 ==============
 
+Speed grades
+------------
+
+From release 2.0 one layout of each level serves two speed grades. The
+layouts are closed at 667 ps, and the parts that miss it at test ship at
+709 ps. Both grades keep the same uncertainty (21 ps setup, 8 ps hold), the
+same shares of the cycle at the stream ports, and the same scan shift
+(10 ns), APB clock and sign-off corners. Each grade has its own constraints
+and sign-off configuration, and both configurations read the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.5 GHz grade
+     - 1.41 GHz grade
+   * - ``clk`` period
+     - 667 ps
+     - 709 ps
+   * - ingress outside (65%)
+     - 434 ps
+     - 461 ps
+   * - egress outside (40%)
+     - 267 ps
+     - 284 ps
+   * - tile boundary, spine side (60% of the period less uncertainty)
+     - 388 ps
+     - 425 ps
+   * - tile boundary, tile side
+     - 258 ps
+     - 263 ps
+   * - scan pins in functional mode (half a period)
+     - 334 ps
+     - 354 ps
+   * - port register skew limit (5% of the period)
+     - 33.35 ps
+     - 35.45 ps
+   * - constraints
+     - ``LEVEL_1500.func.sdc``, ``LEVEL_1500.shift.sdc``
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+   * - sign-off configuration
+     - ``signoff/LEVEL_1500.toml``
+     - ``signoff/LEVEL.toml``
+
+The crossing bounds between ``clk`` and ``pclk`` and the bound on ``rst_n``
+are one ``clk`` period in each grade. The derivations below are written at
+709 ps, where they were first made; at 667 ps every stage loses 42 ps, which
+the flow recovers by flavour and sizing (run record r19).
+
 Stage budget
 ------------
 
