@@ -799,16 +799,16 @@ whatever ``skid_write`` is.
        port setup and the same two hold figures, so it does not relieve the
        hold.
      - high
-     - Not fixed yet. The RVT branch should come out, with its comment. Each
-       stream input register is judged by setup at SS and hold at SS and FF
-       together, and the hold is met on the port paths themselves (delay on
-       the ``in_`` nets ahead of the registers), with the registers kept
-       within the skew limit of the mean at both corners. Where a register
-       has no window at all, its distance from the west pins must shrink.
-       The stream input hold stays open until sign-off passes at both
-       grades.
-     - sign-off slack and clocks on the routed top at both grades, not run
-       yet. Open.
+     - The RVT branch came out with its comment (commit 67f82fd). The hold
+       is now met on the port paths themselves: after the routed repair,
+       ``flow/daejeon_attn/route_port_hold.tcl`` pads only paths that start
+       at a port, at their setup's cost. On the routed top of this change
+       (run record r19) hold at FF on the stream inputs read +4.7 ps and
+       setup at SS -32.5 ps at 667 ps and -17.5 ps at 709 ps, so the window
+       is still too narrow for either grade. Open, with the levers that act
+       on the window listed in r19.
+     - sign-off slack at both grades on the final layout; open in
+       ``signoff/pending``.
    * - D19
      - At 667 ps the specification's steps for the minimum length of
        ``rst_n`` come to 2 + 22.49 + 7.50 = 31.985 cycles, or 21,334 ps
