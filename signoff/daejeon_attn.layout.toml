@@ -20,6 +20,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout, after synthesis"
 
+# The spare cells (spare_N_*) need no entry. Their inputs are tied low and
+# their outputs open, so structure finds nothing in them to list, equiv pairs
+# none of their flops with a register of the synthesized netlist, and a clock
+# pin tied low needs no clock.
+
 # The RTL check cannot pair the next state of some registers in these groups
 # with the RTL once synthesis has restructured the logic around them. The
 # equivalence run (make equivalence) proves the final netlist equal to the
