@@ -368,7 +368,7 @@ def check_balance(chains, percent):
     lengths = [chain["length"] for chain in chains]
     mean = sum(lengths) / len(lengths)
     low, high = 100.0 * (min(lengths) / mean - 1), 100.0 * (max(lengths) / mean - 1)
-    print(f"chain lengths from {min(lengths)} to {max(lengths)} flops, {low:+.2f}% to {high:+.2f}% of the mean {mean:.1f}")
+    print(f"chain lengths from {min(lengths)} to {max(lengths)} flops, {low:+.3f}% to {high:+.3f}% of the mean {mean:.1f}")
     if max(-low, high) > percent:
         raise NetlistError(f"a chain lies {max(-low, high):.2f}% from the mean length, more than {percent:g}%")
 

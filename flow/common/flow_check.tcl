@@ -191,10 +191,11 @@ source $::env(COMMON_DIR)/spares.tcl
 set spare_count 0
 set incomplete 0
 set loaded 0
-set roles [llength $::spare_mix]
-dict for {group members} [spare_groups $block] {
+set group_size [expr {[llength $::spare_mix] / 3}]
+set groups [spare_groups $block]
+dict for {group members} $groups {
   incr spare_count [dict size $members]
-  if {[dict size $members] * 3 != $roles} {
+  if {[dict size $members] != $group_size} {
     incr incomplete
     detail "spare group $group has [dict size $members] cells"
   }
@@ -208,7 +209,7 @@ dict for {group members} [spare_groups $block] {
     }
   }
 }
-record spare_groups [dict size [spare_groups $block]]
+record spare_groups [dict size $groups]
 record spare_cells $spare_count
 record spare_incomplete_groups $incomplete
 record spare_loaded_outputs $loaded
