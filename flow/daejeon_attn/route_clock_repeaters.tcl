@@ -72,3 +72,5 @@ if {[llength $long_nets]} {
     utl::warn FLW 982 [format "%s still routed over %.0f um after the repeaters" [$net getName] $length]
   }
 }
+
+source $::env(LEVEL_DIR)/route_port_hold.tcl
