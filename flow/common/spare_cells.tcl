@@ -194,14 +194,13 @@ proc region_group {block x y} {
   return NULL
 }
 
-set reach [expr {round(min($pitch_x, $pitch_y) / 4)}]
-
 # Every input low through the group's tie cell, and outputs open. The flops'
 # clock pins are tied low too, and an ECO that takes a flop moves its clock pin
 # to a leaf of the clock that it needs: hung on clk for the tree builder, the
 # tile's 32 spare flops made its registers' mean clock arrival 31 ps later.
 # The flops stay free of dont_touch, at which the tree builder stops once one
 # is on a clock (ODB-0370).
+set reach [expr {round(min($pitch_x, $pitch_y) / 4)}]
 set taken {}
 set number 0
 set in_regions 0
@@ -247,7 +246,8 @@ foreach point [lsort -real -index 0 [lsort -real -index 1 $points]] {
 }
 global_connect
 
+set spare_cells [expr {$number * [llength [dict keys $masters]]}]
 utl::info FLW 913 [format "%d spare groups of %d cells (flops %s), %d of them in regions, at a pitch of %.1f x %.1f um over %.0f um2 of rows" \
   $number [dict size $masters] $flop_master $in_regions [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}] $row_area]
-lassign [spare_reach $block] farthest farthest_cell
-utl::info FLW 914 [format "farthest cell from a spare group: %.1f um (%s)" $farthest $farthest_cell]
+lassign [spare_reach $block] reach reach_cell
+utl::info FLW 914 [format "farthest cell from a spare group: %.1f um (%s)" $reach $reach_cell]
