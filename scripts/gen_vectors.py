@@ -1798,13 +1798,78 @@ def top_span(rows):
         s.wait_rows()
         s.bench(OP_APB_READ_AFTER, a=SPAN, b=new, c=old)
 
+    # Bad marks in all 16 groups, read back. Group g has its bad slot at
+    # offset 2g + 1 (slot 34g + 1), so a set that reaches another group's
+    # flops marks a slot that no row expects, and the read of each group
+    # takes in the offsets of its neighbours. With SPAN = 2 a row sees the
+    # slot at its own position and the one below, so the four rows from
+    # 34g to 34g + 3 read 0, 1, 1, 0 (group 15 reads 508 to 511).
+    # Slot 64 is marked too, for the chunk_start of the next section.
+    s.write(CTRL, ENABLE | CHUNK_START)
+    s.write(CHUNK_BASE, 0)
+    s.write(CHUNK_LEN, 512)
+    kinds = {34 * group + 1: ("k", "v", "position")[group % 3] for group in range(15)}
+    kinds[511] = "kv"
+    kinds[64] = "position"
+
+    # WINDOW_BASE follows the rows up in steps of 128, so that every reseed
+    # takes seed index 0 or 1, the two written at the start of the run
+    for slot in range(512):
+        if slot % 128 == 0:
+            s.wait_ingress()
+            s.status()
+            s.write(WINDOW_BASE, slot)
+        kind = kinds.get(slot, "")
+        if "k" in kind:
+            s.beats_of_row(K, slot, lasts=early_last)
+        else:
+            s.row(K, slot)
+        if "v" in kind:
+            s.beats_of_row(V, slot, lasts=early_last)
+        elif kind == "position":
+            s.row(V, slot + 1)
+        else:
+            s.row(V, slot)
+    s.wait_ingress()
+    s.status()
+    s.write(SPAN, 2)
+
+    # The Q stream reseeds only at multiples of 64 and steps by one, so it
+    # walks up to each read. The walk runs under CHUNK_LEN = 1, so that its
+    # blocks visit one slot instead of several hundred.
+    s.write(WINDOW_BASE, 0)
+    next_position = 0
+    for group in range(16):
+        first = min(34 * group, 508)
+        if first // 64 != next_position // 64:
+            next_position = first // 64 * 64
+            if next_position % 128 == 0:
+                s.wait_rows()
+                s.write(WINDOW_BASE, next_position)
+        if next_position < first:
+            s.wait_rows()
+            s.write(CHUNK_LEN, 1)
+            for position in range(next_position, first):
+                s.row(Q, position, pass_end=int(position == first - 1))
+            s.wait_rows()
+            s.write(CHUNK_LEN, 512)
+        for position in range(first, first + 4):
+            s.row(Q, position, pass_end=int(position == first + 3))
+        next_position = first + 4
+    s.wait_rows()
+    s.status()
+    s.write(STATUS, FRAME | KV_POSITION)
+    s.write(WINDOW_BASE, 0)
+
     # bad rows for slot 64 cut off by an abort before beat 15: a V row and a K
     # row at the wrong position, then a K row with in_tlast on beat 3. Each
     # gives the slot back and sets no mark, so the rows at 64 to 66, which see
     # slot 64 under SPAN = 4, carry no error bit. Whether the early in_tlast of
     # a dropped row sets STATUS.frame is left open, so that bit is cleared.
     # The two rows at the wrong position set STATUS.kv_position as their first
-    # beat reaches the store, and the last read of the run checks it.
+    # beat reaches the store, and the last read of the run checks it. The
+    # chunk_start also clears the marks of the section before, the one on
+    # slot 64 among them.
     s.write(CTRL, ENABLE | CHUNK_START)
     s.write(CHUNK_BASE, 0)
     s.write(CHUNK_LEN, 67)

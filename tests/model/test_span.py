@@ -542,6 +542,50 @@ def test_bad_k_and_bad_v_in_different_slots():
                       8: False, 9: False}
 
 
+def test_bad_slots_in_every_mark_group():
+    # the span run's case: slot 34g + 1 bad in group g (511 in group 15) and
+    # slot 64 bad too, read with SPAN = 2 by rows at 34g to 34g + 3. The Q
+    # stream walks up to each read under CHUNK_LEN = 1.
+    bad_k = {34 * group + 1 for group in range(0, 15, 3)} | {511}
+    bad_v = {34 * group + 1 for group in range(1, 15, 3)} | {511}
+    moved_v = {34 * group + 1 for group in range(2, 15, 3)} | {64}
+    engine = engine_with(chunk_len=512)
+    for slot in range(512):
+        if slot in moved_v:
+            engine.push_row(am.KIND_K, slot, 0, [0] * 64)
+            engine.push_row(am.KIND_V, slot + 1, 0, [bf16_power(0)] * 64)
+        else:
+            push_keys(engine, slot, [0], [0], bad_k=(0,) if slot in bad_k else (),
+                      bad_v=(0,) if slot in bad_v else ())
+    marked = [slot for slot in range(512) if engine.k_bad[slot] or engine.v_bad[slot]]
+    assert marked == sorted(bad_k | bad_v | moved_v)
+    assert len({slot // 32 for slot in marked}) == 16
+    assert not engine.write(am.SPAN, 2)
+
+    errors = {}
+    position = 0
+    for group in range(16):
+        first = min(34 * group, 508)
+        if first // 64 != position // 64:
+            position = first // 64 * 64
+        if position < first:
+            assert not engine.write(am.CHUNK_LEN, 1)
+            walk(engine, position, first)
+            assert not engine.write(am.CHUNK_LEN, 512)
+        start = len(engine.output)
+        for read in range(first, first + 4):
+            engine.push_row(am.KIND_Q, read, 0, [ONE] * 64, pass_end=read == first + 3)
+        rows = engine.output[start:]
+        assert [row.position for row in rows] == list(range(first, first + 4))
+        errors[group] = [int(row.error) for row in rows]
+        position = first + 4
+    assert errors == {**{group: [0, 1, 1, 0] for group in range(15)}, 15: [0, 0, 0, 1]}
+
+    # chunk_start clears every mark
+    assert not engine.write(am.CTRL, 5)
+    assert not any(engine.k_bad) and not any(engine.v_bad)
+
+
 # the rule against an independent form on random cases
 
 def test_mask_and_range_on_random_cases():
