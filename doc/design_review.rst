@@ -728,9 +728,17 @@ whatever ``skid_write`` is.
      - No RTL change. The top's testbench needs a run with bad K and V rows
        in several groups (slots 37, 300 and 511, for example), read by
        unmasked rows beside good slots at the same offset in other groups,
-       and a ``chunk_start`` with marks in several groups. Its vectors come
-       from the model, and the run is not written yet.
-     - none
+       and a ``chunk_start`` with marks in several groups. The span run now
+       marks slot 34g + 1 of every group g below 15 and slot 511, with K
+       and V rows that end early or carry the wrong position, and reads
+       each group with SPAN = 2 through four rows that see the bad slot and
+       the offsets of the neighbouring groups. Slot 64 is marked as well, and
+       the rows at 64 to 66 read it again after the ``chunk_start`` ahead of
+       the aborted rows. The marks of the other groups are not read after a
+       clear. The two copies of the failing case fail the run, and so do a
+       copy whose gate 15 never opens on a set and one whose gate 8 also
+       opens on a set in group 7. The run's earlier vectors pass all four.
+     - top ``+test=span``
    * - D15
      - The spare cells have no section in the specification. Their mix, the
        1% count, the grid pitch, the tie and clock pins, the 30 um reach that
