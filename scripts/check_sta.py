@@ -368,7 +368,8 @@ def main():
     parser.add_argument("check", choices=["flat", "ports", "area", "clocks", "handoff"])
     parser.add_argument("--signoff", help="sign-off report of the level (ports)")
     parser.add_argument("--def", dest="def_path", help="the level's final DEF (ports)")
-    parser.add_argument("--configs", nargs="+", default=[], help="sign-off configuration of each grade (flat, handoff)")
+    parser.add_argument("--config", dest="configs", action="append", default=[],
+                        help="sign-off configuration of a grade, once for each grade (flat, handoff)")
     parser.add_argument("reports", nargs="+")
     arguments = parser.parse_args()
     failures = []

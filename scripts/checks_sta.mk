@@ -114,11 +114,11 @@ STA_HANDOFF_REPORTS := $(foreach grade,$(GRADES),$(foreach corner,ss ff,$($(STA_
 
 .PHONY: sta-handoff
 sta-handoff: $(STA_HANDOFF_REPORTS)
-	python3 scripts/check_sta.py handoff --configs $(STA_TOP_CONFIGS) $^
+	python3 scripts/check_sta.py handoff $(addprefix --config ,$(STA_TOP_CONFIGS)) $^
 
 .PHONY: sta-checks sta-flat sta-ports sta-area sta-clocks sta-outline
 sta-flat: $(STA_FLAT_REPORTS)
-	python3 scripts/check_sta.py flat --configs $(STA_TOP_CONFIGS) $^
+	python3 scripts/check_sta.py flat $(addprefix --config ,$(STA_TOP_CONFIGS)) $^
 
 # Register-file ports of the signed-off tile at each grade, on that grade's
 # sign-off run and its parasitics of the corner (both grades' runs extract the
@@ -184,7 +184,7 @@ sta-outline: $(STA_AREA_REPORTS)
 # Every check is judged, and the target fails if any of them did.
 sta-checks: $(STA_FLAT_REPORTS) $(STA_PORT_REPORTS) $(STA_AREA_REPORTS) $(STA_CLOCK_REPORTS)
 	status=0; \
-	python3 scripts/check_sta.py flat --configs $(STA_TOP_CONFIGS) $(STA_FLAT_REPORTS) || status=1; \
+	python3 scripts/check_sta.py flat $(addprefix --config ,$(STA_TOP_CONFIGS)) $(STA_FLAT_REPORTS) || status=1; \
 	$(foreach grade,$(GRADES),$(call sta_port_judge,$(grade)) || status=1;) \
 	python3 scripts/check_sta.py area $(STA_AREA_REPORTS) || status=1; \
 	python3 scripts/check_sta.py clocks $(STA_CLOCK_REPORTS) || status=1; \

@@ -115,6 +115,22 @@ def test_flat_fails_on_a_missing_grade_or_a_repeated_run(tmp_path):
     assert judge_flat(paths + [shift_again])
 
 
+def run_judge(*arguments):
+    return subprocess.run([sys.executable, str(SCRIPTS / "check_sta.py"), *map(str, arguments)],
+                          capture_output=True, text=True)
+
+
+def test_flat_on_the_command_line(tmp_path):
+    paths = flat_reports(tmp_path)
+    configs = [argument for config in TOP_CONFIGS for argument in ("--config", config)]
+    result = run_judge("flat", *configs, *paths)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "flat: pass" in result.stdout
+    result = run_judge("flat", "--config", "daejeon_attn_1500", *paths)
+    assert result.returncode == 1
+    assert "flat: FAIL" in result.stdout
+
+
 def test_configured_period_follows_the_included_limits():
     assert check_sta.configured_period("attn_tile_1500", "func") == pytest.approx(667.0)
     assert check_sta.configured_period("daejeon_attn", "func") == pytest.approx(709.0)
@@ -343,3 +359,11 @@ def test_handoff_fails_on_a_missing_grade_or_report(tmp_path):
     assert judge("handoff", paths[:-1], list(TOP_CONFIGS))
     assert judge("handoff", paths, [])
     assert judge("handoff", paths + [tmp_path / "timing_missing.txt"], list(TOP_CONFIGS))
+
+
+def test_handoff_on_the_command_line(tmp_path):
+    paths = handoff_reports(tmp_path, ("daejeon_attn", "ss"), setup_wns=-1.0)
+    configs = [argument for config in TOP_CONFIGS for argument in ("--config", config)]
+    result = run_judge("handoff", *configs, *paths)
+    assert result.returncode == 1
+    assert "daejeon_attn at ss: setup slack -1.00 ps" in result.stdout
