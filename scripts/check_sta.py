@@ -359,7 +359,7 @@ def judge_handoff(paths, failures, configs):
     for (config, corner), (path, figures, details) in sorted(reports.items()):
         for check, judged_corner in judged:
             if corner == judged_corner:
-                for line in details.get(f"{check}_wns", [])[:3]:
+                for line in details.get(f"{check}_tns", [])[:3]:
                     print(f"  {config} {corner} {check} {line}")
 
 
