@@ -1640,18 +1640,18 @@ Every input of a group is tied low through its tie cell, the flops' D, SI, SE
 and CLK included, and every output is open. The spare flops are on no scan
 chain. Their clock pins are tied low rather than hung on ``clk``, because the
 tree builder then takes them as sinks and spreads the tree over them. With its
-32 spare flops on ``clk``, the tile's registers clocked 31 ps later on average
-than in release 1.2 (200.2 against 169.5 ps before the tile's leaf balance),
-and 173.5 ps with the pins tied low. A later tile clock is paid for again at
-the top, which delays the spine to match the tiles. Tied low, the spare flops
-cost the tree no load, skew or power. An ECO that takes a spare flop moves its
-clock pin to the nearest leaf of the clock that it needs, gated or not, once
-it has taken dont_touch off the group's tie net. Sign-off takes a clock pin
-tied to a constant as needing no clock, and the flow's own check leaves the
-spare flops out of the timer's unclocked pins. Every cell of a group but the
-flops is dont_touch, so that repair and the timing ECO leave it alone. The
-flops are not, because the tree builder stops at a dont_touch flop once one is
-on a clock.
+32 spare flops on ``clk`` (commit 3e15c84), the tile's registers clocked 31 ps
+later on average than in release 1.2, 200.2 against 169.5 ps before the tile's
+leaf balance, and 172.2 ps with the pins tied low (commit 41e6cfe). A later
+tile clock is paid for again at the top, which delays the spine to match the
+tiles. Tied low, the spare flops cost the tree no load, skew or power. An ECO
+that takes a spare flop moves its clock pin to the nearest leaf of the clock
+that it needs, gated or not, once it has taken dont_touch off the group's tie
+net. Sign-off takes a clock pin tied to a constant as needing no clock, and
+the flow's own check leaves the spare flops out of the timer's unclocked pins.
+Every cell of a group but the flops is dont_touch, so that repair and the
+timing ECO leave it alone. The flops are not, because the tree builder stops
+at a dont_touch flop once one is on a clock.
 
 The groups are placed after global placement, on a grid over the level's
 rows. The grid's column and row counts are those whose product comes
