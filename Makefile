@@ -60,6 +60,12 @@ daejeon_attn_HANDOFF_EXTRACTION := signoff
 # (flow/common/eco.tcl). The tile's ECO is left as released.
 daejeon_attn_ECO_ARGS := SETUP_SLACK_MARGIN=6 ECO_LEAKAGE_FLOOR=10
 
+# Constraints of the functional mode that sign-off, the own timing checks and
+# the hand-off read beside the level's SDC, and the flow does not: the
+# lockup latches' setup, which the flow's repair still closes where it can,
+# and which the layout's keys then need not follow.
+daejeon_attn_FUNC_EXTRA_SDC := constraints/daejeon_attn.lockup.sdc
+
 # Flop with Q and no scan twin; the platform's list is kept.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
@@ -328,10 +334,10 @@ $$($(1)_HANDOFF)/$(1).lvs.v: $$($(1)_FINAL)/6_final.odb flow/common/write_netlis
 	mkdir -p $$(@D)
 	DATABASE=$$< NETLIST_FILE=$$@ NETLIST_LVS=1 $$(run_layout_script) flow/common/write_netlist.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 
-# the stem is .MODE or _1500.MODE
-$$($(1)_HANDOFF)/$(1)%.sdc: $$($(1)_FINAL)/6_final.odb $$($(1)_HANDOFF_SDC_SPEF) constraints/$(1)%.sdc flow/common/handoff_sdc.tcl $$($(1)_MACRO_LIBS)
+# the stem is .MODE or _1500.MODE; the functional mode adds the level's sign-off-only SDC
+$$($(1)_HANDOFF)/$(1)%.sdc: $$($(1)_FINAL)/6_final.odb $$($(1)_HANDOFF_SDC_SPEF) constraints/$(1)%.sdc flow/common/handoff_sdc.tcl $$($(1)_MACRO_LIBS) $$($(1)_FUNC_EXTRA_SDC)
 	mkdir -p $$(@D)
-	DATABASE=$$< SPEF_SS=$$(word 2,$$^) SPEF_FF=$$(word 3,$$^) SDC=constraints/$(1)$$*.sdc SDC_OUT=$$@ PROJECT_DIR=$(CURDIR) MACRO_LIBS='$$($(1)_MACRO_LIBS)' \
+	DATABASE=$$< SPEF_SS=$$(word 2,$$^) SPEF_FF=$$(word 3,$$^) SDC='constraints/$(1)$$*.sdc $$(if $$(filter %.func,$$*),$$($(1)_FUNC_EXTRA_SDC))' SDC_OUT=$$@ PROJECT_DIR=$(CURDIR) MACRO_LIBS='$$($(1)_MACRO_LIBS)' \
 	  $$(run_layout_script) flow/common/handoff_sdc.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 
 # what made the views: commit, final layout and the digest of every view

@@ -68,10 +68,10 @@ define sta_flat_run
 STA_FLAT_REPORTS += $$($$(STA_TOP)_CHECKS)/flat_$(1).txt
 $$($$(STA_TOP)_CHECKS)/flat_$(1).txt: $$(call sta_flat_netlist,$$(STA_TOP),$(2)) $$(call sta_flat_spef,$$(STA_TOP),$(2),$(4)) \
   $$(call sta_flat_netlist,$$(STA_BLOCK),$(2)) $$(call sta_flat_spef,$$(STA_BLOCK),$(2),$(4)) \
-  constraints/$$(call grade_name,$$(STA_TOP),$(2)).$(3).sdc scripts/sta_flat.tcl scripts/sta_libraries.tcl
+  constraints/$$(call grade_name,$$(STA_TOP),$(2)).$(3).sdc $$(if $$(filter func,$(3)),$$($$(STA_TOP)_FUNC_EXTRA_SDC)) scripts/sta_flat.tcl scripts/sta_libraries.tcl
 	mkdir -p $$(@D)
 	TOP=$$(STA_TOP) BLOCK=$$(STA_BLOCK) CONFIG=$$(call grade_name,$$(STA_TOP),$(2)) MODE=$(3) CORNER=$(4) \
-	  SDC=constraints/$$(call grade_name,$$(STA_TOP),$(2)).$(3).sdc MACRO_LIBS='$$(SRAM_LIBS)' \
+	  SDC='constraints/$$(call grade_name,$$(STA_TOP),$(2)).$(3).sdc $$(if $$(filter func,$(3)),$$($$(STA_TOP)_FUNC_EXTRA_SDC))' MACRO_LIBS='$$(SRAM_LIBS)' \
 	  TOP_NETLIST=$$(word 1,$$^) TOP_SPEF=$$(word 2,$$^) BLOCK_NETLIST=$$(word 3,$$^) BLOCK_SPEF=$$(word 4,$$^) \
 	  TOP_STAGE=$$($$(STA_TOP)_STA_STAGE) BLOCK_STAGE=$$($$(STA_BLOCK)_STA_STAGE) \
 	  TOP_PARASITICS=$$(if $$(sta_flat_final),signoff,$$($$(STA_TOP)_PARASITICS)) TREE_BUILT=$$($$(STA_TOP)_TREE_BUILT) \

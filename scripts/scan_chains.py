@@ -11,6 +11,8 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 SPARE = re.compile(r"^spare_\d+_")
 LATCH = re.compile(r"^(DLL|DHL)x")
+# output pins of the kit's cells, which the netlist lists beside their inputs
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK"}
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 
@@ -230,6 +232,25 @@ class Tracer:
                     found.append(("block", name, master, inversions, pin))
         return [step for step in found if step[1] is not None]
 
+    def only_scan_loads(self, latch, net):
+        """A lockup latch's output reaches scan inputs alone, through buffers
+        and inverters: the functional mode's false path on its D pin rests on it."""
+        pending, visited = [net], set()
+        while pending:
+            current = pending.pop()
+            if current is None or current in visited:
+                continue
+            visited.add(current)
+            for name, master, pin in self.loads.get(current, []):
+                if pin in OUTPUT_PINS and master not in self.blocks:
+                    continue
+                if (SCAN_FLOP.match(master) and pin == "SI") or (master in self.blocks and re.fullmatch(r"scan_in\[\d+\]", pin)):
+                    continue
+                if (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
+                    pending.append(self.outputs.get((name, "Y")))
+                    continue
+                raise NetlistError(f"lockup latch {latch} also drives {name}/{pin}, which is no scan input")
+
     def trace(self, chain):
         net = self.module.find(f"scan_in[{chain}]")
         length, inverted, flops, latches, segments = 0, 0, [], [], []
@@ -263,6 +284,7 @@ class Tracer:
             elif kind == "latch":
                 latches.append(name)
                 net = self.outputs.get((name, "Q"))
+                self.only_scan_loads(name, net)
             else:
                 part = int(elements[0][4][len("scan_in["):-1])
                 segment = self.blocks[master]["chains"][part]

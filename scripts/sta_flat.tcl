@@ -28,7 +28,9 @@ proc read_parasitics {} {
 }
 read_parasitics
 set ::clock_tree_built $::env(TREE_BUILT)
-read_sdc $::env(SDC)
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
 read_parasitics
 record clk_period [format %.2f [get_property [get_clocks clk] period]]
 

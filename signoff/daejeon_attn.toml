@@ -5,7 +5,7 @@ patience = 4
 # 1.41 GHz grade, on the layout closed at 1.5 GHz
 [[mode]]
 name = "func"
-sdc = ["constraints/daejeon_attn.func.sdc"]
+sdc = ["constraints/daejeon_attn.func.sdc", "constraints/daejeon_attn.lockup.sdc"]
 
 [[mode]]
 name = "shift"

@@ -5,7 +5,7 @@ patience = 4
 # 1.5 GHz grade
 [[mode]]
 name = "func"
-sdc = ["constraints/daejeon_attn_1500.func.sdc"]
+sdc = ["constraints/daejeon_attn_1500.func.sdc", "constraints/daejeon_attn.lockup.sdc"]
 
 [[mode]]
 name = "shift"

@@ -13,7 +13,9 @@ proc read_parasitics {} {
 }
 read_parasitics
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
 read_parasitics
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(SDC_OUT)
