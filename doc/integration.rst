@@ -17,6 +17,15 @@ top's are from run r16 (release 1.1), which rebuilt both levels and ran
 levels ended SIGNOFF PASS. The tile that r16 built has the same final DEF as
 r07b. What remains open is listed at the end.
 
+This guide describes release 1.2, the release (commit f0acb6e), and its
+``make`` targets are those of that commit. Main holds the next base, release
+2.0, which is not stated yet. Its block keeps the ports, pins and outline,
+carries SPAN in the RTL, and is signed off at 667 ps and at 709 ps on one
+layout. Its ``make handoff`` writes the views of both levels with the
+constraints of both grades (``LEVEL.func.sdc`` and ``LEVEL.shift.sdc`` at
+709 ps, ``LEVEL_1500.func.sdc`` and ``LEVEL_1500.shift.sdc`` at 667 ps), and
+``make sta-handoff`` times the top from them at both grades.
+
 Outline and pins
 ================
 

@@ -2,6 +2,23 @@
 Daejeon-ATTN release notes
 ==========================
 
+Toward release 2.0
+==================
+
+Release 2.0 is not stated yet, and release 1.2 (commit f0acb6e) stays the
+release. Release 2.0 is a new base for the next tape-out: one layout of each
+level closed at 667 ps (1.5 GHz) and signed off at both 667 and 709 ps, SPAN
+in the RTL with its bad marks clock-gated, spare cells in both levels for
+metal-only ECOs, and the top's scan chains balanced. Main holds that work;
+the README gives its state and run r20's figures, and ``signoff/pending``
+what is open.
+
+Release 1.2 is rebuilt from its commit: ``git checkout f0acb6e`` and
+``make signoff`` with an empty build folder. Its lock check
+predates the 1.5 GHz limits, which it then reports missing. The sections
+below describe each release at its own commit: where they say "this
+checkout" or name a make target, they mean that commit.
+
 Release 1.2
 ===========
 

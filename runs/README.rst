@@ -388,6 +388,39 @@ decided something.
      - 0
      - 15,393
      - 87,467
+   * - r19
+     - 8f96ebe to 5e1267a
+     - daejeon_attn
+     - working build at 667 ps: the flows' target, then three attempts on the stream inputs (run record r19)
+     - −12.4 to −2.5 after the timing ECO (flow's reading, stream inputs)
+     - 
+     - −14.0 to +5.0 at FF
+     - 
+     - 0
+     - 
+     - 
+   * - r20
+     - 5e1267a (layout), c473144
+     - attn_tile
+     - make signoff, both grades on one layout: SIGNOFF PASS at 667 and 709 ps
+     - +25.1 at 667 ps, +55.2 at 709 ps
+     - 0
+     - +9.1 at FF
+     - 
+     - 0
+     - 3,291
+     - 17,586 placed
+   * - r20
+     - 5e1267a (layout), c473144
+     - daejeon_attn
+     - make signoff, both grades on one layout (see the README)
+     - R20_TOP_SETUP
+     - 
+     - +4.5 at FF
+     - 
+     - 0
+     - 15,661
+     - 91,208 placed
 
 Records:
 
@@ -406,3 +439,4 @@ Records:
 * `r12_top_clock_spine.rst`: the top's H-tree clock, the spine's congestion found and moved, the stream input window, and the first release run of 1.1 (runs r12a to r14).
 * `r15_top_eco_leakage.rst`: the top's ECO judged past the lockup latches and SLVT taken back to LVT, the spread at FF traced by tap and flavour, the hand-off views on sign-off's extraction, and the release runs of 1.1 (runs r15 and r16).
 * `r17_span_eco.rst`: the SPAN ECO on the released top, its plan by values, the layout trials, and the release run of 1.2 (runs r17 and r18).
+* `r19_1500_speed.rst`: release 1.2 timed at 667 ps by class of failing path, the flows' target moved to 667 ps, the three attempts on the stream inputs and what stays open (runs r19 and r20).
