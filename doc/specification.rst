@@ -1701,6 +1701,14 @@ started from that layout. Its RTL and test changes were patches that
 carries those changes in the RTL and the tests themselves. The tile did not
 change.
 
+The functional ECO's scripts (its plan by values, the cone copy and its
+make rules) left the tree with the merge. They were written around the SPAN
+change, its patch and release 1.1's layout, and the next functional ECO
+could not run them unchanged; they stay at release 1.2's commit f0acb6e
+(``flow/daejeon_attn_span``). The timing ECO of each level
+(``flow/common/eco.tcl``) stays, since every layout ends with it. A later
+metal-only ECO starts from the spare cells below.
+
 Spare cells
 -----------
 

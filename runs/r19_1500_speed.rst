@@ -110,41 +110,56 @@ The tree estimate read the registers' mean arrival 12 ps later instead. The
 same commit let the routed repair's hold pass cost setup everywhere, which
 padded internal paths to −44.7 ps after routing.
 
-The layout of this landing (flow at 667 ps, SPAN in the RTL) pads only the
-stream input paths for hold after the routed repair, at their setup's cost
-(``flow/daejeon_attn/route_port_hold.tcl``), since both grades need hold.
-Timed by hand on sign-off's parasitics of that layout:
+The flow now pads only the stream input paths for hold after the routed
+repair, at their setup's cost (``flow/daejeon_attn/route_port_hold.tcl``),
+since both grades need hold. Timed by hand on sign-off's parasitics, one
+corner a session, two builds with that step gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - 667 ps
-     - 709 ps
-   * - worst setup at SS into a stream input register
+   * - figure (worst stream input register)
+     - SPAN merged, no spare cells yet
+     - commit 5e1267a (spare cells, balanced chains)
+   * - setup at SS at 667 ps
      - −32.5 ps
+     - +2.9 ps
+   * - setup at SS at 709 ps
      - −17.5 ps
-   * - worst hold at FF on a stream input
+     - +17.9 ps
+   * - hold at FF
      - +4.7 ps
-     - +4.7 ps
-   * - the same register's window (setup at SS plus hold at FF)
+     - +4.0 ps
+   * - window (setup at SS at 667 ps plus hold at FF)
      - −25.8 ps
-     - −10.8 ps
+     - +10.4 ps
 
-Against release 1.2's 12.3 ps at 709 ps the window is 23 ps narrower.
-Three causes were seen on the worst register: the tree is deeper (the
-registers' mean arrival at SS about 465 to 515 ps against 436 in release
+The first build's window was 23 ps narrower than release 1.2's 12.3 ps at
+709 ps. Three causes were seen on its worst register: the tree is deeper
+(the registers' mean arrival at SS about 465 to 515 ps against 436 in release
 1.2), the balance step sped the input registers' branch to SLVT for hold at
-FF, which left it 29 ps ahead of the origin at SS, and the repairs took
-eight input registers to RVT flops (36 ps of setup time against 22).
+FF, which left it 29 ps ahead of the origin at SS, and the repairs took eight
+input registers to RVT flops (36 ps of setup time against 22). The second
+build, whose differences are the spare cells of both levels and the
+balanced chains, placed and clocked the ingress differently and kept a window of 10.4 ps.
+Its layout is run r20's, which sign-off passes at 667 ps (setup +1.3 ps,
+hold at FF +4.5 ps) once the lockup latches' setup is left out of the
+functional mode (commit c473144: their outputs reach scan inputs alone). A
+rebuild from the committed files repeats it exactly (CI's clean clone wrote
+the same final databases), but a change anywhere in the top's placement can
+move this window by more than 10 ps either way (our builds read
+−3.6 to +10.4 ps), so the stream inputs are
+closed by this layout rather than by their structure.
 
 What remains open
 =================
 
-The 1.5 GHz grade is not met on the stream inputs, and on this layout the
-1.41 GHz grade misses their setup too. The levers left are the ones that
-act on the window rather than trading within it: a shallower tree (the
-tiles' insertion of 184 ps and the three trunk delay buffers that match it
-set the depth), hold delay in wire rather than in cells (the port registers
-30 um inside the core already take some), and input registers held to a
-fast flavour.
+The stream inputs' window is what decides the 1.5 GHz grade, and on run
+r20's layout it is met with little in hand: hold at FF is +4.5 ps against the
+aim of +5 ps on every port. The levers left act on the window itself rather
+than trading within it: a shallower tree (the tiles' insertion of 184 ps and
+the three trunk delay buffers that match it set the depth), hold delay in
+wire rather than in cells (the port registers 30 um inside the core already
+take some), and input registers held to a fast flavour. The pclk lockup
+latch would best move to the sending end of its hop, near the east tile,
+which would let its setup be checked again.
