@@ -413,8 +413,8 @@ decided something.
    * - r20
      - 5e1267a (layout), c473144
      - daejeon_attn
-     - make signoff, both grades on one layout (see the README)
-     - R20_TOP_SETUP
+     - sign-off of both grades on one layout: SIGNOFF PASS at 667 and 709 ps
+     - +1.3 at 667 ps, +16.3 at 709 ps
      - 
      - +4.5 at FF
      - 
