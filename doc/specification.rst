@@ -861,10 +861,10 @@ group 3 and the egress output registers at the east end.
 
 Below the taps the builder builds the tree from the ``clk`` source through the
 kept spine cells, with BUFx12f and BUFx16f, leaves of up to 16 registers and a
-60 ps slew aim. It sees each of the 318 clock gates as a sink and balances the
+60 ps slew aim. It sees each of the 334 clock gates (318 before the marks' 16) as a sink and balances the
 gate's own branch against the rest of the tree, which it does only when it
-builds the whole clock at once. The 2,876 ungated flops and the lockup latches
-hang on it directly. It leaves the leaves nearest a tap early, so a trim step
+builds the whole clock at once. The ungated flops (2,876 in release 1.1)
+and the lockup latches hang on it directly. It leaves the leaves nearest a tap early, so a trim step
 follows in the estimate: every clock net whose registers start more than
 45 ps ahead of the latest register gets a BUFx2 ahead of its driver, one a
 pass, until none does. The port budgets count from the mean arrival, so the
