@@ -488,6 +488,96 @@ if {[env_var_exists_and_non_empty ECO_LEAKAGE_FLOOR]} {
     $recovered [llength $candidates] $floor [dict size $port_cells] $setup $hold]
 }
 
+# Input ports last. Sign-off times each corner in a session of its own, and
+# counts the port budgets from the register nearest that corner's mean clock
+# arrival; this session counts them from one register for both corners. A port
+# path's slack is therefore read here with the offset of that register from
+# each corner's mean: hold at the fast corner, setup at the slow one. A port
+# path whose hold so read stands under ECO_PORT_HOLD_MARGIN (ps) takes slower
+# twins on its data cells, one cell at a time from the register back, while
+# its setup so read stays at or above the setup margin. A twin has the cell's
+# footprint, so no wire moves. On run r20's layout the offsets came to 0.2 ps,
+# and sign-off read the worst port path's hold 0.7 ps under this session's
+# figure: the margin stands 1 ps over the aim of 5 ps.
+proc clock_arrival_at {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  set head "([get_name [lindex [all_clocks] 0]] ^) r "
+  foreach line [split $text "\n"] {
+    if {[regexp {\(clk \^\) r\s+([-0-9.e]+):([-0-9.e]+)} $line -> early late]} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  error "no arrival of clk at [get_full_name $pin] in corner $corner"
+}
+
+proc data_path_cells {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "" || $inst eq "NULL" || $inst in $cells} continue
+    if {[$inst isDoNotTouch] || [dict exists $::held [$inst getName]]} continue
+    set name [[$inst getMaster] getName]
+    if {![[$inst getMaster] isCore] || [regexp {^(SDF|DFF|DLL|DHL|ICG)} $name]} continue
+    lappend cells $inst
+  }
+  return [lreverse $cells]
+}
+
+if {[env_var_exists_and_non_empty ECO_PORT_HOLD_MARGIN]} {
+  set port_margin $::env(ECO_PORT_HOLD_MARGIN)
+  set origin [at_mean_arrival clk]
+  set index [lsearch -exact $origin -reference_pin]
+  if {$index < 0} {
+    error "the port budgets of clk have no reference pin"
+  }
+  set origin_pin [lindex $origin [expr {$index + 1}]]
+  # times in ps, as the constraints
+  set hold_offset [expr {[mean_clock_arrival clk fast] - [clock_arrival_at $origin_pin fast]}]
+  set setup_offset [expr {[clock_arrival_at $origin_pin slow] - [mean_clock_arrival clk slow]}]
+  utl::info FLW 975 [format "port budgets' origin %s: offset from the mean %.2f ps for hold at the fast corner, %.2f ps for setup at the slow one" \
+    [get_full_name $origin_pin] $hold_offset $setup_offset]
+  lassign [slacks] setup hold
+  set port_ends {}
+  foreach path_end [find_timing_paths -from [all_inputs] -path_delay min \
+      -slack_max [expr {$port_margin - $hold_offset}] -group_path_count 1000 -endpoint_path_count 1] {
+    lappend port_ends [get_full_name [$path_end pin]]
+  }
+  set slowed 0
+  set mended 0
+  foreach end_name $port_ends {
+    set end_pin [get_pins $end_name]
+    set end_slack [expr {[get_property $end_pin slack_min] + $hold_offset}]
+    set path_end [lindex [find_timing_paths -from [all_inputs] -to $end_pin -path_delay min] 0]
+    foreach cell [data_path_cells $path_end] {
+      if {$end_slack >= $port_margin} break
+      set master [$cell getMaster]
+      set twin [slow_twin $master]
+      if {$twin eq ""} continue
+      $cell swapMaster $twin
+      lassign [slacks] new_setup new_hold
+      set new_slack [expr {[get_property $end_pin slack_min] + $hold_offset}]
+      set end_setup [expr {[get_property $end_pin slack_max] + $setup_offset}]
+      if {$new_slack > $end_slack && $end_setup >= $setup_margin && $new_setup >= $setup \
+          && $new_hold >= $hold - $hold_noise} {
+        set end_slack $new_slack
+        set setup $new_setup
+        set hold $new_hold
+        incr slowed
+      } else {
+        $cell swapMaster $master
+      }
+    }
+    if {$end_slack >= $port_margin} {
+      incr mended
+    }
+    utl::info FLW 973 [format "%s: hold %.1f ps, setup %.1f ps, as sign-off counts the budgets" \
+      $end_name $end_slack [expr {[get_property $end_pin slack_max] + $setup_offset}]]
+  }
+  utl::info FLW 974 [format "%d of %d input port paths under %.1f ps of hold raised to it, %d cells slowed; setup %.1f ps, hold %.1f ps" \
+    $mended [llength $port_ends] $port_margin $slowed $setup $hold]
+}
+
 lassign [slacks] setup hold
 utl::info FLW 962 [format "after the ECO: %d cells swapped; setup %.1f ps past the latches (margin %.1f), hold %.1f ps (margin %.1f)" \
   $swapped $setup $setup_margin $hold $hold_margin]
