@@ -1346,6 +1346,17 @@ about 3 ps (run r12i). The input flops therefore stand 30 um inside the
 core, behind their input buffer at the pin, and the wire between them,
 which costs about the same at both corners, carries part of the hold delay.
 
+At 667 ps the window is narrower still, so hold on the stream inputs is
+closed in two steps. After the routed repair the flow pads only the paths
+that start at a port, at their setup's cost. The timing ECO then reads the
+routed top on sign-off's parasitics, and where an input port path's hold at
+FF still reads under 6 ps it puts the path's data cells, one at a time from
+the register back, on their slower twin of the same footprint (SLVT to LVT,
+LVT to RVT), while that path's setup at SS stays at 6 ps or more. No cell or
+wire moves. The 6 ps is 1 ps over the aim of +5 ps on every port, since the
+ECO's session counts the port budgets from one register for both corners
+and sign-off from each corner's own.
+
 Tile boundary
 -------------
 
