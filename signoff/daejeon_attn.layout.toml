@@ -96,11 +96,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-[[macro]]
-name = "attn_tile"
-lef = "build/attn_tile/views/attn_tile.lef"
-gds = "build/attn_tile/eco/results/6_final.gds"
-lib = { slow = "build/attn_tile/views/attn_tile_ss.lib", fast = "build/attn_tile/views/attn_tile_ff.lib", typical = "build/attn_tile/views/attn_tile_tt.lib" }
+# The tile's [[macro]] is in each grade's configuration, which names the
+# tile's sign-off run of the same grade for its power.
 
 # Bumps on the M9 straps at a 40 um pitch for each rail, written by
 # scripts/bump_points.py from the final layout's grid.

@@ -2,6 +2,14 @@ include = ["signoff/daejeon_attn.limits.toml", "signoff/daejeon_attn.layout.toml
 design = "designs/daejeon_attn.json"
 patience = 4
 
+# The tile counts in the top's power with its own run at the same period.
+[[macro]]
+name = "attn_tile"
+lef = "build/attn_tile/views/attn_tile.lef"
+gds = "build/attn_tile/eco/results/6_final.gds"
+lib = { slow = "build/attn_tile/views/attn_tile_ss.lib", fast = "build/attn_tile/views/attn_tile_ff.lib", typical = "build/attn_tile/views/attn_tile_tt.lib" }
+report = "build/signoff/attn_tile/report.json"
+
 # 1.41 GHz grade, on the layout closed at 1.5 GHz
 [[mode]]
 name = "func"
