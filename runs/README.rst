@@ -421,6 +421,39 @@ decided something.
      - 0
      - 15,661
      - 91,208 placed
+   * - r21
+     - 39d8825
+     - daejeon_attn
+     - make signoff from a clean checkout: SIGNOFF PASS at 667 and 709 ps; the 1.5 GHz release run failed record (power counted the tiles at 709 ps)
+     - +1.3 at 667 ps, +16.3 at 709 ps
+     - 0
+     - +5.2 at FF
+     - 106% in one area
+     - 0
+     - 15,661
+     - 91,208 placed
+   * - r22
+     - b7e3dc3
+     - attn_tile
+     - make signoff from a clean checkout, release 2.0: SIGNOFF PASS at 667 and 709 ps
+     - +25.1 at 667 ps, +55.2 at 709 ps
+     - 0
+     - +9.1 at FF
+     - 
+     - 0
+     - 3,291
+     - 17,586 placed
+   * - r22
+     - b7e3dc3
+     - daejeon_attn
+     - make signoff from a clean checkout, release 2.0: SIGNOFF PASS at 667 and 709 ps, --release 30 checks
+     - +1.3 at 667 ps, +16.3 at 709 ps
+     - 0
+     - +5.2 at FF
+     - 106% in one area
+     - 0
+     - 15,661
+     - 91,208 placed
 
 Records:
 
@@ -440,3 +473,4 @@ Records:
 * `r15_top_eco_leakage.rst`: the top's ECO judged past the lockup latches and SLVT taken back to LVT, the spread at FF traced by tap and flavour, the hand-off views on sign-off's extraction, and the release runs of 1.1 (runs r15 and r16).
 * `r17_span_eco.rst`: the SPAN ECO on the released top, its plan by values, the layout trials, and the release run of 1.2 (runs r17 and r18).
 * `r19_1500_speed.rst`: release 1.2 timed at 667 ps by class of failing path, the flows' target moved to 667 ps, the three attempts on the stream inputs and what stays open (runs r19 and r20).
+* `r22_release_2_0.rst`: the release runs of 2.0 at both grades (runs r21 and r22), the timing ECO's hold step on the stream input paths, and the tile power that each grade's top counts.

@@ -34,7 +34,7 @@ daejeon_attn,core_area_um2,53478.4
 daejeon_attn,die_area_um2,142356
 daejeon_attn,excepted_endpoints,4197
 daejeon_attn,exceptions,19
-daejeon_attn,hold_slack_ns,0.004546
+daejeon_attn,hold_slack_ns,0.00523
 daejeon_attn,max_delays_ns,5.709
 daejeon_attn,period_ns,0.709
 daejeon_attn,power_mw,224.107
@@ -49,10 +49,10 @@ daejeon_attn_1500,core_area_um2,53478.4
 daejeon_attn_1500,die_area_um2,142356
 daejeon_attn_1500,excepted_endpoints,4197
 daejeon_attn_1500,exceptions,19
-daejeon_attn_1500,hold_slack_ns,0.004546
+daejeon_attn_1500,hold_slack_ns,0.00523
 daejeon_attn_1500,max_delays_ns,5.667
 daejeon_attn_1500,period_ns,0.667
-daejeon_attn_1500,power_mw,225.815
+daejeon_attn_1500,power_mw,234.634
 daejeon_attn_1500,setup_slack_ns,0.001285
 daejeon_attn_1500,synth_cells,62937
 daejeon_attn_1500,timed_endpoints,103481
