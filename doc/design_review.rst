@@ -813,10 +813,14 @@ whatever ``skid_write`` is.
        at a port, at their setup's cost. On the routed top of this change
        (run record r19) hold at FF on the stream inputs read +4.7 ps and
        setup at SS -32.5 ps at 667 ps and -17.5 ps at 709 ps, so the window
-       is still too narrow for either grade. Open, with the levers that act
-       on the window listed in r19.
-     - sign-off slack at both grades on the final layout; open in
-       ``signoff/pending``.
+       was still too narrow for either grade. The later layout with spare
+       cells and balanced chains widened it to 10.4 ps, and the timing ECO
+       now also slows the data cells of an input port path whose hold at FF
+       reads under 6 ps (commit 39d8825). In run r21 sign-off read hold at FF
+       +5.2 ps at worst on the stream inputs, with setup at SS +1.3 ps at
+       667 ps and +16.3 ps at 709 ps. The window holds on this layout rather
+       than by structure, which stays open with the levers listed in r19.
+     - sign-off slack at both grades on the final layout (run r21).
    * - D19
      - At 667 ps the specification's steps for the minimum length of
        ``rst_n`` come to 2 + 22.49 + 7.50 = 31.985 cycles, or 21,334 ps

@@ -2,22 +2,149 @@
 Daejeon-ATTN release notes
 ==========================
 
-Toward release 2.0
-==================
+Release 2.0
+===========
 
-Release 2.0 is not stated yet, and release 1.2 (commit f0acb6e) stays the
-release. Release 2.0 is a new base for the next tape-out: one layout of each
-level closed at 667 ps (1.5 GHz) and signed off at both 667 and 709 ps, SPAN
-in the RTL with its bad marks clock-gated, spare cells in both levels for
-metal-only ECOs, and the top's scan chains balanced. Main holds that work;
-the README gives its state and run r20's figures, and ``signoff/pending``
-what is open.
+Release 2.0 is the base of the next tape-out, a new set of masks. It keeps
+release 1.2's function, bit for bit, and its ports, pins and outlines, and
+changes how the block is built:
+
+* Two speed grades on one layout. Each level is closed at 667 ps
+  (1.5 GHz) at SS, and the same layouts are signed off at 709 ps (1.41 GHz),
+  so that a part that misses 1.5 GHz at test ships at the slower grade. The
+  stream ports keep their shares of the cycle (ingress 434 ps outside,
+  egress 267 ps at 667 ps). Each grade has its own constraints
+  (``constraints/LEVEL.func.sdc`` and ``LEVEL.shift.sdc`` at 709 ps,
+  ``LEVEL_1500.func.sdc`` and ``LEVEL_1500.shift.sdc`` at 667 ps) and its own
+  sign-off configuration (``signoff/LEVEL.toml``, ``signoff/LEVEL_1500.toml``)
+  (*Daejeon-ATTN specification*, section "Speed grades").
+* SPAN in the RTL, the model, the vectors and the tests, where release 1.2
+  added it by a functional ECO. Its 512 bad marks sit behind 16 clock gates
+  of 32 flops each (*Daejeon-ATTN specification*, section "K and V slots"),
+  and a race testbench checks which SPAN a block used when a write meets an
+  arriving Q row.
+* Spare cells for metal-only ECOs: 16 groups of 12 cells in the tile and 76
+  at the top, about 1% of each level's cells, every cell within 30 um of a
+  group, flops' clocks tied low (*Daejeon-ATTN specification*, section
+  "Spare cells").
+* The top's eight scan chains balanced to 13,317 and 13,318 flops.
+* One RTL change for speed. The egress skid gates' enable no longer
+  depends on ``out_tready`` (design review D17). No port's latency changed.
+
+The release figures come from run r22, ``make signoff SIGNOFF_ARGS=--record``
+from a clean clone of commit b7e3dc3 with an empty build folder, the locked
+files beside it and an empty HOME (87 minutes). All four configurations ended
+SIGNOFF PASS and every own check passed. In the same clone ``signoff run
+--release`` passed on ``attn_tile_1500`` (28 checks) and on
+``daejeon_attn_1500`` (30 checks), ``make equivalence`` proved both final netlists
+equal to their RTL (EQUIVALENT), ``make handoff`` wrote the views of both
+levels with the constraints of both grades, and ``make sta-handoff`` timed
+the top from those views alone at both grades. The record is
+``runs/r22_release_2_0.rst``, and the speed work that led to it is in
+``runs/r19_1500_speed.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (r18, 709 ps)
+     - release 2.0 (r22, 667 ps)
+     - release 2.0 (r22, 709 ps)
+   * - sign-off, tile / top
+     - PASS (27) / PASS (30, after the ECO)
+     - PASS (27) / PASS (29)
+     - PASS (27) / PASS (29)
+   * - setup at SS, tile
+     - +30.7 ps
+     - +25.1 ps
+     - +55.2 ps
+   * - setup at SS, top
+     - 0.0 ps on the lockup latches, +8.6 ps past them
+     - +1.3 ps
+     - +16.3 ps
+   * - hold at FF, tile / top
+     - +10.7 / +2.4 ps
+     - +9.1 / +5.2 ps
+     - +9.1 / +5.2 ps
+   * - flat timing of the top with its tiles, setup at SS / hold at FF
+     - met / met
+     - +3.0 / +6.1 ps
+     - +26.4 / +6.1 ps
+   * - port register skew at SS, tile / top (limit 5% of the period)
+     - 15.6 / 16.8 ps
+     - 13.4 / 22.9 ps
+     - 13.4 / 22.9 ps
+   * - power of the workload run at TT, top (clock network)
+     - 220.7 mW (11.4)
+     - 234.6 mW (11.2)
+     - 224.1 mW (10.6)
+   * - static IR drop of the top (limit 2.2%)
+     - 1.78%
+     - 1.67%
+     - 1.67%
+   * - utilization, tile / top (spare cells counted)
+     - 67.2% / 62.8%
+     - 68.3% / 63.3%
+     - same layout
+   * - SLVT share of cells, tile / top
+     - 14.7% / 1.7%
+     - 19.8% / 2.1%
+     - same layout
+   * - scan chains of the top, flops each
+     - 11,975 to 16,186
+     - 13,317 to 13,318
+     - same layout
+   * - workload throughput, MACs a cycle
+     - 128.00
+     - 128.00
+     - 128.00
+   * - hand-off views timed alone, setup at SS / hold at FF
+     - met / +1.4 ps
+     - +2.9 / +5.2 ps
+     - +17.9 / +5.2 ps
+
+The lockup latches' D pins are no longer timed for setup in the functional
+mode (``constraints/daejeon_attn.lockup.sdc``), where release 1.2 let them
+borrow. Their outputs reach scan inputs alone, which the scan trace checks
+on every build, so no functional path runs through them. The stream input
+paths close in two steps at 667 ps: the flow pads their hold after the
+routed repair, and the timing ECO on sign-off's parasitics slows the data
+cells of any whose hold at FF still reads under 6 ps (three cells in r22,
+which took the worst port from +4.5 to +5.2 ps).
+
+The 1.5 GHz top's power counts each tile with the tile's sign-off run at
+667 ps. An earlier release run, r21, had recorded 225.8 mW with the tiles
+counted at 709 ps, and its release check failed on the difference, which
+each grade's configuration now settles by naming the tile's run of its own
+period.
+
+Open after release 2.0:
+
+* The stream inputs' window between setup at SS and hold at FF holds on
+  this layout rather than by structure: hold meets the aim of +5 ps by
+  0.2 ps, and our builds' windows have moved by more than 10 ps with the
+  top's placement (run record r19). A new layout of the top must be signed
+  off again at 667 ps. The levers left are a shallower tree, hold delay in
+  wire and input registers held to a fast flavour.
+* The lockup latches' setup exception above. Moving the ``pclk`` lockup
+  latch to the sending end of its hop, near the east tile, would let it be
+  timed again.
+* One global-routing area of the top reads 106% (0.1% of the die over
+  100%), where the tiles' ports meet the spine. Detailed routing ends clean.
+  A density band along the tile edges was tried against it and cost 44.8 ps
+  of setup after the tree, so it was not kept.
+* Two survivors of release 1.2's second mutant draw (``u_sequencer.fetch_go``
+  and the reset of ``u_kv_store.value_access_valid``) have no test that can
+  show them at the top's ports (*Daejeon-ATTN design review*, D12 and D13).
+* Before its timing ECO the routed top misses setup and hold on the stream
+  inputs by the flow's own extraction, which ``signoff/pending`` keeps for
+  CI's flow check. Sign-off reads both met after the ECO.
 
 Release 1.2 is rebuilt from its commit: ``git checkout f0acb6e`` and
-``make signoff`` with an empty build folder. Its lock check
-predates the 1.5 GHz limits, which it then reports missing. The sections
-below describe each release at its own commit: where they say "this
-checkout" or name a make target, they mean that commit.
+``make signoff`` with an empty build folder. Its lock check predates the
+1.5 GHz limits, which it then reports missing. The sections below describe
+each release at its own commit: where they say "this checkout" or name a
+make target, they mean that commit.
 
 Release 1.2
 ===========

@@ -156,7 +156,9 @@ What remains open
 
 The stream inputs' window is what decides the 1.5 GHz grade, and on run
 r20's layout it is met with little in hand: hold at FF is +4.5 ps against the
-aim of +5 ps on every port. The levers left act on the window itself rather
+aim of +5 ps on every port. The worst port had 15 ps of setup, so the timing
+ECO now slows the data cells of input port paths under 6 ps of hold, which
+took it to +5.2 ps in the release run r21 (``runs/r21_release_2_0.rst``). The levers left act on the window itself rather
 than trading within it: a shallower tree (the tiles' insertion of 184 ps and
 the three trunk delay buffers that match it set the depth), hold delay in
 wire rather than in cells (the port registers 30 um inside the core already
