@@ -3,28 +3,39 @@ Daejeon-ATTN integration guide
 ==============================
 
 Daejeon-ATTN is delivered as one hardened block, ``daejeon_attn``, built on
-ASAP7 for 709 ps (1.41 GHz) at SS, 0.63 V and 100 C. Inside it, sixteen
-hardened tiles ``attn_tile`` stand in two rows around a spine that holds the
-ingress, the K/V store in 17 SRAMs, the softmax and the egress. The chip team
-places the block, feeds its clocks, resets and supplies, and closes timing
-to its ports with the views below. The ports and registers are specified in
+ASAP7 at SS, 0.63 V and 100 C. Inside it, sixteen hardened tiles
+``attn_tile`` stand in two rows around a spine that holds the ingress, the
+K/V store in 17 SRAMs, the softmax and the egress. The chip team places the
+block, feeds its clocks, resets and supplies, and closes timing to its ports
+with the views below. The ports and registers are specified in
 *Daejeon-ATTN interface*, and the design in *Daejeon-ATTN specification*.
 
-Every figure below comes from the layouts at the frozen outline and names
-the run that measured it. The tile's own figures are from run r07b. The
-top's are from run r16 (release 1.1), which rebuilt both levels and ran
-``make signoff`` from a clean checkout of commit c89a3bf, and where both
-levels ended SIGNOFF PASS. The tile that r16 built has the same final DEF as
-r07b. What remains open is listed at the end.
+One layout serves two speed grades. It is closed at 667 ps, the 1.5 GHz
+grade, and parts that miss that period at test ship at 709 ps, the 1.41 GHz
+grade. Both grades keep the same clock uncertainty, the same shares of the
+cycle at the stream ports, the same scan shift and the same corners, and
+each has its own constraints (*Daejeon-ATTN specification*, section "Speed
+grades"). The chip team reads the constraints of the grade that it builds
+for. Nothing else in the block changes between the grades.
 
-This guide describes release 1.2, the release (commit f0acb6e), and its
-``make`` targets are those of that commit. Main holds the next base, release
-2.0, which is not stated yet. Its block keeps the ports, pins and outline,
-carries SPAN in the RTL, and is signed off at 667 ps and at 709 ps on one
-layout. Its ``make handoff`` writes the views of both levels with the
-constraints of both grades (``LEVEL.func.sdc`` and ``LEVEL.shift.sdc`` at
-709 ps, ``LEVEL_1500.func.sdc`` and ``LEVEL_1500.shift.sdc`` at 667 ps), and
-``make sta-handoff`` times the top from them at both grades.
+This guide describes release 2.0, the block of commit b7e3dc3. Every
+measured figure below comes from run r22 unless it names another run. Run
+r22 ran ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of that
+commit with an empty build folder. All four sign-off configurations ended
+SIGNOFF PASS, with 27 checks passed for the tile and 29 for the top at each
+grade, and every one of the project's own checks passed. In the same clone
+``signoff run --release`` passed on the tile (28 checks) and on the top (30
+checks) at 667 ps, ``make equivalence`` found both final netlists equivalent
+to their RTL with ``scan_en`` at 0, and ``make handoff``,
+``make sta-handoff`` and ``make sta-edges`` ran. What remains open is listed
+at the end.
+
+Against release 1.2 (commit f0acb6e), which was signed off at 709 ps alone,
+the block keeps its ports, its outline and the edges and bands of its pins.
+It adds the 1.5 GHz grade, carries SPAN in the RTL, holds spare cells in
+both levels for metal-only ECOs and balances its eight scan chains to
+within one flop. The layout is new, and the pin positions inside their bands
+and every timing figure have moved with it.
 
 Outline and pins
 ================
@@ -32,25 +43,25 @@ Outline and pins
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - value
-     - run
-   * - top die, um
+   * - item (r22)
+     - top
+     - tile
+   * - die, um
      - 477.144 × 298.35
-     - r16
-   * - tile die, um
      - 53.730 × 91.800
-     - r07b
    * - routing layers
-     - top M1 to M7 for signals, M8 and M9 for power; tile M1 to M6
-     - r16, r07b
+     - M2 to M7 for signals, M8 and M9 for power
+     - M2 to M6
+   * - spare cells, groups of 12
+     - 912 in 76 groups
+     - 192 in 16 groups
 
 The block is a 1.6:1 rectangle whose origin is its lower-left corner. Its
 pins sit on three edges, each group inside a band of its edge. Inside a band
 the pin placer chooses the positions, so the bits of a bus do not keep their
 order, and the LEF abstract is the only record of where each pin lies. The
-positions can move with every layout. Those below are from the final DEF of
-run r16.
+positions can move with every layout. Those below are pin centres in the LEF
+that ``make handoff`` wrote in run r22.
 
 .. list-table::
    :header-rows: 1
@@ -59,96 +70,98 @@ run r16.
      - pins
      - layers
      - band, um
-     - r16, um
+     - r22, um
    * - west
      - ``in_tvalid``, ``in_tlast``, ``in_tready``, ``in_tuser``, ``in_tdata``
        (88)
-     - M4, M6
+     - M4 and M6
      - y 101.44 to 196.91 (34% to 66% of the die height)
-     - y 116.75 to 196.91
+     - y 167.53 to 196.91
    * - east
      - ``out_tvalid``, ``out_tlast``, ``out_tready``, ``out_tuser``,
        ``out_tdata`` (342)
-     - M4, M6
+     - M4 and M6
      - as the west pins
      - y 101.48 to 196.91
    * - south
      - ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out`` (103)
-     - M5, M7
+     - M5 and M7
      - x 235.37 to 241.29 (the channel between tile columns 3 and 4)
      - x 235.40 to 241.26
 
 The ``clk`` pin lies at the die's middle, x = 238.544 um on M7, and the
 ``pclk`` pin at x = 239.724 um on M5. The south pins stand in the channel so
-that their wires leave the edge there rather than under a tile. The north edge
-has no pins.
+that their wires leave the edge there rather than under a tile. The north
+edge has no pins.
 
 Inside the block each tile has its 321 signal pins on its own south edge,
-which faces the spine, on M5 from x = 3.56 to 43.88 um (r07b). They stand in
+which faces the spine, on M5 from x = 3.56 to 43.88 um (r22). They stand in
 groups from west to east (query, issue, value, control, probability, score,
 drain), and the bits of each bus are in rising order. This matters only for
 a tile view used on its own.
 
+The spare cells serve the block's own metal-only ECOs (*Daejeon-ATTN
+specification*, section "Spare cells"). Their inputs are tied low, their
+outputs are open, and the spare flops are on no scan chain and take no
+clock.
+
 Clocks
 ======
 
-``clk`` (709 ps) clocks the whole engine, and ``pclk`` (5 ns, asynchronous
-to ``clk``) only the APB side. Both enter on the south edge. Inside the block
-``clk`` rises to an H-tree along the spine, which clocks the spine registers
-through four regional taps and the sixteen tile clock pins through its two
-halves, early enough that the tile registers are clocked together with the
-spine registers. The mean arrival at the spine registers is the reference
-of every port budget, and sign-off's clocks check measures it.
+``clk`` clocks the whole engine at the grade's period, and ``pclk`` (5 ns,
+asynchronous to ``clk``) only the APB side. Both enter on the south edge.
+Inside the block ``clk`` rises to an H-tree along the spine, which clocks
+the spine registers through four regional taps and the sixteen tile clock
+pins through its two halves, early enough that the tile registers are
+clocked together with the spine registers. The mean arrival at the spine
+registers is the reference of every port budget, and sign-off's clocks check
+measures it. The tree belongs to the layout and is the same at both
+grades, and sign-off's runs of the two grades read the same mean arrivals.
 
 .. list-table::
    :header-rows: 1
 
-   * - insertion delay after the pin, mean
+   * - insertion delay after the pin, mean (r22)
      - SS, ps
      - FF, ps
-     - run
    * - ``clk`` to the spine registers, sign-off's mean arrival (the
        reference)
-     - 440.3
-     - 269.7
-     - r16
-   * - ``clk`` to the spine registers (22,600), own clock check
-     - 435.0 (415.6 to 460.9)
-     - 265.1 (244.5 to 301.8)
-     - r16
+     - 471.9
+     - 289.8
+   * - ``clk`` to the spine registers (23,178), own clock check
+     - 463.4 (435.0 to 489.0)
+     - 284.3 (262.5 to 314.0)
    * - ``clk`` to the tile clock pins (16)
-     - 280.6 (266.5 to 297.1)
-     - 172.8 (160.8 to 186.6)
-     - r16
+     - 287.6 (272.8 to 303.7)
+     - 175.9 (163.4 to 189.3)
    * - ``clk`` to the tile registers, the pins' arrival plus the tile's own
-       mean arrival (157 and 101 ps)
-     - 437.5
-     - 273.8
-     - r16
+       mean arrival (175.3 and 114.4 ps)
+     - 462.9
+     - 290.3
    * - ``clk`` to the SRAM clock pins (17)
-     - 394.6 (378.2 to 403.2)
-     - 233.0 (217.0 to 243.0)
-     - r16
+     - 429.0 (416.6 to 442.2)
+     - 251.9 (239.1 to 267.6)
    * - ``pclk`` to its registers (89), sign-off's mean arrival
-     - 221.5
-     - 135.2
-     - r16
+     - 223.4
+     - 138.0
 
-The spread is given in brackets. Every ``clk`` port register lies within
-17.7 ps of the mean arrival at SS and 12.4 ps at FF (r16, limit 35.45 ps),
-and every ``pclk`` port register within 0.9 ps.
+The spread is given in brackets. The own clock check times the router's
+extraction and sign-off times its own, which is why the two means differ.
+Every ``clk`` port register lies within 22.9 ps of the mean arrival at SS
+and 14.6 ps at FF, against a limit of 5% of the period (33.35 ps at 667 ps
+and 35.45 ps at 709 ps), and every ``pclk`` port register within 1.5 ps.
 
 The chip's tree must treat the ``clk`` pin as a sink whose own insertion is
 the reference figure, so that the block's port registers and the chip's
 registers on the far side of each port are clocked together at both corners.
 For example, where the chip's registers that drive ``in_*`` are clocked at
-900 ps at SS, the chip's clock must reach the ``clk`` pin at 459.7 ps, and at
-FF the block's 269.7 ps must be matched in the same way. The port budgets
-below assume this alignment, and any offset moves the budgets of the ports on
-that clock by the same amount. ``pclk`` is balanced the same way with its own
-figure. No path between ``clk`` and ``pclk`` needs to be balanced, since the
-block bounds every crossing itself.
+900 ps at SS, the chip's clock must reach the ``clk`` pin at 428.1 ps, and
+at FF the block's 289.8 ps must be matched in the same way. The port budgets
+below assume this alignment, and any offset moves the budgets of the ports
+on that clock by the same amount. ``pclk`` is balanced the same way with its
+own figure. No path between ``clk`` and ``pclk`` needs to be balanced, since
+the block bounds every crossing itself.
 
 Resets
 ======
@@ -163,7 +176,7 @@ inside the block, through a synchronizer and two flops.
      - minimum length
      - clears
    * - ``rst_n``
-     - 32 ``clk`` cycles
+     - 32 ``clk`` cycles at both grades
      - the ``clk`` domain: CTRL.enable, both RoPE states, the K and V counts
        and bad marks, the Q sets, blocks in flight and the egress. The
        registers take their reset values, and the step words and seed table
@@ -175,32 +188,26 @@ inside the block, through a synchronizer and two flops.
        abandoned without a false write, and the ``clk`` domain keeps running.
 
 The minimum lengths are derived in *Daejeon-ATTN specification*, section
-"Resets". Either reset may come alone or with the other, in any state.
+"Minimum lengths". The ``rst_n`` minimum covers the reset's way through the
+crossing to the ``pclk`` side and back. At 709 ps the 32 cycles leave about
+1.3 ns to spare, but at 667 ps the same steps take 31.985 cycles, which
+leaves 10 ps. The count assumes ``pclk`` at 200 MHz or faster, and a slower
+``pclk`` needs a longer reset. Either reset may come alone or with the
+other, in any state.
 
 Registers
 =========
 
 The registers are specified in *Daejeon-ATTN interface*, section "Register
-map". Release 1.2 adds one, SPAN (0x014, bits 15:0, reset 0), through a
-functional ECO on the routed top. For sliding-window layers it limits each
+map". SPAN (0x014, bits 15:0, reset 0) came in release 1.2 as a functional
+ECO on the routed top. Release 2.0 carries it in the RTL, and the block
+has one build and one set of views. For sliding-window layers SPAN limits each
 query row to the keys at its own position and the SPAN − 1 positions below
-it, and 0 keeps full causal attention. No port changes, and the cycle counts stay as
-they were. Software that leaves SPAN at 0 needs no change. Software that sets
-it waits for STATUS.idle, writes SPAN together with CHUNK_BASE and CHUNK_LEN
-before ``CTRL.chunk_start``, and holds the next pass until the write has
-ended without PSLVERR (*Daejeon-ATTN interface*, section "Changing SPAN").
-
-``make handoff`` writes the views of the top after the ECO, which is the
-release 1.2 block, to ``build/daejeon_attn_span/handoff``. They have the
-same kinds and names as the release 1.1 views (``daejeon_attn.gds``,
-``.lef``, ``_ss.lib``, ``_ff.lib``, ``_tt.lib``, ``_ss.spef``, ``_ff.spef``,
-the netlists and the SDC of each mode), the same module, ports, pins and
-outline, and a manifest with the commit and the layout's digest. The
-release 1.1 top still builds from the same checkout, since its RTL,
-constraints and flow are unchanged, and its views stay in
-``build/daejeon_attn/handoff``. The figures in this guide are release 1.1's
-unless a row names release 1.2; the ECO moved no start cell and no pin, and
-its own figures are in *Daejeon-ATTN release notes*, section "Release 1.2".
+it, and 0 keeps full causal attention. Software that leaves SPAN at 0 needs
+no change. Software that sets it waits for STATUS.idle, writes SPAN together
+with CHUNK_BASE and CHUNK_LEN before ``CTRL.chunk_start``, and holds the
+next pass until the write has ended without PSLVERR (*Daejeon-ATTN
+interface*, section "Changing SPAN").
 
 Port budgets
 ============
@@ -217,49 +224,96 @@ outside is 0 ps on every port.
 
    * - ports
      - clock
-     - outside, ps
-     - inside, ps
+     - 667 ps, outside / inside (ps)
+     - 709 ps, outside / inside (ps)
    * - ``in_*`` inputs and ``in_tready``
      - ``clk``
-     - 461
-     - 227
+     - 434 / 212
+     - 461 / 227
    * - ``out_*`` outputs and ``out_tready``
      - ``clk``
-     - 284
-     - 404
+     - 267 / 379
+     - 284 / 404
    * - ``apb_*``
      - ``pclk``
-     - 2,500
-     - 2,479
+     - 2,500 / 2,479
+     - 2,500 / 2,479
 
 The inside figure is the period less the outside figure and the 21 ps of
 setup uncertainty. Inputs are timed with a BUFx2 driver and outputs with a
-10 fF load. At sign-off of r16 every port path meets its budget. The worst
-input setup is +5.7 ps at SS (``in_tdata[12]``), and the worst hold of the
-whole block, +0.9 ps at FF, is an input port path (``in_tdata[9]``). The
-input window is narrow: the budget counts from the mean arrival with 0 ps of
-minimum delay outside, so the registers behind ``in_*`` stand 30 um inside
-the block, behind an input buffer at the pin. Timed flat with the tiles,
-every port path meets as well.
+10 fF load. At sign-off of r22 every port path meets its budget at both
+grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst port path at sign-off (r22)
+     - 667 ps
+     - 709 ps
+   * - ``in_*`` inputs, setup at SS
+     - +1.3 ps (``in_tuser[12]``)
+     - +16.3 ps (``in_tuser[12]``)
+   * - ``in_tready``, setup at SS
+     - +79.8 ps
+     - +94.8 ps
+   * - ``out_*`` outputs, setup at SS
+     - +153.5 ps (``out_tvalid``)
+     - +178.5 ps (``out_tvalid``)
+   * - ``in_*`` inputs, hold at FF
+     - +5.2 ps (``in_tuser[8]``)
+     - +5.2 ps (``in_tuser[8]``)
+   * - ``in_tready`` and ``out_*`` outputs, hold at FF
+     - +42.8 ps (``in_tready``)
+     - +42.8 ps (``in_tready``)
+
+At both grades the worst setup and the worst hold of the whole block lie on
+these stream input paths. Hold does not depend on the period, and both
+grades read the same hold figures.
+
+The stream input window is narrow at both ends. The budget counts from the
+mean arrival with 0 ps of minimum delay outside, so hold at FF needs delay
+inside that setup at SS can barely spare. The registers behind ``in_*``
+stand 30 um inside the block, behind an input buffer at the pin. After the
+routed repair only these paths are padded for hold, at their setup's cost.
+The top's timing ECO then moves the data cells of every input port path
+whose hold at FF reads under 6 ps onto slower twins of the same footprint,
+as long as the path keeps 6 ps of setup at SS. In r22 it raised three of the
+four paths that it found under 6 ps, by slowing three cells. The fourth,
+``in_tuser[8]``, had no setup to spare, and its hold is the +5.2 ps above.
+Timed flat with the tiles by the own flat check, every path meets as well
+(r22), with setup at SS +3.0 ps at 667 ps and +26.4 ps at 709 ps and hold at
+FF +6.1 ps.
 
 Scan and test
 =============
 
 The block has eight scan chains, ``scan_in[c]`` to ``scan_out[c]``. Chain c
-runs through the top's own flops near tile column c and then through the four
-chains of tiles 2c and 2c+1, with a lockup latch at every change of clock
-tree. Chain 7 ends in the ``pclk`` flops behind one more lockup latch. In
-run r16 the chains held 11,975 to 16,186 flops each, and the scan shift
-simulation passed through all eight.
+runs through a share of the top's own flops, cut by position from west to
+east, and then through the four chains of tiles 2c and 2c+1. A lockup latch
+sits wherever a chain passes from one clock tree to another, on the way into
+each tile (16 latches), and chain 7 ends in the ``pclk`` flops behind one
+more. In run r22 the own scan check traced eight chains of 13,317 to 13,318
+flops, each with 2,907 or 2,908 of the top's own flops and 10,410 tile
+flops, and the scan shift simulation passed through all eight. Chain 7
+passes an odd number of inverting hops, and ``scan_out[7]`` gives its bits
+inverted.
 
-In the shift mode both clocks run at 100 MHz (10 ns), ``pclk`` in phase with
-``clk``, and the tester holds ``scan_en`` at 1, ``test_mode`` at 1 and both
-resets at 1. ``scan_en`` selects the scan inputs and opens every clock gate.
-``test_mode`` hands the reset pins straight to the logic past the
-synchronizers. The shift mode's ports have 3 ns outside on either side of
-the mean arrival. In functional operation ``scan_en`` and ``test_mode`` must
-be 0, because with every gate open each register-file row would take the
-broadcast write data in every cycle.
+In the shift mode both clocks run at 100 MHz (10 ns) at both grades,
+``pclk`` in phase with ``clk``, and the tester holds ``scan_en`` at 1,
+``test_mode`` at 1 and both resets at 1. ``scan_en`` selects the scan inputs
+and opens every clock gate. ``test_mode`` hands the reset pins straight to
+the logic past the synchronizers. The shift mode gives the stream, APB and
+scan ports 3 ns outside. In functional operation ``scan_en`` and
+``test_mode`` must be 0, because with every gate open each register-file row
+would take the broadcast write data in every cycle.
+
+The functional mode does not check setup into the lockup latches' D pins.
+Each latch drives scan inputs alone, which ``scan_en`` at 0 leaves
+unselected, and the own scan trace fails if a latch drives anything else. At
+667 ps the hop from the east tile into the ``pclk`` latch read 3.9 ps short
+without this exception (run r20). Hold into the latches is still checked,
+and the shift mode times the same hops at 10 ns. The hand-off's functional
+constraints of both grades carry the exception.
 
 Power
 =====
@@ -268,39 +322,41 @@ The block has one supply pair, VDD and VSS, at 0.63 V (SS). Its grid runs
 rails on M1 and M2, straps on M5 and M6 over the spine, M7 straps over the
 whole block and an M8/M9 mesh on top (1.6 um straps at a 20 um pitch). The
 chip connects to the M9 straps, and the block's IR analysis takes one bump
-for each rail every 40 um in both directions, VSS half a pitch from VDD (the
-points are listed in the top's sign-off configuration). The tiles take their
-supply from the M7 straps over their M6 pins, the SRAMs from the M5 straps
-over their M4 pins.
+for each rail every 40 um in both directions, VSS half a pitch from VDD (84
+points a rail, listed in the top's sign-off configuration). The tiles take
+their supply from the M7 straps over their M6 pins, the SRAMs from the M5
+straps over their M4 pins.
 
-The static drop limit of 3% per rail is shared: 0.8% inside a tile and 2.2%
-in the top's grid. The analysis adds 3 mW for every 256x128 SRAM, all counted
-as active, and 2 mW for the seed SRAM to what the SRAM Liberty gives, which
-errs high.
+The static drop limit of 3% per rail is shared, with 0.8% inside a tile and
+2.2% in the top's grid. The analysis adds 3 mW for every 256x128 SRAM, all
+counted as active, and 2 mW for the seed SRAM to what the SRAM Liberty
+gives, which errs high.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - value
-     - run
+   * - figure (r22)
+     - 667 ps
+     - 709 ps
    * - static IR drop, tile
-     - 0.35% VDD and VSS (2.47 mV)
-     - r07b
+     - 0.36% VDD, 0.33% VSS (2.55 mV at most)
+     - 0.34% VDD, 0.31% VSS (2.40 mV at most)
    * - static IR drop, top
-     - 1.74% VDD, 1.77% VSS (12.4 mV on VSS)
-     - r16
+     - 1.63% VDD, 1.67% VSS (11.7 mV at most)
+     - 1.56% VDD, 1.59% VSS (11.1 mV at most)
    * - power of the workload run, one tile
-     - 8.54 mW, of which 1.74 mW in the clock
-     - r07b
+     - 9.38 mW, of which 1.96 mW in the clock
+     - 8.83 mW, of which 1.84 mW in the clock
    * - power of the workload run, top
-     - 218.7 mW, of which 190.7 mW in the tiles and SRAMs and 10.4 mW in the
-       top's clock network
-     - r16
+     - 234.6 mW, of which 204.3 mW in the tiles and SRAMs and 11.2 mW in
+       the top's clock network
+     - 224.1 mW, of which 195.4 mW in the tiles and SRAMs and 10.6 mW in
+       the top's clock network
 
-Power and drop are taken at TT, where the supply is 0.7 V. The tiles'
-Liberty views carry no power, so the top's analysis counts each tile with the
-8.54 mW of its own sign-off run, and the SRAMs with the figures above.
+Power and drop are taken at TT, where the supply is 0.7 V, with the workload
+run clocked near the grade's period (0.668 ns and 0.71 ns in the bench). The
+tiles' Liberty views carry no power. At each grade the top's analysis counts
+every tile with the power of the tile's own sign-off run at the same period.
 
 Hand-off views
 ==============
@@ -316,23 +372,29 @@ for reference.
    * - file
      - content
    * - ``LEVEL.gds``
-     - layout; the top's has the tiles merged in
+     - layout, the top's with the tiles merged in
    * - ``LEVEL.lef``
      - abstract with pins and blockages
    * - ``LEVEL_ss.lib``, ``LEVEL_ff.lib``, ``LEVEL_tt.lib``
      - timing model at each corner, from the final layout on that corner's
-       extracted SPEF
+       extracted SPEF. One set serves both grades, since a model holds no
+       clock period.
    * - ``LEVEL_ss.spef``, ``LEVEL_ff.spef``
      - extracted parasitics, max RC for SS and min RC for FF
    * - ``LEVEL.v``
      - netlist for timing and equivalence, without physical-only cells
    * - ``LEVEL.lvs.v``
      - netlist with taps, fill and decap cells and the supply pins, for LVS
+   * - ``LEVEL_1500.func.sdc``, ``LEVEL_1500.shift.sdc``
+     - constraints of each mode at 667 ps as timed on the final layout, port
+       delays with their reference pins
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - constraints of each mode as timed on the final layout, port delays
-       with their reference pins
+     - the same at 709 ps
    * - ``manifest.txt``
      - the commit, the digest of the final DEF and of every view
+
+The two grades' shift constraints have the same content, since both grades
+shift at 10 ns.
 
 The top's SPEF is sign-off's own extraction of its final layout, taken by a
 parasitics-only sign-off run, and its Liberty models are written on it, one
@@ -341,75 +403,93 @@ Sign-off's extraction uses one set of RC rules for every corner, so the SS
 and FF SPEF carry the same values. The tile's views are the ones that the
 top's layout and sign-off read, from the router's extraction with the
 platform's rules. The constraints are written with the slow and the fast
-corner loaded together: each clock's port budgets count from one register,
-the one nearest the registers' mean at both corners, where sign-off takes
-each corner's own.
+corner loaded together. Each clock's port budgets then count from one
+register, the one nearest the registers' mean at both corners, where
+sign-off takes each corner's own.
 
 ``make sta-handoff`` times the top from these files alone, as the chip team
-will read them. On r16's final layouts, with the views that ``make handoff``
-wrote in r16's clone:
+will read them, with the functional constraints of each grade.
 
 .. list-table::
    :header-rows: 1
 
-   * - reading of the top's views
+   * - reading of the top (r22)
      - setup at SS
      - hold at FF
-   * - sign-off's extraction, one port reference for both corners
-     - 0.0 ps on the lockup latches, +11.5 ps past them
-     - +1.2 ps (``in_tdata[9]``)
-   * - the router's extraction, port reference of the slow corner (the
-       views before commit 086c2a5, on r15's layouts)
-     - −3.8 ps (score tree)
-     - −4.1 ps (``in_tdata[9]``)
+   * - views, 667 ps (``daejeon_attn_1500.func.sdc``)
+     - +2.9 ps (``in_tuser[12]``)
+     - +5.2 ps (``in_tuser[8]``)
+   * - views, 709 ps (``daejeon_attn.func.sdc``)
+     - +17.9 ps (``in_tuser[12]``)
+     - +5.2 ps (``in_tuser[8]``)
+   * - sign-off, 667 ps
+     - +1.3 ps (``in_tuser[12]``)
+     - +5.2 ps (``in_tuser[8]``)
+   * - sign-off, 709 ps
+     - +16.3 ps (``in_tuser[12]``)
+     - +5.2 ps (``in_tuser[8]``)
 
-Sign-off reads the same layout at 0.0 ps past the latches' borrowing and
-+0.9 ps of hold, so views from the router's extraction would have shown the
-chip team misses that the signed-off block does not have.
+The views read the same worst paths as sign-off, with setup at SS 1.6 ps
+higher at both grades and the same hold at FF.
 
-``make sta-edges`` times the tile's edges inside the top, flat with the
-tiles' netlists and with their Liberty views, on r16's layouts (r15's read
-the same):
+``make sta-edges`` times the tile's edges inside the top at 667 ps, flat
+with the tiles' netlists and again with their Liberty views, on the router's
+extraction of the final layouts.
 
 .. list-table::
    :header-rows: 1
 
-   * - tile edge
+   * - tile edge (r22)
      - flat
      - views
    * - functional inputs, setup at SS
-     - +12.41 ps
-     - +12.42 ps
+     - +26.03 ps
+     - +26.01 ps
    * - functional outputs, setup at SS
-     - +65.06 ps
-     - +64.81 ps
+     - +26.58 ps
+     - +26.40 ps
    * - scan inputs, setup at SS
-     - +67.22 ps
-     - +64.91 ps
+     - +43.26 ps
+     - +42.57 ps
+   * - scan outputs, setup at SS
+     - +0.00 ps
+     - +0.00 ps
    * - functional inputs, hold at FF
-     - +41.05 ps
-     - +41.04 ps
+     - +29.51 ps
+     - +29.50 ps
    * - functional outputs, hold at FF
-     - +24.15 ps
-     - +24.11 ps
+     - +23.98 ps
+     - +24.08 ps
    * - scan inputs, hold at FF
-     - +134.59 ps
-     - +134.80 ps
+     - +132.72 ps
+     - +132.70 ps
+   * - scan outputs, hold at FF
+     - +129.26 ps
+     - +130.35 ps
+
+The views give the flat figures within 1.1 ps on every edge. The scan
+outputs read 0.00 ps of setup because their paths end at the lockup latches,
+which borrow. The sign-off and hand-off constraints leave that setup out of
+the functional mode (see "Scan and test"), but ``make sta-edges`` times on
+the flow's constraints, which keep it.
 
 Open items
 ==========
 
-* Both levels end SIGNOFF PASS (r16). The top's margins are thin: setup at
-  SS is +5.7 ps after the lockup latches, which borrow, and hold at FF
-  +0.9 ps, both on the stream input paths. Any change of the layout must be
-  signed off again.
-* Before its timing ECO the routed top reads hold at FF −6.7 ps by the flow's
-  own extraction, on the same input paths. The ECO on sign-off's parasitics
-  is part of ``make``, and the views are written after it.
-* The views above were written by ``make handoff`` in r16's clone after its
-  ``make signoff``; their manifest names commit c89a3bf "with local
-  changes", which are the figures that ``--record`` wrote into
-  ``runs/signoff.csv`` there.
+* Both levels end SIGNOFF PASS at both grades (r22), but the top's margins
+  at 667 ps are thin, setup at SS +1.3 ps and hold at FF +5.2 ps, both on
+  the stream input paths. Their window holds on this layout rather than by
+  its structure (run record *r19: toward the 1.5 GHz grade (667 ps)*,
+  section "The stream inputs"), so any change of the layout must be signed
+  off again at both grades.
+* The setup of the lockup latches' D pins is left out of the functional
+  mode. Moving the ``pclk`` lockup latch next to the east tile would let it
+  be checked again.
+* The manifests of r22's views name commit b7e3dc3 "with local changes",
+  because the views were written after
+  ``make signoff SIGNOFF_ARGS=--record`` in the same clone. The change is
+  the figures that ``--record`` wrote into ``runs/signoff.csv``, the top's
+  hold at both grades and its power at 667 ps.
 * The SRAMs have a typical timing view only. Every corner times them with
   it, derated by 10%, and their power in the IR analysis is the specified
   figure above, not a measured one.

@@ -27,7 +27,8 @@ Top ports
      - in
      - 1
      - south
-     - main clock, 709 ps
+     - main clock, 667 ps at the 1.5 GHz grade and 709 ps at the 1.41 GHz
+       grade
    * - ``rst_n``
      - in
      - 1
@@ -141,9 +142,26 @@ Top ports
      - access end and error
 
 The ``in_`` and ``out_`` ports belong to ``clk`` and the ``apb_`` ports to
-``pclk``. Their budgets outside the block are 461 ps for the ingress, 284 ps
-for the egress and 2.5 ns for APB, counted from the mean clock arrival at the
-port registers.
+``pclk``. Their budgets outside the block count from the mean clock arrival
+at the port registers, and those on ``clk`` scale with the grade's period
+(*Daejeon-ATTN specification*, section "Speed grades").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - 1.5 GHz grade (667 ps)
+     - 1.41 GHz grade (709 ps)
+   * - ``in_`` ports, ingress (65%)
+     - 434 ps
+     - 461 ps
+   * - ``out_`` ports, egress (40%)
+     - 267 ps
+     - 284 ps
+   * - ``apb_`` ports
+     - 2.5 ns
+     - 2.5 ns
 
 Ingress stream
 ==============
@@ -745,7 +763,8 @@ any cycle of a transfer.
 
 The APB side sees the release of ``rst_n`` four ``clk`` edges later (through
 the synchronizer and two flops) and up to three ``pclk`` edges after that,
-17.8 ns in all, which is less than four ``pclk`` cycles.
+17.8 ns in all at 709 ps and 17.7 ns at 667 ps, which is less than four
+``pclk`` cycles.
 
 Tile ports
 ==========
