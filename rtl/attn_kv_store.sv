@@ -63,7 +63,7 @@ module attn_kv_store
   logic [8:0]  row_slot;
   logic        row_bad;
   logic [8:0]  slot_next;
-  logic [15:0] position_expected;
+  logic [16:0] position_expected;
   logic        position_wrong;
   logic        row_start;
   logic        row_end;
@@ -110,10 +110,10 @@ module attn_kv_store
   assign value_full = clear_waiting || value_fill >= chunk_len;
   assign idle = !row_active && pending == '0 && !clear_waiting;
 
-  // slot of a new row and its position check
+  // slot of a new row, and its position check on the exact sum CHUNK_BASE + slot
   assign slot_next = beat_value ? value_fill[8:0] : key_fill[8:0];
-  assign position_expected = chunk_base + {7'd0, slot_next};
-  assign position_wrong = beat_position != position_expected;
+  assign position_expected = {1'b0, chunk_base} + {8'd0, slot_next};
+  assign position_wrong = {1'b0, beat_position} != position_expected;
   assign row_start = beat_valid && beat_index == 4'd0 && !ctrl_abort;
   assign row_end = beat_valid && beat_index == 4'd15 && !ctrl_abort;
   assign row_marked = row_bad || beat_bad;

@@ -128,7 +128,7 @@ module attn_rope (
   assign head_is_v = (beat_kind == KIND_V);
   assign head_reuse = state_valid[head_stream] & (beat_position == state_position[head_stream]);
   assign head_boundary = (beat_position[5:0] == 6'd0);
-  assign head_next = state_valid[head_stream] & (beat_position == state_position[head_stream] + 16'd1);
+  assign head_next = state_valid[head_stream] & ({1'b0, beat_position} == {1'b0, state_position[head_stream]} + 17'd1);
   assign window_difference = {1'b0, beat_position} - {1'b0, window_base};
   assign head_in_window = !window_difference[16] & (window_difference[15:9] == 7'd0);
   assign head_entry = window_difference[8:6];

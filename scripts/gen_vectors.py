@@ -1896,6 +1896,31 @@ def top_span(rows):
     return s
 
 
+def top_kv_wrap(rows):
+    """K and V rows whose CHUNK_BASE + slot passes 0xFFFF: the check uses the exact sum."""
+    s = Scenario("kv_wrap", rows)
+    s.setup(chunk_base=0xFFF8, chunk_len=16)
+    s.write(SPAN, 0)
+
+    # V slots 0 to 7 at 0xFFF8 to 0xFFFF; slots 8 to 15 expect 0x10000 to
+    # 0x10007, so the rows at 0x0000 to 0x0007 are all at the wrong position
+    s.write(CTRL, ENABLE | CHUNK_START)
+    s.write(STATUS, 0xF00)
+    for position in list(range(0xFFF8, 0x10000)) + list(range(8)):
+        s.row(V, position)
+    s.wait_ingress()
+    s.status()
+
+    # the same with K rows, after a new chunk start
+    s.write(STATUS, 0xF00)
+    s.write(CTRL, ENABLE | CHUNK_START)
+    for position in list(range(0xFFF8, 0x10000)) + list(range(8)):
+        s.row(K, position)
+    s.wait_ingress()
+    s.status()
+    return s
+
+
 TOP_TESTS = {
     "workload": top_workload,
     "turnover": top_turnover,
@@ -1909,6 +1934,7 @@ TOP_TESTS = {
     "backpressure": top_backpressure,
     "concurrent": top_concurrent,
     "span": top_span,
+    "kv_wrap": top_kv_wrap,
 }
 
 

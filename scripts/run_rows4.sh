@@ -55,7 +55,7 @@ run() {
 for test in workload loop first vswitch qload drain; do
   run tile "$test"
 done
-for test in workload turnover pass_end windows rope_order malformed clearing apb resets backpressure; do
+for test in workload turnover pass_end windows rope_order malformed clearing apb resets backpressure kv_wrap; do
   run top "$test"
 done
 

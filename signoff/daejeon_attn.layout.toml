@@ -87,6 +87,13 @@ top = "daejeon_attn_span_race_tb"
 files = ["tb/attn_stream_source.sv", "tb/attn_stream_sink.sv", "tb/attn_apb_master.sv", "tb/daejeon_attn_span_race_tb.sv"]
 plusargs = ["+test=span_q", "+test=span_kv"]
 
+# K and V rows whose CHUNK_BASE + slot passes 0xFFFF, from tests/cases/top_kv_wrap_*.hex;
+# the main bench already has its twelve runs
+[[extra_bench]]
+top = "daejeon_attn_tb"
+files = ["tb/attn_stream_source.sv", "tb/attn_stream_sink.sv", "tb/attn_apb_master.sv", "tb/daejeon_attn_tb.sv"]
+plusargs = ["+test=kv_wrap"]
+
 # Behavioural models that write whole words; the kit's model ORs each write into the old word
 [[macro]]
 name = "fakeram_256x128"
