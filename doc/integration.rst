@@ -191,9 +191,9 @@ The minimum lengths are derived in *Daejeon-ATTN specification*, section
 "Minimum lengths". The ``rst_n`` minimum covers the reset's way through the
 crossing to the ``pclk`` side and back. At 709 ps the 32 cycles leave about
 1.3 ns to spare, but at 667 ps the same steps take 31.985 cycles, which
-leaves 10 ps. The count assumes ``pclk`` at 200 MHz or faster, and a slower
-``pclk`` needs a longer reset. Either reset may come alone or with the
-other, in any state.
+leaves 10 ps. Both minimum lengths hold for a ``pclk`` period of 3.47 to
+5.00 ns at both grades, which contains the specified 5 ns. Either reset may
+come alone or with the other, in any state.
 
 Registers
 =========

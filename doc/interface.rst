@@ -38,7 +38,8 @@ Top ports
      - in
      - 1
      - south
-     - APB clock, 5 ns, asynchronous to ``clk``
+     - APB clock, 5 ns, asynchronous to ``clk``. The minimum reset lengths
+       hold for periods of 3.47 to 5.00 ns.
    * - ``presetn``
      - in
      - 1
@@ -221,6 +222,10 @@ concurrent requests.
 * No more than CHUNK_LEN K rows and CHUNK_LEN V rows are sent before
   ``CTRL.chunk_start`` is written again. A row that comes early waits at the
   limit (see concurrent requests).
+* The Q rows of a pass, through its pass_end row, are sent before a K or V
+  row that finds the chunk full. Such a row waits at the limit with every row
+  behind it. A block that has taken some of its Q rows then never closes,
+  and ``chunk_start`` and CHUNK_LEN writes are refused until ``CTRL.abort``.
 
 Framing and errors
 ------------------
@@ -245,8 +250,9 @@ bit.
        beats up to and including the next beat with ``in_tlast`` high, and
        the next row starts on the beat after it.
    * - kind 3 (reserved)
-     - All 16 beats are consumed and dropped, STATUS.frame is set, and the
-       ``in_tlast`` rules above apply.
+     - All 16 beats are consumed and dropped before conversion, and the
+       ``in_tlast`` rules above apply. STATUS.frame is the only error bit
+       that the row sets, even if it holds a NaN element.
    * - Q or K position that fits no RoPE rule
      - The row is rotated with the current state (zeros if it is invalid),
        the state is unchanged, the row is bad and STATUS.rope_sequence is
@@ -256,7 +262,10 @@ bit.
        is set. A row that an abort cuts short fills no slot, but sets
        STATUS.kv_position once its first beat has reached the K/V store.
    * - NaN element
-     - Taken as +448, and STATUS.nan is set. The row is not marked bad.
+     - Taken as +448, and STATUS.nan is set. The row is not marked bad. In a
+       row that an abort cuts short, STATUS.nan is set once the beat with the
+       NaN has been in the RoPE for five cycles in which the RoPE advances.
+       With fewer such cycles before the abort, either outcome is allowed.
    * - infinite element
      - Taken as ±448, with no error.
    * - a reseed outside the seed window
@@ -341,7 +350,8 @@ Backpressure
 The sink may hold ``out_tready`` low for any time. No data is lost. The
 output and skid registers at the east pins hold two beats, because the stall
 into the drain chain is registered twice, at the east end and again beside
-each tile column. A stall leaves one cycle without a beat in the stream
+each tile column. A stall (a period in which ``out_tvalid`` is high and
+``out_tready`` low) leaves at most one cycle without a beat in the stream
 after it ends. While the drain is stopped, the block two
 blocks later cannot start (it needs the O set that is draining), and the
 ingress then stalls through its own interlocks.
@@ -391,12 +401,12 @@ there are no byte strobes. An access ends with PSLVERR in these cases:
      - the RoPE is not empty, unless it holds a row in WINDOW_WAIT and the
        row before it has left the stage that reads the state
 
-The RoPE is empty when no beat of any row is in it or waits at its output
-and no reseed is running. A row held at a Q set or at the CHUNK_LEN limit
-keeps the RoPE from being empty, and so does every row for about 13 cycles
-after its last beat has entered. Reads of CTRL, STATUS, WINDOW_BASE,
-CHUNK_BASE, CHUNK_LEN, SPAN and the step words never end with PSLVERR except
-in the first two cases.
+The RoPE is empty when no beat of any row is in it or waits at its output,
+no row has entered it only in part and no reseed is running. A row held at a
+Q set or at the CHUNK_LEN limit keeps the RoPE from being empty, and so does
+every row for about 13 cycles after its last beat has entered. Reads of
+CTRL, STATUS, WINDOW_BASE, CHUNK_BASE, CHUNK_LEN, SPAN and the step words
+never end with PSLVERR except in the first two cases.
 
 Register map
 ============

@@ -254,7 +254,8 @@ Rotary embedding
 
 Pairs are interleaved. Pair i (0 to 31) is elements 2i and 2i+1 of a row, so
 ingress beat b, which carries elements 4b to 4b+3, carries pairs 2b and
-2b+1. The rotation of pair i uses the state (c, s) of pair i. Cos and sin come
+2b+1. The rotation of pair i takes element 2i as x and element 2i+1 as y,
+and it uses the state (c, s) of pair i. Cos and sin come
 from a recurrence that steps the angle once per position:
 
 * ``c' = RNE16(c·C − s·S)`` and ``s' = RNE16(s·C + c·S)``, where (C, S) are
@@ -408,6 +409,9 @@ bad mark. It is accepted in two cases:
 * while STATUS.idle is 1, or
 * while the engine holds a K or V row at the CHUNK_LEN limit, no Q row is
   loaded and no block is loaded, running or draining.
+
+A block drains until its last drain read has been sent to tile column 7,
+which can come before its last beats have left the egress.
 
 CHUNK_BASE and CHUNK_LEN writes are accepted in the same two cases, so the
 host can set up the next chunk while its first row waits. The held row then
@@ -1047,15 +1051,13 @@ the reset and brings the handshake to rest before the ``clk`` side leaves it.
 The table counts at 709 ps. At the 1.5 GHz grade (667 ps) the same steps
 take 2 + 22.49 + 7.50 = 31.985 ``clk`` cycles (21,334 ps), so 32 cycles
 (21,344 ps) still cover them, but with only 10 ps to spare, against 1.3 ns
-at 709 ps. The count assumes ``pclk`` at 200 MHz or faster, since a period
-0.05% longer than 5 ns uses up the 10 ps. We keep 32 in
-both grades, because the steps assume the worst phase of ``pclk`` and
-because the handshake rule guards the case where the reset is shorter than
-the steps: the ``clk`` side acts on a request only after it has seen the
-request low since its own reset, so a request that the ``pclk`` side had
-not yet dropped when the ``clk`` side left its reset is never performed. The top's
-testbench runs its reset cases at 32 cycles at both periods (``+test=resets``
-in each grade's bench runs).
+at 709 ps. We keep 32 in both grades, because the steps assume the worst
+phase of ``pclk`` and because the handshake rule guards the case where the
+reset is shorter than the steps: the ``clk`` side acts on a request only
+after it has seen the request low since its own reset, so a request that the
+``pclk`` side had not yet dropped when the ``clk`` side left its reset is
+never performed. The top's testbench runs its reset cases at 32 cycles at
+both periods (``+test=resets`` in each grade's bench runs).
 
 The tile enters its reset three cycles after the top (one top flop and two
 tile flops) and leaves it three cycles after the top, so it sees the same
@@ -1066,25 +1068,66 @@ has seen the request low since its own reset covers a shorter, faulty reset
 too, since no stale request can then be performed.
 
 The minimum length of ``presetn`` is 8 ``pclk`` cycles. The ``pclk`` side
-clears its request, and the reset must last until the ``clk`` side has
-finished any access that it had taken and the acknowledge has returned low.
+drops its request at once, but the ``clk`` side may still be finishing an
+access that it had taken, and the ``pclk`` side must not take that access's
+acknowledge for the acknowledge of the next one. After ``presetn`` rises, the
+next access raises its request at the fifth ``pclk`` edge at the earliest
+(synchronizer, two plain flops, then the request flop), and an acknowledge
+sampled at the fourth edge already ends it. The old acknowledge must
+therefore be low by the fourth edge, which comes more than 3 ``pclk`` cycles
+after ``presetn`` rises.
+
+The longest access is a seed access accepted in the cycle T in which a row's
+reseed is decided (see "Reseed stall"). It waits until the reseed's last pair
+has left the seed register at the end of T+34, uses the seed port in T+36 to
+T+38 and raises the acknowledge at the end of T+39, 40 ``clk`` cycles in all,
+against 6 for a seed access without a reseed.
 
 .. list-table::
    :header-rows: 1
    :widths: 75 25
 
    * - step
-     - ``pclk`` cycles
+     - time
    * - ``presetn`` low to the APB side's reset, through the two plain flops
-     - 2
-   * - request low seen by the ``clk`` side, the access in progress
-       finished (a seed read-modify-write is the longest) and the acknowledge
-       dropped, about 13 ``clk`` cycles
-     - 2
-   * - acknowledge low through the ``pclk`` synchronizer
-     - 3
+       (a request can still rise until then)
+     - 2 pclk
+   * - request seen by the ``clk`` side and the access accepted (the first
+       ``clk`` edge up to one period late, then two stages)
+     - 3 clk
+   * - seed access with a reseed, from its acceptance to the acknowledge
+     - 40 clk
+   * - acknowledge dropped, the request being low by then
+     - 1 clk
    * - total
-     - 7, rounded up to 8
+     - 2 pclk + 44 clk
+
+With ``presetn`` low for 8 ``pclk`` cycles, the acknowledge is low in time
+when 2 pclk + 44 clk ≤ 8 pclk + 3 pclk, that is for a ``pclk`` period of at
+least 44/9 = 4.89 ``clk`` cycles (3.47 ns at 709 ps and 3.27 ns at 667 ps).
+At 5 ns the 45 ns leave 13.8 ns to spare at 709 ps and 15.7 ns at 667 ps.
+The count holds while the RoPE advances in every cycle of the reseed. A
+stall from the RoPE's consumer during the reseed lengthens the access by as
+much, and the count does not cover such a stall.
+
+Both minimum lengths hold together only for a band of ``pclk`` periods. The
+``rst_n`` count needs 2 clk + 4 pclk ≤ 32 clk, a period of at most 7.5
+``clk`` cycles, and the ``presetn`` count needs at least 4.89 ``clk``
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - grade
+     - ``pclk`` period for both minimum lengths
+   * - 1.5 GHz (667 ps)
+     - 3.27 to 5.00 ns
+   * - 1.41 GHz (709 ps)
+     - 3.47 to 5.31 ns
+
+The requirements fix ``pclk`` at 5 ns, which lies in both bands. A faster
+``pclk`` needs a longer ``presetn``, and a slower one a longer ``rst_n``.
 
 Scan
 ====
