@@ -92,16 +92,33 @@ foreach line [lrange $lines 0 20] {
   detail $line
 }
 
-# slack at each corner
+# slack and failing endpoints at each corner
+# CI holds every failing endpoint to the paths of its pending row, so all are
+# counted and the worst are listed up to the cap. An endpoint in two path
+# groups counts once, at its worst path.
+set failing_cap 1000
+set path_limit [expr {max(1, [sta::endpoint_count])}]
 foreach corner [sta::corners] {
   set name [$corner name]
   foreach {kind delay} {setup max hold min} {
     set paths [find_timing_paths -path_delay $delay -corner $name -group_path_count 1 -sort_by_slack]
     set slack [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : "none"}]
     record ${kind}_slack_$name $slack
-    set violations [find_timing_paths -path_delay $delay -corner $name -slack_max -0.000001 -group_path_count 5 -sort_by_slack]
+
+    set violations [find_timing_paths -path_delay $delay -corner $name -slack_max -0.000001 \
+      -group_path_count $path_limit -endpoint_path_count 1 -sort_by_slack]
+    set failing [dict create]
     foreach path $violations {
-      detail "$name $kind [get_full_name [$path startpoint]] -> [get_full_name [$path pin]] [format %.1f [sta::time_sta_ui [$path slack]]]"
+      set endpoint [get_full_name [$path pin]]
+      if {![dict exists $failing $endpoint]} {
+        dict set failing $endpoint $path
+      }
+    }
+    record ${kind}_failing_endpoints_$name [dict size $failing]
+    set listed 0
+    dict for {endpoint path} $failing {
+      if {[incr listed] > $failing_cap} break
+      detail "$name $kind [get_full_name [$path startpoint]] -> $endpoint [format %.2f [sta::time_sta_ui [$path slack]]]"
     }
   }
 }
