@@ -58,9 +58,11 @@ daejeon_attn_HANDOFF_EXTRACTION := signoff
 # 0.4 to 0.5 ps better than a session with the slow corner alone. It ends by
 # taking SLVT cells with 10 ps of setup slack or more back to LVT
 # (flow/common/eco.tcl), then slows the data cells of stream input paths
-# whose hold at FF reads under 6 ps, 1 ps over the aim of 5 ps on every port.
+# whose hold at FF reads under 6 ps, 1 ps over the aim of 5 ps on every port,
+# while their setup stays at 2 ps or more. The flow pads those paths to a
+# low aim, so that this step makes the last few ps of hold in small steps.
 # The tile's ECO is left as released.
-daejeon_attn_ECO_ARGS := SETUP_SLACK_MARGIN=6 ECO_LEAKAGE_FLOOR=10 ECO_PORT_HOLD_MARGIN=6
+daejeon_attn_ECO_ARGS := SETUP_SLACK_MARGIN=6 ECO_LEAKAGE_FLOOR=10 ECO_PORT_HOLD_MARGIN=6 ECO_PORT_SETUP_FLOOR=2
 
 # Constraints of the functional mode that sign-off, the own timing checks and
 # the hand-off read beside the level's SDC, and the flow does not: the

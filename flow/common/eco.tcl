@@ -526,6 +526,8 @@ proc data_path_cells {path_end} {
 
 if {[env_var_exists_and_non_empty ECO_PORT_HOLD_MARGIN]} {
   set port_margin $::env(ECO_PORT_HOLD_MARGIN)
+  # A port path may give its setup down to this floor (ps) for hold.
+  set port_setup_floor [expr {[env_var_exists_and_non_empty ECO_PORT_SETUP_FLOOR] ? $::env(ECO_PORT_SETUP_FLOOR) : $setup_margin}]
   set origin [at_mean_arrival clk]
   set index [lsearch -exact $origin -reference_pin]
   if {$index < 0} {
@@ -558,7 +560,7 @@ if {[env_var_exists_and_non_empty ECO_PORT_HOLD_MARGIN]} {
       lassign [slacks] new_setup new_hold
       set new_slack [expr {[get_property $end_pin slack_min] + $hold_offset}]
       set end_setup [expr {[get_property $end_pin slack_max] + $setup_offset}]
-      if {$new_slack > $end_slack && $end_setup >= $setup_margin && $new_setup >= $setup \
+      if {$new_slack > $end_slack && $end_setup >= $port_setup_floor && $new_setup >= $setup \
           && $new_hold >= $hold - $hold_noise} {
         set end_slack $new_slack
         set setup $new_setup
