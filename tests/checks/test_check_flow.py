@@ -256,6 +256,7 @@ def test_hold_before_the_clock_tree_is_not_judged(tmp_path):
 
 def test_committed_rows_are_readable():
     rows = check_flow.read_pending(ROOT / "signoff" / "pending")
-    for kind in ("setup", "hold"):
-        key = f"flow.daejeon_attn.{kind}"
-        assert check_flow.read_slack_row(key, rows[key], kind)
+    keys = [key for key in rows if key.startswith("flow.") and key.split(".")[-1] in ("setup", "hold")]
+    assert keys
+    for key in keys:
+        assert check_flow.read_slack_row(key, rows[key], key.split(".")[-1])
