@@ -1535,10 +1535,10 @@ stays about a quarter below the plan.
 
 The top's own logic came to about 61,900 cells at R = 12, against the plan's
 38,000 and our estimate of 40,000 to 43,000, so it is about 60% above the
-plan and 45% above the estimate. We accept this known overrun because it
-stays within the sign-off size bar of 114,000, and R stays at 12. The RoPE
-is the main contributor, with its recurrence states, step registers and
-multipliers. Synthesized one by one, the top's units came to the counts
+plan and 45% above the estimate. The top misses the planned size, and the
+README's table of targets lists the miss. R stays at 12, because the RoPE,
+not R, is the main contributor, with its recurrence states, step registers
+and multipliers, and the sign-off size bar of 114,000 cells still holds. Synthesized one by one, the top's units came to the counts
 below. They add up to more than the top's total, which is synthesized as a
 whole.
 
