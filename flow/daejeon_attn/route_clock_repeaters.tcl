@@ -74,3 +74,4 @@ if {[llength $long_nets]} {
 }
 
 source $::env(LEVEL_DIR)/route_port_hold.tcl
+source $::env(LEVEL_DIR)/route_tap_rails.tcl
