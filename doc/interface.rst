@@ -635,7 +635,11 @@ with the outcome or the statement that the order is free.
        while one is pending, so a later reseed reads the new entry. If the
        access is accepted in the cycle in which a row's reseed is decided,
        it waits until the reseed's reads have finished, and that row is
-       reseeded from the old entry. The order is free for that row.
+       reseeded from the old entry. The order is free for that row. The
+       reads advance only while the RoPE advances. If that row is held at
+       the CHUNK_LEN limit before they finish, the access never ends and
+       every later APB access waits behind it until ``rst_n``, a known defect
+       of this release (*Daejeon-ATTN release notes*).
    * - WINDOW_BASE write against a row held in WINDOW_WAIT
      - Software writes the seeds (and steps) first and WINDOW_BASE last.
        These writes are accepted during WINDOW_WAIT. Only a WINDOW_BASE write

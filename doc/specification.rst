@@ -1390,15 +1390,24 @@ core, behind their input buffer at the pin, and the wire between them,
 which costs about the same at both corners, carries part of the hold delay.
 
 At 667 ps the window is narrower still, so hold on the stream inputs is
-closed in two steps. After the routed repair the flow pads only the paths
-that start at a port, at their setup's cost. The timing ECO then reads the
-routed top on sign-off's parasitics, and where an input port path's hold at
-FF still reads under 6 ps it puts the path's data cells, one at a time from
-the register back, on their slower twin of the same footprint (SLVT to LVT,
-LVT to RVT), while that path's setup at SS stays at 6 ps or more. No cell or
-wire moves. The 6 ps is 1 ps over the aim of +5 ps on every port, since the
-ECO's session counts the port budgets from one register for both corners
-and sign-off from each corner's own.
+closed in three steps. After the routed repair the flow puts the input
+registers and every repeater and hold buffer in front of them on their SLVT
+twins, because the window loses each cell's delay at SS less its delay at
+FF. An RVT input register needs 20 to 30 ps more setup time at SS than its
+SLVT twin for 3 ps less hold time at FF. A repeater that drives 20 um or
+more of wire takes a BUFx4f, since a BUFx2 there is held back by its slew
+and is 2.6 to 3 times slower at SS than at FF. The flow then pads only the
+paths that start at a port, with SLVT buffers (about 1.9 times their FF
+delay at SS, against 2.2 for RVT), to 3 ps of hold on its own extraction.
+The timing ECO then reads the routed top on sign-off's parasitics, and where
+an input port path's hold at FF still reads under 6 ps it puts the path's
+data cells, one at a time from the register back, on their slower twin of
+the same footprint (SLVT to LVT, LVT to RVT), while that path's setup at SS
+stays at 2 ps or more. No cell or wire moves in that step. The 6 ps is 1 ps
+over the aim of +5 ps on every port, since the ECO's session counts the port
+budgets from one register for both corners and sign-off from each corner's
+own. The pad aims low because one pad buffer adds about 10 ps at FF, and
+the ECO's steps are a few ps each.
 
 Tile boundary
 -------------
