@@ -18,24 +18,33 @@ each has its own constraints (*Daejeon-ATTN specification*, section "Speed
 grades"). The chip team reads the constraints of the grade that it builds
 for. Nothing else in the block changes between the grades.
 
-This guide describes release 2.0, the block of commit b7e3dc3. Every
-measured figure below comes from run r22 unless it names another run. Run
-r22 ran ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of that
-commit with an empty build folder. All four sign-off configurations ended
-SIGNOFF PASS, with 27 checks passed for the tile and 29 for the top at each
-grade, and every one of the project's own checks passed. In the same clone
-``signoff run --release`` passed on the tile (28 checks) and on the top (30
-checks) at 667 ps, ``make equivalence`` found both final netlists equivalent
-to their RTL with ``scan_en`` at 0, and ``make handoff``,
-``make sta-handoff`` and ``make sta-edges`` ran. What remains open is listed
-at the end.
+This guide describes release 2.1, the block of commit 1433096. Its one
+change of function against release 2.0 (commit b7e3dc3) is in the K/V
+store, whose position check now takes the exact 17-bit sum CHUNK_BASE +
+slot (*Daejeon-ATTN release notes*, section "Release 2.1"). The tile is
+unchanged and its layout is release 2.0's. The top was laid out again.
 
-Against release 1.2 (commit f0acb6e), which was signed off at 709 ps alone,
-the block keeps its ports, its outline and the edges and bands of its pins.
-It adds the 1.5 GHz grade, carries SPAN in the RTL, holds spare cells in
-both levels for metal-only ECOs and balances its eight scan chains to
-within one flop. The layout is new, and the pin positions inside their bands
-and every timing figure have moved with it.
+Every measured figure below names its run. The tile's figures come from run
+r24, ``make signoff`` in a clean clone of commit cae99f3, where both tile
+configurations ended SIGNOFF PASS with 27 checks passed. The top's figures
+come from run r25, the sign-off command on the layout of commit 1433096 in
+a working build folder. At 667 ps it passed 28 checks and failed the
+levels check, because the tile's sign-off folders had been copied from
+r24's clone, and it counted no tile power, so the top is not signed off and
+its power and IR figures are not given. No run at 709 ps was made on this
+layout. The top's figures at 709 ps were not measured for release
+2.1. No clean-clone release run of commit 1433096 was made, and
+``signoff run --release`` was not run on its layout. The project's own
+checks (flat timing, the register-file ports, area, clocks and scan chains) have not been run on it
+either, and the figures that only they give are left out below. What
+remains open is listed at the end.
+
+Against release 2.0 the block keeps its ports, registers, outline, the edges
+and bands of its pins and both speed grades. The top's layout is new, and
+the pin positions inside their bands and every timing figure of the top
+have moved with it. Release 2.0 had added to release 1.2 (commit f0acb6e,
+signed off at 709 ps alone) the 1.5 GHz grade, SPAN in the RTL, spare cells
+in both levels for metal-only ECOs and eight balanced scan chains.
 
 Outline and pins
 ================
@@ -43,9 +52,9 @@ Outline and pins
 .. list-table::
    :header-rows: 1
 
-   * - item (r22)
-     - top
-     - tile
+   * - item
+     - top (r25)
+     - tile (r24)
    * - die, um
      - 477.144 × 298.35
      - 53.730 × 91.800
@@ -60,8 +69,8 @@ The block is a 1.6:1 rectangle whose origin is its lower-left corner. Its
 pins sit on three edges, each group inside a band of its edge. Inside a band
 the pin placer chooses the positions, so the bits of a bus do not keep their
 order, and the LEF abstract is the only record of where each pin lies. The
-positions can move with every layout. Those below are pin centres in the LEF
-that ``make handoff`` wrote in run r22.
+positions can move with every layout. Those below are pin centres in the
+final DEF that run r25 signed off.
 
 .. list-table::
    :header-rows: 1
@@ -70,13 +79,13 @@ that ``make handoff`` wrote in run r22.
      - pins
      - layers
      - band, um
-     - r22, um
+     - r25, um
    * - west
      - ``in_tvalid``, ``in_tlast``, ``in_tready``, ``in_tuser``, ``in_tdata``
        (88)
      - M4 and M6
      - y 101.44 to 196.91 (34% to 66% of the die height)
-     - y 167.53 to 196.91
+     - y 102.16 to 188.43
    * - east
      - ``out_tvalid``, ``out_tlast``, ``out_tready``, ``out_tuser``,
        ``out_tdata`` (342)
@@ -96,7 +105,7 @@ that their wires leave the edge there rather than under a tile. The north
 edge has no pins.
 
 Inside the block each tile has its 321 signal pins on its own south edge,
-which faces the spine, on M5 from x = 3.56 to 43.88 um (r22). They stand in
+which faces the spine, on M5 from x = 3.56 to 43.88 um (r24). They stand in
 groups from west to east (query, issue, value, control, probability, score,
 drain), and the bits of each bus are in rising order. This matters only for
 a tile view used on its own.
@@ -117,49 +126,19 @@ pins through its two halves, early enough that the tile registers are
 clocked together with the spine registers. The mean arrival at the spine
 registers is the reference of every port budget, and sign-off's clocks check
 measures it. The tree belongs to the layout and is the same at both
-grades, and sign-off's runs of the two grades read the same mean arrivals.
-
-.. list-table::
-   :header-rows: 1
-
-   * - insertion delay after the pin, mean (r22)
-     - SS, ps
-     - FF, ps
-   * - ``clk`` to the spine registers, sign-off's mean arrival (the
-       reference)
-     - 471.9
-     - 289.8
-   * - ``clk`` to the spine registers (23,178), own clock check
-     - 463.4 (435.0 to 489.0)
-     - 284.3 (262.5 to 314.0)
-   * - ``clk`` to the tile clock pins (16)
-     - 287.6 (272.8 to 303.7)
-     - 175.9 (163.4 to 189.3)
-   * - ``clk`` to the tile registers, the pins' arrival plus the tile's own
-       mean arrival (175.3 and 114.4 ps)
-     - 462.9
-     - 290.3
-   * - ``clk`` to the SRAM clock pins (17)
-     - 429.0 (416.6 to 442.2)
-     - 251.9 (239.1 to 267.6)
-   * - ``pclk`` to its registers (89), sign-off's mean arrival
-     - 223.4
-     - 138.0
-
-The spread is given in brackets. The own clock check times the router's
-extraction and sign-off times its own, which is why the two means differ.
-Every ``clk`` port register lies within 22.9 ps of the mean arrival at SS
-and 14.6 ps at FF, against a limit of 5% of the period (33.35 ps at 667 ps
-and 35.45 ps at 709 ps), and every ``pclk`` port register within 1.5 ps.
+grades. The mean arrivals, the port registers' skew and the own clock
+check's arrivals at the tile clock pins and the SRAMs were not measured for
+release 2.1. The skew of the ``clk`` port registers is limited to 5% of the
+period (33.35 ps at 667 ps and 35.45 ps at 709 ps).
 
 The chip's tree must treat the ``clk`` pin as a sink whose own insertion is
 the reference figure, so that the block's port registers and the chip's
 registers on the far side of each port are clocked together at both corners.
 For example, where the chip's registers that drive ``in_*`` are clocked at
-900 ps at SS, the chip's clock must reach the ``clk`` pin at 428.1 ps, and
-at FF the block's 289.8 ps must be matched in the same way. The port budgets
-below assume this alignment, and any offset moves the budgets of the ports
-on that clock by the same amount. ``pclk`` is balanced the same way with its
+900 ps at SS, the chip's clock must reach the ``clk`` pin at 900 ps less
+the block's mean arrival at SS, and at FF the same holds with the block's
+mean arrival at FF. The port budgets below assume this alignment, and any
+offset moves the budgets of the ports on that clock by the same amount. ``pclk`` is balanced the same way with its
 own figure. No path between ``clk`` and ``pclk`` needs to be balanced, since
 the block bounds every crossing itself.
 
@@ -241,48 +220,43 @@ outside is 0 ps on every port.
 
 The inside figure is the period less the outside figure and the 21 ps of
 setup uncertainty. Inputs are timed with a BUFx2 driver and outputs with a
-10 fF load. At sign-off of r22 every port path meets its budget at both
-grades.
+10 fF load. In the timing of r25 at 667 ps every port path meets its
+budget.
 
 .. list-table::
    :header-rows: 1
 
-   * - worst port path at sign-off (r22)
-     - 667 ps
-     - 709 ps
+   * - worst port path at 667 ps (r25)
+     - slack
    * - ``in_*`` inputs, setup at SS
-     - +1.3 ps (``in_tuser[12]``)
-     - +16.3 ps (``in_tuser[12]``)
+     - +0.5 ps (``in_tdata[17]``)
    * - ``in_tready``, setup at SS
-     - +79.8 ps
-     - +94.8 ps
+     - +63.5 ps
    * - ``out_*`` outputs, setup at SS
-     - +153.5 ps (``out_tvalid``)
-     - +178.5 ps (``out_tvalid``)
+     - +122.2 ps (``out_tuser[75]``)
    * - ``in_*`` inputs, hold at FF
-     - +5.2 ps (``in_tuser[8]``)
-     - +5.2 ps (``in_tuser[8]``)
+     - +4.2 ps (``in_tdata[38]``)
    * - ``in_tready`` and ``out_*`` outputs, hold at FF
-     - +42.8 ps (``in_tready``)
-     - +42.8 ps (``in_tready``)
+     - +54.7 ps (``in_tready``)
 
-At both grades the worst setup and the worst hold of the whole block lie on
-these stream input paths. Hold does not depend on the period, and both
-grades read the same hold figures.
+The worst setup and the worst hold of the whole block lie on these stream
+input paths. The port paths at 709 ps were not timed on this layout.
 
 The stream input window is narrow at both ends. The budget counts from the
 mean arrival with 0 ps of minimum delay outside, so hold at FF needs delay
 inside that setup at SS can barely spare. The registers behind ``in_*``
-stand 30 um inside the block, behind an input buffer at the pin. After the
-routed repair only these paths are padded for hold, at their setup's cost.
-The top's timing ECO then moves the data cells of every input port path
-whose hold at FF reads under 6 ps onto slower twins of the same footprint,
-as long as the path keeps 6 ps of setup at SS. In r22 it raised three of the
-four paths that it found under 6 ps, by slowing three cells. The fourth,
-``in_tuser[8]``, had no setup to spare, and its hold is the +5.2 ps above.
-Timed flat with the tiles by the own flat check, every path meets as well
-(r22), with setup at SS +3.0 ps at 667 ps and +26.4 ps at 709 ps and hold at
-FF +6.1 ps.
+stand 30 um inside the block, behind an input buffer at the pin. The
+routed repair puts these registers and the repeaters and hold buffers in
+front of them on SLVT cells, drives a wire of 20 um or more with a BUFx4f,
+and pads only these paths for hold, at their setup's cost. The top's timing
+ECO then moves the data cells of every input port path whose hold at FF
+reads under 6 ps onto slower twins of the same footprint, as long as the
+path keeps 2 ps of setup at SS (*Daejeon-ATTN specification*, section "Port
+budgets"). On the layout that r25 times it found 30 such paths and
+raised 18 of them to 6 ps, by slowing 52 cells. At sign-off five stream
+inputs read under the aim of +5 ps of hold at FF, from ``in_tdata[38]`` at
++4.24 ps to ``in_tuser[4]`` at +4.99 ps. The own flat check, which times
+the top flat with its tiles, has not been run on release 2.1's layout.
 
 Scan and test
 =============
@@ -292,11 +266,9 @@ runs through a share of the top's own flops, cut by position from west to
 east, and then through the four chains of tiles 2c and 2c+1. A lockup latch
 sits wherever a chain passes from one clock tree to another, on the way into
 each tile (16 latches), and chain 7 ends in the ``pclk`` flops behind one
-more. In run r22 the own scan check traced eight chains of 13,317 to 13,318
-flops, each with 2,907 or 2,908 of the top's own flops and 10,410 tile
-flops, and the scan shift simulation passed through all eight. Chain 7
-passes an odd number of inverting hops, and ``scan_out[7]`` gives its bits
-inverted.
+more. The own scan check and the scan shift simulation have not been run on
+release 2.1's layout. Chain 7 passes an odd number of inverting hops, and
+``scan_out[7]`` gives its bits inverted.
 
 In the shift mode both clocks run at 100 MHz (10 ns) at both grades,
 ``pclk`` in phase with ``clk``, and the tester holds ``scan_en`` at 1,
@@ -335,23 +307,21 @@ gives, which errs high.
 .. list-table::
    :header-rows: 1
 
-   * - figure (r22)
+   * - figure
      - 667 ps
      - 709 ps
-   * - static IR drop, tile
+   * - static IR drop, tile (r24)
      - 0.36% VDD, 0.33% VSS (2.55 mV at most)
      - 0.34% VDD, 0.31% VSS (2.40 mV at most)
-   * - static IR drop, top
-     - 1.63% VDD, 1.67% VSS (11.7 mV at most)
-     - 1.56% VDD, 1.59% VSS (11.1 mV at most)
-   * - power of the workload run, one tile
+   * - static IR drop, top (r25)
+     - 1.65% VDD, 1.76% VSS (12.3 mV at most)
+     - not measured
+   * - power of the workload run, one tile (r24)
      - 9.38 mW, of which 1.96 mW in the clock
      - 8.83 mW, of which 1.84 mW in the clock
    * - power of the workload run, top
-     - 234.6 mW, of which 204.3 mW in the tiles and SRAMs and 11.2 mW in
-       the top's clock network
-     - 224.1 mW, of which 195.4 mW in the tiles and SRAMs and 10.6 mW in
-       the top's clock network
+     - not measured
+     - not measured
 
 Power and drop are taken at TT, where the supply is 0.7 V, with the workload
 run clocked near the grade's period (0.668 ns and 0.71 ns in the bench). The
@@ -408,12 +378,15 @@ register, the one nearest the registers' mean at both corners, where
 sign-off takes each corner's own.
 
 ``make sta-handoff`` times the top from these files alone, as the chip team
-will read them, with the functional constraints of each grade.
+will read them, with the functional constraints of each grade. The views of
+release 2.1's final layout have not been timed. The readings below are run
+r22's, of release 2.0's layout, and show how closely the views follow
+sign-off.
 
 .. list-table::
    :header-rows: 1
 
-   * - reading of the top (r22)
+   * - reading of release 2.0's top (r22)
      - setup at SS
      - hold at FF
    * - views, 667 ps (``daejeon_attn_1500.func.sdc``)
@@ -429,17 +402,18 @@ will read them, with the functional constraints of each grade.
      - +16.3 ps (``in_tuser[12]``)
      - +5.2 ps (``in_tuser[8]``)
 
-The views read the same worst paths as sign-off, with setup at SS 1.6 ps
-higher at both grades and the same hold at FF.
+On release 2.0's layout the views read the same worst paths as sign-off,
+with setup at SS 1.6 ps higher at both grades and the same hold at FF.
 
 ``make sta-edges`` times the tile's edges inside the top at 667 ps, flat
 with the tiles' netlists and again with their Liberty views, on the router's
-extraction of the final layouts.
+extraction of the final layouts. It has not been run on release 2.1's top,
+and the readings below are of release 2.0's layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - tile edge (r22)
+   * - tile edge, release 2.0 (r22)
      - flat
      - views
    * - functional inputs, setup at SS
@@ -476,20 +450,28 @@ the flow's constraints, which keep it.
 Open items
 ==========
 
-* Both levels end SIGNOFF PASS at both grades (r22), but the top's margins
-  at 667 ps are thin, setup at SS +1.3 ps and hold at FF +5.2 ps, both on
-  the stream input paths. Their window holds on this layout rather than by
-  its structure (run record *r19: toward the 1.5 GHz grade (667 ps)*,
-  section "The stream inputs"), so any change of the layout must be signed
-  off again at both grades.
+* The tile ends SIGNOFF PASS at both grades (r24). The top of release 2.1
+  is not signed off: at 667 ps run r25 failed only the levels check, and
+  709 ps was not run. Its margins at 667 ps are thin, setup at SS +0.5 ps and hold at FF +4.2 ps, both on the stream
+  input paths (r25). Their window holds on this layout
+  rather than by its structure (run record *r19: toward the 1.5 GHz grade
+  (667 ps)*, section "The stream inputs"), so any change of the layout must
+  be signed off again at both grades.
+* The aim of +5 ps of hold at FF on every stream input is missed on release
+  2.1's layout. Five inputs read under it at 667 ps, the worst
+  ``in_tdata[38]`` at +4.2 ps (r25).
+* A seed access that is accepted in the cycle in which a row's reseed is
+  decided never ends if that row is then held at the CHUNK_LEN limit, and
+  every later APB access waits behind it. Only ``rst_n`` recovers
+  (*Daejeon-ATTN interface*, section "Concurrent requests").
+* No release run from a clean clone of commit 1433096 was made. Runs r23
+  and r24 were clean runs of earlier commits (ca129b9 and cae99f3), and both
+  failed the top's static IR check on VSS at a spine tap, which commit
+  1433096 addresses. Run r25 signed off the final layout in a working build
+  folder.
 * The setup of the lockup latches' D pins is left out of the functional
   mode. Moving the ``pclk`` lockup latch next to the east tile would let it
   be checked again.
-* The manifests of r22's views name commit b7e3dc3 "with local changes",
-  because the views were written after
-  ``make signoff SIGNOFF_ARGS=--record`` in the same clone. The change is
-  the figures that ``--record`` wrote into ``runs/signoff.csv``, the top's
-  hold at both grades and its power at 667 ps.
 * The SRAMs have a typical timing view only. Every corner times them with
   it, derated by 10%, and their power in the IR analysis is the specified
   figure above, not a measured one.

@@ -2,6 +2,51 @@
 Daejeon-ATTN release notes
 ==========================
 
+Release 2.1
+===========
+
+Release 2.1 corrects one comparison of release 2.0 and keeps everything
+else: ports, pins, outlines, registers, the tile's layout and both speed
+grades.
+
+* The K and V position check now takes the exact sum CHUNK_BASE + slot on
+  17 bits, as the specification asks. Release 2.0 formed it on 16 bits, so
+  a K or V row at 0x0000 to 0x01FF that filled a slot whose exact position
+  is 0x10000 or more was taken as correct: STATUS.kv_position stayed clear
+  and the slot was not marked bad. The mask, which already compared the
+  exact sums, masked those slots for every query, so at the ports only the
+  status bit showed it. A new top case, ``kv_wrap``, fails on release 2.0's
+  RTL and passes on this one.
+* The top was laid out again. Its stream input paths now take SLVT cells
+  and a BUFx4f where a repeater drives a long wire, the pad aims low and
+  the timing ECO makes the last ps of hold, and BUFx24 clock buffers keep
+  off the spine taps' rails (*Daejeon-ATTN specification*, section "Port
+  budgets", and ``runs/r23_exact_position.rst``).
+
+Release 2.1 is not signed off yet. Both tiles passed sign-off at both
+grades in run r24, a clean ``make signoff`` of commit cae99f3, and that
+run's top failed only static IR at 667 ps (VSS 2.80% at ``clkspine_tap_3``).
+Commit 1433096 moves the tap onto its rails' via. On that final layout, run
+r25 in the working build passed 28 checks at 667 ps (setup +0.5 ps, hold at
+FF +4.2 ps) and failed the levels check, because the tile's reports had
+been copied from r24's clone, and its power and IR counted no tile power.
+The 709 ps configuration, the release checks and the hand-off views of the
+final layout were not run. ``make equivalence`` proved both final netlists
+equal to the RTL. The record is ``runs/r23_exact_position.rst``.
+
+Open after release 2.1, besides release 2.0's items below that still hold:
+
+* Sign-off of the final top at both grades, from a clean clone.
+* The aim of +5 ps of hold at FF on every stream input is missed by up to
+  0.8 ps (r25). The window is at least 6.1 ps, so both checks are met.
+* The APB seed access that never ends when the row whose reseed it met is
+  held at the CHUNK_LEN limit (*Daejeon-ATTN interface*, section
+  "Concurrent requests").
+* The top's ``+test=apb`` run fails at ``RESIDENT_ROWS`` = 4, as on release
+  2.0's RTL.
+* The top's synthesized count, 63,141 cells, misses the planned 38,000 by
+  66%.
+
 Release 2.0
 ===========
 

@@ -454,6 +454,50 @@ decided something.
      - 0
      - 15,661
      - 91,208 placed
+   * - r23
+     - ca129b9
+     - daejeon_attn
+     - make signoff from a clean checkout, the changed RTL laid out again: daejeon_attn_1500 28 checks passed, static IR failed (VSS 2.80% at clkspine_tap_3); stopped there
+     - +1.3 at 667 ps
+     - 0
+     - +2.3 at FF
+     - 11 cells over capacity, worst 133%
+     - 0
+     - 15,479
+     - 
+   * - r24
+     - cae99f3
+     - attn_tile
+     - make signoff from a clean checkout: SIGNOFF PASS at 667 and 709 ps (layout as in r22)
+     - +25.1 at 667 ps, +55.2 at 709 ps
+     - 0
+     - +9.1 at FF
+     - 
+     - 0
+     - 3,291
+     - 17,586 placed
+   * - r24
+     - cae99f3
+     - daejeon_attn
+     - make signoff from a clean checkout: daejeon_attn_1500 28 checks passed, static IR failed again (VSS 2.80% at clkspine_tap_3); stopped there
+     - +1.7 at 667 ps
+     - 0
+     - +3.4 at FF
+     - 11 cells over capacity, worst 133%
+     - 0
+     - 15,479
+     - 
+   * - r25
+     - 1433096
+     - daejeon_attn
+     - sign-off of the final layout in the working build, one configuration at a time: daejeon_attn_1500 28 checks passed, levels failed (tile reports copied from r24), no tile power counted; 709 ps not run
+     - +0.5 at 667 ps
+     - 0
+     - +4.2 at FF
+     - 11 cells over capacity, worst 133%
+     - 0
+     - 15,479
+     - 
 
 Records:
 
@@ -474,3 +518,4 @@ Records:
 * `r17_span_eco.rst`: the SPAN ECO on the released top, its plan by values, the layout trials, and the release run of 1.2 (runs r17 and r18).
 * `r19_1500_speed.rst`: release 1.2 timed at 667 ps by class of failing path, the flows' target moved to 667 ps, the three attempts on the stream inputs and what stays open (runs r19 and r20).
 * `r22_release_2_0.rst`: the release runs of 2.0 at both grades (runs r21 and r22), the timing ECO's hold step on the stream input paths, and the tile power that each grade's top counts.
+* `r23_exact_position.rst`: the K and V position check on the exact sum, the top laid out again, its stream input paths closed at 667 ps by SLVT cells, strong repeaters and a low pad, the spine taps' rails, and the release runs of 2.1 (runs r23 and r24).
