@@ -18,26 +18,20 @@ each has its own constraints (*Daejeon-ATTN specification*, section "Speed
 grades"). The chip team reads the constraints of the grade that it builds
 for. Nothing else in the block changes between the grades.
 
-This guide describes release 2.1, the block of commit 1433096. Its one
-change of function against release 2.0 (commit b7e3dc3) is in the K/V
-store, whose position check now takes the exact 17-bit sum CHUNK_BASE +
-slot (*Daejeon-ATTN release notes*, section "Release 2.1"). The tile is
-unchanged and its layout is release 2.0's. The top was laid out again.
+This guide describes release 2.1, the block of commit 925f35e, whose
+layout is that of commit 1433096. Its one change of function against
+release 2.0 (commit b7e3dc3) is in the K/V store, whose position check now
+takes the exact 17-bit sum CHUNK_BASE + slot (*Daejeon-ATTN release
+notes*, section "Release 2.1"). The tile is unchanged and its layout is
+release 2.0's. The top was laid out again.
 
-Every measured figure below names its run. The tile's figures come from run
-r24, ``make signoff`` in a clean clone of commit cae99f3, where both tile
-configurations ended SIGNOFF PASS with 27 checks passed. The top's figures
-come from run r25, the sign-off command on the layout of commit 1433096 in
-a working build folder. At 667 ps it passed 28 checks and failed the
-levels check, because the tile's sign-off folders had been copied from
-r24's clone, and it counted no tile power, so the top is not signed off and
-its power and IR figures are not given. No run at 709 ps was made on this
-layout. The top's figures at 709 ps were not measured for release
-2.1. No clean-clone release run of commit 1433096 was made, and
-``signoff run --release`` was not run on its layout. The project's own
-checks (flat timing, the register-file ports, area, clocks and scan chains) have not been run on it
-either, and the figures that only they give are left out below. What
-remains open is listed at the end.
+Every measured figure below comes from run r26, ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of commit 925f35e with an empty
+build folder, unless it names another run. All four configurations ended
+SIGNOFF PASS (the tile with 27 checks at each grade, the top with 29), every
+own check passed, and ``signoff run --release`` passed the tile (28) and
+the top (30) at 667 ps. The hand-off views below were written and timed in
+the same clone. What remains open is listed at the end.
 
 Against release 2.0 the block keeps its ports, registers, outline, the edges
 and bands of its pins and both speed grades. The top's layout is new, and
@@ -53,8 +47,8 @@ Outline and pins
    :header-rows: 1
 
    * - item
-     - top (r25)
-     - tile (r24)
+     - top (r26)
+     - tile (r26)
    * - die, um
      - 477.144 × 298.35
      - 53.730 × 91.800
@@ -70,7 +64,7 @@ pins sit on three edges, each group inside a band of its edge. Inside a band
 the pin placer chooses the positions, so the bits of a bus do not keep their
 order, and the LEF abstract is the only record of where each pin lies. The
 positions can move with every layout. Those below are pin centres in the
-final DEF that run r25 signed off.
+final DEF that run r26 signed off.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +73,7 @@ final DEF that run r25 signed off.
      - pins
      - layers
      - band, um
-     - r25, um
+     - r26, um
    * - west
      - ``in_tvalid``, ``in_tlast``, ``in_tready``, ``in_tuser``, ``in_tdata``
        (88)
@@ -105,7 +99,7 @@ that their wires leave the edge there rather than under a tile. The north
 edge has no pins.
 
 Inside the block each tile has its 321 signal pins on its own south edge,
-which faces the spine, on M5 from x = 3.56 to 43.88 um (r24). They stand in
+which faces the spine, on M5 from x = 3.56 to 43.88 um (r26). They stand in
 groups from west to east (query, issue, value, control, probability, score,
 drain), and the bits of each bus are in rising order. This matters only for
 a tile view used on its own.
@@ -126,10 +120,40 @@ pins through its two halves, early enough that the tile registers are
 clocked together with the spine registers. The mean arrival at the spine
 registers is the reference of every port budget, and sign-off's clocks check
 measures it. The tree belongs to the layout and is the same at both
-grades. The mean arrivals, the port registers' skew and the own clock
-check's arrivals at the tile clock pins and the SRAMs were not measured for
-release 2.1. The skew of the ``clk`` port registers is limited to 5% of the
-period (33.35 ps at 667 ps and 35.45 ps at 709 ps).
+grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - insertion delay after the pin, mean (r26)
+     - SS, ps
+     - FF, ps
+   * - ``clk`` to the spine registers, sign-off's mean arrival (the
+       reference)
+     - 468.2
+     - 288.1
+   * - ``clk`` to the spine registers (23,178), own clock check
+     - 465.2 (446.3 to 487.0)
+     - 284.8 (266.6 to 312.0)
+   * - ``clk`` to the tile clock pins (16)
+     - 285.4 (269.6 to 303.2)
+     - 176.0 (162.3 to 191.6)
+   * - ``clk`` to the tile registers, the pins' arrival plus the tile's own
+       mean arrival (176.6 and 114.9 ps)
+     - 462.0
+     - 290.9
+   * - ``clk`` to the SRAM clock pins (17)
+     - 424.3 (408.2 to 437.8)
+     - 253.4 (235.9 to 264.9)
+   * - ``pclk`` to its registers (89), sign-off's mean arrival
+     - 226.5
+     - 139.8
+
+The spread is given in brackets. The skew of the ``clk`` port registers is
+limited to 5% of the period (33.35 ps at 667 ps and 35.45 ps at 709 ps).
+Every one of the 438 ``clk`` port registers lies within 19.5 ps of the mean
+arrival at SS and 15.5 ps at FF, and every ``pclk`` port register within
+3.3 ps (r26).
 
 The chip's tree must treat the ``clk`` pin as a sink whose own insertion is
 the reference figure, so that the block's port registers and the chip's
@@ -220,27 +244,36 @@ outside is 0 ps on every port.
 
 The inside figure is the period less the outside figure and the 21 ps of
 setup uncertainty. Inputs are timed with a BUFx2 driver and outputs with a
-10 fF load. In the timing of r25 at 667 ps every port path meets its
-budget.
+10 fF load. At sign-off of r26 every port path meets its budget at both
+grades.
 
 .. list-table::
    :header-rows: 1
 
-   * - worst port path at 667 ps (r25)
-     - slack
+   * - worst port path, sign-off of r26
+     - 667 ps
+     - 709 ps
    * - ``in_*`` inputs, setup at SS
      - +0.5 ps (``in_tdata[17]``)
-   * - ``in_tready``, setup at SS
-     - +63.5 ps
-   * - ``out_*`` outputs, setup at SS
-     - +122.2 ps (``out_tuser[75]``)
+     - +15.5 ps (``in_tdata[17]``)
+   * - ``out_tready`` input, setup at SS
+     - +11.1 ps (to ``u_egress.out_tvalid``)
+     - +36.1 ps (to ``u_egress.out_tvalid``)
+   * - outputs (``in_tready`` and ``out_*``), setup at SS
+     - +63.5 ps (``in_tready``)
+     - +78.5 ps (``in_tready``)
    * - ``in_*`` inputs, hold at FF
      - +4.2 ps (``in_tdata[38]``)
-   * - ``in_tready`` and ``out_*`` outputs, hold at FF
+     - +4.2 ps (``in_tdata[38]``)
+   * - ``out_tready`` input, hold at FF
+     - +26.6 ps
+     - +26.6 ps
+   * - outputs (``in_tready`` and ``out_*``), hold at FF
+     - +54.7 ps (``in_tready``)
      - +54.7 ps (``in_tready``)
 
 The worst setup and the worst hold of the whole block lie on these stream
-input paths. The port paths at 709 ps were not timed on this layout.
+input paths.
 
 The stream input window is narrow at both ends. The budget counts from the
 mean arrival with 0 ps of minimum delay outside, so hold at FF needs delay
@@ -252,11 +285,12 @@ and pads only these paths for hold, at their setup's cost. The top's timing
 ECO then moves the data cells of every input port path whose hold at FF
 reads under 6 ps onto slower twins of the same footprint, as long as the
 path keeps 2 ps of setup at SS (*Daejeon-ATTN specification*, section "Port
-budgets"). On the layout that r25 times it found 30 such paths and
-raised 18 of them to 6 ps, by slowing 52 cells. At sign-off five stream
-inputs read under the aim of +5 ps of hold at FF, from ``in_tdata[38]`` at
-+4.24 ps to ``in_tuser[4]`` at +4.99 ps. The own flat check, which times
-the top flat with its tiles, has not been run on release 2.1's layout.
+budgets"). In r26 it found 30 such paths and raised 18 of them to 6 ps,
+by slowing 52 cells. At sign-off five stream inputs read under the aim of
++5 ps of hold at FF, from ``in_tdata[38]`` at +4.24 ps to ``in_tuser[4]``
+at +4.99 ps. The own flat check, which times the top flat with its tiles
+on sign-off's parasitics, reads hold at FF +6.37 ps on ``in_tdata[38]``
+and, at 709 ps, setup at SS +28.65 ps on ``in_tdata[17]``.
 
 Scan and test
 =============
@@ -266,8 +300,9 @@ runs through a share of the top's own flops, cut by position from west to
 east, and then through the four chains of tiles 2c and 2c+1. A lockup latch
 sits wherever a chain passes from one clock tree to another, on the way into
 each tile (16 latches), and chain 7 ends in the ``pclk`` flops behind one
-more. The own scan check and the scan shift simulation have not been run on
-release 2.1's layout. Chain 7 passes an odd number of inverting hops, and
+more. In r26 the chains held 13,317 to 13,318 flops each (2,907 or 2,908
+of the top's own, the rest in the tiles), and the own shift simulation
+passed a pattern through every chain of the final netlist. Chain 7 passes an odd number of inverting hops, and
 ``scan_out[7]`` gives its bits inverted.
 
 In the shift mode both clocks run at 100 MHz (10 ns) at both grades,
@@ -310,18 +345,21 @@ gives, which errs high.
    * - figure
      - 667 ps
      - 709 ps
-   * - static IR drop, tile (r24)
+   * - static IR drop, tile (r26)
      - 0.36% VDD, 0.33% VSS (2.55 mV at most)
      - 0.34% VDD, 0.31% VSS (2.40 mV at most)
-   * - static IR drop, top (r25)
-     - 1.65% VDD, 1.76% VSS (12.3 mV at most)
-     - not measured
-   * - power of the workload run, one tile (r24)
+   * - static IR drop, top (r26)
+     - 1.70% VDD, 1.82% VSS (12.7 mV at most)
+     - 1.62% VDD, 1.73% VSS (12.1 mV at most)
+   * - power of the workload run, one tile (r26)
      - 9.38 mW, of which 1.96 mW in the clock
      - 8.83 mW, of which 1.84 mW in the clock
-   * - power of the workload run, top
-     - not measured
-     - not measured
+   * - power of the workload run, top with its 16 tiles (r26)
+     - 234.5 mW, of which 11.6 mW in the top's clock network
+     - 223.9 mW, of which 10.9 mW in the top's clock network
+
+The top's worst drop on both rails lies at leaf buffers of the spine's
+clock taps, on VSS at ``clkspine_tap_2`` (392.04, 149.04 um).
 
 Power and drop are taken at TT, where the supply is 0.7 V, with the workload
 run clocked near the grade's period (0.668 ns and 0.71 ns in the bench). The
@@ -379,96 +417,89 @@ sign-off takes each corner's own.
 
 ``make sta-handoff`` times the top from these files alone, as the chip team
 will read them, with the functional constraints of each grade. The views of
-release 2.1's final layout have not been timed. The readings below are run
-r22's, of release 2.0's layout, and show how closely the views follow
-sign-off.
+r26 read as follows.
 
 .. list-table::
    :header-rows: 1
 
-   * - reading of release 2.0's top (r22)
+   * - reading of the top (r26)
      - setup at SS
      - hold at FF
    * - views, 667 ps (``daejeon_attn_1500.func.sdc``)
-     - +2.9 ps (``in_tuser[12]``)
-     - +5.2 ps (``in_tuser[8]``)
+     - +1.6 ps (``in_tdata[17]``)
+     - +4.1 ps (``in_tdata[38]``)
    * - views, 709 ps (``daejeon_attn.func.sdc``)
-     - +17.9 ps (``in_tuser[12]``)
-     - +5.2 ps (``in_tuser[8]``)
+     - +16.6 ps (``in_tdata[17]``)
+     - +4.1 ps (``in_tdata[38]``)
    * - sign-off, 667 ps
-     - +1.3 ps (``in_tuser[12]``)
-     - +5.2 ps (``in_tuser[8]``)
+     - +0.5 ps (``in_tdata[17]``)
+     - +4.2 ps (``in_tdata[38]``)
    * - sign-off, 709 ps
-     - +16.3 ps (``in_tuser[12]``)
-     - +5.2 ps (``in_tuser[8]``)
+     - +15.5 ps (``in_tdata[17]``)
+     - +4.2 ps (``in_tdata[38]``)
 
-On release 2.0's layout the views read the same worst paths as sign-off,
-with setup at SS 1.6 ps higher at both grades and the same hold at FF.
+The views read the same worst paths as sign-off, with setup at SS 1.1 ps
+higher at both grades and hold at FF 0.13 ps lower. The views' manifest
+names commit 925f35e "with local changes", which are the figures that
+``--record`` wrote into ``runs/signoff.csv``.
 
 ``make sta-edges`` times the tile's edges inside the top at 667 ps, flat
 with the tiles' netlists and again with their Liberty views, on the router's
-extraction of the final layouts. It has not been run on release 2.1's top,
-and the readings below are of release 2.0's layout.
+extraction of the final layouts.
 
 .. list-table::
    :header-rows: 1
 
-   * - tile edge, release 2.0 (r22)
+   * - tile edge (r26)
      - flat
      - views
    * - functional inputs, setup at SS
-     - +26.03 ps
-     - +26.01 ps
+     - +10.57 ps
+     - +9.34 ps
    * - functional outputs, setup at SS
-     - +26.58 ps
-     - +26.40 ps
+     - +20.35 ps
+     - +20.18 ps
    * - scan inputs, setup at SS
-     - +43.26 ps
-     - +42.57 ps
+     - +47.95 ps
+     - +45.00 ps
    * - scan outputs, setup at SS
      - +0.00 ps
      - +0.00 ps
    * - functional inputs, hold at FF
-     - +29.51 ps
-     - +29.50 ps
+     - +25.87 ps
+     - +25.90 ps
    * - functional outputs, hold at FF
-     - +23.98 ps
-     - +24.08 ps
+     - +19.12 ps
+     - +19.07 ps
    * - scan inputs, hold at FF
-     - +132.72 ps
-     - +132.70 ps
+     - +132.82 ps
+     - +132.81 ps
    * - scan outputs, hold at FF
-     - +129.26 ps
-     - +130.35 ps
+     - +127.05 ps
+     - +128.04 ps
 
-The views give the flat figures within 1.1 ps on every edge. The scan
-outputs read 0.00 ps of setup because their paths end at the lockup latches,
-which borrow. The sign-off and hand-off constraints leave that setup out of
-the functional mode (see "Scan and test"), but ``make sta-edges`` times on
-the flow's constraints, which keep it.
+The views give the flat figures within 3.0 ps on every edge, and lower
+than flat or equal on every setup edge. The scan outputs read 0.00 ps of setup
+because their paths end at the lockup latches, which borrow. The sign-off
+and hand-off constraints leave that setup out of the functional mode (see
+"Scan and test"), but ``make sta-edges`` times on the flow's constraints,
+which keep it.
 
 Open items
 ==========
 
-* The tile ends SIGNOFF PASS at both grades (r24). The top of release 2.1
-  is not signed off: at 667 ps run r25 failed only the levels check, and
-  709 ps was not run. Its margins at 667 ps are thin, setup at SS +0.5 ps and hold at FF +4.2 ps, both on the stream
-  input paths (r25). Their window holds on this layout
-  rather than by its structure (run record *r19: toward the 1.5 GHz grade
-  (667 ps)*, section "The stream inputs"), so any change of the layout must
-  be signed off again at both grades.
+* The top's margins at 667 ps are thin (r26), setup at SS +0.5 ps and hold at FF +4.2 ps, both on the
+  stream input paths. Their window holds on this layout rather than by its
+  structure (run record *r19: toward the 1.5 GHz grade (667 ps)*, section
+  "The stream inputs"), so any change of the layout must be signed off
+  again at both grades.
 * The aim of +5 ps of hold at FF on every stream input is missed on release
-  2.1's layout. Five inputs read under it at 667 ps, the worst
-  ``in_tdata[38]`` at +4.2 ps (r25).
+  2.1's layout. Five inputs read under it, the worst ``in_tdata[38]`` at
+  +4.2 ps (r26).
 * A seed access that is accepted in the cycle in which a row's reseed is
   decided never ends if that row is then held at the CHUNK_LEN limit, and
   every later APB access waits behind it. Only ``rst_n`` recovers
   (*Daejeon-ATTN interface*, section "Concurrent requests").
-* No release run from a clean clone of commit 1433096 was made. Runs r23
-  and r24 were clean runs of earlier commits (ca129b9 and cae99f3), and both
-  failed the top's static IR check on VSS at a spine tap, which commit
-  1433096 addresses. Run r25 signed off the final layout in a working build
-  folder.
 * The setup of the lockup latches' D pins is left out of the functional
   mode. Moving the ``pclk`` lockup latch next to the east tile would let it
   be checked again.

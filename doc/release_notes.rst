@@ -23,22 +23,21 @@ grades.
   off the spine taps' rails (*Daejeon-ATTN specification*, section "Port
   budgets", and ``runs/r23_exact_position.rst``).
 
-Release 2.1 is not signed off yet. Both tiles passed sign-off at both
-grades in run r24, a clean ``make signoff`` of commit cae99f3, and that
-run's top failed only static IR at 667 ps (VSS 2.80% at ``clkspine_tap_3``).
-Commit 1433096 moves the tap onto its rails' via. On that final layout, run
-r25 in the working build passed 28 checks at 667 ps (setup +0.5 ps, hold at
-FF +4.2 ps) and failed the levels check, because the tile's reports had
-been copied from r24's clone, and its power and IR counted no tile power.
-The 709 ps configuration, the release checks and the hand-off views of the
-final layout were not run. ``make equivalence`` proved both final netlists
-equal to the RTL. The record is ``runs/r23_exact_position.rst``.
+Release 2.1 is signed off at both grades by run r26, ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of commit 925f35e: all four
+configurations ended SIGNOFF PASS and every own check passed, and
+``signoff run --release`` passed the tile (28 checks) and the top (30) at
+667 ps. The top reads setup at SS +0.5 ps at 667 ps and +15.5 ps at 709 ps,
+hold at FF +4.2 ps, static IR 1.82% (VSS) and 234.5 mW of workload power at
+667 ps (223.9 mW at 709 ps). ``make equivalence`` proved both final
+netlists equal to the RTL. The records are ``runs/r23_exact_position.rst``
+(the change and the layout) and ``runs/r26_release_2_1.rst`` (the release
+run).
 
 Open after release 2.1, besides release 2.0's items below that still hold:
 
-* Sign-off of the final top at both grades, from a clean clone.
 * The aim of +5 ps of hold at FF on every stream input is missed by up to
-  0.8 ps (r25). The window is at least 6.1 ps, so both checks are met.
+  0.8 ps (r26). The window is at least 6.1 ps, so both checks are met.
 * The APB seed access that never ends when the row whose reseed it met is
   held at the CHUNK_LEN limit (*Daejeon-ATTN interface*, section
   "Concurrent requests").

@@ -498,6 +498,28 @@ decided something.
      - 0
      - 15,479
      - 
+   * - r26
+     - 925f35e
+     - attn_tile
+     - make signoff from a clean checkout, release 2.1: SIGNOFF PASS at 667 and 709 ps, --release 28 checks (layout as in r22)
+     - +25.1 at 667 ps, +55.2 at 709 ps
+     - 0
+     - +9.1 at FF
+     - 
+     - 0
+     - 3,291
+     - 17,586 placed
+   * - r26
+     - 925f35e
+     - daejeon_attn
+     - make signoff from a clean checkout, release 2.1: SIGNOFF PASS at 667 and 709 ps, --release 30 checks (layout as in r25)
+     - +0.5 at 667 ps, +15.5 at 709 ps
+     - 0
+     - +4.2 at FF
+     - 11 cells over capacity, worst 133%
+     - 0
+     - 15,479
+     - 88,962 placed
 
 Records:
 
@@ -518,4 +540,5 @@ Records:
 * `r17_span_eco.rst`: the SPAN ECO on the released top, its plan by values, the layout trials, and the release run of 1.2 (runs r17 and r18).
 * `r19_1500_speed.rst`: release 1.2 timed at 667 ps by class of failing path, the flows' target moved to 667 ps, the three attempts on the stream inputs and what stays open (runs r19 and r20).
 * `r22_release_2_0.rst`: the release runs of 2.0 at both grades (runs r21 and r22), the timing ECO's hold step on the stream input paths, and the tile power that each grade's top counts.
-* `r23_exact_position.rst`: the K and V position check on the exact sum, the top laid out again, its stream input paths closed at 667 ps by SLVT cells, strong repeaters and a low pad, the spine taps' rails, and the release runs of 2.1 (runs r23 and r24).
+* `r23_exact_position.rst`: the K and V position check on the exact sum, the top laid out again, its stream input paths closed at 667 ps by SLVT cells, strong repeaters and a low pad, the spine taps' rails, and the final layout's first sign-off (runs r23 to r25).
+* `r26_release_2_1.rst`: the release run of 2.1 at both grades from a clean clone, with ``--release``, the own checks, equivalence and the hand-off views.

@@ -1,5 +1,5 @@
 ================================================================
-r23 and r24: the exact position check, and the top laid out again
+r23 to r25: the exact position check, and the top laid out again
 ================================================================
 
 Release 2.1 changes one comparison in the RTL. ``attn_kv_store`` formed
@@ -173,10 +173,12 @@ power was not measured.
      - 28 / ir
      - 28 / levels
 
-Not run for the final layout: the 709 ps configuration of the top, a top
-run with the tile signed off in the same build, ``--release``, the own
-checks (flat timing, register-file ports, area, clocks, scan trace) and the
-hand-off views. ``make equivalence`` gave EQUIVALENT for both levels. With
+Not run in r25: the 709 ps configuration of the top, a top run with the
+tile signed off in the same build, ``--release``, the own checks (flat
+timing, register-file ports, area, clocks, scan trace) and the hand-off
+views. ``make equivalence`` gave EQUIVALENT for both levels. Run r26, the
+release run of commit 925f35e from a clean clone, made all of them on the
+same final layout (``runs/r26_release_2_1.rst``). With
 ``RESIDENT_ROWS`` = 4, ``scripts/run_rows4.sh`` passed every run but the
 top's ``+test=apb`` (44 beats left on the ingress after 200,000 cycles),
 which fails on release 2.0's RTL too.
