@@ -398,14 +398,18 @@ there are no byte strobes. An access ends with PSLVERR in these cases:
      - the written value (``pwdata`` as a 32-bit unsigned number) is 0 or
        above 512
    * - step word write, WINDOW_BASE write, seed word read or write
-     - the RoPE is not empty, unless it holds a row in WINDOW_WAIT and the
-       row before it has left the stage that reads the state
+     - the RoPE is not open
 
-The RoPE is empty when no beat of any row is in it or waits at its output,
-no row has entered it only in part and no reseed is running. A row held at a
-Q set or at the CHUNK_LEN limit keeps the RoPE from being empty, and so does
-every row for about 13 cycles after its last beat has entered. Reads of
-CTRL, STATUS, WINDOW_BASE, CHUNK_BASE, CHUNK_LEN, SPAN and the step words
+The RoPE is open in two cases. In the first it is empty: no beat of any row
+is in it, waits at its input or waits at its output, no row has entered it
+only in part and no reseed is running. In the second it holds a row in
+WINDOW_WAIT, the row before it has left the stage that reads the state, and
+no WINDOW_BASE write is still waiting to re-evaluate the held row. A row held
+at a Q set or at the CHUNK_LEN limit keeps the RoPE closed, and so does
+every row from the cycle in which its first beat reaches the RoPE's input
+until about 13 cycles after its last beat has entered. A reseed therefore
+never starts in the cycle in which one of these accesses is accepted. Reads
+of CTRL, STATUS, WINDOW_BASE, CHUNK_BASE, CHUNK_LEN, SPAN and the step words
 never end with PSLVERR except in the first two cases.
 
 Register map
@@ -623,23 +627,22 @@ with the outcome or the statement that the order is free.
    * - APB step, seed or WINDOW_BASE access against a Q or K row on the
        ingress
      - The RoPE takes them in order of arrival. A write or seed read that
-       arrives while the RoPE is not empty (and holds no row in WINDOW_WAIT)
-       ends with PSLVERR and has no effect. One that is accepted takes effect before
+       arrives while the RoPE is not open ends with PSLVERR and has no
+       effect. One that is accepted takes effect before
        any row that enters the RoPE after it. Since the crossing latency is
        not fixed, which of the two comes first is free when the host writes
        while the source is sending. Each word is written whole, so a row
        never sees half a word.
    * - APB seed access against a reseed
      - They share the seed SRAM port. A seed access is accepted only while
-       the RoPE is empty or holds a row in WINDOW_WAIT, and no reseed starts
-       while one is pending, so a later reseed reads the new entry. If the
-       access is accepted in the cycle in which a row's reseed is decided,
-       it waits until the reseed's reads have finished, and that row is
-       reseeded from the old entry. The order is free for that row. The
-       reads advance only while the RoPE advances. If that row is held at
-       the CHUNK_LEN limit before they finish, the access never ends and
-       every later APB access waits behind it until ``rst_n``, a known defect
-       of this release (*Daejeon-ATTN release notes*).
+       the RoPE is open, so it never meets a running reseed or one decided
+       in the same cycle. Once it is accepted, no reseed starts until it
+       has finished, and a later reseed reads the new entry. An access that
+       reaches the ``clk`` side in the cycle in which a row's first beat
+       reaches the RoPE ends with PSLVERR and has no effect. An accepted
+       seed access raises its acknowledge 6 ``clk`` cycles after it is
+       accepted, whatever the streams do (*Daejeon-ATTN specification*,
+       section "Minimum lengths").
    * - WINDOW_BASE write against a row held in WINDOW_WAIT
      - Software writes the seeds (and steps) first and WINDOW_BASE last.
        These writes are accepted during WINDOW_WAIT. Only a WINDOW_BASE write

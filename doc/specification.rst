@@ -1077,11 +1077,12 @@ sampled at the fourth edge already ends it. The old acknowledge must
 therefore be low by the fourth edge, which comes more than 3 ``pclk`` cycles
 after ``presetn`` rises.
 
-The longest access is a seed access accepted in the cycle T in which a row's
-reseed is decided (see "Reseed stall"). It waits until the reseed's last pair
-has left the seed register at the end of T+34, uses the seed port in T+36 to
-T+38 and raises the acknowledge at the end of T+39, 40 ``clk`` cycles in all,
-against 6 for a seed access without a reseed.
+The longest access is a seed access. It is accepted only while the RoPE is
+open, so in a cycle T in which no reseed runs or starts (*Daejeon-ATTN
+interface*, section "APB"), and from T+1 every reseed waits for it. It
+reads the seed port in T+2, writes it in T+4 and raises the acknowledge at
+the end of T+5, 6 ``clk`` cycles in all. Nothing in these cycles waits on the
+streams, the CHUNK_LEN limit, the Q sets or the egress.
 
 .. list-table::
    :header-rows: 1
@@ -1095,24 +1096,21 @@ against 6 for a seed access without a reseed.
    * - request seen by the ``clk`` side and the access accepted (the first
        ``clk`` edge up to one period late, then two stages)
      - 3 clk
-   * - seed access with a reseed, from its acceptance to the acknowledge
-     - 40 clk
+   * - seed access, from its acceptance to the acknowledge
+     - 6 clk
    * - acknowledge dropped, the request being low by then
      - 1 clk
    * - total
-     - 2 pclk + 44 clk
+     - 2 pclk + 10 clk
 
 With ``presetn`` low for 8 ``pclk`` cycles, the acknowledge is low in time
-when 2 pclk + 44 clk ≤ 8 pclk + 3 pclk, that is for a ``pclk`` period of at
-least 44/9 = 4.89 ``clk`` cycles (3.47 ns at 709 ps and 3.27 ns at 667 ps).
-At 5 ns the 45 ns leave 13.8 ns to spare at 709 ps and 15.7 ns at 667 ps.
-The count holds while the RoPE advances in every cycle of the reseed. A
-stall from the RoPE's consumer during the reseed lengthens the access by as
-much, and the count does not cover such a stall.
+when 2 pclk + 10 clk ≤ 8 pclk + 3 pclk, that is for a ``pclk`` period of at
+least 10/9 = 1.11 ``clk`` cycles (0.79 ns at 709 ps and 0.74 ns at 667 ps).
+At 5 ns the 45 ns leave 37.9 ns to spare at 709 ps and 38.3 ns at 667 ps.
 
 Both minimum lengths hold together only for a band of ``pclk`` periods. The
 ``rst_n`` count needs 2 clk + 4 pclk ≤ 32 clk, a period of at most 7.5
-``clk`` cycles, and the ``presetn`` count needs at least 4.89 ``clk``
+``clk`` cycles, and the ``presetn`` count needs at least 1.11 ``clk``
 cycles.
 
 .. list-table::
@@ -1122,9 +1120,9 @@ cycles.
    * - grade
      - ``pclk`` period for both minimum lengths
    * - 1.5 GHz (667 ps)
-     - 3.27 to 5.00 ns
+     - 0.74 to 5.00 ns
    * - 1.41 GHz (709 ps)
-     - 3.47 to 5.31 ns
+     - 0.79 to 5.31 ns
 
 The requirements fix ``pclk`` at 5 ns, which lies in both bands. A faster
 ``pclk`` needs a longer ``presetn``, and a slower one a longer ``rst_n``.

@@ -1081,6 +1081,13 @@ module attn_rope (
   // status
   assign rope_empty = (row_state == ROW_START) & (sequence_count == 6'd0) & !data_valid & !hold_valid & !late_valid
                     & (stage_valid == '0) & !out_valid & !skid_valid;
-  assign rope_open = rope_empty | ((row_state == ROW_WAIT) & !stage_valid[1]);
+  // A register access to the steps, the seeds or WINDOW_BASE is taken only in a
+  // cycle in which no reseed can start: no first beat waits at the input, and a
+  // row held in WINDOW_WAIT has no re-evaluation due. A seed access taken then
+  // finds the sequence idle and holds every reseed back until it has finished,
+  // so it ends within a fixed number of cycles whatever the streams do.
+  assign rope_open = (rope_empty & !beat_valid)
+                   | ((row_state == ROW_WAIT) & !stage_valid[1] & (sequence_count == 6'd0) & !data_valid
+                     & !window_base_written & !release_pending);
 
 endmodule
