@@ -46,6 +46,16 @@ if {[llength $long_nets]} {
     }
     $net setDoNotTouch 0
     lappend changed $net
+    # The buffer insertion refuses a net with any dont_touch cell on it, such
+    # as an SRAM trunk buffer, so those are freed for the edit alone.
+    set kept {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend kept $inst
+      }
+    }
     dict for {side iterms} $sides {
       if {![llength $iterms]} continue
       set sum_x 0.0
@@ -63,6 +73,9 @@ if {[llength $long_nets]} {
         -location [list $x $y] -buffer_name clkrepeat -net_name clkrepeat_net
       utl::info FLW 981 [format "%s (%.0f um): %s repeater at (%.1f, %.1f) for %d loads" \
         [$net getName] $length $side $x $y [llength $iterms]]
+    }
+    foreach inst $kept {
+      $inst setDoNotTouch 1
     }
   }
   end_route_edit $placed $::env(REPORTS_DIR)/5_route_repeaters_drc.rpt
