@@ -335,14 +335,10 @@ full pass.
      - Two outcomes cannot be told apart at the ports. A STATUS clear in the
        same cycle as a new error of its kind leaves the bit set, but an error
        one cycle earlier is cleared, and the testbench cannot place an error
-       in a chosen cycle. A seed write taken in the cycle of a reseed's
-       decision leaves that row on the old entry, but the sweep in
-       ``+test=concurrent`` zeroes the pair whose entry it writes, so that
-       the row comes out the same either way.
+       in a chosen cycle.
      - listed miss
-     - Both rules are in *Daejeon-ATTN interface*. The testbench checks only
-       that a racing seed write reads back new exactly when it was taken,
-       and that every row is correct.
+     - The rule is in *Daejeon-ATTN interface*. The testbench checks only
+       that every row is correct.
      - none
    * - D8
      - The last egress column's second command stage (16 registers) was
@@ -857,7 +853,11 @@ many were refused (31 and 33 in ``+test=concurrent``).
        ``+test=concurrent`` (seed writes swept across a Q row at 64 and 128,
        15 refused and 17 taken)
    * - APB seed access against a reseed
-     - ``+test=concurrent``, the same sweep. See D7.
+     - ``+test=concurrent``, the same sweep, and the seed race testbench's
+       ``+test=seed_hold`` and ``+test=seed_preset``, which sweep seed reads
+       and writes across a row's reseed decision, hold the row at the
+       CHUNK_LEN limit or at a Q set, and check that every access ends and
+       that an access after ``presetn`` returns its own data
    * - WINDOW_BASE write against a row held in WINDOW_WAIT
      - ``+test=windows``
    * - K or V write against a read of the same SRAM

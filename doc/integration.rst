@@ -194,7 +194,7 @@ The minimum lengths are derived in *Daejeon-ATTN specification*, section
 "Minimum lengths". The ``rst_n`` minimum covers the reset's way through the
 crossing to the ``pclk`` side and back. At 709 ps the 32 cycles leave about
 1.3 ns to spare, but at 667 ps the same steps take 31.985 cycles, which
-leaves 10 ps. Both minimum lengths hold for a ``pclk`` period of 3.47 to
+leaves 10 ps. Both minimum lengths hold for a ``pclk`` period of 0.79 to
 5.00 ns at both grades, which contains the specified 5 ns. Either reset may
 come alone or with the other, in any state.
 

@@ -39,7 +39,7 @@ Top ports
      - 1
      - south
      - APB clock, 5 ns, asynchronous to ``clk``. The minimum reset lengths
-       hold for periods of 3.47 to 5.00 ns.
+       hold for periods of 0.79 to 5.00 ns.
    * - ``presetn``
      - in
      - 1

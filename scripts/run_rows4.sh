@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Both testbenches and the model at RESIDENT_ROWS = 4
+# The testbenches and the model at RESIDENT_ROWS = 4
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -10,6 +10,7 @@ cd "$root"
 
 # vectors from the model at four resident rows
 python3 scripts/gen_vectors.py --rows "$rows" --out "$work/cases"
+python3 scripts/gen_seed_race_vectors.py --rows "$rows" --out "$work/cases"
 
 # The benches instantiate the design with its default size, as the sign-off runs
 # need. Here a copy passes the bench parameter on, so that -G sizes both.
@@ -17,8 +18,11 @@ sed 's/^  attn_tile dut (/  attn_tile #(.RESIDENT_ROWS(RESIDENT_ROWS)) dut (/' \
   tb/attn_tile_tb.sv > "$work/attn_tile_tb.sv"
 sed 's/^  daejeon_attn dut (/  daejeon_attn #(.RESIDENT_ROWS(RESIDENT_ROWS)) dut (/' \
   tb/daejeon_attn_tb.sv > "$work/daejeon_attn_tb.sv"
+sed 's/^  daejeon_attn dut (/  daejeon_attn #(.RESIDENT_ROWS(RESIDENT_ROWS)) dut (/' \
+  tb/daejeon_attn_seed_race_tb.sv > "$work/daejeon_attn_seed_race_tb.sv"
 grep -q 'attn_tile #(.RESIDENT_ROWS' "$work/attn_tile_tb.sv"
 grep -q 'daejeon_attn #(.RESIDENT_ROWS' "$work/daejeon_attn_tb.sv"
+grep -q 'daejeon_attn #(.RESIDENT_ROWS' "$work/daejeon_attn_seed_race_tb.sv"
 
 tile_files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/attn_tile.json"))["files"]))')
 if [ -f designs/daejeon_attn.json ]; then
@@ -36,6 +40,10 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 \
   -GRESIDENT_ROWS=$rows --top-module daejeon_attn_tb --Mdir "$work/top_obj" -o simv \
   $top_files $models tb/attn_stream_source.sv tb/attn_stream_sink.sv tb/attn_apb_master.sv \
   "$work/daejeon_attn_tb.sv" > "$work/top_build.log" 2>&1
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 \
+  -GRESIDENT_ROWS=$rows --top-module daejeon_attn_seed_race_tb --Mdir "$work/seed_obj" -o simv \
+  $top_files $models tb/attn_stream_source.sv tb/attn_stream_sink.sv tb/attn_apb_master.sv \
+  "$work/daejeon_attn_seed_race_tb.sv" > "$work/seed_build.log" 2>&1
 
 # runs
 failures=0
@@ -57,6 +65,9 @@ for test in workload loop first vswitch qload drain; do
 done
 for test in workload turnover pass_end windows rope_order malformed clearing apb resets backpressure kv_wrap; do
   run top "$test"
+done
+for test in seed_hold seed_preset; do
+  run seed "$test"
 done
 
 echo "rows4: $failures failed"

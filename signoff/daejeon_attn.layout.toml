@@ -94,6 +94,13 @@ top = "daejeon_attn_tb"
 files = ["tb/attn_stream_source.sv", "tb/attn_stream_sink.sv", "tb/attn_apb_master.sv", "tb/daejeon_attn_tb.sv"]
 plusargs = ["+test=kv_wrap"]
 
+# Seed accesses swept across a row's reseed decision, with the row then held
+# at the CHUNK_LEN limit or at a Q set, and an access after presetn
+[[extra_bench]]
+top = "daejeon_attn_seed_race_tb"
+files = ["tb/attn_stream_source.sv", "tb/attn_stream_sink.sv", "tb/attn_apb_master.sv", "tb/daejeon_attn_seed_race_tb.sv"]
+plusargs = ["+test=seed_hold", "+test=seed_preset"]
+
 # Behavioural models that write whole words; the kit's model ORs each write into the old word
 [[macro]]
 name = "fakeram_256x128"
