@@ -18,22 +18,25 @@ each has its own constraints (*Daejeon-ATTN specification*, section "Speed
 grades"). The chip team reads the constraints of the grade that it builds
 for. Nothing else in the block changes between the grades.
 
-This guide describes release 2.1, the block of commit 925f35e, whose
-layout is that of commit 1433096. Its one change of function against
-release 2.0 (commit b7e3dc3) is in the K/V store, whose position check now
-takes the exact 17-bit sum CHUNK_BASE + slot (*Daejeon-ATTN release
-notes*, section "Release 2.1"). The tile is unchanged and its layout is
-release 2.0's. The top was laid out again.
+This guide describes release 2.2, the block of commit dbb1ad9, whose
+layout is that of commit cad0000. It mends one hang of release 2.1 (commit
+925f35e), in which a seed access could wait forever behind a reseed. Step,
+seed and WINDOW_BASE accesses are now taken only while the RoPE is open, so
+an accepted seed access ends 6 ``clk`` cycles after acceptance whatever the
+streams do, and one that meets a row's first beat at the RoPE's input ends
+with PSLVERR (*Daejeon-ATTN release notes*, section "Release 2.2"). The
+tile is unchanged and its layout is release 2.0's. The top was laid out
+again.
 
-Every measured figure below comes from run r26, ``make signoff
-SIGNOFF_ARGS=--record`` from a clean clone of commit 925f35e with an empty
+Every measured figure below comes from run r27, ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of commit dbb1ad9 with an empty
 build folder, unless it names another run. All four configurations ended
 SIGNOFF PASS (the tile with 27 checks at each grade, the top with 29), every
 own check passed, and ``signoff run --release`` passed the tile (28) and
 the top (30) at 667 ps. The hand-off views below were written and timed in
 the same clone. What remains open is listed at the end.
 
-Against release 2.0 the block keeps its ports, registers, outline, the edges
+Against release 2.1 the block keeps its ports, registers, outline, the edges
 and bands of its pins and both speed grades. The top's layout is new, and
 the pin positions inside their bands and every timing figure of the top
 have moved with it. Release 2.0 had added to release 1.2 (commit f0acb6e,
@@ -47,8 +50,8 @@ Outline and pins
    :header-rows: 1
 
    * - item
-     - top (r26)
-     - tile (r26)
+     - top (r27)
+     - tile (r27)
    * - die, um
      - 477.144 × 298.35
      - 53.730 × 91.800
@@ -64,7 +67,7 @@ pins sit on three edges, each group inside a band of its edge. Inside a band
 the pin placer chooses the positions, so the bits of a bus do not keep their
 order, and the LEF abstract is the only record of where each pin lies. The
 positions can move with every layout. Those below are pin centres in the
-final DEF that run r26 signed off.
+final DEF that run r27 signed off.
 
 .. list-table::
    :header-rows: 1
@@ -73,13 +76,13 @@ final DEF that run r26 signed off.
      - pins
      - layers
      - band, um
-     - r26, um
+     - r27, um
    * - west
      - ``in_tvalid``, ``in_tlast``, ``in_tready``, ``in_tuser``, ``in_tdata``
        (88)
      - M4 and M6
      - y 101.44 to 196.91 (34% to 66% of the die height)
-     - y 102.16 to 188.43
+     - y 165.78 to 196.91
    * - east
      - ``out_tvalid``, ``out_tlast``, ``out_tready``, ``out_tuser``,
        ``out_tdata`` (342)
@@ -99,7 +102,7 @@ that their wires leave the edge there rather than under a tile. The north
 edge has no pins.
 
 Inside the block each tile has its 321 signal pins on its own south edge,
-which faces the spine, on M5 from x = 3.56 to 43.88 um (r26). They stand in
+which faces the spine, on M5 from x = 3.56 to 43.88 um (r27). They stand in
 groups from west to east (query, issue, value, control, probability, score,
 drain), and the bits of each bus are in rising order. This matters only for
 a tile view used on its own.
@@ -125,35 +128,35 @@ grades.
 .. list-table::
    :header-rows: 1
 
-   * - insertion delay after the pin, mean (r26)
+   * - insertion delay after the pin, mean (r27)
      - SS, ps
      - FF, ps
    * - ``clk`` to the spine registers, sign-off's mean arrival (the
        reference)
-     - 468.2
-     - 288.1
+     - 467.2
+     - 286.1
    * - ``clk`` to the spine registers (23,178), own clock check
-     - 465.2 (446.3 to 487.0)
-     - 284.8 (266.6 to 312.0)
+     - 458.2 (440.4 to 486.0)
+     - 280.4 (264.8 to 308.3)
    * - ``clk`` to the tile clock pins (16)
-     - 285.4 (269.6 to 303.2)
-     - 176.0 (162.3 to 191.6)
+     - 279.9 (265.2 to 296.0)
+     - 173.4 (160.5 to 188.0)
    * - ``clk`` to the tile registers, the pins' arrival plus the tile's own
        mean arrival (176.6 and 114.9 ps)
-     - 462.0
-     - 290.9
+     - 456.5
+     - 288.3
    * - ``clk`` to the SRAM clock pins (17)
-     - 424.3 (408.2 to 437.8)
-     - 253.4 (235.9 to 264.9)
+     - 422.5 (409.7 to 438.0)
+     - 251.6 (240.1 to 270.5)
    * - ``pclk`` to its registers (89), sign-off's mean arrival
-     - 226.5
-     - 139.8
+     - 254.3
+     - 160.8
 
 The spread is given in brackets. The skew of the ``clk`` port registers is
 limited to 5% of the period (33.35 ps at 667 ps and 35.45 ps at 709 ps).
-Every one of the 438 ``clk`` port registers lies within 19.5 ps of the mean
-arrival at SS and 15.5 ps at FF, and every ``pclk`` port register within
-3.3 ps (r26).
+Every one of the 438 ``clk`` port registers lies within 28.0 ps of the mean
+arrival at SS and 17.8 ps at FF, and every ``pclk`` port register within
+4.0 ps (r27).
 
 The chip's tree must treat the ``clk`` pin as a sink whose own insertion is
 the reference figure, so that the block's port registers and the chip's
@@ -244,36 +247,38 @@ outside is 0 ps on every port.
 
 The inside figure is the period less the outside figure and the 21 ps of
 setup uncertainty. Inputs are timed with a BUFx2 driver and outputs with a
-10 fF load. At sign-off of r26 every port path meets its budget at both
+10 fF load. At sign-off of r27 every port path meets its budget at both
 grades.
 
 .. list-table::
    :header-rows: 1
 
-   * - worst port path, sign-off of r26
+   * - worst port path, sign-off of r27
      - 667 ps
      - 709 ps
    * - ``in_*`` inputs, setup at SS
-     - +0.5 ps (``in_tdata[17]``)
-     - +15.5 ps (``in_tdata[17]``)
+     - +1.1 ps (``in_tdata[41]``)
+     - +16.1 ps (``in_tdata[41]``)
    * - ``out_tready`` input, setup at SS
-     - +11.1 ps (to ``u_egress.out_tvalid``)
-     - +36.1 ps (to ``u_egress.out_tvalid``)
+     - +19.3 ps (to ``u_egress.bus_sequence[1]``)
+     - +44.3 ps (to ``u_egress.bus_sequence[1]``)
    * - outputs (``in_tready`` and ``out_*``), setup at SS
-     - +63.5 ps (``in_tready``)
-     - +78.5 ps (``in_tready``)
+     - +53.9 ps (``in_tready``)
+     - +68.9 ps (``in_tready``)
    * - ``in_*`` inputs, hold at FF
-     - +4.2 ps (``in_tdata[38]``)
-     - +4.2 ps (``in_tdata[38]``)
+     - +9.5 ps (``in_tuser[12]``)
+     - +9.5 ps (``in_tuser[12]``)
    * - ``out_tready`` input, hold at FF
-     - +26.6 ps
-     - +26.6 ps
+     - +34.0 ps
+     - +34.0 ps
    * - outputs (``in_tready`` and ``out_*``), hold at FF
-     - +54.7 ps (``in_tready``)
-     - +54.7 ps (``in_tready``)
+     - +52.8 ps (``in_tready``)
+     - +52.8 ps (``in_tready``)
 
-The worst setup and the worst hold of the whole block lie on these stream
-input paths.
+The worst setup of the whole block lies on these stream input paths. The
+worst hold, +7.7 ps at FF at both grades, lies on a scan path between two of
+the registers behind them (``u_ingress.pin_user[3]`` to the scan input of
+``u_ingress.pin_user[5]``).
 
 The stream input window is narrow at both ends. The budget counts from the
 mean arrival with 0 ps of minimum delay outside, so hold at FF needs delay
@@ -285,12 +290,11 @@ and pads only these paths for hold, at their setup's cost. The top's timing
 ECO then moves the data cells of every input port path whose hold at FF
 reads under 6 ps onto slower twins of the same footprint, as long as the
 path keeps 2 ps of setup at SS (*Daejeon-ATTN specification*, section "Port
-budgets"). In r26 it found 30 such paths and raised 18 of them to 6 ps,
-by slowing 52 cells. At sign-off five stream inputs read under the aim of
-+5 ps of hold at FF, from ``in_tdata[38]`` at +4.24 ps to ``in_tuser[4]``
-at +4.99 ps. The own flat check, which times the top flat with its tiles
-on sign-off's parasitics, reads hold at FF +6.37 ps on ``in_tdata[38]``
-and, at 709 ps, setup at SS +28.65 ps on ``in_tdata[17]``.
+budgets"). In r27 it found no such path and slowed no cell. At sign-off
+every stream input keeps the aim of +5 ps of hold at FF, the worst
+``in_tuser[12]`` at +9.49 ps. The own flat check, which times the top flat
+with its tiles on sign-off's parasitics, reads hold at FF +7.73 ps on the
+scan path above and, at 709 ps, setup at SS +26.94 ps on ``in_tdata[41]``.
 
 Scan and test
 =============
@@ -300,7 +304,7 @@ runs through a share of the top's own flops, cut by position from west to
 east, and then through the four chains of tiles 2c and 2c+1. A lockup latch
 sits wherever a chain passes from one clock tree to another, on the way into
 each tile (16 latches), and chain 7 ends in the ``pclk`` flops behind one
-more. In r26 the chains held 13,317 to 13,318 flops each (2,907 or 2,908
+more. In r27 the chains held 13,317 to 13,318 flops each (2,907 or 2,908
 of the top's own, the rest in the tiles), and the own shift simulation
 passed a pattern through every chain of the final netlist. Chain 7 passes an odd number of inverting hops, and
 ``scan_out[7]`` gives its bits inverted.
@@ -345,21 +349,22 @@ gives, which errs high.
    * - figure
      - 667 ps
      - 709 ps
-   * - static IR drop, tile (r26)
+   * - static IR drop, tile (r27)
      - 0.36% VDD, 0.33% VSS (2.55 mV at most)
      - 0.34% VDD, 0.31% VSS (2.40 mV at most)
-   * - static IR drop, top (r26)
-     - 1.70% VDD, 1.82% VSS (12.7 mV at most)
-     - 1.62% VDD, 1.73% VSS (12.1 mV at most)
-   * - power of the workload run, one tile (r26)
+   * - static IR drop, top (r27)
+     - 1.72% VDD, 1.75% VSS (12.2 mV at most)
+     - 1.64% VDD, 1.66% VSS (11.6 mV at most)
+   * - power of the workload run, one tile (r27)
      - 9.38 mW, of which 1.96 mW in the clock
      - 8.83 mW, of which 1.84 mW in the clock
-   * - power of the workload run, top with its 16 tiles (r26)
-     - 234.5 mW, of which 11.6 mW in the top's clock network
-     - 223.9 mW, of which 10.9 mW in the top's clock network
+   * - power of the workload run, top with its 16 tiles (r27)
+     - 234.2 mW, of which 11.1 mW in the top's clock network
+     - 223.7 mW, of which 10.5 mW in the top's clock network
 
-The top's worst drop on both rails lies at leaf buffers of the spine's
-clock taps, on VSS at ``clkspine_tap_2`` (392.04, 149.04 um).
+The top's worst drop on both rails lies among the spine's clock buffers
+near (99.8, 169.2) um, on VDD at a leaf buffer of ``clkspine_tap_0`` and on
+VSS at the SRAM clock trunk buffer ``clktrunk_sram_2``.
 
 Power and drop are taken at TT, where the supply is 0.7 V, with the workload
 run clocked near the grade's period (0.668 ns and 0.71 ns in the bench). The
@@ -417,30 +422,30 @@ sign-off takes each corner's own.
 
 ``make sta-handoff`` times the top from these files alone, as the chip team
 will read them, with the functional constraints of each grade. The views of
-r26 read as follows.
+r27 read as follows.
 
 .. list-table::
    :header-rows: 1
 
-   * - reading of the top (r26)
+   * - reading of the top (r27)
      - setup at SS
      - hold at FF
    * - views, 667 ps (``daejeon_attn_1500.func.sdc``)
-     - +1.6 ps (``in_tdata[17]``)
-     - +4.1 ps (``in_tdata[38]``)
+     - +2.8 ps (``in_tdata[41]``)
+     - +7.7 ps (``u_ingress.pin_user[5]``, scan input)
    * - views, 709 ps (``daejeon_attn.func.sdc``)
-     - +16.6 ps (``in_tdata[17]``)
-     - +4.1 ps (``in_tdata[38]``)
+     - +17.8 ps (``in_tdata[41]``)
+     - +7.7 ps (``u_ingress.pin_user[5]``, scan input)
    * - sign-off, 667 ps
-     - +0.5 ps (``in_tdata[17]``)
-     - +4.2 ps (``in_tdata[38]``)
+     - +1.1 ps (``in_tdata[41]``)
+     - +7.7 ps (``u_ingress.pin_user[5]``, scan input)
    * - sign-off, 709 ps
-     - +15.5 ps (``in_tdata[17]``)
-     - +4.2 ps (``in_tdata[38]``)
+     - +16.1 ps (``in_tdata[41]``)
+     - +7.7 ps (``u_ingress.pin_user[5]``, scan input)
 
-The views read the same worst paths as sign-off, with setup at SS 1.1 ps
-higher at both grades and hold at FF 0.13 ps lower. The views' manifest
-names commit 925f35e "with local changes", which are the figures that
+The views read the same worst paths as sign-off, with setup at SS 1.7 ps
+higher at both grades and hold at FF within 0.01 ps. The views' manifest
+names commit dbb1ad9 "with local changes", which are the figures that
 ``--record`` wrote into ``runs/signoff.csv``.
 
 ``make sta-edges`` times the tile's edges inside the top at 667 ps, flat
@@ -450,33 +455,33 @@ extraction of the final layouts.
 .. list-table::
    :header-rows: 1
 
-   * - tile edge (r26)
+   * - tile edge (r27)
      - flat
      - views
    * - functional inputs, setup at SS
-     - +10.57 ps
-     - +9.34 ps
+     - +14.24 ps
+     - +14.22 ps
    * - functional outputs, setup at SS
-     - +20.35 ps
-     - +20.18 ps
+     - +21.99 ps
+     - +21.51 ps
    * - scan inputs, setup at SS
-     - +47.95 ps
-     - +45.00 ps
+     - +70.50 ps
+     - +67.54 ps
    * - scan outputs, setup at SS
      - +0.00 ps
      - +0.00 ps
    * - functional inputs, hold at FF
-     - +25.87 ps
-     - +25.90 ps
+     - +35.09 ps
+     - +35.09 ps
    * - functional outputs, hold at FF
-     - +19.12 ps
-     - +19.07 ps
+     - +21.80 ps
+     - +21.70 ps
    * - scan inputs, hold at FF
      - +132.82 ps
-     - +132.81 ps
+     - +132.80 ps
    * - scan outputs, hold at FF
-     - +127.05 ps
-     - +128.04 ps
+     - +118.09 ps
+     - +119.45 ps
 
 The views give the flat figures within 3.0 ps on every edge, and lower
 than flat or equal on every setup edge. The scan outputs read 0.00 ps of setup
@@ -488,18 +493,14 @@ which keep it.
 Open items
 ==========
 
-* The top's margins at 667 ps are thin (r26), setup at SS +0.5 ps and hold at FF +4.2 ps, both on the
-  stream input paths. Their window holds on this layout rather than by its
+* The top's setup margin at 667 ps is thin (r27), +1.1 ps at SS on
+  ``in_tdata[41]``, a stream input path. The aim of +5 ps of hold at FF on
+  every stream input is met on this layout, the worst ``in_tuser[12]`` at
+  +9.5 ps, and the top's worst hold, +7.7 ps, is a scan path inside the
+  ingress. The stream input window holds on this layout rather than by its
   structure (run record *r19: toward the 1.5 GHz grade (667 ps)*, section
   "The stream inputs"), so any change of the layout must be signed off
   again at both grades.
-* The aim of +5 ps of hold at FF on every stream input is missed on release
-  2.1's layout. Five inputs read under it, the worst ``in_tdata[38]`` at
-  +4.2 ps (r26).
-* A seed access that is accepted in the cycle in which a row's reseed is
-  decided never ends if that row is then held at the CHUNK_LEN limit, and
-  every later APB access waits behind it. Only ``rst_n`` recovers
-  (*Daejeon-ATTN interface*, section "Concurrent requests").
 * The setup of the lockup latches' D pins is left out of the functional
   mode. Moving the ``pclk`` lockup latch next to the east tile would let it
   be checked again.

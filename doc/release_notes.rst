@@ -2,6 +2,60 @@
 Daejeon-ATTN release notes
 ==========================
 
+Release 2.2
+===========
+
+Release 2.2 mends one hang of release 2.1 and keeps everything else: ports,
+pins, outlines, registers, the tile's layout and both speed grades.
+
+* A seed access that the ``clk`` side accepted in the cycle in which a
+  row's reseed was decided waited for the reseed's 32 reads, which advance
+  only while the RoPE's output advances. If that row was then held at the
+  CHUNK_LEN limit, at a Q set or behind an egress stall, the access never
+  ended, every later APB access waited behind it until ``rst_n``, and after
+  a minimum-length ``presetn`` the next access could take its acknowledge
+  and return a seed word. Step, seed and WINDOW_BASE accesses are now taken
+  only while the RoPE is open, which excludes every cycle in which a reseed
+  can start, and an accepted seed access holds every reseed back until it
+  has finished. It raises its acknowledge 6 ``clk`` cycles after it is
+  accepted, whatever the streams do, and an access that meets a first beat
+  at the RoPE's input ends with PSLVERR (*Daejeon-ATTN interface*, sections
+  "APB" and "Concurrent requests"). The ``presetn`` minimum of 8 ``pclk``
+  cycles is derived again from that access and now holds for a ``pclk``
+  period of 0.79 to 5.00 ns (*Daejeon-ATTN specification*, section "Minimum
+  lengths").
+* A new top testbench, ``daejeon_attn_seed_race_tb``, sweeps seed reads and
+  writes across a row's reseed decision with the row then held at the
+  CHUNK_LEN limit (``+test=seed_hold``) or at a Q set behind a stopped
+  egress, followed by ``presetn`` and a CHUNK_LEN read
+  (``+test=seed_preset``). Both fail on release 2.1's RTL and pass on this
+  one, at 12 and 4 resident rows.
+* The top was laid out again by ``make``. Its route stage now puts clock
+  repeaters on a long net that also drives dont_touch cells.
+
+Release 2.2 is signed off at both grades by run r27, ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of commit dbb1ad9: all four
+configurations ended SIGNOFF PASS and every own check passed, and
+``signoff run --release`` passed the tile (28 checks) and the top (30) at
+667 ps. The top reads setup at SS +1.1 ps at 667 ps and +16.1 ps at 709 ps,
+hold at FF +7.7 ps (+9.5 ps on the stream inputs, so the +5 ps aim is met),
+static IR 1.75% (VSS) and 234.2 mW of workload power at 667 ps (223.7 mW at
+709 ps). ``make equivalence`` proved both final netlists equal to the RTL.
+The record is ``runs/r27_release_2_2.rst``.
+
+Open after release 2.2, besides release 2.0's items below that still hold:
+
+* The top's ``+test=apb`` run fails at ``RESIDENT_ROWS`` = 4, as on release
+  2.0's RTL.
+* The top's synthesized count, 63,166 cells, misses the planned 38,000 by
+  66%.
+* The WINDOW_WAIT terms of the RoPE's open rule (a WINDOW_BASE write whose
+  re-evaluation is still due) are not exercised by a test.
+* Global routing leaves 31 cells over capacity, one of them with no
+  capacity and one wire (at 380.8, 92.3 um), the others at most 117%.
+  Detailed routing ends with no violation.
+* The setup margin of the top at 667 ps is +1.1 ps, on ``in_tdata[41]``.
+
 Release 2.1
 ===========
 

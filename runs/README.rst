@@ -520,6 +520,28 @@ decided something.
      - 0
      - 15,479
      - 88,962 placed
+   * - r27
+     - dbb1ad9
+     - attn_tile
+     - make signoff from a clean checkout, release 2.2: SIGNOFF PASS at 667 and 709 ps, --release 28 checks (layout as in r22)
+     - +25.1 at 667 ps, +55.2 at 709 ps
+     - 0
+     - +9.1 at FF
+     - 
+     - 0
+     - 3,291
+     - 17,586 placed
+   * - r27
+     - dbb1ad9
+     - daejeon_attn
+     - make signoff from a clean checkout, release 2.2 (RoPE open rule, top laid out again): SIGNOFF PASS at 667 and 709 ps, --release 30 checks
+     - +1.1 at 667 ps, +16.1 at 709 ps
+     - 0
+     - +7.7 at FF
+     - 31 cells over capacity, one with no capacity, the others at most 117%
+     - 0
+     - 15,425
+     - 87,891 placed
 
 Records:
 
@@ -542,3 +564,4 @@ Records:
 * `r22_release_2_0.rst`: the release runs of 2.0 at both grades (runs r21 and r22), the timing ECO's hold step on the stream input paths, and the tile power that each grade's top counts.
 * `r23_exact_position.rst`: the K and V position check on the exact sum, the top laid out again, its stream input paths closed at 667 ps by SLVT cells, strong repeaters and a low pad, the spine taps' rails, and the final layout's first sign-off (runs r23 to r25).
 * `r26_release_2_1.rst`: the release run of 2.1 at both grades from a clean clone, with ``--release``, the own checks, equivalence and the hand-off views.
+* `r27_release_2_2.rst`: the seed access that met a reseed decision, the RoPE's open rule and the seed race testbench, the top laid out again, and the release run of 2.2 at both grades from a clean clone.
