@@ -1298,9 +1298,11 @@ def top_apb(rows):
     s.write(CTRL, ENABLE)
     s.status()
 
-    # a block that waits for its keys keeps the engine busy with the ingress empty
+    # A block that waits for its keys keeps the engine busy with the ingress
+    # empty. It is one block at any size, since a third block would wait for a
+    # Q set behind the first.
     s.write(CTRL, ENABLE | CHUNK_START)
-    s.queries(0, 3)
+    s.queries(0, rows // 4)
     s.wait_ingress()
     s.wait_clk(200)
     s.status()
