@@ -66,7 +66,7 @@ done
 for test in workload turnover pass_end windows rope_order malformed clearing apb resets backpressure kv_wrap; do
   run top "$test"
 done
-for test in seed_hold seed_preset; do
+for test in seed_hold seed_preset window_hold; do
   run seed "$test"
 done
 

@@ -95,11 +95,12 @@ files = ["tb/attn_stream_source.sv", "tb/attn_stream_sink.sv", "tb/attn_apb_mast
 plusargs = ["+test=kv_wrap"]
 
 # Seed accesses swept across a row's reseed decision, with the row then held
-# at the CHUNK_LEN limit or at a Q set, and an access after presetn
+# at the CHUNK_LEN limit or at a Q set, an access after presetn, and seed
+# accesses racing a WINDOW_BASE write that releases a row held in WINDOW_WAIT
 [[extra_bench]]
 top = "daejeon_attn_seed_race_tb"
 files = ["tb/attn_stream_source.sv", "tb/attn_stream_sink.sv", "tb/attn_apb_master.sv", "tb/daejeon_attn_seed_race_tb.sv"]
-plusargs = ["+test=seed_hold", "+test=seed_preset"]
+plusargs = ["+test=seed_hold", "+test=seed_preset", "+test=window_hold"]
 
 # Behavioural models that write whole words; the kit's model ORs each write into the old word
 [[macro]]

@@ -34,6 +34,11 @@ module daejeon_attn_seed_race_tb;
   localparam logic [7:0] OP_SEED_END = 8'h33;
   localparam logic [7:0] OP_PRESET_READ = 8'h34;
   localparam logic [7:0] OP_READ_END = 8'h35;
+  localparam logic [7:0] OP_ROW_AFTER = 8'h36;
+
+  // flags of OP_SEED_END beside write (bit 0) and recover (bit 1)
+  localparam logic [7:0] END_REGISTER = 8'h04;
+  localparam logic [7:0] END_REFUSED = 8'h08;
 
   // clocks
   real period_ns;
@@ -168,6 +173,12 @@ module daejeon_attn_seed_race_tb;
   int unsigned offset = 0;
   int unsigned sweeps_seen = 0;
   string outcomes [SWEEPS];
+  string register_outcomes [SWEEPS];
+  bit free_taken [SWEEPS];
+  bit free_other [SWEEPS];
+  bit free_seen [SWEEPS];
+  int unsigned registers_taken = 0;
+  int unsigned registers_refused = 0;
   int unsigned accesses_taken = 0;
   int unsigned accesses_refused = 0;
   int unsigned accesses_hung = 0;
@@ -399,30 +410,65 @@ module daejeon_attn_seed_race_tb;
     access_start = u_apb.cycle;
   endtask
 
-  task automatic seed_end(input logic [11:0] address, input logic [31:0] want, input bit write, input bit recover_hang,
+  // A register write is counted apart from the seed accesses. A seed access
+  // flagged refused must end with PSLVERR, and the others may end either way.
+  task automatic seed_end(input logic [11:0] address, input logic [31:0] want, input logic [7:0] flags,
                           input longint unsigned limit, output bit hung);
     string access;
-    access = write ? "write" : "read";
+    bit write;
+    bit recover_hang;
+    bit register_access;
+    bit must_refuse;
+    write = flags[0];
+    recover_hang = flags[1];
+    register_access = |(flags & END_REGISTER);
+    must_refuse = |(flags & END_REFUSED);
+    access = register_access ? "register write" : write ? "seed write" : "seed read";
     wait_access(limit);
     hung = 0;
-    if (u_apb.done) begin
-      if (u_apb.result_cycles > longest_access) begin
-        longest_access = u_apb.result_cycles;
-      end
-      if (u_apb.result_error) begin
-        accesses_refused = accesses_refused + 1;
-        outcomes[sweep] = {outcomes[sweep], "e"};
+    if (register_access) begin
+      if (!u_apb.done) begin
+        register_outcomes[sweep] = {register_outcomes[sweep], "H"};
+      end else if (u_apb.result_error) begin
+        registers_refused = registers_refused + 1;
+        register_outcomes[sweep] = {register_outcomes[sweep], "e"};
       end else begin
-        accesses_taken = accesses_taken + 1;
-        outcomes[sweep] = {outcomes[sweep], "."};
-        if (!write && u_apb.result_data !== want) begin
-          fail($sformatf("apb: seed read of 0x%03h gave 0x%08h, expected 0x%08h", address, u_apb.result_data, want));
-        end
+        registers_taken = registers_taken + 1;
+        register_outcomes[sweep] = {register_outcomes[sweep], "."};
       end
     end else begin
-      accesses_hung = accesses_hung + 1;
-      outcomes[sweep] = {outcomes[sweep], "H"};
-      fail($sformatf("apb: time-out, seed %s of 0x%03h has not ended %0d pclk cycles after its start", access, address, limit));
+      if (!must_refuse) begin
+        free_seen[sweep] = 1;
+        if (u_apb.done && !u_apb.result_error) begin
+          free_taken[sweep] = 1;
+        end else begin
+          free_other[sweep] = 1;
+        end
+      end
+      if (!u_apb.done) begin
+        accesses_hung = accesses_hung + 1;
+        outcomes[sweep] = {outcomes[sweep], "H"};
+      end else begin
+        if (u_apb.result_cycles > longest_access) begin
+          longest_access = u_apb.result_cycles;
+        end
+        if (u_apb.result_error) begin
+          accesses_refused = accesses_refused + 1;
+          outcomes[sweep] = {outcomes[sweep], "e"};
+        end else begin
+          accesses_taken = accesses_taken + 1;
+          outcomes[sweep] = {outcomes[sweep], "."};
+          if (must_refuse) begin
+            fail($sformatf("apb: %s of 0x%03h ended without PSLVERR while the RoPE must be closed", access, address));
+          end
+          if (!write && u_apb.result_data !== want) begin
+            fail($sformatf("apb: seed read of 0x%03h gave 0x%08h, expected 0x%08h", address, u_apb.result_data, want));
+          end
+        end
+      end
+    end
+    if (!u_apb.done) begin
+      fail($sformatf("apb: time-out, %s of 0x%03h has not ended %0d pclk cycles after its start", access, address, limit));
       if (recover_hang) begin
         recover();
         hung = 1;
@@ -453,6 +499,10 @@ module daejeon_attn_seed_race_tb;
     end
     for (int i = 0; i < SWEEPS; i++) begin
       outcomes[i] = "";
+      register_outcomes[i] = "";
+      free_taken[i] = 0;
+      free_other[i] = 0;
+      free_seen[i] = 0;
     end
     file_name = {cases, "/race_", test_name, "_cmd.hex"};
     $readmemh(file_name, commands);
@@ -508,6 +558,18 @@ module daejeon_attn_seed_race_tb;
         OP_ROW: begin
           push_row(command);
         end
+        OP_ROW_AFTER: begin
+          // queued the given clk cycles after the next falling pclk edge, at
+          // which a seed access started next also begins, while the commands go on
+          fork
+            automatic logic [127:0] delayed = command;
+            begin
+              @(negedge pclk);
+              repeat (delayed[39:8]) @(posedge clk);
+              push_row(delayed);
+            end
+          join_none
+        end
         OP_WAIT_INGRESS: begin
           wait_ingress(command[39:8]);
         end
@@ -560,7 +622,7 @@ module daejeon_attn_seed_race_tb;
         end
         OP_SEED_END: begin
           bit hung;
-          seed_end(command[115:104], command[103:72], command[0], command[1], command[39:8], hung);
+          seed_end(command[115:104], command[103:72], command[7:0], command[39:8], hung);
           skipping = hung;
         end
         OP_PRESET_READ: begin
@@ -601,27 +663,26 @@ module daejeon_attn_seed_race_tb;
       fail($sformatf("ingress: %0d beats never taken", u_source.queued()));
     end
 
-    // a sweep that saw one outcome only never met the decision cycle
+    // A sweep whose free accesses saw one outcome only never met the decision
+    // cycle. A sweep of accesses whose outcome is fixed has nothing to cross.
     for (int i = 0; i < sweeps_seen; i++) begin
-      bit taken;
-      bit other;
-      taken = 0;
-      other = 0;
-      for (int j = 0; j < outcomes[i].len(); j++) begin
-        if (outcomes[i][j] == ".") begin
-          taken = 1;
-        end else begin
-          other = 1;
-        end
-      end
       $display("%s: sweep %0d outcomes by offset %s", test_name, i, outcomes[i]);
-      if (!(taken && other)) begin
+      if (register_outcomes[i].len() > 0) begin
+        $display("%s: sweep %0d WINDOW_BASE writes by offset %s", test_name, i, register_outcomes[i]);
+      end
+      if (outcomes[i].len() == 0 && register_outcomes[i].len() == 0) begin
+        fail($sformatf("bench: sweep %0d ended no access", i));
+      end else if (free_seen[i] && !(free_taken[i] && free_other[i])) begin
         fail($sformatf("bench: sweep %0d did not cross the reseed decision", i));
       end
     end
     errors = errors + u_sink.errors + u_apb.errors;
     $display("%s: %0d seed accesses ended without PSLVERR, %0d with PSLVERR, %0d timed out; longest %0d pclk cycles",
              test_name, accesses_taken, accesses_refused, accesses_hung, longest_access);
+    if (registers_taken + registers_refused > 0) begin
+      $display("%s: %0d racing WINDOW_BASE writes ended without PSLVERR, %0d with PSLVERR", test_name, registers_taken,
+               registers_refused);
+    end
     if (register_reads > 0) begin
       $display("%s: %0d register reads after presetn", test_name, register_reads);
     end
