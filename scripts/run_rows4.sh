@@ -1,10 +1,14 @@
 #!/usr/bin/env bash
-# The testbenches and the model at RESIDENT_ROWS = 4
+# The testbenches and the model at RESIDENT_ROWS = 4, or at the size given second
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
-work="${1:-$root/build/rows4}"
-rows=4
+rows="${2:-4}"
+work="${1:-$root/build/rows$rows}"
+case "$rows" in
+  4|8|12) ;;
+  *) echo "RESIDENT_ROWS must be 4, 8 or 12, not $rows"; exit 2 ;;
+esac
 mkdir -p "$work"
 cd "$root"
 
@@ -70,5 +74,5 @@ for test in seed_hold seed_preset window_hold; do
   run seed "$test"
 done
 
-echo "rows4: $failures failed"
+echo "rows $rows: $failures failed"
 [ "$failures" -eq 0 ]
