@@ -833,6 +833,48 @@ whatever ``skid_write`` is.
      - top ``+test=resets`` at 667 ps in the bench check of the 1.5 GHz
        grade, which passes. No four-state check at 667 ps in the project.
 
+Findings on release 2.2
+=======================
+
+The RoPE's open rule of release 2.2 (*Daejeon-ATTN interface*, section
+"APB") was worked through cycle by cycle on the RTL and probed in copies of
+the top's testbench and of the seed race testbench. The row continues the
+numbering above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - D20
+     - The terms of the open rule that close the RoPE while a WINDOW_BASE
+       write is still due to re-evaluate a held row (``window_base_written``
+       and ``release_pending`` in ``attn_rope``) cannot act at the top. The
+       write's pulse comes in the cycle in which the register block
+       acknowledges the write, when it judges no access. In that cycle the
+       held row is always re-evaluated, because its first beat waits at the
+       RoPE's input, no seed access or reseed is running, and the RoPE can
+       stall only with the row before the held one still in its first
+       stage, which the rule's other terms exclude. So ``release_pending``
+       never rises. A probe counted it high in no cycle of any run, and
+       the nearest seed access reached the ``clk`` side 55 cycles after a
+       re-evaluation (58 at 667 ps). A proof on a reduced model of the RoPE
+       and the register block (``pclk`` tied to ``clk``, an ideal row
+       source) agreed, and is not kept in the project.
+     - low
+     - The terms stay as a guard, since a deeper buffer after the RoPE or a
+       stall inside a row would let them act. ``+test=window_hold`` of the
+       seed race testbench sweeps seed accesses and WINDOW_BASE writes
+       across the release of a held row (264 seed accesses at 709 ps, none
+       hung). It fails on release 2.1's rule with 4 time-outs, but passes
+       on copies of the RTL with either term or both removed.
+     - ``+test=window_hold`` for the race itself. No test can show the two
+       terms, which the mutant check would see as survivors.
+
 Concurrent requests and their cases
 ===================================
 
@@ -859,7 +901,11 @@ many were refused (31 and 33 in ``+test=concurrent``).
        CHUNK_LEN limit or at a Q set, and check that every access ends and
        that an access after ``presetn`` returns its own data
    * - WINDOW_BASE write against a row held in WINDOW_WAIT
-     - ``+test=windows``
+     - ``+test=windows``, and the seed race testbench's
+       ``+test=window_hold``, which sweeps the held row's arrival and a seed
+       access across a WINDOW_BASE write that releases it, and writes
+       WINDOW_BASE twice while the row is held (once leaving it held). See
+       D20.
    * - K or V write against a read of the same SRAM
      - ``+test=concurrent``, where a block of 193 keys reads SRAM bank 0
        every fourth cycle while 40 more K and V rows arrive at random. A

@@ -2,6 +2,27 @@
 Daejeon-ATTN release notes
 ==========================
 
+Changes since release 2.2
+=========================
+
+These commits change tests and documents only. The RTL, the constraints
+and the layouts are release 2.2's, so its sign-off stands.
+
+* The top's ``+test=apb`` failed at ``RESIDENT_ROWS`` = 4 since release
+  2.0. The cause was in its vectors, not in the design. The last part of the
+  run sends the Q rows of three positions and waits for the ingress to
+  empty. At 12 resident rows that is one block, but at 4 it is three, and
+  the third waits for a Q set behind the first, which waits for keys that
+  come only after the wait, as the specification says. The run now sends one
+  block at every size, and its vectors at 12 rows are unchanged.
+  ``scripts/run_rows4.sh`` passes all 20 runs at 4 and at 8 resident rows.
+* The seed race testbench has a third run, ``+test=window_hold``. It sweeps
+  seed accesses and WINDOW_BASE writes across the release of a row held in
+  WINDOW_WAIT, and it is part of the top's extra bench in sign-off. It
+  fails on release 2.1's open rule. The WINDOW_WAIT terms of the rule cannot
+  act at the top, so it cannot show them (*Daejeon-ATTN design review*,
+  D20).
+
 Release 2.2
 ===========
 

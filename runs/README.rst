@@ -565,3 +565,4 @@ Records:
 * `r23_exact_position.rst`: the K and V position check on the exact sum, the top laid out again, its stream input paths closed at 667 ps by SLVT cells, strong repeaters and a low pad, the spine taps' rails, and the final layout's first sign-off (runs r23 to r25).
 * `r26_release_2_1.rst`: the release run of 2.1 at both grades from a clean clone, with ``--release``, the own checks, equivalence and the hand-off views.
 * `r27_release_2_2.rst`: the seed access that met a reseed decision, the RoPE's open rule and the seed race testbench, the top laid out again, and the release run of 2.2 at both grades from a clean clone.
+* `r28_tests_after_2_2.rst`: the top's apb run mended at 4 resident rows, the WINDOW_WAIT race run of the seed race testbench, and sign-off's bench, coverage and mutant checks with it (no flow run).
